@@ -1,0 +1,27 @@
+# Lightship-FPE shard partition, from the requirements (hand-off sheet)
+kind = "block"
+kit = "asap7"
+cells = 52000
+
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["func"]
+period_ns = 1.25
+uncertainty_ns = [0.008, 0.035]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.035]
+
+[limits]
+ir_drop_pct = 0.5
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power]
+macro_mw.fakeregfile_128x64 = 4.0
+macro_mw.fakeregfile_64x64 = 4.0
