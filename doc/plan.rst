@@ -1,8 +1,19 @@
 Lightship-FPE implementation plan
 =================================
 
-Levels
-------
+Lightship-FPE is built in ASAP7 as two levels. The shard holds one eighth of
+the flow table with its meter, sketch and insertion engine, and is hardened
+once and placed eight times. The top holds the lane logic, the request
+crossbar, the verdict return and the telemetry bus. What is seen at the ports
+is given in the interface specification. This plan gives the implementation,
+its floorplan and its clocking.
+
+Figures that depend on synthesis (cell counts and areas, outlines derived from
+them, wire and path delays) are estimates until the first synthesis and
+placement measure them, and are marked as estimates where they appear.
+
+Levels and names
+----------------
 
 .. list-table::
    :header-rows: 1
@@ -16,12 +27,44 @@ Levels
    * - partition
      - ``fpe_shard``
      - ``u_shard0`` to ``u_shard7``
+   * - top after the ECO
+     - ``fpe_top_eco``
+     -
+   * - partition after the ECO
+     - ``fpe_shard_eco``, built only if a shard port path fails
+     - ``u_shard0`` to ``u_shard7``
 
-The shard is hardened once and placed eight times. It has no parameter
-override at the top, so its identity comes in on ``shard_id``.
+The shard has no parameter override at the top, so its identity comes in on
+``shard_id``. Shard k stands in column k mod 4, counted from the west, of the
+north row for k below 4 and of the south row otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - name
+   * - clocks (ports and SDC clocks)
+     - ``core_clk`` 1.25 ns, ``host_clk`` 2.0 ns, asynchronous
+   * - resets
+     - ``core_rst_n``, ``host_rst_n``, active low
+   * - modes
+     - ``func``, ``shift`` (both clocks at 10 ns)
+   * - sizing parameter
+     - ``POLICY_CLASSES``, 8 to 24, 16 in this build
+   * - sign-off configurations
+     - ``signoff/fpe_top.toml`` and ``signoff/fpe_shard.toml``, which include
+       the locked ``signoff/fpe_top.limits.toml`` and
+       ``signoff/fpe_shard.limits.toml``
 
 Pipeline
 --------
+
+A descriptor is accepted at an edge where ``ingL_valid`` and ``ingL_ready`` are
+both high. Each lane has a queue of four entries ahead of the arbiters, and
+``ingL_ready`` is registered from the free count of that queue. A lane that
+loses arbitration therefore keeps the descriptors it has already accepted. From
+the queue head onwards each descriptor takes the same number of cycles, which
+keeps verdicts in lane order without a reorder buffer.
 
 .. list-table::
    :header-rows: 1
@@ -68,6 +111,125 @@ Pipeline
    * - 12
      - lane verdict output register
      - top, east
+
+Without contention the queue is bypassed, and the verdict leaves the stage 12
+register 12 edges after acceptance. That is a latency of 13 cycles, one below
+the specification's limit of 14. Stages 7 and 8 were added for finding S1 of
+the design review, because the refill product of a descriptor needs the stored
+time that the previous descriptor of the same flow is still resolving.
+
+Stage 1 hashes the key into the shard number, the base index, the 48-bit tag
+and the two sketch indices, and derives the four way indices from the base
+index and the tag. Each hash bit is the parity of about 13 key bits, because
+every mask bit is the AND of three generator words. The same stage extends the
+timestamp to the 16-bit time ``T``. Stage 2 holds one round-robin arbiter for
+each shard, choosing among the lane queue heads, and takes a reply credit for
+each configuration descriptor that is granted. In stage 3 the four lane request
+buses run east along the spine, and at each column a 4:1 select passes the
+granted lane's request to the shard.
+
+Shard units
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - function
+   * - way bank (4)
+     - ``fpe_way_bank``
+     - tag and meter SRAM pair, forwarding of the tag and meter word from the
+       writes in flight to the bank
+   * - meter
+     - ``fpe_meter``
+     - hit select, stored-time loop, elapsed-time refill, saturating token
+       update, multiplicative rate backoff
+   * - sketch
+     - ``fpe_sketch``
+     - two rows of 256 16-bit counters with their own forwarding,
+       heavy-hitter flag, lazy halving at each epoch
+   * - insertion
+     - ``fpe_insert``
+     - request queue with tag dedupe, bounded displacement, one-entry stash
+   * - policy table
+     - ``fpe_policy``
+     - ``POLICY_CLASSES`` entries in flops
+   * - configuration
+     - ``fpe_shard_cfg``
+     - table and parameter writes, counters, reply queue, flow records
+
+Meter
+~~~~~
+
+Because a flow can hit the same bank in consecutive cycles, the forward
+compare, the forwarded-state select and the saturating token update form a loop
+that must close in one cycle. Everything that does not depend on the forwarded
+tokens and backoff is computed ahead of it. Stage 6 compares the bank address
+with each write still in flight. Stage 7 resolves the flow's stored time, stage
+8 forms the refill and the thresholds, and the meter loop at stage 9 is left
+with the update itself.
+
+The stored-time loop at stage 7 selects the newest stored time of the flow.
+That is the new last time just made at stage 7 for the previous descriptor when
+it was the same flow, and otherwise the value from the SRAM word, an older
+write or the stash. It compares that time with ``T`` and keeps the later one as
+the new last time. The elapsed time is their difference when positive and zero
+otherwise. This loop is a 2:1 select and a 16-bit compare, much shorter than
+the meter loop.
+
+Stage 8 multiplies the elapsed time by the flow's rate, forms the full-bucket
+value for an age of 3, and computes the thresholds ``L * 256`` and ``(L +
+yellow) * 256`` so that both conformance compares can run in parallel on the
+refilled tokens. Older writes are merged beside the banks in the same stage,
+and only the newest write closes at the meter. The multiplier counts in the
+shard's size.
+
+The meter loop then holds a one-hot select of the forwarded state, a select
+among the eight shifts of the refill by the forwarded backoff, one add
+saturating at ``burst * 256``, the two threshold compares, one subtract, and
+the streak and backoff update.
+
+Sketch
+~~~~~~
+
+The sketch reads both rows on every lookup, because a miss is known only after
+the tag compare. Each row forwards its words in flight, newest first, and a
+flow that misses in each cycle is counted once per packet. That select and the
+saturating increment are the second one-cycle loop, timed like the meter loop.
+
+Halving takes no read cycles. Each word has a 4-bit epoch age in flops (two
+rows of 64 words, 512 flops), stepped at each epoch tick and saturating at 15.
+A word read with a nonzero age is shifted right by that age, counter by
+counter, before use, and a word of age 15 reads as zero. Each word in flight
+carries the epoch in which it was read. A forwarded word is shifted for each
+tick since then, and the write-back stores the ticks still owed as the word's
+age instead of zero. Because ``epoch_cycles`` is at least 16 and a word is in
+flight for fewer cycles than that, at most one tick falls during its flight.
+
+Insertion
+~~~~~~~~~
+
+The insertion engine uses only the cycles in which no descriptor enters the
+shard. Each move is a pipeline slot, and its reads take forwarding like a
+lookup. A displaced flow is held in the stash until it is written to its next
+way, and the stash swap commits in the cycle of the bank write. Lookups compare
+the stash as a fifth way and update it like a bank. A flow is therefore never
+missed or resident twice while it moves. After eight displacements the flow in
+the stash is evicted and reported. Under full load insertion starves, as the
+interface specification states.
+
+Configuration and initialization
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The configuration unit executes the opcodes in slot order. A write takes effect
+at the stage where lookups read its target, and a counter read samples after
+the last stage that counts. Each then sees the earlier slots and none of the
+later ones. Replies enter the shard's reply queue (see `Telemetry path`_).
+
+After a core reset each shard clears its tag and sketch SRAMs in 128 cycles and
+then raises ``init_done``. No lane is ready until all eight shards have raised
+it, which keeps lookups away from unwritten words.
 
 Shard ports
 -----------
@@ -140,6 +302,9 @@ Shard ports
      - 1
      - SRAM clear finished
 
+Request word
+~~~~~~~~~~~~
+
 .. list-table:: Request word ``req_data``
    :header-rows: 1
 
@@ -177,15 +342,368 @@ Shard ports
      - extended time ``T``
      - zero
 
+A refused configuration descriptor still travels to its shard, which returns
+its verdict with the refused bit and produces no reply.
+
 Telemetry path
 --------------
 
-Each shard keeps a reply queue of four entries, as many as there are credits,
-so a reply never waits inside the shard pipeline. Replies and flow records
-travel east on separate channels of a merge chain, one stage per column, and
-the chain's last stage writes the telemetry FIFO (16 entries). Replies have
-priority there and always find a slot, because flow records may fill at most
-12 entries. A flow record therefore never blocks a reply.
+Each shard keeps a reply queue of four entries, one for each credit, and a
+reply leaves the shard pipeline into it without waiting. Replies and flow
+records travel east on separate channels of a merge chain with one stage per
+column, and the last stage of the chain writes the telemetry FIFO (16 entries).
+Replies have priority there and always find a slot, because flow records may
+fill at most 12 entries. A flow record waiting for space holds up only the
+record channel and not the replies. This is the fix for finding S2 of the
+design review. A credit returns when the host takes the reply and the FIFO read
+pointer has crossed back into the core domain.
 
-While ``host_down`` is high the chain's last stage discards replies and holds
-flow records, and the shards drop new flow records and count them.
+While ``host_down`` is high the last stage of the chain discards replies and
+holds flow records, and the shards drop new flow records and count them. The
+window covers the host reset as seen in the core domain and 64 core cycles
+after it, after which all credits are restored. A reply whose credit was taken
+before the reset needs about 20 cycles at most (estimate) to reach the last
+stage of the chain (eight pipeline stages, its reply queue, four merge stages
+and at most three other replies ahead of it). It is therefore discarded before
+the credits return.
+
+Memories
+--------
+
+Each way has a tag SRAM and a meter SRAM, both ``fakeregfile_128x64`` (8.36 x
+33.6 um) behind the wrapper ``fpe_ram_128x64``. The sketch rows use two
+``fakeregfile_64x64`` (8.36 x 28.0 um) behind ``fpe_ram_64x64``. That gives ten
+macros and 2,715 um2 in each shard, and 80 macros in all. Both ports of every
+macro are clocked by ``core_clk``.
+
+The kit's simulation models of these macros have one port, which does not match
+the 1R1W pins of their LEF and Liberty views, and they OR the write data into
+the stored word. The project therefore writes a model of each macro with the
+macro's name and pins. A read of the word being written in the same cycle is
+undefined in that model, and the forwarding logic never depends on it.
+
+The Liberty views are typical only (0.7 V, 25 C). Timing at both corners
+applies a 10% derate to the macros, which puts read data at about 240 ps after
+the clock (218 ps typical). Each input pin has a 50 ps setup and hold
+requirement, so the inputs need hold buffers next to the pin edge of the macro.
+Timing figures that rest on these views are estimates.
+
+All signal pins of both macros are on their west edge, on M4, and the supply
+pins are horizontal M4 bars across the macro.
+
+Clocks, resets and test
+-----------------------
+
+``core_clk`` clocks everything except the host side of the telemetry FIFO and
+the telemetry port registers, which run on ``host_clk``. The only crossings are
+that FIFO and the reset synchronizers. The FIFO passes Gray-coded pointers
+through two-flop synchronizers, and the crossing paths are bounded by a maximum
+delay of 1.25 ns, one core period.
+
+Each reset is asserted asynchronously at its pin and synchronized into both
+domains, which makes four synchronizers. The logic behind them uses synchronous
+resets, because no ASAP7 scan flop has an asynchronous reset. Either reset
+clears both FIFO pointers and their synchronizers, and ``tlm_valid`` stays low
+until both domains are out of reset. Each registered ``ingL_ready``, and
+``tlm_valid`` for the host reset, is ANDed next to its pin with the
+asynchronously asserted output of its synchronizer. That AND is the only gate
+between a port register and its pin, and it stops a transfer at the edge where
+the reset starts. The effect and the minimum length of each reset are given in
+the interface specification, section Resets.
+
+Clock gates use the ICG cell behind ``fpe_clock_gate``, with ``scan_en`` on its
+test enable. Yosys maps all flops to non-scan cells (``DFFHQx4`` is excluded
+because it has no scan twin), and a project script swaps them for ``SDFH`` scan
+flops and stitches the chains by location.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - chains
+     - contents
+   * - shard
+     - 4
+     - all shard flops
+   * - top
+     - 40
+     - 0 to 31 the shards' (chain ``4*k + c`` is chain c of shard k), 32 to 38
+       the core-domain logic of the top, 39 the host-domain logic
+
+No chain is longer than 2,000 flops, which allows 8,000 flops in a shard. The
+host chain shifts on ``host_clk`` and all others on ``core_clk``, both at 100
+MHz. The reset synchronizer flops are not scanned, and in ``test_mode`` they
+are bypassed so that the reset pins act directly.
+
+Floorplan
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - shard
+     - top
+   * - cells (estimate)
+     - 26,000
+     - 16,000
+   * - standard-cell area (estimate)
+     - 3,900 um2
+     - 2,600 um2
+   * - macros
+     - 10 SRAMs, 2,715 um2
+     - 8 shards
+   * - outline (estimate)
+     - about 122 x 109 um
+     - about 648 x 324 um
+   * - signal layers
+     - M1 to M6
+     - M1 to M7
+   * - supply layers
+     - M1 rails, M5 and M6 straps, pins on M6
+     - M7, M8, M9
+   * - static IR drop share
+     - 0.5%
+     - 2.5%
+
+Utilization is the area of standard cells and macros (at the top, the shard
+outlines) over the core area less the keep-out, measured on the placed scan
+netlist before timing repair. Both levels are sized to 52%.
+
+Shard
+~~~~~
+
+The shard's cells and macros take about 3,900 + 2,715 = 6,615 um2 (estimate),
+which at 52% needs a core of about 12,700 um2. A column of three 128x64 macros
+is 100.8 um high, and with about 2 um between the macros and at the edges it
+sets the height at about 109 um. The area alone then asks for a width of about
+117 um. The outline is carried at about 122 x 109 um (13,300 um2), which is 52%
+for 4,200 um2 of cells, 8% above the present estimate. It is set from the
+measured area of the first scan netlist, and the top is derived again from it.
+
+Three 128x64 SRAMs stand in a column on the west edge and three on the east
+edge, pins facing inward. Because the macro pins are on the macro's west edge,
+the west column is placed MY and the east column R0. The other two 128x64 and
+both 64x64 stand back to back in two columns at the centre of the north edge,
+each with a 128x64 above a 64x64. Their pins face outward. The western one is
+placed R0 and the eastern one MY. The logic fills the U between the columns.
+The meter and sketch loops and the request and verdict registers sit at the
+centre of the south edge next to the pins, and each bank's forwarding logic
+sits beside its SRAMs.
+
+All 297 signal and clock pins of the shard are on its south edge, near its
+centre. North-row shards are placed R0 and south-row shards MX, which turns the
+pins of each shard to the spine.
+
+Top
+~~~
+
+Counted as blocks, the eight shards take 8 x 13,300 = 106,400 um2, and the
+top's own cells about 2,600 um2 more (estimate). At 52% that needs a core of
+about 209,600 um2 beside the 900 um2 keep-out. A 2:1 rectangle of that area is
+about 648 x 324 um.
+
+The shards stand in two rows of four with 12 um channels between columns. The
+two rows take 218 um of the height, which leaves about 94 um for the spine
+between them and about 6 um between each row and the die edge. The four columns
+and three channels take 524 um of the width, which leaves about 60 um for each
+of the west and east ends.
+
+The keep-out for the process and voltage monitor is 30 x 30 um. Its west edge
+lies at a fifth of the die width (about 130 um), and it is centred on the
+spine, beside shard column 0. It takes no cells and no signal wires, and only
+M8 and M9 straps cross it. That leaves corridors of about 32 um above and below
+it. The four lane request buses (about 530 wires) and the verdict and telemetry
+returns of column 0 (about 160 more) pass it there, about 350 wires in each
+corridor. That is about 30% of the M4 and M6 tracks in a corridor (about 670
+and 500).
+
+The lane inputs, queues, hash units and arbiters sit west of the keep-out. The
+lane request buses run east along the spine with a drop-off select at each
+column. The verdict returns run east to the return registers in the east part
+of the spine and on to the verdict output registers at the east end. The
+telemetry FIFO and the host-domain logic sit in the north part of the east end,
+close to both the base pins (north edge, above the east end) and the ECO pins
+(east edge, north of the verdicts).
+
+The longest spine transits are from the arbiters to column 3 and from column 0
+back to the return registers. The second runs from column 0's pins, about 123
+um from the west edge, along about 520 um of spine, with about 47 um between a
+shard's pins and the spine's centre line, about 565 um in all. Each is
+estimated at about 0.77 ns with flops, uncertainty and OCV, which leaves about
+0.48 ns of the 1.25 ns period. This must hold without an added stage, because
+the latency limit leaves none to reach around the keep-out.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - base
+     - after the ECO
+   * - west
+     - ``ingL_valid``, ``ingL_ready``, ``ingL_desc``, ``core_clk``,
+       ``core_rst_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - unchanged
+   * - east
+     - ``vrdL_valid``, ``vrdL_verdict``, at the spine
+     - verdicts unchanged, telemetry north of them
+   * - north
+     - ``tlm_valid``, ``tlm_ready``, ``tlm_data``, ``host_clk``,
+       ``host_rst_n``, above the east end
+     - ``host_clk`` and ``host_rst_n`` only
+
+Power grid
+~~~~~~~~~~
+
+The shard grid has M1 rails, M5 vertical straps that also reach the macros' M4
+supply bars, and M6 horizontal straps, which are its supply pins. The top grid
+has M9 vertical and M8 horizontal straps fed from a regular bump pattern at
+most 40 um apart on each rail, given to the IR analysis as ``power.sources``.
+M7 vertical straps join M8 to the shards' M6 straps and to the top's rails, and
+they stop short of the keep-out.
+
+Because the drops of the two levels add, the requirement's 3% is shared out as
+0.5% in the shard and 2.5% at the top. The larger share is at the top because
+its M8 and M9 mesh carries the current of all eight shards, including the 80
+SRAMs at 4 mW each (320 mW), while the shard grid carries only its cells and
+ten macros.
+
+Budgets and timing
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - base
+     - after the ECO
+   * - ``ingL_desc``, ``ingL_valid`` input delay
+     - 450 ps
+     - 600 ps
+   * - ``vrdL_*``, ``ingL_ready`` output delay
+     - 500 ps
+     - 680 ps
+   * - ``tlm_*`` input and output delay (``host_clk``)
+     - 900 ps
+     - 900 ps
+   * - every port in ``shift`` (10 ns)
+     - 4.0 ns
+     - 4.0 ns
+
+``ingL_ready`` is held to the verdict output budget, because the packet buffer
+receives it. Every lane input, ready output and verdict output is registered
+next to its pin behind one port buffer. Budgets count from the mean clock
+arrival at the port registers. An input then has 1,250 - 450 - 35 = 765 ps in
+the base and 615 ps after the ECO for the buffer, the wire and setup, and an
+output has 715 ps and 535 ps for clock to output, the buffer and the wire. A
+ready formed from the lane's valid would need 600 + 680 + 35 = 1,315 ps after
+the ECO, more than the period, which is why it is registered.
+
+Timing is checked at SS (0.63 V, 100 C), which sets the period, and at FF (0.77
+V), with hold closed at both. Each corner has 5% OCV on cells and nets, 35 ps
+setup and 8 ps hold uncertainty. The SRAMs carry the 10% derate of their
+typical-only views. At most 35% of the cells at each level may be SLVT.
+
+Each spine transit must fit in one cycle with its repeaters and the keep-out
+detour, because the latency limit leaves no stage for it. The shard's port
+budgets are derived from these transits, and a flat timing script checks them
+against the placed top.
+
+The ECO
+-------
+
+The base is built and signed off first. The ECO moves ``tlm_valid``,
+``tlm_ready`` and ``tlm_data[63:0]`` to the east edge, north of the verdict
+pins, and tightens the ingress and verdict budgets to those above. ``host_clk``
+and ``host_rst_n`` stay on the north edge, because the host clock tree is
+frozen.
+
+The frozen design's RTL and scripts stay as they are, and make rebuilds the
+base database from them. The ECO is a script on the routed base database. It
+moves the pins, removes the routes of the affected nets, buffers and reroutes
+them and repairs timing. Any RTL or test change is a patch in ``eco/`` that
+make applies to a copy, and the ECO netlist must be proved equivalent to the
+unchanged RTL. The ECO has a sign-off configuration of its own with the same
+limits, the ECO port budgets and a ``[frozen]`` table for the clock tree, SRAM
+and shard placement, the shard outlines and all other pins.
+
+At most 3% of the top's cells may be added or moved, about 480 of 16,000
+(estimate). A script compares the ECO database with the base and counts each
+instance that is new or whose master, location or orientation has changed.
+Removed instances are not counted. A shard is touched only if one of its port
+paths fails in the ECO's flat timing, and it is then held to 3% of its own
+cells by the same count. The new pin order is published in the integration
+notes.
+
+Verification and sign-off
+-------------------------
+
+The interface specification and a transaction-level SystemVerilog model
+(``model/``) come first. The self-checking top-level testbench is written from
+the specification by someone other than the RTL's author and uses the model as
+its scoreboard. Each run is selected by a plusarg.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - traffic and checks
+   * - ``test=workload``
+     - four lanes on four different shards, sustained, gives the throughput
+       figure and the activity for power
+   * - ``test=contention``
+     - two to four lanes on one shard every cycle, verdicts checked in lane
+       order
+   * - ``test=reset_core``
+     - core reset alone at its minimum length, in mid-traffic, in each cycle of
+       a FIFO transfer and at random points in a cycle with valid high, from a
+       random start state, with an access in the first cycle after it ends
+   * - ``test=reset_host``
+     - the same for the host reset, with configuration descriptors before,
+       during and after the 64-cycle window
+   * - ``test=reset_both``
+     - both resets together and overlapping
+   * - ``test=sketch``
+     - a new flow on one shard every cycle, two flows in one word, a word
+       untouched for more epochs than its age counts, epoch ticks with words
+       in flight
+   * - ``test=displace``
+     - displacement of flows that are sent every cycle, tokens checked and no
+       flow resident twice
+   * - ``test=time``
+     - an idle flow across the timestamp wrap, swapped timestamps on two
+       lanes, arrival skew up to 2,048 cycles against a free-running packet
+       buffer counter
+   * - ``test=backpressure``
+     - ``tlm_ready`` held low under counter reads from several shards of one
+       column, each read answered by a reply or a refused verdict
+   * - ``test=meter``
+     - one flow every cycle with distinct timestamps, and one flow spread over
+       lanes with timestamps out of order
+   * - ``test=config``
+     - each opcode and out-of-range address, writes next to lookups of the
+       same class
+   * - ``test=random``
+     - random traffic, classes and configuration against the model
+
+The testbench prints two figures. ``FIGURE lookups_per_cycle`` is the number of
+verdicts in a fixed window of the workload divided by the window's cycles, and
+becomes the goal ``bench_lookups_per_cycle`` (at least 4.0). ``FIGURE
+latency_cycles`` is the largest number of core cycles from acceptance to
+verdict in a run. Each run whose traffic does not send two lanes to one shard
+prints it, and runs with contention do not. It becomes
+``bench_max_latency_cycles`` (at most 14).
+
+Sign-off is ``signoff run`` on the shard, the top and the ECO configurations.
+Scripts of the project cover the rest: a scan shift simulation through every
+chain, a short four-state simulation (Icarus) in which no control output is
+unknown after reset, flat timing across the hierarchy, the floorplan check
+(utilization, keep-out, pin sides, macro orientation, chains, routing layers),
+the ECO's cell count and the SLVT share. CI runs ``signoff run --only
+lock,design,bench``, the shard flow through global placement, ``signoff run
+--early`` on each level and the floorplan check. ``make signoff`` rebuilds both
+levels from a clean checkout, the ECO included, and runs outside CI. Results
+are recorded in ``runs/`` and the README.
