@@ -1,0 +1,163 @@
+Lightship-FPE design review
+===========================
+
+The plan was reviewed by reading it against the requirements and working
+concrete cases through it step by step. Findings R1 to R12 come from the
+first reading and S1 to S5 from a second reading of the revised plan. The
+last column names the run or check that covers each finding, and its results
+are kept with the runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 32 16
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Lanes 0 and 1 send to one shard in every cycle. Ready is registered and
+       the shard number is known only after the hash, so the losing lane has
+       already accepted two more descriptors and has nowhere to hold them.
+     - serious
+     - A four-entry queue per lane ahead of the arbiters, ready registered
+       from its free count, arbitration on the queue heads.
+     - ``test=contention``
+   * - R2
+     - With the FIFO write pointer at 8 and the read pointer at 5, a core reset
+       alone returns the write pointer to 0. The host can sample a third Gray
+       value, see 27 entries and replay stale records.
+     - serious
+     - Each reset is synchronized into both domains and clears both pointers
+       and their synchronizers. ``tlm_valid`` stays low until both domains are
+       out of reset.
+     - ``test=reset_core``, ``test=reset_host``, ``test=reset_both``
+   * - R3
+     - A new flood flow misses on one shard in every cycle. Each sketch update
+       reads its word before the previous writes land, so the count rises
+       once in four or five packets, and two flows in one word lose
+       increments.
+     - serious
+     - Each sketch row forwards its words in flight, newest first. The select
+       and the saturating increment form a second one-cycle loop.
+     - ``test=sketch``
+   * - R4
+     - Flow V is looked up in every cycle while flow F is moved into its slot.
+       V's lookups match the old tag but take F's forwarded state, so V is
+       charged to F's bucket and F later gets a second entry.
+     - serious
+     - Each move is a pipeline slot whose reads take forwarding of tag and
+       meter word. The stash swap commits in the cycle of the bank write.
+     - ``test=displace``
+   * - R5
+     - A flow idle across the 13-bit timestamp wrap is refilled only for the
+       remainder, and swapped timestamps on two lanes give a negative elapsed
+       time read as a near-full refill. A sketch epoch stamp of w bits takes a
+       word idle for 2^w epochs as current.
+     - serious
+     - Timestamps are extended to a 16-bit time, a negative elapsed time counts
+       as zero, and saturating ages per flow entry and sketch word cover
+       longer idle times.
+     - ``test=time``, ``test=sketch``
+   * - R6
+     - With ``tlm_ready`` low, or four counter reads in each cycle against
+       0.625 replies drained, the fixed-latency pipeline cannot stall and
+       replies are lost.
+     - serious
+     - A reply credit is taken at the arbiter before a configuration
+       descriptor is issued. Without one the descriptor is refused.
+     - ``test=backpressure``
+   * - R7
+     - The first lookups after reset read unwritten SRAM words. They look like
+       resident flows, and verdicts and ``tlm_valid`` are unknown in
+       four-state simulation.
+     - serious
+     - Each shard clears its tag and sketch SRAMs in 128 cycles after a core
+       reset, and no lane is ready until all shards are done.
+     - ``test=reset_core``, four-state simulation script
+   * - R8
+     - Packet A (time 100) of a flow is in its update while packet B (time
+       101) follows. A refill from the SRAM word (last time 40) pays B for
+       60 ticks that A has already used.
+     - serious
+     - The refill is formed outside the meter loop from the forwarded stored
+       time, and the loop only selects. The newest write closes at the meter.
+     - ``test=meter``, placed slack of the loop path
+   * - R9
+     - Counting the shards as blocks, the planned 536 x 286 um die is at
+       (8 x 122 x 109 + 2,600) / (536 x 286) = 71% against the 52% target.
+     - serious
+     - The top core is sized to 52% with the shards as blocks, about
+       648 x 324 um. The keep-out moves to about 130 um and the longest
+       transit grows to about 565 um (about 0.77 ns).
+     - floorplan check script at both levels, placed timing of the spine
+       transits
+   * - R10
+     - ``core_rst_n`` falls 0.3 ns into a cycle with valid and ready high. The
+       next edge both clears the logic and completes the transfer, so a port
+       accepts while the logic behind it is in reset.
+     - moderate
+     - Each registered ready, and ``tlm_valid`` for the host reset, is ANDed
+       next to its pin with the asynchronously asserted synchronizer output.
+     - ``test=reset_core``
+   * - R11
+     - The ECO moved ``host_clk`` with the telemetry pins by over 100 um,
+       which changes the insertion delay of the frozen host clock tree.
+     - moderate
+     - The ECO moves only ``tlm_valid``, ``tlm_ready`` and ``tlm_data``.
+     - frozen clock-tree check of the ECO
+   * - R12
+     - The IR split gave the margin to the shard, whose own drop is small,
+       while the top mesh carries all eight shards and 320 mW of SRAM power
+       from bumps 50 um apart.
+     - moderate
+     - The shard gets 0.5% and the top 2.5%, and the bumps are at most 40 um
+       apart on each rail.
+     - ir check at both levels
+   * - S1
+     - A flow has stored time 1000, and B (time 900) is followed a cycle later
+       by C (time 1010) from another lane. C's refill needs B's stored time
+       before it is resolved, and B's timestamp in its place pays C for 110
+       ticks instead of 10.
+     - serious
+     - The stored-time loop at stage 7 resolves the newest stored time ahead of
+       the refill product at stage 8. Latency becomes 13 cycles.
+     - ``test=meter``
+   * - S2
+     - Counter reads to shards 0 and 4 in one cycle meet at the single merge
+       stage of column 0. With ``tlm_ready`` low a waiting flow record then
+       blocks later replies, which are overwritten after their verdicts said
+       executed.
+     - serious
+     - A four-entry reply queue per shard, separate reply and record channels
+       in the merge chain, and flow records limited to 12 of the 16 FIFO
+       entries.
+     - ``test=backpressure``
+   * - S3
+     - After a core reset alone the top's time counter has an arbitrary offset
+       from the packet buffer's. Near half the 13-bit range, two packets of a
+       flow one tick apart extend 8,193 ticks apart and refill the bucket.
+     - serious
+     - The counter is loaded from the first policed descriptor after reset and
+       each timestamp is extended to the nearest value. The tick and the
+       2,048-cycle skew bound are specified.
+     - ``test=time``
+   * - S4
+     - A missing flow's counter is 1000 at an epoch tick. The write already in
+       flight carries the unhalved count and clears the age, so the word
+       skips its halving at each epoch until it saturates.
+     - serious
+     - Each word in flight carries its epoch, a forwarded word is halved for
+       the ticks since then, and the write-back stores the age still owed.
+     - ``test=sketch``
+   * - S5
+     - A configuration read takes a credit and a short host reset follows,
+       while its reply is still in the pipeline. Restoring all credits at the
+       reset leaves one reply more than the reserved entries, and not
+       restoring them leaks credits until every configuration is refused.
+     - serious
+     - For 64 core cycles after the host reset as seen in the core domain,
+       configuration descriptors are refused and arriving replies discarded.
+       All credits are then restored.
+     - ``test=reset_host``
