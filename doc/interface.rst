@@ -181,12 +181,12 @@ Ports
      - in
      - 1
      -
-     - scan shift enable
+     - scan shift enable, also opens every clock gate
    * - ``test_mode``
      - in
      - 1
      -
-     - test mode: reset synchronizers bypassed, clock gates open
+     - test mode: reset synchronizers bypassed
    * - ``scan_in``
      - in
      - 40
