@@ -79,6 +79,30 @@ package fpe_pkg;
   localparam logic [3:0] OP_READ_PARAM = 4'd4;
   localparam logic [3:0] OP_READ_COUNTER = 4'd5;
 
+  // policy entry
+  localparam int POLICY_W = 57;
+  localparam int POLICY_RATE_LSB = 0;
+  localparam int POLICY_BURST_LSB = 12;
+  localparam int POLICY_YELLOW_LSB = 32;
+  localparam int POLICY_EXCEED_LSB = 52;
+  localparam int POLICY_MISS_LSB = 54;
+  localparam int POLICY_INSERT_BIT = 56;
+
+  // shard parameters and counters
+  localparam int PARAM_THRESHOLD = 0;
+  localparam int PARAM_EPOCH_CYCLES = 1;
+  localparam int THRESHOLD_W = 16;
+  localparam int EPOCH_CYCLES_W = 24;
+  localparam int EPOCH_CYCLES_MIN = 16;
+  localparam int SHARD_COUNTERS = 9;
+  localparam int COUNTER_W = 32;
+
+  // sketch words
+  localparam int SKETCH_ROWS = 2;
+  localparam int SKETCH_COUNTER_W = 16;
+  localparam int SKETCH_WORD_INDEX_W = 6;
+  localparam int SKETCH_AGE_W = 4;
+
   localparam int REPLY_CREDITS = 4;
   localparam int TLM_FIFO_DEPTH = 16;
   localparam int TLM_RECORD_SLOTS = TLM_FIFO_DEPTH - REPLY_CREDITS;
