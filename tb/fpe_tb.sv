@@ -1,0 +1,1491 @@
+`timescale 1ns/1ps
+
+module fpe_tb;
+
+  import fpe_pkg::*;
+  import fpe_model::*;
+
+  // clocks and resets
+  real core_period = 1.25;
+  real host_period = 2.0;
+  real host_stretch = 1.0;
+  logic core_clk = 1'b0;
+  logic host_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic host_rst_n = 1'b0;
+
+  logic [LANES-1:0] ing_valid = '0;
+  logic [LANES-1:0] ing_ready;
+  logic [135:0] ing_desc [LANES];
+  logic [LANES-1:0] vrd_valid;
+  logic [11:0] vrd_verdict [LANES];
+  logic tlm_valid;
+  logic tlm_ready = 1'b0;
+  logic [63:0] tlm_data;
+  logic [39:0] scan_out;
+
+  fpe_top dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .host_clk(host_clk),
+    .host_rst_n(host_rst_n),
+    .ing0_valid(ing_valid[0]),
+    .ing0_ready(ing_ready[0]),
+    .ing0_desc(ing_desc[0]),
+    .ing1_valid(ing_valid[1]),
+    .ing1_ready(ing_ready[1]),
+    .ing1_desc(ing_desc[1]),
+    .ing2_valid(ing_valid[2]),
+    .ing2_ready(ing_ready[2]),
+    .ing2_desc(ing_desc[2]),
+    .ing3_valid(ing_valid[3]),
+    .ing3_ready(ing_ready[3]),
+    .ing3_desc(ing_desc[3]),
+    .vrd0_valid(vrd_valid[0]),
+    .vrd0_verdict(vrd_verdict[0]),
+    .vrd1_valid(vrd_valid[1]),
+    .vrd1_verdict(vrd_verdict[1]),
+    .vrd2_valid(vrd_valid[2]),
+    .vrd2_verdict(vrd_verdict[2]),
+    .vrd3_valid(vrd_valid[3]),
+    .vrd3_verdict(vrd_verdict[3]),
+    .tlm_valid(tlm_valid),
+    .tlm_ready(tlm_ready),
+    .tlm_data(tlm_data),
+    .scan_en(1'b0),
+    .test_mode(1'b0),
+    .scan_in(40'd0),
+    .scan_out(scan_out)
+  );
+
+  engine_model model;
+  string test_name = "workload";
+  int seed = 1;
+  longint edge_count;
+  longint host_edges;
+  longint watchdog_edges = 200000;
+  longint pbuf_offset;
+
+  // stimulus queues, one per lane
+  typedef struct {
+    bit idle;
+    int cycles;
+    logic [135:0] desc;
+    int age;
+  } stim_t;
+
+  stim_t stim [LANES][$];
+  int idle_left [LANES];
+  bit holding [LANES];
+  int tlm_mode = 1;
+  int tlm_ready_percent = 100;
+  int next_id;
+  logic [135:0] pending_configs[$];
+
+  // reset state seen by the monitors
+  bit core_down = 1'b1;
+  bit clearing;
+  longint core_release_edge;
+  longint core_assert_host_edge;
+  bit host_down = 1'b1;
+  longint reset_host_edge;
+  int stalls [LANES];
+
+  function automatic int pick(input int low, input int high);
+    return low + int'($urandom % (high - low + 1));
+  endfunction
+
+  function automatic key_t random_key();
+    logic [127:0] raw;
+    raw = {$urandom, $urandom, $urandom, $urandom};
+    return raw[KEY_W-1:0];
+  endfunction
+
+  function automatic key_t key_on_shard(input int shard);
+    return key_for_hash(random_key(), hash_t'(shard), hash_t'(7));
+  endfunction
+
+  function automatic int shard_of(input key_t key);
+    return int'(hash_shard(key_hash(key)));
+  endfunction
+
+  function automatic tag_t tag_of(input key_t key);
+    return hash_tag(key_hash(key));
+  endfunction
+
+  function automatic residency_t status_of(input key_t key);
+    int sh;
+    tag_t tag;
+    sh = shard_of(key);
+    tag = tag_of(key);
+    if (!model.shards[sh].flows.exists(tag)) return ABSENT;
+    return model.shards[sh].flows[tag].status;
+  endfunction
+
+  // the flow's meter state when the model knows it exactly
+  function automatic bit meter_of(input key_t key, output meter_t meter);
+    int sh;
+    tag_t tag;
+    sh = shard_of(key);
+    tag = tag_of(key);
+    meter = '0;
+    if (!model.shards[sh].flows.exists(tag)) return 0;
+    if (model.shards[sh].flows[tag].status != RESIDENT || model.shards[sh].flows[tag].states.size() != 1) return 0;
+    meter = model.shards[sh].flows[tag].states[0].meter;
+    return 1;
+  endfunction
+
+  function automatic policy_t make_policy(input int rate, input int burst, input int yellow, input int exceed,
+                                          input int miss, input bit insert);
+    policy_t p;
+    p.rate = 12'(rate);
+    p.burst = 20'(burst);
+    p.yellow = 20'(yellow);
+    p.exceed_action = 2'(exceed);
+    p.miss_action = 2'(miss);
+    p.insert_enable = insert;
+    return p;
+  endfunction
+
+  function automatic logic [12:0] stamp(input int age);
+    return 13'(edge_count + pbuf_offset - longint'(age));
+  endfunction
+
+  // extended time the engine will give a stamp accepted at the next at
+  function automatic logic [15:0] time_of(input logic [12:0] ts);
+    if (!model.time_loaded) return {3'b000, ts};
+    return extend_time(model.time_value + 16'(edge_count + 1 - model.time_edge), ts);
+  endfunction
+
+  int class_of[key_t];
+
+  // bytes that conform after the refill at t, plus one when above is set
+  function automatic int probe_length(input key_t key, input logic [15:0] t, input bit above);
+    meter_t m;
+    policy_t p;
+    logic [15:0] last;
+    logic [27:0] refilled;
+    int sh;
+    int cls;
+    if (!meter_of(key, m)) begin
+      fail($sformatf("probe of flow %012h whose state is not known exactly", tag_of(key)));
+      return 64;
+    end
+    sh = shard_of(key);
+    cls = class_of[key];
+    p = decode_policy(model.shards[sh].policy[class_slot(5'(cls))]);
+    refilled = meter_refill(m, t, p, 1'b0, last);
+    return int'(refilled >> 8) + (above ? 1 : 0);
+  endfunction
+
+  // stimulus helpers
+  task automatic push_desc(input int lane, input logic [135:0] desc, input int age);
+    stim_t item;
+    item.idle = 0;
+    item.cycles = 0;
+    item.desc = desc;
+    item.age = age;
+    stim[lane].push_back(item);
+  endtask
+
+  task automatic push_idle(input int lane, input int cycles);
+    stim_t item;
+    if (cycles <= 0) return;
+    item.idle = 1;
+    item.cycles = cycles;
+    item.desc = '0;
+    item.age = -1;
+    stim[lane].push_back(item);
+  endtask
+
+  task automatic push_lookup(input int lane, input key_t key, input int length, input int cls, input int age);
+    push_desc(lane, make_policed(key, 14'(length), 5'(cls), 13'd0), age);
+  endtask
+
+  task automatic push_stamped(input int lane, input key_t key, input int length, input int cls, input logic [12:0] ts);
+    push_desc(lane, make_policed(key, 14'(length), 5'(cls), ts), -1);
+  endtask
+
+  task automatic queue_config(input int shard, input logic [3:0] opcode, input logic [15:0] address,
+                              input logic [63:0] data);
+    pending_configs.push_back(make_config(shard, opcode, address, 16'(next_id), data));
+    next_id++;
+  endtask
+
+  task automatic set_policy(input int shard, input int cls, input policy_t p);
+    queue_config(shard, OP_WRITE_POLICY, 16'(cls), encode_policy(p));
+  endtask
+
+  // lane k mod 4 carries shards k and k + 4, so batches never contend
+  task automatic flush_configs();
+    logic [135:0] desc;
+    while (pending_configs.size() > 0) begin
+      for (int i = 0; i < REPLY_CREDITS && pending_configs.size() > 0; i++) begin
+        desc = pending_configs.pop_front();
+        push_desc(int'(desc[DESC_PROTO_LSB +: 3]) % LANES, desc, -1);
+      end
+      wait_quiet();
+    end
+  endtask
+
+  task automatic wait_cycles(input int cycles);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  function automatic bit lanes_sent(input bit [3:0] mask);
+    for (int l = 0; l < LANES; l++) begin
+      if (mask[l] && (stim[l].size() > 0 || holding[l] || idle_left[l] > 0)) return 0;
+    end
+    return 1;
+  endfunction
+
+  function automatic bit lanes_done(input bit [3:0] mask);
+    if (!lanes_sent(mask)) return 0;
+    for (int l = 0; l < LANES; l++) if (mask[l] && model.lane_busy(l)) return 0;
+    return 1;
+  endfunction
+
+  task automatic wait_lanes(input bit [3:0] mask);
+    while (!lanes_done(mask)) @(posedge core_clk);
+    wait_cycles(2);
+  endtask
+
+  task automatic wait_idle();
+    wait_lanes(4'hF);
+  endtask
+
+  // everything answered, every reply taken and every credit back
+  task automatic wait_quiet_lanes(input bit [3:0] mask);
+    int saved;
+    saved = tlm_mode;
+    tlm_mode = 1;
+    wait_lanes(mask);
+    while (model.outstanding_replies() > 0 || model.early_words.size() > 0) @(posedge core_clk);
+    wait_cycles(CREDIT_RETURN_MAX + 8);
+    tlm_mode = saved;
+  endtask
+
+  task automatic wait_quiet();
+    wait_quiet_lanes(4'hF);
+  endtask
+
+  task automatic wait_edge(input longint at);
+    while (edge_count < at) @(posedge core_clk);
+    #(core_period * 0.25);
+  endtask
+
+  task automatic read_counters(input int shard);
+    for (int a = 0; a <= 8; a++) queue_config(shard, OP_READ_COUNTER, 16'(a), 64'd0);
+  endtask
+
+  // sends each flow until it hits, from a warm-up with idle gaps
+  task automatic make_resident(input key_t keys[$], input int classes[$], input int threshold);
+    int lane;
+    int missing;
+    foreach (keys[i]) class_of[keys[i]] = classes[i];
+    for (int round = 0; round < threshold; round++) begin
+      foreach (keys[i]) begin
+        lane = shard_of(keys[i]) % LANES;
+        push_lookup(lane, keys[i], 64, classes[i], pick(0, 200));
+        push_idle(lane, 3);
+      end
+    end
+    for (int attempt = 0; attempt < 4; attempt++) begin
+      wait_idle();
+      wait_cycles(40);
+      missing = 0;
+      foreach (keys[i]) begin
+        if (status_of(keys[i]) != RESIDENT) begin
+          lane = shard_of(keys[i]) % LANES;
+          push_lookup(lane, keys[i], 64, classes[i], pick(0, 200));
+          push_idle(lane, 3);
+          missing++;
+        end
+      end
+      if (missing == 0) break;
+    end
+    wait_idle();
+    foreach (keys[i]) begin
+      if (status_of(keys[i]) != RESIDENT)
+        fail($sformatf("flow %012h on shard %0d was not inserted after its warm-up", tag_of(keys[i]), shard_of(keys[i])));
+    end
+  endtask
+
+  // core monitor, then the lane drivers
+  always @(posedge core_clk) begin
+    logic [11:0] sampled [4];
+    edge_count++;
+    for (int l = 0; l < LANES; l++) sampled[l] = vrd_verdict[l];
+    model.edge_step(edge_count, vrd_valid, sampled);
+
+    for (int l = 0; l < LANES; l++) begin
+      if (ing_valid[l] && !ing_ready[l]) stalls[l]++;
+      if (core_down) begin
+        if (ing_ready[l]) fail($sformatf("lane %0d ready during core reset at edge %0d", l, edge_count));
+      end else if (clearing) begin
+        if (ing_ready[l] && edge_count < core_release_edge + CLEAR_CYCLES)
+          fail($sformatf("lane %0d ready %0d cycles after core reset release, before the clear", l,
+                         edge_count - core_release_edge));
+      end else if (!ing_ready[l] && model.lane_blocked[l] < edge_count - 8) begin
+        fail($sformatf("lane %0d ready low at edge %0d with no contention on the lane", l, edge_count));
+      end
+    end
+    if (clearing && !core_down) begin
+      if (ing_ready != '0) begin
+        if (ing_ready != '1) fail($sformatf("lanes leave the clear at different edges (ready %b)", ing_ready));
+        clearing = 0;
+        model.clear_done(edge_count);
+      end else if (edge_count > core_release_edge + CLEAR_CYCLES + 12) begin
+        fail($sformatf("ready still low %0d cycles after core reset release", edge_count - core_release_edge));
+        clearing = 0;
+        model.clear_done(edge_count);
+      end
+    end
+
+    for (int l = 0; l < LANES; l++) begin
+      if (ing_valid[l] && ing_ready[l]) model.accept(l, ing_desc[l], edge_count);
+    end
+
+    if (edge_count > watchdog_edges) begin
+      $display("MISMATCH watchdog: run still going at edge %0d", edge_count);
+      $display("BENCH FAIL");
+      $finish;
+    end
+    if (mismatches >= 50) begin
+      $display("BENCH FAIL: %0d mismatches, run stopped", mismatches);
+      $finish;
+    end
+
+    drive_lanes();
+  end
+
+  task automatic drive_lanes();
+    stim_t item;
+    logic [135:0] desc;
+    for (int l = 0; l < LANES; l++) begin
+      if (holding[l] && ing_valid[l] && ing_ready[l]) holding[l] = 0;
+      if (!holding[l]) begin
+        if (idle_left[l] > 0) begin
+          idle_left[l]--;
+          ing_valid[l] <= 1'b0;
+        end else if (stim[l].size() > 0) begin
+          item = stim[l].pop_front();
+          if (item.idle) begin
+            idle_left[l] = item.cycles - 1;
+            ing_valid[l] <= 1'b0;
+          end else begin
+            desc = item.desc;
+            if (item.age >= 0) desc[DESC_TS_LSB +: TS_W] = stamp(item.age);
+            ing_desc[l] <= desc;
+            ing_valid[l] <= 1'b1;
+            holding[l] = 1;
+          end
+        end else begin
+          ing_valid[l] <= 1'b0;
+        end
+      end
+    end
+  endtask
+
+  // host monitor, then the tlm_ready driver
+  bit last_valid;
+  bit last_taken;
+  logic [63:0] last_data;
+  longint last_reset_host_edge = -1;
+
+  always @(posedge host_clk) begin
+    host_edges++;
+    if (!host_rst_n) begin
+      if (tlm_valid) fail($sformatf("tlm_valid high during host reset at host edge %0d", host_edges));
+    end else if (core_down && host_edges > core_assert_host_edge + 3) begin
+      if (tlm_valid) fail($sformatf("tlm_valid high %0d host cycles into a core reset", host_edges - core_assert_host_edge));
+    end
+    if (host_rst_n && last_valid && !last_taken && last_reset_host_edge < host_edges - 1 && !core_down) begin
+      if (!tlm_valid || tlm_data != last_data)
+        fail($sformatf("telemetry word %016h withdrawn or changed before it was taken", last_data));
+    end
+    if (host_rst_n && tlm_valid && tlm_ready) model.telemetry(tlm_data, edge_count);
+    last_valid = host_rst_n && tlm_valid;
+    last_taken = tlm_ready;
+    last_data = tlm_data;
+    case (tlm_mode)
+      0: tlm_ready <= 1'b0;
+      1: tlm_ready <= 1'b1;
+      default: tlm_ready <= pick(1, 100) <= tlm_ready_percent;
+    endcase
+  end
+
+  // resets
+  task automatic assert_core_reset();
+    core_rst_n = 1'b0;
+    core_down = 1;
+    clearing = 0;
+    core_assert_host_edge = host_edges;
+    last_reset_host_edge = host_edges + 4;
+    model.core_reset(edge_count);
+  endtask
+
+  task automatic release_core_reset();
+    core_rst_n = 1'b1;
+    core_down = 0;
+    clearing = 1;
+    core_release_edge = edge_count;
+    model.core_release(edge_count);
+  endtask
+
+  task automatic assert_host_reset();
+    host_rst_n = 1'b0;
+    host_down = 1;
+    model.host_reset(edge_count);
+    last_reset_host_edge = host_edges + 1;
+    #0.001;
+    if (tlm_valid) fail("tlm_valid did not fall as the host reset was asserted");
+  endtask
+
+  task automatic release_host_reset();
+    host_rst_n = 1'b1;
+    host_down = 0;
+    model.host_release(edge_count);
+    last_reset_host_edge = host_edges + 1;
+  endtask
+
+  // core reset at a fraction of a cycle after the next at, for a whole number of cycles
+  task automatic pulse_core_reset(input real fraction, input int cycles);
+    @(posedge core_clk);
+    #(fraction * core_period);
+    assert_core_reset();
+    #(cycles * core_period);
+    release_core_reset();
+  endtask
+
+  task automatic pulse_host_reset(input int cycles);
+    assert_host_reset();
+    #(cycles * host_period);
+    release_host_reset();
+  endtask
+
+  task automatic wait_clear();
+    while (clearing || core_down) @(posedge core_clk);
+  endtask
+
+  task automatic power_on();
+    model = new();
+    model.host_reset(0);
+    fork
+      begin
+        #(host_period * 6.3);
+        release_host_reset();
+      end
+      begin
+        #(core_period * 16.4);
+        release_core_reset();
+      end
+    join
+    wait_clear();
+    model.host_reset_seen = 0;
+    wait_cycles(8);
+  endtask
+
+  // known answers, worked by hand from the specification's generator and meter rules
+  task automatic self_check();
+    meter_t m;
+    policy_t p;
+    logic [15:0] last;
+    logic [27:0] refilled;
+    hash_t h;
+    h = key_hash(104'h0123456789abcdef0123456789);
+    if (h != 74'h1f63c91fdf99522bab4) fail($sformatf("model hash %019h of the reference key", h));
+    if (way_index(hash_base(h), hash_tag(h), 1) != 7'd126 || way_index(hash_base(h), hash_tag(h), 2) != 7'd93 ||
+        way_index(hash_base(h), hash_tag(h), 3) != 7'd6)
+      fail("model way indices of the reference key");
+    if ((key_hash(key_for_hash(random_key(), 74'h2_0000_0000_0000_0005, 74'h3_0000_0000_0000_00FF)) &
+         74'h3_0000_0000_0000_00FF) != 74'h2_0000_0000_0000_0005)
+      fail("model key solver");
+    m = '0;
+    m.rate = 12'd2048;
+    m.last = 16'd1000;
+    p = make_policy(2048, 4000, 0, 0, 0, 0);
+    refilled = meter_refill(m, 16'd900, p, 1'b0, last);
+    if (refilled != 0 || last != 16'd1000) fail("model refill with a negative elapsed time");
+    refilled = meter_refill(m, 16'd1010, p, 1'b0, last);
+    if (refilled != 28'd20480 || last != 16'd1010) fail("model refill over 10 ticks");
+    if (extend_time(16'h1FF0, 13'h0010) != 16'h2010 || extend_time(16'h2010, 13'h1FF0) != 16'h1FF0)
+      fail("model time extension across the 13-bit wrap");
+  endtask
+
+  task automatic finish_run();
+    int replies;
+    replies = model.replies_taken;
+    tlm_mode = 1;
+    wait_quiet();
+    for (int s = 0; s < SHARDS; s++) read_counters(s);
+    flush_configs();
+    model.finish(edge_count);
+    model.check_record_counters();
+    $display("run %s: %0d cycles, %0d verdicts, %0d replies, %0d flow records, %0d descriptors lost in core resets",
+             test_name, edge_count, model.verdicts, model.replies_taken, model.records_taken, model.lost_in_reset);
+    if (mismatches == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d mismatches", mismatches);
+    $finish;
+  endtask
+
+  key_t pool [SHARDS][$];
+  int heavy_phases;
+
+  task automatic push_config(input int lane, input int shard, input logic [3:0] opcode, input logic [15:0] address,
+                             input logic [63:0] data);
+    push_desc(lane, make_config(shard, opcode, address, 16'(next_id), data), -1);
+    next_id++;
+  endtask
+
+  function automatic real fraction();
+    return 0.05 + 0.9 * real'($urandom % 1000) / 1000.0;
+  endfunction
+
+  function automatic int records_of(input int shard, input logic [3:0] kind);
+    int n;
+    n = 0;
+    foreach (model.shards[shard].record_log[i]) if (model.shards[shard].record_log[i][63:60] == kind) n++;
+    return n;
+  endfunction
+
+  // flows whose four slots coincide: same shard, base index and tag fold
+  task automatic slot_mates(input int shard, input int count, output key_t keys[$]);
+    logic [6:0] base;
+    logic [6:0] fold;
+    logic [63:0] raw;
+    tag_t tag;
+    hash_t wanted;
+    base = 7'($urandom);
+    fold = 7'($urandom);
+    keys.delete();
+    for (int i = 0; i < count; i++) begin
+      raw = {$urandom, $urandom};
+      tag = raw[47:0];
+      tag[6:0] = tag[6:0] ^ fold7(tag) ^ fold;
+      wanted = {16'($urandom), tag, base, 3'(shard)};
+      keys.push_back(key_for_hash(random_key(), wanted, (74'd1 << 58) - 1));
+    end
+  endtask
+
+  task automatic test_workload();
+    key_t keys[$];
+    int classes[$];
+    key_t key;
+    int sh;
+    int cls;
+    int roll;
+    longint start;
+    int counted;
+
+    for (int s = 0; s < SHARDS; s++) begin
+      queue_config(s, OP_WRITE_PARAM, 16'd0, 64'd2);
+      set_policy(s, 1, make_policy(4095, 6000, 1500, 0, 0, 1));
+      set_policy(s, 2, make_policy(2048, 3000, 800, 1, 1, 1));
+      set_policy(s, 3, make_policy(1024, 12000, 2000, 2, 0, 1));
+      set_policy(s, 5, make_policy(0, 0, 0, 0, 2, 0));
+    end
+    flush_configs();
+
+    for (int s = 0; s < SHARDS; s++) begin
+      for (int i = 0; i < 6; i++) begin
+        key = key_on_shard(s);
+        pool[s].push_back(key);
+        keys.push_back(key);
+        classes.push_back(1 + i % 3);
+      end
+    end
+    make_resident(keys, classes, 2);
+
+    // sustained phase: lane l sends to shard (2l + c) mod 8, so no two lanes meet
+    for (int c = 0; c < 1200; c++) begin
+      for (int l = 0; l < LANES; l++) begin
+        sh = (2 * l + c) % SHARDS;
+        roll = pick(1, 100);
+        if (roll <= 75) begin
+          key = pool[sh][pick(0, 5)];
+          cls = class_of[key];
+        end else begin
+          key = key_on_shard(sh);
+          cls = roll <= 90 ? 5 : 1;
+        end
+        push_lookup(l, key, pick(64, 512), cls, pick(0, 300));
+      end
+    end
+    start = edge_count;
+    wait_edge(start + 100);
+    counted = model.verdicts;
+    wait_edge(start + 1100);
+    counted = model.verdicts - counted;
+    wait_idle();
+    $display("FIGURE lookups_per_cycle %0.2f", real'(counted) / 1000.0);
+    $display("FIGURE latency_cycles %0d", model.max_latency);
+  endtask
+
+  // targets[l] is lane l's shard; a negative entry picks shard 2 or 3 in each cycle
+  task automatic contend(input int t0, input int t1, input int t2, input int t3, input int cycles,
+                         input bit one_flow, input bit must_stall);
+    int targets[4];
+    int prior[4];
+    int sh;
+    key_t key;
+    targets = '{t0, t1, t2, t3};
+    for (int c = 0; c < cycles; c++) begin
+      for (int l = 0; l < LANES; l++) begin
+        sh = targets[l] < 0 ? pick(2, 3) : targets[l];
+        if (one_flow) key = pool[sh][0];
+        else if (pool[sh].size() > 0 && pick(1, 100) <= 80) key = pool[sh][pick(0, pool[sh].size() - 1)];
+        else key = key_on_shard(sh);
+        push_lookup(l, key, pick(40, 400), 1, pick(0, 300));
+      end
+    end
+    for (int l = 0; l < LANES; l++) prior[l] = stalls[l];
+    wait_idle();
+    $display("contention %0d %0d %0d %0d: stalled edges per lane %0d %0d %0d %0d", t0, t1, t2, t3,
+             stalls[0] - prior[0], stalls[1] - prior[1], stalls[2] - prior[2], stalls[3] - prior[3]);
+    if (must_stall) begin
+      for (int l = 0; l < LANES; l++) begin
+        if (stalls[l] == prior[l])
+          fail($sformatf("lane %0d never lost ready while four lanes sent to one shard in every cycle", l));
+      end
+    end
+  endtask
+
+  task automatic test_contention();
+    key_t keys[$];
+    int classes[$];
+    key_t key;
+    for (int s = 0; s < SHARDS; s++) begin
+      queue_config(s, OP_WRITE_PARAM, 16'd0, 64'd2);
+      set_policy(s, 1, make_policy(1024, 4000, 1000, 1, 0, 1));
+    end
+    flush_configs();
+    foreach (pool[s]) pool[s].delete();
+    for (int i = 0; i < 4; i++) begin
+      foreach (pool[s]) begin
+        if (s == 2 || s == 3 || s == 5) begin
+          key = key_on_shard(s);
+          pool[s].push_back(key);
+          keys.push_back(key);
+          classes.push_back(1);
+        end
+      end
+    end
+    make_resident(keys, classes, 2);
+
+    contend(3, 3, 6, 7, 300, 0, 0);
+    contend(5, 5, 5, 0, 300, 0, 0);
+    contend(2, 2, 2, 2, 300, 0, 1);
+    contend(-1, -1, -1, -1, 300, 0, 0);
+    contend(2, 2, 2, 2, 100, 1, 0);
+    contend(3, 6, 3, 6, 200, 1, 0);
+  endtask
+
+  task automatic test_reset_core();
+    key_t keys[$];
+    int classes[$];
+    key_t flood;
+    for (int round = 0; round < 3; round++) begin
+      // state that the clear must remove: resident flows and a sketch one below the threshold
+      queue_config(1, OP_WRITE_PARAM, 16'd0, 64'd2);
+      set_policy(1, 1, make_policy(512, 3000, 500, 0, 0, 1));
+      flush_configs();
+      keys.delete();
+      classes.delete();
+      for (int i = 0; i < 4; i++) begin
+        keys.push_back(key_on_shard(1));
+        classes.push_back(1);
+      end
+      make_resident(keys, classes, 2);
+      flood = key_on_shard(2);
+      for (int i = 0; i < 63; i++) push_lookup(2, flood, 64, 0, 10);
+      wait_idle();
+
+      // replies left in the telemetry FIFO
+      tlm_mode = 0;
+      for (int i = 0; i < 3; i++) push_config(3, 3, OP_READ_COUNTER, 16'(i), 64'd0);
+      wait_lanes(4'b1000);
+
+      // traffic on every lane, valid held high through the reset
+      for (int l = 0; l < LANES; l++) begin
+        for (int c = 0; c < 300; c++) push_lookup(l, key_on_shard(pick(0, 7)), pick(64, 1500), pick(0, 2), pick(0, 500));
+      end
+      wait_cycles(pick(20, 60));
+      pulse_core_reset(fraction(), 8);
+
+      // the first lookups after the clear must read cleared memories
+      for (int l = 0; l < LANES; l++) begin
+        stim[l].delete();
+        idle_left[l] = 0;
+      end
+      foreach (keys[i]) push_lookup(1, keys[i], 64, 1, 5);
+      push_lookup(2, flood, 64, 0, 5);
+      for (int c = 0; c < 100; c++) begin
+        push_lookup(0, key_on_shard(pick(0, 7)), pick(64, 1500), 0, pick(0, 500));
+        push_lookup(3, key_on_shard(pick(0, 7)), pick(64, 1500), 0, pick(0, 500));
+      end
+      wait_clear();
+      wait_idle();
+
+      // the host side works after the reset
+      tlm_mode = 1;
+      queue_config(5, OP_READ_COUNTER, 16'd0, 64'd0);
+      queue_config(1, OP_READ_COUNTER, 16'd1, 64'd0);
+      queue_config(2, OP_READ_PARAM, 16'd0, 64'd0);
+      flush_configs();
+    end
+  endtask
+
+  task automatic background(input int cycles);
+    for (int c = 0; c < cycles; c++) begin
+      for (int l = 2; l < LANES; l++) begin
+        if (pick(0, 1)) push_lookup(l, key_on_shard(l + 4 * pick(0, 1)), pick(64, 1500), 0, pick(0, 500));
+        else push_idle(l, 1);
+      end
+    end
+  endtask
+
+  task automatic test_reset_host();
+    key_t keys[$];
+    int classes[$];
+    int counted;
+    int recorded;
+
+    for (int s = 0; s < SHARDS; s++) begin
+      queue_config(s, OP_WRITE_PARAM, 16'd0, 64'd2);
+      set_policy(s, 1, make_policy(512, 3000, 500, 0, 0, 1));
+    end
+    flush_configs();
+    background(4000);
+
+    // credits held by replies the host never takes
+    tlm_mode = 0;
+    for (int a = 0; a < 5; a++) push_config(0, 0, OP_READ_COUNTER, 16'(a), 64'd0);
+    wait_lanes(4'b0001);
+    wait_cycles(pick(5, 20));
+    #(fraction() * core_period);
+    pulse_host_reset(4);
+    tlm_mode = 1;
+    for (int i = 0; i < 14; i++) begin
+      push_config(0, 0, OP_READ_COUNTER, 16'(i % 9), 64'd0);
+      push_idle(0, 7);
+    end
+    wait_quiet_lanes(4'b0011);
+    for (int i = 0; i < 4; i++) push_config(i % 2, i, OP_READ_PARAM, 16'(i % 2), 64'd0);
+    wait_quiet_lanes(4'b0011);
+
+    // insertions while the host is down: their records are dropped and counted
+    for (int s = 0; s < SHARDS; s++) begin
+      keys.push_back(key_on_shard(s));
+      classes.push_back(1);
+      class_of[keys[s]] = 1;
+      push_lookup(s % 2, keys[s], 64, 1, 20);
+    end
+    wait_lanes(4'b0011);
+    fork
+      pulse_host_reset(8);
+      begin
+        #(host_period * 0.5);
+        foreach (keys[i]) push_lookup(i % 2, keys[i], 64, 1, 20);
+      end
+    join
+    wait_quiet_lanes(4'b0011);
+    make_resident(keys, classes, 0);
+    for (int s = 0; s < SHARDS; s++) queue_config(s, OP_READ_COUNTER, 16'd8, 64'd0);
+    flush_configs();
+    counted = 0;
+    recorded = 0;
+    for (int s = 0; s < SHARDS; s++) begin
+      counted += int'(model.shards[s].last_counter_read[8]);
+      recorded += records_of(s, TLM_INSERTED);
+    end
+    $display("reset_host: %0d insertion records dropped and counted, %0d delivered", counted, recorded);
+    if (counted + recorded != SHARDS)
+      fail($sformatf("%0d insertions during a host reset, but %0d records counted as dropped and %0d delivered", SHARDS,
+                     counted, recorded));
+
+    // host reset swept across the transfer of one word
+    for (int k = 0; k < 8; k++) begin
+      tlm_mode = 0;
+      push_config(0, 0, OP_READ_COUNTER, 16'd1, 64'd0);
+      while (!tlm_valid) @(posedge host_clk);
+      @(posedge host_clk);
+      #(host_period * 0.1);
+      tlm_mode = 1;
+      @(posedge host_clk);
+      #(real'(k) * host_period / 4.0 + 0.013);
+      pulse_host_reset(4);
+      push_config(0, 0, OP_READ_COUNTER, 16'd0, 64'd0);
+      wait_quiet_lanes(4'b0011);
+    end
+
+    // host resets in traffic, with flow records and random backpressure
+    keys.delete();
+    classes.delete();
+    tlm_mode = 2;
+    tlm_ready_percent = 50;
+    for (int i = 0; i < 12; i++) begin
+      keys.push_back(key_on_shard(pick(0, 7)));
+      classes.push_back(1);
+    end
+    for (int r = 0; r < 2; r++) begin
+      foreach (keys[i]) begin
+        push_lookup(i % 2, keys[i], 64, 1, 20);
+        if (i % 3 == 0) push_config(i % 2, pick(0, 7), OP_READ_COUNTER, 16'(pick(0, 8)), 64'd0);
+        push_idle(i % 2, pick(1, 6));
+      end
+    end
+    wait_cycles(pick(10, 40));
+    pulse_host_reset(4);
+    wait_cycles(pick(10, 30));
+    pulse_host_reset(4);
+    wait_quiet_lanes(4'b0011);
+    tlm_mode = 1;
+    make_resident(keys, classes, 0);
+    wait_idle();
+  endtask
+
+  task automatic test_reset_both();
+    real core_delay;
+    real host_delay;
+    for (int round = 0; round < 4; round++) begin
+      for (int l = 0; l < LANES; l++) begin
+        for (int c = 0; c < 250; c++) begin
+          if (pick(1, 100) <= 70) push_lookup(l, key_on_shard(pick(0, 7)), pick(64, 1500), pick(0, 3), pick(0, 500));
+          else push_idle(l, pick(1, 3));
+        end
+      end
+      tlm_mode = 0;
+      push_config(0, 0, OP_READ_COUNTER, 16'd0, 64'd0);
+      push_config(1, 5, OP_READ_PARAM, 16'd1, 64'd0);
+      wait_cycles(pick(30, 80));
+      core_delay = real'($urandom % 1000) / 1000.0 * core_period;
+      host_delay = core_delay + (real'($urandom % 1000) / 1000.0 * 10.0 - 4.0);
+      if (host_delay < 0.0) host_delay = 0.0;
+      fork
+        begin
+          #(core_delay);
+          assert_core_reset();
+          #(8 * core_period);
+          release_core_reset();
+        end
+        begin
+          #(host_delay);
+          pulse_host_reset(4);
+        end
+      join
+      tlm_mode = 1;
+      wait_clear();
+      wait_idle();
+      queue_config(pick(0, 7), OP_READ_COUNTER, 16'd0, 64'd0);
+      queue_config(pick(0, 7), OP_READ_PARAM, 16'd0, 64'd0);
+      flush_configs();
+    end
+  endtask
+
+  // the last start of the tick schedule that every surviving phase agrees on, within the fuzz
+  function automatic longint epoch_base(input int shard);
+    return model.shards[shard].phases[0].start;
+  endfunction
+
+  task automatic test_sketch();
+    key_t a;
+    key_t b;
+    key_t c;
+    key_t d;
+    key_t e;
+    hash_t h;
+    hash_t wanted;
+    hash_t care;
+    longint base;
+
+    // one new flow missing in every cycle
+    queue_config(1, OP_WRITE_PARAM, 16'd0, 64'd20);
+    flush_configs();
+    a = key_on_shard(1);
+    for (int i = 0; i < 40; i++) push_lookup(1, a, 64, 0, 0);
+    wait_idle();
+    a = key_on_shard(1);
+    for (int i = 0; i < 15; i++) begin
+      push_lookup(1, a, 64, 0, 0);
+      push_lookup(3, a, 64, 0, 0);
+    end
+    wait_idle();
+
+    // two flows in one word of each row, and two flows on the same counters
+    care = (74'hFFFF << 58) | 74'h7;
+    b = key_on_shard(1);
+    h = key_hash(b);
+    wanted = h;
+    wanted[59:58] = ~h[59:58];
+    wanted[67:66] = h[67:66] + 2'd1;
+    c = key_for_hash(random_key(), wanted, care);
+    for (int i = 0; i < 30; i++) begin
+      push_lookup(1, b, 64, 0, 0);
+      push_lookup(1, c, 64, 0, 0);
+    end
+    d = key_on_shard(1);
+    e = key_for_hash(random_key(), key_hash(d), care);
+    for (int i = 0; i < 15; i++) begin
+      push_lookup(1, d, 64, 0, 0);
+      push_lookup(1, e, 64, 0, 0);
+    end
+    wait_idle();
+
+    // epoch ticks while the word is always in flight
+    queue_config(1, OP_WRITE_PARAM, 16'd1, 64'd64);
+    queue_config(1, OP_WRITE_PARAM, 16'd0, 64'd70);
+    flush_configs();
+    a = key_on_shard(1);
+    for (int i = 0; i < 500; i++) push_lookup(1, a, 64, 0, 0);
+    wait_idle();
+    $display("sketch: %0d tick phases agree with the heavy flags", model.shards[1].phases.size());
+
+    // halving of words left alone, probed in the middle of an epoch
+    queue_config(1, OP_WRITE_PARAM, 16'd1, 64'd256);
+    queue_config(1, OP_WRITE_PARAM, 16'd0, 64'd16);
+    flush_configs();
+    base = epoch_base(1);
+    b = key_on_shard(1);
+    c = key_on_shard(1);
+    while (edge_count > base + 100) base += 256;
+    for (int i = 0; i < 60; i++) begin
+      push_lookup(1, b, 64, 0, 0);
+      push_lookup(1, c, 64, 0, 0);
+    end
+    wait_idle();
+    wait_edge(base + 2 * 256 + 128);
+    push_lookup(1, b, 64, 0, 0);
+    wait_edge(base + 3 * 256 + 128);
+    push_lookup(1, c, 64, 0, 0);
+    wait_idle();
+
+    // a word idle for 15 epoch ticks or more reads as zero
+    queue_config(1, OP_WRITE_PARAM, 16'd1, 64'd65536);
+    queue_config(1, OP_WRITE_PARAM, 16'd0, 64'd50);
+    flush_configs();
+    d = key_on_shard(1);
+    e = key_on_shard(1);
+    for (int i = 0; i < 100; i++) begin
+      push_lookup(1, d, 64, 0, 0);
+      if (i % 2 == 0) push_lookup(1, e, 64, 0, 0);
+    end
+    wait_idle();
+    queue_config(1, OP_WRITE_PARAM, 16'd1, 64'd16);
+    flush_configs();
+    base = epoch_base(1);
+    wait_edge(base + 16 * 16 + 8);
+    push_lookup(1, d, 64, 0, 0);
+    wait_edge(base + 33 * 16 + 8);
+    push_lookup(1, e, 64, 0, 0);
+    wait_idle();
+  endtask
+
+  task automatic test_displace();
+    key_t north[$];
+    key_t south[$];
+    key_t keys[$];
+    int classes[$];
+    key_t key;
+    int way;
+
+    foreach (pool[s]) begin
+      queue_config(s, OP_WRITE_PARAM, 16'd0, 64'd2);
+      set_policy(s, 2, make_policy(300, 3000, 1000, 0, 0, 1));
+    end
+    flush_configs();
+    slot_mates(6, 6, north);
+    slot_mates(1, 6, south);
+
+    // four flows fill the four ways of the shared slots, lowest way first
+    for (int i = 0; i < 4; i++) begin
+      keys.delete();
+      classes.delete();
+      keys.push_back(north[i]);
+      keys.push_back(south[i]);
+      classes = '{2, 2};
+      make_resident(keys, classes, 2);
+      wait_quiet();
+    end
+    for (int s = 1; s < SHARDS; s += 5) begin
+      way = 0;
+      foreach (model.shards[s].record_log[i]) begin
+        if (model.shards[s].record_log[i][63:60] == TLM_INSERTED) begin
+          if (model.shards[s].record_log[i][56:55] != 2'(way) ||
+              model.shards[s].record_log[i][47:0] != tag_of(s == 6 ? north[way] : south[way]))
+            fail($sformatf("shard %0d insertion record %016h, expected flow %012h in way %0d", s,
+                           model.shards[s].record_log[i], tag_of(s == 6 ? north[way] : south[way]), way));
+          way++;
+        end
+      end
+      if (way != 4) fail($sformatf("shard %0d: %0d insertion records for the four flows", s, way));
+    end
+
+    // resident flows looked up while two more are inserted and displace them
+    for (int c = 0; c < 400; c++) begin
+      if (c % 2 == 1) push_idle(2, 1);
+      else begin
+        if (c == 20 || c == 24) key = north[4];
+        else if (c == 200 || c == 204) key = north[5];
+        else key = north[pick(0, 3)];
+        push_lookup(2, key, pick(50, 400), 2, 0);
+      end
+    end
+    for (int c = 0; c < 300; c++) begin
+      if (c == 10 || c == 12) key = south[4];
+      else if (c == 160 || c == 162) key = south[5];
+      else key = south[pick(0, 3)];
+      push_lookup(1, key, pick(50, 400), 2, 0);
+      if (c == 150) push_idle(1, 100);
+    end
+    wait_quiet();
+
+    // every flow once more
+    for (int i = 0; i < 6; i++) begin
+      push_lookup(2, north[i], 64, 2, 0);
+      push_idle(2, 3);
+      push_lookup(1, south[i], 64, 2, 0);
+      push_idle(1, 3);
+    end
+    wait_quiet();
+    wait_cycles(200);
+    wait_quiet();
+    for (int s = 1; s < SHARDS; s += 5) begin
+      $display("displace: shard %0d has %0d insertion and %0d eviction records", s, records_of(s, TLM_INSERTED),
+               records_of(s, TLM_EVICTED));
+      if (records_of(s, TLM_EVICTED) == 0) fail($sformatf("shard %0d: no eviction after filling all four ways", s));
+      if (records_of(s, TLM_INSERTED) - records_of(s, TLM_EVICTED) != WAYS)
+        fail($sformatf("shard %0d: %0d flows left in four shared slots", s,
+                       records_of(s, TLM_INSERTED) - records_of(s, TLM_EVICTED)));
+    end
+  endtask
+
+  task automatic test_time();
+    key_t a;
+    key_t b;
+    key_t c;
+    key_t keys[$];
+    int classes[$];
+    logic [12:0] ts;
+    logic [12:0] older;
+    longint start;
+    int length;
+
+    // the first policed descriptor after reset loads the time counter
+    push_lookup(3, key_on_shard(3), 64, 0, 1900);
+    wait_idle();
+    foreach (pool[s]) begin
+      if (s <= 2) queue_config(s, OP_WRITE_PARAM, 16'd0, 64'd2);
+    end
+    set_policy(0, 1, make_policy(256, 20000, 100, 0, 0, 1));
+    set_policy(2, 1, make_policy(256, 20000, 100, 0, 0, 1));
+    set_policy(1, 3, make_policy(1, 5000, 0, 0, 0, 1));
+    flush_configs();
+    a = key_on_shard(0);
+    b = key_on_shard(1);
+    c = key_on_shard(2);
+    keys = '{a, b, c};
+    classes = '{1, 3, 1};
+    make_resident(keys, classes, 2);
+
+    // drain a to about 4,000 bytes and b to 100
+    ts = stamp(0);
+    push_stamped(0, a, probe_length(a, time_of(ts), 0) - 4000, 1, ts);
+    push_stamped(1, b, probe_length(b, time_of(ts), 0) - 100, 3, ts);
+    wait_idle();
+    start = edge_count;
+
+    // one flow on two lanes with swapped timestamps
+    for (int r = 0; r < 4; r++) begin
+      ts = stamp(0);
+      older = ts - 13'(pick(20, 200));
+      push_stamped(0, c, pick(100, 3000), 1, ts);
+      if (r % 2 == 0) push_idle(1, 1);
+      push_stamped(1, c, pick(100, 3000), 1, older);
+      wait_idle();
+      wait_cycles(pick(10, 60));
+      ts = stamp(0);
+      push_stamped(2, c, probe_length(c, time_of(ts), r >= 2), 1, ts);
+      wait_idle();
+    end
+
+    // idle across the 13-bit timestamp wrap
+    wait_edge(start + 9000);
+    ts = stamp(0);
+    push_stamped(0, a, probe_length(a, time_of(ts), 0), 1, ts);
+    wait_idle();
+    ts = stamp(0);
+    push_stamped(0, a, probe_length(a, time_of(ts), 1), 1, ts);
+    wait_idle();
+
+    // idle past three age steps: the bucket is full
+    wait_edge(start + 25000);
+    push_lookup(1, b, 5000, 3, 0);
+    wait_idle();
+    ts = stamp(0);
+    push_stamped(1, b, probe_length(b, time_of(ts), 1), 3, ts);
+    wait_idle();
+  endtask
+
+  task automatic test_backpressure();
+    key_t keys[$];
+    int classes[$];
+    int roll;
+
+    // reads while the host holds tlm_ready low: four take credits, the rest are refused
+    tlm_mode = 0;
+    for (int c = 0; c < 12; c++) begin
+      for (int l = 0; l < LANES; l++) push_config(l, l + 4 * (c % 2), OP_READ_COUNTER, 16'(pick(0, 8)), 64'd0);
+    end
+    wait_lanes(4'hF);
+    wait_cycles(100);
+    for (int c = 0; c < 10; c++) begin
+      push_config(c % 4, pick(0, 7), OP_READ_PARAM, 16'(pick(0, 1)), 64'd0);
+      push_idle(c % 4, 9);
+    end
+    wait_lanes(4'hF);
+    tlm_mode = 1;
+    wait_quiet();
+
+    // reads to shards 0 and 4 in one cycle while flow records wait in the merge chain
+    foreach (pool[s]) begin
+      queue_config(s, OP_WRITE_PARAM, 16'd0, 64'd2);
+      set_policy(s, 1, make_policy(512, 3000, 500, 0, 0, 1));
+    end
+    flush_configs();
+    for (int i = 0; i < 5; i++) begin
+      foreach (pool[s]) begin
+        keys.push_back(key_on_shard(s));
+        classes.push_back(1);
+        class_of[keys[keys.size()-1]] = 1;
+      end
+    end
+    tlm_mode = 0;
+    for (int r = 0; r < 2; r++) begin
+      foreach (keys[i]) begin
+        push_lookup(shard_of(keys[i]) % LANES, keys[i], 64, 1, 30);
+        push_idle(shard_of(keys[i]) % LANES, 1);
+      end
+    end
+    wait_lanes(4'hF);
+    wait_cycles(80);
+    push_config(0, 0, OP_READ_COUNTER, 16'd5, 64'd0);
+    push_config(1, 4, OP_READ_COUNTER, 16'd5, 64'd0);
+    push_idle(2, 1);
+    push_idle(3, 1);
+    push_config(2, 2, OP_READ_COUNTER, 16'd0, 64'd0);
+    push_config(3, 6, OP_READ_COUNTER, 16'd1, 64'd0);
+    wait_lanes(4'hF);
+    wait_cycles(100);
+    tlm_mode = 1;
+    wait_quiet();
+    make_resident(keys, classes, 0);
+
+    // random backpressure with reads and new flows
+    tlm_mode = 2;
+    tlm_ready_percent = 30;
+    for (int c = 0; c < 600; c++) begin
+      for (int l = 0; l < LANES; l++) begin
+        roll = pick(1, 100);
+        if (roll <= 10) push_config(l, pick(0, 7), OP_READ_COUNTER, 16'(pick(0, 8)), 64'd0);
+        else if (roll <= 50) push_lookup(l, key_on_shard(l + 4 * pick(0, 1)), pick(64, 1500), 1, pick(0, 500));
+        else push_idle(l, 1);
+      end
+    end
+    wait_lanes(4'hF);
+    tlm_mode = 1;
+    wait_quiet();
+  endtask
+
+  task automatic test_meter();
+    key_t m1;
+    key_t m2;
+    key_t m3;
+    key_t keys[$];
+    int classes[$];
+    meter_t state;
+    meter_t shadow;
+    policy_t p;
+    logic [1:0] color;
+    logic [15:0] t0;
+    logic [15:0] last;
+    logic [27:0] refilled;
+    logic [12:0] ts;
+    int drain;
+    int length;
+    bit probed;
+    longint limit;
+
+    queue_config(4, OP_WRITE_PARAM, 16'd0, 64'd2);
+    set_policy(4, 1, make_policy(2048, 3000, 500, 0, 0, 1));
+    set_policy(4, 2, make_policy(4095, 40, 0, 2, 0, 1));
+    flush_configs();
+    m1 = key_on_shard(4);
+    m2 = key_on_shard(4);
+    m3 = key_on_shard(4);
+    keys = '{m1, m2, m3};
+    classes = '{1, 1, 2};
+    make_resident(keys, classes, 2);
+
+    // one flow in every cycle, each one tick later than the one prior
+    for (int c = 0; c < 300; c++) push_lookup(0, m1, c < 20 ? 300 : pick(1, 24), 1, 3);
+    wait_idle();
+
+    // stored time T0, then B at T0 - 100 and one cycle later C at T0 + 10 from another lane
+    p = decode_policy(model.shards[4].policy[1]);
+    for (int r = 0; r < 6; r++) begin
+      wait_cycles(30);
+      void'(meter_of(m2, state));
+      ts = stamp(0);
+      t0 = time_of(ts);
+      drain = probe_length(m2, t0, 0);
+      shadow = meter_update(state, t0, 14'(drain), p, 1'b0, color);
+      push_stamped(0, m2, drain, 1, ts);
+      if (r % 2 == 0) wait_idle();
+      else push_idle(1, 1);
+      shadow = meter_update(shadow, t0 - 16'd100, 14'd0, p, 1'b0, color);
+      refilled = meter_refill(shadow, t0 + 16'd10, p, 1'b0, last);
+      push_stamped(1, m2, 0, 1, 13'(t0 - 16'd100));
+      push_idle(2, r % 2 == 0 ? 1 : 2);
+      push_stamped(2, m2, int'(refilled >> 8) + r / 2 % 2, 1, 13'(t0 + 16'd10));
+      wait_idle();
+    end
+
+    // backoff climbs on a run of red packets and falls on green packets at a full bucket
+    for (int c = 0; c < 32; c++) push_lookup(0, m3, 100, 2, 3);
+    wait_idle();
+    void'(meter_of(m3, state));
+    $display("meter: backoff %0d after 32 red packets", state.backoff);
+    if (state.backoff != 7) fail($sformatf("model backoff %0d after 32 red packets", state.backoff));
+    p = decode_policy(model.shards[4].policy[2]);
+    probed = 0;
+    limit = edge_count + 8000;
+    while (state.backoff != 0 && edge_count < limit) begin
+      wait_cycles(8);
+      ts = stamp(0);
+      refilled = meter_refill(state, time_of(ts), p, 1'b0, last);
+      if (refilled == {p.burst, 8'd0}) begin
+        push_stamped(0, m3, 1, 2, ts);
+        probed = 0;
+        wait_idle();
+      end else if (!probed && refilled >= 28'(20 * 256)) begin
+        push_stamped(0, m3, int'(refilled >> 8) + pick(0, 1), 2, ts);
+        probed = 1;
+        wait_idle();
+      end
+      void'(meter_of(m3, state));
+    end
+    if (state.backoff != 0) fail("backoff did not come down within the run");
+  endtask
+
+  task automatic test_config();
+    key_t k;
+    key_t keys[$];
+    int classes[$];
+    logic [63:0] data;
+    int way;
+
+    // every opcode
+    for (int op = 0; op < 16; op++) begin
+      if (op == OP_WRITE_POLICY) data = encode_policy(make_policy(100, 2000, 300, 1, 1, 0));
+      else if (op == OP_WRITE_PARAM) data = 64'd40;
+      else data = {$urandom, $urandom};
+      queue_config(5, 4'(op), 16'd0, data);
+    end
+    flush_configs();
+
+    // addresses out of range, and the edges of the valid ones
+    queue_config(5, OP_WRITE_POLICY, 16'd16, 64'd1);
+    queue_config(5, OP_WRITE_POLICY, 16'd31, 64'd1);
+    queue_config(5, OP_WRITE_POLICY, 16'h0020, 64'd1);
+    queue_config(5, OP_WRITE_POLICY, 16'h8001, 64'd1);
+    queue_config(5, OP_WRITE_POLICY, 16'd15, encode_policy(make_policy(7, 77, 777, 2, 1, 1)));
+    queue_config(5, OP_READ_POLICY, 16'd16, 64'd0);
+    queue_config(5, OP_READ_POLICY, 16'h0040, 64'd0);
+    queue_config(5, OP_READ_POLICY, 16'h0030, 64'd0);
+    queue_config(5, OP_READ_POLICY, 16'h003F, 64'd0);
+    queue_config(5, OP_READ_POLICY, 16'd15, 64'd0);
+    queue_config(5, OP_READ_POLICY, 16'h002F, 64'd0);
+    queue_config(5, OP_WRITE_PARAM, 16'd2, 64'd1);
+    queue_config(5, OP_WRITE_PARAM, 16'hFFFF, 64'd1);
+    queue_config(5, OP_READ_PARAM, 16'd2, 64'd0);
+    queue_config(5, OP_READ_PARAM, 16'h0101, 64'd0);
+    queue_config(5, OP_READ_COUNTER, 16'd9, 64'd0);
+    queue_config(5, OP_READ_COUNTER, 16'h0100, 64'd0);
+    queue_config(5, OP_READ_COUNTER, 16'd8, 64'd0);
+    flush_configs();
+
+    // writes read back
+    set_policy(5, 7, make_policy(3000, 123456, 65432, 3, 2, 1));
+    queue_config(5, OP_READ_POLICY, 16'd7, 64'd0);
+    queue_config(5, OP_READ_POLICY, 16'h0027, 64'd0);
+    queue_config(5, OP_WRITE_PARAM, 16'd1, 64'd12345);
+    queue_config(5, OP_READ_PARAM, 16'd1, 64'd0);
+    queue_config(5, OP_READ_PARAM, 16'd0, 64'd0);
+    queue_config(5, OP_WRITE_PARAM, 16'd0, 64'd64);
+    flush_configs();
+
+    // a policy write and lookups of its class in the slots around it
+    k = key_on_shard(5);
+    for (int r = 0; r < 8; r++) begin
+      for (int i = 0; i < r % 4; i++) push_lookup(1, k, 64, 4, 0);
+      for (int l = 0; l < LANES; l++) push_idle(l, 4);
+      push_lookup(0, k, 64, 4, 0);
+      push_config(1, 5, OP_WRITE_POLICY, 16'd4, encode_policy(make_policy(0, 0, 0, 0, r % 2 ? 2 : 1, 0)));
+      push_lookup(2, k, 64, 4, 0);
+      push_lookup(3, k, 64, 4, 0);
+      push_lookup(0, k, 64, 4, 0);
+      wait_quiet();
+    end
+
+    // a threshold write and the lookup that crosses it, in one cycle
+    for (int r = 0; r < 4; r++) begin
+      k = key_on_shard(5);
+      for (int i = 0; i < 3; i++) push_lookup(1, k, 64, 0, 0);
+      push_idle(2, 4);
+      push_idle(3, 4);
+      push_config(2, 5, OP_WRITE_PARAM, 16'd0, 64'd4);
+      push_lookup(3, k, 64, 0, 0);
+      wait_quiet();
+      queue_config(5, OP_WRITE_PARAM, 16'd0, 64'd64);
+      flush_configs();
+    end
+
+    // counter reads beside lookups
+    for (int r = 0; r < 4; r++) begin
+      push_lookup(0, key_on_shard(5), 64, 0, 0);
+      push_config(1, 5, OP_READ_COUNTER, 16'(r), 64'd0);
+      push_lookup(2, key_on_shard(5), 64, 0, 0);
+      push_config(3, 5, OP_READ_COUNTER, 16'd0, 64'd0);
+      wait_quiet();
+    end
+
+    // insertion and eviction records
+    queue_config(5, OP_WRITE_PARAM, 16'd0, 64'd2);
+    set_policy(5, 6, make_policy(200, 2000, 500, 0, 0, 1));
+    flush_configs();
+    slot_mates(5, 5, keys);
+    for (int i = 0; i < 5; i++) begin
+      classes.delete();
+      classes.push_back(6);
+      make_resident(keys[i:i], classes, 2);
+      wait_quiet();
+    end
+    way = 0;
+    foreach (model.shards[5].record_log[i]) begin
+      if (way < 4 && model.shards[5].record_log[i][63:60] == TLM_INSERTED) begin
+        if (model.shards[5].record_log[i][56:55] != 2'(way) || model.shards[5].record_log[i][47:0] != tag_of(keys[way]))
+          fail($sformatf("insertion record %016h, expected flow %012h in way %0d", model.shards[5].record_log[i],
+                         tag_of(keys[way]), way));
+        way++;
+      end
+    end
+    for (int i = 0; i < 5; i++) begin
+      push_lookup(1, keys[i], 64, 6, 0);
+      push_idle(1, 2);
+    end
+    wait_quiet();
+    $display("config: shard 5 has %0d insertion and %0d eviction records", records_of(5, TLM_INSERTED),
+             records_of(5, TLM_EVICTED));
+    if (records_of(5, TLM_EVICTED) < 1) fail("no eviction record after a fifth flow was inserted into four full ways");
+  endtask
+
+  task automatic test_random();
+    key_t key;
+    int roll;
+    int sh;
+    int op;
+    logic [63:0] data;
+    policy_t p;
+
+    foreach (pool[s]) begin
+      queue_config(s, OP_WRITE_PARAM, 16'd0, 64'(pick(2, 6)));
+      for (int c = 0; c < 8; c++)
+        set_policy(s, c, make_policy(pick(0, 4095), pick(100, 20000), pick(0, 5000), pick(0, 3), pick(0, 3), pick(0, 1)));
+    end
+    queue_config(pick(0, 7), OP_WRITE_PARAM, 16'd1, 64'(pick(400, 1500)));
+    flush_configs();
+    foreach (pool[s]) pool[s].delete();
+    for (int i = 0; i < 64; i++) begin
+      key = key_on_shard(pick(0, 7));
+      pool[shard_of(key)].push_back(key);
+    end
+
+    tlm_mode = 2;
+    tlm_ready_percent = pick(40, 100);
+    for (int c = 0; c < 3000; c++) begin
+      for (int l = 0; l < LANES; l++) begin
+        roll = pick(1, 100);
+        sh = pick(0, 7);
+        if (roll <= 2) begin
+          op = pick(0, 7);
+          if (op == OP_WRITE_POLICY) begin
+            p = make_policy(pick(0, 4095), pick(100, 20000), pick(0, 5000), pick(0, 3), pick(0, 3), pick(0, 1));
+            data = encode_policy(p);
+          end else if (op == OP_WRITE_PARAM) begin
+            data = 64'(pick(1, 8));
+          end else begin
+            data = {$urandom, $urandom};
+          end
+          push_config(l, sh, 4'(op), op == OP_WRITE_PARAM ? 16'd0 : 16'(pick(0, 10)), data);
+        end else if (roll <= 65) begin
+          if (pool[sh].size() > 0 && pick(1, 100) <= 80) key = pool[sh][pick(0, pool[sh].size() - 1)];
+          else key = key_on_shard(sh);
+          push_lookup(l, key, pick(1, 2000), pick(0, 20), pick(0, 2000));
+        end else begin
+          push_idle(l, pick(1, 3));
+        end
+      end
+    end
+    wait_lanes(4'hF);
+    tlm_mode = 1;
+    wait_quiet();
+  endtask
+
+  initial begin
+    string plus;
+    for (int l = 0; l < LANES; l++) ing_desc[l] = '0;
+    if ($value$plusargs("test=%s", plus)) test_name = plus;
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", core_period));
+    void'($urandom(seed));
+    if (test_name == "reset_host" || test_name == "reset_both" || test_name == "random") host_stretch = 1.0037;
+    host_period = core_period * 1.6 * host_stretch;
+    pbuf_offset = longint'($urandom % 65536);
+    if (test_name == "time") pbuf_offset = 4096 + 7;
+    fork
+      forever begin
+        #(core_period / 2.0);
+        core_clk = ~core_clk;
+      end
+      begin
+        #(core_period * 0.37);
+        forever begin
+          host_clk = 1'b1;
+          #(host_period / 2.0);
+          host_clk = 1'b0;
+          #(host_period / 2.0);
+        end
+      end
+    join_none
+    self_check();
+    power_on();
+    case (test_name)
+      "workload": test_workload();
+      "contention": test_contention();
+      "reset_core": test_reset_core();
+      "reset_host": test_reset_host();
+      "reset_both": test_reset_both();
+      "sketch": test_sketch();
+      "displace": test_displace();
+      "time": test_time();
+      "backpressure": test_backpressure();
+      "meter": test_meter();
+      "config": test_config();
+      "random": test_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
