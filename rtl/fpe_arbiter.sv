@@ -1,0 +1,101 @@
+module fpe_arbiter
+  import fpe_pkg::*;
+(
+  input  logic                           clock,
+  input  logic                           reset_n,
+
+  input  logic [LANES-1:0]               head_valid,
+  input  logic [LANES-1:0][2:0]          head_shard,
+  input  logic [LANES-1:0]               head_config,
+
+  input  logic                           host_down,
+  input  logic                           credits_restore,
+  input  logic                           credit_return,
+
+  output logic [LANES-1:0]               granted,
+  output logic [LANES-1:0]               refused,
+  output logic [SHARDS-1:0][LANES-1:0]   grant
+);
+
+  localparam int CREDIT_W = $clog2(REPLY_CREDITS + 1);
+
+  // round robin per shard, lane 0 first after reset
+  logic [SHARDS-1:0][1:0]       last;
+  logic [SHARDS-1:0][LANES-1:0] choice;
+
+  always_comb begin
+    for (int shard = 0; shard < SHARDS; shard++) begin
+      logic found;
+      found = 1'b0;
+      choice[shard] = '0;
+      for (int step = 1; step <= LANES; step++) begin
+        logic [1:0] lane;
+        lane = last[shard] + 2'(step);
+        if (!found && head_valid[lane] && head_shard[lane] == 3'(shard)) begin
+          choice[shard][lane] = 1'b1;
+          found = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      last <= {SHARDS{2'(LANES - 1)}};
+    end else begin
+      for (int shard = 0; shard < SHARDS; shard++) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (choice[shard][lane]) begin
+            last[shard] <= 2'(lane);
+          end
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    granted = '0;
+    for (int shard = 0; shard < SHARDS; shard++) begin
+      granted = granted | choice[shard];
+    end
+  end
+
+  // reply credits, handed out in shard order
+  logic [CREDIT_W-1:0] credits;
+  logic [CREDIT_W-1:0] taken;
+
+  always_comb begin
+    taken = '0;
+    refused = '0;
+    for (int shard = 0; shard < SHARDS; shard++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (choice[shard][lane] && head_config[lane]) begin
+          if (host_down || taken == credits) begin
+            refused[lane] = 1'b1;
+          end else begin
+            taken = taken + 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (!reset_n || credits_restore) begin
+      credits <= CREDIT_W'(REPLY_CREDITS);
+    end else begin
+      credits <= credits - taken + CREDIT_W'(credit_return);
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      grant <= '0;
+    end else begin
+      grant <= choice;
+    end
+  end
+
+  credits_bounded: assert property (@(posedge clock) disable iff (!reset_n) credits <= CREDIT_W'(REPLY_CREDITS));
+
+endmodule

@@ -1,0 +1,99 @@
+module fpe_merge_stage #(
+  parameter int SOURCES = 3,
+  parameter int WIDTH = 64
+) (
+  input  logic                            clock,
+  input  logic                            reset_n,
+
+  input  logic [SOURCES-1:0]              source_valid,
+  input  logic [SOURCES-1:0][WIDTH-1:0]   source_data,
+  output logic [SOURCES-1:0]              source_ready,
+
+  output logic                            valid,
+  output logic [WIDTH-1:0]                data,
+  input  logic                            ready
+);
+
+  // Every ready here is a flop, offered to one source at a time, so that no
+  // combinational path runs along the spine or into a shard. Two entries keep
+  // one word per cycle moving with that registered handshake.
+  localparam int PICK_W = $clog2(SOURCES);
+
+  logic [1:0]            count;
+  logic [1:0][WIDTH-1:0] held;
+  logic                  taken_in;
+  logic                  taken_out;
+  logic [WIDTH-1:0]      incoming;
+  logic [1:0]            count_next;
+  logic                  write_slot;
+
+  assign taken_in = (source_valid & source_ready) != '0;
+  assign valid = count != 2'd0;
+  assign data = held[0];
+  assign taken_out = valid && ready;
+  assign count_next = count + 2'(taken_in) - 2'(taken_out);
+  assign write_slot = count == 2'd1 && !taken_out;
+
+  always_comb begin
+    incoming = '0;
+    for (int source = 0; source < SOURCES; source++) begin
+      incoming = incoming | (source_data[source] & {WIDTH{source_ready[source]}});
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      count <= '0;
+    end else begin
+      count <= count_next;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (taken_out) begin
+      held[0] <= held[1];
+    end
+    if (taken_in) begin
+      held[write_slot] <= incoming;
+    end
+  end
+
+  // round robin on the sources valid now
+  logic [PICK_W-1:0]  last;
+  logic [SOURCES-1:0] pick;
+
+  always_comb begin
+    logic found;
+    found = 1'b0;
+    pick = '0;
+    for (int source = 0; source < SOURCES; source++) begin
+      if (!found && source > int'(last) && source_valid[source]) begin
+        pick[source] = 1'b1;
+        found = 1'b1;
+      end
+    end
+    for (int source = 0; source < SOURCES; source++) begin
+      if (!found && source <= int'(last) && source_valid[source]) begin
+        pick[source] = 1'b1;
+        found = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      last <= PICK_W'(SOURCES - 1);
+      source_ready <= '0;
+    end else begin
+      if (count_next != 2'd2) begin
+        for (int source = 0; source < SOURCES; source++) begin
+          if (pick[source]) begin
+            last <= PICK_W'(source);
+          end
+        end
+      end
+      source_ready <= count_next == 2'd2 ? '0 : pick;
+    end
+  end
+
+endmodule
