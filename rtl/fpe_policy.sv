@@ -15,15 +15,17 @@ module fpe_policy
 );
 
   logic [POLICY_W-1:0] entries [POLICY_CLASSES];
+  logic [POLICY_W-1:0] next_entry;
 
-  // one clock gate per entry, opened by its write or the reset
+  // Every entry loads the same word, because its clock gate opens only for its own write or the reset.
+  assign next_entry = reset_n ? write_entry_s3 : '0;
+
   for (genvar entry = 0; entry < POLICY_CLASSES; entry++) begin : g_entry
-    logic entry_write;
-    logic entry_clock;
+    logic                entry_write;
+    logic                entry_clock;
+    logic [POLICY_W-1:0] value;
 
     assign entry_write = write_s3 && class_s3 == CLASS_W'(entry);
-
-    logic [POLICY_W-1:0] value;
 
     fpe_clock_gate u_gate (
       .clock(clock),
@@ -33,11 +35,7 @@ module fpe_policy
     );
 
     always_ff @(posedge entry_clock) begin
-      if (!reset_n) begin
-        value <= '0;
-      end else if (entry_write) begin
-        value <= write_entry_s3;
-      end
+      value <= next_entry;
     end
 
     assign entries[entry] = value;
