@@ -466,6 +466,9 @@ flip-flops, reset to zero.
    * - 63:57
      - zero
 
+Bits 63:57 are not stored. A ``WRITE_POLICY`` ignores them and a
+``READ_POLICY`` of the upper half returns them as zero.
+
 .. list-table:: Shard parameters
    :header-rows: 1
 
