@@ -16,6 +16,7 @@ package fpe_model;
   localparam int DRAIN_END_MAX = HOST_DRAIN_CYCLES + 8;
   localparam int CORE_RESET_GRACE = 6;
   localparam int EARLY_WORD_LIMIT = 96;
+  localparam int RECORD_HOLD = 24;
   localparam longint NEVER = 64'sh3fff_ffff_ffff_ffff;
 
   int unsigned mismatches;
@@ -842,6 +843,7 @@ package fpe_model;
   typedef struct {
     logic [63:0] data;
     longint at;
+    longint hold;
   } word_t;
 
   class engine_model;
@@ -868,6 +870,7 @@ package fpe_model;
     int verdicts;
     int lost_in_reset;
     int max_latency;
+    bit contended;
     int replies_taken;
     int records_taken;
     longint now;
@@ -970,7 +973,7 @@ package fpe_model;
       held = 0;
       maybe = 0;
       foreach (holders[i]) begin
-        if (holders[i].grant_edge >= at) continue;
+        if (holders[i].grant_edge > at) continue;
         state = 0;
         if (holders[i].take_edge >= 0 && holders[i].take_edge < at) begin
           state = at >= holders[i].take_edge + CREDIT_RETURN_MAX ? 2 : 1;
@@ -1065,6 +1068,7 @@ package fpe_model;
             flying[l].push_back(s);
           end else begin
             lane_blocked[l] = at;
+            contended = 1;
           end
         end
       end
@@ -1201,19 +1205,22 @@ package fpe_model;
       endcase
     endfunction
 
+    // an eviction record can overtake the verdicts of lookups that hit the flow just before it left
     function void telemetry(input logic [63:0] word, input longint at);
       word_t w;
-      if (take_word(word, at, 0) == 1) begin
-        w.data = word;
-        w.at = at;
-        early_words.push_back(w);
-      end
+      w.data = word;
+      w.at = at;
+      w.hold = at + RECORD_HOLD;
+      if (word[63:60] == TLM_EVICTED && !(at <= grace_until)) early_words.push_back(w);
+      else if (take_word(word, at, 0) == 1) early_words.push_back(w);
     endfunction
 
     function void retry_early(input longint at);
       word_t keep[$];
       foreach (early_words[i]) begin
-        if (take_word(early_words[i].data, early_words[i].at, at > early_words[i].at + EARLY_WORD_LIMIT) == 1)
+        if (at < early_words[i].hold)
+          keep.push_back(early_words[i]);
+        else if (take_word(early_words[i].data, early_words[i].at, at > early_words[i].at + EARLY_WORD_LIMIT) == 1)
           keep.push_back(early_words[i]);
       end
       early_words = keep;

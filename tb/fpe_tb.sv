@@ -77,6 +77,7 @@ module fpe_tb;
   stim_t stim [LANES][$];
   int idle_left [LANES];
   bit holding [LANES];
+  bit taken [LANES];
   int tlm_mode = 1;
   int tlm_ready_percent = 100;
   int next_id;
@@ -343,7 +344,8 @@ module fpe_tb;
     end
 
     for (int l = 0; l < LANES; l++) begin
-      if (ing_valid[l] && ing_ready[l]) model.accept(l, ing_desc[l], edge_count);
+      taken[l] = ing_valid[l] && ing_ready[l];
+      if (taken[l]) model.accept(l, ing_desc[l], edge_count);
     end
 
     if (edge_count > watchdog_edges) begin
@@ -355,7 +357,11 @@ module fpe_tb;
       $display("BENCH FAIL: %0d mismatches, run stopped", mismatches);
       $finish;
     end
+  end
 
+  // inputs change a fifth of a period after the edge, clear of any gated clock
+  always @(posedge core_clk) begin
+    #(core_period * 0.2);
     drive_lanes();
   end
 
@@ -363,25 +369,25 @@ module fpe_tb;
     stim_t item;
     logic [135:0] desc;
     for (int l = 0; l < LANES; l++) begin
-      if (holding[l] && ing_valid[l] && ing_ready[l]) holding[l] = 0;
+      if (holding[l] && taken[l]) holding[l] = 0;
       if (!holding[l]) begin
         if (idle_left[l] > 0) begin
           idle_left[l]--;
-          ing_valid[l] <= 1'b0;
+          ing_valid[l] = 1'b0;
         end else if (stim[l].size() > 0) begin
           item = stim[l].pop_front();
           if (item.idle) begin
             idle_left[l] = item.cycles - 1;
-            ing_valid[l] <= 1'b0;
+            ing_valid[l] = 1'b0;
           end else begin
             desc = item.desc;
             if (item.age >= 0) desc[DESC_TS_LSB +: TS_W] = stamp(item.age);
-            ing_desc[l] <= desc;
-            ing_valid[l] <= 1'b1;
+            ing_desc[l] = desc;
+            ing_valid[l] = 1'b1;
             holding[l] = 1;
           end
         end else begin
-          ing_valid[l] <= 1'b0;
+          ing_valid[l] = 1'b0;
         end
       end
     end
@@ -408,10 +414,14 @@ module fpe_tb;
     last_valid = host_rst_n && tlm_valid;
     last_taken = tlm_ready;
     last_data = tlm_data;
+  end
+
+  always @(posedge host_clk) begin
+    #(host_period * 0.2);
     case (tlm_mode)
-      0: tlm_ready <= 1'b0;
-      1: tlm_ready <= 1'b1;
-      default: tlm_ready <= pick(1, 100) <= tlm_ready_percent;
+      0: tlm_ready = 1'b0;
+      1: tlm_ready = 1'b1;
+      default: tlm_ready = pick(1, 100) <= tlm_ready_percent;
     endcase
   end
 
@@ -514,14 +524,14 @@ module fpe_tb;
   endtask
 
   task automatic finish_run();
-    int replies;
-    replies = model.replies_taken;
     tlm_mode = 1;
     wait_quiet();
+    wait_cycles(500);
     for (int s = 0; s < SHARDS; s++) read_counters(s);
     flush_configs();
     model.finish(edge_count);
     model.check_record_counters();
+    if (!model.contended) $display("FIGURE latency_cycles %0d", model.max_latency);
     $display("run %s: %0d cycles, %0d verdicts, %0d replies, %0d flow records, %0d descriptors lost in core resets",
              test_name, edge_count, model.verdicts, model.replies_taken, model.records_taken, model.lost_in_reset);
     if (mismatches == 0) $display("BENCH PASS");
@@ -619,7 +629,6 @@ module fpe_tb;
     counted = model.verdicts - counted;
     wait_idle();
     $display("FIGURE lookups_per_cycle %0.2f", real'(counted) / 1000.0);
-    $display("FIGURE latency_cycles %0d", model.max_latency);
   endtask
 
   // targets[l] is lane l's shard; a negative entry picks shard 2 or 3 in each cycle
@@ -734,6 +743,21 @@ module fpe_tb;
       queue_config(2, OP_READ_PARAM, 16'd0, 64'd0);
       flush_configs();
     end
+    reset_sweep();
+  endtask
+
+  task automatic reset_sweep();
+    for (int k = 0; k < 14; k++) begin
+      tlm_mode = 1;
+      push_config(0, 4, OP_READ_COUNTER, 16'(k % 9), 64'd0);
+      while (!lanes_sent(4'b0001)) @(posedge core_clk);
+      wait_cycles(2 + k);
+      pulse_core_reset(fraction(), 8 + k % 3);
+      push_config(1, 5, OP_READ_PARAM, 16'd1, 64'd0);
+      push_lookup(2, key_on_shard(6), 64, 0, 3);
+      wait_clear();
+      wait_quiet();
+    end
   endtask
 
   task automatic background(input int cycles);
@@ -743,6 +767,17 @@ module fpe_tb;
         else push_idle(l, 1);
       end
     end
+  endtask
+
+  // four reads held by the host all execute and a fifth is refused
+  task automatic every_credit_back();
+    tlm_mode = 0;
+    for (int l = 0; l < LANES; l++) push_config(l, l, OP_READ_PARAM, 16'd0, 64'd0);
+    wait_lanes(4'hF);
+    push_config(0, 4, OP_READ_PARAM, 16'd1, 64'd0);
+    wait_lanes(4'hF);
+    tlm_mode = 1;
+    wait_quiet();
   endtask
 
   task automatic test_reset_host();
@@ -817,6 +852,19 @@ module fpe_tb;
       pulse_host_reset(4);
       push_config(0, 0, OP_READ_COUNTER, 16'd0, 64'd0);
       wait_quiet_lanes(4'b0011);
+    end
+
+    // host reset in each cycle of a reply's way from the shard to the port
+    for (int k = 0; k < 14; k++) begin
+      push_config(0, 0, OP_READ_COUNTER, 16'(k % 9), 64'd0);
+      while (!lanes_sent(4'b0001)) @(posedge core_clk);
+      wait_cycles(4 + k);
+      #(fraction() * core_period);
+      pulse_host_reset(4);
+      push_config(0, 0, OP_READ_COUNTER, 16'd0, 64'd0);
+      wait_quiet_lanes(4'b0001);
+      wait_cycles(40);
+      every_credit_back();
     end
 
     // host resets in traffic, with flow records and random backpressure
@@ -1125,12 +1173,43 @@ module fpe_tb;
     ts = stamp(0);
     push_stamped(1, b, probe_length(b, time_of(ts), 1), 3, ts);
     wait_idle();
+
+    // core reset alone, released where a count of cycles since the release would be about 5,100 ticks behind
+    // the packet buffer, so stamps with ages on both sides of 1,000 would extend 8,192 apart
+    while ((edge_count + 9 + pbuf_offset) % 8192 != 5120) @(posedge core_clk);
+    pulse_core_reset(0.5, 8);
+    push_lookup(3, key_on_shard(3), 64, 0, 1800);
+    wait_clear();
+    wait_idle();
+    queue_config(0, OP_WRITE_PARAM, 16'd0, 64'd2);
+    set_policy(0, 1, make_policy(4095, 12000, 3000, 0, 0, 1));
+    flush_configs();
+    a = key_on_shard(0);
+    keys = '{a};
+    classes = '{1};
+    make_resident(keys, classes, 2);
+    for (int r = 0; r < 40; r++) begin
+      ts = stamp(pick(0, 2000));
+      push_stamped(0, a, probe_length(a, time_of(ts), pick(0, 1)), 1, ts);
+      wait_idle();
+      wait_cycles(pick(0, 30));
+    end
   endtask
 
   task automatic test_backpressure();
     key_t keys[$];
     int classes[$];
     int roll;
+
+    // three credits held, then two reads granted in one cycle: the lower shard takes the last credit
+    tlm_mode = 0;
+    for (int i = 0; i < 3; i++) push_config(0, 4, OP_READ_COUNTER, 16'(i), 64'd0);
+    wait_lanes(4'b0001);
+    push_config(1, 6, OP_READ_PARAM, 16'd0, 64'd0);
+    push_config(2, 3, OP_READ_PARAM, 16'd1, 64'd0);
+    wait_lanes(4'b0110);
+    tlm_mode = 1;
+    wait_quiet();
 
     // reads while the host holds tlm_ready low: four take credits, the rest are refused
     tlm_mode = 0;

@@ -1,0 +1,87 @@
+{
+  "top": "fpe_shard",
+  "files": [
+    "rtl/fpe_pkg.sv",
+    "rtl/fpe_clock_gate.sv",
+    "rtl/fpe_ram_128x64.sv",
+    "rtl/fpe_ram_64x64.sv",
+    "rtl/fpe_way_bank.sv",
+    "rtl/fpe_meter.sv",
+    "rtl/fpe_sketch.sv",
+    "rtl/fpe_insert.sv",
+    "rtl/fpe_policy.sv",
+    "rtl/fpe_shard_cfg.sv",
+    "rtl/fpe_shard.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "fpe_tb",
+    "files": [
+      "rtl/fpe_sync.sv",
+      "rtl/fpe_reset_sync.sv",
+      "rtl/fpe_hash.sv",
+      "rtl/fpe_time.sv",
+      "rtl/fpe_lane.sv",
+      "rtl/fpe_arbiter.sv",
+      "rtl/fpe_spine_drop.sv",
+      "rtl/fpe_verdict_return.sv",
+      "rtl/fpe_merge_stage.sv",
+      "rtl/fpe_tlm_merge.sv",
+      "rtl/fpe_async_fifo.sv",
+      "rtl/fpe_host_window.sv",
+      "rtl/fpe_top.sv",
+      "model/fpe_model.sv",
+      "tb/fpe_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 20,
+    "instance": "dut.u_shard0",
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=contention +seed=2",
+      "+test=reset_core +seed=3",
+      "+test=reset_host +seed=4",
+      "+test=reset_both +seed=5",
+      "+test=sketch +seed=6",
+      "+test=displace +seed=7",
+      "+test=time +seed=8",
+      "+test=backpressure +seed=9",
+      "+test=meter +seed=10",
+      "+test=config +seed=11",
+      "+test=random +seed=12"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/fpe_model.sv",
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": null,
+  "goal": {
+    "figure": "bench_lookups_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "doc/interface.rst",
+      "doc/plan.rst",
+      "doc/design_review.rst"
+    ]
+  }
+}

@@ -1,0 +1,10 @@
+include = "signoff/fpe_top.limits.toml"
+design = "designs/fpe_top.json"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.sv"]
