@@ -168,4 +168,25 @@ package fpe_pkg;
     endcase
   endfunction
 
+  // meter state, age kept in flops beside the SRAM word
+  localparam int TOKENS_W = 28;
+  localparam int RATE_W = 12;
+  localparam int BURST_W = 20;
+  localparam int BACKOFF_W = 3;
+  localparam int STREAK_W = 2;
+  localparam int AGE_W = 2;
+  localparam int METER_WORD_W = TOKENS_W + RATE_W + TIME_W + BACKOFF_W + STREAK_W;
+
+  typedef struct packed {
+    logic [TIME_W-1:0] last;
+    logic [RATE_W-1:0] rate;
+    logic [AGE_W-1:0]  age;
+  } meter_time_t;
+
+  typedef struct packed {
+    logic [STREAK_W-1:0]  streak;
+    logic [BACKOFF_W-1:0] backoff;
+    logic [TOKENS_W-1:0]  tokens;
+  } meter_bucket_t;
+
 endpackage
