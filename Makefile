@@ -1,0 +1,108 @@
+SHELL := bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DEFAULT_GOAL := shard-place
+
+export FLOW_HOME ?= /opt/orfs/flow
+export NUM_CORES ?= 6
+
+KIT := $(FLOW_HOME)/platforms/asap7
+PLATFORM := build/platform
+STAGE := flow/stage.sh
+OPENROAD := openroad -threads $(NUM_CORES) -no_init -no_splash -exit
+PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+SHARD_JSON ?= designs/fpe_shard.json
+SHARD_RTL = $(shell jq -r '.files[]' $(SHARD_JSON))
+SHARD := build/fpe_shard
+
+COMMON := flow/platform.tcl flow/common.tcl flow/strict_sdc.tcl
+SHARD_SETTINGS := flow/fpe_shard.settings.tcl
+SHARD_SDC := flow/constraints/fpe_shard.func.sdc
+
+# kit views
+
+.PHONY: platform
+platform: $(PLATFORM)/lib/.unpacked
+
+$(PLATFORM)/lib/.unpacked:
+	mkdir -p $(PLATFORM)/lib
+	for lib in $(KIT)/lib/NLDM/asap7sc7p5t_{INVBUF,SIMPLE,AO,OA,SEQ}_{LVT,RVT,SLVT}_{SS,TT,FF}_nldm_2*.lib*; do \
+	  name=$$(basename $$lib .gz); \
+	  if [[ $$lib == *.gz ]]; then gzip -dc $$lib > $(PLATFORM)/lib/$$name; else cp $$lib $(PLATFORM)/lib/$$name; fi; \
+	done
+	cp $(KIT)/lib/NLDM/fakeregfile_128x64.lib $(KIT)/lib/NLDM/fakeregfile_64x64.lib $(PLATFORM)/lib/
+	touch $@
+
+# shard: synthesis
+
+.PHONY: shard-synth
+shard-synth: platform
+	$(STAGE) $(SHARD)/1_synth.v $(SHARD_JSON) $(SHARD_RTL) flow/platform.tcl flow/synth.tcl -- \
+	  env DESIGN=fpe_shard DESIGN_JSON=$(SHARD_JSON) OUT_DIR=$(SHARD) PERIOD_PS=1250 BLACKBOXES= \
+	  yosys -c flow/synth.tcl
+
+# shard: floorplan with scan flops, power grid
+
+SHARD_FLOORPLAN := flow/floorplan.tcl flow/fpe_shard.floorplan.tcl scripts/scan_swap.tcl scripts/floorplan_checks.tcl
+
+.PHONY: shard-floorplan shard-pdn
+shard-floorplan: shard-synth
+	$(STAGE) $(SHARD)/2_floorplan.odb $(SHARD)/1_synth.v $(COMMON) $(SHARD_SETTINGS) $(SHARD_FLOORPLAN) $(SHARD_SDC) -- \
+	  env DESIGN=fpe_shard OUT_DIR=$(SHARD) $(OPENROAD) flow/floorplan.tcl
+
+shard-pdn: shard-floorplan
+	$(STAGE) $(SHARD)/2_pdn.odb $(SHARD)/2_floorplan.odb $(COMMON) $(SHARD_SETTINGS) flow/fpe_shard.pdn.tcl scripts/supply_checks.tcl -- \
+	  env DESIGN=fpe_shard OUT_DIR=$(SHARD) $(OPENROAD) flow/fpe_shard.pdn.tcl
+
+# shard: placement, chains, repair
+
+.PHONY: shard-place-global shard-place-detail shard-place
+shard-place-global: shard-pdn
+	$(STAGE) $(SHARD)/3_place_global.odb $(SHARD)/2_pdn.odb $(COMMON) $(SHARD_SETTINGS) flow/place_global.tcl scripts/scan_stitch.tcl $(SHARD_SDC) -- \
+	  env DESIGN=fpe_shard OUT_DIR=$(SHARD) $(OPENROAD) flow/place_global.tcl
+
+shard-place-detail: shard-place-global
+	$(STAGE) $(SHARD)/3_place_detail.odb $(SHARD)/3_place_global.odb $(COMMON) $(SHARD_SETTINGS) flow/place_detail.tcl $(SHARD_SDC) -- \
+	  env DESIGN=fpe_shard OUT_DIR=$(SHARD) $(OPENROAD) flow/place_detail.tcl
+
+shard-place: shard-place-detail
+
+# top level
+
+-include flow/top.mk
+
+# checks of the placed shard
+
+.PHONY: check-floorplan check-floorplan-bad check-flow-faults shard-early shard-image
+
+check-floorplan: shard-place-global
+	env DESIGN=fpe_shard OUT_DIR=$(SHARD) CHECK_ODB=$(SHARD)/3_place_global.odb $(OPENROAD) scripts/floorplan_checks.tcl
+
+# A floorplan with its pins moved to the north edge must fail the check.
+BAD := build/fpe_shard_bad
+check-floorplan-bad: shard-synth
+	mkdir -p $(BAD)
+	echo 'set pin_edge top' > $(BAD)/override.tcl
+	env DESIGN=fpe_shard OUT_DIR=$(BAD) SYNTH_NETLIST=$(SHARD)/1_synth.v FLOW_OVERRIDES=$(BAD)/override.tcl \
+	  $(OPENROAD) flow/floorplan.tcl > $(BAD)/2_floorplan.log 2>&1
+	if env DESIGN=fpe_shard OUT_DIR=$(BAD) CHECK_ODB=$(BAD)/2_floorplan.odb \
+	  $(OPENROAD) scripts/floorplan_checks.tcl > $(BAD)/check.log 2>&1; then \
+	  cat $(BAD)/check.log; echo "floorplan check passed a floorplan with its pins on the north edge"; exit 1; \
+	fi
+	grep 'pins are off their edge' $(BAD)/check.log
+	echo "floorplan check rejects pins on the north edge"
+
+check-flow-faults: shard-pdn
+	env DESIGN=fpe_shard OUT_DIR=$(SHARD) $(OPENROAD) scripts/flow_faults.tcl
+
+shard-early: shard-place-global
+	signoff run signoff/fpe_shard.toml --early $(SHARD)/3_place_global.odb
+
+shard-image: shard-place-detail
+	mkdir -p doc/images
+	$(PYTHON) scripts/layout_image.py $(SHARD)/3_place_detail.def doc/images/fpe_shard_place.png
+
+# continuous integration: shard flow through global placement with its checks
+
+.PHONY: ci-flow
+ci-flow: shard-place-global check-floorplan check-floorplan-bad check-flow-faults

@@ -1,0 +1,13 @@
+source flow/common.tcl
+load_checkpoint $out/2_pdn.odb {ss}
+read_constraints flow/constraints/$design.func.sdc
+estimate_parasitics_setup
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+
+global_placement -density $place_density -timing_driven -routability_driven -pad_left 1 -pad_right 1
+source scripts/scan_stitch.tcl
+
+estimate_parasitics -placement
+report_stage $out/3_place_global
+save 3_place_global
