@@ -94,9 +94,10 @@ proc keep_out_box {} {
 
 # The monitor keep-out takes no cells and no metal of the block below M8.
 # Rows are cut back from it, and the taps are inserted again so that the new
-# row ends get theirs.
+# row ends get theirs. The rows just above and below it go too, because the
+# rail that they share with the keep-out would lie on its edge.
 proc place_blockages {} {
-  global keep_out_layers tap_cell macro_halo
+  global keep_out_layers tap_cell macro_halo row_height
   set block [ord::get_db_block]
   set keep [keep_out_box]
   set box [lmap value $keep {expr {round($value * $::dbu)}}]
@@ -107,8 +108,10 @@ proc place_blockages {} {
 
   tapcell_ripup
   lassign $box keep_x0 keep_y0 keep_x1 keep_y1
+  lassign $keep x0 y0 x1 y1
+  set cut [list $x0 [expr {$y0 - $row_height}] $x1 [expr {$y1 + $row_height}]]
   foreach row [$block getRows] {
-    if {![boxes_overlap [box_um [$row getBBox]] $keep]} continue
+    if {![boxes_overlap [box_um [$row getBBox]] $cut]} continue
     lassign [$row getOrigin] x y
     set step [$row getSpacing]
     set sites [$row getSiteCount]
