@@ -264,4 +264,22 @@ module fpe_sketch
     end
   end
 
+  // checks
+  logic [3:0] since_tick;
+
+  always_ff @(posedge clock) begin
+    if (!reset_n || epoch_tick) begin
+      since_tick <= '0;
+    end else if (since_tick != '1) begin
+      since_tick <= since_tick + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset_n) begin
+      assert (!epoch_tick || since_tick == '1)
+        else $error("two epoch ticks within 16 cycles");
+    end
+  end
+
 endmodule
