@@ -82,8 +82,11 @@ module fpe_shard_cfg
   } config_t;
 
   logic [10:4] execute;
+  config_t     descriptor_s3;
   config_t     config_pipe [4:10];
   logic        upper_half_s4;
+
+  assign descriptor_s3 = {!address_valid, opcode_s3, identifier_s3, address_s3[3:0], write_data_s3[31:0]};
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
@@ -94,11 +97,7 @@ module fpe_shard_cfg
   end
 
   always_ff @(posedge clock) begin
-    config_pipe[4].error <= !address_valid;
-    config_pipe[4].opcode <= opcode_s3;
-    config_pipe[4].identifier <= identifier_s3;
-    config_pipe[4].address <= address_s3[3:0];
-    config_pipe[4].data <= write_data_s3[31:0];
+    config_pipe[4] <= descriptor_s3;
     upper_half_s4 <= address_s3[CLASS_W];
   end
 
@@ -107,7 +106,7 @@ module fpe_shard_cfg
 
   always_comb begin
     config_s4 = config_pipe[4];
-    if (config_pipe[4].opcode == OP_READ_POLICY) begin
+    if (config_s4.opcode == OP_READ_POLICY) begin
       config_s4.data = upper_half_s4 ? 32'(policy_entry_s4[POLICY_W-1:32]) : policy_entry_s4[31:0];
     end
   end
@@ -120,9 +119,14 @@ module fpe_shard_cfg
   end
 
   // stage 9: parameter writes
-  logic param_write_s9;
+  // the identifier waits for the reply
+  /* verilator lint_off UNUSEDSIGNAL */
+  config_t config_s9;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic    param_write_s9;
 
-  assign param_write_s9 = execute[9] && !config_pipe[9].error && config_pipe[9].opcode == OP_WRITE_PARAM;
+  assign config_s9 = config_pipe[9];
+  assign param_write_s9 = execute[9] && !config_s9.error && config_s9.opcode == OP_WRITE_PARAM;
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
@@ -131,11 +135,11 @@ module fpe_shard_cfg
       epoch_restart <= 1'b0;
     end else begin
       epoch_restart <= 1'b0;
-      if (param_write_s9 && config_pipe[9].address[0] == 1'b0) begin
-        threshold <= config_pipe[9].data[THRESHOLD_W-1:0];
+      if (param_write_s9 && config_s9.address[0] == 1'b0) begin
+        threshold <= config_s9.data[THRESHOLD_W-1:0];
       end
-      if (param_write_s9 && config_pipe[9].address[0] == 1'b1) begin
-        epoch_cycles <= config_pipe[9].data[EPOCH_CYCLES_W-1:0];
+      if (param_write_s9 && config_s9.address[0] == 1'b1) begin
+        epoch_cycles <= config_s9.data[EPOCH_CYCLES_W-1:0];
         epoch_restart <= 1'b1;
       end
     end
