@@ -71,7 +71,13 @@
     "fakeregfile_64x64"
   ],
   "platform": "asap7",
-  "flow": null,
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "flow/constraints/fpe_shard.func.sdc",
+      "flow/constraints/fpe_shard.shift.sdc"
+    ]
+  },
   "goal": {
     "figure": "bench_lookups_per_cycle",
     "claimed": null
