@@ -82,7 +82,12 @@
     "fakeregfile_64x64"
   ],
   "platform": "asap7",
-  "flow": null,
+  "flow": {
+    "config": "flow/top.mk",
+    "sdc": [
+      "flow/constraints/fpe_top.func.sdc"
+    ]
+  },
   "goal": {
     "figure": "bench_lookups_per_cycle",
     "claimed": null

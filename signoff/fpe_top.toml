@@ -8,3 +8,14 @@ model = ["rtl/macros/fakeregfile_128x64.sv"]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["rtl/macros/fakeregfile_64x64.sv"]
+
+[files]
+synth = "build/fpe_top/1_synth.v"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/fpe_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/fpe_top.shift.sdc"]
