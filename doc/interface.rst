@@ -614,9 +614,10 @@ clock domains.
    * - ``core_rst_n``
      - 8 core cycles
      - Clears the core domain. Descriptors in flight are lost and no verdict
-       is given for them. Every ``ingL_ready`` falls as the reset is asserted
-       and stays low until 128 cycles after release, while the shards clear
-       their tag and sketch SRAMs. The telemetry FIFO is emptied and
+       is given for them, but verdicts already driven when the reset is
+       asserted are still valid at the next edge. Every ``ingL_ready`` falls
+       as the reset is asserted and stays low until 128 cycles after release,
+       while the shards clear their tag and sketch SRAMs. The telemetry FIFO is emptied and
        ``tlm_valid`` falls within three host cycles.
    * - ``host_rst_n``
      - 4 host cycles

@@ -738,7 +738,7 @@ package fpe_model;
       r.serial = s.serial;
       case (opcode)
         OP_WRITE_POLICY: begin
-          if (address < POLICY_CLASSES) policy[address] = data;
+          if (address < POLICY_CLASSES) policy[address] = {7'd0, data[56:0]};
           else r.error = 1;
         end
         OP_READ_POLICY: begin
@@ -850,6 +850,7 @@ package fpe_model;
     shard_model shards[SHARDS];
     slot_t waiting[LANES][$];
     slot_t flying[LANES][$];
+    slot_t reset_tail[LANES][$];
     slot_t arriving[$];
     int round_robin[SHARDS];
     longint lane_blocked[LANES];
@@ -871,6 +872,7 @@ package fpe_model;
     int lost_in_reset;
     int max_latency;
     bit contended;
+    bit verbose;
     int replies_taken;
     int records_taken;
     longint now;
@@ -899,6 +901,9 @@ package fpe_model;
           end
         end
         waiting[i].delete();
+        reset_tail[i].delete();
+        foreach (flying[i][k]) if (flying[i][k].verdict_edge == at + 1) reset_tail[i].push_back(flying[i][k]);
+        lost_in_reset -= reset_tail[i].size();
         flying[i].delete();
       end
       lost_in_reset += arriving.size();
@@ -1075,6 +1080,23 @@ package fpe_model;
       foreach (arriving[i]) waiting[arriving[i].lane].push_back(arriving[i]);
       arriving.delete();
 
+      // a verdict already driven as the core reset came is still sampled at the next edge
+      for (int l = 0; l < LANES; l++) begin
+        if (reset_tail[l].size() > 0 && reset_tail[l][0].verdict_edge == at) begin
+          s = reset_tail[l].pop_front();
+          if (vrd_valid[l]) begin
+            verdicts++;
+            if (vrd[l][V_CONFIG] != s.is_config || vrd[l][V_SHARD_LSB +: 3] != 3'(s.shard))
+              fail($sformatf("lane %0d desc %0d: verdict %03h at the edge after a core reset, for shard %0d", l,
+                             s.serial, vrd[l], s.shard));
+          end else begin
+            lost_in_reset++;
+          end
+          vrd_valid[l] = 1'b0;
+        end
+        reset_tail[l].delete();
+      end
+
       for (int l = 0; l < LANES; l++) begin
         if (vrd_valid[l]) begin
           if (flying[l].size() == 0 || flying[l][0].verdict_edge > at) begin
@@ -1125,12 +1147,16 @@ package fpe_model;
                        config_verdict(s.shard, !may_run)));
       end
       refused = got[V_REFUSED];
+      if (verbose)
+        $display("trace edge %0d: lane %0d desc %0d shard %0d opcode %0d granted %0d %s, credits %0d to %0d, host %0d", now,
+                 s.lane, s.serial, s.shard, s.desc[DESC_PROTO_LSB + 4 +: 4], s.grant_edge,
+                 refused ? "refused" : "executed", fewest, most, down);
       if (refused && !may_refuse) begin
         fail($sformatf("lane %0d desc %0d (shard %0d, granted %0d): refused with %0d credits free", s.lane, s.serial,
                        s.shard, s.grant_edge, fewest));
         refused = 0;
       end else if (!refused && !may_run) begin
-        fail($sformatf("lane %0d desc %0d (shard %0d, granted %0d): executed %s", s.lane, s.serial, s.shard,
+        fail($sformatf("lane %0d desc %0d (shard %0d, granted %0d): executed %0s", s.lane, s.serial, s.shard,
                        s.grant_edge, down == 1 ? "during a host reset or its drain" : "with no credit free"));
         refused = 1;
       end
@@ -1206,19 +1232,29 @@ package fpe_model;
     endfunction
 
     // an eviction record can overtake the verdicts of lookups that hit the flow just before it left
+    function bit held_behind(input logic [63:0] word, input word_t held[$]);
+      if (word[63:60] != TLM_INSERTED && word[63:60] != TLM_EVICTED) return 0;
+      foreach (held[i]) begin
+        if (held[i].data[63:60] == TLM_EVICTED && held[i].data[59:57] == word[59:57] && held[i].data[47:0] == word[47:0])
+          return 1;
+      end
+      return 0;
+    endfunction
+
     function void telemetry(input logic [63:0] word, input longint at);
       word_t w;
+      if (verbose) $display("trace edge %0d: telemetry %016h", at, word);
       w.data = word;
       w.at = at;
       w.hold = at + RECORD_HOLD;
-      if (word[63:60] == TLM_EVICTED && !(at <= grace_until)) early_words.push_back(w);
+      if ((word[63:60] == TLM_EVICTED || held_behind(word, early_words)) && !(at <= grace_until)) early_words.push_back(w);
       else if (take_word(word, at, 0) == 1) early_words.push_back(w);
     endfunction
 
     function void retry_early(input longint at);
       word_t keep[$];
       foreach (early_words[i]) begin
-        if (at < early_words[i].hold)
+        if (at < early_words[i].hold || held_behind(early_words[i].data, keep))
           keep.push_back(early_words[i]);
         else if (take_word(early_words[i].data, early_words[i].at, at > early_words[i].at + EARLY_WORD_LIMIT) == 1)
           keep.push_back(early_words[i]);

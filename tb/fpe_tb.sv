@@ -1549,6 +1549,7 @@ module fpe_tb;
     join_none
     self_check();
     power_on();
+    model.verbose = $test$plusargs("trace");
     case (test_name)
       "workload": test_workload();
       "contention": test_contention();
