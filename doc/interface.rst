@@ -617,8 +617,8 @@ clock domains.
        is given for them, but verdicts already driven when the reset is
        asserted are still valid at the next edge. Every ``ingL_ready`` falls
        as the reset is asserted and stays low until 128 cycles after release,
-       while the shards clear their tag and sketch SRAMs. The telemetry FIFO is emptied and
-       ``tlm_valid`` falls within three host cycles.
+       while the shards clear their tag and sketch SRAMs. The telemetry FIFO
+       is emptied and ``tlm_valid`` falls within three host cycles.
    * - ``host_rst_n``
      - 4 host cycles
      - Clears the host domain and empties the telemetry FIFO. ``tlm_valid``
