@@ -72,21 +72,24 @@ module fpe_shard_cfg
   assign policy_write_s3 = execute_s3 && address_valid && opcode_s3 == OP_WRITE_POLICY;
   assign policy_write_entry_s3 = write_data_s3;
 
-  // executed descriptors, stages 4 to 10
+  // stage 4: reply entry, allocated in slot order
+  localparam int POINTER_W = $clog2(REPLY_CREDITS);
+
   typedef struct packed {
-    logic        error;
-    logic [3:0]  opcode;
-    logic [15:0] identifier;
-    logic [3:0]  address;
-    logic [31:0] data;
-  } config_t;
+    logic [POINTER_W-1:0] entry;
+    logic                 write_param;
+    logic                 read_param;
+    logic                 read_counter;
+    logic [3:0]           address;
+  } slot_t;
 
-  logic [10:4] execute;
-  config_t     descriptor_s3;
-  config_t     config_pipe [4:10];
-  logic        upper_half_s4;
-
-  assign descriptor_s3 = {!address_valid, opcode_s3, identifier_s3, address_s3[3:0], write_data_s3[31:0]};
+  logic [10:4]          execute;
+  logic                 error_s4;
+  logic [3:0]           opcode_s4;
+  logic [15:0]          identifier_s4;
+  logic [3:0]           address_s4;
+  logic                 upper_half_s4;
+  logic [31:0]          write_data_s4;
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
@@ -97,36 +100,49 @@ module fpe_shard_cfg
   end
 
   always_ff @(posedge clock) begin
-    config_pipe[4] <= descriptor_s3;
+    error_s4 <= !address_valid;
+    opcode_s4 <= opcode_s3;
+    identifier_s4 <= identifier_s3;
+    address_s4 <= address_s3[3:0];
     upper_half_s4 <= address_s3[CLASS_W];
+    write_data_s4 <= write_data_s3[31:0];
   end
 
-  // stage 4: policy entry half for a read
-  config_t config_s4;
+  logic [POINTER_W-1:0] tail;
+  logic [31:0]          first_data;
+  slot_t                slot_s4;
 
   always_comb begin
-    config_s4 = config_pipe[4];
-    if (config_s4.opcode == OP_READ_POLICY) begin
-      config_s4.data = upper_half_s4 ? 32'(policy_entry_s4[POLICY_W-1:32]) : policy_entry_s4[31:0];
+    first_data = '0;
+    if (!error_s4 && opcode_s4 == OP_READ_POLICY) begin
+      first_data = upper_half_s4 ? 32'(policy_entry_s4[POLICY_W-1:32]) : policy_entry_s4[31:0];
+    end else if (!error_s4 && opcode_s4 == OP_WRITE_PARAM) begin
+      first_data = write_data_s4;
     end
   end
+
+  assign slot_s4 = {tail,
+                    !error_s4 && opcode_s4 == OP_WRITE_PARAM,
+                    !error_s4 && opcode_s4 == OP_READ_PARAM,
+                    !error_s4 && opcode_s4 == OP_READ_COUNTER,
+                    address_s4};
+
+  slot_t [10:5] slot_pipe;
 
   always_ff @(posedge clock) begin
-    config_pipe[5] <= config_s4;
+    slot_pipe[5] <= slot_s4;
     for (int stage = 6; stage <= 10; stage++) begin
-      config_pipe[stage] <= config_pipe[stage - 1];
+      slot_pipe[stage] <= slot_pipe[stage - 1];
     end
   end
 
-  // stage 9: parameter writes
-  // the identifier waits for the reply
-  /* verilator lint_off UNUSEDSIGNAL */
-  config_t config_s9;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic    param_write_s9;
+  // stage 9: parameter writes, with the data kept in the reply entry
+  logic [31:0]               entry_data [REPLY_CREDITS];
+  logic [EPOCH_CYCLES_W-1:0] param_data;
+  logic                      param_write;
 
-  assign config_s9 = config_pipe[9];
-  assign param_write_s9 = execute[9] && !config_s9.error && config_s9.opcode == OP_WRITE_PARAM;
+  assign param_data = entry_data[slot_pipe[9].entry][EPOCH_CYCLES_W-1:0];
+  assign param_write = execute[9] && slot_pipe[9].write_param;
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
@@ -135,11 +151,11 @@ module fpe_shard_cfg
       epoch_restart <= 1'b0;
     end else begin
       epoch_restart <= 1'b0;
-      if (param_write_s9 && config_s9.address[0] == 1'b0) begin
-        threshold <= config_s9.data[THRESHOLD_W-1:0];
+      if (param_write && slot_pipe[9].address[0] == 1'b0) begin
+        threshold <= param_data[THRESHOLD_W-1:0];
       end
-      if (param_write_s9 && config_s9.address[0] == 1'b1) begin
-        epoch_cycles <= config_s9.data[EPOCH_CYCLES_W-1:0];
+      if (param_write && slot_pipe[9].address[0] == 1'b1) begin
+        epoch_cycles <= param_data[EPOCH_CYCLES_W-1:0];
         epoch_restart <= 1'b1;
       end
     end
@@ -171,56 +187,71 @@ module fpe_shard_cfg
     end
   end
 
-  // stage 10: reply
-  config_t     reply_s10;
-  logic [31:0] reply_data;
+  // stage 10: reply data, after every earlier slot has counted
+  slot_t       slot_s10;
+  logic [31:0] last_data;
+
+  assign slot_s10 = slot_pipe[10];
 
   always_comb begin
-    reply_data = '0;
-    if (!reply_s10.error) begin
-      case (reply_s10.opcode)
-        OP_READ_POLICY: reply_data = reply_s10.data;
-        OP_READ_PARAM: reply_data = reply_s10.address[0] ? 32'(epoch_cycles) : 32'(threshold);
-        OP_READ_COUNTER: reply_data = counters[reply_s10.address];
-        default: reply_data = '0;
-      endcase
+    if (slot_s10.read_counter) begin
+      last_data = counters[slot_s10.address];
+    end else if (slot_s10.read_param) begin
+      last_data = slot_s10.address[0] ? 32'(epoch_cycles) : 32'(threshold);
+    end else begin
+      last_data = '0;
     end
   end
 
-  assign reply_s10 = config_pipe[10];
-
-  logic [63:0] reply_word;
-
-  assign reply_word = {TLM_REPLY, shard_id, reply_s10.error, reply_s10.opcode, 4'd0, reply_s10.identifier, reply_data};
-
   // reply queue, one entry for each credit
-  logic [63:0] reply_queue [REPLY_CREDITS];
-  logic [2:0]  reply_count;
-  logic        reply_push;
-  logic        reply_pop;
+  logic [20:0]              entry_head [REPLY_CREDITS];
+  logic [REPLY_CREDITS-1:0] allocated;
+  logic [REPLY_CREDITS-1:0] complete;
+  logic [POINTER_W-1:0]     head;
+  logic                     reply_pop;
+  logic                     data_write_s10;
 
-  assign reply_push = execute[10];
   assign reply_pop = rep_valid && rep_ready;
-  assign rep_valid = reply_count != '0;
-  assign rep_data = reply_queue[0];
+  assign data_write_s10 = slot_s10.read_counter || slot_s10.read_param || slot_s10.write_param;
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
-      reply_count <= '0;
+      allocated <= '0;
+      complete <= '0;
+      head <= '0;
+      tail <= '0;
     end else begin
-      reply_count <= reply_count + 3'(reply_push) - 3'(reply_pop);
+      if (execute[4]) begin
+        allocated[tail] <= 1'b1;
+        tail <= tail + 1'b1;
+      end
+      if (execute[10]) begin
+        complete[slot_s10.entry] <= 1'b1;
+      end
+      if (reply_pop) begin
+        allocated[head] <= 1'b0;
+        complete[head] <= 1'b0;
+        head <= head + 1'b1;
+      end
     end
   end
 
   always_ff @(posedge clock) begin
     for (int entry = 0; entry < REPLY_CREDITS; entry++) begin
-      if (reply_push && 3'(entry) == reply_count - 3'(reply_pop)) begin
-        reply_queue[entry] <= reply_word;
-      end else if (reply_pop && entry < REPLY_CREDITS - 1) begin
-        reply_queue[entry] <= reply_queue[entry + 1];
+      if (execute[4] && tail == POINTER_W'(entry)) begin
+        entry_head[entry] <= {error_s4, opcode_s4, identifier_s4};
+        entry_data[entry] <= first_data;
+      end else if (execute[10] && data_write_s10 && slot_s10.entry == POINTER_W'(entry)) begin
+        entry_data[entry] <= last_data;
       end
     end
   end
+
+  logic [20:0] head_fields;
+
+  assign head_fields = entry_head[head];
+  assign rep_valid = complete[head];
+  assign rep_data = {TLM_REPLY, shard_id, head_fields[20:16], 4'd0, head_fields[15:0], entry_data[head]};
 
   // flow records, dropped and counted while the host is down
   localparam int RECORD_ENTRIES = 2;
@@ -259,8 +290,10 @@ module fpe_shard_cfg
   // checks
   always_ff @(posedge clock) begin
     if (reset_n) begin
-      assert (!reply_push || reply_pop || reply_count != 3'(REPLY_CREDITS))
+      assert (!execute[4] || !allocated[tail])
         else $error("reply without a free queue entry");
+      assert (!execute[10] || allocated[slot_s10.entry])
+        else $error("reply completed in a free queue entry");
     end
   end
 
