@@ -85,7 +85,7 @@ keeps verdicts in lane order without a reorder buffer.
      - spine transit, drop-off select, shard input register, policy read
      - spine, shard
    * - 4
-     - SRAM read of ten macros
+     - SRAM read of the eight way macros
      - shard
    * - 5
      - SRAM data register
@@ -94,10 +94,12 @@ keeps verdicts in lane order without a reorder buffer.
      - tag compare with forwarded tags, hit way, address compares
      - shard
    * - 7
-     - stored-time loop: newest stored time, maximum with ``T``
+     - stored-time loop: newest stored time, maximum with ``T``, sketch SRAM
+       read
      - shard
    * - 8
-     - refill product, merge of older writes beside the banks
+     - refill product, merge of older writes beside the banks and in the
+       sketch
      - shard
    * - 9
      - meter loop and sketch loop
@@ -193,10 +195,14 @@ the streak and backoff update.
 Sketch
 ~~~~~~
 
-The sketch reads both rows on every lookup, because a miss is known only after
-the tag compare. Each row forwards its words in flight, newest first, and a
-flow that misses in each cycle is counted once per packet. That select and the
-saturating increment are the second one-cycle loop, timed like the meter loop.
+Only a miss changes a counter, and a miss is known after the tag compare at
+stage 6. The sketch therefore reads both rows at stage 7, and only for a miss.
+The word that is read lacks the writes of the three slots ahead, because the
+third lands on the read edge. Stage 8 merges the writes of the second and third
+when they go to the same word, and stage 9 forwards the write of the first, so
+a flow that misses in each cycle is counted once per packet. That select and
+the saturating increment are the second one-cycle loop, timed like the meter
+loop.
 
 Halving takes no read cycles. Each word has a 4-bit epoch age in flops (two
 rows of 64 words, 512 flops), stepped at each epoch tick and saturating at 15.

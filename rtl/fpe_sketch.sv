@@ -78,15 +78,12 @@ module fpe_sketch
   end
 
   // slot control
-  logic        lookup_s4;
   logic [10:7] increment;
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
-      lookup_s4 <= 1'b0;
       increment <= '0;
     end else begin
-      lookup_s4 <= lookup_s3;
       increment <= {increment[9:7], increment_s6};
     end
   end
@@ -136,10 +133,11 @@ module fpe_sketch
     assign ram_write_index = clear_active ? clear_index : word_index[10];
     assign ram_write_data = clear_active ? 64'd0 : write_word;
 
+    // Only a miss changes a counter, so the word is read at stage 7, once the miss is known.
     fpe_ram_64x64 u_ram (
       .clock(clock),
-      .read_enable(lookup_s4),
-      .read_address(word_index[4]),
+      .read_enable(increment[7]),
+      .read_address(word_index[7]),
       .read_data(read_data),
       .write_enable(ram_write),
       .write_address(ram_write_index),
@@ -182,48 +180,36 @@ module fpe_sketch
       end
     end
 
-    // forward compares, one stage ahead of their use
-    logic [9:5] forward;
-    logic       history_s5;
-    logic [SKETCH_AGE_W-1:0] age_s5;
-    logic       epoch_s5;
+    // stage 7: age and the writes that the read will miss
+    logic                    forward_s8;
+    logic                    history_s8;
+    logic                    forward_s9;
+    logic [SKETCH_AGE_W-1:0] age_s8;
+    logic                    epoch_s8;
 
     always_ff @(posedge clock) begin
-      for (int stage = 5; stage <= 9; stage++) begin
-        forward[stage] <= increment[9] && word_index[stage - 1] == word_index[9];
-      end
-      history_s5 <= increment[10] && word_index[4] == word_index[10];
-      age_s5 <= ages[word_index[4]];
-      epoch_s5 <= epoch;
+      forward_s8 <= increment[9] && word_index[7] == word_index[9];
+      history_s8 <= increment[10] && word_index[7] == word_index[10];
+      forward_s9 <= increment[9] && word_index[8] == word_index[9];
+      age_s8 <= ages[word_index[7]];
+      epoch_s8 <= epoch;
     end
 
-    // stage 5: macro word aged, or a write that it missed
-    word_t word_pipe [6:9];
-    logic  epoch_pipe [6:9];
+    // stage 8: macro word aged, or a newer write
+    // The write of the slot three ahead lands on the read edge, where the macro returns an unknown word.
+    word_t word_s9;
+    logic  epoch_s9;
 
     always_ff @(posedge clock) begin
-      if (forward[5]) begin
-        word_pipe[6] <= write_word;
-        epoch_pipe[6] <= write_epoch;
-      end else if (history_s5) begin
-        word_pipe[6] <= history_word;
-        epoch_pipe[6] <= history_epoch;
+      if (forward_s8) begin
+        word_s9 <= write_word;
+        epoch_s9 <= write_epoch;
+      end else if (history_s8) begin
+        word_s9 <= history_word;
+        epoch_s9 <= history_epoch;
       end else begin
-        word_pipe[6] <= aged(read_data, age_s5);
-        epoch_pipe[6] <= epoch_s5;
-      end
-    end
-
-    // stages 6 to 8: newer writes as they reach write-back
-    always_ff @(posedge clock) begin
-      for (int stage = 7; stage <= 9; stage++) begin
-        if (forward[stage - 1]) begin
-          word_pipe[stage] <= write_word;
-          epoch_pipe[stage] <= write_epoch;
-        end else begin
-          word_pipe[stage] <= word_pipe[stage - 1];
-          epoch_pipe[stage] <= epoch_pipe[stage - 1];
-        end
+        word_s9 <= aged(read_data, age_s8);
+        epoch_s9 <= epoch_s8;
       end
     end
 
@@ -237,9 +223,9 @@ module fpe_sketch
     logic [1:0] lane;
 
     assign lane = index_pipe[9][1:0];
-    assign own_word = (epoch_pipe[9] != epoch) ? halved(word_pipe[9]) : word_pipe[9];
+    assign own_word = (epoch_s9 != epoch) ? halved(word_s9) : word_s9;
     assign forwarded_word = (write_epoch != epoch) ? halved(write_word) : write_word;
-    assign current_word = forward[9] ? forwarded_word : own_word;
+    assign current_word = forward_s9 ? forwarded_word : own_word;
     assign current = current_word[lane];
     assign incremented = (current == '1) ? current : current + 1'b1;
 
@@ -265,7 +251,16 @@ module fpe_sketch
   end
 
   // checks
+  logic [6:4] lookup;
   logic [3:0] since_tick;
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      lookup <= '0;
+    end else begin
+      lookup <= {lookup[5:4], lookup_s3};
+    end
+  end
 
   always_ff @(posedge clock) begin
     if (!reset_n || epoch_tick) begin
@@ -279,6 +274,8 @@ module fpe_sketch
     if (reset_n) begin
       assert (!epoch_tick || since_tick == '1)
         else $error("two epoch ticks within 16 cycles");
+      assert (!increment_s6 || lookup[6])
+        else $error("sketch increment without a lookup");
     end
   end
 
