@@ -618,6 +618,41 @@ detour, because the latency limit leaves no stage for it. The shard's port
 budgets are derived from these transits, and a flat timing script checks them
 against the placed top.
 
+The shard registers its requests and its verdicts, replies and records next to
+its pins, so its own part of a transit is a port buffer and a few microns of
+wire, about 0.1 ns on each side. Its data ports are budgeted at 850 ps outside,
+which leaves 1,250 - 850 - 35 = 365 ps inside. The top thus has 850 ps for the
+flop, the repeated spine and the drop-off select, against the 0.77 ns transit
+less its share of uncertainty. The ready inputs come from the merge stage one
+column east and are budgeted at 600 ps. The reset, the epoch tick, the host
+window, the shard number and the test inputs fan out to many registers inside
+the shard, so they are budgeted at 600 ps as well, which leaves 615 ps for
+their buffer trees.
+
+.. list-table:: Shard port budgets
+   :header-rows: 1
+
+   * - ports
+     - ``func``
+     - ``shift``
+   * - ``req_valid``, ``req_data`` input delay
+     - 850 ps
+     - 4.0 ns
+   * - ``vrd_*``, ``rep_valid``, ``rep_data``, ``rec_valid``, ``rec_data``
+       output delay
+     - 850 ps
+     - 4.0 ns
+   * - ``rep_ready``, ``rec_ready`` input delay
+     - 600 ps
+     - 4.0 ns
+   * - ``core_rst_n``, ``age_step``, ``host_down``, ``shard_id``,
+       ``scan_en``, ``test_mode``, ``scan_in`` input delay
+     - 600 ps
+     - 4.0 ns
+   * - ``init_done``, ``scan_out`` output delay
+     - 600 ps
+     - 4.0 ns
+
 The ECO
 -------
 
