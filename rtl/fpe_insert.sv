@@ -7,7 +7,7 @@ module fpe_insert
 
   input  logic                          request_valid,
   input  logic [TAG_W-1:0]              request_tag,
-  input  logic [WAYS-1:0][INDEX_W-1:0]  request_index,
+  input  logic [INDEX_W-1:0]            request_base,
   input  logic [TIME_W-1:0]             request_time,
   input  logic [RATE_W-1:0]             request_rate,
   input  logic [BURST_W-1:0]            request_burst,
@@ -45,7 +45,7 @@ module fpe_insert
 
   typedef struct packed {
     logic [TAG_W-1:0]             tag;
-    logic [WAYS-1:0][INDEX_W-1:0] index;
+    logic [INDEX_W-1:0]           base;
     logic [TIME_W-1:0]            time_stamp;
     logic [RATE_W-1:0]            rate;
     logic [BURST_W-1:0]           burst;
@@ -118,7 +118,7 @@ module fpe_insert
 
     always_ff @(posedge entry_clock) begin
       entry_value.tag <= request_tag;
-      entry_value.index <= request_index;
+      entry_value.base <= request_base;
       entry_value.time_stamp <= request_time;
       entry_value.rate <= request_rate;
       entry_value.burst <= request_burst;
@@ -257,10 +257,15 @@ module fpe_insert
   // engine
   logic [INDEX_W-1:0]           stash_base;
   logic [WAYS-1:0][INDEX_W-1:0] move_index;
+  logic [WAYS-1:0][INDEX_W-1:0] new_index;
+  request_t                     head;
+
+  assign head = queue[queue_head];
 
   assign stash_base = stash_index ^ way_offset(stash_tag, stash_way);
 
-  for (genvar way = 0; way < WAYS; way++) begin : g_move_index
+  for (genvar way = 0; way < WAYS; way++) begin : g_way_index
+    assign new_index[way] = head.base ^ way_offset(head.tag, 2'(way));
     assign move_index[way] = stash_base ^ way_offset(stash_tag, 2'(way));
   end
 
@@ -296,11 +301,11 @@ module fpe_insert
 
   always_ff @(posedge clock) begin
     if (pop) begin
-      step_tag <= queue[queue_head].tag;
-      step_index <= queue[queue_head].index;
-      step_time <= queue[queue_head].time_stamp;
-      step_rate <= queue[queue_head].rate;
-      step_burst <= queue[queue_head].burst;
+      step_tag <= head.tag;
+      step_index <= new_index;
+      step_time <= head.time_stamp;
+      step_rate <= head.rate;
+      step_burst <= head.burst;
     end else if (state == PREPARE) begin
       step_tag <= stash_tag;
       step_index <= move_index;

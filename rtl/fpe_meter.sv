@@ -117,11 +117,9 @@ module fpe_meter
     end
   end
 
-  // stage 5: stash as seen by the slot after the older writes
+  // stage 6: stash after the older writes
   meter_time_t   stash_time_merged;
   meter_bucket_t stash_bucket_merged;
-  meter_time_t   stash_time_s5;
-  meter_bucket_t stash_bucket_s5;
 
   always_comb begin
     stash_time_merged = stash_time_held;
@@ -142,16 +140,11 @@ module fpe_meter
     end
   end
 
-  always_ff @(posedge clock) begin
-    stash_time_s5 <= stash_time_merged;
-    stash_bucket_s5 <= stash_bucket_merged;
-  end
-
   // stage 6: bank channel select and the newer writes to the same place
   meter_time_t   bank_time_selected;
   meter_bucket_t bank_bucket_selected;
   logic [4:1]    newer_bank;
-  logic [4:1]    newer_stash;
+  logic [3:1]    newer_stash;
 
   always_comb begin
     bank_time_selected = '0;
@@ -174,8 +167,8 @@ module fpe_meter
       for (int way = 0; way < WAYS; way++) begin
         newer_bank[ahead] |= bank_way_s5[way] && written_way[ahead][way] && same_index_s5[way][ahead];
       end
-      newer_stash[ahead] = stash_write[5 + ahead];
     end
+    newer_stash = stash_write[8:6];
   end
 
   logic          stage6_clock;
@@ -184,7 +177,7 @@ module fpe_meter
   meter_time_t   stash_time_s6;
   meter_bucket_t stash_bucket_s6;
   logic [4:1]    newer_bank_s6;
-  logic [4:1]    newer_stash_s6;
+  logic [3:1]    newer_stash_s6;
 
   fpe_clock_gate u_stage6_gate (
     .clock(clock),
@@ -196,8 +189,8 @@ module fpe_meter
   always_ff @(posedge stage6_clock) begin
     bank_time_s6 <= bank_time_selected;
     bank_bucket_s6 <= bank_bucket_selected;
-    stash_time_s6 <= stash_time_s5;
-    stash_bucket_s6 <= stash_bucket_s5;
+    stash_time_s6 <= stash_time_merged;
+    stash_bucket_s6 <= stash_bucket_merged;
     newer_bank_s6 <= newer_bank;
     newer_stash_s6 <= newer_stash;
   end
@@ -220,8 +213,6 @@ module fpe_meter
   always_comb begin
     if (newer_stash_s6[1]) begin
       stash_time_now = stash_out_time_s7;
-    end else if (newer_stash_s6[2]) begin
-      stash_time_now = stash_out_time_s8;
     end else begin
       stash_time_now = stash_time_s6;
     end
@@ -283,13 +274,7 @@ module fpe_meter
     end else begin
       bank_bucket_s7 <= bank_bucket_s6;
     end
-    if (newer_stash_s6[3]) begin
-      stash_bucket_s7 <= stash_out_bucket_s9;
-    end else if (newer_stash_s6[4]) begin
-      stash_bucket_s7 <= stash_out_bucket_s10;
-    end else begin
-      stash_bucket_s7 <= stash_bucket_s6;
-    end
+    stash_bucket_s7 <= newer_stash_s6[3] ? stash_out_bucket_s9 : stash_bucket_s6;
   end
 
   // stage 8: refill product and thresholds

@@ -161,15 +161,11 @@ module fpe_shard
   logic [TAG_W-1:0]    tag_s4;
   logic [TIME_W-1:0]   time_s4;
   logic [LEN_W-1:0]    length_s4;
-  logic [RATE_W-1:0]   step_rate_s4;
-  logic [BURST_W-1:0]  step_burst_s4;
 
   always_ff @(posedge stage_clock[4]) begin
     lane_s4 <= request_s3[REQ_LANE_LSB +: 2];
     refused_s4 <= request_s3[REQ_REFUSED_BIT];
     length_s4 <= request_s3[REQ_LEN_LSB +: LEN_W];
-    step_rate_s4 <= step_rate;
-    step_burst_s4 <= step_burst;
     if (step_s3) begin
       tag_s4 <= step_tag;
       time_s4 <= step_time;
@@ -242,7 +238,8 @@ module fpe_shard
     .rec_ready(rec_ready)
   );
 
-  // stage 5: policy fields, or the requested rate and burst of an insertion step
+  // stage 5: policy fields, or the requested rate and burst of an insertion step, which the engine holds
+  // until the step is decided
   logic [1:0]          lane_s5;
   logic                refused_s5;
   logic [TAG_W-1:0]    tag_s5;
@@ -266,8 +263,8 @@ module fpe_shard
     miss_action_s5 <= policy_entry_s4[POLICY_MISS_LSB +: 2];
     insert_enable_s5 <= policy_entry_s4[POLICY_INSERT_BIT];
     if (step[4]) begin
-      rate_s5 <= step_rate_s4;
-      burst_s5 <= step_burst_s4;
+      rate_s5 <= step_rate;
+      burst_s5 <= step_burst;
     end else begin
       rate_s5 <= policy_entry_s4[POLICY_RATE_LSB +: RATE_W];
       burst_s5 <= policy_entry_s4[POLICY_BURST_LSB +: BURST_W];
@@ -348,13 +345,17 @@ module fpe_shard
 
   assign request_push = lookup[10] && heavy_s10 && insert_enable_s10;
 
+  // the way 0 index is the base index, from which the engine derives the others
+  logic unused_indices;
+  assign unused_indices = ^index_s10[WAYS-1:1];
+
   fpe_insert u_insert (
     .clock(clock),
     .reset_n(reset_n),
     .test_enable(scan_en),
     .request_valid(request_push),
     .request_tag(tag_s10),
-    .request_index(index_s10),
+    .request_base(index_s10[0]),
     .request_time(time_s10),
     .request_rate(rate_s10),
     .request_burst(burst_s10),
