@@ -27,3 +27,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops become scan flops at the floorplan and are stitched into chains after global placement"
+
+# the sustained four-lane window of the workload run
+[power]
+workload = "test=workload"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"

@@ -19,3 +19,9 @@ sdc = ["flow/constraints/fpe_top.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["flow/constraints/fpe_top.shift.sdc"]
+
+# the sustained four-lane window of the workload run
+[power]
+workload = "test=workload"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"

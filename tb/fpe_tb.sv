@@ -587,6 +587,8 @@ module fpe_tb;
     int roll;
     longint start;
     int counted;
+    realtime window_start;
+    realtime window_end;
 
     for (int s = 0; s < SHARDS; s++) begin
       queue_config(s, OP_WRITE_PARAM, 16'd0, 64'd2);
@@ -625,10 +627,14 @@ module fpe_tb;
     start = edge_count;
     wait_edge(start + 100);
     counted = model.verdicts;
+    window_start = $realtime;
     wait_edge(start + 1100);
     counted = model.verdicts - counted;
+    window_end = $realtime;
     wait_idle();
     $display("FIGURE lookups_per_cycle %0.2f", real'(counted) / 1000.0);
+    $display("FIGURE window_start_ns %0.1f", window_start);
+    $display("FIGURE window_end_ns %0.1f", window_end);
   endtask
 
   // targets[l] is lane l's shard; a negative entry picks shard 2 or 3 in each cycle
