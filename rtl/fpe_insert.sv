@@ -258,6 +258,7 @@ module fpe_insert
   logic [INDEX_W-1:0]           stash_base;
   logic [WAYS-1:0][INDEX_W-1:0] move_index;
   logic [WAYS-1:0][INDEX_W-1:0] new_index;
+  logic [INDEX_W-1:0]           step_base;
   request_t                     head;
 
   assign head = queue[queue_head];
@@ -265,7 +266,7 @@ module fpe_insert
   assign stash_base = stash_index ^ way_offset(stash_tag, stash_way);
 
   for (genvar way = 0; way < WAYS; way++) begin : g_way_index
-    assign new_index[way] = head.base ^ way_offset(head.tag, 2'(way));
+    assign new_index[way] = step_base ^ way_offset(step_tag, 2'(way));
     assign move_index[way] = stash_base ^ way_offset(stash_tag, 2'(way));
   end
 
@@ -277,7 +278,7 @@ module fpe_insert
       case (state)
         IDLE: begin
           if (pop) begin
-            state <= READY;
+            state <= PREPARE;
             moving <= 1'b0;
           end
         end
@@ -289,11 +290,11 @@ module fpe_insert
         FLIGHT: begin
           if (step_s5) begin
             state <= displace ? PREPARE : IDLE;
+            moving <= displace;
           end
         end
         default: begin
           state <= READY;
-          moving <= 1'b1;
         end
       endcase
     end
@@ -302,13 +303,15 @@ module fpe_insert
   always_ff @(posedge clock) begin
     if (pop) begin
       step_tag <= head.tag;
-      step_index <= new_index;
+      step_base <= head.base;
       step_time <= head.time_stamp;
       step_rate <= head.rate;
       step_burst <= head.burst;
-    end else if (state == PREPARE) begin
+    end else if (state == PREPARE && moving) begin
       step_tag <= stash_tag;
       step_index <= move_index;
+    end else if (state == PREPARE) begin
+      step_index <= new_index;
     end
   end
 

@@ -47,6 +47,17 @@ module fpe_way_bank
   assign index_s5 = index_pipe[5];
   assign index_s10 = index_pipe[10];
 
+  // clear and written age, registered here to keep their fanout inside the bank
+  logic               clear_local;
+  logic [INDEX_W-1:0] clear_index_local;
+  logic [AGE_W-1:0]   write_age;
+
+  always_ff @(posedge clock) begin
+    clear_local <= clear;
+    clear_index_local <= clear_index;
+    write_age <= time_value[9].age;
+  end
+
   // macros
   logic [63:0]        tag_read_data;
   logic [63:0]        meter_read_data;
@@ -57,9 +68,9 @@ module fpe_way_bank
   meter_bucket_t      write_bucket;
   logic [METER_WORD_W-1:0] meter_write_word;
 
-  assign tag_ram_write = clear | tag_write[10];
-  assign tag_ram_index = clear ? clear_index : index_pipe[10];
-  assign tag_ram_data = clear ? 64'd0 : 64'({1'b1, tag_value[10]});
+  assign tag_ram_write = clear_local | tag_write[10];
+  assign tag_ram_index = clear_local ? clear_index_local : index_pipe[10];
+  assign tag_ram_data = clear_local ? 64'd0 : 64'({1'b1, tag_value[10]});
   assign write_time = time_value[10];
   assign write_bucket = bucket_value[10];
   assign meter_write_word = {write_bucket.streak, write_bucket.backoff, write_time.last, write_time.rate,
@@ -106,7 +117,7 @@ module fpe_way_bank
 
       always_ff @(posedge group_clock) begin
         if (group_write && index_pipe[10][GROUP_BITS-1:0] == GROUP_BITS'(entry)) begin
-          entry_age <= write_time.age;
+          entry_age <= write_age;
         end else if (age_step && entry_age != 2'd3) begin
           entry_age <= entry_age + 2'd1;
         end
@@ -175,8 +186,8 @@ module fpe_way_bank
   assign empty_s5 = !tag_word[TAG_W];
   assign hit_s5 = tag_word[TAG_W] && tag_word[TAG_W-1:0] == tag_s5;
 
-  // upper bits of both words are written as zero and never read
-  logic unused_read_bits;
-  assign unused_read_bits = ^{tag_read_data[63:TAG_WORD_W], meter_read_data[63:METER_WORD_W]};
+  // upper bits of both words are written as zero and never read, and the age is written from its own copy
+  logic unused_bits;
+  assign unused_bits = ^{tag_read_data[63:TAG_WORD_W], meter_read_data[63:METER_WORD_W], write_time.age};
 
 endmodule
