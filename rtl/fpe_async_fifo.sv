@@ -91,10 +91,14 @@ module fpe_async_fifo
     write_valid |-> used != POINTER_W'(TLM_FIFO_DEPTH));
 
   // host side: output register on the port
+  // The pointer sent back moves when the host takes a word, not when the
+  // word is loaded, because the credit of a reply returns only then.
   logic [POINTER_W-1:0] read_pointer;
+  logic [POINTER_W-1:0] taken_pointer;
   logic [POINTER_W-1:0] write_gray_synced;
   logic                 filled;
   logic                 load;
+  logic                 taken;
 
   fpe_sync #(
     .WIDTH(POINTER_W)
@@ -105,22 +109,31 @@ module fpe_async_fifo
     .synced(write_gray_synced)
   );
 
-  assign filled = read_gray != write_gray_synced;
+  assign filled = to_gray(read_pointer) != write_gray_synced;
   assign load = filled && (!read_valid || read_ready);
+  assign taken = read_valid && read_ready;
 
   always_ff @(posedge host_clock) begin
     if (!host_reset_n) begin
       read_pointer <= '0;
-      read_gray <= '0;
       read_valid <= 1'b0;
     end else begin
       if (load) begin
         read_pointer <= read_pointer + 1'b1;
-        read_gray <= to_gray(read_pointer + 1'b1);
         read_valid <= 1'b1;
       end else if (read_ready) begin
         read_valid <= 1'b0;
       end
+    end
+  end
+
+  always_ff @(posedge host_clock) begin
+    if (!host_reset_n) begin
+      taken_pointer <= '0;
+      read_gray <= '0;
+    end else if (taken) begin
+      taken_pointer <= taken_pointer + 1'b1;
+      read_gray <= to_gray(taken_pointer + 1'b1);
     end
   end
 
