@@ -434,8 +434,8 @@ Each step reads the slots like a lookup and sees every update before it.
 - Otherwise the flow displaces the resident of one slot, which moves to the
   stash and is placed next, at one of its own other ways. A flow in the stash
   stays resident: lookups hit it and update it.
-- After eight displacements the flow in the stash is evicted, and an eviction
-  record is sent.
+- If the flow in the stash finds none of its other slots empty after eight
+  displacements, it is evicted, and an eviction record is sent.
 
 Every flow's state moves with it. A flow that is looked up while it is moved
 is metered from its latest state.

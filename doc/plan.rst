@@ -88,7 +88,7 @@ keeps verdicts in lane order without a reorder buffer.
      - SRAM read of the eight way macros
      - shard
    * - 5
-     - SRAM data register
+     - SRAM data register, merge of the writes that have left the meter
      - shard
    * - 6
      - tag compare with forwarded tags, hit way, address compares
@@ -98,7 +98,7 @@ keeps verdicts in lane order without a reorder buffer.
        read
      - shard
    * - 8
-     - refill product, merge of older writes beside the banks and in the
+     - refill product, merges of the writes ahead in the meter and in the
        sketch
      - shard
    * - 9
@@ -167,10 +167,12 @@ Meter
 Because a flow can hit the same bank in consecutive cycles, the forward
 compare, the forwarded-state select and the saturating token update form a loop
 that must close in one cycle. Everything that does not depend on the forwarded
-tokens and backoff is computed ahead of it. Stage 6 compares the bank address
-with each write still in flight. Stage 7 resolves the flow's stored time, stage
-8 forms the refill and the thresholds, and the meter loop at stage 9 is left
-with the update itself.
+tokens and backoff is computed ahead of it. At stage 5 each bank merges into
+its SRAM word every write that has left the meter, and compares its address
+with the four writes still in the meter. Stage 6 selects the hit way, stage 7
+resolves the flow's stored time, stage 8 forms the refill and the thresholds,
+and the meter loop at stage 9 is left with the update itself. The stash is
+merged in the same way at stage 6.
 
 The stored-time loop at stage 7 selects the newest stored time of the flow.
 That is the new last time just made at stage 7 for the previous descriptor when
@@ -183,9 +185,9 @@ the meter loop.
 Stage 8 multiplies the elapsed time by the flow's rate, forms the full-bucket
 value for an age of 3, and computes the thresholds ``L * 256`` and ``(L +
 yellow) * 256`` so that both conformance compares can run in parallel on the
-refilled tokens. Older writes are merged beside the banks in the same stage,
-and only the newest write closes at the meter. The multiplier counts in the
-shard's size.
+refilled tokens. Stages 7 and 8 also take the tokens, backoff and streak of the
+writes two to four ahead as the meter makes them, and only the newest write
+closes at the meter loop. The multiplier counts in the shard's size.
 
 The meter loop then holds a one-hot select of the forwarded state, a select
 among the eight shifts of the refill by the forwarded backoff, one add
@@ -219,10 +221,12 @@ Insertion
 The insertion engine uses only the cycles in which no descriptor enters the
 shard. Each move is a pipeline slot, and its reads take forwarding like a
 lookup. A displaced flow is held in the stash until it is written to its next
-way, and the stash swap commits in the cycle of the bank write. Lookups compare
-the stash as a fifth way and update it like a bank. A flow is therefore never
-missed or resident twice while it moves. After eight displacements the flow in
-the stash is evicted and reported. Under full load insertion starves, as the
+way. A move is decided at its stage 6, where the stash tag changes and the
+written tag starts to be forwarded, so both take effect for the same later
+slots, and the states follow with the write-back. Lookups compare the stash as
+a fifth way and update it like a bank. A flow is therefore never missed or
+resident twice while it moves. A flow in the stash that finds no empty slot
+after eight displacements is evicted and reported. Under full load insertion starves, as the
 interface specification states.
 
 Configuration and initialization
