@@ -209,9 +209,11 @@ module fpe_shard_cfg
   logic [REPLY_CREDITS-1:0] complete;
   logic [POINTER_W-1:0]     head;
   logic                     reply_pop;
+  logic                     reply_load;
   logic                     data_write_s10;
 
   assign reply_pop = rep_valid && rep_ready;
+  assign reply_load = complete[head] && (!rep_valid || rep_ready);
   assign data_write_s10 = slot_s10.read_counter || slot_s10.read_param || slot_s10.write_param;
 
   always_ff @(posedge clock) begin
@@ -228,7 +230,7 @@ module fpe_shard_cfg
       if (execute[10]) begin
         complete[slot_s10.entry] <= 1'b1;
       end
-      if (reply_pop) begin
+      if (reply_load) begin
         allocated[head] <= 1'b0;
         complete[head] <= 1'b0;
         head <= head + 1'b1;
@@ -247,11 +249,27 @@ module fpe_shard_cfg
     end
   end
 
+  // The reply port is driven from its own register, because its output budget leaves no room for the
+  // queue select.
   logic [20:0] head_fields;
 
   assign head_fields = entry_head[head];
-  assign rep_valid = complete[head];
-  assign rep_data = {TLM_REPLY, shard_id, head_fields[20:16], 4'd0, head_fields[15:0], entry_data[head]};
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      rep_valid <= 1'b0;
+    end else if (reply_load) begin
+      rep_valid <= 1'b1;
+    end else if (reply_pop) begin
+      rep_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (reply_load) begin
+      rep_data <= {TLM_REPLY, shard_id, head_fields[20:16], 4'd0, head_fields[15:0], entry_data[head]};
+    end
+  end
 
   // flow records, dropped and counted while the host is down
   localparam int RECORD_ENTRIES = 2;
