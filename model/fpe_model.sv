@@ -483,7 +483,7 @@ package fpe_model;
       start_epochs(age_origin);
     endfunction
 
-    // every surviving phase restarts somewhere near the at; equal outcomes merge
+    // every surviving phase restarts somewhere near the edge, and equal outcomes merge
     function void start_epochs(input longint at);
       sketch_phase grown[$];
       sketch_phase next;
@@ -970,7 +970,7 @@ package fpe_model;
       return state;
     endfunction
 
-    // credits certainly and possibly free at a grant at
+    // credits certainly and possibly free at a grant edge
     function void credits_at(input longint at, output int fewest, output int most);
       int held;
       int maybe;
@@ -1048,7 +1048,7 @@ package fpe_model;
       return n;
     endfunction
 
-    // one rising at of core_clk: grants, queue writes, then the verdicts sampled at it
+    // one rising edge of core_clk: grants, queue writes, then the verdicts sampled at it
     function void edge_step(input longint at, input bit [3:0] vrd_valid, input logic [11:0] vrd[4]);
       slot_t done[$];
       slot_t s;
@@ -1117,7 +1117,7 @@ package fpe_model;
         end
       end
 
-      // slots of one grant at run in shard order, as the credits do
+      // slots of one grant edge run in shard order, as the credits do
       done.sort() with (item.shard);
       foreach (done[i]) begin
         if (done[i].is_config) run_config(done[i], done[i].got);

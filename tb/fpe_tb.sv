@@ -152,7 +152,7 @@ module fpe_tb;
     return 13'(edge_count + pbuf_offset - longint'(age));
   endfunction
 
-  // extended time the engine will give a stamp accepted at the next at
+  // extended time the engine will give a stamp accepted at the next edge
   function automatic logic [15:0] time_of(input logic [12:0] ts);
     if (!model.time_loaded) return {3'b000, ts};
     return extend_time(model.time_value + 16'(edge_count + 1 - model.time_edge), ts);
@@ -312,7 +312,7 @@ module fpe_tb;
     end
   endtask
 
-  // core monitor, then the lane drivers
+  // core monitor
   always @(posedge core_clk) begin
     logic [11:0] sampled [4];
     edge_count++;
@@ -459,7 +459,7 @@ module fpe_tb;
     last_reset_host_edge = host_edges + 1;
   endtask
 
-  // core reset at a fraction of a cycle after the next at, for a whole number of cycles
+  // core reset at a fraction of a cycle after the next edge, for a whole number of cycles
   task automatic pulse_core_reset(input real fraction, input int cycles);
     @(posedge core_clk);
     #(fraction * core_period);
@@ -496,7 +496,7 @@ module fpe_tb;
     wait_cycles(8);
   endtask
 
-  // known answers, worked by hand from the specification's generator and meter rules
+  // known answers of the hash generator, way indices, refill and time extension
   task automatic self_check();
     meter_t m;
     policy_t p;
