@@ -35,6 +35,7 @@ set min_clock_layer M4
 # placement
 set place_density 0.62
 set setup_margin 20
+set max_fanout 24
 
 # scan
 set scan_chains 4

@@ -5,8 +5,8 @@ estimate_parasitics_setup
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
-# port buffers, then slew, capacitance and fanout
-buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_$primary_vt
+# slew, capacitance and fanout
+set_max_fanout $max_fanout [current_design]
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 

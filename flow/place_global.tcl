@@ -5,6 +5,10 @@ estimate_parasitics_setup
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
+# port buffers; the fanout limit makes repair build trees rather than chains
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_$primary_vt
+set_max_fanout $max_fanout [current_design]
+
 global_placement -density $place_density -timing_driven -routability_driven -pad_left 1 -pad_right 1
 source scripts/scan_stitch.tcl
 

@@ -51,3 +51,9 @@ set_input_delay {*}$core -max 600 $controls
 set_input_delay {*}$core -min 0 $controls
 set_output_delay {*}$core -max 600 [get_ports {init_done scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {init_done scan_out[*]}]
+
+# Scan enable switches only in shift, where the cycle is 10 ns. The flow times
+# it from the clock edge, which gives its tree the whole period.
+if {[info exists ::flow_scan_free]} {
+  set_input_delay {*}$core -max 0 [get_ports scan_en]
+}
