@@ -61,21 +61,27 @@ module fpe_arbiter
   end
 
   // reply credits, handed out in shard order
+  // A configuration grant's place in that order is the number of other
+  // configuration grants in the cycle to lower shards.
+  logic [LANES-1:0]    config_granted;
   logic [CREDIT_W-1:0] credits;
   logic [CREDIT_W-1:0] taken;
 
+  assign config_granted = granted & head_config;
+
   always_comb begin
     taken = '0;
-    refused = '0;
-    for (int shard = 0; shard < SHARDS; shard++) begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        if (choice[shard][lane] && head_config[lane]) begin
-          if (host_down || taken == credits) begin
-            refused[lane] = 1'b1;
-          end else begin
-            taken = taken + 1'b1;
-          end
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic [CREDIT_W-1:0] place;
+      place = '0;
+      for (int other = 0; other < LANES; other++) begin
+        if (config_granted[other] && head_shard[other] < head_shard[lane]) begin
+          place = place + 1'b1;
         end
+      end
+      refused[lane] = config_granted[lane] && (host_down || place >= credits);
+      if (config_granted[lane] && !refused[lane]) begin
+        taken = taken + 1'b1;
       end
     end
   end

@@ -3,6 +3,7 @@ module fpe_async_fifo
 (
   input  logic                    core_clock,
   input  logic                    core_reset_n,
+  input  logic                    test_enable,
   input  logic                    write_valid,
   input  logic                    write_reply,
   input  logic [63:0]             write_data,
@@ -39,11 +40,25 @@ module fpe_async_fifo
   logic [POINTER_W-1:0]            write_gray;
   logic [POINTER_W-1:0]            read_gray;
 
-  always_ff @(posedge core_clock) begin
-    if (write_valid) begin
-      words[write_pointer[ADDRESS_W-1:0]] <= write_data;
-      reply_entry[write_pointer[ADDRESS_W-1:0]] <= write_reply;
+  for (genvar address = 0; address < TLM_FIFO_DEPTH; address++) begin : g_entry
+    logic        entry_clock;
+    logic [63:0] word;
+    logic        reply;
+
+    fpe_clock_gate u_gate (
+      .clock(core_clock),
+      .enable(write_valid && write_pointer[ADDRESS_W-1:0] == ADDRESS_W'(address)),
+      .test_enable(test_enable),
+      .gated_clock(entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      word <= write_data;
+      reply <= write_reply;
     end
+
+    assign words[address] = word;
+    assign reply_entry[address] = reply;
   end
 
   always_ff @(posedge core_clock) begin

@@ -4,6 +4,7 @@ module fpe_lane
   input  logic                          clock,
   input  logic                          reset_n,
   input  logic                          lanes_enabled,
+  input  logic                          test_enable,
 
   input  logic                          ingress_valid,
   input  logic [DESC_W-1:0]             ingress_desc,
@@ -100,14 +101,13 @@ module fpe_lane
   logic   [QUEUE_DEPTH-1:0] filled;
   entry_t [QUEUE_DEPTH-1:0] entry;
   logic   [QUEUE_DEPTH:0]   shifted_filled;
-  entry_t [QUEUE_DEPTH:0]   shifted_entry;
+  logic   [QUEUE_DEPTH-1:0] write_slot;
+
+  assign shifted_filled = granted ? {2'b00, filled[QUEUE_DEPTH-1:1]} : {1'b0, filled};
 
   always_comb begin
-    shifted_filled = {1'b0, filled};
-    shifted_entry = {entry_t'('0), entry};
-    if (granted) begin
-      shifted_filled = {2'b00, filled[QUEUE_DEPTH-1:1]};
-      shifted_entry = {{2{entry_t'('0)}}, entry[QUEUE_DEPTH-1:1]};
+    for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
+      write_slot[slot] = arrived && !shifted_filled[slot] && (slot == 0 || shifted_filled[slot - 1]);
     end
   end
 
@@ -115,20 +115,33 @@ module fpe_lane
     if (!reset_n) begin
       filled <= '0;
     end else begin
-      for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
-        filled[slot] <= shifted_filled[slot] || (arrived && (slot == 0 || shifted_filled[slot - 1]));
-      end
+      filled <= shifted_filled[QUEUE_DEPTH-1:0] | write_slot;
     end
   end
 
-  always_ff @(posedge clock) begin
-    for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
-      if (!shifted_filled[slot] && (slot == 0 || shifted_filled[slot - 1])) begin
-        entry[slot] <= arriving;
-      end else begin
-        entry[slot] <= shifted_entry[slot];
-      end
+  for (genvar slot = 0; slot < QUEUE_DEPTH; slot++) begin : g_slot
+    logic   slot_clock;
+    entry_t next_entry;
+    entry_t stored;
+
+    fpe_clock_gate u_gate (
+      .clock(clock),
+      .enable(granted | write_slot[slot]),
+      .test_enable(test_enable),
+      .gated_clock(slot_clock)
+    );
+
+    if (slot == QUEUE_DEPTH - 1) begin : g_last
+      assign next_entry = arriving;
+    end else begin : g_inner
+      assign next_entry = write_slot[slot] ? arriving : entry[slot + 1];
     end
+
+    always_ff @(posedge slot_clock) begin
+      stored <= next_entry;
+    end
+
+    assign entry[slot] = stored;
   end
 
   assign head_valid = filled[0];

@@ -4,6 +4,7 @@ module fpe_merge_stage #(
 ) (
   input  logic                            clock,
   input  logic                            reset_n,
+  input  logic                            test_enable,
 
   input  logic [SOURCES-1:0]              source_valid,
   input  logic [SOURCES-1:0][WIDTH-1:0]   source_data,
@@ -49,13 +50,34 @@ module fpe_merge_stage #(
     end
   end
 
-  always_ff @(posedge clock) begin
-    if (taken_out) begin
-      held[0] <= held[1];
-    end
-    if (taken_in) begin
-      held[write_slot] <= incoming;
-    end
+  logic head_load;
+  logic tail_load;
+  logic head_clock;
+  logic tail_clock;
+
+  assign head_load = taken_out || (taken_in && !write_slot);
+  assign tail_load = taken_in && write_slot;
+
+  fpe_clock_gate u_head_gate (
+    .clock(clock),
+    .enable(head_load),
+    .test_enable(test_enable),
+    .gated_clock(head_clock)
+  );
+
+  fpe_clock_gate u_tail_gate (
+    .clock(clock),
+    .enable(tail_load),
+    .test_enable(test_enable),
+    .gated_clock(tail_clock)
+  );
+
+  always_ff @(posedge head_clock) begin
+    held[0] <= taken_in && !write_slot ? incoming : held[1];
+  end
+
+  always_ff @(posedge tail_clock) begin
+    held[1] <= incoming;
   end
 
   // round robin on the sources valid now

@@ -3,6 +3,7 @@ module fpe_tlm_merge
 (
   input  logic                             clock,
   input  logic                             reset_n,
+  input  logic                             test_enable,
   input  logic                             host_down,
 
   input  logic [SHARDS-1:0]                reply_valid,
@@ -62,6 +63,7 @@ module fpe_tlm_merge
     ) u_reply (
       .clock(clock),
       .reset_n(reset_n),
+      .test_enable(test_enable),
       .source_valid(reply_in_valid),
       .source_data(reply_in_data),
       .source_ready(reply_in_ready),
@@ -76,6 +78,7 @@ module fpe_tlm_merge
     ) u_record (
       .clock(clock),
       .reset_n(reset_n),
+      .test_enable(test_enable),
       .source_valid(record_in_valid),
       .source_data(record_in_data),
       .source_ready(record_in_ready),
