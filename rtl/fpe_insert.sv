@@ -67,6 +67,7 @@ module fpe_insert
   logic [1:0]        queue_head;
   logic [1:0]        queue_tail;
   logic              queue_full;
+  logic [QUEUE_ENTRIES-1:0] queued;
   logic              duplicate;
   logic              push;
   logic              pop;
@@ -74,12 +75,7 @@ module fpe_insert
   assign queue_full = &queue_valid;
   assign pop = state == IDLE && queue_valid[queue_head];
 
-  always_comb begin
-    duplicate = (state != IDLE) && !moving && step_tag == request_tag;
-    for (int entry = 0; entry < QUEUE_ENTRIES; entry++) begin
-      duplicate |= queue_valid[entry] && queue[entry].tag == request_tag;
-    end
-  end
+  assign duplicate = |queued || ((state != IDLE) && !moving && step_tag == request_tag);
 
   assign push = request_valid && !duplicate && !queue_full;
   assign request_dropped = request_valid && !duplicate && queue_full;
@@ -125,6 +121,7 @@ module fpe_insert
     end
 
     assign queue[entry] = entry_value;
+    assign queued[entry] = queue_valid[entry] && entry_value.tag == request_tag;
   end
 
   // stash entry: flow, and the slot it left
@@ -289,7 +286,11 @@ module fpe_insert
         end
         FLIGHT: begin
           if (step_s5) begin
-            state <= displace ? PREPARE : IDLE;
+            if (displace) begin
+              state <= PREPARE;
+            end else begin
+              state <= IDLE;
+            end
             moving <= displace;
           end
         end

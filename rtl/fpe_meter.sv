@@ -161,15 +161,17 @@ module fpe_meter
 
   assign written_way = {bank_write_way[9:7], bank_write_way_s6};
 
-  always_comb begin
-    for (int ahead = 1; ahead <= 4; ahead++) begin
-      newer_bank[ahead] = 1'b0;
-      for (int way = 0; way < WAYS; way++) begin
-        newer_bank[ahead] |= bank_way_s5[way] && written_way[ahead][way] && same_index_s5[way][ahead];
-      end
+  for (genvar ahead = 1; ahead <= 4; ahead++) begin : g_newer
+    logic [WAYS-1:0] same_place;
+
+    for (genvar way = 0; way < WAYS; way++) begin : g_way
+      assign same_place[way] = bank_way_s5[way] && written_way[ahead][way] && same_index_s5[way][ahead];
     end
-    newer_stash = stash_write[8:6];
+
+    assign newer_bank[ahead] = |same_place;
   end
+
+  assign newer_stash = stash_write[8:6];
 
   logic          stage6_clock;
   meter_time_t   bank_time_s6;
