@@ -28,6 +28,8 @@ set min_clock_layer M4
 
 # placement
 set place_density 0.60
+set setup_margin 20
+set max_fanout 24
 
 # scan
 set max_chain_flops 2000

@@ -5,8 +5,11 @@ create_clock -name host_clk -period 2000 [get_ports host_clk]
 set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# functional mode: scan and test controls low
-set_case_analysis 0 [get_ports scan_en]
+# Functional mode holds the test controls low. The flow leaves scan enable
+# free, so that it gets its buffer tree and the chains get hold repair.
+if {![info exists ::flow_scan_free]} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 set_case_analysis 0 [get_ports test_mode]
 
 # on-chip variation
@@ -35,7 +38,7 @@ set lane_outputs [get_ports {ing*_ready vrd*_valid vrd*_verdict[*]}]
 set_output_delay {*}$core -max 500 $lane_outputs
 set_output_delay {*}$core -min 0 $lane_outputs
 
-# test controls, held by case analysis above
+# test controls
 set test_controls [get_ports {scan_en test_mode}]
 set_input_delay {*}$core -max 450 $test_controls
 set_input_delay {*}$core -min 0 $test_controls
@@ -81,3 +84,9 @@ set_max_delay 1250 -ignore_clock_latency -from [get_clocks core_clk] -to [get_cl
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks host_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks host_clk]
 set_false_path -hold -from [get_clocks host_clk] -to [get_clocks core_clk]
+
+# Scan enable switches only in shift, where the cycle is 10 ns. The flow times
+# it from the clock edge, which gives its tree the whole period.
+if {[info exists ::flow_scan_free]} {
+  set_input_delay {*}$core -max 0 [get_ports scan_en]
+}
