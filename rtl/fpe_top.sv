@@ -83,8 +83,7 @@ module fpe_top
   assign ingress_valid = {ing3_valid, ing2_valid, ing1_valid, ing0_valid};
   assign ingress_desc = {ing3_desc, ing2_desc, ing1_desc, ing0_desc};
 
-  // the reset gate is the only cell between these flops and their pins,
-  // so nothing is offered or answered from the edge where the reset starts
+  // the reset gate is the only cell between these flops and their pins
   assign ingress_ready = lane_ready & {LANES{core_reset_n}};
 
   assign ing0_ready = ingress_ready[0];
@@ -92,10 +91,10 @@ module fpe_top
   assign ing2_ready = ingress_ready[2];
   assign ing3_ready = ingress_ready[3];
 
-  assign vrd0_valid = verdict_valid[0] && core_reset_n;
-  assign vrd1_valid = verdict_valid[1] && core_reset_n;
-  assign vrd2_valid = verdict_valid[2] && core_reset_n;
-  assign vrd3_valid = verdict_valid[3] && core_reset_n;
+  assign vrd0_valid = verdict_valid[0];
+  assign vrd1_valid = verdict_valid[1];
+  assign vrd2_valid = verdict_valid[2];
+  assign vrd3_valid = verdict_valid[3];
   assign vrd0_verdict = verdict[0];
   assign vrd1_verdict = verdict[1];
   assign vrd2_verdict = verdict[2];
