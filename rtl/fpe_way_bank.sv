@@ -139,7 +139,8 @@ module fpe_way_bank
   end
 
   // stage 5: merge the older writes, newest last
-  // The write of the slot seven ahead lands on the read edge, where the macro returns an unknown word.
+  // the write of the slot seven ahead lands on the read edge, where the macro word is unknown, so it is
+  // taken from the copy kept a cycle after the write-back
   logic [TAG_WORD_W-1:0] tag_merged;
   meter_time_t           time_merged;
   meter_bucket_t         bucket_merged;
@@ -186,7 +187,7 @@ module fpe_way_bank
   assign empty_s5 = !tag_word[TAG_W];
   assign hit_s5 = tag_word[TAG_W] && tag_word[TAG_W-1:0] == tag_s5;
 
-  // upper bits of both words are written as zero and never read, and the age is written from its own copy
+  // upper word bits are written as zero, and the age goes through its local copy
   logic unused_bits;
   assign unused_bits = ^{tag_read_data[63:TAG_WORD_W], meter_read_data[63:METER_WORD_W], write_time.age};
 
