@@ -12,6 +12,14 @@ set_max_fanout $max_fanout [current_design]
 global_placement -density $place_density -timing_driven -routability_driven -pad_left 1 -pad_right 1
 source scripts/scan_stitch.tcl
 
+# A tie cell beside each constant pin, the SRAM write masks included. This
+# comes after the chains, which take the scan inputs off the tie net.
+foreach tie [list $tie_high $tie_low] {
+  lassign $tie cell pin
+  set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+  repair_tie_fanout -separation 1 $library/$cell/$pin
+}
+
 estimate_parasitics -placement
 report_stage $out/3_place_global
 save 3_place_global
