@@ -40,6 +40,7 @@ module fpe_meter
   localparam int ELAPSED_W = TIME_W - 1;
   localparam int PRODUCT_W = ELAPSED_W + RATE_W;
   localparam int SUM_W = TOKENS_W + 2;
+  localparam int BUCKET_W = STREAK_W + BACKOFF_W + TOKENS_W;
 
   // slot control, stages 6 to 10
   logic [WAYS-1:0]  bank_write_way_s6;
@@ -299,6 +300,7 @@ module fpe_meter
   logic                 full_s8;
   logic                 newer_bank_s8;
   logic                 newer_stash_s8;
+  logic [3:0]           pick_s8;
   meter_bucket_t        bank_bucket_s8;
   meter_bucket_t        stash_bucket_s8;
   logic [SUM_W-1:0]     minus_burst_s8;
@@ -315,6 +317,10 @@ module fpe_meter
     full_s8 <= full_s7;
     newer_bank_s8 <= newer_bank_s7[1];
     newer_stash_s8 <= newer_stash_s7[1];
+    pick_s8[0] <= !stash_path[7] && !newer_bank_s7[1];
+    pick_s8[1] <= !stash_path[7] && newer_bank_s7[1];
+    pick_s8[2] <= stash_path[7] && !newer_stash_s7[1];
+    pick_s8[3] <= stash_path[7] && newer_stash_s7[1];
     bank_bucket_s8 <= newer_bank_s7[2] ? bank_out_bucket_s9 : bank_bucket_s7;
     stash_bucket_s8 <= newer_stash_s7[2] ? stash_out_bucket_s9 : stash_bucket_s7;
     minus_burst_s8 <= -SUM_W'({burst_s7, 8'd0});
@@ -332,7 +338,10 @@ module fpe_meter
 
   assign bank_old = newer_bank_s8 ? bank_out_bucket_s9 : bank_bucket_s8;
   assign stash_old = newer_stash_s8 ? stash_out_bucket_s9 : stash_bucket_s8;
-  assign old = stash_path[8] ? stash_old : bank_old;
+  assign old = ({BUCKET_W{pick_s8[0]}} & bank_bucket_s8)
+             | ({BUCKET_W{pick_s8[1]}} & bank_out_bucket_s9)
+             | ({BUCKET_W{pick_s8[2]}} & stash_bucket_s8)
+             | ({BUCKET_W{pick_s8[3]}} & stash_out_bucket_s9);
 
   logic [PRODUCT_W-1:0] refill;
   logic [TOKENS_W-1:0]  sum;
