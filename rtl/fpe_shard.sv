@@ -307,6 +307,7 @@ module fpe_shard
       .clear_index(clear_index),
       .read_s3(active_s3),
       .index_s3(index_s3[way]),
+      .tag_s4(tag_s4),
       .tag_s5(tag_s5),
       .tag_write(way_tag_write),
       .tag_value(tag_written),

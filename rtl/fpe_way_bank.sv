@@ -10,6 +10,7 @@ module fpe_way_bank
 
   input  logic                       read_s3,
   input  logic [INDEX_W-1:0]         index_s3,
+  input  logic [TAG_W-1:0]           tag_s4,
   input  logic [TAG_W-1:0]           tag_s5,
 
   input  logic [11:6]                tag_write,
@@ -171,21 +172,23 @@ module fpe_way_bank
   end
 
   logic [TAG_WORD_W-1:0] tag_word_s5;
+  logic                  stored_hit_s5;
 
   always_ff @(posedge clock) begin
     tag_word_s5 <= tag_merged;
+    stored_hit_s5 <= tag_merged[TAG_W] && tag_merged[TAG_W-1:0] == tag_s4;
     time_s5 <= time_merged;
     bucket_s5 <= bucket_merged;
     same_index_s5 <= same_s4[4:1];
   end
 
-  // stage 6: the newest tag and the compare
-  logic [TAG_WORD_W-1:0] tag_word;
+  // stage 6: the tag written by the slot ahead, if any, replaces the stored compare
+  logic newest_written;
 
-  assign tag_word = (tag_write[6] && same_index_s5[1]) ? {1'b1, tag_value[6]} : tag_word_s5;
-  assign resident_tag_s5 = tag_word[TAG_W-1:0];
-  assign empty_s5 = !tag_word[TAG_W];
-  assign hit_s5 = tag_word[TAG_W] && tag_word[TAG_W-1:0] == tag_s5;
+  assign newest_written = tag_write[6] && same_index_s5[1];
+  assign resident_tag_s5 = newest_written ? tag_value[6] : tag_word_s5[TAG_W-1:0];
+  assign empty_s5 = !newest_written && !tag_word_s5[TAG_W];
+  assign hit_s5 = newest_written ? tag_value[6] == tag_s5 : stored_hit_s5;
 
   // upper word bits are written as zero, and the age goes through its local copy
   logic unused_bits;
