@@ -74,8 +74,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "flow/constraints/fpe_shard.func.sdc",
-      "flow/constraints/fpe_shard.shift.sdc"
+      "flow/constraints/fpe_shard.func.sdc"
     ]
   },
   "goal": {

@@ -85,14 +85,17 @@ proc report_stage {prefix} {
   set block [ord::get_db_block]
   set cells 0
   set flops 0
+  set area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
     incr cells
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
     if {[string match SDF* [$master getName]] || [string match DFF* [$master getName]]} { incr flops }
   }
-  set summary [format "cells %d\nflops %d\nutilization %.4f\nwns_ps %.1f\ntns_ps %.1f\nworst_hold_ps %.1f" \
-    $cells $flops [utilization] [expr {[sta::worst_slack_cmd max] * 1e12}] \
+  set dbu [$block getDbUnitsPerMicron]
+  set summary [format "cells %d\nflops %d\ncell_area_um2 %.1f\nutilization %.4f\nwns_ps %.1f\ntns_ps %.1f\nworst_hold_ps %.1f" \
+    $cells $flops [expr {$area / $dbu / $dbu}] [utilization] [expr {[sta::worst_slack_cmd max] * 1e12}] \
     [expr {[sta::total_negative_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
   set handle [open $prefix.summary.txt w]
   puts $handle $summary

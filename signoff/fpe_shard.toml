@@ -33,3 +33,27 @@ reason = "the flops become scan flops at the floorplan and are stitched into cha
 workload = "test=workload"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
+
+# port budgets of the shard, derived from the spine transits in the plan
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["req_valid", "req_data*"]
+modes = ["func"]
+input_ns = [0.0, 0.85]
+
+[[timing.port]]
+name = ["vrd_*", "rep_valid", "rep_data*", "rec_valid", "rec_data*"]
+modes = ["func"]
+output_ns = [0.0, 0.85]
+
+[[timing.port]]
+name = ["*"]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10

@@ -21,7 +21,7 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_*]
 
 # drive and load at the spine
 if {![info exists ::env(FPE_VIEWS)]} {
-  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
 set_load 10 [all_outputs]
 
