@@ -12,12 +12,17 @@ OPENROAD := openroad -threads $(NUM_CORES) -no_init -no_splash -exit
 PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 SHARD_JSON ?= designs/fpe_shard.json
+TOP_JSON ?= designs/fpe_top.json
 SHARD_RTL = $(shell jq -r '.files[]' $(SHARD_JSON))
+TOP_RTL = $(shell jq -r '.files[]' $(TOP_JSON))
 SHARD := build/fpe_shard
+TOP := build/fpe_top
 
 COMMON := flow/platform.tcl flow/common.tcl flow/strict_sdc.tcl
 SHARD_SETTINGS := flow/fpe_shard.settings.tcl
 SHARD_SDC := flow/constraints/fpe_shard.func.sdc
+TOP_SDC := flow/constraints/fpe_top.func.sdc
+PLACE_SCRIPTS := flow/place_global.tcl scripts/scan_stitch.tcl
 
 # kit views
 
@@ -41,6 +46,13 @@ shard-synth: platform
 	  env DESIGN=fpe_shard DESIGN_JSON=$(SHARD_JSON) OUT_DIR=$(SHARD) PERIOD_PS=1250 BLACKBOXES= \
 	  yosys -c flow/synth.tcl
 
+# the top keeps the shard as a box
+.PHONY: top-synth
+top-synth: platform
+	$(STAGE) $(TOP)/1_synth.v $(TOP_JSON) $(TOP_RTL) flow/platform.tcl flow/synth.tcl -- \
+	  env DESIGN=fpe_top DESIGN_JSON=$(TOP_JSON) OUT_DIR=$(TOP) PERIOD_PS=1250 BLACKBOXES=fpe_shard \
+	  yosys -c flow/synth.tcl
+
 # shard: floorplan with scan flops, power grid
 
 SHARD_FLOORPLAN := flow/floorplan.tcl flow/fpe_shard.floorplan.tcl scripts/scan_swap.tcl scripts/floorplan_checks.tcl
@@ -58,7 +70,7 @@ shard-pdn: shard-floorplan
 
 .PHONY: shard-place-global shard-place-detail shard-place
 shard-place-global: shard-pdn
-	$(STAGE) $(SHARD)/3_place_global.odb $(SHARD)/2_pdn.odb $(COMMON) $(SHARD_SETTINGS) flow/place_global.tcl scripts/scan_stitch.tcl $(SHARD_SDC) -- \
+	$(STAGE) $(SHARD)/3_place_global.odb $(SHARD)/2_pdn.odb $(COMMON) $(SHARD_SETTINGS) $(PLACE_SCRIPTS) $(SHARD_SDC) -- \
 	  env DESIGN=fpe_shard OUT_DIR=$(SHARD) $(OPENROAD) flow/place_global.tcl
 
 shard-place-detail: shard-place-global
@@ -66,6 +78,18 @@ shard-place-detail: shard-place-global
 	  env DESIGN=fpe_shard OUT_DIR=$(SHARD) $(OPENROAD) flow/place_detail.tcl
 
 shard-place: shard-place-detail
+
+# Abstract and timing views for the top, one session a corner. They rest on
+# the latest shard database and its estimated parasitics until it is routed.
+SHARD_VIEWS_FROM ?= 3_place_detail
+.PHONY: shard-views
+shard-views: $(SHARD)/fpe_shard.lef $(SHARD)/fpe_shard_SS.lib $(SHARD)/fpe_shard_FF.lib
+$(SHARD)/fpe_shard.lef $(SHARD)/fpe_shard_SS.lib: shard-place-detail
+	$(STAGE) $(SHARD)/fpe_shard_SS.lib $(SHARD)/$(SHARD_VIEWS_FROM).odb $(COMMON) $(SHARD_SETTINGS) flow/views.tcl $(SHARD_SDC) -- \
+	  env DESIGN=fpe_shard OUT_DIR=$(SHARD) VIEW_CORNER=ss FROM=$(SHARD_VIEWS_FROM) FPE_VIEWS=1 $(OPENROAD) flow/views.tcl
+$(SHARD)/fpe_shard_FF.lib: shard-place-detail
+	$(STAGE) $(SHARD)/fpe_shard_FF.lib $(SHARD)/$(SHARD_VIEWS_FROM).odb $(COMMON) $(SHARD_SETTINGS) flow/views.tcl $(SHARD_SDC) -- \
+	  env DESIGN=fpe_shard OUT_DIR=$(SHARD) VIEW_CORNER=ff FROM=$(SHARD_VIEWS_FROM) FPE_VIEWS=1 $(OPENROAD) flow/views.tcl
 
 # top level
 
