@@ -1,0 +1,55 @@
+Runs
+====
+
+Each row is one run of the shard flow on the full netlist, read at the stage
+named. Timing is at SS in ``func`` with the scan flops, 5% OCV and ideal clocks,
+from the flow's own estimate of the wires. Overflow is the placer's weighted
+routing congestion, and cell area counts the standard cells without taps or
+SRAMs. No run has been routed yet, so there is no DRC count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - utilization
+   * - `shard_place_1 <shard_place_1.rst>`_, before
+     - global placement
+     - -856.3
+     - -2,137,603
+     - -8.5
+     - 1.00
+     - not routed
+     - 6,004 (scan netlist)
+     - 52.5%
+   * - `shard_place_1 <shard_place_1.rst>`_, after
+     - global placement
+     - -132.5
+     - -2,415
+     - -8.1
+     - 1.00
+     - not routed
+     - 6,092
+     - 52.7%
+   * - `shard_place_2 <shard_place_2.rst>`_
+     - detailed placement and setup repair
+     - -89.8
+     - -904.5
+     - -8.5
+     - 1.00
+     - not routed
+     - 6,097
+     - 52.7%
+
+The floorplan of these runs has a core of 137.4 x 122.6 um, sized by the flow
+to 52% from the scan netlist. ``make shard-image`` draws the placed shard into
+``doc/images/fpe_shard_place.png`` with ``scripts/layout_image.py``.
+
+.. image:: ../doc/images/fpe_shard_place.png
+   :width: 480
