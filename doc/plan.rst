@@ -88,10 +88,12 @@ keeps verdicts in lane order without a reorder buffer.
      - SRAM read of the eight way macros
      - shard
    * - 5
-     - SRAM data register, merge of the writes that have left the meter
+     - SRAM data register, merge of the writes that have left the meter, tag
+       compare
      - shard
    * - 6
-     - tag compare with forwarded tags, hit way, address compares
+     - compare with the tag written by the slot ahead, hit way, address
+       compares
      - shard
    * - 7
      - stored-time loop: newest stored time, maximum with ``T``, sketch SRAM
