@@ -22,6 +22,15 @@ read_slang {*}$slang_args {*}$files
 setattr -unset init
 hierarchy -check -top $design
 
+# A hardened block is instantiated with no parameter override, and the back
+# end reads no parameters on an instance, so its instances lose theirs.
+foreach box $::env(BLACKBOXES) {
+  set text [yosys tee -q -s result.string dump t:$box]
+  foreach {line name} [regexp -all -inline -line {^\s*parameter \\(\S+) } $text] {
+    setparam -unset $name t:$box
+  }
+}
+
 # coarse and fine, flat; ABC only once at the end
 synth -flatten -top $design -run :fine -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 synth -top $design -run fine: -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v

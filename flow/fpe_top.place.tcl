@@ -1,0 +1,118 @@
+source flow/common.tcl
+load_checkpoint $out/3_place_detail.odb {ss}
+read_constraints flow/constraints/$design.func.sdc
+estimate_parasitics_setup
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc area_um2 {box} {
+  expr {double([$box xMax] - [$box xMin]) * ([$box yMax] - [$box yMin]) / $::dbu / $::dbu}
+}
+
+# a port buffer beside the pin, inside the core
+proc buffer_port {name load} {
+  set block [ord::get_db_block]
+  set pin [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax]) / $::dbu}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax]) / $::dbu}]
+  set buffer_name [string map {[ _ ] {}} $name]_port_buffer
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_$::primary_vt {*}$load -location [list $x $y] -buffer_name $buffer_name
+}
+
+# test_mode is held by case analysis, which buffer_ports passes over
+buffer_port test_mode [list -net [get_nets [[[$block findBTerm test_mode] getNet] getName]]]
+
+# The top's chains are stitched after buffer_ports, so their scan ports
+# reach the ends of each chain, far across the die, without a buffer. Each
+# gets its port buffer here, and the wires are repaired like any other.
+foreach chain [concat $core_chains $host_chains] {
+  set scan_in [[[$block findBTerm "scan_in\[$chain\]"] getNet] getName]
+  buffer_port "scan_in\[$chain\]" [list -net [get_nets $scan_in]]
+  buffer_port "scan_out\[$chain\]" [list -load_pins [get_ports "scan_out\[$chain\]"]]
+}
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+check_placement -verbose
+
+# lane ports at the base budgets and at the ECO's
+set report {}
+estimate_parasitics -placement
+proc worst_slack_through {args} {
+  set worst 1e9
+  foreach path [find_timing_paths {*}$args -path_delay max -group_path_count 1] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+
+set lane_inputs [get_ports {ing*_valid ing*_desc[*]}]
+set lane_outputs [get_ports {ing*_ready vrd*_valid vrd*_verdict[*]}]
+proc lane_port_line {label} {
+  format "%s: inputs %.1f ps, outputs %.1f ps" $label \
+    [worst_slack_through -from $::lane_inputs] [worst_slack_through -to $::lane_outputs]
+}
+proc slack_line {label} {
+  format "%s: setup WNS %.1f ps, TNS %.1f ps" $label \
+    [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}]
+}
+lappend report [slack_line "base budgets"]
+lappend report [lane_port_line "lane ports at 450 and 500 ps"]
+set_input_delay -clock core_clk -max 600 $lane_inputs
+set_output_delay -clock core_clk -max 680 $lane_outputs
+lappend report [lane_port_line "lane ports at 600 and 680 ps"]
+
+# The ECO keeps this placement and may touch only 3% of the cells, so the
+# lane ports are repaired to its budgets while the placement is still open.
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+lappend report [lane_port_line "lane ports at 600 and 680 ps, repaired"]
+report_checks -path_delay max -from $lane_inputs -format full_clock_expanded > $out/3_place.eco_inputs.txt
+report_checks -path_delay max -to $lane_outputs -format full_clock_expanded > $out/3_place.eco_outputs.txt
+
+read_constraints flow/constraints/$design.func.sdc
+estimate_parasitics -placement
+lappend report [slack_line "base budgets, after the repair to the ECO's"]
+
+# cells, taps and shard outlines over the core less the keep-out
+set counts {cells 0 buffers 0 flops 0 taps 0}
+set areas {cells 0.0 taps 0.0 shards 0.0}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    dict set areas shards [expr {[dict get $areas shards] + $area}]
+  } elseif {[$master getType] eq "CORE_WELLTAP"} {
+    dict incr counts taps
+    dict set areas taps [expr {[dict get $areas taps] + $area}]
+  } else {
+    dict incr counts cells
+    dict set areas cells [expr {[dict get $areas cells] + $area}]
+    if {[string match {BUF*} [$master getName]]} { dict incr counts buffers }
+    if {[$master isSequential]} { dict incr counts flops }
+  }
+}
+set keep_out [lindex [$block getBlockages] 0]
+set core [expr {[area_um2 [$block getCoreArea]] - [area_um2 [$keep_out getBBox]]}]
+set used [expr {[dict get $areas cells] + [dict get $areas taps] + [dict get $areas shards]}]
+
+lappend report [format "cells %d (%d flops, %d buffers), taps %d" \
+  [dict get $counts cells] [dict get $counts flops] [dict get $counts buffers] [dict get $counts taps]]
+lappend report [format "area: cells %.1f um2, taps %.1f um2, shards %.1f um2, core less keep-out %.1f um2" \
+  [dict get $areas cells] [dict get $areas taps] [dict get $areas shards] $core]
+lappend report [format "utilization %.4f" [expr {$used / $core}]]
+
+set handle [open $out/3_place.top.txt w]
+puts $handle [join $report "\n"]
+close $handle
+puts [join $report "\n"]
+
+report_stage $out/3_place
+save 3_place
