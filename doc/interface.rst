@@ -443,7 +443,7 @@ is metered from its latest state.
 Policy table and registers
 --------------------------
 
-Each shard has ``POLICY_CLASSES`` policy entries (16 in this build) in
+Each shard has ``POLICY_CLASSES`` policy entries (8 in this build) in
 flip-flops, reset to zero.
 
 .. list-table::

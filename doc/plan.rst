@@ -50,7 +50,7 @@ north row for k below 4 and of the south row otherwise.
    * - modes
      - ``func``, ``shift`` (both clocks at 10 ns)
    * - sizing parameter
-     - ``POLICY_CLASSES``, 8 to 24, 16 in this build
+     - ``POLICY_CLASSES``, 8 to 24, 8 in this build
    * - sign-off configurations
      - ``signoff/fpe_top.toml`` and ``signoff/fpe_shard.toml``, which include
        the locked ``signoff/fpe_top.limits.toml`` and

@@ -7,7 +7,7 @@ package fpe_model;
   typedef logic [TAG_W-1:0] tag_t;
 
   // timing freedom allowed by the specification, in core cycles
-  localparam int POLICY_CLASSES = 16;
+  localparam int POLICY_CLASSES = 8;
   localparam int VERDICT_DELAY = 11;
   localparam int EPOCH_FUZZ = 12;
   localparam int AGE_FUZZ = 160;

@@ -1,7 +1,7 @@
 module fpe_shard
   import fpe_pkg::*;
 #(
-  parameter int POLICY_CLASSES = 16
+  parameter int POLICY_CLASSES = 8
 ) (
   input  logic                         core_clk,
   input  logic                         core_rst_n,

@@ -1,7 +1,7 @@
 module fpe_shard_cfg
   import fpe_pkg::*;
 #(
-  parameter int POLICY_CLASSES = 16
+  parameter int POLICY_CLASSES = 8
 ) (
   input  logic                      clock,
   input  logic                      reset_n,
