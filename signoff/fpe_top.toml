@@ -9,6 +9,10 @@ model = ["rtl/macros/fakeregfile_128x64.sv"]
 name = "fakeregfile_64x64"
 model = ["rtl/macros/fakeregfile_64x64.sv"]
 
+[[macro]]
+name = "fpe_shard"
+lef = "build/fpe_shard/fpe_shard.lef"
+
 [files]
 synth = "build/fpe_top/1_synth.v"
 
