@@ -94,6 +94,7 @@ $(SHARD)/fpe_shard_FF.lib: shard-place-detail
 # top level
 
 -include flow/top.mk
+-include flow/backend.mk
 
 # checks of the placed shard
 

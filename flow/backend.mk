@@ -1,0 +1,38 @@
+# shard back end, from the placed database into build/fpe_shard_be
+
+SHARD_BE := build/fpe_shard_be
+BE_OPENROAD := openroad -threads 4 -no_init -no_splash -exit
+BE_ENV := env DESIGN=fpe_shard OUT_DIR=$(SHARD_BE) NUM_CORES=4
+
+.PHONY: shard-cts shard-route-global shard-route-detail shard-finish shard-gds shard-route-image shard-final
+
+# The back end starts from the placed database as it stands, and never
+# remakes the placement stages.
+shard-cts: platform
+	mkdir -p $(SHARD_BE)
+	cp $(SHARD)/3_place_detail.odb $(SHARD_BE)/3_place_detail.odb
+	$(STAGE) $(SHARD_BE)/4_cts.odb $(SHARD_BE)/3_place_detail.odb $(COMMON) $(SHARD_SETTINGS) flow/cts.tcl $(SHARD_SDC) -- \
+	  $(BE_ENV) $(BE_OPENROAD) flow/cts.tcl
+
+shard-route-global: shard-cts
+	$(STAGE) $(SHARD_BE)/5_route_global.odb $(SHARD_BE)/4_cts.odb $(COMMON) $(SHARD_SETTINGS) flow/route_global.tcl $(SHARD_SDC) -- \
+	  $(BE_ENV) $(BE_OPENROAD) flow/route_global.tcl
+
+shard-route-detail: shard-route-global
+	$(STAGE) $(SHARD_BE)/5_route_detail.odb $(SHARD_BE)/5_route_global.odb $(COMMON) $(SHARD_SETTINGS) flow/route_detail.tcl -- \
+	  $(BE_ENV) ROUTE_THREADS=4 $(BE_OPENROAD) flow/route_detail.tcl
+
+shard-finish: shard-route-detail
+	$(STAGE) $(SHARD_BE)/6_final.odb $(SHARD_BE)/5_route_detail.odb $(COMMON) $(SHARD_SETTINGS) flow/finish.tcl $(SHARD_SDC) -- \
+	  $(BE_ENV) $(BE_OPENROAD) flow/finish.tcl
+
+# the fakeregfiles have no layout and stay empty cells
+shard-gds: shard-finish
+	$(STAGE) $(SHARD_BE)/6_final.gds $(SHARD_BE)/6_final.def flow/stream.py -- \
+	  $(PYTHON) flow/stream.py $(SHARD_BE)/6_final.def $(SHARD_BE)/6_final.gds fpe_shard
+
+shard-route-image: shard-finish
+	mkdir -p doc/images
+	$(PYTHON) scripts/layout_image.py $(SHARD_BE)/6_final.def doc/images/fpe_shard_route.png
+
+shard-final: shard-gds
