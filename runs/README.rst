@@ -46,10 +46,31 @@ SRAMs. No run has been routed yet, so there is no DRC count.
      - not routed
      - 6,097
      - 52.7%
+   * - `shard_place_3 <shard_place_3.rst>`_
+     - global placement
+     - -85.1
+     - -1,305.3
+     - -7.0
+     - 0.99
+     - not routed
+     - 5,748
+     - 52.8%
+   * - `shard_place_3 <shard_place_3.rst>`_
+     - detailed placement and setup repair
+     - -44.3
+     - -296.1
+     - -7.0
+     - 0.99
+     - not routed
+     - 5,755
+     - 52.8%
 
-The floorplan of these runs has a core of 137.4 x 122.6 um, sized by the flow
-to 52% from the scan netlist. ``make shard-image`` draws the placed shard into
-``doc/images/fpe_shard_place.png`` with ``scripts/layout_image.py``.
+The first two runs read an earlier state of the shard RTL with 8,082 flops and
+had a core of 137.4 x 122.6 um. The third read the committed RTL with 7,293
+flops and had a core of 134.7 x 119.9 um. The flow sized each core to 52% from
+its scan netlist. ``make shard-image`` draws the placed shard into
+``doc/images/fpe_shard_place.png`` with ``scripts/layout_image.py``, and the
+picture below is the third run.
 
 .. image:: ../doc/images/fpe_shard_place.png
    :width: 480
