@@ -38,6 +38,7 @@ foreach inst [$block getInsts] {
   }
 }
 foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
   foreach pin [$bterm getBPins] {
     lappend lines [box_line pin [$pin getBBox]]
   }

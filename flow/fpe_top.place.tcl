@@ -40,7 +40,8 @@ repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement -verbose
 
-# lane ports at the base budgets and at the ECO's
+# The flow has timed the lane ports to the ECO's budgets, and sign-off
+# times them to the base budgets.
 set report {}
 estimate_parasitics -placement
 proc worst_slack_through {args} {
@@ -61,25 +62,14 @@ proc slack_line {label} {
   format "%s: setup WNS %.1f ps, TNS %.1f ps" $label \
     [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}]
 }
-lappend report [slack_line "base budgets"]
-lappend report [lane_port_line "lane ports at 450 and 500 ps"]
-set_input_delay -clock core_clk -max 600 $lane_inputs
-set_output_delay -clock core_clk -max 680 $lane_outputs
-lappend report [lane_port_line "lane ports at 600 and 680 ps"]
-
-# The ECO keeps this placement and may touch only 3% of the cells, so the
-# lane ports are repaired to its budgets while the placement is still open.
-repair_timing -setup -setup_margin $setup_margin
-detailed_placement
-check_placement -verbose
-estimate_parasitics -placement
-lappend report [lane_port_line "lane ports at 600 and 680 ps, repaired"]
+lappend report [slack_line "ECO lane budgets"]
 report_checks -path_delay max -from $lane_inputs -format full_clock_expanded > $out/3_place.eco_inputs.txt
 report_checks -path_delay max -to $lane_outputs -format full_clock_expanded > $out/3_place.eco_outputs.txt
-
-read_constraints flow/constraints/$design.func.sdc
-estimate_parasitics -placement
-lappend report [slack_line "base budgets, after the repair to the ECO's"]
+lappend report [lane_port_line "lane ports at 600 and 680 ps"]
+set_input_delay -clock core_clk -max 450 $lane_inputs
+set_output_delay -clock core_clk -max 500 $lane_outputs
+lappend report [lane_port_line "lane ports at 450 and 500 ps"]
+lappend report [slack_line "base budgets"]
 
 # cells, taps and shard outlines over the core less the keep-out
 set counts {cells 0 buffers 0 flops 0 taps 0}
