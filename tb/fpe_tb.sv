@@ -1035,6 +1035,75 @@ module fpe_tb;
     wait_idle();
   endtask
 
+  // one configuration descriptor on each lane in one cycle, then every reply taken
+  task automatic config_burst(input int half, input logic [3:0] opcode, input logic [15:0] address,
+                              input logic [63:0] data);
+    for (int l = 0; l < LANES; l++) push_config(l, l + 4 * half, opcode, address, data);
+    wait_lanes(4'hF);
+    while (model.outstanding_replies() > 0 || model.early_words.size() > 0) @(posedge core_clk);
+    wait_cycles(12);
+  endtask
+
+  function automatic logic [31:0] counter_seen(input int shard, input int address);
+    return model.shards[shard].last_counter_read[address];
+  endfunction
+
+  // six new flows turn heavy while their shard is busy in every cycle, so the queue fills before any is taken
+  task automatic queue_fill(input int half);
+    key_t filler[LANES];
+    key_t fresh[LANES][$];
+    key_t keys[$];
+    int classes[$];
+    logic [31:0] dropped[LANES];
+    int inserted;
+    int sh;
+
+    for (int l = 0; l < LANES; l++) begin
+      filler[l] = key_on_shard(l + 4 * half);
+      keys.push_back(filler[l]);
+      classes.push_back(2);
+      fresh[l].delete();
+      for (int i = 0; i < 6; i++) fresh[l].push_back(key_on_shard(l + 4 * half));
+    end
+    make_resident(keys, classes, 2);
+    wait_cycles(300);
+    config_burst(half, OP_READ_COUNTER, 16'd7, 64'd0);
+    for (int l = 0; l < LANES; l++) dropped[l] = counter_seen(l + 4 * half, 7);
+
+    for (int l = 0; l < LANES; l++) begin
+      for (int i = 0; i < 6; i++) begin
+        push_lookup(l, fresh[l][i], 64, 2, 0);
+        push_lookup(l, fresh[l][i], 64, 2, 0);
+      end
+      for (int i = 0; i < 12; i++) push_lookup(l, filler[l], 1, 2, 0);
+    end
+    wait_idle();
+    wait_cycles(600);
+    for (int l = 0; l < LANES; l++) begin
+      foreach (fresh[l][i]) begin
+        push_lookup(l, fresh[l][i], 64, 0, 0);
+        push_idle(l, 3);
+      end
+    end
+    wait_idle();
+    config_burst(half, OP_READ_COUNTER, 16'd7, 64'd0);
+
+    for (int l = 0; l < LANES; l++) begin
+      sh = l + 4 * half;
+      inserted = 0;
+      while (inserted < 6 && status_of(fresh[l][inserted]) == RESIDENT) inserted++;
+      for (int i = inserted; i < 6; i++) begin
+        if (status_of(fresh[l][i]) == RESIDENT)
+          fail($sformatf("shard %0d: flow %0d of six was inserted after an earlier one was dropped", sh, i));
+      end
+      if (inserted < 4 || inserted > 5)
+        fail($sformatf("shard %0d: %0d of six heavy flows inserted from a four-entry queue", sh, inserted));
+      if (counter_seen(sh, 7) - dropped[l] != 32'(6 - inserted))
+        fail($sformatf("shard %0d: %0d requests counted as dropped, %0d flows inserted of six", sh,
+                       counter_seen(sh, 7) - dropped[l], inserted));
+    end
+  endtask
+
   task automatic test_displace();
     key_t north[$];
     key_t south[$];
@@ -1112,6 +1181,9 @@ module fpe_tb;
         fail($sformatf("shard %0d: %0d flows left in four shared slots", s,
                        records_of(s, TLM_INSERTED) - records_of(s, TLM_EVICTED)));
     end
+
+    queue_fill(0);
+    queue_fill(1);
   endtask
 
   task automatic test_time();
@@ -1361,6 +1433,75 @@ module fpe_tb;
       void'(meter_of(m3, state));
     end
     if (state.backoff != 0) fail("backoff did not come down within the run");
+    every_way();
+  endtask
+
+  meter_t state_probe;
+
+  // four flows in the four ways of one slot of every shard, probed from their SRAM words, then streamed
+  // with a fifth flow of the same slots that misses
+  task automatic every_way();
+    key_t mates[SHARDS][$];
+    key_t keys[$];
+    int classes[$];
+    key_t key;
+    logic [12:0] ts;
+    int sh;
+
+    foreach (mates[s]) begin
+      queue_config(s, OP_WRITE_PARAM, 16'd0, 64'd2);
+      set_policy(s, 3, make_policy(1024, 600, 100, 0, 0, 1));
+    end
+    flush_configs();
+    foreach (mates[s]) slot_mates(s, 5, mates[s]);
+    for (int w = 0; w < WAYS; w++) begin
+      keys.delete();
+      classes.delete();
+      foreach (mates[s]) begin
+        keys.push_back(mates[s][w]);
+        classes.push_back(3);
+      end
+      make_resident(keys, classes, 2);
+      wait_quiet();
+    end
+
+    for (int r = 0; r < 12; r++) begin
+      wait_cycles(pick(5, 40));
+      foreach (mates[s]) begin
+        key = mates[s][(r + s) % WAYS];
+        ts = stamp(pick(0, 3));
+        if (meter_of(key, state_probe)) push_stamped(s % LANES, key, probe_length(key, time_of(ts), pick(0, 1)), 3, ts);
+        else push_lookup(s % LANES, key, 50, 3, 0);
+      end
+      wait_idle();
+    end
+
+    for (int c = 0; c < 300; c++) begin
+      for (int l = 0; l < LANES; l++) begin
+        sh = l + 4 * (c % 2);
+        if (pick(1, 100) <= 80) push_lookup(l, mates[sh][pick(0, 3)], pick(1, 100), 3, pick(0, 3));
+        else push_lookup(l, mates[sh][4], pick(1, 100), 0, pick(0, 3));
+      end
+    end
+    wait_idle();
+  endtask
+
+  // single address bits on every shard: reads answer in range or with the error bit, writes out of range do nothing
+  task automatic address_bits();
+    for (int b = 0; b < 16; b++) begin
+      for (int half = 0; half < 2; half++) begin
+        config_burst(half, OP_READ_PARAM, 16'(1 << b), 64'd0);
+        config_burst(half, OP_READ_COUNTER, 16'(1 << b), 64'd0);
+        config_burst(half, OP_READ_POLICY, 16'(1 << b), 64'd0);
+        if (b > 0) config_burst(half, OP_WRITE_PARAM, 16'(1 << b), 64'd9);
+        if (b > 3) config_burst(half, OP_WRITE_POLICY, 16'(1 << b), 64'h00FF_FFFF_FFFF_FFFF);
+      end
+    end
+    for (int half = 0; half < 2; half++) begin
+      config_burst(half, OP_READ_PARAM, 16'd0, 64'd0);
+      config_burst(half, OP_READ_PARAM, 16'd1, 64'd0);
+      for (int c = 0; c < POLICY_CLASSES; c++) config_burst(half, OP_READ_POLICY, 16'(c), 64'd0);
+    end
   endtask
 
   task automatic test_config();
@@ -1369,6 +1510,8 @@ module fpe_tb;
     int classes[$];
     logic [63:0] data;
     int way;
+
+    address_bits();
 
     // every opcode
     for (int op = 0; op < 16; op++) begin
