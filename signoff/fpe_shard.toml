@@ -11,8 +11,8 @@ model = ["rtl/macros/fakeregfile_64x64.sv"]
 
 [files]
 synth = "build/fpe_shard/1_synth.v"
-odb = "build/fpe_shard/6_final.odb"
-gds = "build/fpe_shard/6_final.gds"
+odb = "build/fpe_shard_be/6_final.odb"
+gds = "build/fpe_shard_be/6_final.gds"
 
 [[mode]]
 name = "func"

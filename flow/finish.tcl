@@ -1,0 +1,28 @@
+source flow/common.tcl
+load_checkpoint $out/5_route_detail.odb {ss ff}
+set ::clock_tree_built 1
+read_constraints flow/constraints/$design.func.sdc
+
+# fill every row
+set fill_cells {}
+foreach name {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+  lappend fill_cells ${name}_ASAP7_75t_$primary_vt
+}
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# The database and the DEF go out ahead of extraction, which drops the
+# router's patches.
+save 6_final
+write_def $out/6_final.def
+write_verilog -remove_cells $fill_cells $out/6_final.v
+
+# ASAP7 has one set of extraction rules, read at both corners
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out/6_final.spef
+foreach corner {ss ff} {
+  read_spef -corner $corner $out/6_final.spef
+}
+report_stage $out/6_final
+report_clock_skew > $out/6_final.skew.txt
