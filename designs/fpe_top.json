@@ -79,7 +79,8 @@
   "model": "model/fpe_model.sv",
   "macros": [
     "fakeregfile_128x64",
-    "fakeregfile_64x64"
+    "fakeregfile_64x64",
+    "fpe_shard"
   ],
   "platform": "asap7",
   "flow": {
