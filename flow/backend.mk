@@ -4,17 +4,19 @@ SHARD_BE := build/fpe_shard_be
 BE_OPENROAD := openroad -threads 4 -no_init -no_splash -exit
 BE_ENV := env DESIGN=fpe_shard OUT_DIR=$(SHARD_BE) NUM_CORES=4
 
-.PHONY: shard-cts shard-route-global shard-route-detail shard-finish shard-gds shard-route-image shard-final
+.PHONY: shard-tree shard-route-global shard-route-detail shard-finish shard-gds shard-route-image shard-final
 
-# The back end starts from the placed database as it stands, and never
+# The back end takes a copy of the placed database as it stands, and never
 # remakes the placement stages.
-shard-cts: platform
+$(SHARD_BE)/3_place_detail.odb: $(SHARD)/3_place_detail.odb
 	mkdir -p $(SHARD_BE)
-	cp $(SHARD)/3_place_detail.odb $(SHARD_BE)/3_place_detail.odb
-	$(STAGE) $(SHARD_BE)/4_cts.odb $(SHARD_BE)/3_place_detail.odb $(COMMON) $(SHARD_SETTINGS) flow/cts.tcl $(SHARD_SDC) -- \
-	  $(BE_ENV) $(BE_OPENROAD) flow/cts.tcl
+	cp $< $@
 
-shard-route-global: shard-cts
+shard-tree: platform $(SHARD_BE)/3_place_detail.odb
+	$(STAGE) $(SHARD_BE)/4_cts.odb $(SHARD_BE)/3_place_detail.odb $(COMMON) $(SHARD_SETTINGS) flow/clock_tree.tcl $(SHARD_SDC) -- \
+	  $(BE_ENV) $(BE_OPENROAD) flow/clock_tree.tcl
+
+shard-route-global: shard-tree
 	$(STAGE) $(SHARD_BE)/5_route_global.odb $(SHARD_BE)/4_cts.odb $(COMMON) $(SHARD_SETTINGS) flow/route_global.tcl $(SHARD_SDC) -- \
 	  $(BE_ENV) $(BE_OPENROAD) flow/route_global.tcl
 
@@ -33,6 +35,6 @@ shard-gds: shard-finish
 
 shard-route-image: shard-finish
 	mkdir -p doc/images
-	$(PYTHON) scripts/layout_image.py $(SHARD_BE)/6_final.def doc/images/fpe_shard_route.png
+	$(PYTHON) scripts/route_image.py $(SHARD_BE)/6_final.def doc/images/fpe_shard_route.png
 
 shard-final: shard-gds
