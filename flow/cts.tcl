@@ -5,92 +5,24 @@ estimate_parasitics_setup
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
-# The tree builder would give the SRAMs a macro tree of their own, clocked
-# well before the flops. Take their clock pins off and hang them on the
-# register tree afterwards.
-set block [ord::get_db_block]
-set sram_clock_pins {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ni $sram_masters} continue
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getName] in {rclk wclk}} {
-      lappend sram_clock_pins $iterm
-      $iterm disconnect
-    }
-  }
-}
-puts "sram clock pins off the tree: [llength $sram_clock_pins]"
-
 # clock tree
-repair_clock_inverters
-set clock_buffer BUFx12_ASAP7_75t_$primary_vt
-clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
-  -root_buf $clock_buffer -buf_list [list $clock_buffer]
-
-# leaf nets: a tree buffer that drives flops with no clock gate above it
-proc ungated {net} {
-  while {1} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} { return 1 }
-    set inst [$driver getInst]
-    if {[string match ICG* [[$inst getMaster] getName]]} { return 0 }
-    set input [$inst findITerm A]
-    if {$input eq "NULL"} { return 0 }
-    set net [$input getNet]
-  }
-}
-
-proc centre {box} {
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
-set leaves {}
-foreach inst [$block getInsts] {
-  if {![string match clkbuf* [$inst getName]]} continue
-  set net [[$inst findITerm Y] getNet]
-  set flops 0
-  foreach iterm [$net getITerms] {
-    if {[string match SDF* [[[$iterm getInst] getMaster] getName]]} { incr flops }
-  }
-  if {$flops == 0 || ![ungated $net]} continue
-  lappend leaves [list $net {*}[centre [$inst getBBox]]]
-}
-puts "ungated leaf nets: [llength $leaves]"
-
-foreach iterm $sram_clock_pins {
-  lassign [centre [$iterm getBBox]] x y
-  set best ""
-  set best_distance 0
-  foreach leaf $leaves {
-    lassign $leaf net leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  $iterm connect $best
-  puts [format "%s/%s on %s, %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
-    [$best getName] [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
-}
-
-estimate_parasitics -placement
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable
+set_propagated_clock [all_clocks]
 detailed_placement
-report_stage $out/4_cts_tree
-report_clock_skew > $out/4_cts.skew.txt
 
-# Port budgets now count from the tree's mean arrival, so the constraints are
-# read again before repair.
+# Port budgets count from the mean arrival of the built tree, so the
+# constraints are read again.
 set ::clock_tree_built 1
 read_constraints flow/constraints/$design.func.sdc
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set hold_margin 10
-repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100
+
+# setup, then hold at both corners
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 
 estimate_parasitics -placement
 report_stage $out/4_cts
-report_clock_skew >> $out/4_cts.skew.txt
 save 4_cts

@@ -2,8 +2,8 @@ Runs
 ====
 
 Each row is one run of the shard flow on the full netlist, read at the stage
-named. Timing is at SS in ``func`` with the scan flops, 5% OCV and ideal clocks,
-from the flow's own estimate of the wires. Overflow is the placer's weighted
+named. Timing is at SS in ``func`` with the scan flops and 5% OCV, from the
+flow's own estimate of the wires, with ideal clocks before the clock tree. Overflow is the placer's weighted
 routing congestion, and cell area counts the standard cells without taps or
 SRAMs. No run has been routed yet, so there is no DRC count.
 
@@ -64,10 +64,29 @@ SRAMs. No run has been routed yet, so there is no DRC count.
      - not routed
      - 5,755
      - 52.8%
+   * - `shard_cts_1 <shard_cts_1.rst>`_
+     - detailed placement and setup repair
+     - -72.8
+     - -624.2
+     - -7.3
+     - 1.01
+     - not routed
+     - 5,503
+     - 52.8%
+   * - `shard_cts_1 <shard_cts_1.rst>`_
+     - clock tree, setup and hold repair
+     - -107.7
+     - -1,756.0
+     - 9.9
+     - 1.01
+     - not routed
+     - 6,172
+     - 57.0%
 
 The first two runs read an earlier state of the shard RTL with 8,082 flops and
 had a core of 137.4 x 122.6 um. The third read the committed RTL with 7,293
-flops and had a core of 134.7 x 119.9 um. The flow sized each core to 52% from
+flops and had a core of 134.7 x 119.9 um, and the fourth the RTL with 8 policy
+classes (6,837 flops) and a core of 132.7 x 118.3 um. The flow sized each core to 52% from
 its scan netlist. ``make shard-image`` draws the placed shard into
 ``doc/images/fpe_shard_place.png`` with ``scripts/layout_image.py``, and the
 picture below is the third run.
