@@ -79,13 +79,6 @@ shard-place-detail: shard-place-global
 
 shard-place: shard-place-detail
 
-# shard: clock tree, then setup and hold repair at both corners
-
-.PHONY: shard-cts
-shard-cts: shard-place-detail
-	$(STAGE) $(SHARD)/4_cts.odb $(SHARD)/3_place_detail.odb $(COMMON) $(SHARD_SETTINGS) flow/cts.tcl $(SHARD_SDC) -- \
-	  env DESIGN=fpe_shard OUT_DIR=$(SHARD) $(OPENROAD) flow/cts.tcl
-
 # Abstract and timing views for the top, one session a corner. They rest on
 # the latest shard database and its estimated parasitics until it is routed.
 SHARD_VIEWS_FROM ?= 3_place_detail

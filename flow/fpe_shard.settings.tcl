@@ -37,11 +37,6 @@ set place_density 0.62
 set setup_margin 20
 set max_fanout 24
 
-# clock tree
-set clock_root_buffer BUFx12f_ASAP7_75t_L
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set hold_margin 10
-
 # scan
 set scan_chains 4
 set max_chain_flops 2000

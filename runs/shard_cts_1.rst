@@ -3,9 +3,11 @@ Shard clock tree 1: first tree with 8 policy classes
 
 With ``POLICY_CLASSES`` at 8 the shard synthesizes to 37,563 cells and 6,837
 flops (10 SRAMs besides), and the flow sized the core to 132.7 x 118.3 um. This
-run takes it through detailed placement and then through the first clock tree
-stage (``make shard-cts``): the tree, setup repair at SS and hold repair with
-SS and FF loaded, margin 10 ps.
+run takes it through detailed placement and then through a first clock tree
+stage of the placement flow: the stock tree, setup repair at SS and hold
+repair with SS and FF loaded, margin 10 ps. That stage was dropped in favour of
+the back end's clock tree, which hangs the SRAM clock pins on the register
+tree.
 
 The tree builder made a macro tree of 96 sinks, as it reports them, beside a
 register tree of 2,523 sinks (370 buffers, five levels) and a small tree below
