@@ -19,6 +19,7 @@ write_def $out/6_final.def
 write_verilog -remove_cells $fill_cells $out/6_final.v
 
 # ASAP7 has one set of extraction rules, read at both corners
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out/6_final.spef
 foreach corner {ss ff} {

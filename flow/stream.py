@@ -20,6 +20,7 @@ config.lef_files = [os.path.join(kit, "lef", "asap7_tech_1x_201209.lef")] + [
     os.path.join(kit, "lef", "asap7sc7p5t_28_%s_1x_220121a.lef" % flavour) for flavour in flavours
 ] + [os.path.join(kit, "lef", name + ".lef") for name in macros]
 config.read_lef_with_def = False
+options.lefdef_config = config
 
 layout = db.Layout()
 layout.read(definition, options)

@@ -82,6 +82,42 @@ SRAMs. No run has been routed yet, so there is no DRC count.
      - not routed
      - 6,172
      - 57.0%
+   * - `shard_route_1 <shard_route_1.rst>`_
+     - clock tree on the 42,127-cell placement, both corners repaired
+     - -118.2
+     - -1,868
+     - 7.0
+     -
+     - not routed
+     - 6,728
+     - 56.4%
+   * - `shard_route_1 <shard_route_1.rst>`_
+     - global route after repair
+     - -167.0
+     - -3,429
+     - 7.5
+     - 0
+     - not routed
+     - 6,884
+     - 57.4%
+   * - `shard_route_2 <shard_route_2.rst>`_
+     - clock tree, both corners repaired
+     - -99.2
+     - -1,532
+     - -3.5
+     -
+     - not routed
+     - 6,034
+     - 56.1%
+   * - `shard_route_2 <shard_route_2.rst>`_
+     - global route after repair
+     - -110.8
+     - -2,003
+     - 4.1
+     - 0
+     - not routed
+     - 6,052
+     - 56.3%
 
 The first two runs read an earlier state of the shard RTL with 8,082 flops and
 had a core of 137.4 x 122.6 um. The third read the committed RTL with 7,293
@@ -90,6 +126,12 @@ classes (6,837 flops) and a core of 132.7 x 118.3 um. The flow sized each core t
 its scan netlist. ``make shard-image`` draws the placed shard into
 ``doc/images/fpe_shard_place.png`` with ``scripts/layout_image.py``, and the
 picture below is the third run.
+
+The ``shard_route`` runs are the back end (``make shard-final``), which works in
+``build/fpe_shard_be`` on a copy of the placed database. Their timing has the
+built tree and both corners loaded, with hold the worse of SS and FF, and their
+overflow is the global router's, summed over M2 to M6. Their clock-tree rows
+have no overflow, because no global route had been made.
 
 .. image:: ../doc/images/fpe_shard_place.png
    :width: 480

@@ -18,6 +18,7 @@ config.lef_files = [os.path.join(kit, "lef", "asap7_tech_1x_201209.lef")] + [
 ] + [os.path.join(kit, "lef", name + ".lef") for name in ("fakeregfile_128x64", "fakeregfile_64x64")]
 config.read_lef_with_def = False
 config.produce_cell_outlines = True
+options.lefdef_config = config
 
 layout = db.Layout()
 layout.read(definition, options)
