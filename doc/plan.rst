@@ -373,7 +373,11 @@ pointer has crossed back into the core domain.
 While ``host_down`` is high the last stage of the chain discards replies and
 holds flow records, and the shards drop new flow records and count them. The
 window covers the host reset as seen in the core domain and 64 core cycles
-after it, after which all credits are restored. A reply whose credit was taken
+after it, after which all credits are restored. Each shard registers
+``host_down`` before it gates the record handshake and the counters, because
+the signal arrives at the end of a spine transit. A shard therefore starts and
+stops dropping records one cycle after the window, which the last stage of the
+chain covers by holding records. A reply whose credit was taken
 before the reset needs about 20 cycles at most (estimate) to reach the last
 stage of the chain (eight pipeline stages, its reply queue, four merge stages
 and at most three other replies ahead of it). It is therefore discarded before

@@ -205,13 +205,25 @@ module fpe_shard
   logic                      epoch_restart;
   logic [VERDICT_W-1:0]      verdict_s10;
 
+  // host_down arrives late on a spine transit, so it is registered before it
+  // gates the record handshake and the counter enables
+  logic host_down_q;
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      host_down_q <= 1'b0;
+    end else begin
+      host_down_q <= host_down;
+    end
+  end
+
   fpe_shard_cfg #(
     .POLICY_CLASSES(POLICY_CLASSES)
   ) u_cfg (
     .clock(clock),
     .reset_n(reset_n),
     .shard_id(shard_id),
-    .host_down(host_down),
+    .host_down(host_down_q),
     .request_valid_s3(request_valid_s3),
     .request_s3(request_s3),
     .policy_class_s3(policy_class_s3),
