@@ -1096,6 +1096,8 @@ module fpe_tb;
         if (status_of(fresh[l][i]) == RESIDENT)
           fail($sformatf("shard %0d: flow %0d of six was inserted after an earlier one was dropped", sh, i));
       end
+      $display("queue: shard %0d inserted %0d of six heavy flows, %0d counted as dropped", sh, inserted,
+               counter_seen(sh, 7) - dropped[l]);
       if (inserted < 4 || inserted > 5)
         fail($sformatf("shard %0d: %0d of six heavy flows inserted from a four-entry queue", sh, inserted));
       if (counter_seen(sh, 7) - dropped[l] != 32'(6 - inserted))
@@ -1182,8 +1184,11 @@ module fpe_tb;
                        records_of(s, TLM_INSERTED) - records_of(s, TLM_EVICTED)));
     end
 
-    queue_fill(0);
-    queue_fill(1);
+    // twice, so that each queue entry is used again after it was taken
+    for (int round = 0; round < 2; round++) begin
+      queue_fill(0);
+      queue_fill(1);
+    end
   endtask
 
   task automatic test_time();
@@ -1450,7 +1455,7 @@ module fpe_tb;
 
     foreach (mates[s]) begin
       queue_config(s, OP_WRITE_PARAM, 16'd0, 64'd2);
-      set_policy(s, 3, make_policy(1024, 600, 100, 0, 0, 1));
+      set_policy(s, 3, make_policy(16, 600, 100, 0, 0, 1));
     end
     flush_configs();
     foreach (mates[s]) slot_mates(s, 5, mates[s]);
@@ -1479,8 +1484,8 @@ module fpe_tb;
     for (int c = 0; c < 300; c++) begin
       for (int l = 0; l < LANES; l++) begin
         sh = l + 4 * (c % 2);
-        if (pick(1, 100) <= 80) push_lookup(l, mates[sh][pick(0, 3)], pick(1, 100), 3, pick(0, 3));
-        else push_lookup(l, mates[sh][4], pick(1, 100), 0, pick(0, 3));
+        if (pick(1, 100) <= 80) push_lookup(l, mates[sh][pick(0, 3)], pick(0, 4), 3, pick(0, 3));
+        else push_lookup(l, mates[sh][4], pick(0, 4), 0, pick(0, 3));
       end
     end
     wait_idle();
