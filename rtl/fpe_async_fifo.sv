@@ -103,7 +103,7 @@ module fpe_async_fifo
   assign used = write_pointer - released;
 
   no_overflow: assert property (@(posedge core_clock) disable iff (!core_reset_n)
-    write_valid |-> used != POINTER_W'(TLM_FIFO_DEPTH));
+    !write_valid || used != POINTER_W'(TLM_FIFO_DEPTH));
 
   // host side: output register on the port
   // The pointer sent back moves when the host takes a word, not when the
