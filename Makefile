@@ -127,6 +127,8 @@ shard-image: shard-place-detail
 	mkdir -p doc/images
 	$(PYTHON) scripts/layout_image.py $(SHARD)/3_place_detail.def doc/images/fpe_shard_place.png
 
+-include flow/checks.mk
+
 # continuous integration: shard flow through global placement with its checks
 
 .PHONY: ci-flow
