@@ -118,6 +118,24 @@ SRAMs. No run has been routed yet, so there is no DRC count.
      - not routed
      - 6,052
      - 56.3%
+   * - `shard_place_4 <shard_place_4.rst>`_
+     - global placement
+     - +55.2
+     - 0
+     - -8.4
+     - 1.02
+     - not routed
+     - 5,521
+     - 52.5%
+   * - `shard_place_4 <shard_place_4.rst>`_
+     - detailed placement and setup repair
+     - +52.0
+     - 0
+     - -8.2
+     - 1.02
+     - not routed
+     - 5,524
+     - 52.5%
 
 The first two runs read an earlier state of the shard RTL with 8,082 flops and
 had a core of 137.4 x 122.6 um. The third read the committed RTL with 7,293
