@@ -136,6 +136,24 @@ SRAMs. No run has been routed yet, so there is no DRC count.
      - not routed
      - 5,524
      - 52.5%
+   * - `top_place_1 <top_place_1.rst>`_
+     - top global placement
+     - -1,269.4
+     - -5,282
+     - +20.2
+     - not kept
+     - not routed
+     - 4,332
+     - 52.2%
+   * - `top_place_1 <top_place_1.rst>`_
+     - top detailed placement and setup repair
+     - +25.0
+     - 0
+     - +20.3
+     - not kept
+     - not routed
+     - 4,368
+     - 52.2%
 
 The first two runs read an earlier state of the shard RTL with 8,082 flops and
 had a core of 137.4 x 122.6 um. The third read the committed RTL with 7,293
@@ -152,4 +170,14 @@ overflow is the global router's, summed over M2 to M6. Their clock-tree rows
 have no overflow, because no global route had been made.
 
 .. image:: ../doc/images/fpe_shard_place.png
+   :width: 480
+
+The ``top_place`` rows are the top level (``make top-place``) on the shard's
+abstract and its SS timing view, which were written from the placed shard, so
+their shard paths are estimates. Their cell area counts the top's own cells
+only, and their utilization is the stage summary's, over the whole core.
+``make top-picture`` draws ``doc/images/fpe_top_place.png`` with
+``flow/fpe_top.picture.tcl`` and ``flow/fpe_top.picture.py``.
+
+.. image:: ../doc/images/fpe_top_place.png
    :width: 480
