@@ -16,3 +16,31 @@ check-xcheck-bad:
 	  grep -m 3 '^FAIL' $(CHECKS)/xcheck_bad.log; \
 	  echo "four-state check fails with $$case"; \
 	done
+
+# SLVT share of each level, on its final database
+
+SLVT_ODBS ?= $(SHARD)/6_final.odb $(TOP)/6_final.odb
+
+.PHONY: check-slvt check-slvt-bad
+check-slvt:
+	status=0; \
+	for odb in $(SLVT_ODBS); do \
+	  SLVT_ODB=$$odb $(OPENROAD) scripts/slvt_share.tcl || status=1; \
+	done; \
+	exit $$status
+
+# The placed shard with every cell moved to its SLVT twin must fail.
+check-slvt-bad: shard-place-detail
+	mkdir -p $(CHECKS)
+	printf '%s\n' 'read_db $(SHARD)/3_place_detail.odb' \
+	  'foreach inst [[ord::get_db_block] getInsts] {' \
+	  '  set twin [[ord::get_db] findMaster [regsub {_(R|L)$$} [[$$inst getMaster] getName] _SL]]' \
+	  '  if {$$twin ne "NULL"} { $$inst swapMaster $$twin }' \
+	  '}' \
+	  'write_db $(CHECKS)/slvt_bad.odb' > $(CHECKS)/slvt_bad.tcl
+	$(OPENROAD) $(CHECKS)/slvt_bad.tcl > $(CHECKS)/slvt_bad.log 2>&1
+	if SLVT_ODB=$(CHECKS)/slvt_bad.odb $(OPENROAD) scripts/slvt_share.tcl > $(CHECKS)/slvt_bad_check.log 2>&1; then \
+	  cat $(CHECKS)/slvt_bad_check.log; echo "SLVT check passed an all-SLVT shard"; exit 1; \
+	fi
+	grep '^FAIL' $(CHECKS)/slvt_bad_check.log
+	echo "SLVT check rejects an all-SLVT shard"
