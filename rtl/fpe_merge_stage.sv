@@ -1,6 +1,7 @@
 module fpe_merge_stage #(
   parameter int SOURCES = 3,
-  parameter int WIDTH = 64
+  parameter int WIDTH = 64,
+  parameter bit SECOND_ENTRY = 1'b1
 ) (
   input  logic                            clock,
   input  logic                            reset_n,
@@ -21,7 +22,8 @@ module fpe_merge_stage #(
   localparam int PICK_W = $clog2(SOURCES);
 
   logic [1:0]            count;
-  logic [1:0][WIDTH-1:0] held;
+  logic [WIDTH-1:0]      head_word;
+  logic [WIDTH-1:0]      tail_word;
   logic                  taken_in;
   logic                  taken_out;
   logic [WIDTH-1:0]      incoming;
@@ -30,7 +32,7 @@ module fpe_merge_stage #(
 
   assign taken_in = (source_valid & source_ready) != '0;
   assign valid = count != 2'd0;
-  assign data = held[0];
+  assign data = head_word;
   assign taken_out = valid && ready;
   assign count_next = count + 2'(taken_in) - 2'(taken_out);
   assign write_slot = count == 2'd1 && !taken_out;
@@ -53,7 +55,6 @@ module fpe_merge_stage #(
   logic head_load;
   logic tail_load;
   logic head_clock;
-  logic tail_clock;
 
   assign head_load = taken_out || (taken_in && !write_slot);
   assign tail_load = taken_in && write_slot;
@@ -65,19 +66,27 @@ module fpe_merge_stage #(
     .gated_clock(head_clock)
   );
 
-  fpe_clock_gate u_tail_gate (
-    .clock(clock),
-    .enable(tail_load),
-    .test_enable(test_enable),
-    .gated_clock(tail_clock)
-  );
-
   always_ff @(posedge head_clock) begin
-    held[0] <= taken_in && !write_slot ? incoming : held[1];
+    head_word <= taken_in && !write_slot ? incoming : tail_word;
   end
 
-  always_ff @(posedge tail_clock) begin
-    held[1] <= incoming;
+  // A stage whose ready is tied high never fills its second entry, and its
+  // clock gate would be tied off, leaving 64 unclocked flops.
+  if (SECOND_ENTRY) begin : g_tail
+    logic tail_clock;
+
+    fpe_clock_gate u_tail_gate (
+      .clock(clock),
+      .enable(tail_load),
+      .test_enable(test_enable),
+      .gated_clock(tail_clock)
+    );
+
+    always_ff @(posedge tail_clock) begin
+      tail_word <= incoming;
+    end
+  end else begin : g_no_tail
+    assign tail_word = '0;
   end
 
   // round robin on the sources valid now

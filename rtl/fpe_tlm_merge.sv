@@ -59,7 +59,8 @@ module fpe_tlm_merge
 
     fpe_merge_stage #(
       .SOURCES(SOURCES),
-      .WIDTH(64)
+      .WIDTH(64),
+      .SECOND_ENTRY(column != COLUMNS - 1)
     ) u_reply (
       .clock(clock),
       .reset_n(reset_n),
