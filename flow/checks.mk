@@ -44,3 +44,40 @@ check-slvt-bad: shard-place-detail
 	fi
 	grep '^FAIL' $(CHECKS)/slvt_bad_check.log
 	echo "SLVT check rejects an all-SLVT shard"
+
+# flat timing of the top with its eight shards, both modes at both corners
+
+FLAT := $(CHECKS)/flat
+FLAT_TOP := build/signoff/fpe_top
+FLAT_SHARD := build/signoff/fpe_shard
+
+.PHONY: check-flat-timing check-flat-timing-placed
+check-flat-timing:
+	mkdir -p $(FLAT)
+	status=0; \
+	for corner in SS FF; do \
+	  for mode in func shift; do \
+	    env FLAT_CORNER=$$corner FLAT_MODE=$$mode \
+	      FLAT_TOP_V=$(FLAT_TOP)/layout/final.v FLAT_SHARD_V=$(FLAT_SHARD)/layout/final.v \
+	      FLAT_TOP_SPEF=$(FLAT_TOP)/parasitics/$$corner.spef FLAT_SHARD_SPEF=$(FLAT_SHARD)/parasitics/$$corner.spef \
+	      sta -no_splash -exit scripts/flat_timing.tcl > $(FLAT)/$$mode.$$corner.log 2>&1 || status=1; \
+	    grep -E '^(FAIL|FLAT|func|shift)' $(FLAT)/$$mode.$$corner.log; \
+	  done; \
+	done; \
+	exit $$status
+
+# the same on netlists written from the placed databases, without parasitics
+check-flat-timing-placed:
+	mkdir -p $(FLAT)
+	printf '%s\n' 'read_db $$::env(ODB)' 'write_verilog $$::env(OUT_V)' > $(FLAT)/write.tcl
+	env ODB=$(SHARD)/3_place_detail.odb OUT_V=$(FLAT)/fpe_shard.v $(OPENROAD) $(FLAT)/write.tcl
+	env ODB=$(TOP)/3_place_global.odb OUT_V=$(FLAT)/fpe_top.v $(OPENROAD) $(FLAT)/write.tcl
+	status=0; \
+	for corner in SS FF; do \
+	  for mode in func shift; do \
+	    env FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_TOP_V=$(FLAT)/fpe_top.v FLAT_SHARD_V=$(FLAT)/fpe_shard.v \
+	      sta -no_splash -exit scripts/flat_timing.tcl > $(FLAT)/placed.$$mode.$$corner.log 2>&1 || status=1; \
+	    grep -E '^(FAIL|FLAT|func|shift)' $(FLAT)/placed.$$mode.$$corner.log; \
+	  done; \
+	done; \
+	exit $$status

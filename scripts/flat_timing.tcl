@@ -1,0 +1,58 @@
+# usage: sta -exit scripts/flat_timing.tcl, one corner and one mode a session
+set corner $::env(FLAT_CORNER)
+set mode $::env(FLAT_MODE)
+set top_netlist $::env(FLAT_TOP_V)
+set shard_netlist $::env(FLAT_SHARD_V)
+set top_spef [expr {[info exists ::env(FLAT_TOP_SPEF)] ? $::env(FLAT_TOP_SPEF) : ""}]
+set shard_spef [expr {[info exists ::env(FLAT_SHARD_SPEF)] ? $::env(FLAT_SHARD_SPEF) : ""}]
+set sdc flow/constraints/fpe_top.$mode.sdc
+
+set ::env(FLOW_HOME) [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
+source flow/platform.tcl
+
+set missing {}
+foreach file [concat $top_netlist $shard_netlist $top_spef $shard_spef $sdc [cell_libs $corner] $sram_libs] {
+  if {![file exists $file]} { lappend missing $file }
+}
+if {[llength $missing]} {
+  foreach file $missing { puts "FAIL missing file $file" }
+  puts "FLAT TIMING FAIL $mode $corner"
+  exit 1
+}
+
+sta::set_thread_count 3
+foreach lib [concat [cell_libs $corner] $sram_libs] {
+  read_liberty $lib
+}
+read_verilog $shard_netlist
+read_verilog $top_netlist
+link_design fpe_top
+
+# parasitics of the top and of each shard copy, or wire load estimates
+if {$top_spef ne ""} {
+  read_spef $top_spef
+  for {set shard 0} {$shard < 8} {incr shard} {
+    read_spef -path u_shard$shard $shard_spef
+  }
+} else {
+  puts "note: no SPEF read, wires are not estimated"
+}
+read_sdc $sdc
+
+set failed 0
+foreach {check kind} {setup max hold min} {
+  set wns [sta::worst_slack_cmd $kind]
+  set tns [sta::total_negative_slack_cmd $kind]
+  puts [format "%s %s %s: WNS %.1f ps, TNS %.1f ps" $mode $corner $check [expr {$wns * 1e12}] [expr {$tns * 1e12}]]
+  if {$wns < 0} {
+    set failed 1
+    report_checks -path_delay $kind -group_path_count 3 -format end
+    report_checks -path_delay $kind -digits 1
+  }
+}
+
+if {$failed} {
+  puts "FLAT TIMING FAIL $mode $corner"
+  exit 1
+}
+puts "FLAT TIMING PASS $mode $corner"
