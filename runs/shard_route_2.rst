@@ -63,8 +63,8 @@ worse corner (FF), and the electrical report was empty.
 
 All 20 failing endpoints at global route are configuration counters enabled
 from ``host_down``, through a 20-level ripple that repair does not shorten.
-The tree costs them about 64 ps, because the port budget counts from the mean
-arrival (380 ps) and the counters are clocked at 316 ps. Detailed routing was
+The tree costs them about 33 ps, because the port budget counts from the mean
+arrival (312 ps) and the counters are clocked at 279 ps. Detailed routing was
 started with this miss, since it lies in the RTL and not in the layout.
 
 Detailed routing on 4 threads took 4.6 minutes for pin access and 23 minutes
