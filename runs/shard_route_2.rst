@@ -68,6 +68,14 @@ arrival (312 ps) and the counters are clocked at 279 ps. Detailed routing was
 started with this miss, since it lies in the RTL and not in the layout.
 
 Detailed routing on 4 threads took 4.6 minutes for pin access and 23 minutes
-for its first iteration, which ended with 12,207 violations. The run had not
-ended when this record was written, so there is no DRC count, fill, GDS or
-sign-off run yet.
+for its first iteration, which ended with 12,207 violations:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 12207.
+
+The run was stopped during the second iteration, because the placement was
+replaced by one with ``host_down`` registered (39,227 cells, placed WNS
++52.0 ps). There is no DRC count, fill, GDS or sign-off run of this placement,
+and the pace of the first iteration sets about an hour for the detailed route
+of the next one on 4 threads.
