@@ -81,3 +81,12 @@ check-flat-timing-placed:
 	  done; \
 	done; \
 	exit $$status
+
+# scan shift through every chain of the placed shard
+
+.PHONY: check-scan-shift
+check-scan-shift:
+	mkdir -p $(CHECKS)/scan
+	printf '%s\n' 'read_db $$::env(ODB)' 'write_verilog $$::env(OUT_V)' > $(CHECKS)/scan/write.tcl
+	env ODB=$(SHARD)/3_place_detail.odb OUT_V=$(CHECKS)/scan/fpe_shard.v $(OPENROAD) $(CHECKS)/scan/write.tcl
+	scripts/scan_shift_sim.sh $(CHECKS)/scan/fpe_shard.v fpe_shard 4 core_clk
