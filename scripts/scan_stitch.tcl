@@ -75,6 +75,30 @@ proc output_net {block inst} {
   return $net
 }
 
+# The RTL ties each scan output low, so synthesis leaves a tie cell, often
+# behind a port buffer, on the old output net. Left in place, write_verilog
+# joins that net to the port by name and shorts the chain end.
+proc drop_constant_driver {net} {
+  if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} return
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match TIE* $master]} {
+      odb::dbInst_destroy $inst
+    } elseif {[string match BUF* $master]} {
+      set input_net [[$inst findITerm A] getNet]
+      odb::dbInst_destroy $inst
+      if {$input_net ne "NULL" && [llength [$input_net getITerms]] == 1} {
+        drop_constant_driver $input_net
+      }
+    }
+  }
+  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+  }
+}
+
 set domains {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
@@ -111,7 +135,11 @@ dict for {clock chains} $scan_chain_groups {
       set previous [output_net $block $inst]
     }
     set out_port [$block findBTerm $scan_out]
-    if {[$out_port getNet] ne "NULL"} { $out_port disconnect }
+    set old_net [$out_port getNet]
+    if {$old_net ne "NULL"} {
+      $out_port disconnect
+      drop_constant_driver $old_net
+    }
     $out_port connect $previous
     lappend report [format "%-12s %-14s %-14s %5d" $clock $scan_in $scan_out [llength $order]]
   }
