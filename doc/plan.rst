@@ -486,6 +486,15 @@ Utilization is the area of standard cells and macros (at the top, the shard
 outlines) over the core area less the keep-out, measured on the placed scan
 netlist before timing repair. Both levels are sized to 52%.
 
+The first placements at full size measured more than these estimates. With
+``POLICY_CLASSES`` at 8, the shard placed 39,219 cells (6,838 flops) in
+5,524 um2, and the flow sized its core to 132.95 x 118.80 um inside an outline
+of 139.59 x 124.74 um (run ``shard_place_4``). The top synthesized to 23,779
+cells (5,677 flops), and with the measured shard its core came out at
+743.6 x 371.5 um (run ``top_place_1``). The floorplan scripts size both
+outlines from the measured scan netlist, so the derivations below hold with
+these figures in place of the estimates.
+
 Shard
 ~~~~~
 
