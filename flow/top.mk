@@ -28,3 +28,7 @@ top-place: top-place-detail
 top-picture: top-place
 	env OUT_DIR=$(TOP) $(OPENROAD) flow/fpe_top.picture.tcl
 	$(PYTHON) flow/fpe_top.picture.py $(TOP)/3_place.picture.tsv doc/images/fpe_top_place.png
+
+.PHONY: check-floorplan-top
+check-floorplan-top: top-place
+	env DESIGN=fpe_top OUT_DIR=$(TOP) CHECK_ODB=$(TOP)/3_place.odb $(OPENROAD) scripts/floorplan_checks.tcl

@@ -251,7 +251,7 @@ if {[dict exists $target keep_out]} {
     if {abs($x1 - $x0 - $width) > 0.5 || abs($y1 - $y0 - $height) > 0.5} continue
     set found 1
     foreach inst [$block getInsts] {
-      if {![[$inst getPlacementStatus] isPlaced]} continue
+      if {[$inst getPlacementStatus] ni {PLACED FIRM LOCKED COVER}} continue
       if {[boxes_overlap [box_um [$inst getBBox]] [list $x0 $y0 $x1 $y1]]} {
         fault "[$inst getName] lies in the keep-out"
       }
@@ -270,8 +270,15 @@ proc chain_ports {block} {
   lsort -integer $numbers
 }
 
-proc next_in_chain {net} {
+# Buffers from placement and repair can stand between two links of a chain or
+# between a chain and its port, so buffer trees are searched for the next scan
+# input or scan output.
+proc next_in_chain {net {depth 0}} {
   set next {}
+  set buffers {}
+  foreach bterm [$net getBTerms] {
+    if {$depth > 0 && [string match scan_out* [$bterm getName]]} { lappend next [list port $net] }
+  }
   foreach iterm [$net getITerms] {
     set pin [[$iterm getMTerm] getName]
     set inst [$iterm getInst]
@@ -279,6 +286,13 @@ proc next_in_chain {net} {
       lappend next [list flop [[$inst findITerm QN] getNet]]
     } elseif {[[$inst getMaster] isBlock] && [regexp {^scan_in\[([0-9]+)\]$} $pin -> number]} {
       lappend next [list block [[$inst findITerm "scan_out\[$number\]"] getNet]]
+    } elseif {$pin eq "A" && [string match BUF* [[$inst getMaster] getName]]} {
+      lappend buffers [[$inst findITerm Y] getNet]
+    }
+  }
+  if {$depth < 8} {
+    foreach buffered $buffers {
+      if {$buffered ne "NULL"} { lappend next {*}[next_in_chain $buffered [expr {$depth + 1}]] }
     }
   }
   return $next
