@@ -154,6 +154,24 @@ SRAMs. No run has been routed yet, so there is no DRC count.
      - not routed
      - 4,368
      - 52.2%
+   * - `top_place_2 <top_place_2.rst>`_
+     - top global placement
+     - -1,238.7
+     - -4,947
+     - +20.4
+     - not kept
+     - not routed
+     - 4,307
+     - 52.0%
+   * - `top_place_2 <top_place_2.rst>`_
+     - top place step (port buffers and repair)
+     - +27.0
+     - 0
+     - +20.4
+     - not kept
+     - not routed
+     - 4,338
+     - 52.0%
 
 The first two runs read an earlier state of the shard RTL with 8,082 flops and
 had a core of 137.4 x 122.6 um. The third read the committed RTL with 7,293
