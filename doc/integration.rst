@@ -125,8 +125,9 @@ Pins
        ``host_rst_n``, above the east end
      - ``host_clk`` and ``host_rst_n`` only
 
-The outline is about 648 x 324 um (estimate until the first synthesis fixes
-the shard outline). Signal routing uses M1 to M7.
+The outline is 724.6 x 362.9 um in the first full-size placement (run
+``top_place_2``), which the plan derives from the measured shard outline of
+139.6 x 124.7 um. Signal routing uses M1 to M7.
 
 Power grid
 ----------

@@ -491,7 +491,7 @@ The first placements at full size measured more than these estimates. With
 5,524 um2, and the flow sized its core to 132.95 x 118.80 um inside an outline
 of 139.59 x 124.74 um (run ``shard_place_4``). The top synthesized to 23,779
 cells (5,677 flops), and with the measured shard its core came out at
-743.6 x 371.5 um (run ``top_place_1``). The floorplan scripts size both
+722.4 x 360.7 um in a die of 724.6 x 362.9 um (run ``top_place_2``). The floorplan scripts size both
 outlines from the measured scan netlist, so the derivations below hold with
 these figures in place of the estimates.
 
