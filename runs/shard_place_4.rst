@@ -59,3 +59,9 @@ the port buffer and a four-level buffer tree to the 512 age flops:
 
 The placer's final weighted congestion was 1.02. Hold is not repaired before
 the clock tree, so the ideal-clock hold figure is only a reading.
+
+The placement was made again after the scan stitch was changed to remove the
+tie-low driver left on each scan output (commit ``b191d27``). It gave 39,219
+cells, 5,524 um2 and 52.5%, with the same worst path and WNS (+52.0 ps), and
+the scan shift simulation passed on it (four chains of 1,710, 1,710, 1,710 and
+1,708 flops).
