@@ -21,9 +21,9 @@ end, verdict and telemetry logic at the east end.
 
 The design is not signed off. Both levels are placed at full size; the shard
 is being taken through the clock tree and routing, and the top has not yet had
-a clock tree or routing. Every figure below names its run. The RTL has not changed since
-commit `53f1d2f`, on which all of these runs were made, and the flow figures
-come from the scripts as committed at `HEAD_COMMIT`.
+a clock tree or routing. Every figure below names its run. All of these runs were made on the RTL of
+commit `53f1d2f`, which is unchanged since, and each run record names the
+commit of its flow.
 
 | target | specification | measured | run |
 |---|---|---|---|
