@@ -172,6 +172,24 @@ SRAMs. No run has been routed yet, so there is no DRC count.
      - not routed
      - 4,338
      - 52.0%
+   * - `shard_route_3 <shard_route_3.rst>`_
+     - clock tree, both corners repaired
+     - +27.1
+     - 0
+     - +4.2
+     -
+     - not routed
+     - 6,057
+     - 55.9%
+   * - `shard_route_3 <shard_route_3.rst>`_
+     - global route after repair
+     - +23.9
+     - 0
+     - +5.2
+     - 0
+     - not routed
+     - 6,084
+     - 56.1%
 
 The first two runs read an earlier state of the shard RTL with 8,082 flops and
 had a core of 137.4 x 122.6 um. The third read the committed RTL with 7,293
