@@ -40,6 +40,7 @@ commit of its flow.
 | SLVT share, shard / top | at most 35% | 7.4% / 4.4% | `make check-slvt` on the placed databases |
 | scan chains, shard | at most 2,000 flops | 4 chains of 1,710 at most, shift simulation passes | `make check-scan-shift` |
 | mutants caught (top bench) | 26 of 30 | 26 of 30 | `signoff run --only mutants` |
+| coverage of lines / branches | 90% / 90% | 100% / 98.9% | `signoff run --only coverage` |
 | lane ports at the ECO's 600 / 680 ps budgets, placed top | met | +456.2 / +22.6 ps | runs/top_place_2 |
 | static IR drop, shard / top | 0.5% / 2.5% | not run | |
 | routed timing, DRC, LVS, antennas | pass | not run | |
@@ -56,7 +57,7 @@ give 52,000 cells a shard and 32,000 at the top, twice the hand-off sheet's
 
 Closed: the specification, plan and review table (doc/); the reference model
 and the self-checking testbench, whose twelve runs pass; mutants at the bar;
-constraints by mode for both levels; the flow through detailed placement for
+coverage in CI; constraints by mode for both levels; the flow through detailed placement for
 both levels, with the floorplan, power grid, scan swap and stitch; CI.
 
 Open:
@@ -64,7 +65,6 @@ Open:
 - Clock tree, routing, GDS and a whole sign-off run at both levels, the flat
   timing across the hierarchy on final databases, IR at both levels, and the
   RTL freeze.
-- Coverage has not been measured.
 - The shard's timing view at the top rests on its placed database (estimate).
 - The ECO (telemetry pins to the east edge, tighter lane budgets) is not
   started. The placed top is timed to the ECO's lane budgets in the flow.
@@ -80,7 +80,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME` (default `/opt/orfs/flow`).
 
 | command | what it does |
 |---|---|
-| `signoff run signoff/fpe_top.toml --only lock,design,bench,mutants` | the README's test command: lock, design, testbench and mutants |
+| `signoff run signoff/fpe_top.toml --only lock,design,bench,mutants,coverage` | the README's test command: lock, design, testbench, mutants and coverage |
 | `make shard-place`, `make top-place` | synthesis, floorplan, power grid, scan, placement of each level |
 | `make shard-final` | shard clock tree, routing, fill, GDS |
 | `make check-floorplan`, `make check-floorplan-bad` | floorplan and scan targets, and the check's failing case |
