@@ -45,10 +45,14 @@ commit of its flow.
 | static IR drop, shard / top | 0.5% / 2.5% | not run | |
 | routed timing, DRC, LVS, antennas | pass | not run | |
 
+All timing figures are estimates: the SRAMs have a typical-only Liberty view
+(derated by 10% at both corners), placed figures use estimated wires and ideal
+clocks, and the top's paths into the shards use the shard's views written from
+its placed database.
+
 The cell counts are well above the hand-off sheet's estimates, with the sizing
-parameter `POLICY_CLASSES` at its lowest allowed value of 8. The shard's cells
-are mostly the forwarding of tag and meter words to four banks and the stash,
-the per-entry ages in flops and the meter's multipliers. The locked sign-off limits
+parameter `POLICY_CLASSES` at its lowest allowed value of 8. No breakdown of
+the shard's cells by unit has been made yet. The locked sign-off limits
 give 52,000 cells a shard and 32,000 at the top, twice the hand-off sheet's
 26,000 and 16,000. Both levels are within either figure for the size check
 (synthesized cells at most 1.5 times the planned count: 38,069 and 23,779 cells).
