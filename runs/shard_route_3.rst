@@ -64,3 +64,20 @@ clock's mean arrival.
      - 55.9%
      - 55.9%
      - 56.1%
+
+Detailed routing on four threads was still running when this record was
+written, and had not converged. The router's own counts after each
+iteration:
+
+.. code-block:: text
+
+   [INFO DRT-0195] Start 0th optimization iteration.
+   [INFO DRT-0199]   Number of violations = 12019.
+   [INFO DRT-0195] Start 1st optimization iteration.
+   [INFO DRT-0199]   Number of violations = 1593.
+   [INFO DRT-0195] Start 2nd optimization iteration.
+   [INFO DRT-0199]   Number of violations = 837.
+
+Iteration 0 took about 23 minutes and iterations 1 and 2 about 15 minutes
+each. There is no fill, final database, GDS, SPEF or DRC count from this run,
+so no whole sign-off run of the shard has been made yet.
