@@ -79,17 +79,31 @@ shard-place-detail: shard-place-global
 
 shard-place: shard-place-detail
 
-# Abstract and timing views for the top, one session a corner. They rest on
-# the latest shard database and its estimated parasitics until it is routed.
-SHARD_VIEWS_FROM ?= 3_place_detail
+# Abstract and timing views for the top, one session a corner (with several
+# loaded, the fast view gets the slow clock-to-output). They come from the
+# routed shard with its extracted wires; SHARD_VIEWS_DB=placed writes them from
+# the placed database with estimated wires instead, for an early top.
+SHARD_VIEWS_DB ?= routed
+ifeq ($(SHARD_VIEWS_DB),placed)
+VIEW_DEPS := shard-place-detail
+VIEW_INPUTS := $(SHARD)/3_place_detail.odb
+VIEW_ENV := VIEW_ODB=$(SHARD)/3_place_detail.odb
+else
+VIEW_DEPS := shard-finish
+VIEW_INPUTS := $(SHARD_BE)/6_final.odb $(SHARD_BE)/6_final.spef
+VIEW_ENV := VIEW_ODB=$(SHARD_BE)/6_final.odb VIEW_SPEF=$(SHARD_BE)/6_final.spef
+endif
+VIEW_SCRIPTS := $(COMMON) $(SHARD_SETTINGS) flow/views.tcl $(SHARD_SDC)
+VIEW_RUN = env DESIGN=fpe_shard OUT_DIR=$(SHARD) FPE_VIEWS=1 $(VIEW_ENV) $(OPENROAD) flow/views.tcl
+
 .PHONY: shard-views
-shard-views: $(SHARD)/fpe_shard.lef $(SHARD)/fpe_shard_SS.lib $(SHARD)/fpe_shard_FF.lib
-$(SHARD)/fpe_shard.lef $(SHARD)/fpe_shard_SS.lib: shard-place-detail
-	$(STAGE) $(SHARD)/fpe_shard_SS.lib $(SHARD)/$(SHARD_VIEWS_FROM).odb $(COMMON) $(SHARD_SETTINGS) flow/views.tcl $(SHARD_SDC) -- \
-	  env DESIGN=fpe_shard OUT_DIR=$(SHARD) VIEW_CORNER=ss FROM=$(SHARD_VIEWS_FROM) FPE_VIEWS=1 $(OPENROAD) flow/views.tcl
-$(SHARD)/fpe_shard_FF.lib: shard-place-detail
-	$(STAGE) $(SHARD)/fpe_shard_FF.lib $(SHARD)/$(SHARD_VIEWS_FROM).odb $(COMMON) $(SHARD_SETTINGS) flow/views.tcl $(SHARD_SDC) -- \
-	  env DESIGN=fpe_shard OUT_DIR=$(SHARD) VIEW_CORNER=ff FROM=$(SHARD_VIEWS_FROM) FPE_VIEWS=1 $(OPENROAD) flow/views.tcl
+shard-views: $(SHARD)/fpe_shard.lef $(SHARD)/fpe_shard_SS.lib $(SHARD)/fpe_shard_TT.lib $(SHARD)/fpe_shard_FF.lib
+$(SHARD)/fpe_shard.lef $(SHARD)/fpe_shard_SS.lib &: $(VIEW_DEPS)
+	$(STAGE) $(SHARD)/fpe_shard_SS.lib $(VIEW_INPUTS) $(VIEW_SCRIPTS) -- $(VIEW_RUN:env=env VIEW_CORNER=ss)
+$(SHARD)/fpe_shard_TT.lib: $(VIEW_DEPS)
+	$(STAGE) $(SHARD)/fpe_shard_TT.lib $(VIEW_INPUTS) $(VIEW_SCRIPTS) -- $(VIEW_RUN:env=env VIEW_CORNER=tt)
+$(SHARD)/fpe_shard_FF.lib: $(VIEW_DEPS)
+	$(STAGE) $(SHARD)/fpe_shard_FF.lib $(VIEW_INPUTS) $(VIEW_SCRIPTS) -- $(VIEW_RUN:env=env VIEW_CORNER=ff)
 
 # top level
 

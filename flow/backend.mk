@@ -22,7 +22,7 @@ shard-route-global: shard-tree
 
 shard-route-detail: shard-route-global
 	$(STAGE) $(SHARD_BE)/5_route_detail.odb $(SHARD_BE)/5_route_global.odb $(COMMON) $(SHARD_SETTINGS) flow/route_detail.tcl -- \
-	  $(BE_ENV) ROUTE_THREADS=4 $(BE_OPENROAD) flow/route_detail.tcl
+	  $(BE_ENV) ROUTE_THREADS=8 $(BE_OPENROAD) flow/route_detail.tcl
 
 shard-finish: shard-route-detail
 	$(STAGE) $(SHARD_BE)/6_final.odb $(SHARD_BE)/5_route_detail.odb $(COMMON) $(SHARD_SETTINGS) flow/finish.tcl $(SHARD_SDC) -- \

@@ -90,3 +90,33 @@ check-scan-shift:
 	printf '%s\n' 'read_db $$::env(ODB)' 'write_verilog $$::env(OUT_V)' > $(CHECKS)/scan/write.tcl
 	env ODB=$(SHARD)/3_place_detail.odb OUT_V=$(CHECKS)/scan/fpe_shard.v $(OPENROAD) $(CHECKS)/scan/write.tcl
 	scripts/scan_shift_sim.sh $(CHECKS)/scan/fpe_shard.v fpe_shard 4 core_clk
+
+# scan shift through every chain of the final netlists: the shard alone, and
+# the top with its eight shards (forty chains, both clocks)
+.PHONY: check-scan-shift-final
+check-scan-shift-final:
+	mkdir -p $(CHECKS)/scan
+	scripts/scan_shift_sim.sh $(SHARD_BE)/6_final.v fpe_shard 4 core_clk
+	cat $(TOP_BE)/6_final.v $(SHARD_BE)/6_final.v > $(CHECKS)/scan/fpe_top_final.v
+	scripts/scan_shift_sim.sh $(CHECKS)/scan/fpe_top_final.v fpe_top 40 core_clk host_clk
+
+# Every level from the committed files to GDS, then the sign-off command on
+# each level and the project's own checks beside it. Each verdict is kept in
+# build/checks/signoff; the target fails if any of them fails.
+RECORD := $(CHECKS)/signoff
+OWN_CHECKS := check-bumps check-floorplan check-floorplan-top check-slvt check-xcheck check-scan-shift-final check-flat-timing
+
+.PHONY: signoff
+signoff:
+	$(MAKE) shard-final shard-views top-final
+	mkdir -p $(RECORD)
+	status=0; \
+	for level in fpe_shard fpe_top; do \
+	  signoff run signoff/$$level.toml > $(RECORD)/$$level.log 2>&1 || status=1; \
+	  echo "$$level: $$(tail -n 1 $(RECORD)/$$level.log)"; \
+	done; \
+	for check in $(OWN_CHECKS); do \
+	  if $(MAKE) $$check > $(RECORD)/$$check.log 2>&1; then echo "$$check: passed"; \
+	  else echo "$$check: FAILED, see $(RECORD)/$$check.log"; status=1; fi; \
+	done; \
+	exit $$status

@@ -1,4 +1,9 @@
-"""Streams the routed DEF into GDS with the cells' layouts merged in."""
+"""Streams the routed DEF into GDS with the cells' layouts merged in.
+
+usage: stream.py DEF GDS DESIGN [BLOCK LEF BLOCK_GDS]...
+
+Each hardened block is given by its name, its abstract and its own GDS.
+"""
 
 import os
 import re
@@ -7,6 +12,10 @@ import sys
 import klayout.db as db
 
 definition, output, design = sys.argv[1:4]
+blocks = sys.argv[4:]
+if len(blocks) % 3:
+    sys.exit("stream.py: a block needs its name, its LEF and its GDS")
+blocks = [tuple(blocks[i:i + 3]) for i in range(0, len(blocks), 3)]
 kit = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
 flavours = ("L", "R", "SL")
 macros = ("fakeregfile_128x64", "fakeregfile_64x64")
@@ -18,7 +27,7 @@ config = options.lefdef_config
 # absolute paths, so that the DEF's own folder does not matter
 config.lef_files = [os.path.join(kit, "lef", "asap7_tech_1x_201209.lef")] + [
     os.path.join(kit, "lef", "asap7sc7p5t_28_%s_1x_220121a.lef" % flavour) for flavour in flavours
-] + [os.path.join(kit, "lef", name + ".lef") for name in macros]
+] + [os.path.join(kit, "lef", name + ".lef") for name in macros] + [os.path.abspath(lef) for _, lef, _ in blocks]
 config.read_lef_with_def = False
 options.lefdef_config = config
 
@@ -32,6 +41,30 @@ for cell in layout.each_cell():
         cell.clear()
 for flavour in flavours:
     layout.read(os.path.join(kit, "gds", "asap7sc7p5t_28_%s_220121a.gds" % flavour))
+
+# A block's own GDS holds the kit's cells too. Its copies of them are emptied
+# and its other cells (vias) take the block's name as a prefix, so that
+# reading it adds only the block's own shapes and nothing twice.
+kit_cells = set(c.name for c in layout.each_cell() if c.cell_index() != top.cell_index())
+for name, _, gds in blocks:
+    if not layout.has_cell(name):
+        sys.exit("stream.py: the DEF has no block %s" % name)
+    block = db.Layout()
+    block.read(gds)
+    if not block.has_cell(name):
+        sys.exit("stream.py: %s has no cell %s" % (gds, name))
+    for cell in block.each_cell():
+        if cell.name == name:
+            continue
+        if cell.name in kit_cells and not cell.name.startswith("VIA_"):
+            cell.clear()
+        else:
+            cell.name = "%s_%s" % (name, cell.name)
+    staged = output + ".%s.gds" % name
+    block.write(staged)
+    layout.read(staged)
+    os.remove(staged)
+    print("merged block %s from %s" % (name, gds))
 
 merged = db.Layout()
 merged.dbu = layout.dbu

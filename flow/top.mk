@@ -1,11 +1,11 @@
 # top level on the shard abstract
 
-SHARD_VIEWS := build/fpe_shard/fpe_shard.lef build/fpe_shard/fpe_shard_SS.lib
+SHARD_VIEWS := build/fpe_shard/fpe_shard.lef build/fpe_shard/fpe_shard_SS.lib build/fpe_shard/fpe_shard_TT.lib build/fpe_shard/fpe_shard_FF.lib
 TOP_SETTINGS := flow/fpe_top.settings.tcl
 TOP_FLOOR := flow/floorplan.tcl flow/fpe_top.floorplan.tcl $(TOP_SETTINGS) scripts/scan_swap.tcl scripts/floorplan_checks.tcl
 
 .PHONY: top-floorplan top-pdn top-place-global top-place-detail top-place top-picture
-top-floorplan: top-synth
+top-floorplan: top-synth shard-views
 	$(STAGE) $(TOP)/2_floorplan.odb $(TOP)/1_synth.v $(SHARD_VIEWS) $(COMMON) $(TOP_FLOOR) $(TOP_SDC) -- \
 	  env DESIGN=fpe_top OUT_DIR=$(TOP) $(OPENROAD) flow/floorplan.tcl
 
@@ -32,3 +32,53 @@ top-picture: top-place
 .PHONY: check-floorplan-top
 check-floorplan-top: top-place
 	env DESIGN=fpe_top OUT_DIR=$(TOP) CHECK_ODB=$(TOP)/3_place.odb $(OPENROAD) scripts/floorplan_checks.tcl
+
+# top back end, from the placed database into build/fpe_top_be, on the shard's
+# views; the tree takes the shard's insertion delay from its timing view
+TOP_BE := build/fpe_top_be
+TOP_BE_ENV := env DESIGN=fpe_top OUT_DIR=$(TOP_BE) NUM_CORES=6
+TOP_BE_OPENROAD := openroad -threads 6 -no_init -no_splash -exit
+SHARD_GDS := $(SHARD_BE)/6_final.gds
+
+.PHONY: top-tree top-route-global top-route-detail top-finish top-gds top-route-image top-final
+
+$(TOP_BE)/3_place_detail.odb: $(TOP)/3_place.odb
+	mkdir -p $(TOP_BE)
+	cp $< $@
+
+top-tree: top-place $(TOP_BE)/3_place_detail.odb
+	$(STAGE) $(TOP_BE)/4_cts.odb $(TOP_BE)/3_place_detail.odb $(SHARD_VIEWS) $(COMMON) $(TOP_SETTINGS) flow/clock_tree.tcl $(TOP_SDC) -- \
+	  $(TOP_BE_ENV) $(TOP_BE_OPENROAD) flow/clock_tree.tcl
+
+top-route-global: top-tree
+	$(STAGE) $(TOP_BE)/5_route_global.odb $(TOP_BE)/4_cts.odb $(SHARD_VIEWS) $(COMMON) $(TOP_SETTINGS) flow/route_global.tcl $(TOP_SDC) -- \
+	  $(TOP_BE_ENV) $(TOP_BE_OPENROAD) flow/route_global.tcl
+
+top-route-detail: top-route-global
+	$(STAGE) $(TOP_BE)/5_route_detail.odb $(TOP_BE)/5_route_global.odb $(SHARD_VIEWS) $(COMMON) $(TOP_SETTINGS) flow/route_detail.tcl -- \
+	  $(TOP_BE_ENV) ROUTE_THREADS=6 $(TOP_BE_OPENROAD) flow/route_detail.tcl
+
+top-finish: top-route-detail
+	$(STAGE) $(TOP_BE)/6_final.odb $(TOP_BE)/5_route_detail.odb $(SHARD_VIEWS) $(COMMON) $(TOP_SETTINGS) flow/finish.tcl $(TOP_SDC) -- \
+	  $(TOP_BE_ENV) $(TOP_BE_OPENROAD) flow/finish.tcl
+
+# the shard's layout goes in from its own GDS
+top-gds: top-finish shard-gds
+	$(STAGE) $(TOP_BE)/6_final.gds $(TOP_BE)/6_final.def $(SHARD)/fpe_shard.lef $(SHARD_GDS) flow/stream.py -- \
+	  $(PYTHON) flow/stream.py $(TOP_BE)/6_final.def $(TOP_BE)/6_final.gds fpe_top fpe_shard $(SHARD)/fpe_shard.lef $(SHARD_GDS)
+
+top-route-image: top-finish
+	mkdir -p doc/images
+	$(PYTHON) scripts/route_image.py $(TOP_BE)/6_final.def doc/images/fpe_top_route.png
+
+top-final: top-gds
+
+# The bump pattern in the top's sign-off configuration comes from the power
+# grid. check-bumps writes it again and fails if the committed copy differs.
+.PHONY: top-bumps check-bumps
+top-bumps: top-pdn
+	env BUMP_ODB=$(TOP)/2_pdn.odb BUMP_OUT=signoff/fpe_top.bumps.toml $(OPENROAD) scripts/bumps.tcl
+
+check-bumps: top-pdn
+	env BUMP_ODB=$(TOP)/2_pdn.odb BUMP_OUT=$(TOP)/bumps.toml $(OPENROAD) scripts/bumps.tcl
+	diff signoff/fpe_top.bumps.toml $(TOP)/bumps.toml
