@@ -4,7 +4,7 @@ SHARD_BE := build/fpe_shard_be
 BE_OPENROAD := openroad -threads 4 -no_init -no_splash -exit
 BE_ENV := env DESIGN=fpe_shard OUT_DIR=$(SHARD_BE) NUM_CORES=4
 
-.PHONY: shard-tree shard-route-global shard-route-detail shard-finish shard-gds shard-route-image shard-final
+.PHONY: shard-tree shard-route-global shard-route-detail shard-eco shard-finish shard-gds shard-route-image shard-final
 
 # The back end takes a copy of the placed database as it stands, and never
 # remakes the placement stages.
@@ -24,9 +24,16 @@ shard-route-detail: shard-route-global
 	$(STAGE) $(SHARD_BE)/5_route_detail.odb $(SHARD_BE)/5_route_global.odb $(COMMON) $(SHARD_SETTINGS) flow/route_detail.tcl -- \
 	  $(BE_ENV) ROUTE_THREADS=8 $(BE_OPENROAD) flow/route_detail.tcl
 
-shard-finish: shard-route-detail
-	$(STAGE) $(SHARD_BE)/6_final.odb $(SHARD_BE)/5_route_detail.odb $(COMMON) $(SHARD_SETTINGS) flow/finish.tcl $(SHARD_SDC) -- \
-	  $(BE_ENV) $(BE_OPENROAD) flow/finish.tcl
+# clock leaves resized for slew at the typical corner and hold repaired with
+# margin, on the routed database, then an incremental route
+ECO_SCRIPTS := flow/fpe_shard.eco.tcl flow/eco_clock_slew.tcl flow/eco.tcl
+shard-eco: shard-route-detail
+	$(STAGE) $(SHARD_BE)/5_route_eco.odb $(SHARD_BE)/5_route_detail.odb $(COMMON) $(SHARD_SETTINGS) $(ECO_SCRIPTS) $(SHARD_SDC) -- \
+	  $(BE_ENV) ROUTE_THREADS=8 bash -c '$(BE_OPENROAD) flow/eco_clock_slew.tcl && $(BE_OPENROAD) flow/eco.tcl'
+
+shard-finish: shard-eco
+	$(STAGE) $(SHARD_BE)/6_final.odb $(SHARD_BE)/5_route_eco.odb $(COMMON) $(SHARD_SETTINGS) flow/finish.tcl $(SHARD_SDC) -- \
+	  $(BE_ENV) FINISH_FROM=5_route_eco $(BE_OPENROAD) flow/finish.tcl
 
 # the fakeregfiles have no layout and stay empty cells
 shard-gds: shard-finish

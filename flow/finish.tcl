@@ -1,12 +1,16 @@
 source flow/common.tcl
-load_checkpoint $out/5_route_detail.odb {ss ff}
+set routed [expr {[info exists ::env(FINISH_FROM)] ? $::env(FINISH_FROM) : "5_route_detail"}]
+load_checkpoint $out/$routed.odb {ss ff}
 set ::clock_tree_built 1
 read_constraints flow/constraints/$design.func.sdc
 
-# fill every row
+# Fill every row. The filler takes the threshold flavour of its neighbours,
+# so each flavour needs its own fill cells.
 set fill_cells {}
-foreach name {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-  lappend fill_cells ${name}_ASAP7_75t_$primary_vt
+foreach vt $vt_flavours {
+  foreach name {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${name}_ASAP7_75t_$vt
+  }
 }
 filler_placement $fill_cells
 global_connect

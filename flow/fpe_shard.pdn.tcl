@@ -16,9 +16,13 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# the SRAMs' supply pins run along them on M4, under the M5 straps
+# The SRAMs' supply pins are thin M4 lines across them. With only the core's
+# M5 straps on them, the drop in those lines was 1.34% against the 0.5%
+# share, so each SRAM gets M5 straps of its own every 1.08 um.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_masters -halo {2 2 2 2}
+add_pdn_stripe -grid sram -layer M5 -width 0.216 -spacing 0.324 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
 

@@ -35,6 +35,8 @@ fi
 mkdir -p "$(dirname "$output")"
 rm -f "$stamp"
 log=${output%.*}.log
+# a GDS shares its stem with the database it streams
+[[ $output == *.gds ]] && log=${output%.*}.stream.log
 echo "stage.sh: making $output (log $log)"
 if ! "$@" > "$log" 2>&1; then
   tail -n 40 "$log"

@@ -34,7 +34,7 @@ check-floorplan-top: top-place
 	env DESIGN=fpe_top OUT_DIR=$(TOP) CHECK_ODB=$(TOP)/3_place.odb $(OPENROAD) scripts/floorplan_checks.tcl
 
 # top back end, from the placed database into build/fpe_top_be, on the shard's
-# views; the tree takes the shard's insertion delay from its timing view
+# views
 TOP_BE := build/fpe_top_be
 TOP_BE_ENV := env DESIGN=fpe_top OUT_DIR=$(TOP_BE) NUM_CORES=6
 TOP_BE_OPENROAD := openroad -threads 6 -no_init -no_splash -exit
@@ -47,8 +47,8 @@ $(TOP_BE)/3_place_detail.odb: $(TOP)/3_place.odb
 	cp $< $@
 
 top-tree: top-place $(TOP_BE)/3_place_detail.odb
-	$(STAGE) $(TOP_BE)/4_cts.odb $(TOP_BE)/3_place_detail.odb $(SHARD_VIEWS) $(COMMON) $(TOP_SETTINGS) flow/clock_tree.tcl $(TOP_SDC) -- \
-	  $(TOP_BE_ENV) $(TOP_BE_OPENROAD) flow/clock_tree.tcl
+	$(STAGE) $(TOP_BE)/4_cts.odb $(TOP_BE)/3_place_detail.odb $(SHARD_VIEWS) $(COMMON) $(TOP_SETTINGS) flow/fpe_top.clock_tree.tcl $(TOP_SDC) -- \
+	  $(TOP_BE_ENV) $(TOP_BE_OPENROAD) flow/fpe_top.clock_tree.tcl
 
 top-route-global: top-tree
 	$(STAGE) $(TOP_BE)/5_route_global.odb $(TOP_BE)/4_cts.odb $(SHARD_VIEWS) $(COMMON) $(TOP_SETTINGS) flow/route_global.tcl $(TOP_SDC) -- \

@@ -30,7 +30,7 @@ reason = "the flops become scan flops at the floorplan and are stitched into cha
 
 # the sustained four-lane window of the workload run
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
 
@@ -57,3 +57,15 @@ input_ns = [0.0, 0.6]
 output_ns = [0.0, 0.6]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# fixed fields of the telemetry word: a reply is type 3 with bits 51:48 zero,
+# and a record's type (1 or 2) leaves bits 63:62 at zero
+[[allow]]
+what = "constant_output"
+names = ["rep_data[63]", "rep_data[62]", "rep_data[61]", "rep_data[60]", "rep_data[51]", "rep_data[50]", "rep_data[49]", "rep_data[48]", "rec_data[63]", "rec_data[62]"]
+reason = "fixed fields of the telemetry word (Interface specification, Telemetry): the reply type 3, the reply's zero bits 51:48, and the zero upper bits of the record types 1 and 2"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the shard has no asynchronous reset or clock mux for test_mode to bypass, and its clock gates take scan_en; the port stands in the shard's interface so that every level has the same test ports"

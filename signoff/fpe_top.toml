@@ -34,6 +34,6 @@ sdc = ["flow/constraints/fpe_top.shift.sdc"]
 # at most 40 um apart, are the feed points (power sources), generated from
 # the power grid by scripts/bumps.tcl.
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"

@@ -11,8 +11,17 @@ module fpe_tb;
   real host_stretch = 1.0;
   logic core_clk = 1'b0;
   logic host_clk = 1'b0;
-  logic core_rst_n = 1'b0;
-  logic host_rst_n = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic host_rst_n = 1'b1;
+
+  // Both resets fall just after time zero. A simulator sees no edge in an
+  // initial low value, and the reset synchronizers must clear from any
+  // power-up state.
+  initial begin
+    #0.01;
+    core_rst_n = 1'b0;
+    host_rst_n = 1'b0;
+  end
 
   logic [LANES-1:0] ing_valid = '0;
   logic [LANES-1:0] ing_ready;
@@ -317,12 +326,15 @@ module fpe_tb;
     logic [11:0] sampled [4];
     edge_count++;
     for (int l = 0; l < LANES; l++) sampled[l] = vrd_verdict[l];
-    model.edge_step(edge_count, vrd_valid, sampled);
+
+    // Registers hold their power-up state until the first edge of the
+    // power-up reset, so outputs are judged from the second edge on.
+    if (edge_count > 1) model.edge_step(edge_count, vrd_valid, sampled);
 
     for (int l = 0; l < LANES; l++) begin
       if (ing_valid[l] && !ing_ready[l]) stalls[l]++;
       if (core_down) begin
-        if (ing_ready[l]) fail($sformatf("lane %0d ready during core reset at edge %0d", l, edge_count));
+        if (ing_ready[l] && edge_count > 1) fail($sformatf("lane %0d ready during core reset at edge %0d", l, edge_count));
       end else if (clearing) begin
         if (ing_ready[l] && edge_count < core_release_edge + CLEAR_CYCLES)
           fail($sformatf("lane %0d ready %0d cycles after core reset release, before the clear", l,
@@ -402,7 +414,7 @@ module fpe_tb;
   always @(posedge host_clk) begin
     host_edges++;
     if (!host_rst_n) begin
-      if (tlm_valid) fail($sformatf("tlm_valid high during host reset at host edge %0d", host_edges));
+      if (tlm_valid && host_edges > 1) fail($sformatf("tlm_valid high during host reset at host edge %0d", host_edges));
     end else if (core_down && host_edges > core_assert_host_edge + 3) begin
       if (tlm_valid) fail($sformatf("tlm_valid high %0d host cycles into a core reset", host_edges - core_assert_host_edge));
     end

@@ -1,0 +1,96 @@
+source flow/common.tcl
+source flow/$design.eco.tcl
+load_checkpoint $out/5_route_detail.odb {ss ff}
+set ::clock_tree_built 1
+read_constraints flow/constraints/$design.func.sdc
+foreach corner {ss ff} {
+  read_spef -corner $corner $out/5_route_eco.in.spef
+}
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+report_stage $out/5_route_eco_before
+
+set block [ord::get_db_block]
+set moved_before {}
+foreach inst [$block getInsts] {
+  dict set moved_before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+global_route -start_incremental
+
+# clock leaf drivers whose register pins were slow at the typical corner
+set handle [open $out/5_route_eco.clock_drivers.txt]
+set drivers [string trim [read $handle]]
+close $handle
+set stronger [[ord::get_db] findMaster $eco_clock_buffer]
+foreach name $drivers {
+  set inst [$block findInst $name]
+  puts "$name: [[$inst getMaster] getName] to $eco_clock_buffer"
+  $inst swapMaster $stronger
+}
+
+# hold, with the margin that flat timing takes from the block
+repair_timing -hold -hold_margin $eco_hold_margin
+
+# Only new and resized cells move: the rest are locked while they are legalized.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getName] in $drivers || ![dict exists $moved_before [$inst getName]]} continue
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Wires of every net whose pins moved or changed. The router found no access
+# point on an untouched neighbour's pin once (DRT-1231), so the nets of the
+# cells beside each change are routed again too.
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $moved_before $name] && [dict get $moved_before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+  lappend changed $inst
+}
+set reach [expr {int($eco_neighbour_um * [$block getDbUnitsPerMicron])}]
+set boxes [lmap inst $changed {
+  set box [$inst getBBox]
+  list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]
+}]
+set reroute $changed
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE"} continue
+  set box [$inst getBBox]
+  foreach near $boxes {
+    lassign $near x0 y0 x1 y1
+    if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+      lappend reroute $inst
+      break
+    }
+  }
+}
+set touched {}
+foreach inst $reroute {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    dict set touched [$net getName] $net
+  }
+}
+puts "cells changed: [llength $changed], cells beside them: [expr {[llength $reroute] - [llength $changed]}]"
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "nets rerouted: [dict size $touched]"
+global_route -end_incremental
+
+set route_threads [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : 4}]
+set_thread_count $route_threads
+detailed_route -output_drc $out/5_route_eco.drc.rpt -verbose 1
+check_antennas -report_file $out/5_route_eco.antenna.txt
+save 5_route_eco

@@ -1,0 +1,28 @@
+source flow/common.tcl
+source flow/$design.eco.tcl
+# Sign-off reads clock-pin slew at the typical corner alone, so the leaf
+# drivers to resize are found in a session with only that corner loaded.
+load_checkpoint $out/5_route_detail.odb {tt}
+set ::clock_tree_built 1
+read_constraints flow/constraints/$design.func.sdc
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out/5_route_eco.in.spef
+read_spef $out/5_route_eco.in.spef
+
+# leaf drivers with a register clock pin above the limit less a margin
+set limit $eco_clock_slew_ps
+set drivers {}
+foreach pin [sta::all_registers -clock_pins] {
+  set slew [get_property $pin slew_max]
+  if {$slew <= $limit} continue
+  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  set name [get_full_name [get_cells -of_objects $driver]]
+  if {$name ni $drivers} { lappend drivers $name }
+  puts [format "%s: %.1f ps at typical, driven by %s" [get_full_name $pin] $slew $name]
+}
+set handle [open $out/5_route_eco.clock_drivers.txt w]
+puts $handle [join $drivers \n]
+close $handle
+puts "clock drivers to resize: [llength $drivers]"
