@@ -1439,6 +1439,7 @@ module fpe_tb;
     end
     if (state.backoff != 0) fail("backoff did not come down within the run");
     every_way();
+    every_slot_ages();
   endtask
 
   meter_t state_probe;
@@ -1489,6 +1490,119 @@ module fpe_tb;
       end
     end
     wait_idle();
+  endtask
+
+  // a flow of rate 0 in every slot of every shard, so that only an age of 3 refills its bucket
+  task automatic every_slot_ages();
+    localparam int BURST = 1000;
+    localparam int MARGIN = 400;
+    key_t slots [SHARDS][$];
+    key_t lane_keys [LANES][$];
+    key_t key;
+    meter_t state;
+    logic [6:0] fold;
+    logic [63:0] raw;
+    tag_t tag;
+    longint origin;
+    longint last_write;
+    int pending;
+    int left;
+
+    wait_quiet();
+    pulse_core_reset(fraction(), 8);
+    wait_clear();
+    wait_quiet();
+    foreach (slots[s]) begin
+      queue_config(s, OP_WRITE_PARAM, 16'd0, 64'd1);
+      set_policy(s, 1, make_policy(0, BURST, 0, 0, 0, 1));
+    end
+    flush_configs();
+
+    // four slot mates per base index fill each way once
+    foreach (slots[s]) begin
+      fold = 7'($urandom);
+      for (int base = 0; base < (1 << INDEX_W); base++) begin
+        for (int mate = 0; mate < WAYS; mate++) begin
+          raw = {$urandom, $urandom};
+          tag = raw[47:0];
+          tag[6:0] = tag[6:0] ^ fold7(tag) ^ fold;
+          key = key_for_hash(random_key(), {16'($urandom), tag, 7'(base), 3'(s)}, (74'd1 << 58) - 1);
+          slots[s].push_back(key);
+          class_of[key] = 1;
+        end
+      end
+    end
+    foreach (lane_keys[l]) begin
+      for (int base = 0; base < (1 << INDEX_W); base++) begin
+        for (int mate = 0; mate < WAYS; mate++) lane_keys[l].push_back(slots[l][WAYS * base + mate]);
+        for (int mate = 0; mate < WAYS; mate++) lane_keys[l].push_back(slots[l + LANES][WAYS * base + mate]);
+      end
+    end
+
+    // insertions paced below the telemetry drain, each flow emptied 32 flows later
+    foreach (lane_keys[l]) begin
+      for (int i = 0; i < lane_keys[l].size() + 32; i++) begin
+        if (i < lane_keys[l].size()) push_lookup(l, lane_keys[l][i], 0, 1, 0);
+        if (i >= 32) push_lookup(l, lane_keys[l][i - 32], BURST, 1, 0);
+        push_idle(l, 6);
+      end
+    end
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      wait_idle();
+      wait_cycles(200);
+      pending = 0;
+      foreach (lane_keys[l]) begin
+        foreach (lane_keys[l][i]) begin
+          key = lane_keys[l][i];
+          if (status_of(key) != RESIDENT) begin
+            push_lookup(l, key, 0, 1, 0);
+            push_idle(l, 7);
+            pending++;
+          end else if (!meter_of(key, state) || state.tokens != 0) begin
+            push_lookup(l, key, BURST, 1, 0);
+            pending++;
+          end
+        end
+      end
+      if (pending == 0) break;
+    end
+    wait_idle();
+    left = 0;
+    foreach (lane_keys[l]) begin
+      foreach (lane_keys[l][i]) begin
+        if (status_of(lane_keys[l][i]) != RESIDENT || !meter_of(lane_keys[l][i], state) || state.tokens != 0) left++;
+      end
+    end
+    if (left != 0) fail($sformatf("%0d of %0d flows not resident with an empty bucket after the fill", left,
+                                  SHARDS * WAYS * (1 << INDEX_W)));
+
+    // three age steps on, a full bucket and then an empty one
+    // The two lookups of a flow are placed ten cycles apart, so the second reads the age entry rather
+    // than the forwarded write, and only other ways or the lane's other shard come between them.
+    origin = model.shards[0].age_origin;
+    last_write = (edge_count + MARGIN - origin) / AGE_STEP_CYCLES;
+    wait_edge(origin + (last_write + 3) * AGE_STEP_CYCLES + MARGIN);
+    foreach (lane_keys[l]) begin
+      for (int group = 0; group < lane_keys[l].size(); group += 2 * WAYS) begin
+        for (int i = 0; i < 2 * WAYS; i++) push_lookup(l, lane_keys[l][group + i], BURST, 1, 0);
+        push_idle(l, 2);
+        for (int i = 0; i < 2 * WAYS; i++) push_lookup(l, lane_keys[l][group + i], 1, 1, 0);
+      end
+    end
+    wait_idle();
+    if (edge_count > origin + (last_write + 4) * AGE_STEP_CYCLES - MARGIN)
+      fail("the pass after three age steps ran into the next step");
+
+    // two age steps on, still empty
+    wait_edge(origin + (last_write + 5) * AGE_STEP_CYCLES + MARGIN);
+    foreach (lane_keys[l]) begin
+      foreach (lane_keys[l][i]) push_lookup(l, lane_keys[l][i], 1, 1, 0);
+    end
+    wait_idle();
+    if (edge_count > origin + (last_write + 6) * AGE_STEP_CYCLES - MARGIN)
+      fail("the pass after two age steps ran into the next step");
+    $display("meter: %0d flows in every slot, full after three age steps and empty after two", SHARDS * WAYS *
+             (1 << INDEX_W));
   endtask
 
   // single address bits on every shard: reads answer in range or with the error bit, writes out of range do nothing
