@@ -161,3 +161,51 @@ are kept with the runs.
        configuration descriptors are refused and arriving replies discarded.
        All credits are then restored.
      - ``test=reset_host``
+
+Findings from the first layouts
+-------------------------------
+
+The first routed shard and the first top clock tree raised three more
+findings. Each names the run that showed it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 32 16
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - The SRAMs draw most of the shard's power (84 of 96 mW in the workload
+       window) through thin M4 supply lines that the core grid's M5 straps,
+       5.4 um apart, touch once or twice. The static drop was 1.34% against
+       the 0.5% share (run ``shard_route_4``).
+     - serious
+     - Each SRAM gets M5 straps of its own, 0.216 um wide every 1.08 um.
+       OpenROAD's drop estimate of the grid fell from 0.71% to 0.12%.
+     - ir check of the shard
+   * - L2
+     - The tree builder reads the shard's insertion delay (0.21 to 0.34 ns at
+       SS) from its timing view and converts it into wire length as delay over
+       R x C per micron, which gave the top's registers 8.9 ns of latency in
+       a trial on the placed shard's views.
+     - serious
+     - The top's tree is built without the shards' insertion delay, so their
+       clock pins are balanced with the top's registers and their own
+       registers run about 0.27 ns later. That skew is timed through the
+       shard's views, and the top's repair works against it.
+     - top clock-tree report ``4_cts.shard_clock.txt``, flat timing
+   * - L3
+     - The test ports stand on the west edge. A chain that ends in a shard
+       of the east columns crosses about 700 um to its ``scan_out`` pin, and
+       in ``func`` mode that pin is held to the 0.5 ns output budget of every
+       port. With the shard's 0.47 ns from its clock pin to ``scan_out``, the
+       east shards' chains missed by up to 0.19 ns at global route in a top
+       trial.
+     - moderate
+     - Open. A pipeline flop on each long chain near the west edge, or the
+       shards' chains ending in the top's own chains, would take the transit
+       off the port budget.
+     - slack of the top in ``func``

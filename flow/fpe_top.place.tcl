@@ -34,6 +34,44 @@ foreach chain [concat $core_chains $host_chains] {
   buffer_port "scan_in\[$chain\]" [list -net [get_nets $scan_in]]
   buffer_port "scan_out\[$chain\]" [list -load_pins [get_ports "scan_out\[$chain\]"]]
 }
+# The test ports stand on the west edge, so a chain that ends in an east
+# shard crosses the die to its scan_out pin, which func holds to the 0.5 ns
+# output budget. Each shard's chain gets a pipeline flop beside its port
+# buffer, with D and SI on the chain and SE tied low. The chain grows by one
+# flop, whose inversion the shift simulation counts like any other.
+set clock_net [[$block findBTerm core_clk] getNet]
+set pipe_master [[ord::get_db] findMaster SDFHx1_ASAP7_75t_$primary_vt]
+set tie_master [[ord::get_db] findMaster [lindex $tie_low 0]]
+set own_chains [concat $core_chains $host_chains]
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_out\[([0-9]+)\]$} [$bterm getName] -> chain] || $chain in $own_chains} continue
+  set buffer [[[$bterm getNet] getFirstOutput] getInst]
+  if {![string match BUF* [[$buffer getMaster] getName]]} {
+    error "scan_out\[$chain\] is driven by [$buffer getName], not by its port buffer"
+  }
+  set input [$buffer findITerm A]
+  set chain_net [$input getNet]
+  lassign [$buffer getLocation] x y
+  set flop [odb::dbInst_create $block $pipe_master scan_pipe$chain]
+  $flop setLocation $x $y
+  $flop setPlacementStatus PLACED
+  set tie [odb::dbInst_create $block $tie_master scan_pipe_tie$chain]
+  $tie setLocation $x $y
+  $tie setPlacementStatus PLACED
+  set pipe_net [odb::dbNet_create $block scan_pipe$chain]
+  set enable_net [odb::dbNet_create $block scan_pipe_enable$chain]
+  $input disconnect
+  $input connect $pipe_net
+  [$flop findITerm QN] connect $pipe_net
+  [$flop findITerm D] connect $chain_net
+  [$flop findITerm SI] connect $chain_net
+  [$flop findITerm CLK] connect $clock_net
+  [$flop findITerm SE] connect $enable_net
+  [$tie findITerm [lindex $tie_low 1]] connect $enable_net
+}
+global_connect
+detailed_placement
+
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin
