@@ -56,7 +56,7 @@ for name, _, gds in blocks:
     for cell in block.each_cell():
         if cell.name == name:
             continue
-        if cell.name in kit_cells and not cell.name.startswith("VIA_"):
+        if (cell.name in kit_cells or cell.name in macros) and not cell.name.startswith("VIA_"):
             cell.clear()
         else:
             cell.name = "%s_%s" % (name, cell.name)
