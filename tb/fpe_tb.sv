@@ -964,6 +964,12 @@ module fpe_tb;
     hash_t wanted;
     hash_t care;
     longint base;
+    key_t climbers[4];
+    int row0_lanes[4];
+    int row1_lanes[4];
+    logic [5:0] row0_word;
+    logic [5:0] row1_word;
+    logic [15:0] reached;
 
     // one new flow missing in every cycle
     queue_config(1, OP_WRITE_PARAM, 16'd0, 64'd20);
@@ -1045,6 +1051,37 @@ module fpe_tb;
     wait_edge(base + 33 * 16 + 8);
     push_lookup(1, e, 64, 0, 0);
     wait_idle();
+
+    // counters past 256, 1024 and 8192 on shard 0, one flow on each row-0 lane
+    queue_config(0, OP_WRITE_PARAM, 16'd0, 64'd64);
+    queue_config(0, OP_WRITE_PARAM, 16'd1, 64'hFF_FFFF);
+    flush_configs();
+    row0_lanes = '{2, 0, 1, 3};
+    row1_lanes = '{0, 1, 2, 3};
+    row0_word = 6'($urandom);
+    row1_word = 6'($urandom);
+    care = (74'hFFFF << 58) | 74'h7;
+    for (int i = 0; i < 4; i++) begin
+      wanted = '0;
+      wanted[65:58] = {6'(row0_word + 6'(i)), 2'(row0_lanes[i])};
+      wanted[73:66] = {6'(row1_word + 6'(i)), 2'(row1_lanes[i])};
+      climbers[i] = key_for_hash(random_key(), wanted, care);
+    end
+
+    // A word comes from the macro only when its last write is four or more slots back, so the
+    // first flow runs in bursts of 32 and the other three fill the slots between them. Every
+    // read of a multiple of 32 then passes the macro, and a lost bit clears the heavy flag.
+    for (int round = 0; round <= 256; round++) begin
+      for (int i = 0; i < 32; i++) push_lookup(0, climbers[0], 64, 0, 0);
+      for (int i = 1; i < 4; i++) push_lookup(0, climbers[i], 64, 0, 0);
+    end
+    wait_idle();
+    foreach (climbers[i]) begin
+      reached = model.shards[0].phases[0].value[int'(row0_word + 6'(i))][16*row0_lanes[i] +: 16];
+      $display("sketch: shard 0 row-0 lane %0d counter at %0d", row0_lanes[i], reached);
+      if (reached < (i == 0 ? 16'd8193 : 16'd257))
+        fail($sformatf("shard 0 row-0 lane %0d counter reached only %0d", row0_lanes[i], reached));
+    end
   endtask
 
   // one configuration descriptor on each lane in one cycle, then every reply taken
