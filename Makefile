@@ -86,12 +86,12 @@ shard-place: shard-place-detail
 SHARD_VIEWS_DB ?= routed
 ifeq ($(SHARD_VIEWS_DB),placed)
 VIEW_DEPS := shard-place-detail
-VIEW_INPUTS := $(SHARD)/3_place_detail.odb
-VIEW_ENV := VIEW_ODB=$(SHARD)/3_place_detail.odb
+VIEW_INPUTS = $(SHARD)/3_place_detail.odb
+VIEW_ENV = VIEW_ODB=$(SHARD)/3_place_detail.odb
 else
 VIEW_DEPS := shard-finish
-VIEW_INPUTS := $(SHARD_BE)/6_final.odb $(SHARD_BE)/6_final.spef
-VIEW_ENV := VIEW_ODB=$(SHARD_BE)/6_final.odb VIEW_SPEF=$(SHARD_BE)/6_final.spef
+VIEW_INPUTS = $(SHARD_BE)/6_final.odb $(SHARD_BE)/6_final.spef
+VIEW_ENV = VIEW_ODB=$(SHARD_BE)/6_final.odb VIEW_SPEF=$(SHARD_BE)/6_final.spef
 endif
 VIEW_SCRIPTS := $(COMMON) $(SHARD_SETTINGS) flow/views.tcl $(SHARD_SDC)
 VIEW_RUN = env DESIGN=fpe_shard OUT_DIR=$(SHARD) FPE_VIEWS=1 $(VIEW_ENV) $(OPENROAD) flow/views.tcl

@@ -36,8 +36,8 @@ check-floorplan-top: top-place
 # top back end, from the placed database into build/fpe_top_be, on the shard's
 # views
 TOP_BE := build/fpe_top_be
-TOP_BE_ENV := env DESIGN=fpe_top OUT_DIR=$(TOP_BE) NUM_CORES=6
-TOP_BE_OPENROAD := openroad -threads 6 -no_init -no_splash -exit
+TOP_BE_ENV := env DESIGN=fpe_top OUT_DIR=$(TOP_BE) NUM_CORES=8
+TOP_BE_OPENROAD := openroad -threads 8 -no_init -no_splash -exit
 SHARD_GDS := $(SHARD_BE)/6_final.gds
 
 .PHONY: top-tree top-route-global top-route-detail top-finish top-gds top-route-image top-final
@@ -56,7 +56,7 @@ top-route-global: top-tree
 
 top-route-detail: top-route-global
 	$(STAGE) $(TOP_BE)/5_route_detail.odb $(TOP_BE)/5_route_global.odb $(SHARD_VIEWS) $(COMMON) $(TOP_SETTINGS) flow/route_detail.tcl -- \
-	  $(TOP_BE_ENV) ROUTE_THREADS=6 $(TOP_BE_OPENROAD) flow/route_detail.tcl
+	  $(TOP_BE_ENV) ROUTE_THREADS=10 $(TOP_BE_OPENROAD) flow/route_detail.tcl
 
 top-finish: top-route-detail
 	$(STAGE) $(TOP_BE)/6_final.odb $(TOP_BE)/5_route_detail.odb $(SHARD_VIEWS) $(COMMON) $(TOP_SETTINGS) flow/finish.tcl $(TOP_SDC) -- \
