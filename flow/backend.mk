@@ -31,9 +31,19 @@ shard-eco: shard-route-detail
 	$(STAGE) $(SHARD_BE)/5_route_eco.odb $(SHARD_BE)/5_route_detail.odb $(COMMON) $(SHARD_SETTINGS) $(ECO_SCRIPTS) $(SHARD_SDC) -- \
 	  $(BE_ENV) ROUTE_THREADS=8 bash -c '$(BE_OPENROAD) flow/eco_clock_slew.tcl && $(BE_OPENROAD) flow/eco.tcl'
 
-shard-finish: shard-eco
-	$(STAGE) $(SHARD_BE)/6_final.odb $(SHARD_BE)/5_route_eco.odb $(COMMON) $(SHARD_SETTINGS) flow/finish.tcl $(SHARD_SDC) -- \
-	  $(BE_ENV) FINISH_FROM=5_route_eco $(BE_OPENROAD) flow/finish.tcl
+# The ECO stops on a pin without an access point (DRT-1231), so the shard
+# is finished without it unless SHARD_ECO=1.
+SHARD_ECO ?= 0
+ifeq ($(SHARD_ECO),0)
+SHARD_ROUTED := 5_route_detail
+SHARD_ROUTED_STAGE := shard-route-detail
+else
+SHARD_ROUTED := 5_route_eco
+SHARD_ROUTED_STAGE := shard-eco
+endif
+shard-finish: $(SHARD_ROUTED_STAGE)
+	$(STAGE) $(SHARD_BE)/6_final.odb $(SHARD_BE)/$(SHARD_ROUTED).odb $(COMMON) $(SHARD_SETTINGS) flow/finish.tcl $(SHARD_SDC) -- \
+	  $(BE_ENV) FINISH_FROM=$(SHARD_ROUTED) $(BE_OPENROAD) flow/finish.tcl
 
 # the fakeregfiles have no layout and stay empty cells
 shard-gds: shard-finish
