@@ -4,7 +4,7 @@ SHARD_BE := build/fpe_shard_be
 BE_OPENROAD := openroad -threads 4 -no_init -no_splash -exit
 BE_ENV := env DESIGN=fpe_shard OUT_DIR=$(SHARD_BE) NUM_CORES=4
 
-.PHONY: shard-tree shard-route-global shard-route-detail shard-eco shard-finish shard-gds shard-route-image shard-final
+.PHONY: shard-tree shard-route-global shard-route-detail shard-eco shard-leaf-vt shard-finish shard-gds shard-route-image shard-final
 
 # The back end takes a copy of the placed database as it stands, and never
 # remakes the placement stages.
@@ -41,9 +41,14 @@ else
 SHARD_ROUTED := 5_route_eco
 SHARD_ROUTED_STAGE := shard-eco
 endif
-shard-finish: $(SHARD_ROUTED_STAGE)
-	$(STAGE) $(SHARD_BE)/6_final.odb $(SHARD_BE)/$(SHARD_ROUTED).odb $(COMMON) $(SHARD_SETTINGS) flow/finish.tcl $(SHARD_SDC) -- \
-	  $(BE_ENV) FINISH_FROM=$(SHARD_ROUTED) $(BE_OPENROAD) flow/finish.tcl
+# clock leaves with a slow edge at TT take their SLVT twin, in place
+shard-leaf-vt: $(SHARD_ROUTED_STAGE)
+	$(STAGE) $(SHARD_BE)/5_route_vt.odb $(SHARD_BE)/$(SHARD_ROUTED).odb $(COMMON) $(SHARD_SETTINGS) flow/clock_leaf_vt.tcl $(SHARD_SDC) -- \
+	  $(BE_ENV) VT_FROM=$(SHARD_ROUTED) $(BE_OPENROAD) flow/clock_leaf_vt.tcl
+
+shard-finish: shard-leaf-vt
+	$(STAGE) $(SHARD_BE)/6_final.odb $(SHARD_BE)/5_route_vt.odb $(COMMON) $(SHARD_SETTINGS) flow/finish.tcl $(SHARD_SDC) -- \
+	  $(BE_ENV) FINISH_FROM=5_route_vt $(BE_OPENROAD) flow/finish.tcl
 
 # the fakeregfiles have no layout and stay empty cells
 shard-gds: shard-finish
