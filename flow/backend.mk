@@ -43,8 +43,8 @@ SHARD_ROUTED_STAGE := shard-eco
 endif
 # clock leaves with a slow edge at TT take their SLVT twin, in place
 shard-leaf-vt: $(SHARD_ROUTED_STAGE)
-	$(STAGE) $(SHARD_BE)/5_route_vt.odb $(SHARD_BE)/$(SHARD_ROUTED).odb $(COMMON) $(SHARD_SETTINGS) flow/clock_leaf_vt.tcl $(SHARD_SDC) -- \
-	  $(BE_ENV) VT_FROM=$(SHARD_ROUTED) $(BE_OPENROAD) flow/clock_leaf_vt.tcl
+	$(STAGE) $(SHARD_BE)/5_route_vt.odb $(SHARD_BE)/$(SHARD_ROUTED).odb $(COMMON) $(SHARD_SETTINGS) flow/clock_leaf_vt.tcl flow/clock_leaf_swap.tcl $(SHARD_SDC) -- \
+	  $(BE_ENV) VT_FROM=$(SHARD_ROUTED) bash -c '$(BE_OPENROAD) flow/clock_leaf_vt.tcl && $(BE_OPENROAD) flow/clock_leaf_swap.tcl'
 
 shard-finish: shard-leaf-vt
 	$(STAGE) $(SHARD_BE)/6_final.odb $(SHARD_BE)/5_route_vt.odb $(COMMON) $(SHARD_SETTINGS) flow/finish.tcl $(SHARD_SDC) -- \

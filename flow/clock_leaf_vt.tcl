@@ -2,7 +2,9 @@ source flow/common.tcl
 # Sign-off reads clock-pin slew at the typical corner alone, so the leaves are
 # found in a session with only that corner loaded. A leaf whose registers see
 # too slow an edge takes the SLVT twin of its buffer, which has the same
-# footprint and pins and needs no new routing.
+# footprint and pins and needs no new routing. Extraction drops the router's
+# patches from the database, so the swap is made in a session of its own
+# (flow/clock_leaf_swap.tcl).
 load_checkpoint $out/$::env(VT_FROM).odb {tt}
 set ::clock_tree_built 1
 read_constraints flow/constraints/$design.func.sdc
@@ -14,20 +16,15 @@ read_spef $out/5_route_vt.in.spef
 
 # sign-off's 60 ps less a margin
 set limit 55.0
-set block [ord::get_db_block]
-set swapped {}
+set leaves {}
 foreach pin [sta::all_registers -clock_pins] {
   set slew [get_property $pin slew_max]
   if {$slew <= $limit} continue
-  set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
-  set inst [$block findInst [get_full_name $driver]]
-  set master [[$inst getMaster] getName]
-  puts [format "%s: %.1f ps at typical, driven by %s (%s)" [get_full_name $pin] $slew [$inst getName] $master]
-  if {[$inst getName] in $swapped || ![regexp {_(L|R)$} $master]} continue
-  set twin [[ord::get_db] findMaster [regsub {_(L|R)$} $master _SL]]
-  if {$twin eq "NULL"} { error "no SLVT twin of $master" }
-  $inst swapMaster $twin
-  lappend swapped [$inst getName]
+  set driver [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]]
+  puts [format "%s: %.1f ps at typical, driven by %s" [get_full_name $pin] $slew $driver]
+  if {$driver ni $leaves} { lappend leaves $driver }
 }
-puts "clock leaves on SLVT: [llength $swapped]"
-save 5_route_vt
+set handle [open $out/5_route_vt.leaves.txt w]
+puts $handle [join $leaves \n]
+close $handle
+puts "clock leaves to swap: [llength $leaves]"

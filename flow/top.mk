@@ -38,13 +38,13 @@ check-floorplan-top: top-place
 TOP_BE := build/fpe_top_be
 TOP_BE_ENV := env DESIGN=fpe_top OUT_DIR=$(TOP_BE) NUM_CORES=8
 TOP_BE_OPENROAD := openroad -threads 8 -no_init -no_splash -exit
-SHARD_GDS := $(SHARD_BE)/6_final.gds
+SHARD_GDS = $(SHARD_BE)/6_final.gds
 
 .PHONY: top-tree top-route-global top-route-detail top-finish top-gds top-route-image top-final
 
-$(TOP_BE)/3_place_detail.odb: $(TOP)/3_place.odb
+$(TOP_BE)/3_place_detail.odb: top-place
 	mkdir -p $(TOP_BE)
-	cp $< $@
+	cp $(TOP)/3_place.odb $@
 
 top-tree: top-place $(TOP_BE)/3_place_detail.odb
 	$(STAGE) $(TOP_BE)/4_cts.odb $(TOP_BE)/3_place_detail.odb $(SHARD_VIEWS) $(COMMON) $(TOP_SETTINGS) flow/fpe_top.clock_tree.tcl $(TOP_SDC) -- \
