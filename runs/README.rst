@@ -5,7 +5,7 @@ Each row is one run of the shard flow on the full netlist, read at the stage
 named. Timing is at SS in ``func`` with the scan flops and 5% OCV, from the
 flow's own estimate of the wires, with ideal clocks before the clock tree. Overflow is the placer's weighted
 routing congestion, and cell area counts the standard cells without taps or
-SRAMs. No run has been routed yet, so there is no DRC count.
+SRAMs. DRC counts are sign-off's, where a whole run was made.
 
 .. list-table::
    :header-rows: 1
@@ -189,6 +189,33 @@ SRAMs. No run has been routed yet, so there is no DRC count.
      - 0
      - not routed
      - 6,084
+     - 56.1%
+   * - `shard_route_4 <shard_route_4.rst>`_
+     - detailed route, OpenROAD extraction
+     - +42.4
+     - 0
+     - +0.8
+     - 0
+     - 0 (sign-off)
+     - 6,084
+     - 56.1%
+   * - `shard_route_5 <shard_route_5.rst>`_
+     - detailed route, OpenROAD extraction
+     - +32.1
+     - 0
+     - +0.5
+     - 0
+     - 0
+     - 6,092
+     - 56.1%
+   * - `shard_route_5 <shard_route_5.rst>`_
+     - sign-off, ``so_shard_full4`` (SIGNOFF PASS)
+     - +23.9
+     - 0
+     - +3.0
+     - 0
+     - 0
+     - 6,092
      - 56.1%
 
 The first two runs read an earlier state of the shard RTL with 8,082 flops and

@@ -68,6 +68,72 @@ A first attempt on the database of run ``shard_route_4``, before the
 neighbours' nets were rerouted too, had stopped the same way in its first
 iteration, on ``policy_write_entry_s3[33]$_DFF_P_/SE``. A first attempt on this
 database also ended in an error, but its log was overwritten by the repeat.
-The shard was finished without the ECO (``SHARD_ECO=0``, now the default), so
-its clock slew and hold margin are as routed. The ECO stays in the flow as
-``make shard-eco SHARD_ECO=1`` and is an open item.
+The shard was finished without the ECO (``SHARD_ECO=0``, now the default). The
+ECO stays in the flow as ``make shard-eco SHARD_ECO=1`` and is an open item.
+
+Sign-off
+--------
+
+The whole run on this database (``so_shard_full2``) passed 26 checks and failed
+one, by five femtoseconds:
+
+.. code-block:: text
+
+   fail slew/func/TT: 60.005 ps (at most 60), u_sketch.g_row[0].index_pipe[2][2]$_DFF_P_/CLK; 1 of 6838 pins over
+
+A stage in place of the ECO (``shard-leaf-vt``) now finds, at TT with
+OpenROAD's extraction, every clock leaf that drives a register above 55 ps and
+swaps its ``BUFx12`` for the SLVT twin, which has the same footprint, so no
+routing changes. It found six leaves, among them the one above (56.3 ps by
+OpenROAD's extraction, 60.005 by sign-off's). The first version made the swap
+in the session that had extracted the wires, and the saved database lost six
+of the router's patches, which the next whole run found:
+
+.. code-block:: text
+
+   fail gds/wires: 6 wires, vias or pins of the database are missing from the GDS: on M2 at 56.994 8.217 um, ...
+
+The six places are at scan flops, not at the swapped leaves. The swap now runs
+in a session of its own that reads the routed database without extraction.
+The whole run on that database (``so_shard_full4``) says:
+
+.. code-block:: text
+
+   SIGNOFF PASS fpe_shard: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+.. list-table:: whole sign-off runs of this shard
+   :header-rows: 1
+
+   * - figure
+     - ``so_shard_full2``
+     - ``so_shard_full4``
+   * - setup slack (SS)
+     - +21.4 ps
+     - +23.9 ps
+   * - hold slack (FF)
+     - +0.53 ps
+     - +3.0 ps
+   * - clock-pin slew at TT
+     - 60.005 ps
+     - 56.3 ps
+   * - IR drop
+     - 0.44%
+     - 0.44%
+   * - power (workload window, TT)
+     - 96.0 mW
+     - 96.0 mW
+   * - DRC violations (stock-block markers, not judged)
+     - 0 (11,785)
+     - 0 (11,814)
+   * - mutants, all / control
+     - 28 of 30 / 16 of 20
+     - 28 of 30 / 16 of 20
+   * - verdict
+     - FAIL (clocks)
+     - PASS
+
+``runs/signoff.csv`` holds the figures of ``so_shard_full4`` (``--record``).
+The project's own checks on this shard: the scan shift simulation on the final
+netlist of ``so_shard_full2``'s database returned all four chains (1,710,
+1,710, 1,710 and 1,708 flops), the SLVT share was 7.1% before the swap of six
+leaves, and the floorplan check and the four-state simulation passed.

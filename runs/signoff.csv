@@ -8,10 +8,10 @@ fpe_shard,core_area_um2,15794.2
 fpe_shard,die_area_um2,16342.7
 fpe_shard,excepted_endpoints,0
 fpe_shard,exceptions,4
-fpe_shard,hold_slack_ns,0.000527
+fpe_shard,hold_slack_ns,0.002986
 fpe_shard,period_ns,1.25
-fpe_shard,power_mw,96.0238
-fpe_shard,setup_slack_ns,0.021387
+fpe_shard,power_mw,96.0276
+fpe_shard,setup_slack_ns,0.023859
 fpe_shard,synth_cells,38059
 fpe_shard,timed_endpoints,29232
 fpe_shard,wire_length_um,269126

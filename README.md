@@ -12,66 +12,74 @@ The design is built in ASAP7 at 800 MHz as two levels: the shard `fpe_shard`
 and the top `fpe_top`.
 
 <img src="doc/images/fpe_top_place.png" width="480" alt="placed top level">
+<img src="doc/images/fpe_shard_route.png" width="240" alt="routed shard">
 
-The top after placement: shards in two rows facing the spine, the monitor
+The top after placement (left): shards in two rows facing the spine, the monitor
 keep-out (red) a fifth of the way in from the west edge, lane logic at the west
-end, verdict and telemetry logic at the east end.
+end, verdict and telemetry logic at the east end. The routed shard (right):
+SRAM columns on the west and east edges and in the centre, pins on the south
+edge.
 
 ## Status
 
-The design is not signed off. Both levels are placed at full size; the shard
-is being taken through the clock tree and routing, and the top has not yet had
-a clock tree or routing. Every figure below names its run. All of these runs were made on the RTL of
-commit `53f1d2f`, which is unchanged since, and each run record names the
-commit of its flow.
+The shard is signed off: its whole sign-off run says SIGNOFF PASS (run
+`so_shard_full4`, runs/shard_route_5). The top is being routed and is not
+signed off. Every figure below names its run, and
+the shard's figures come from the flow of commit `d1197f8` and the RTL of
+commit `53f1d2f`, which is unchanged since. The testbench gained checks for
+mutants and a reset edge at power-up in this pass.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| lookups per cycle, four lanes on four shards | 4.0 | 4.00 | `signoff run signoff/fpe_top.toml --only bench`, workload run |
-| verdict latency without contention | at most 14 cycles | 13 | same, runs workload, meter, displace |
-| shard placed WNS at SS, `func`, 5% OCV | -62 ps or better | +52.0 ps | runs/shard_place_4 |
-| top placed WNS at SS, `func`, 5% OCV | -62 ps or better | +27.0 ps | runs/top_place_2 |
-| utilization, shard / top (plan's definition) | 52% / 52% | 52.5% / 52.0% | runs/shard_place_4, runs/top_place_2 |
-| shard WNS / hold after clock tree, at global route (SS / FF) | 0 or better | +23.9 / +5.2 ps | runs/shard_route_3 |
-| cells a shard (placed, 8 policy classes) | about 26,000 | 39,219 | runs/shard_place_4 |
-| cells at the top (placed) | about 16,000 | 27,296 | runs/top_place_2 |
-| cells at all levels (8 shards and top, placed) | about 224,000 | 341,048 | runs/shard_place_4, runs/top_place_2 |
+| lookups per cycle, four lanes on four shards | 4.0 | 4.00 | whole shard run, `so_shard_full4` |
+| verdict latency without contention | at most 14 cycles | 13 | same |
+| shard sign-off, whole | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `so_shard_full4`, runs/shard_route_5 |
+| shard setup / hold at sign-off (SS / FF, both modes) | 0 or better | +23.9 / +3.0 ps | `so_shard_full4` |
+| shard clock-pin slew at TT | at most 60 ps | 56.3 ps (60.005 ps before six leaves took SLVT) | `so_shard_full4` (`so_shard_full2`) |
+| shard routing, DRC, LVS trace | clean | 0 router violations, 0 opens, 0 shorts, 0 DRC violations (11,814 markers in rules that stock blocks break, not judged) | `so_shard_full4` |
+| shard static IR drop | at most 0.5% | 0.44% | `so_shard_full4` |
+| shard power (workload window, TT) | | 96.0 mW, 84.5 mW of it SRAMs (estimate) | `so_shard_full4` |
+| top placed WNS at SS, `func` | -62 ps or better | +23.0 ps | runs/top_route_2 |
+| utilization, shard / top (plan's definition) | 52% / 52% | 52.5% / 52.0% | floorplan checks |
+| cells a shard (placed / routed, 8 policy classes) | about 26,000 | 39,224 / 44,829 | runs/shard_route_5 |
+| cells at the top (placed) | about 16,000 | 27,356 | runs/top_route_2 |
 | SRAMs | 80 | 80 (10 a shard) | synthesis |
-| SLVT share, shard / top | at most 35% | 7.4% / 4.4% | `make check-slvt` on the placed databases |
-| scan chains, shard | at most 2,000 flops | 4 chains of 1,710 at most, shift simulation passes | `make check-scan-shift` |
-| mutants caught (top bench) | 26 of 30 | 26 of 30 | `signoff run --only mutants` |
-| coverage of lines / branches | 90% / 90% | 100% / 98.9% | `signoff run --only coverage` |
-| lane ports at the ECO's 600 / 680 ps budgets, placed top | met | +456.2 / +22.6 ps | runs/top_place_2 |
-| static IR drop, shard / top | 0.5% / 2.5% | not run | |
-| routed timing, DRC, LVS, antennas | pass | not run | |
+| SLVT share, shard | at most 35% | 7.1% | `make check-slvt` on the routed shard |
+| scan chains, shard | at most 2,000 flops | 4 chains of 1,710 at most, shift simulation passes on the final netlist | `scripts/scan_shift_sim.sh` |
+| mutants caught, top / shard | 85% of 30, control 70% of 20 | 28 / 28 of 30, control 20 / 16 of 20 | top: the helper's run of commit `5d72975`; shard: `so_shard_full4` |
+| coverage of lines / branches | 90% / 90% | 100% / 99.3% | `so_shard_full4` |
+| top routing, DRC, LVS, IR, whole run | pass | not finished in this pass | |
 
-All timing figures are estimates: the SRAMs have a typical-only Liberty view
-(derated by 10% at both corners), placed figures use estimated wires and ideal
-clocks, and the top's paths into the shards use the shard's views written from
-its placed database.
+The shard's timing figures are estimates where they touch the SRAMs, which have
+a typical-only Liberty view (derated by 10% at both corners), and its power and
+IR figures rest on the SRAMs' Liberty power.
 
 The cell counts are well above the hand-off sheet's estimates, with the sizing
-parameter `POLICY_CLASSES` at its lowest allowed value of 8. No breakdown of
-the shard's cells by unit has been made yet. The locked sign-off limits
-give 52,000 cells a shard and 32,000 at the top, twice the hand-off sheet's
-26,000 and 16,000. Both levels are within either figure for the size check
-(synthesized cells at most 1.5 times the planned count: 38,069 and 23,779 cells).
+parameter `POLICY_CLASSES` at its lowest allowed value of 8. The locked
+sign-off limits give 52,000 cells a shard and 32,000 at the top, twice the
+hand-off sheet's 26,000 and 16,000. Both levels are within either figure for
+the size check (synthesized cells at most 1.5 times the planned count: 38,059
+and 23,779 cells).
 
 ## Closed and open
 
 Closed: the specification, plan and review table (doc/); the reference model
-and the self-checking testbench, whose twelve runs pass; mutants at the bar;
-coverage in CI; constraints by mode for both levels; the flow through detailed placement for
-both levels, with the floorplan, power grid, scan swap and stitch; CI.
+and the self-checking testbench, whose twelve runs pass on RTL and on both
+netlists of the shard; mutants and coverage at their bars; constraints by mode
+for both levels; the shard from RTL to GDS, signed off (SIGNOFF PASS); CI.
 
 Open:
 
-- Clock tree, routing, GDS and a whole sign-off run at both levels, the flat
-  timing across the hierarchy on final databases, IR at both levels, and the
-  RTL freeze.
-- The shard's timing view at the top rests on its placed database (estimate).
+- The shard's ECO stage (clock leaves resized, hold with margin) stops in the
+  router on a pin without an access point (DRT-1231), and is off by default.
+- The top: tree, routes and GDS were being made at this stop, from the
+  placement of run `top_route_2`, which used the shard's views from before the
+  leaf swap. The top's whole sign-off run, flat timing, IR with bumps and the
+  top's scan shift simulation have not run on final databases.
+- `make signoff` is written but has not been run from a clean checkout.
+- RTL freeze is not declared.
 - The ECO (telemetry pins to the east edge, tighter lane budgets) is not
-  started. The placed top is timed to the ECO's lane budgets in the flow.
+  started.
 
 signoff/pending lists each known miss with its figure.
 
@@ -86,7 +94,8 @@ OpenROAD-flow-scripts in `$FLOW_HOME` (default `/opt/orfs/flow`).
 |---|---|
 | `signoff run signoff/fpe_top.toml --only lock,design,bench,mutants,coverage` | the README's test command: lock, design, testbench, mutants and coverage |
 | `make shard-place`, `make top-place` | synthesis, floorplan, power grid, scan, placement of each level |
-| `make shard-final` | shard clock tree, routing, fill, GDS |
+| `make shard-final`, `make top-final` | clock tree, routing, fill, GDS of each level (the top on the shard's views) |
+| `make signoff` | every level to GDS, both whole sign-off runs and the project's own checks |
 | `make check-floorplan`, `make check-floorplan-bad` | floorplan and scan targets, and the check's failing case |
 | `make check-xcheck`, `make check-scan-shift`, `make check-slvt`, `make check-flat-timing` | the project's own checks |
 | `.ci/run` | what CI runs |
