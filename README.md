@@ -61,6 +61,13 @@ hand-off sheet's 26,000 and 16,000. Both levels are within either figure for
 the size check (synthesized cells at most 1.5 times the planned count: 38,059
 and 23,779 cells).
 
+## RTL freeze
+
+The RTL is frozen at the state of commit `53f1d2f`, unchanged since, and
+tagged `rtl-freeze`. The shard was signed off on it. A later change to `rtl/`
+needs a reason from a report, a review finding or a failing test, named in its
+commit message.
+
 ## Closed and open
 
 Closed: the specification, plan and review table (doc/); the reference model
@@ -77,7 +84,6 @@ Open:
   leaf swap. The top's whole sign-off run, flat timing, IR with bumps and the
   top's scan shift simulation have not run on final databases.
 - `make signoff` is written but has not been run from a clean checkout.
-- RTL freeze is not declared.
 - The ECO (telemetry pins to the east edge, tighter lane budgets) is not
   started.
 
