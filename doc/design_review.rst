@@ -205,7 +205,8 @@ findings. Each names the run that showed it.
        east shards' chains missed by up to 0.19 ns at global route in a top
        trial.
      - moderate
-     - Open. A pipeline flop on each long chain near the west edge, or the
-       shards' chains ending in the top's own chains, would take the transit
-       off the port budget.
+     - Each shard chain ends in a pipeline flop of the top beside its
+       ``scan_out`` buffer. The top's own chain 38, which ends at the east
+       end, still missed by 90 ps at global route (run ``top_route_2``) and
+       is open.
      - slack of the top in ``func``

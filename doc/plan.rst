@@ -443,10 +443,16 @@ flops and stitches the chains by location.
      - all shard flops
    * - top
      - 40
-     - 0 to 31 the shards' (chain ``4*k + c`` is chain c of shard k), 32 to 38
-       the core-domain logic of the top, 39 the host-domain logic
+     - 0 to 31 the shards' (chain ``4*k + c`` is chain c of shard k), each
+       ending in a pipeline flop of the top beside its ``scan_out`` buffer; 32
+       to 38 the core-domain logic of the top, 39 the host-domain logic
 
-No chain is longer than 2,000 flops, which allows 8,000 flops in a shard. The
+The test ports stand on the west edge, and a chain of an east shard would
+otherwise cross about 700 um of the die to its pin within the 0.5 ns output
+budget that ``func`` gives every port. The pipeline flop takes D and SI from
+the chain with SE tied low, so it shifts in both modes and adds one flop to
+the chain. No chain is longer than 2,000 flops, which allows 8,000 flops in a
+shard. The
 host chain shifts on ``host_clk`` and all others on ``core_clk``, both at 100
 MHz. The reset synchronizer flops are not scanned, and in ``test_mode`` they
 are bypassed so that the reset pins act directly.
