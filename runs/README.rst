@@ -217,6 +217,24 @@ SRAMs. DRC counts are sign-off's, where a whole run was made.
      - 0
      - 6,092
      - 56.1%
+   * - `top_route_1 <top_route_1.rst>`_
+     - top global route after repair (trial)
+     - -229.4
+     - -14,329
+     - -9.0
+     - 0
+     - not routed
+     - 5,233
+     - 52.4%
+   * - `top_route_2 <top_route_2.rst>`_
+     - top global route after repair
+     - -90.0
+     - -445
+     - -6.4
+     - 0
+     - 6 router markers, unfinished
+     - 5,223
+     - 52.4%
 
 The first two runs read an earlier state of the shard RTL with 8,082 flops and
 had a core of 137.4 x 122.6 um. The third read the committed RTL with 7,293

@@ -61,3 +61,14 @@ which ``func`` holds to 0.5 ns (-90.0 ps). The shards' chains no longer
 appear. The other paths under zero start at ``scan_en``, which only the flow
 leaves free, and at ``scan_in[38]`` into a scan input, which ``func`` does not
 time.
+
+Detailed routing on ten threads went from 10,001 violations after its first
+iteration to 6 after its fifteenth, and then stayed between 6 and 8 for the
+next nine iterations:
+
+.. code-block:: text
+
+   10001 1444 1108 148 76 33 32 30 30 9 9 8 7 7 6 6 6 8 6 6 6 6 6 6
+
+It was still iterating at this stop, so the top has no routed database, GDS,
+whole sign-off run or flat timing yet. The six markers were not read.

@@ -40,6 +40,7 @@ mutants and a reset edge at power-up in this pass.
 | shard static IR drop | at most 0.5% | 0.44% | `so_shard_full4` |
 | shard power (workload window, TT) | | 96.0 mW, 84.5 mW of it SRAMs (estimate) | `so_shard_full4` |
 | top placed WNS at SS, `func` | -62 ps or better | +23.0 ps | runs/top_route_2 |
+| top WNS / hold at global route, after repair | 0 or better | -90.0 / -6.4 ps | runs/top_route_2 |
 | utilization, shard / top (plan's definition) | 52% / 52% | 52.5% / 52.0% | floorplan checks |
 | cells a shard (placed / routed, 8 policy classes) | about 26,000 | 39,224 / 44,829 | runs/shard_route_5 |
 | cells at the top (placed) | about 16,000 | 27,356 | runs/top_route_2 |
@@ -48,7 +49,7 @@ mutants and a reset edge at power-up in this pass.
 | scan chains, shard | at most 2,000 flops | 4 chains of 1,710 at most, shift simulation passes on the final netlist | `scripts/scan_shift_sim.sh` |
 | mutants caught, top / shard | 85% of 30, control 70% of 20 | 28 / 28 of 30, control 20 / 16 of 20 | top: the helper's run of commit `5d72975`; shard: `so_shard_full4` |
 | coverage of lines / branches | 90% / 90% | 100% / 99.3% | `so_shard_full4` |
-| top routing, DRC, LVS, IR, whole run | pass | not finished in this pass | |
+| top routing, DRC, LVS, IR, whole run | pass | not run: detailed route at 6 markers at this stop | runs/top_route_2 |
 
 The shard's timing figures are estimates where they touch the SRAMs, which have
 a typical-only Liberty view (derated by 10% at both corners), and its power and
@@ -79,11 +80,17 @@ Open:
 
 - The shard's ECO stage (clock leaves resized, hold with margin) stops in the
   router on a pin without an access point (DRT-1231), and is off by default.
-- The top: tree, routes and GDS were being made at this stop, from the
-  placement of run `top_route_2`, which used the shard's views from before the
-  leaf swap. The top's whole sign-off run, flat timing, IR with bumps and the
-  top's scan shift simulation have not run on final databases.
-- `make signoff` is written but has not been run from a clean checkout.
+- The top: its tree and global route are made (run `top_route_2`, no
+  overflow), and detailed routing was still iterating at 6 router markers at
+  this stop. Its placement used the shard's views from before the leaf swap,
+  and its back end the final views. The top's GDS, whole sign-off run, flat
+  timing, IR from the bumps and the top's scan shift simulation have not run.
+- At global route the top's own chain 38 misses the 0.5 ns `func` budget at
+  `scan_out[38]` by 90 ps (review finding L3), and hold is -6.4 ps before
+  detailed routing.
+- `make signoff` is written but has not been run from a clean checkout. CI
+  passed on a clean clone of commit `3f0c2e5` with an empty HOME in about 20
+  minutes.
 - The ECO (telemetry pins to the east edge, tighter lane budgets) is not
   started.
 
