@@ -106,13 +106,14 @@ check-scan-shift-final:
 RECORD := $(CHECKS)/signoff
 OWN_CHECKS := check-bumps check-floorplan check-floorplan-top check-slvt check-xcheck check-scan-shift-final check-flat-timing
 
+SIGNOFF_JOBS ?= 4
 .PHONY: signoff
 signoff:
 	$(MAKE) shard-final shard-views top-final
 	mkdir -p $(RECORD)
 	status=0; \
 	for level in fpe_shard fpe_top; do \
-	  signoff run signoff/$$level.toml > $(RECORD)/$$level.log 2>&1 || status=1; \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) > $(RECORD)/$$level.log 2>&1 || status=1; \
 	  echo "$$level: $$(tail -n 1 $(RECORD)/$$level.log)"; \
 	done; \
 	for check in $(OWN_CHECKS); do \

@@ -36,15 +36,18 @@ foreach chain [concat $core_chains $host_chains] {
 }
 # The test ports stand on the west edge, so a chain that ends in an east
 # shard crosses the die to its scan_out pin, which func holds to the 0.5 ns
-# output budget. Each shard's chain gets a pipeline flop beside its port
-# buffer, with D and SI on the chain and SE tied low. The chain grows by one
-# flop, whose inversion the shift simulation counts like any other.
-set clock_net [[$block findBTerm core_clk] getNet]
+# output budget. Each chain gets a pipeline flop beside its port buffer, with
+# D and SI on the chain and SE tied low: the shards' chains and, since run
+# top_route_2 found the top's chain 38 ending 90 ps late at that budget, the
+# top's own chains too. The host chain's flop takes host_clk. A chain grows
+# by one flop, whose inversion the shift simulation counts like any other.
+set core_clock_net [[$block findBTerm core_clk] getNet]
+set host_clock_net [[$block findBTerm host_clk] getNet]
 set pipe_master [[ord::get_db] findMaster SDFHx1_ASAP7_75t_$primary_vt]
 set tie_master [[ord::get_db] findMaster [lindex $tie_low 0]]
-set own_chains [concat $core_chains $host_chains]
 foreach bterm [$block getBTerms] {
-  if {![regexp {^scan_out\[([0-9]+)\]$} [$bterm getName] -> chain] || $chain in $own_chains} continue
+  if {![regexp {^scan_out\[([0-9]+)\]$} [$bterm getName] -> chain]} continue
+  set clock_net [expr {$chain in $host_chains ? $host_clock_net : $core_clock_net}]
   set buffer [[[$bterm getNet] getFirstOutput] getInst]
   if {![string match BUF* [[$buffer getMaster] getName]]} {
     error "scan_out\[$chain\] is driven by [$buffer getName], not by its port buffer"

@@ -55,8 +55,8 @@ top-route-global: top-tree
 	  $(TOP_BE_ENV) $(TOP_BE_OPENROAD) flow/route_global.tcl
 
 top-route-detail: top-route-global
-	$(STAGE) $(TOP_BE)/5_route_detail.odb $(TOP_BE)/5_route_global.odb $(SHARD_VIEWS) $(COMMON) $(TOP_SETTINGS) flow/route_detail.tcl -- \
-	  $(TOP_BE_ENV) ROUTE_THREADS=10 $(TOP_BE_OPENROAD) flow/route_detail.tcl
+	$(STAGE) $(TOP_BE)/5_route_detail.odb $(TOP_BE)/5_route_global.odb $(SHARD_VIEWS) $(COMMON) $(TOP_SETTINGS) flow/fpe_top.route_detail.tcl -- \
+	  $(TOP_BE_ENV) ROUTE_THREADS=10 $(TOP_BE_OPENROAD) flow/fpe_top.route_detail.tcl
 
 top-finish: top-route-detail
 	$(STAGE) $(TOP_BE)/6_final.odb $(TOP_BE)/5_route_detail.odb $(SHARD_VIEWS) $(COMMON) $(TOP_SETTINGS) flow/finish.tcl $(TOP_SDC) -- \
