@@ -8,9 +8,10 @@ BE_ENV := env DESIGN=fpe_shard OUT_DIR=$(SHARD_BE) NUM_CORES=4
 
 # The back end takes a copy of the placed database as it stands, and never
 # remakes the placement stages.
-$(SHARD_BE)/3_place_detail.odb: $(SHARD)/3_place_detail.odb
+# the placement stage makes its database, so a clean checkout reaches it too
+$(SHARD_BE)/3_place_detail.odb: shard-place-detail
 	mkdir -p $(SHARD_BE)
-	cp $< $@
+	cp $(SHARD)/3_place_detail.odb $@
 
 shard-tree: platform $(SHARD_BE)/3_place_detail.odb
 	$(STAGE) $(SHARD_BE)/4_cts.odb $(SHARD_BE)/3_place_detail.odb $(COMMON) $(SHARD_SETTINGS) flow/clock_tree.tcl $(SHARD_SDC) -- \
