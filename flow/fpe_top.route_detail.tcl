@@ -1,17 +1,64 @@
 # Detailed routing of the top. Run top_route_2 stalled at 6 to 8 markers
 # (metal spacing on M3) from its 16th to its 27th iteration, so this stage
-# stops after DRT_END_ITER iterations and writes the router's markers every
-# DRT_REPORT_STEP iterations, for the repair stage to read.
+# stops after DRT_END_ITER iterations, writes the router's markers every 5,
+# and then, for at most DRT_REPAIR_ROUNDS rounds, destroys the wires of every
+# net that a marker names and routes again on the kept guides.
 source flow/common.tcl
 load_checkpoint $out/5_route_global.odb {ss}
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
 set route_threads [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : 4}]
 set end_iter [expr {[info exists ::env(DRT_END_ITER)] ? $::env(DRT_END_ITER) : 30}]
+set repair_rounds [expr {[info exists ::env(DRT_REPAIR_ROUNDS)] ? $::env(DRT_REPAIR_ROUNDS) : 2}]
 set_thread_count $route_threads
 detailed_route \
   -output_drc $out/5_route_detail.drc.rpt -output_maze $out/5_route_detail.maze.log -verbose 1 \
   -droute_end_iter $end_iter -drc_report_iter_step 5
+
+# The router's report: a 'violation type' line opens each marker, and its
+# 'srcs:' line names the nets as net:NAME. A marker without a net is counted
+# and left to the sign-off's routing check, since destroying wires cannot
+# clear it.
+proc marker_nets {report} {
+  set handle [open $report]
+  set markers 0
+  set nets {}
+  set named 0
+  while {[gets $handle line] >= 0} {
+    if {[string match {*violation type:*} $line]} {
+      incr markers
+    } elseif {[string match {*srcs:*} $line]} {
+      set found [regexp -all -inline {net:(\S+)} $line]
+      if {[llength $found]} { incr named }
+      foreach {- name} $found { if {$name ni $nets} { lappend nets $name } }
+    }
+  }
+  close $handle
+  if {$named != $markers} {
+    puts "route repair: $report has $markers markers, of which [expr {$markers - $named}] name no net"
+  }
+  return [list $markers $nets $named]
+}
+
+save 5_route_detail_first
+set block [ord::get_db_block]
+set report $out/5_route_detail.drc.rpt
+for {set round 1} {$round <= $repair_rounds} {incr round} {
+  lassign [marker_nets $report] markers nets named
+  puts "route repair: $markers markers before round $round, on nets: $nets"
+  if {$named == 0} break
+  foreach name $nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { error "route repair: marker net $name is not in the design" }
+    if {[$net isSpecial]} { error "route repair: marker net $name is a supply" }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  set report $out/5_route_detail.repair$round.drc.rpt
+  detailed_route -output_drc $report -verbose 1 -droute_end_iter $end_iter
+}
+lassign [marker_nets $report] markers nets
+puts "route repair: $markers markers at the end"
 
 check_antennas -report_file $out/5_route_detail.antenna.txt
 save 5_route_detail
