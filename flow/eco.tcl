@@ -91,6 +91,47 @@ global_route -end_incremental
 
 set route_threads [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : 4}]
 set_thread_count $route_threads
-detailed_route -output_drc $out/5_route_eco.drc.rpt -verbose 1
+# The router can stop on a pin without an access point (DRT-1231) on a net
+# that the ECO did not touch. The nets of the pins that it names, read from
+# this stage's log, lose their wires too and the route runs again; if the
+# log names none, every signal net loses its wires and is routed again on
+# the kept guides.
+proc unreachable_pins {} {
+  set log $::out/5_route_eco.log
+  if {![file exists $log]} { return {} }
+  set handle [open $log]
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $handle]]
+  close $handle
+  set names {}
+  foreach {- name} $pins { if {$name ni $names} { lappend names $name } }
+  return $names
+}
+set attempt 0
+set done_pins {}
+while {[catch {detailed_route -output_drc $out/5_route_eco.drc.rpt -verbose 1} message]} {
+  incr attempt
+  if {![string match *DRT-1231* $message] || $attempt > 3} { error "ECO route: $message" }
+  set pins [lmap name [unreachable_pins] { expr {$name in $done_pins ? [continue] : $name} }]
+  set nets {}
+  if {[llength $pins]} {
+    foreach name $pins {
+      lappend done_pins $name
+      set iterm [$block findITerm $name]
+      if {$iterm eq "NULL"} { error "ECO route: no pin $name" }
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} { lappend nets $net }
+    }
+    puts "ECO route, attempt $attempt: DRT-1231 on [join $pins {, }]; their nets are routed again"
+  } else {
+    foreach net [$block getNets] {
+      if {![$net isSpecial]} { lappend nets $net }
+    }
+    puts "ECO route, attempt $attempt: DRT-1231 on pins the log does not name; every signal net is routed again"
+  }
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+}
 check_antennas -report_file $out/5_route_eco.antenna.txt
 save 5_route_eco

@@ -40,7 +40,7 @@ TOP_BE_ENV := env DESIGN=fpe_top OUT_DIR=$(TOP_BE) NUM_CORES=8
 TOP_BE_OPENROAD := openroad -threads 8 -no_init -no_splash -exit
 SHARD_GDS = $(SHARD_BE)/6_final.gds
 
-.PHONY: top-tree top-route-global top-route-detail top-finish top-gds top-route-image top-final
+.PHONY: top-tree top-route-global top-route-detail top-eco top-finish top-gds top-route-image top-final
 
 $(TOP_BE)/3_place_detail.odb: top-place
 	mkdir -p $(TOP_BE)
@@ -58,9 +58,26 @@ top-route-detail: top-route-global
 	$(STAGE) $(TOP_BE)/5_route_detail.odb $(TOP_BE)/5_route_global.odb $(SHARD_VIEWS) $(COMMON) $(TOP_SETTINGS) flow/fpe_top.route_detail.tcl -- \
 	  $(TOP_BE_ENV) ROUTE_THREADS=10 $(TOP_BE_OPENROAD) flow/fpe_top.route_detail.tcl
 
-top-finish: top-route-detail
-	$(STAGE) $(TOP_BE)/6_final.odb $(TOP_BE)/5_route_detail.odb $(SHARD_VIEWS) $(COMMON) $(TOP_SETTINGS) flow/finish.tcl $(TOP_SDC) -- \
-	  $(TOP_BE_ENV) $(TOP_BE_OPENROAD) flow/finish.tcl
+# clock leaves resized for slew at the typical corner and hold repaired with
+# margin on the routed top, then an incremental route (flow/eco.tcl)
+TOP_ECO_SCRIPTS := flow/fpe_top.eco.tcl flow/eco_clock_slew.tcl flow/eco.tcl
+top-eco: top-route-detail
+	$(STAGE) $(TOP_BE)/5_route_eco.odb $(TOP_BE)/5_route_detail.odb $(SHARD_VIEWS) $(COMMON) $(TOP_SETTINGS) $(TOP_ECO_SCRIPTS) $(TOP_SDC) -- \
+	  $(TOP_BE_ENV) ROUTE_THREADS=10 bash -c '$(TOP_BE_OPENROAD) flow/eco_clock_slew.tcl && $(TOP_BE_OPENROAD) flow/eco.tcl'
+
+TOP_ECO ?= 0
+ifeq ($(TOP_ECO),0)
+TOP_ROUTED := 5_route_detail
+TOP_ROUTED_STAGE := top-route-detail
+TOP_FINISH_FROM :=
+else
+TOP_ROUTED := 5_route_eco
+TOP_ROUTED_STAGE := top-eco
+TOP_FINISH_FROM := FINISH_FROM=5_route_eco
+endif
+top-finish: $(TOP_ROUTED_STAGE)
+	$(STAGE) $(TOP_BE)/6_final.odb $(TOP_BE)/$(TOP_ROUTED).odb $(SHARD_VIEWS) $(COMMON) $(TOP_SETTINGS) flow/finish.tcl $(TOP_SDC) -- \
+	  $(TOP_BE_ENV) $(TOP_FINISH_FROM) $(TOP_BE_OPENROAD) flow/finish.tcl
 
 # the shard's layout goes in from its own GDS
 top-gds: top-finish shard-gds
