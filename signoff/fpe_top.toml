@@ -1,5 +1,8 @@
 include = ["signoff/fpe_top.limits.toml", "signoff/fpe_top.bumps.toml"]
 design = "designs/fpe_top.json"
+# the top reads eight shards flat, about ten times the shard, so every
+# tool gets four times its time-out
+patience = 4
 
 [[macro]]
 name = "fakeregfile_128x64"
