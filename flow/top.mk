@@ -40,7 +40,7 @@ TOP_BE_ENV := env DESIGN=fpe_top OUT_DIR=$(TOP_BE) NUM_CORES=8
 TOP_BE_OPENROAD := openroad -threads 8 -no_init -no_splash -exit
 SHARD_GDS = $(SHARD_BE)/6_final.gds
 
-.PHONY: top-tree top-route-global top-route-detail top-eco top-finish top-gds top-route-image top-final
+.PHONY: top-tree top-route-global top-route-detail top-eco top-names top-finish top-gds top-route-image top-final
 
 $(TOP_BE)/3_place_detail.odb: top-place
 	mkdir -p $(TOP_BE)
@@ -69,15 +69,18 @@ TOP_ECO ?= 0
 ifeq ($(TOP_ECO),0)
 TOP_ROUTED := 5_route_detail
 TOP_ROUTED_STAGE := top-route-detail
-TOP_FINISH_FROM :=
 else
 TOP_ROUTED := 5_route_eco
 TOP_ROUTED_STAGE := top-eco
-TOP_FINISH_FROM := FINISH_FROM=5_route_eco
 endif
-top-finish: $(TOP_ROUTED_STAGE)
-	$(STAGE) $(TOP_BE)/6_final.odb $(TOP_BE)/$(TOP_ROUTED).odb $(SHARD_VIEWS) $(COMMON) $(TOP_SETTINGS) flow/finish.tcl $(TOP_SDC) -- \
-	  $(TOP_BE_ENV) $(TOP_FINISH_FROM) $(TOP_BE_OPENROAD) flow/finish.tcl
+# nets that share an instance's name are renamed (flow/fpe_top.names.tcl)
+top-names: $(TOP_ROUTED_STAGE)
+	$(STAGE) $(TOP_BE)/5_route_names.odb $(TOP_BE)/$(TOP_ROUTED).odb $(COMMON) flow/fpe_top.names.tcl -- \
+	  $(TOP_BE_ENV) NAMES_FROM=$(TOP_ROUTED) $(TOP_BE_OPENROAD) flow/fpe_top.names.tcl
+
+top-finish: top-names
+	$(STAGE) $(TOP_BE)/6_final.odb $(TOP_BE)/5_route_names.odb $(SHARD_VIEWS) $(COMMON) $(TOP_SETTINGS) flow/finish.tcl $(TOP_SDC) -- \
+	  $(TOP_BE_ENV) FINISH_FROM=5_route_names $(TOP_BE_OPENROAD) flow/finish.tcl
 
 # the shard's layout goes in from its own GDS
 top-gds: top-finish shard-gds
