@@ -33,6 +33,45 @@ sdc = ["flow/constraints/fpe_top.func.sdc"]
 name = "shift"
 sdc = ["flow/constraints/fpe_top.shift.sdc"]
 
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's flops become scan flops at the floorplan, are stitched into chains after global placement, and each chain's end takes a pipeline flop at placement"
+
+# Clock-domain crossings and asynchronous inputs (Lightship-FPE interface
+# specification, Resets and Telemetry)
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.first", "u_core_reset.second", "u_core_reset_host.first", "u_core_reset_host.second"]
+modes = ["func"]
+reason = "the core reset is asserted asynchronously and released through a two-flop synchronizer in each domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["host_rst_n"]
+to = ["u_host_reset.first", "u_host_reset.second", "u_host_reset_core.first", "u_host_reset_core.second"]
+modes = ["func"]
+reason = "the host reset is asserted asynchronously and released through a two-flop synchronizer in each domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.read_gray", "u_fifo.u_write_sync.source"]
+reason = "the telemetry FIFO's Gray-coded read and write pointers, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo.g_entry[*].word"]
+to = ["tlm_data"]
+reason = "FIFO words are read in the host domain only once the synchronized write pointer covers them"
+
+[[crossing]]
+scheme = "static"
+from = ["u_shard*.rep_data", "u_shard*.rec_data"]
+to = ["u_merge.g_column[*].u_reply.data", "u_merge.g_column[*].u_reply.tail_word", "u_merge.g_column[*].u_record.data", "u_merge.g_column[*].u_record.tail_word"]
+reason = "the shard ties rep_data[63:60], rep_data[51:48] and rec_data[63:62] to the fixed fields of the telemetry word (listed as constant outputs at the shard's level); a constant output has no timing arc in the shard's view"
+
 # The sustained four-lane window of the workload run. The bumps, each rail's
 # at most 40 um apart, are the feed points (power sources), generated from
 # the power grid by scripts/bumps.tcl.
