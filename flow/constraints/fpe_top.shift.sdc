@@ -43,11 +43,14 @@ set_output_delay {*}$host -max 4000 $host_outputs
 set_output_delay {*}$host -min 0 $host_outputs
 
 # The resets stay asynchronous in this mode. With the synchronizers bypassed
-# they reach the logic of both domains directly, so they keep the bound of the
-# functional mode and have no hold check.
+# they reach the logic of both domains directly, and are bounded by one
+# period of this mode's clocks, with no hold check. (The first whole run of
+# the top, with the functional mode's 1.25 ns here, missed by up to 4.1 ns
+# from core_rst_n across the die, on paths that the functional mode, with
+# the synchronizers in, never has.)
 set_input_delay {*}$core 0 [get_ports core_rst_n]
 set_input_delay {*}$host 0 [get_ports host_rst_n]
-set_max_delay 1250 -ignore_clock_latency -from $resets
+set_max_delay 10000 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
 # The telemetry FIFO pointers cross between the clocks through two-flop
