@@ -29,6 +29,16 @@ foreach name $drivers {
   $inst swapMaster $stronger
 }
 
+# Slew and load on nets that the functional mode holds constant: the first
+# whole run of the top found test_mode's net, from one port buffer to the
+# eight shards, at 2.5 ns of slew. Case analysis on the ports named in
+# eco_free_ports is lifted for repair_design and set again after it.
+if {[info exists eco_free_ports] && [llength $eco_free_ports]} {
+  foreach port $eco_free_ports { unset_case_analysis [get_ports $port] }
+  repair_design -slew_margin 10 -cap_margin 10
+  foreach port $eco_free_ports { set_case_analysis 0 [get_ports $port] }
+}
+
 # hold, with the margin that flat timing takes from the block
 repair_timing -hold -hold_margin $eco_hold_margin
 

@@ -9,3 +9,7 @@ set eco_hold_margin 8
 
 # cells this close to a change have their nets routed again
 set eco_neighbour_um 2.0
+
+# test_mode is held low in the functional mode, so the flow never repaired
+# its net; the ECO repairs it with the case analysis lifted
+set eco_free_ports {test_mode}
