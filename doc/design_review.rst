@@ -165,8 +165,8 @@ are kept with the runs.
 Findings from the first layouts
 -------------------------------
 
-The first routed shard and the first top clock tree raised three more
-findings. Each names the run that showed it.
+The first routed shard, the first top clock tree and the first routed top
+raised these findings. Each names the run that showed it.
 
 .. list-table::
    :header-rows: 1
@@ -205,8 +205,73 @@ findings. Each names the run that showed it.
        east shards' chains missed by up to 0.19 ns at global route in a top
        trial.
      - moderate
-     - Each shard chain ends in a pipeline flop of the top beside its
-       ``scan_out`` buffer. The top's own chain 38, which ends at the east
-       end, still missed by 90 ps at global route (run ``top_route_2``) and
-       is open.
+     - Each chain ends in a pipeline flop of the top beside its
+       ``scan_out`` buffer: the shards' 32 chains since run ``top_route_2``,
+       and the top's own eight since run ``top_route_3``, after chain 38 had
+       missed by 90 ps at global route. In run ``top_route_3`` no path to a
+       ``scan_out`` port is under zero at global route or at sign-off.
      - slack of the top in ``func``
+   * - L4
+     - The flow leaves ``scan_en`` free so that shift paths get hold repair,
+       and its input delay is taken from the core clock's mean arrival.
+       Its paths to the host domain's scan enables fall under the 1.25 ns
+       bound of the clock crossing, which leaves 0.56 ns to cross the die.
+       At global route they were the only paths under zero (-76 ps, -40 ps
+       after 40 minutes of repair, run ``top_route_3``).
+     - minor
+     - Open. Sign-off holds ``scan_en`` by case analysis in both modes, so
+       the paths are the flow's own; they cost repair time and hide the
+       real worst path in the flow's reports. The flow's constraints should
+       bound ``scan_en`` by the shift period.
+     - the flow's global-route report
+   * - L5
+     - Detailed routing of the top ends with four markers: three signal
+       wires too close to the power grid's via stacks on M3 (two of them the
+       tie nets of the pipeline flops, which stand 40 in a cluster at the
+       west edge) and one wire too close to a shard's obstruction on M6
+       (run ``top_route_3``). Routing the marked nets again on the loaded
+       database found 504 markers after two iterations and stopped on a pin
+       without an access point (DRT-1231).
+     - moderate
+     - Open; listed under the top's routing and DRC rows. Spreading the
+       pipeline flops along the edge and routing again from the global
+       route is the next step.
+     - routing and drc checks of the top
+   * - L6
+     - In ``shift`` the reset synchronizers are bypassed, and the top's shift
+       constraints bounded the resets by the functional 1.25 ns. Paths from
+       ``core_rst_n`` across the die to the flops and to ``ing1_ready``
+       missed by up to 4.1 ns in the first whole run of the top.
+     - moderate
+     - The shift constraints bound the resets by the shift clock's 10 ns
+       period. The second whole run has no setup miss in ``shift``.
+     - slack of the top in ``shift``
+   * - L7
+     - ``test_mode`` is held low in ``func``, so the flow never repaired its
+       net: one port buffer (BUFx4) drives four gates and the eight shards'
+       ``test_mode`` pins across the die, at 2.5 ns of slew against 0.32 ns
+       (runs ``so_top_full1`` and ``so_top_full2``).
+     - moderate
+     - Open. The ECO stage (``make top-eco``) lifts the case analysis for
+       ``repair_design``; it has not run yet.
+     - electrical check of the top
+   * - L8
+     - The place step named each scan pipeline flop and its output net
+       alike (``scan_pipe<k>``), and sign-off's netlist reader stopped on
+       them in the first whole run of the top.
+     - moderate
+     - A names stage before fill gives each such net the suffix ``_q``.
+     - every netlist check of the top
+   * - L9
+     - On the extracted wires the top misses hold at 34 endpoints at FF (up
+       to -24.0 ps, ``scan_in[22]`` to ``u_shard5/scan_in[2]``; the top's
+       flop ``grant[21]`` to ``u_shard5`` at -14.7 ps), and by 4.6 ps at SS
+       on one scan path (``vrd0_verdict[7]`` to a FIFO word's scan input),
+       in run ``so_top_full2``. The four worst end at ``u_shard5``, whose
+       clock pin the tree put 636.5 ps after the edge, the latest of the
+       eight and 27 ps after the top registers' mean. The tree's and global
+       route's hold repair worked on estimated wires.
+     - serious
+     - Open. The ECO stage repairs hold on the extracted wires with an
+       8 ps margin; it has not run yet.
+     - slack of the top, flat timing

@@ -19,7 +19,7 @@ check-xcheck-bad:
 
 # SLVT share of each level, on its final database
 
-SLVT_ODBS ?= $(SHARD)/6_final.odb $(TOP)/6_final.odb
+SLVT_ODBS ?= $(SHARD_BE)/6_final.odb $(TOP_BE)/6_final.odb
 
 .PHONY: check-slvt check-slvt-bad
 check-slvt:
