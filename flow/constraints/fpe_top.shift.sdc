@@ -6,7 +6,7 @@ set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # scan shift: the chains are selected, the clock gates are open and the reset
-# pins act directly on the logic
+# synchronizers are bypassed
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
@@ -42,16 +42,14 @@ set_input_delay {*}$host -min 0 $host_inputs
 set_output_delay {*}$host -max 4000 $host_outputs
 set_output_delay {*}$host -min 0 $host_outputs
 
-# The resets stay asynchronous in this mode. With the synchronizers bypassed
-# they reach the logic of both domains directly, and are bounded by one
-# period of this mode's clocks, with no hold check. (The first whole run of
-# the top, with the functional mode's 1.25 ns here, missed by up to 4.1 ns
-# from core_rst_n across the die, on paths that the functional mode, with
-# the synchronizers in, never has.)
-set_input_delay {*}$core 0 [get_ports core_rst_n]
-set_input_delay {*}$host 0 [get_ports host_rst_n]
-set_max_delay 10000 -ignore_clock_latency -from $resets
-set_false_path -hold -from $resets
+# The chains shift with both resets held released. Every reset of the design
+# acts through a flop's D input, which the scan enable deselects in this mode,
+# so no flop captures a path from a reset while the chains shift. With the
+# synchronizers bypassed, such paths cross the die from the reset ports; the
+# first whole run of the top timed them to the functional 1.25 ns here and
+# missed by up to 4.1 ns, on paths that the functional mode, with the
+# synchronizers in, never has. The resets' timing is the functional mode's.
+set_case_analysis 1 $resets
 
 # The telemetry FIFO pointers cross between the clocks through two-flop
 # synchronizers in this mode too, so the crossing keeps the bound of the
