@@ -38,6 +38,9 @@ if {$top_spef ne ""} {
   puts "note: no SPEF read, wires are not estimated"
 }
 read_sdc $sdc
+# the trees are built: clocks propagate through the top's tree and, flat,
+# through each shard's own
+set_propagated_clock [all_clocks]
 
 set failed 0
 foreach {check kind} {setup max hold min} {
