@@ -37,9 +37,13 @@ if {$top_spef ne ""} {
 } else {
   puts "note: no SPEF read, wires are not estimated"
 }
+# The trees are built: clocks propagate through the top's tree and, flat,
+# through each shard's own. The SDC's port budgets count from the mean clock
+# arrival of the registers, which reads propagated clocks only with this flag
+# set before the SDC (the first version set it after, and every port budget
+# then counted from the edge). Flat, the shards' registers join that mean.
+set ::clock_tree_built 1
 read_sdc $sdc
-# the trees are built: clocks propagate through the top's tree and, flat,
-# through each shard's own
 set_propagated_clock [all_clocks]
 
 set failed 0
