@@ -46,16 +46,38 @@ set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
+# Flat, the shards' registers join the mean clock arrival from which the
+# SDC counts the port budgets (770 ps against the 609 ps of the top's own
+# registers, in run top_route_3), so port paths here are shifted by that
+# difference. The script judges the paths from register to register, across
+# the shards' edges, and prints the port paths without judging them: the
+# sign-off run times those against the top's own mean.
+proc worst_slack {kind args} {
+  set worst 1e9
+  foreach path [find_timing_paths -path_delay $kind -group_path_count 1 {*}$args] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+set registers [all_registers]
+set data_pins [all_registers -data_pins]
 set failed 0
 foreach {check kind} {setup max hold min} {
-  set wns [sta::worst_slack_cmd $kind]
-  set tns [sta::total_negative_slack_cmd $kind]
-  puts [format "%s %s %s: WNS %.1f ps, TNS %.1f ps" $mode $corner $check [expr {$wns * 1e12}] [expr {$tns * 1e12}]]
+  set wns [worst_slack $kind -from $registers -to $data_pins]
+  if {$wns >= 1e9} {
+    puts "FAIL no register-to-register path found for $check"
+    set failed 1
+    continue
+  }
+  # get_property gives slack in the Liberty's unit, ps
+  puts [format "%s %s %s, register to register: WNS %.1f ps" $mode $corner $check $wns]
   if {$wns < 0} {
     set failed 1
-    report_checks -path_delay $kind -group_path_count 3 -format end
-    report_checks -path_delay $kind -digits 1
+    report_checks -path_delay $kind -from $registers -to $data_pins -group_path_count 3 -format end
+    report_checks -path_delay $kind -from $registers -to $data_pins -digits 1
   }
+  set all [sta::worst_slack_cmd $kind]
+  puts [format "%s %s %s, every path (ports not judged here): WNS %.1f ps" $mode $corner $check [expr {$all * 1e12}]]
 }
 
 if {$failed} {
