@@ -235,6 +235,24 @@ SRAMs. DRC counts are sign-off's, where a whole run was made.
      - 6 router markers, unfinished
      - 5,223
      - 52.4%
+   * - `top_route_3 <top_route_3.rst>`_
+     - top global route after repair
+     - -39.6 (``scan_en``, the flow's own; real paths +3.9)
+     - -2,445
+     - -13.2
+     - 0
+     - 4 router markers after detailed route
+     - 5,142
+     - 52.4%
+   * - `top_route_3 <top_route_3.rst>`_
+     - top final, extracted, SS and FF
+     - +12.3
+     - 0
+     - -23.4
+     - 0
+     - 4 router markers (routing check of ``so_top_full2``)
+     - 5,142 without fill
+     - 52.4%
 
 The first two runs read an earlier state of the shard RTL with 8,082 flops and
 had a core of 137.4 x 122.6 um. The third read the committed RTL with 7,293

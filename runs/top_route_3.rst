@@ -114,14 +114,108 @@ The finish stage, on the extracted wires at SS and FF:
      - +6.1 ps
      - -13.2 ps
      - -23.4 ps
-   * - cells (top only, without fill)
+   * - cells (top only, without fill and taps)
      - 27,373
      - 35,755
      - 36,077
-     - 36,077
+     - 36,077 (``make check-slvt``: 2,142 SLVT, 5.9%)
 
 The worst hold paths on the extracted wires end at a shard's pins:
 ``scan_in[22]`` to ``u_shard5`` (-23.4 ps), ``scan_in[21]`` (-15.1 ps),
 ``grant[21]`` (-14.7 ps), and inside the lane's chain, ``input_desc[43]`` to
 ``input_desc[70]`` (-14.5 ps). The ECO stage for them (``make top-eco``) is
 written but has not run.
+
+Whole sign-off runs of the top
+------------------------------
+
+``signoff run signoff/fpe_top.toml -j 6 --record`` on this database.
+
+The first (``so_top_full1``) was started while the GDS was still being
+written, found the name clash above in every netlist check, listed 1,186
+crossings with no entry (the top's configuration had none yet), and failed
+``rtl`` on the scan ports and scan flops, for which the top's configuration
+had no ``[[inserted]]`` entry. It also showed shift-mode setup misses from
+``core_rst_n`` (-0.69 ns to a flop's D input, -4.1 ns to ``ing1_ready``):
+the shift constraints bounded the resets by the functional 1.25 ns with the
+synchronizers bypassed. It was stopped. The configuration gained the
+crossings (two resets, the FIFO's Gray pointers and words, and the shard's
+constant telemetry fields, which have no timing arc in its view) and the
+``[[inserted]]`` entry; ``crossings`` then passed alone (7 of 7).
+
+The second (``so_top_full2``) ran with the resets bounded by the shift
+clock's 10 ns in ``shift``. It failed ``sdc`` on that: the locked limits
+allow no maximum delay over 1.25 ns. The shift constraints now hold both
+resets released by case analysis (every reset acts through a D input, which
+the scan enable deselects in ``shift``), and a partial run of ``sdc`` and
+``slack`` (``sdc_slack``) then passed ``sdc`` (23 of 23) with no setup miss
+in either mode (+83 ps). ``so_top_full2``'s verdicts:
+
+.. code-block:: text
+
+   PASS  lock, size, crossings, design, corners, bench (16 of 16), coverage,
+         constrained, exceptions, mutants (2 of 2)
+   FAIL  structure, antenna, equiv, placement, parasitics, grid, macros, lvs,
+         rtl, power, gatesim: only on their pending rows, which the run
+         showed were no longer needed
+   OPEN  electrical  slew 2.51 ns at SS on test_mode's net (14 pins over)
+   OPEN  slack       hold -24.0 ps at FF (34 endpoints), -6.9 ps at TT,
+                     -4.6 ps at SS; shift setup from the resets (see above)
+   OPEN  clocks      slew 198.8 ps at TT (75 of 5,661 pins), port-register
+                     skew 96.9 ps (core_clk, 278 of 649) and 122.9 ps
+                     (host_clk, the host chain's pipeline flop)
+   OPEN  ir          10.414% (VDD), 10.603% (VSS) against 2.5%
+   OPEN  routing     the four router markers above
+   FAIL  sdc         set_max_delay 10 ns in shift (at most 1.25)
+
+The worst slew is on the leaf net ``clknet_3_7_1_host_clk``: its BUFx12
+stands at (571, 234) and its 16 flops at about (670, 262), 100 um away, with
+19.9 fF of wire. The worst hold paths end at ``u_shard5``, whose clock pin
+the tree put at 636.5 ps, the latest of the eight. The IR drop is worst at
+the shards' supply points: the top's straps run in the channels between
+the shards and over the west and east ends, and none over the shards (see
+the picture below); the top's own cells reach 7.3%.
+
+.. image:: ../doc/images/fpe_top_route.png
+   :width: 720
+
+Project checks on the final top
+-------------------------------
+
+* Scan shift simulation (``make check-scan-shift-final``): passes on the
+  shard (4 chains, 1,710 flops at most) and on the top with the shards' final
+  netlist (40 chains, 1,711 flops at most).
+* SLVT share: 7.1% (shard), 5.9% (top). The check had looked for the final
+  databases in the front end's folders and failed on the missing files; it
+  reads the back ends' now.
+* Floorplan check of the top: clean. Bump pattern (``make check-bumps``):
+  the committed pattern equals the one written from the grid.
+* Flat timing (``make check-flat-timing``, both final netlists and each
+  copy's SPEF): its first version timed the clocks ideal, and its second
+  read the SDC before the tree was flagged as built, so that every port
+  budget counted from the edge (-501 ps of hold on scan inputs). Flat, the
+  shards' registers also join the mean arrival from which port budgets
+  count (770 ps against 609 ps), so the script now judges register-to-
+  register paths and prints port paths without judging them.
+
+.. code-block:: text
+
+   func SS   setup +72.8 ps   hold  -4.6 ps   (vrd0_verdict[7] to a FIFO word's scan input)
+   shift SS  setup +1110.0 ps hold +17.0 ps
+   func FF   hold -20.8 ps    (grant[21] to u_shard5's policy_write_entry_s3[5]; -14.7 ps through the view)
+
+``make signoff`` from a clean checkout
+--------------------------------------
+
+A clone of commit ``0444088`` with an empty build folder ran ``make
+signoff``. It first stopped at once, since the shard's back end copied a
+placed database that no rule made (fixed in ``5789d2b``), and was started
+again at ``5789d2b``. It rebuilt the shard and its views and the top to
+detailed route; the top's detailed route printed the same marker sequence
+as the main checkout's and stopped at the same VSS marker, and the clone was
+brought to ``580aeed`` and resumed from the saved first routed database. The
+shard's whole run then said ``SIGNOFF PASS fpe_shard: 27 passed`` (its
+``lock`` check was not applicable there, since the clone stands outside the
+folder that holds the locked limits). Its top run read the netlist from
+before the names stage, and was stopped after 26 checks to leave the machine
+to the main checkout's run; the project's own checks did not run.

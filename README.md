@@ -23,33 +23,39 @@ edge.
 ## Status
 
 The shard is signed off: its whole sign-off run says SIGNOFF PASS (run
-`so_shard_full4`, runs/shard_route_5). The top is being routed and is not
-signed off. Every figure below names its run, and
-the shard's figures come from the flow of commit `d1197f8` and the RTL of
-commit `53f1d2f`, which is unchanged since. The testbench gained checks for
-mutants and a reset edge at power-up in this pass.
+`so_shard_full4`, runs/shard_route_5), and `make signoff` from a clean
+checkout rebuilt it and passed again. The top is routed to GDS and has had its
+first whole sign-off run (`so_top_full2`, runs/top_route_3); it is not signed
+off. The shard's figures come from the flow of commit `d1197f8` and the RTL of
+commit `53f1d2f`, unchanged since. The top's come from the flow of commit
+`0444088` to the names stage of `3c18c41`, on that shard.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | lookups per cycle, four lanes on four shards | 4.0 | 4.00 | whole shard run, `so_shard_full4` |
 | verdict latency without contention | at most 14 cycles | 13 | same |
-| shard sign-off, whole | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `so_shard_full4`, runs/shard_route_5 |
+| shard sign-off, whole | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `so_shard_full4`, runs/shard_route_5; again by `make signoff` on a clean checkout |
 | shard setup / hold at sign-off (SS / FF, both modes) | 0 or better | +23.9 / +3.0 ps | `so_shard_full4` |
 | shard clock-pin slew at TT | at most 60 ps | 56.3 ps (60.005 ps before six leaves took SLVT) | `so_shard_full4` (`so_shard_full2`) |
 | shard routing, DRC, LVS trace | clean | 0 router violations, 0 opens, 0 shorts, 0 DRC violations (11,814 markers in rules that stock blocks break, not judged) | `so_shard_full4` |
 | shard static IR drop | at most 0.5% | 0.44% | `so_shard_full4` |
 | shard power (workload window, TT) | | 96.0 mW, 84.5 mW of it SRAMs (estimate) | `so_shard_full4` |
-| top placed WNS at SS, `func` | -62 ps or better | +23.0 ps | runs/top_route_2 |
-| top WNS / hold at global route, after repair | 0 or better | -90.0 / -6.4 ps | runs/top_route_2 |
+| top sign-off, whole | SIGNOFF PASS | not passed: misses in routing, electrical, slack, clocks and IR (below, and signoff/pending) | `so_top_full2` |
+| top setup at sign-off, both modes | 0 or better | +83 ps | partial run `sdc_slack` on the final top |
+| top hold at sign-off (FF / TT / SS) | 0 or better | -24.0 / -6.9 / -4.6 ps (34 endpoints at FF) | `so_top_full2` |
+| top clock-pin slew at TT, port-register skew | 60 ps; 62.5 ps (core), 100 ps (host) | 198.8 ps; 96.9 / 122.9 ps | `so_top_full2` |
+| top static IR drop from bumps 40 um apart | at most 2.5% | 10.4% (VDD), 10.6% (VSS) | `so_top_full2` |
+| top routing | clean | 4 router markers (3 on M3 at via stacks, 1 on M6) | runs/top_route_3, `so_top_full2` |
+| top testbench, gate level, equivalence, crossings, LVS trace, power | pass | pass (gate level 24 runs on the final top; crossings 7 of 7) | `so_top_full2` |
+| flat timing, register to register (SS / FF) | 0 or better | see runs/top_route_3: hold -4.6 ps at SS, -20.8 ps at FF | `make check-flat-timing` on the final netlists |
 | utilization, shard / top (plan's definition) | 52% / 52% | 52.5% / 52.0% | floorplan checks |
 | cells a shard (placed / routed, 8 policy classes) | about 26,000 | 39,224 / 44,829 | runs/shard_route_5 |
-| cells at the top (placed) | about 16,000 | 27,356 | runs/top_route_2 |
+| cells at the top (placed / routed, without fill) | about 16,000 | 27,373 / 36,077 | runs/top_route_3 |
 | SRAMs | 80 | 80 (10 a shard) | synthesis |
-| SLVT share, shard | at most 35% | 7.1% | `make check-slvt` on the routed shard |
-| scan chains, shard | at most 2,000 flops | 4 chains of 1,710 at most, shift simulation passes on the final netlist | `scripts/scan_shift_sim.sh` |
+| SLVT share, shard / top | at most 35% | 7.1% / 5.9% | `make check-slvt` on the final databases |
+| scan chains | at most 2,000 flops | shard: 4 chains of 1,710 at most; top: 40 chains of 1,711 at most; the shift simulation passes on both final netlists | `make check-scan-shift-final` |
 | mutants caught, top / shard | 85% of 30, control 70% of 20 | 28 / 28 of 30, control 20 / 16 of 20 | top: the helper's run of commit `5d72975`; shard: `so_shard_full4` |
 | coverage of lines / branches | 90% / 90% | 100% / 99.3% | `so_shard_full4` |
-| top routing, DRC, LVS, IR, whole run | pass | not run: detailed route at 6 markers at this stop | runs/top_route_2 |
 
 The shard's timing figures are estimates where they touch the SRAMs, which have
 a typical-only Liberty view (derated by 10% at both corners), and its power and
@@ -72,29 +78,38 @@ commit message.
 ## Closed and open
 
 Closed: the specification, plan and review table (doc/); the reference model
-and the self-checking testbench, whose twelve runs pass on RTL and on both
-netlists of the shard; mutants and coverage at their bars; constraints by mode
-for both levels; the shard from RTL to GDS, signed off (SIGNOFF PASS); CI.
+and the self-checking testbench, whose twelve runs pass on RTL and on the
+netlists of both levels; mutants and coverage at their bars; constraints by
+mode for both levels; the shard from RTL to GDS, signed off (SIGNOFF PASS);
+the top from RTL to GDS on the routed shard, with its first whole sign-off
+run; the scan shift simulation on both final netlists; CI.
 
-Open:
+Open (each with its figure in signoff/pending):
 
-- The shard's ECO stage (clock leaves resized, hold with margin) stops in the
-  router on a pin without an access point (DRT-1231), and is off by default.
-- The top: its tree and global route are made (run `top_route_2`, no
-  overflow), and detailed routing was still iterating at 6 router markers at
-  this stop. Its placement used the shard's views from before the leaf swap,
-  and its back end the final views. The top's GDS, whole sign-off run, flat
-  timing, IR from the bumps and the top's scan shift simulation have not run.
-- At global route the top's own chain 38 misses the 0.5 ns `func` budget at
-  `scan_out[38]` by 90 ps (review finding L3), and hold is -6.4 ps before
-  detailed routing.
-- `make signoff` is written but has not been run from a clean checkout. CI
-  passed on a clean clone of commit `3f0c2e5` with an empty HOME in about 20
-  minutes.
+- The top's hold: 34 endpoints at FF, -24.0 ps at worst, most at
+  `u_shard5`, whose clock pin is the latest of the eight (finding L9). The
+  ECO stage (`make top-eco TOP_ECO=1`) repairs hold on the extracted wires
+  and test_mode's slew (finding L7); it is written and has not run.
+- The top's tree: clock-pin slew 198.8 ps at TT where leaf buffers stand
+  about 100 um from their flops, and port-register skew over the limit for
+  both clocks. The tree needs to be built again.
+- The top's IR drop: 10.4% against the 2.5% share. The top feeds the shards
+  from straps in the channels between them; the grid needs straps over the
+  shards and more feed per bump.
+- The top's routing: 4 router markers (finding L5). Routing the marked nets
+  again on the loaded database did not converge.
+- Flat timing: register-to-register hold misses the same paths as the top's
+  own run, 4 to 6 ps worse at FF.
+- `make signoff` from a clean checkout (commit `580aeed`) rebuilt both levels
+  to GDS, after one resume of the top's detailed route from its saved first
+  database, and its shard run said SIGNOFF PASS; its top run, which read the
+  netlist before the names stage, was stopped to leave the machine to the
+  main checkout's run, and its own checks did not run (runs/top_route_3).
+- The shard's ECO stage stops in the router on a pin without an access point
+  (DRT-1231), and is off by default; the ECO route now retries on the nets
+  that the router names, which has not run yet.
 - The ECO (telemetry pins to the east edge, tighter lane budgets) is not
   started.
-
-signoff/pending lists each known miss with its figure.
 
 ## Running
 
@@ -107,10 +122,10 @@ OpenROAD-flow-scripts in `$FLOW_HOME` (default `/opt/orfs/flow`).
 |---|---|
 | `signoff run signoff/fpe_top.toml --only lock,design,bench,mutants,coverage` | the README's test command: lock, design, testbench, mutants and coverage |
 | `make shard-place`, `make top-place` | synthesis, floorplan, power grid, scan, placement of each level |
-| `make shard-final`, `make top-final` | clock tree, routing, fill, GDS of each level (the top on the shard's views) |
+| `make shard-final`, `make top-final` | clock tree, routing, fill, GDS of each level (the top on the shard's views); `TOP_ECO=1` adds the top's ECO stage |
 | `make signoff` | every level to GDS, both whole sign-off runs and the project's own checks |
 | `make check-floorplan`, `make check-floorplan-bad` | floorplan and scan targets, and the check's failing case |
-| `make check-xcheck`, `make check-scan-shift`, `make check-slvt`, `make check-flat-timing` | the project's own checks |
+| `make check-xcheck`, `make check-scan-shift-final`, `make check-slvt`, `make check-flat-timing`, `make check-bumps` | the project's own checks |
 | `.ci/run` | what CI runs |
 
 Build products go to `build/`, which is not kept in the repository.
