@@ -55,7 +55,14 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-check_placement -verbose
+# The first top ECO left one resized cell over a tap at a row's end with its
+# neighbours locked (DPL-0033). Such a cell is legalized again with every
+# cell free; the cells that move then have their nets routed again below.
+if {[catch {check_placement -verbose} message]} {
+  puts "ECO placement: $message; legalizing again with every cell free"
+  detailed_placement
+  check_placement -verbose
+}
 
 # Wires of every net whose pins moved or changed. The router found no access
 # point on an untouched neighbour's pin once (DRT-1231), so the nets of the
