@@ -275,3 +275,13 @@ raised these findings. Each names the run that showed it.
      - Open. The ECO stage repairs hold on the extracted wires with an
        8 ps margin; it has not run yet.
      - slack of the top, flat timing
+   * - L10
+     - The top's core grid joins the M2 rails to the M7 straps with
+       pdngen's default via stacks. Their V6 cuts break the V6 spacing rule
+       (81,076 markers) and their M4 landings the M4 width rule (12,655), in
+       the first DRC of the top's GDS (run ``so_top_full2``). The shard grid
+       under the M7 straps already uses a cut pitch.
+     - serious
+     - Open: the core grid's M2-M7 connection needs a cut pitch, or straps
+       between, and the top a new grid, placement and route.
+     - drc check of the top

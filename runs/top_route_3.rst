@@ -166,15 +166,32 @@ in either mode (+83 ps). ``so_top_full2``'s verdicts:
                      (host_clk, the host chain's pipeline flop)
    OPEN  ir          10.414% (VDD), 10.603% (VSS) against 2.5%
    OPEN  routing     the four router markers above
+   OPEN  drc         M4.W.3: 12,655 (M4 width an even multiple of the
+                     minimum), V6.S.1-2-3: 81,076 (V6 spacing, in the
+                     core grid's via stacks from the M2 rails to the M7
+                     straps, which have no -cut_pitch); stock blocks have
+                     neither
    FAIL  sdc         set_max_delay 10 ns in shift (at most 1.25)
+   FAIL  levels, record: only on their pending rows
+   PASS  goals (4 lookups a cycle, 13 cycles)
+
+   SIGNOFF FAIL fpe_top (not signed off): 11 passed
+   figures: power_mw=790.42 setup_slack_ns=0.083251 hold_slack_ns=-0.02397
+            cell_area_um2=5141.8 wire_length_um=7.1826e+05 synth_cells=23574
+
+The whole run took 4,177 s at 6 jobs, 3,400 of them in ``drc``, and was
+recorded in runs/signoff.csv.
 
 The worst slew is on the leaf net ``clknet_3_7_1_host_clk``: its BUFx12
 stands at (571, 234) and its 16 flops at about (670, 262), 100 um away, with
 19.9 fF of wire. The worst hold paths end at ``u_shard5``, whose clock pin
 the tree put at 636.5 ps, the latest of the eight. The IR drop is worst at
-the shards' supply points: the top's straps run in the channels between
-the shards and over the west and east ends, and none over the shards (see
-the picture below); the top's own cells reach 7.3%.
+the shards' supply points: the drop analysis lists one point for each shard
+(at M1, in the shard's middle row), which takes the whole shard's current,
+although the top's M7 straps cross each shard onto its M6 straps. The top's
+own cells reach 7.3% (50.8 mV, a filler at (285.7, 4.6) by the south edge).
+How much of the shards' figure comes from that single point was not
+measured.
 
 .. image:: ../doc/images/fpe_top_route.png
    :width: 720

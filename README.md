@@ -40,7 +40,8 @@ commit `53f1d2f`, unchanged since. The top's come from the flow of commit
 | shard routing, DRC, LVS trace | clean | 0 router violations, 0 opens, 0 shorts, 0 DRC violations (11,814 markers in rules that stock blocks break, not judged) | `so_shard_full4` |
 | shard static IR drop | at most 0.5% | 0.44% | `so_shard_full4` |
 | shard power (workload window, TT) | | 96.0 mW, 84.5 mW of it SRAMs (estimate) | `so_shard_full4` |
-| top sign-off, whole | SIGNOFF PASS | not passed: misses in routing, electrical, slack, clocks and IR (below, and signoff/pending) | `so_top_full2` |
+| top sign-off, whole | SIGNOFF PASS | SIGNOFF FAIL, 11 passed: misses in routing, DRC, electrical, slack, clocks and IR (below, and signoff/pending); its sdc miss is mended | `so_top_full2` |
+| top power (workload window, TT) | | 790.4 mW, each shard with its own run's 96.0 mW | `so_top_full2` |
 | top setup at sign-off, both modes | 0 or better | +83 ps | partial run `sdc_slack` on the final top |
 | top hold at sign-off (FF / TT / SS) | 0 or better | -24.0 / -6.9 / -4.6 ps (34 endpoints at FF) | `so_top_full2` |
 | top clock-pin slew at TT, port-register skew | 60 ps; 62.5 ps (core), 100 ps (host) | 198.8 ps; 96.9 / 122.9 ps | `so_top_full2` |
@@ -93,9 +94,13 @@ Open (each with its figure in signoff/pending):
 - The top's tree: clock-pin slew 198.8 ps at TT where leaf buffers stand
   about 100 um from their flops, and port-register skew over the limit for
   both clocks. The tree needs to be built again.
-- The top's IR drop: 10.4% against the 2.5% share. The top feeds the shards
-  from straps in the channels between them; the grid needs straps over the
-  shards and more feed per bump.
+- The top's IR drop: 10.4% against the 2.5% share. The worst points are the
+  shards' supply points, one a shard in the drop analysis, each with its
+  shard's whole current; the top's own cells reach 7.3%. The grid needs more
+  feed per bump, and the shards' single points need a closer look.
+- The top's DRC: 81,076 V6 spacing markers in the core grid's via stacks
+  from the M2 rails to the M7 straps (connected without a cut pitch), and
+  12,655 M4 width markers; stock blocks have neither.
 - The top's routing: 4 router markers (finding L5). Routing the marked nets
   again on the loaded database did not converge.
 - Flat timing: register-to-register hold misses the same paths as the top's
