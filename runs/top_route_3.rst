@@ -124,7 +124,7 @@ The worst hold paths on the extracted wires end at a shard's pins:
 ``scan_in[22]`` to ``u_shard5`` (-23.4 ps), ``scan_in[21]`` (-15.1 ps),
 ``grant[21]`` (-14.7 ps), and inside the lane's chain, ``input_desc[43]`` to
 ``input_desc[70]`` (-14.5 ps). The ECO stage for them (``make top-eco``) is
-written but has not run.
+below.
 
 Whole sign-off runs of the top
 ------------------------------
@@ -236,3 +236,16 @@ shard's whole run then said ``SIGNOFF PASS fpe_shard: 27 passed`` (its
 folder that holds the locked limits). Its top run read the netlist from
 before the names stage, and was stopped after 26 checks to leave the machine
 to the main checkout's run; the project's own checks did not run.
+
+The top's ECO stage
+-------------------
+
+``make top-eco TOP_ECO=1`` on the routed top (``5_route_detail.odb``), in
+the background while the records were written. Its first run found 15 clock
+leaves over 52 ps at TT, repaired slew on 14 nets with test_mode's case
+analysis lifted, put in 102 hold buffers (169 endpoints), and then stopped
+on a resized cell left over a tap at a row's end (DPL-0033). With a second
+legalization for that case, the second run changed 235 cells, routed again
+the nets of 6,264 cells beside them (8,796 nets), and its router printed
+7,824, 814 and 8,502 markers in its first three iterations. It had not
+ended at this stop, and no figure in this record comes from it.
