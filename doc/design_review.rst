@@ -253,7 +253,7 @@ raised these findings. Each names the run that showed it.
        (runs ``so_top_full1`` and ``so_top_full2``).
      - moderate
      - Open. The ECO stage (``make top-eco``) lifts the case analysis for
-       ``repair_design``; its first run had not ended at this stop.
+       ``repair_design``; its first run was stopped unfinished at this stop.
      - electrical check of the top
    * - L8
      - The place step named each scan pipeline flop and its output net
@@ -273,7 +273,7 @@ raised these findings. Each names the run that showed it.
        route's hold repair worked on estimated wires.
      - serious
      - Open. The ECO stage repairs hold on the extracted wires with an
-       8 ps margin; its first run had not ended at this stop.
+       8 ps margin; its first run was stopped unfinished at this stop.
      - slack of the top, flat timing
    * - L10
      - The top's core grid joins the M2 rails to the M7 straps with

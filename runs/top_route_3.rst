@@ -247,5 +247,5 @@ analysis lifted, put in 102 hold buffers (169 endpoints), and then stopped
 on a resized cell left over a tap at a row's end (DPL-0033). With a second
 legalization for that case, the second run changed 235 cells, routed again
 the nets of 6,264 cells beside them (8,796 nets), and its router printed
-7,824, 814 and 8,502 markers in its first three iterations. It had not
-ended at this stop, and no figure in this record comes from it.
+7,824, 814 and 8,502 markers in its first three iterations. It was stopped
+unfinished at this stop, and no figure in this record comes from it.

@@ -91,7 +91,7 @@ Open (each with its figure in signoff/pending):
 - The top's hold: 34 endpoints at FF, -24.0 ps at worst, most at
   `u_shard5`, whose clock pin is the latest of the eight (finding L9). The
   ECO stage (`make top-eco TOP_ECO=1`) repairs hold on the extracted wires
-  and test_mode's slew (finding L7); its first run had not ended at this stop.
+  and test_mode's slew (finding L7); its first run was stopped unfinished at this stop.
 - The top's tree: clock-pin slew 198.8 ps at TT where leaf buffers stand
   about 100 um from their flops, and port-register skew over the limit for
   both clocks. The tree needs to be built again.
@@ -114,8 +114,9 @@ Open (each with its figure in signoff/pending):
 - The shard's ECO stage stops in the router on a pin without an access point
   (DRT-1231), and is off by default; the ECO route now retries on the nets
   that the router names, which has not run yet.
-- The top's ECO stage was running at this stop (7,824, 814 and 8,502 router
-  markers in its first three iterations); no figure comes from it.
+- The top's ECO stage was stopped unfinished at this stop (7,824, 814 and
+  8,502 router markers in its first three iterations); no figure comes from
+  it.
 - The ECO (telemetry pins to the east edge, tighter lane budgets) is not
   started.
 
