@@ -55,13 +55,20 @@ foreach bterm [$block getBTerms] {
   set input [$buffer findITerm A]
   set chain_net [$input getNet]
   lassign [$buffer getLocation] x y
+  # The flop and its tie start a few microns inward of the port buffer, the
+  # tie beyond the flop: run top_route_3 legalized all three on one spot, and
+  # the ties' wires then crowded the grid's via stacks by the west edge
+  # (review finding L5).
+  set inward [expr {$x < ([[$block getCoreArea] xMin] + [[$block getCoreArea] xMax]) / 2 ? 1 : -1}]
   set flop [odb::dbInst_create $block $pipe_master scan_pipe$chain]
-  $flop setLocation $x $y
+  $flop setLocation [expr {$x + $inward * 3 * $dbu}] $y
   $flop setPlacementStatus PLACED
   set tie [odb::dbInst_create $block $tie_master scan_pipe_tie$chain]
-  $tie setLocation $x $y
+  $tie setLocation [expr {$x + $inward * 6 * $dbu}] $y
   $tie setPlacementStatus PLACED
-  set pipe_net [odb::dbNet_create $block scan_pipe$chain]
+  # the net takes a name of its own: one named like the flop stopped
+  # sign-off's netlist reader in run top_route_3
+  set pipe_net [odb::dbNet_create $block scan_pipe_q$chain]
   set enable_net [odb::dbNet_create $block scan_pipe_enable$chain]
   $input disconnect
   $input connect $pipe_net
@@ -73,10 +80,18 @@ foreach bterm [$block getBTerms] {
   [$tie findITerm [lindex $tie_low 1]] connect $enable_net
 }
 global_connect
+set_placement_padding -masters [list [$tie_master getName]] -left 1 -right 1
 detailed_placement
+set_placement_padding -masters [list [$tie_master getName]] -left 0 -right 0
 
+# repair_design passes over a net under case analysis, and test_mode's net,
+# one port buffer to the eight shards across the die, kept 2.51 ns of slew in
+# run top_route_3 (review finding L7): its case analysis is lifted for the
+# repair and set again after it.
 estimate_parasitics -placement
+unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement -verbose

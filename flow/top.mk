@@ -2,6 +2,7 @@
 
 SHARD_VIEWS := build/fpe_shard/fpe_shard.lef build/fpe_shard/fpe_shard_SS.lib build/fpe_shard/fpe_shard_TT.lib build/fpe_shard/fpe_shard_FF.lib
 TOP_SETTINGS := flow/fpe_top.settings.tcl
+TOP_BACKEND := flow/fpe_top.backend.tcl
 TOP_FLOOR := flow/floorplan.tcl flow/fpe_top.floorplan.tcl $(TOP_SETTINGS) scripts/scan_swap.tcl scripts/floorplan_checks.tcl
 
 .PHONY: top-floorplan top-pdn top-place-global top-place-detail top-place top-picture
@@ -47,12 +48,12 @@ $(TOP_BE)/3_place_detail.odb: top-place
 	cp $(TOP)/3_place.odb $@
 
 top-tree: top-place $(TOP_BE)/3_place_detail.odb
-	$(STAGE) $(TOP_BE)/4_cts.odb $(TOP_BE)/3_place_detail.odb $(SHARD_VIEWS) $(COMMON) $(TOP_SETTINGS) flow/fpe_top.clock_tree.tcl $(TOP_SDC) -- \
+	$(STAGE) $(TOP_BE)/4_cts.odb $(TOP_BE)/3_place_detail.odb $(SHARD_VIEWS) $(COMMON) $(TOP_SETTINGS) $(TOP_BACKEND) flow/fpe_top.clock_tree.tcl $(TOP_SDC) -- \
 	  $(TOP_BE_ENV) $(TOP_BE_OPENROAD) flow/fpe_top.clock_tree.tcl
 
 top-route-global: top-tree
-	$(STAGE) $(TOP_BE)/5_route_global.odb $(TOP_BE)/4_cts.odb $(SHARD_VIEWS) $(COMMON) $(TOP_SETTINGS) flow/route_global.tcl $(TOP_SDC) -- \
-	  $(TOP_BE_ENV) $(TOP_BE_OPENROAD) flow/route_global.tcl
+	$(STAGE) $(TOP_BE)/5_route_global.odb $(TOP_BE)/4_cts.odb $(SHARD_VIEWS) $(COMMON) $(TOP_SETTINGS) $(TOP_BACKEND) flow/fpe_top.route_global.tcl $(TOP_SDC) -- \
+	  $(TOP_BE_ENV) $(TOP_BE_OPENROAD) flow/fpe_top.route_global.tcl
 
 top-route-detail: top-route-global
 	$(STAGE) $(TOP_BE)/5_route_detail.odb $(TOP_BE)/5_route_global.odb $(SHARD_VIEWS) $(COMMON) $(TOP_SETTINGS) flow/fpe_top.route_detail.tcl -- \
@@ -73,10 +74,16 @@ else
 TOP_ROUTED := 5_route_eco
 TOP_ROUTED_STAGE := top-eco
 endif
+# clock leaves with a slow edge at TT take their SLVT twin, in place, as in
+# the shard (flow/clock_leaf_vt.tcl)
+.PHONY: top-leaf-vt
+top-leaf-vt: $(TOP_ROUTED_STAGE)
+	$(STAGE) $(TOP_BE)/5_route_vt.odb $(TOP_BE)/$(TOP_ROUTED).odb $(SHARD_VIEWS) $(COMMON) $(TOP_SETTINGS) flow/clock_leaf_vt.tcl flow/clock_leaf_swap.tcl $(TOP_SDC) -- \
+	  $(TOP_BE_ENV) VT_FROM=$(TOP_ROUTED) bash -c '$(TOP_BE_OPENROAD) flow/clock_leaf_vt.tcl && $(TOP_BE_OPENROAD) flow/clock_leaf_swap.tcl'
 # nets that share an instance's name are renamed (flow/fpe_top.names.tcl)
-top-names: $(TOP_ROUTED_STAGE)
-	$(STAGE) $(TOP_BE)/5_route_names.odb $(TOP_BE)/$(TOP_ROUTED).odb $(COMMON) flow/fpe_top.names.tcl -- \
-	  $(TOP_BE_ENV) NAMES_FROM=$(TOP_ROUTED) $(TOP_BE_OPENROAD) flow/fpe_top.names.tcl
+top-names: top-leaf-vt
+	$(STAGE) $(TOP_BE)/5_route_names.odb $(TOP_BE)/5_route_vt.odb $(COMMON) flow/fpe_top.names.tcl -- \
+	  $(TOP_BE_ENV) NAMES_FROM=5_route_vt $(TOP_BE_OPENROAD) flow/fpe_top.names.tcl
 
 top-finish: top-names
 	$(STAGE) $(TOP_BE)/6_final.odb $(TOP_BE)/5_route_names.odb $(SHARD_VIEWS) $(COMMON) $(TOP_SETTINGS) flow/finish.tcl $(TOP_SDC) -- \

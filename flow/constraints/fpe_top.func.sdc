@@ -96,6 +96,15 @@ set_false_path -hold -from [get_clocks host_clk] -to [get_clocks core_clk]
 
 # Scan enable switches only in shift, where the cycle is 10 ns. The flow times
 # it from the clock edge, which gives its tree the whole period.
+# Its paths to the host domain's scan enables would take the crossing bound
+# from the core clock's mean arrival, which left 0.56 ns to cross the die and
+# cost run top_route_3 40 minutes of setup repair (review finding L4); in the
+# flow they are timed in the host domain, from that clock's edge, instead.
+# Sign-off holds scan enable by case analysis in both modes, so none of this
+# reaches it.
 if {[info exists ::flow_scan_free]} {
   set_input_delay {*}$core -max 0 [get_ports scan_en]
+  set_input_delay {*}$host -max 0 -add_delay [get_ports scan_en]
+  set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks host_clk]
+  set_false_path -from [get_clocks host_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
 }
