@@ -16,47 +16,6 @@ set clock_buffer BUFx12_ASAP7_75t_$primary_vt
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
   -root_buf $clock_buffer -buf_list [list $clock_buffer]
 
-# A leaf buffer far from its registers gives them a slow edge: it is moved to
-# their centre, and legalized with the rest.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set leaves {}
-foreach pin [sta::all_registers -clock_pins] {
-  set iterm [sta::sta_to_db_pin $pin]
-  set net [$iterm getNet]
-  if {$net eq "NULL"} continue
-  dict lappend leaves [$net getName] $iterm
-}
-set moved 0
-dict for {name sinks} $leaves {
-  set net [$block findNet $name]
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} continue
-  set buffer [$driver getInst]
-  if {![string match BUF* [[$buffer getMaster] getName]]} continue
-  # only nets whose every load is a register clock pin
-  set loads [lsearch -all -inline -not [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? "" : $iterm}}] ""]
-  if {[llength $loads] != [llength $sinks]} continue
-  set sx 0.0
-  set sy 0.0
-  foreach iterm $sinks {
-    set box [[$iterm getInst] getBBox]
-    set sx [expr {$sx + ([$box xMin] + [$box xMax]) / 2.0}]
-    set sy [expr {$sy + ([$box yMin] + [$box yMax]) / 2.0}]
-  }
-  set cx [expr {$sx / [llength $sinks]}]
-  set cy [expr {$sy / [llength $sinks]}]
-  set box [$buffer getBBox]
-  set bx [expr {([$box xMin] + [$box xMax]) / 2.0}]
-  set by [expr {([$box yMin] + [$box yMax]) / 2.0}]
-  set reach [expr {(abs($cx - $bx) + abs($cy - $by)) / $dbu}]
-  if {$reach <= $clock_leaf_reach} continue
-  puts [format "clock leaf %s: %d registers, %.1f um from their centre, moved" [$buffer getName] [llength $sinks] $reach]
-  $buffer setLocation [expr {round($cx - [$box getDX] / 2.0)}] [expr {round($cy - [$box getDY] / 2.0)}]
-  incr moved
-}
-puts "clock leaves moved: $moved"
-
 estimate_parasitics -placement
 detailed_placement
 report_stage $out/4_cts_tree
