@@ -104,7 +104,7 @@ check-scan-shift-final:
 # each level and the project's own checks beside it. Each verdict is kept in
 # build/checks/signoff; the target fails if any of them fails.
 RECORD := $(CHECKS)/signoff
-OWN_CHECKS := check-bumps check-floorplan check-floorplan-top check-slvt check-xcheck check-scan-shift-final check-flat-timing
+OWN_CHECKS := check-bumps check-floorplan check-floorplan-top check-slvt check-xcheck check-scan-shift-final check-flat-timing check-ir-spread
 
 SIGNOFF_JOBS ?= 4
 .PHONY: signoff
@@ -124,15 +124,18 @@ signoff:
 
 # The top's static drop with each shard's current spread over its straps
 # (scripts/ir_spread.tcl), from the instance power of the last sign-off run
-# of each level (build/signoff/NAME). IR_LUMPED=1 leaves the current on the
-# shards, as sign-off's drop analysis does.
+# of each level (build/signoff/NAME, or IR_TOP_SIGNOFF and IR_SHARD_SIGNOFF).
+# IR_LUMPED=1 leaves the current on the shards, as sign-off's drop analysis
+# does.
 .PHONY: check-ir-spread
 IR_SPREAD := build/checks/ir_spread
+IR_TOP_SIGNOFF ?= build/signoff/fpe_top
+IR_SHARD_SIGNOFF ?= build/signoff/fpe_shard
 check-ir-spread:
-	test -f build/signoff/fpe_top/power/instances.tsv || { echo "check-ir-spread: no sign-off power run of the top"; exit 1; }
+	test -f $(IR_TOP_SIGNOFF)/power/instances.tsv || { echo "check-ir-spread: no sign-off power run of the top"; exit 1; }
 	mkdir -p $(IR_SPREAD)
-	shard_mw=$$(jq -er '.figures.power_mw' build/signoff/fpe_shard/report.json) || { echo "check-ir-spread: no shard power figure"; exit 1; }; \
+	shard_mw=$$(jq -er '.figures.power_mw' $(IR_SHARD_SIGNOFF)/report.json) || { echo "check-ir-spread: no shard power figure"; exit 1; }; \
 	env IR_STAGE=sinks IR_ODB=$(TOP_BE)/6_final.odb IR_SHARD_MW=$$shard_mw IR_OUT=$(IR_SPREAD) $(OPENROAD) scripts/ir_spread.tcl > $(IR_SPREAD)/sinks.log 2>&1 && \
-	env IR_ODB=$(IR_SPREAD)/sinks.odb IR_POWER=build/signoff/fpe_top/power/instances.tsv IR_SHARD_MW=$$shard_mw \
+	env IR_ODB=$(IR_SPREAD)/sinks.odb IR_POWER=$(IR_TOP_SIGNOFF)/power/instances.tsv IR_SHARD_MW=$$shard_mw \
 	  IR_BUMPS=signoff/fpe_top.bumps.toml IR_OUT=$(IR_SPREAD) $(OPENROAD) scripts/ir_spread.tcl > $(IR_SPREAD)/solve.log 2>&1; \
 	status=$$?; grep '^ir_spread:' $(IR_SPREAD)/solve.log; exit $$status
