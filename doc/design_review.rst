@@ -219,10 +219,12 @@ raised these findings. Each names the run that showed it.
        At global route they were the only paths under zero (-76 ps, -40 ps
        after 40 minutes of repair, run ``top_route_3``).
      - minor
-     - Open. Sign-off holds ``scan_en`` by case analysis in both modes, so
-       the paths are the flow's own; they cost repair time and hide the
-       real worst path in the flow's reports. The flow's constraints should
-       bound ``scan_en`` by the shift period.
+     - Fixed in the flow's constraints only (sign-off holds ``scan_en`` by
+       case analysis in both modes, so none of it reaches sign-off):
+       ``scan_en`` also gets an input delay on the host clock, and its paths
+       from one clock through the port to the other are false. In run
+       ``top_route_4`` global route took about eight minutes, and no path
+       from ``scan_en`` is under zero.
      - the flow's global-route report
    * - L5
      - Detailed routing of the top ends with four markers: three signal
@@ -233,9 +235,11 @@ raised these findings. Each names the run that showed it.
        database found 504 markers after two iterations and stopped on a pin
        without an access point (DRT-1231).
      - moderate
-     - Open; listed under the top's routing and DRC rows. Spreading the
-       pipeline flops along the edge and routing again from the global
-       route is the next step.
+     - Fixed: the place step sets each pipeline flop and its tie a few
+       microns inward of the port buffer, with padding on the ties, and the
+       grid's stacks now end on M5 straps (L10). In run ``top_route_4``
+       detailed route reached no marker in seven iterations, and sign-off's
+       routing check (``so_top_full3``) finds none.
      - routing and drc checks of the top
    * - L6
      - In ``shift`` the reset synchronizers are bypassed, and the top's shift
@@ -252,8 +256,12 @@ raised these findings. Each names the run that showed it.
        ``test_mode`` pins across the die, at 2.5 ns of slew against 0.32 ns
        (runs ``so_top_full1`` and ``so_top_full2``).
      - moderate
-     - Open. The ECO stage (``make top-eco``) lifts the case analysis for
-       ``repair_design``; its first run was stopped unfinished at this stop.
+     - Fixed: the place step lifts ``test_mode``'s case analysis for
+       ``repair_design`` and sets it again after. In run ``so_top_full3`` no
+       pin of ``test_mode``'s net is over its limit; three other pins are
+       (two BUFx2 repair buffers to ``u_shard2``'s ``request`` pins, 0.348
+       and 0.321 ns against 0.32 ns at SS), listed under the top's
+       electrical row.
      - electrical check of the top
    * - L8
      - The place step named each scan pipeline flop and its output net
@@ -272,8 +280,18 @@ raised these findings. Each names the run that showed it.
        eight and 27 ps after the top registers' mean. The tree's and global
        route's hold repair worked on estimated wires.
      - serious
-     - Open. The ECO stage repairs hold on the extracted wires with an
-       8 ps margin; its first run was stopped unfinished at this stop.
+     - Open. In run ``top_route_4`` ``u_shard5``'s clock pin came at
+       620.6 ps, and sign-off (``so_top_full3``) reads hold at FF of
+       -7.7 ps over 8 endpoints, the worst two in the host chain's
+       ``tlm_data`` flops, whose leaf has the worst clock slew, the others
+       lane registers, a FIFO word and ``u_shard5`` (-0.7 ps); TT and SS
+       pass. Larger
+       repair margins (25 and 35 ps) gave chains of up to 16 hold buffers on
+       lane inputs and -174 ps of setup at global route, and were taken
+       back. The flow's hold repair at global route is undone by its second
+       global route (+10.0 ps repaired, -8.9 ps read after it): a hold pass
+       after the second route, or the ECO stage on the extracted wires, is
+       the next step.
      - slack of the top, flat timing
    * - L10
      - The top's core grid joins the M2 rails to the M7 straps with
@@ -282,6 +300,29 @@ raised these findings. Each names the run that showed it.
        the first DRC of the top's GDS (run ``so_top_full2``). The shard grid
        under the M7 straps already uses a cut pitch.
      - serious
-     - Open: the core grid's M2-M7 connection needs a cut pitch, or straps
-       between, and the top a new grid, placement and route.
+     - Fixed for V6: the core grid now steps from the M2 rails to M5 and M6
+       straps, as the shard's does, and its M6 to M7 cuts take a pitch; run
+       ``so_top_full3`` finds no V6 spacing marker. The 12,655 M4 width
+       markers are not from the grid: they stand in the same count, every
+       one inside a shard's SRAM columns, and are open under the top's DRC
+       row.
      - drc check of the top
+   * - L11
+     - Sign-off's drop analysis of the top puts each shard's whole current
+       (137 mA) into one node at the shard's centre on each of its M6
+       straps: in run ``so_top_full2`` the M6 segments beside that centre
+       carried up to 7.6 mA and the M6 to M7 cuts up to 5.7 mA, where the
+       current spread over a shard's 433 cuts gives each about 0.3 mA. Its
+       10.4% is worst at those points. The project's own analysis
+       (``make check-ir-spread``) gives the same 10.41% with that lumped
+       current and 5.95% with it spread over sink cells along the straps,
+       on the same database. On run ``top_route_4`` it reads 7.37% (VDD) and
+       5.20% (VSS) spread, against sign-off's 10.37% and 10.57%, worst in the
+       core row along the shards' halo at y = 234.6 um, where the grid's
+       straps stop, and at the lower shards' straps.
+     - serious
+     - Open: the design misses the 2.5% share with the current spread too.
+       The rows along the shards' halos and the die's edges need their own
+       feed (straps that reach them, or the halo rows left empty), and the
+       shards more cuts from the top's straps.
+     - ir check of the top; ``make check-ir-spread``

@@ -253,6 +253,24 @@ SRAMs. DRC counts are sign-off's, where a whole run was made.
      - 4 router markers (routing check of ``so_top_full2``)
      - 5,142 without fill
      - 52.4%
+   * - `top_route_4 <top_route_4.rst>`_
+     - top global route after repair
+     - -8.9 (lane inputs at the ECO's 600 ps budget)
+     - -20
+     - -8.9
+     - 0
+     - 0 router markers after detailed route
+     - 5,251
+     - 52.4%
+   * - `top_route_4 <top_route_4.rst>`_
+     - top final, extracted, SS and FF
+     - -44.3 (lane inputs at the ECO's 600 ps budget)
+     - -318
+     - -14.0
+     - 0
+     - 0 router markers (routing check of ``so_top_full3``)
+     - 5,251 at global route
+     - 52.4%
 
 The first two runs read an earlier state of the shard RTL with 8,082 flops and
 had a core of 137.4 x 122.6 um. The third read the committed RTL with 7,293

@@ -25,10 +25,10 @@ edge.
 The shard is signed off: its whole sign-off run says SIGNOFF PASS (run
 `so_shard_full4`, runs/shard_route_5), and `make signoff` from a clean
 checkout rebuilt it and passed again. The top is routed to GDS and has had its
-first whole sign-off run (`so_top_full2`, runs/top_route_3); it is not signed
+second whole sign-off run (`so_top_full3`, runs/top_route_4); it is not signed
 off. The shard's figures come from the flow of commit `d1197f8` and the RTL of
 commit `53f1d2f`, unchanged since. The top's come from the flow of commit
-`0444088` to the names stage of `3c18c41`, on that shard.
+`d8824d9` (run top_route_4), on that shard.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -40,23 +40,25 @@ commit `53f1d2f`, unchanged since. The top's come from the flow of commit
 | shard routing, DRC, LVS trace | clean | 0 router violations, 0 opens, 0 shorts, 0 DRC violations (11,814 markers in rules that stock blocks break, not judged) | `so_shard_full4` |
 | shard static IR drop | at most 0.5% | 0.44% | `so_shard_full4` |
 | shard power (workload window, TT) | | 96.0 mW, 84.5 mW of it SRAMs (estimate) | `so_shard_full4` |
-| top sign-off, whole | SIGNOFF PASS | SIGNOFF FAIL, 11 passed: misses in routing, DRC, electrical, slack, clocks and IR (below, and signoff/pending); its sdc miss is mended | `so_top_full2` |
-| top power (workload window, TT) | | 790.4 mW, each shard with its own run's 96.0 mW | `so_top_full2` |
-| top setup at sign-off, both modes | 0 or better | +83 ps | partial run `sdc_slack` on the final top |
-| top hold at sign-off (FF / TT / SS) | 0 or better | -24.0 / -6.9 / -4.6 ps (34 endpoints at FF) | `so_top_full2` |
-| top clock-pin slew at TT, port-register skew | 60 ps; 62.5 ps (core), 100 ps (host) | 198.8 ps; 96.9 / 122.9 ps | `so_top_full2` |
-| top static IR drop from bumps 40 um apart | at most 2.5% | 10.4% (VDD), 10.6% (VSS) | `so_top_full2` |
-| top routing | clean | 4 router markers (3 on M3 at via stacks, 1 on M6) | runs/top_route_3, `so_top_full2` |
-| top testbench, gate level, equivalence, crossings, LVS trace, power | pass | pass (gate level 24 runs on the final top; crossings 7 of 7) | `so_top_full2` |
-| flat timing, register to register (SS / FF) | 0 or better | see runs/top_route_3: hold -4.6 ps at SS, -20.8 ps at FF | `make check-flat-timing` on the final netlists |
-| utilization, shard / top (plan's definition) | 52% / 52% | 52.5% / 52.0% | floorplan checks |
+| top sign-off, whole | SIGNOFF PASS | SIGNOFF FAIL, 23 passed: misses in DRC, electrical, slack, clocks and IR (below, and signoff/pending); routing failed only on its pending row, now removed | `so_top_full3`, runs/top_route_4 |
+| top power (workload window, TT) | | 790.8 mW, each shard with its own run's 96.0 mW | `so_top_full3` |
+| top setup at sign-off, both modes | 0 or better | +73.2 ps (func SS) | `so_top_full3` |
+| top hold at sign-off (FF / TT / SS) | 0 or better | -7.7 / +0.4 / +2.2 ps (8 endpoints at FF) | `so_top_full3` |
+| top clock-pin slew at TT, port-register skew | 60 ps; 62.5 ps (core), 100 ps (host) | 246.8 ps; 119.8 / 120.6 ps | `so_top_full3` |
+| top static IR drop from bumps 40 um apart | at most 2.5% | 10.37% (VDD), 10.57% (VSS); 7.37% / 5.20% with the shards' current spread along their straps | `so_top_full3`; `make check-ir-spread` on it |
+| top routing | clean | 0 router markers, 0 opens, 0 shorts | runs/top_route_4, `so_top_full3` |
+| top DRC | clean | 12,655 M4.W.3 markers, all inside the shards' SRAM columns; no V6 spacing marker (81,076 in `so_top_full2`) | `so_top_full3` |
+| top testbench, gate level, equivalence, crossings, LVS trace, power | pass | pass (gate level 24 runs on the final top; crossings 7 of 7) | `so_top_full3` |
+| flat timing, register to register (SS / FF) | 0 or better | hold +1.8 ps at SS, -12.0 ps at FF (func); setup met | `make check-flat-timing` on the netlists and SPEF of `so_top_full3` |
+| utilization, shard / top (plan's definition) | 52% / 52% | 52.5% / 52.1% | floorplan checks (top: run top_route_4) |
 | cells a shard (placed / routed, 8 policy classes) | about 26,000 | 39,224 / 44,829 | runs/shard_route_5 |
-| cells at the top (placed / routed, without fill) | about 16,000 | 27,373 / 36,077 | runs/top_route_3 |
+| cells at the top (placed / routed, without fill) | about 16,000 | 27,392 / 37,535 | runs/top_route_4 |
 | SRAMs | 80 | 80 (10 a shard) | synthesis |
-| SLVT share, shard / top | at most 35% | 7.1% / 5.9% | `make check-slvt` on the final databases |
+| SLVT share, shard / top | at most 35% | 7.1% / 5.6% | `make check-slvt` on the final databases |
 | scan chains | at most 2,000 flops | shard: 4 chains of 1,710 at most; top: 40 chains of 1,711 at most; the shift simulation passes on both final netlists | `make check-scan-shift-final` |
 | mutants caught, top / shard | 85% of 30, control 70% of 20 | 28 / 28 of 30, control 20 / 16 of 20 | top: the helper's run of commit `5d72975`; shard: `so_shard_full4` |
 | coverage of lines / branches | 90% / 90% | 100% / 99.3% | `so_shard_full4` |
+
 
 The shard's timing figures are estimates where they touch the SRAMs, which have
 a typical-only Liberty view (derated by 10% at both corners), and its power and
@@ -82,41 +84,41 @@ Closed: the specification, plan and review table (doc/); the reference model
 and the self-checking testbench, whose twelve runs pass on RTL and on the
 netlists of both levels; mutants and coverage at their bars; constraints by
 mode for both levels; the shard from RTL to GDS, signed off (SIGNOFF PASS);
-the top from RTL to GDS on the routed shard, with its first whole sign-off
-run; the scan shift simulation on both final netlists; CI (`.ci/run` passed
+the top from RTL to GDS on the routed shard, with two whole sign-off runs,
+the second (`so_top_full3`) with no router marker, `test_mode` repaired and
+setup met; the scan shift simulation on both final netlists; CI (`.ci/run` passed
 on a clean clone of commit `b1cbd3c` with an empty HOME in 18 minutes).
 
 Open (each with its figure in signoff/pending):
 
-- The top's hold: 34 endpoints at FF, -24.0 ps at worst, most at
-  `u_shard5`, whose clock pin is the latest of the eight (finding L9). The
-  ECO stage (`make top-eco TOP_ECO=1`) repairs hold on the extracted wires
-  and test_mode's slew (finding L7); its first run was stopped unfinished at this stop.
-- The top's tree: clock-pin slew 198.8 ps at TT where leaf buffers stand
-  about 100 um from their flops, and port-register skew over the limit for
-  both clocks. The tree needs to be built again.
-- The top's IR drop: 10.4% against the 2.5% share. The worst points are the
-  shards' supply points, one a shard in the drop analysis, each with its
-  shard's whole current; the top's own cells reach 7.3%. The grid needs more
-  feed per bump, and the shards' single points need a closer look.
-- The top's DRC: 81,076 V6 spacing markers in the core grid's via stacks
-  from the M2 rails to the M7 straps (connected without a cut pitch), and
-  12,655 M4 width markers; stock blocks have neither.
-- The top's routing: 4 router markers (finding L5). Routing the marked nets
-  again on the loaded database did not converge.
-- Flat timing: register-to-register hold misses the same paths as the top's
-  own run, 4 to 6 ps worse at FF.
-- `make signoff` from a clean checkout (commit `580aeed`) rebuilt both levels
-  to GDS, after one resume of the top's detailed route from its saved first
-  database, and its shard run said SIGNOFF PASS; its top run, which read the
-  netlist before the names stage, was stopped to leave the machine to the
-  main checkout's run, and its own checks did not run (runs/top_route_3).
+- The top's hold at FF: 8 endpoints, -7.7 ps at worst (two host-chain
+  `tlm_data` flops, lane registers, `u_shard5` at -0.7 ps); TT and SS meet
+  hold (finding L9). The flow's hold repair at global route is undone by its
+  second global route; a hold pass after it is the next step.
+- The top's tree: clock-pin slew 246.8 ps at TT (the `tlm_data` leaf stands
+  about 100 um from its flops) and port-register skew of 119.8 ps (core,
+  lane 3's inputs) and 120.6 ps (host) against 62.5 and 100 ps.
+- The top's IR drop: 10.37% (VDD) and 10.57% (VSS) against the 2.5% share.
+  Sign-off's analysis puts each shard's current into one node at its centre;
+  the project's own analysis with the current spread along the shards'
+  straps (`make check-ir-spread`) reads 7.37% and 5.20%, worst in the core row
+  beside the shards' halo, so the design misses either way (finding L11).
+- The top's electrical check: 3 pins 1 to 9% over the 0.32 ns slew limit at
+  SS (repair buffers to `u_shard2`); `test_mode`'s net is repaired.
+- The top's DRC: 12,655 M4 width markers (M4.W.3), every one inside a
+  shard, where its SRAM columns stand; not yet traced (the shard's own run
+  found none in the windows it drew). The grid's V6 markers are gone.
+- Flat timing: register-to-register hold -12.0 ps at FF in both modes
+  (`reply_ready[0]` into `u_shard0`); SS passes.
+- The top's tree is not balanced to the latency that the shard's views give:
+  the shards' clock pins are balanced with the top's registers, and their
+  registers run about 0.27 ns later (finding L2).
+- `make signoff` from a clean checkout has not run on this flow; it ran in
+  part on the flow of commit `580aeed` (runs/top_route_3).
 - The shard's ECO stage stops in the router on a pin without an access point
   (DRT-1231), and is off by default; the ECO route now retries on the nets
-  that the router names, which has not run yet.
-- The top's ECO stage was stopped unfinished at this stop (7,824, 814 and
-  8,502 router markers in its first three iterations); no figure comes from
-  it.
+  that the router names, which has not run yet. The top's ECO stage
+  (`TOP_ECO=1`) has no finished run.
 - The ECO (telemetry pins to the east edge, tighter lane budgets) is not
   started.
 
