@@ -136,7 +136,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME` (default `/opt/orfs/flow`).
 | `make shard-final`, `make top-final` | clock tree, routing, fill, GDS of each level (the top on the shard's views); `TOP_ECO=1` adds the top's ECO stage |
 | `make signoff` | every level to GDS, both whole sign-off runs and the project's own checks |
 | `make check-floorplan`, `make check-floorplan-bad` | floorplan and scan targets, and the check's failing case |
-| `make check-xcheck`, `make check-scan-shift-final`, `make check-slvt`, `make check-flat-timing`, `make check-bumps` | the project's own checks |
+| `make check-xcheck`, `make check-scan-shift-final`, `make check-slvt`, `make check-flat-timing`, `make check-bumps`, `make check-ir-spread` | the project's own checks (`check-ir-spread`: the top's drop with the shards' current spread along their straps, from the last sign-off run's power) |
 | `.ci/run` | what CI runs |
 
 Build products go to `build/`, which is not kept in the repository.
