@@ -87,7 +87,7 @@ mode for both levels; the shard from RTL to GDS, signed off (SIGNOFF PASS);
 the top from RTL to GDS on the routed shard, with two whole sign-off runs,
 the second (`so_top_full3`) with no router marker, `test_mode` repaired and
 setup met; the scan shift simulation on both final netlists; CI (`.ci/run` passed
-on a clean clone of commit `b1cbd3c` with an empty HOME in 18 minutes).
+on a clean clone of commit `ab3057c` with an empty HOME in 17 minutes).
 
 Open (each with its figure in signoff/pending):
 
