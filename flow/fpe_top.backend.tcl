@@ -10,3 +10,7 @@
 # run was stopped. The margins are back at 10 ps.
 set cts_hold_margin 10
 set route_hold_margin 10
+
+# Three pins of run top_route_4 ended 1 to 9% over the slew limit on
+# extracted wires, so global route's repair keeps 20% of margin.
+set route_slew_margin 20

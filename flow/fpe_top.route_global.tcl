@@ -19,7 +19,7 @@ global_route -congestion_iterations 100 -congestion_report_file $out/5_route_glo
 # repair on the global routes
 estimate_parasitics -global_routing
 report_stage $out/5_route_global_before
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin $route_slew_margin -cap_margin 10
 set hold_margin $route_hold_margin
 repair_timing -setup_margin 0 -hold_margin $hold_margin -repair_tns 100
 detailed_placement
@@ -29,6 +29,21 @@ detailed_placement
 global_route -congestion_iterations 100 -congestion_report_file $out/5_route_global.congestion.rpt -verbose
 
 repair_antennas -iterations 5 -ratio_margin 20
+
+# hold again on the new routes
+# The second route moved hold by up to 19 ps at FF in run top_route_4 and
+# undid the margin (review finding L9). The few buffers of this pass are
+# routed incrementally; should the router stop as in GRT-0229, the whole
+# design is routed a third time.
+estimate_parasitics -global_routing
+report_stage $out/5_route_global_second
+global_route -start_incremental
+repair_timing -hold -setup_margin 0 -hold_margin $hold_margin
+detailed_placement
+if {[catch {global_route -end_incremental -congestion_report_file $out/5_route_global.congestion.rpt} message]} {
+  puts "incremental route stopped: $message"
+  global_route -congestion_iterations 100 -congestion_report_file $out/5_route_global.congestion.rpt
+}
 check_placement -verbose
 
 estimate_parasitics -global_routing
