@@ -192,10 +192,13 @@ raised these findings. Each names the run that showed it.
        R x C per micron, which gave the top's registers 8.9 ns of latency in
        a trial on the placed shard's views.
      - serious
-     - The top's tree is built without the shards' insertion delay, so their
-       clock pins are balanced with the top's registers and their own
-       registers run about 0.27 ns later. That skew is timed through the
-       shard's views, and the top's repair works against it.
+     - Fixed in run ``top_route_5``. The tree is built without the shards'
+       clock pins, and each pin then hangs on a buffered branch from the
+       trunk, ahead of the registers' mean by the views' mean insertion
+       delay (266 ps at SS). After the tree the pins arrived at 328 to
+       375 ps against a target of 354 ps (registers' mean 620 ps); in run
+       ``top_route_4`` they came at 523 to 621 ps, level with the registers,
+       so that the shards' registers ran about 0.27 ns late.
      - top clock-tree report ``4_cts.shard_clock.txt``, flat timing
    * - L3
      - The test ports stand on the west edge. A chain that ends in a shard
@@ -289,9 +292,12 @@ raised these findings. Each names the run that showed it.
        repair margins (25 and 35 ps) gave chains of up to 16 hold buffers on
        lane inputs and -174 ps of setup at global route, and were taken
        back. The flow's hold repair at global route is undone by its second
-       global route (+10.0 ps repaired, -8.9 ps read after it): a hold pass
-       after the second route, or the ECO stage on the extracted wires, is
-       the next step.
+       global route (+10.0 ps repaired, -8.9 ps read after it). Run
+       ``top_route_5`` makes a hold pass on the second route's wires (34
+       buffers, +10.1 ps after it), and sign-off (``so_top_full4``) reads
+       -13.7 ps at FF over 22 endpoints, all of them scan inputs or
+       ``credit_return``, and -20.1 ps at SS on two scan inputs fed from
+       ``scan_in[36]``. The rest is for a hold ECO on the extracted wires.
      - slack of the top, flat timing
    * - L10
      - The top's core grid joins the M2 rails to the M7 straps with
@@ -304,8 +310,7 @@ raised these findings. Each names the run that showed it.
        straps, as the shard's does, and its M6 to M7 cuts take a pitch; run
        ``so_top_full3`` finds no V6 spacing marker. The 12,655 M4 width
        markers are not from the grid: they stand in the same count, every
-       one inside a shard's SRAM columns, and are open under the top's DRC
-       row.
+       one inside a shard's SRAM columns, and are traced in finding L12.
      - drc check of the top
    * - L11
      - Sign-off's drop analysis of the top puts each shard's whole current
@@ -321,8 +326,38 @@ raised these findings. Each names the run that showed it.
        core row along the shards' halo at y = 234.6 um, where the grid's
        straps stop, and at the lower shards' straps.
      - serious
-     - Open: the design misses the 2.5% share with the current spread too.
-       The rows along the shards' halos and the die's edges need their own
-       feed (straps that reach them, or the halo rows left empty), and the
-       shards more cuts from the top's straps.
+     - Fixed in the design, open in sign-off. Run ``top_route_5`` has M7
+       straps every 5.4 um, M8 every 5.2 um, two M9 straps a bump column,
+       each bump's pad fed at three points a strap, and core straps that
+       reach the rail under each north shard. The project's analysis reads
+       1.55% (VDD) and 1.51% (VSS) with the current spread, and sign-off's
+       lumped analysis 3.34% and 3.18% (``so_top_full4``). The lumped figure
+       stands as a ``tool:`` row in signoff/pending, and finding L13 bears on
+       it too.
      - ir check of the top; ``make check-ir-spread``
+   * - L12
+     - The top's DRC reports 12,655 M4.W.3 markers (M4 width an even multiple
+       of the minimum) in run ``so_top_full3``. Every one lies on the M4
+       landing of the shard grid's M4 to M5 via (0.216 x 0.096 um), which
+       stands on an SRAM's M4 supply pin, in all three SRAM columns of every
+       shard. The shard's own run draws the SRAMs' LEF pins into its windows,
+       so each landing merges into its pin line and is not flagged. The top's
+       run draws the pins of its own black boxes only, and the SRAMs inside
+       the shards have empty cells, so the landings stand alone there.
+     - moderate
+     - Open, as a fault of the sign-off command's top-level deck run
+       (``tool:`` row in signoff/pending). The shard's layout is the same
+       inside the top, and the shard's own run passes on it.
+     - drc check of both levels
+   * - L13
+     - The requirements take 4 mW for each SRAM in the IR analysis. The
+       locked limits give ``macro_mw = 4.0`` for both SRAM types, which the
+       sign-off command adds to the SRAM's Liberty power (4.44 mW in the
+       workload window), so the drop analysis of both levels takes 8.45 mW
+       an SRAM: 84.5 of the shard's 96.0 mW (run ``so_shard_full4``).
+     - moderate
+     - Pending as a limit that misstates the requirements. The figures of
+       both levels are given at the lock's value. The project's own analysis
+       of the top with the shard at 51.6 mW (4 mW an SRAM) is given beside
+       them.
+     - ir check of both levels; ``make check-ir-spread``

@@ -271,6 +271,24 @@ SRAMs. DRC counts are sign-off's, where a whole run was made.
      - 0 router markers (routing check of ``so_top_full3``)
      - 5,251 at global route
      - 52.4%
+   * - `top_route_5 <top_route_5.rst>`_
+     - top global route after repair and the hold pass
+     - -134.3 (the flow's scan paths into the east shards)
+     - -657
+     - +10.1
+     - 0
+     - 1 router marker after detailed route
+     - 5,192
+     - 52.4%
+   * - `top_route_5 <top_route_5.rst>`_
+     - top final, extracted, SS and FF
+     - -148.5 (the same scan paths)
+     - -152
+     - -13.7
+     - 0
+     - 1 router marker (M6 spacing to the keep-out)
+     - 5,192 at global route
+     - 52.4%
 
 The first two runs read an earlier state of the shard RTL with 8,082 flops and
 had a core of 137.4 x 122.6 um. The third read the committed RTL with 7,293

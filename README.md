@@ -25,10 +25,10 @@ edge.
 The shard is signed off: its whole sign-off run says SIGNOFF PASS (run
 `so_shard_full4`, runs/shard_route_5), and `make signoff` from a clean
 checkout rebuilt it and passed again. The top is routed to GDS and has had its
-second whole sign-off run (`so_top_full3`, runs/top_route_4); it is not signed
+third whole sign-off run (`so_top_full4`, runs/top_route_5); it is not signed
 off. The shard's figures come from the flow of commit `d1197f8` and the RTL of
 commit `53f1d2f`, unchanged since. The top's come from the flow of commit
-`d8824d9` (run top_route_4), on that shard.
+`34f3f22` (run top_route_5), on that shard.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -40,21 +40,21 @@ commit `53f1d2f`, unchanged since. The top's come from the flow of commit
 | shard routing, DRC, LVS trace | clean | 0 router violations, 0 opens, 0 shorts, 0 DRC violations (11,814 markers in rules that stock blocks break, not judged) | `so_shard_full4` |
 | shard static IR drop | at most 0.5% | 0.44% | `so_shard_full4` |
 | shard power (workload window, TT) | | 96.0 mW, 84.5 mW of it SRAMs (estimate) | `so_shard_full4` |
-| top sign-off, whole | SIGNOFF PASS | SIGNOFF FAIL, 23 passed: misses in DRC, electrical, slack, clocks and IR (below, and signoff/pending); routing failed only on its pending row, now removed | `so_top_full3`, runs/top_route_4 |
-| top power (workload window, TT) | | 790.8 mW, each shard with its own run's 96.0 mW | `so_top_full3` |
-| top setup at sign-off, both modes | 0 or better | +73.2 ps (func SS) | `so_top_full3` |
-| top hold at sign-off (FF / TT / SS) | 0 or better | -7.7 / +0.4 / +2.2 ps (8 endpoints at FF) | `so_top_full3` |
-| top clock-pin slew at TT, port-register skew | 60 ps; 62.5 ps (core), 100 ps (host) | 246.8 ps; 119.8 / 120.6 ps | `so_top_full3` |
-| top static IR drop from bumps 40 um apart | at most 2.5% | 10.37% (VDD), 10.57% (VSS); 7.37% / 5.20% with the shards' current spread along their straps | `so_top_full3`; `make check-ir-spread` on it |
-| top routing | clean | 0 router markers, 0 opens, 0 shorts | runs/top_route_4, `so_top_full3` |
-| top DRC | clean | 12,655 M4.W.3 markers, all inside the shards' SRAM columns; no V6 spacing marker (81,076 in `so_top_full2`) | `so_top_full3` |
-| top testbench, gate level, equivalence, crossings, LVS trace, power | pass | pass (gate level 24 runs on the final top; crossings 7 of 7) | `so_top_full3` |
-| flat timing, register to register (SS / FF) | 0 or better | hold +1.8 ps at SS, -12.0 ps at FF (func); setup met | `make check-flat-timing` on the netlists and SPEF of `so_top_full3` |
-| utilization, shard / top (plan's definition) | 52% / 52% | 52.5% / 52.1% | floorplan checks (top: run top_route_4) |
+| top sign-off, whole | SIGNOFF PASS | SIGNOFF FAIL, 23 passed: its routing check was killed for memory (run again alone, below); open: IR, DRC, slack, clocks, electrical (below, and signoff/pending) | `so_top_full4`, runs/top_route_5 |
+| top power (workload window, TT) | | 791.0 mW, each shard with its own run's 96.0 mW | `so_top_full4` |
+| top setup at sign-off, both modes | 0 or better | -99.9 ps (func SS, one scan path, `scan_in[14]` into `u_shard3`) | `so_top_full4` |
+| top hold at sign-off (FF / TT / SS) | 0 or better | -13.7 / -14.3 / -20.1 ps (22 / 3 / 2 endpoints, scan inputs and `credit_return`) | `so_top_full4` |
+| top clock-pin slew at TT, port-register skew | 60 ps; 62.5 ps (core), 100 ps (host) | passes; 94.8 ps (core, 3 of 649 registers) / passes (host) | `so_top_full4` |
+| top static IR drop from bumps 40 um apart | at most 2.5% | 3.34% (VDD), 3.18% (VSS) with each shard's current lumped at its centre; 1.55% / 1.51% with it spread along the shards' straps | `so_top_full4`; `make check-ir-spread` on it |
+| top routing | clean | 1 router marker after detailed route (M6 spacing to the monitor keep-out's obstruction); sign-off's check run again alone (`so_top_full4_routing`) had not finished at this commit | runs/top_route_5, `so_top_full4_routing` |
+| top DRC | clean | 11,958 M4.W.3 markers on the shard grid's via landings over SRAM pins, which the top's deck run draws without the SRAMs' pins (tool: row, finding L12) | `so_top_full4` |
+| top testbench, gate level, equivalence, crossings, LVS trace, power | pass | pass (gate level 24 runs on the final top; crossings 7 of 7) | `so_top_full4` |
+| flat timing, register to register (SS / FF) | 0 or better | setup -62.1 ps at SS (func, `grant[31]` into `u_shard7`), hold -13.7 ps at FF (func) and -12.6 ps (shift); shift SS passes | `make check-flat-timing` on `so_top_full4` |
+| utilization, shard / top (plan's definition) | 52% / 52% | 52.5% / 52.2% | floorplan checks (top: run top_route_5) |
 | cells a shard (placed / routed, 8 policy classes) | about 26,000 | 39,224 / 44,829 | runs/shard_route_5 |
-| cells at the top (placed / routed, without fill) | about 16,000 | 27,392 / 37,535 | runs/top_route_4 |
+| cells at the top (placed / at global route, without fill) | about 16,000 | 27,329 / 36,071 | runs/top_route_5 |
 | SRAMs | 80 | 80 (10 a shard) | synthesis |
-| SLVT share, shard / top | at most 35% | 7.1% / 5.6% | `make check-slvt` on the final databases |
+| SLVT share, shard / top | at most 35% | 7.1% / 5.9% (top: run top_route_5) | `make check-slvt` on the final databases |
 | scan chains | at most 2,000 flops | shard: 4 chains of 1,710 at most; top: 40 chains of 1,711 at most; the shift simulation passes on both final netlists | `make check-scan-shift-final` |
 | mutants caught, top / shard | 85% of 30, control 70% of 20 | 28 / 28 of 30, control 20 / 16 of 20 | top: the helper's run of commit `5d72975`; shard: `so_shard_full4` |
 | coverage of lines / branches | 90% / 90% | 100% / 99.3% | `so_shard_full4` |
@@ -84,37 +84,44 @@ Closed: the specification, plan and review table (doc/); the reference model
 and the self-checking testbench, whose twelve runs pass on RTL and on the
 netlists of both levels; mutants and coverage at their bars; constraints by
 mode for both levels; the shard from RTL to GDS, signed off (SIGNOFF PASS);
-the top from RTL to GDS on the routed shard, with two whole sign-off runs,
-the second (`so_top_full3`) with no router marker, `test_mode` repaired and
-setup met; the scan shift simulation on both final netlists; CI (`.ci/run` passed
-on a clean clone of commit `ab3057c` with an empty HOME in 17 minutes).
+the top from RTL to GDS on the routed shard, with three whole sign-off runs,
+the third (`so_top_full4`) with clock-pin slew and the host clock's skew met,
+the shards' clocks balanced to their views (finding L2) and the project's own
+drop analysis within the share; the scan shift simulation on both final
+netlists; CI (`.ci/run` passed on a clean clone of commit `ab3057c` with an
+empty HOME in 17 minutes).
 
 Open (each with its figure in signoff/pending):
 
-- The top's hold at FF: 8 endpoints, -7.7 ps at worst (two host-chain
-  `tlm_data` flops, lane registers, `u_shard5` at -0.7 ps); TT and SS meet
-  hold (finding L9). The flow's hold repair at global route is undone by its
-  second global route; a hold pass after it is the next step.
-- The top's tree: clock-pin slew 246.8 ps at TT (the `tlm_data` leaf stands
-  about 100 um from its flops) and port-register skew of 119.8 ps (core,
-  lane 3's inputs) and 120.6 ps (host) against 62.5 and 100 ps.
-- The top's IR drop: 10.37% (VDD) and 10.57% (VSS) against the 2.5% share.
-  Sign-off's analysis puts each shard's current into one node at its centre;
-  the project's own analysis with the current spread along the shards'
-  straps (`make check-ir-spread`) reads 7.37% and 5.20%, worst in the core row
-  beside the shards' halo, so the design misses either way (finding L11).
-- The top's electrical check: 3 pins 1 to 9% over the 0.32 ns slew limit at
-  SS (repair buffers to `u_shard2`); `test_mode`'s net is repaired.
-- The top's DRC: 12,655 M4 width markers (M4.W.3), every one inside a
-  shard, where its SRAM columns stand; not yet traced (the shard's own run
-  found none in the windows it drew). The grid's V6 markers are gone.
-- Flat timing: register-to-register hold -12.0 ps at FF in both modes
-  (`reply_ready[0]` into `u_shard0`); SS passes.
-- The top's tree is not balanced to the latency that the shard's views give:
-  the shards' clock pins are balanced with the top's registers, and their
-  registers run about 0.27 ns later (finding L2).
-- `make signoff` from a clean checkout has not run on this flow; it ran in
-  part on the flow of commit `580aeed` (runs/top_route_3).
+- The top's hold: -13.7 ps at FF over 22 endpoints, -14.3 ps at TT and
+  -20.1 ps at SS, all scan inputs and `credit_return` (finding L9). Global
+  route now makes a hold pass after its second route; the rest needs a hold
+  ECO on the extracted wires.
+- The top's setup: -99.9 ps at SS on one scan path in func mode
+  (`scan_in[14]` from the west edge into `u_shard3`), which lost the 0.27 ns
+  that the late shard clocks gave it.
+- The top's electrical check: 175 pins over the 0.32 ns slew limit at SS,
+  159 of them scan-enable pins (59 behind one BUFx2 in `u_fifo`).
+- The top's port-register skew for `core_clk`: 94.8 ps at SS against
+  62.5 ps, 3 of 649 registers (`g_lane[0]`'s `input_desc[0]`).
+- The top's IR drop in sign-off: 3.34% (VDD) and 3.18% (VSS) against the
+  2.5% share, a `tool:` row. Sign-off puts each shard's current into one
+  node at its centre on each strap; the project's own analysis with the
+  current spread along the straps (`make check-ir-spread`) reads 1.55% and
+  1.51% (finding L11). The locked SRAM power adds 4 mW to each SRAM's
+  Liberty power, where the requirements take 4 mW in all (finding L13); at
+  4 mW the lumped analysis read 1.79% on run top_route_4's placement with
+  this grid.
+- The top's DRC: 11,958 M4 width markers (M4.W.3) on the shard grid's via
+  landings over the SRAMs' supply pins, a `tool:` row. The top's deck run
+  does not draw the pins of the SRAMs inside the shards; the shard's own
+  run, which draws them, passes (finding L12).
+- The top's routing: one router marker after detailed route, M6 spacing
+  between net `_12654_` and the monitor keep-out's obstruction.
+- Flat timing: register-to-register setup -62.1 ps at SS in func mode
+  (`grant[31]` into `u_shard7`), and hold -13.7 ps (func) and -12.6 ps
+  (shift) at FF on the same paths as sign-off; shift at SS passes.
+- `make signoff` from a clean checkout of commit `9593078` was running at this commit (runs/README.rst).
 - The shard's ECO stage stops in the router on a pin without an access point
   (DRT-1231), and is off by default; the ECO route now retries on the nets
   that the router names, which has not run yet. The top's ECO stage
