@@ -316,3 +316,24 @@ only, and their utilization is the stage summary's, over the whole core.
 
 .. image:: ../doc/images/fpe_top_place.png
    :width: 480
+
+``make signoff`` from a clean checkout
+--------------------------------------
+
+A clone of commit ``9593078`` (the flow of run ``top_route_4``) with an
+empty build folder ran ``make signoff`` from 16:45 on the stop's clock. Its
+top's placement stage was stopped by mistake at 17:58 and ``make signoff``
+was started again in the same folder, which took up the finished stages and
+went on from there. It rebuilt the shard from synthesis to GDS and its views,
+and the top from synthesis to GDS on them:
+
+* ``SIGNOFF PASS fpe_shard: 28 passed`` (the lock check ran, since the clone
+  stands beside the locked limits);
+* the top's run read figures close to those of ``so_top_full3`` on the main
+  checkout (hold -7.7 ps over 8 endpoints there):
+  hold -7.9 ps at FF (7 endpoints, ``tlm_data[42]`` to ``tlm_data[36]``'s
+  scan input), 3 slew pins at SS (``place13947/Y`` 0.348 ns), port skew
+  119.8 ps (core) and 120.7 ps (host), clock-pin slew 244.7 ps at TT, drop
+  10.37% (VDD) and 10.57% (VSS), and routing passed;
+* the top's DRC and the project's own checks had not finished when this was
+  written, and their results are not recorded here.

@@ -124,7 +124,13 @@ Sign-off
 The whole run ``so_top_full4`` is recorded in runs/signoff.csv. Its routing
 check stopped with an error, since the machine ran out of memory while the
 project's own checks ran beside it and one of its tiles was killed; it was
-run again on its own (``so_top_full4_routing``).
+run again on its own (``so_top_full4_routing``), where it found the
+detailed router's last marker and nothing else:
+
+.. code-block:: text
+
+   FAIL  routing      5 of 6 items passed, 1993 s
+           fail rules/Metal_Spacing/M6: 1 ... _12654_ and obstruction: ... at 144.846 191.632 um
 
 .. list-table::
    :header-rows: 1

@@ -46,7 +46,7 @@ commit `53f1d2f`, unchanged since. The top's come from the flow of commit
 | top hold at sign-off (FF / TT / SS) | 0 or better | -13.7 / -14.3 / -20.1 ps (22 / 3 / 2 endpoints, scan inputs and `credit_return`) | `so_top_full4` |
 | top clock-pin slew at TT, port-register skew | 60 ps; 62.5 ps (core), 100 ps (host) | passes; 94.8 ps (core, 3 of 649 registers) / passes (host) | `so_top_full4` |
 | top static IR drop from bumps 40 um apart | at most 2.5% | 3.34% (VDD), 3.18% (VSS) with each shard's current lumped at its centre; 1.55% / 1.51% with it spread along the shards' straps | `so_top_full4`; `make check-ir-spread` on it |
-| top routing | clean | 1 router marker after detailed route (M6 spacing to the monitor keep-out's obstruction); sign-off's check run again alone (`so_top_full4_routing`) had not finished at this commit | runs/top_route_5, `so_top_full4_routing` |
+| top routing | clean | 1 router marker after detailed route (M6 spacing to the monitor keep-out's obstruction); the same marker in sign-off's check, run again alone; no open, no short | runs/top_route_5, `so_top_full4_routing` |
 | top DRC | clean | 11,958 M4.W.3 markers on the shard grid's via landings over SRAM pins, which the top's deck run draws without the SRAMs' pins (tool: row, finding L12) | `so_top_full4` |
 | top testbench, gate level, equivalence, crossings, LVS trace, power | pass | pass (gate level 24 runs on the final top; crossings 7 of 7) | `so_top_full4` |
 | flat timing, register to register (SS / FF) | 0 or better | setup -62.1 ps at SS (func, `grant[31]` into `u_shard7`), hold -13.7 ps at FF (func) and -12.6 ps (shift); shift SS passes | `make check-flat-timing` on `so_top_full4` |
@@ -88,8 +88,9 @@ the top from RTL to GDS on the routed shard, with three whole sign-off runs,
 the third (`so_top_full4`) with clock-pin slew and the host clock's skew met,
 the shards' clocks balanced to their views (finding L2) and the project's own
 drop analysis within the share; the scan shift simulation on both final
-netlists; CI (`.ci/run` passed on a clean clone of commit `ab3057c` with an
-empty HOME in 17 minutes).
+netlists; CI (`.ci/run` passed on a clean clone of commit `17ccd10` with an
+empty HOME in 21 minutes; the later commits change only documents and
+signoff/pending).
 
 Open (each with its figure in signoff/pending):
 
@@ -121,7 +122,11 @@ Open (each with its figure in signoff/pending):
 - Flat timing: register-to-register setup -62.1 ps at SS in func mode
   (`grant[31]` into `u_shard7`), and hold -13.7 ps (func) and -12.6 ps
   (shift) at FF on the same paths as sign-off; shift at SS passes.
-- `make signoff` from a clean checkout of commit `9593078` was running at this commit (runs/README.rst).
+- `make signoff` from a clean checkout of commit `9593078` (the flow of run
+  top_route_4) rebuilt both levels to GDS; the shard passed again (SIGNOFF
+  PASS, 28 checks), and the top's run read the misses of `so_top_full3`. Its
+  top DRC and the project's own checks had not finished at this commit
+  (runs/README.rst), and it has not run on the flow of run top_route_5.
 - The shard's ECO stage stops in the router on a pin without an access point
   (DRT-1231), and is off by default; the ECO route now retries on the nets
   that the router names, which has not run yet. The top's ECO stage
