@@ -335,5 +335,8 @@ and the top from synthesis to GDS on them:
   scan input), 3 slew pins at SS (``place13947/Y`` 0.348 ns), port skew
   119.8 ps (core) and 120.7 ps (host), clock-pin slew 244.7 ps at TT, drop
   10.37% (VDD) and 10.57% (VSS), and routing passed;
-* the top's DRC and the project's own checks had not finished when this was
-  written, and their results are not recorded here.
+* the top's whole run ended ``SIGNOFF OPEN fpe_top (not signed off): 25
+  passed; open: ir, drc, slack, clocks, electrical``, every miss on the
+  pending list of that commit (its DRC the same M4.W.3 rule);
+* the project's own checks had not finished when this was written, and
+  their results are not recorded here.

@@ -124,8 +124,8 @@ Open (each with its figure in signoff/pending):
   (shift) at FF on the same paths as sign-off; shift at SS passes.
 - `make signoff` from a clean checkout of commit `9593078` (the flow of run
   top_route_4) rebuilt both levels to GDS; the shard passed again (SIGNOFF
-  PASS, 28 checks), and the top's run read the misses of `so_top_full3`. Its
-  top DRC and the project's own checks had not finished at this commit
+  PASS, 28 checks), and the top's run ended SIGNOFF OPEN (25 passed) on the
+  misses of `so_top_full3`. The project's own checks had not finished at this commit
   (runs/README.rst), and it has not run on the flow of run top_route_5.
 - The shard's ECO stage stops in the router on a pin without an access point
   (DRT-1231), and is off by default; the ECO route now retries on the nets
