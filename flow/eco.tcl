@@ -2,11 +2,28 @@ source flow/common.tcl
 source flow/$design.eco.tcl
 load_checkpoint $out/5_route_detail.odb {ss ff}
 set ::clock_tree_built 1
-read_constraints flow/constraints/$design.func.sdc
-foreach corner {ss ff} {
-  read_spef -corner $corner $out/5_route_eco.in.spef
+# The SDC names, for each port, the register nearest the clock's mean arrival
+# as its reference (at_mean_arrival), measured when the SDC is read. A level
+# that sets eco_extracted_reference reads the extracted wires first, so that
+# the reference is chosen on them, as sign-off chooses it.
+if {[info exists eco_extracted_reference]} {
+  foreach corner {ss ff} {
+    read_spef -corner $corner $out/5_route_eco.in.spef
+  }
+  read_constraints flow/constraints/$design.func.sdc
+} else {
+  read_constraints flow/constraints/$design.func.sdc
+  foreach corner {ss ff} {
+    read_spef -corner $corner $out/5_route_eco.in.spef
+  }
 }
 set_dont_use $dont_use_cells
+# A level that asks for long-wire or setup repair gives the repairer the
+# kit's wire values, for the nets that it makes or changes (RSZ-0089 without
+# them); the other nets keep their extracted values.
+if {[info exists eco_max_wire_um] || [info exists eco_setup_margin]} {
+  estimate_parasitics_setup
+}
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 report_stage $out/5_route_eco_before
 
@@ -29,14 +46,28 @@ foreach name $drivers {
   $inst swapMaster $stronger
 }
 
+# Edits of the level's own, named in its $design.eco.tcl (eco_edits): they
+# may add nets whose wires are to be routed again to eco_nets_touched.
+set eco_nets_touched {}
+if {[llength [info procs eco_edits]]} { eco_edits }
+
 # Slew and load on nets that the functional mode holds constant: the first
 # whole run of the top found test_mode's net, from one port buffer to the
 # eight shards, at 2.5 ns of slew. Case analysis on the ports named in
-# eco_free_ports is lifted for repair_design and set again after it.
+# eco_free_ports is lifted for repair_design and set again after it. A level
+# may set its own slew margin (eco_slew_margin) and a longest wire between
+# buffers (eco_max_wire_um).
 if {[info exists eco_free_ports] && [llength $eco_free_ports]} {
+  set slew_margin [expr {[info exists eco_slew_margin] ? $eco_slew_margin : 10}]
+  set wire_option [expr {[info exists eco_max_wire_um] ? [list -max_wire_length $eco_max_wire_um] : {}}]
   foreach port $eco_free_ports { unset_case_analysis [get_ports $port] }
-  repair_design -slew_margin 10 -cap_margin 10
+  repair_design -slew_margin $slew_margin -cap_margin 10 {*}$wire_option
   foreach port $eco_free_ports { set_case_analysis 0 [get_ports $port] }
+}
+
+# setup on the extracted wires, where a level asks for it
+if {[info exists eco_setup_margin]} {
+  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
 }
 
 # hold, with the margin that flat timing takes from the block
@@ -98,6 +129,9 @@ foreach inst $reroute {
     dict set touched [$net getName] $net
   }
 }
+foreach net $eco_nets_touched {
+  if {![catch {$net getName} name]} { dict set touched $name $net }
+}
 puts "cells changed: [llength $changed], cells beside them: [expr {[llength $reroute] - [llength $changed]}]"
 dict for {name net} $touched {
   set wire [$net getWire]
@@ -122,6 +156,19 @@ proc unreachable_pins {} {
   set names {}
   foreach {- name} $pins { if {$name ni $names} { lappend names $name } }
   return $names
+}
+# Guards that a level names (eco_route_guards: layer and box in um) stand as
+# obstructions while the router works, and go again after it, so that the
+# wires keep a margin from what they guard.
+set guards {}
+if {[llength [info procs eco_route_guards]]} {
+  set units [$block getDbUnitsPerMicron]
+  foreach guard [eco_route_guards] {
+    lassign $guard layer x0 y0 x1 y1
+    lappend guards [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+      [expr {round($x0 * $units)}] [expr {round($y0 * $units)}] [expr {round($x1 * $units)}] [expr {round($y1 * $units)}]]
+    puts "ECO route guard: $layer $x0 $y0 $x1 $y1"
+  }
 }
 set attempt 0
 set done_pins {}
@@ -150,5 +197,6 @@ while {[catch {detailed_route -output_drc $out/5_route_eco.drc.rpt -verbose 1} m
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   }
 }
+foreach guard $guards { odb::dbObstruction_destroy $guard }
 check_antennas -report_file $out/5_route_eco.antenna.txt
 save 5_route_eco

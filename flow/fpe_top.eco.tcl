@@ -4,8 +4,15 @@
 set eco_clock_slew_ps 52
 set eco_clock_buffer BUFx24_ASAP7_75t_L
 
-# hold margin at the top's own registers and the shards' pins
-set eco_hold_margin 8
+# Hold margin at the top's own registers and the shards' pins. The first ECO
+# repaired with 8 ps and its SDC read before the extracted wires: its ports'
+# reference register was then chosen on the tree's estimated wires, and
+# sign-off found scan_in[36] to a lane register's scan input 13.8 ps short at
+# FF and 18.3 ps at SS (21 and 2 endpoints) where the ECO had seen 8 ps to
+# spare. The reference is now chosen on the extracted wires, and the margin
+# is 12 ps.
+set eco_hold_margin 12
+set eco_extracted_reference 1
 
 # cells this close to a change have their nets routed again
 set eco_neighbour_um 2.0
@@ -13,3 +20,125 @@ set eco_neighbour_um 2.0
 # test_mode is held low in the functional mode, so the flow never repaired
 # its net; the ECO repairs it with the case analysis lifted
 set eco_free_ports {test_mode}
+
+# Run top_route_5 came to sign-off with 159 scan-enable pins over the slew
+# limit at SS (0.405 ns against 0.32) after global route's repair with 20%
+# margin on estimated wires: the ECO repairs on the extracted wires, with the
+# same margin.
+set eco_slew_margin 20
+
+# In run top_route_5 one buffer drove 500 um of M4 from scan_in[14]'s port
+# buffer to u_shard3's scan input (9 kohm, 1.7 ns of slew at the shard pin,
+# which has no slew limit of its own), and setup missed by 99.9 ps at SS.
+# Wires longer than this are split by buffers.
+set eco_max_wire_um 200
+
+# setup is repaired on the extracted wires too
+set eco_setup_margin 10
+
+# Port registers. Sign-off holds the registers on port paths within 5% of
+# the period (62.5 ps) of the clock's mean arrival. In run top_route_5 three
+# registers of lane 0's input descriptor came 94.8 ps late at SS: the tree
+# put delay buffers ahead of their leaf, and ahead of the level-4 buffer
+# that drives that leaf too. A leaf with port registers later than
+# eco_port_late_ps at SS loses its own delay buffers, last first, one for
+# each 20 ps over.
+set eco_port_late_ps 45
+
+proc eco_port_registers {} {
+  # the same port registers as the tree's (flow/fpe_top.clock_tree.tcl)
+  set skip {core_clk host_clk scan_en test_mode core_rst_n host_rst_n}
+  set found {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getName] in $skip || [$bterm getNet] eq "NULL"} continue
+    set forward [expr {[$bterm getIoType] eq "INPUT"}]
+    set seen {}
+    set queue [list [$bterm getNet]]
+    while {[llength $queue]} {
+      set queue [lassign $queue net]
+      if {[dict exists $seen $net]} continue
+      dict set seen $net 1
+      foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne [expr {$forward ? "INPUT" : "OUTPUT"}]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock] || [regexp {^(ICG|fake)} [$master getName]]} continue
+        if {[regexp {^(DFF|SDF)} [$master getName]]} {
+          if {[[$iterm getMTerm] getName] ne "CLK"} { dict set found [$inst findITerm CLK] 1 }
+          continue
+        }
+        foreach other [$inst getITerms] {
+          if {[$other getIoType] ne [expr {$forward ? "OUTPUT" : "INPUT"}]} continue
+          set next [$other getNet]
+          if {$next ne "NULL" && [$next getSigType] eq "SIGNAL"} { lappend queue $next }
+        }
+      }
+    }
+  }
+  dict keys $found
+}
+
+proc eco_edits {} {
+  global eco_port_late_ps eco_nets_touched
+  set block [ord::get_db_block]
+  set_propagated_clock [all_clocks]
+  set offsets {}
+  foreach clock {core_clk host_clk} {
+    set mean [mean_clock_arrival $clock ss]
+    lassign [::clock_arrival::measure $clock] - pins -
+    dict for {pin corners} $pins {
+      set offset_of([[sta::sta_to_db_inst [$pin instance]] getName]) [expr {[sta::time_sta_ui [dict get $corners ss]] - $mean}]
+    }
+  }
+  set late {}
+  foreach iterm [eco_port_registers] {
+    set name [[$iterm getInst] getName]
+    if {![info exists offset_of($name)] || $offset_of($name) <= $eco_port_late_ps} continue
+    set net [$iterm getNet]
+    if {![dict exists $late $net] || [dict get $late $net] < $offset_of($name)} {
+      dict set late $net $offset_of($name)
+    }
+    puts [format "ECO port skew: %s %.1f ps after the mean at SS" $name $offset_of($name)]
+  }
+  dict for {net offset} $late {
+    set leaf [[$net getFirstOutput] getInst]
+    set count [expr {int(ceil(($offset - $eco_port_late_ps) / 20.0))}]
+    for {set k 0} {$k < $count} {incr k} {
+      set input [$leaf findITerm A]
+      set delay_net [$input getNet]
+      set delay [[$delay_net getFirstOutput] getInst]
+      if {![regexp {_delay[0-9]+$} [$delay getName]] || [llength [$delay_net getITerms]] != 2} break
+      set upstream [[$delay findITerm A] getNet]
+      puts "ECO port skew: [$delay getName] removed ahead of [$leaf getName]"
+      $input disconnect
+      odb::dbInst_destroy $delay
+      odb::dbNet_destroy $delay_net
+      $input connect $upstream
+      lappend eco_nets_touched $upstream
+    }
+  }
+}
+
+# The monitor keep-out's obstruction (M1 to M7). Runs top_route_5 and the
+# first ECO each ended with one router marker, M6 spacing between a via's
+# landing on net _12654_ and the keep-out's west edge, which sixty rounds of
+# the router left. While the ECO routes, a guard of eco_guard_um stands round
+# the keep-out on M6, and it is taken off again after the route.
+set eco_guard_um 0.1
+proc eco_route_guards {} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set guards {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] ne "M6"} continue
+    set g $::eco_guard_um
+    lassign [lmap v [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($v) / $units}}] x0 y0 x1 y1
+    lappend guards [list M6 [expr {$x0 - $g}] [expr {$y0 - $g}] $x0 [expr {$y1 + $g}]] \
+      [list M6 $x1 [expr {$y0 - $g}] [expr {$x1 + $g}] [expr {$y1 + $g}]] \
+      [list M6 $x0 [expr {$y0 - $g}] $x1 $y0] \
+      [list M6 $x0 $y1 $x1 [expr {$y1 + $g}]]
+  }
+  if {![llength $guards]} { error "eco_route_guards: no M6 obstruction for the keep-out" }
+  return $guards
+}

@@ -66,7 +66,7 @@ top-eco: top-route-detail
 	$(STAGE) $(TOP_BE)/5_route_eco.odb $(TOP_BE)/5_route_detail.odb $(SHARD_VIEWS) $(COMMON) $(TOP_SETTINGS) $(TOP_ECO_SCRIPTS) $(TOP_SDC) -- \
 	  $(TOP_BE_ENV) ROUTE_THREADS=10 bash -c '$(TOP_BE_OPENROAD) flow/eco_clock_slew.tcl && $(TOP_BE_OPENROAD) flow/eco.tcl'
 
-TOP_ECO ?= 0
+TOP_ECO ?= 1
 ifeq ($(TOP_ECO),0)
 TOP_ROUTED := 5_route_detail
 TOP_ROUTED_STAGE := top-route-detail
