@@ -85,9 +85,16 @@ top-names: top-leaf-vt
 	$(STAGE) $(TOP_BE)/5_route_names.odb $(TOP_BE)/5_route_vt.odb $(COMMON) flow/fpe_top.names.tcl -- \
 	  $(TOP_BE_ENV) NAMES_FROM=5_route_vt $(TOP_BE_OPENROAD) flow/fpe_top.names.tcl
 
-top-finish: top-names
-	$(STAGE) $(TOP_BE)/6_final.odb $(TOP_BE)/5_route_names.odb $(SHARD_VIEWS) $(COMMON) $(TOP_SETTINGS) flow/finish.tcl $(TOP_SDC) -- \
-	  $(TOP_BE_ENV) FINISH_FROM=5_route_names $(TOP_BE_OPENROAD) flow/finish.tcl
+# drivers of signal pins near the slew limit at SS take their SLVT twin, in
+# place (flow/signal_slew_vt.tcl)
+.PHONY: top-slew-vt
+top-slew-vt: top-names
+	$(STAGE) $(TOP_BE)/5_route_slew.odb $(TOP_BE)/5_route_names.odb $(SHARD_VIEWS) $(COMMON) $(TOP_SETTINGS) flow/signal_slew_vt.tcl flow/signal_slew_swap.tcl $(TOP_SDC) -- \
+	  $(TOP_BE_ENV) SLEW_FROM=5_route_names bash -c '$(TOP_BE_OPENROAD) flow/signal_slew_vt.tcl && $(TOP_BE_OPENROAD) flow/signal_slew_swap.tcl'
+
+top-finish: top-slew-vt
+	$(STAGE) $(TOP_BE)/6_final.odb $(TOP_BE)/5_route_slew.odb $(SHARD_VIEWS) $(COMMON) $(TOP_SETTINGS) flow/finish.tcl $(TOP_SDC) -- \
+	  $(TOP_BE_ENV) FINISH_FROM=5_route_slew $(TOP_BE_OPENROAD) flow/finish.tcl
 
 # the shard's layout goes in from its own GDS
 top-gds: top-finish shard-gds
