@@ -198,7 +198,11 @@ raised these findings. Each names the run that showed it.
        delay (266 ps at SS). After the tree the pins arrived at 328 to
        375 ps against a target of 354 ps (registers' mean 620 ps); in run
        ``top_route_4`` they came at 523 to 621 ps, level with the registers,
-       so that the shards' registers ran about 0.27 ns late.
+       so that the shards' registers ran about 0.27 ns late. The tree's delay
+       buffers ahead of early port-register leaves went in twice on one
+       path, and three lane-0 registers came 94.8 ps after the mean at SS
+       (``so_top_full4``); the top's ECO takes the inner leaf's two delay
+       buffers off, and port skew reads 50.8 ps (``so_top_full6``).
      - top clock-tree report ``4_cts.shard_clock.txt``, flat timing
    * - L3
      - The test ports stand on the west edge. A chain that ends in a shard
@@ -283,7 +287,7 @@ raised these findings. Each names the run that showed it.
        eight and 27 ps after the top registers' mean. The tree's and global
        route's hold repair worked on estimated wires.
      - serious
-     - Open. In run ``top_route_4`` ``u_shard5``'s clock pin came at
+     - Fixed in run ``top_eco_1``. In run ``top_route_4`` ``u_shard5``'s clock pin came at
        620.6 ps, and sign-off (``so_top_full3``) reads hold at FF of
        -7.7 ps over 8 endpoints, the worst two in the host chain's
        ``tlm_data`` flops, whose leaf has the worst clock slew, the others
@@ -297,7 +301,10 @@ raised these findings. Each names the run that showed it.
        buffers, +10.1 ps after it), and sign-off (``so_top_full4``) reads
        -13.7 ps at FF over 22 endpoints, all of them scan inputs or
        ``credit_return``, and -20.1 ps at SS on two scan inputs fed from
-       ``scan_in[36]``. The rest is for a hold ECO on the extracted wires.
+       ``scan_in[36]``. The top's ECO (run ``top_eco_1``) repairs hold on
+       its own extracted wires with 12 ps, read before the SDC (finding
+       L15), and sign-off reads +4.5 ps at FF, +15.4 ps at TT and +23.9 ps
+       at SS (``so_top_full6``); flat timing reads +4.2 ps at FF.
      - slack of the top, flat timing
    * - L10
      - The top's core grid joins the M2 rails to the M7 straps with
@@ -361,3 +368,48 @@ raised these findings. Each names the run that showed it.
        of the top with the shard at 51.6 mW (4 mW an SRAM) is given beside
        them.
      - ir check of both levels; ``make check-ir-spread``
+   * - L14
+     - Wires from the top's ports to the shards' pins can run the width of
+       the die behind one buffer. In run ``top_route_5`` a BUFx12f drove
+       500 um of M4 from ``scan_in[14]``'s port buffer to
+       ``u_shard3/scan_in[2]`` (9.0 kohm, 1.71 ns of slew at the pin) and
+       setup missed by 99.9 ps at SS (``so_top_full4``). The shard's timing
+       view gives its input pins no slew limit, so neither the flow's
+       repair nor sign-off's slew check flags such a wire. Global route had
+       shown the path at -134.3 ps, and its run record had taken it for a
+       path that only the flow times.
+     - serious
+     - Fixed by the top's ECO stage (runs/top_eco_1): wires of more than
+       200 um are split by buffers on the extracted wires (486 wires, 966
+       buffers), and setup at SS reads +44.3 ps on the finished top
+       (``so_top_full6``).
+       The place and route stages still leave such wires to the ECO.
+     - slack of the top; ECO log ``5_route_eco.log``
+   * - L15
+     - The SDC gives each port's delays from the register nearest the
+       clock's mean arrival (``at_mean_arrival``), chosen when the SDC is
+       read. The flow's stages read it before any extracted wires, and with
+       two corners loaded, so they can choose another register than
+       sign-off does at each corner. In the first ECO round the choice fell
+       33 ps later than sign-off's at FF, so that the ECO saw +8 ps of hold
+       where sign-off read -13.8 ps (``scan_in[36]`` to a lane register's
+       scan input).
+     - serious
+     - Fixed in the ECO: it reads the extracted wires before the SDC and
+       repairs hold with 12 ps; sign-off then reads +4.5 ps of hold at FF
+       (``so_top_full6``). The tree and global-route stages still choose on
+       estimated wires.
+     - slack of the top; runs/top_eco_1
+   * - L16
+     - The flow writes its own extraction to SPEF and reads it back. Nets
+       whose own names hold brackets (``request[176]`` and the like, not
+       bus bits) come back with wrong wires: after the ECO, a session at SS
+       read 157 pins on such nets over 300 ps of slew (up to 498 ps in one
+       version of the stage), and sign-off, which extracts on its own,
+       reports none of them.
+     - moderate
+     - Open in the flow. The top's slew stage (``flow/signal_slew_vt.tcl``)
+       counts such pins and leaves them to sign-off. The ECO's
+       ``repair_design`` reads the same kind of SPEF and may have buffered
+       some of these nets needlessly; this was not traced.
+     - electrical check of the top; ``5_route_slew.log``

@@ -289,6 +289,24 @@ SRAMs. DRC counts are sign-off's, where a whole run was made.
      - 1 router marker (M6 spacing to the keep-out)
      - 5,192 at global route
      - 52.4%
+   * - `top_eco_1 <top_eco_1.rst>`_, round 1
+     - top ECO, sign-off's timing (``so_top_eco1``)
+     - +36.9
+     - 0
+     - -18.3 (SS; -13.8 at FF)
+     - 0
+     - 1 router marker (the same)
+     - 5,300
+     - 52.4%
+   * - `top_eco_1 <top_eco_1.rst>`_, round 2 and slew stage
+     - top final, whole sign-off (``so_top_full6``)
+     - +44.3
+     - 0
+     - +4.5 (FF)
+     - 0
+     - 0 router markers; 11,890 M4.W.3 (``tool:`` row)
+     - 5,341
+     - 52.4%
 
 The first two runs read an earlier state of the shard RTL with 8,082 flops and
 had a core of 137.4 x 122.6 um. The third read the committed RTL with 7,293
@@ -340,3 +358,16 @@ and the top from synthesis to GDS on them:
   pending list of that commit (its DRC the same M4.W.3 rule);
 * the project's own checks had not finished when this was written, and
   their results are not recorded here.
+
+A second clean clone, of commit ``f412c5a`` (the flow of run
+``top_route_5``, without the top's ECO stage), ran ``make -j2 signoff`` from
+22:17 on a later stop's clock. It rebuilt the shard from synthesis to GDS
+(23:08) and its three views, one a session (23:09), and the top from
+synthesis to global route (23:53). The top's detailed route was then killed
+for memory at about 00:08 (the kernel's out-of-memory killer, 16.3 GB resident),
+while the top's ECO of run ``top_eco_1`` routed beside it on the main
+checkout together with a sign-off run of that ECO's first round. The make
+run stopped there; no sign-off run and none of the project's checks ran on
+that clone, and it was not started again, since it would not have ended
+within the stop. ``make signoff`` from a clean checkout has still not run on
+the flow with the top's ECO stage.

@@ -24,11 +24,13 @@ edge.
 
 The shard is signed off: its whole sign-off run says SIGNOFF PASS (run
 `so_shard_full4`, runs/shard_route_5), and `make signoff` from a clean
-checkout rebuilt it and passed again. The top is routed to GDS and has had its
-third whole sign-off run (`so_top_full4`, runs/top_route_5); it is not signed
-off. The shard's figures come from the flow of commit `d1197f8` and the RTL of
-commit `53f1d2f`, unchanged since. The top's come from the flow of commit
-`34f3f22` (run top_route_5), on that shard.
+checkout rebuilt it and passed again. The top is routed to GDS, repaired by
+its ECO stage on the extracted wires, and its whole sign-off run says SIGNOFF
+OPEN with 27 checks passed and two open, each a `tool:` row: IR drop and DRC
+(`so_top_full6`, runs/top_eco_1). It is not signed off. The shard's figures
+come from the flow of commit `d1197f8` and the RTL of commit `53f1d2f`,
+unchanged since. The top's come from the flow of commit `5f59d4c` (run
+top_eco_1: run top_route_5's layout, its ECO and slew stages), on that shard.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -40,21 +42,22 @@ commit `53f1d2f`, unchanged since. The top's come from the flow of commit
 | shard routing, DRC, LVS trace | clean | 0 router violations, 0 opens, 0 shorts, 0 DRC violations (11,814 markers in rules that stock blocks break, not judged) | `so_shard_full4` |
 | shard static IR drop | at most 0.5% | 0.44% | `so_shard_full4` |
 | shard power (workload window, TT) | | 96.0 mW, 84.5 mW of it SRAMs (estimate) | `so_shard_full4` |
-| top sign-off, whole | SIGNOFF PASS | SIGNOFF FAIL, 23 passed: its routing check was killed for memory (run again alone, below); open: IR, DRC, slack, clocks, electrical (below, and signoff/pending) | `so_top_full4`, runs/top_route_5 |
-| top power (workload window, TT) | | 791.0 mW, each shard with its own run's 96.0 mW | `so_top_full4` |
-| top setup at sign-off, both modes | 0 or better | -99.9 ps (func SS, one scan path, `scan_in[14]` into `u_shard3`) | `so_top_full4` |
-| top hold at sign-off (FF / TT / SS) | 0 or better | -13.7 / -14.3 / -20.1 ps (22 / 3 / 2 endpoints, scan inputs and `credit_return`) | `so_top_full4` |
-| top clock-pin slew at TT, port-register skew | 60 ps; 62.5 ps (core), 100 ps (host) | passes; 94.8 ps (core, 3 of 649 registers) / passes (host) | `so_top_full4` |
-| top static IR drop from bumps 40 um apart | at most 2.5% | 3.34% (VDD), 3.18% (VSS) with each shard's current lumped at its centre; 1.55% / 1.51% with it spread along the shards' straps | `so_top_full4`; `make check-ir-spread` on it |
-| top routing | clean | 1 router marker after detailed route (M6 spacing to the monitor keep-out's obstruction); the same marker in sign-off's check, run again alone; no open, no short | runs/top_route_5, `so_top_full4_routing` |
-| top DRC | clean | 11,958 M4.W.3 markers on the shard grid's via landings over SRAM pins, which the top's deck run draws without the SRAMs' pins (tool: row, finding L12) | `so_top_full4` |
-| top testbench, gate level, equivalence, crossings, LVS trace, power | pass | pass (gate level 24 runs on the final top; crossings 7 of 7) | `so_top_full4` |
-| flat timing, register to register (SS / FF) | 0 or better | setup -62.1 ps at SS (func, `grant[31]` into `u_shard7`), hold -13.7 ps at FF (func) and -12.6 ps (shift); shift SS passes | `make check-flat-timing` on `so_top_full4` |
+| top sign-off, whole | SIGNOFF PASS | SIGNOFF OPEN, 27 passed; open: IR, DRC, both `tool:` rows (below, and signoff/pending) | `so_top_full6`, runs/top_eco_1 |
+| top power (workload window, TT) | | 791.4 mW, each shard with its own run's 96.0 mW | `so_top_full6` |
+| top setup at sign-off, both modes (SS / TT / FF) | 0 or better | +44.3 / +199.2 / +289.0 ps (func; worst `scan_in[14]` into `u_shard3`) | `so_top_full6` |
+| top hold at sign-off (FF / TT / SS) | 0 or better | +4.5 / +15.4 / +23.9 ps | `so_top_full6` |
+| top clock-pin slew at TT, port-register skew at SS | 60 ps; 62.5 ps (core), 100 ps (host) | 43.4 ps; 50.8 ps (core) / 39.3 ps (host) | `so_top_full6` |
+| top slew, capacitance, fanout | Liberty's limits (slew 0.32 ns) | pass, 0 pins over | `so_top_full6` |
+| top static IR drop from bumps 40 um apart | at most 2.5% | 3.34% (VDD), 3.18% (VSS) with each shard's current lumped at its centre (tool: row); 1.56% / 1.51% with it spread along the shards' straps | `so_top_full6`; `make check-ir-spread` on it |
+| top routing | clean | 0 router markers, no open, no short | `so_top_full6` |
+| top DRC | clean | 11,890 M4.W.3 markers on the shard grid's via landings over SRAM pins, which the top's deck run draws without the SRAMs' pins (tool: row, finding L12) | `so_top_full6` |
+| top testbench, gate level, equivalence, crossings, LVS trace, mutants, coverage | pass | pass (gate level 24 runs on the final top; crossings 7 of 7) | `so_top_full6` |
+| flat timing, register to register (SS / FF) | 0 or better | setup -5.0 ps at SS (func, `grant[28]` into `u_shard7`); hold +4.2 ps at FF (func), +5.8 ps (shift); shift SS passes | `make check-flat-timing` on `so_top_full6` |
 | utilization, shard / top (plan's definition) | 52% / 52% | 52.5% / 52.2% | floorplan checks (top: run top_route_5) |
 | cells a shard (placed / routed, 8 policy classes) | about 26,000 | 39,224 / 44,829 | runs/shard_route_5 |
-| cells at the top (placed / at global route, without fill) | about 16,000 | 27,329 / 36,071 | runs/top_route_5 |
+| cells at the top (placed / final, without fill) | about 16,000 | 27,329 / 38,074 | runs/top_route_5, `so_top_full6` |
 | SRAMs | 80 | 80 (10 a shard) | synthesis |
-| SLVT share, shard / top | at most 35% | 7.1% / 5.9% (top: run top_route_5) | `make check-slvt` on the final databases |
+| SLVT share, shard / top | at most 35% | 7.1% / 5.7% (top: run top_eco_1) | `make check-slvt` on the final databases |
 | scan chains | at most 2,000 flops | shard: 4 chains of 1,710 at most; top: 40 chains of 1,711 at most; the shift simulation passes on both final netlists | `make check-scan-shift-final` |
 | mutants caught, top / shard | 85% of 30, control 70% of 20 | 28 / 28 of 30, control 20 / 16 of 20 | top: the helper's run of commit `5d72975`; shard: `so_shard_full4` |
 | coverage of lines / branches | 90% / 90% | 100% / 99.3% | `so_shard_full4` |
@@ -84,53 +87,41 @@ Closed: the specification, plan and review table (doc/); the reference model
 and the self-checking testbench, whose twelve runs pass on RTL and on the
 netlists of both levels; mutants and coverage at their bars; constraints by
 mode for both levels; the shard from RTL to GDS, signed off (SIGNOFF PASS);
-the top from RTL to GDS on the routed shard, with three whole sign-off runs,
-the third (`so_top_full4`) with clock-pin slew and the host clock's skew met,
-the shards' clocks balanced to their views (finding L2) and the project's own
-drop analysis within the share; the scan shift simulation on both final
-netlists; CI (`.ci/run` passed on a clean clone of commit `17ccd10` with an
-empty HOME in 21 minutes; the later commits change only documents and
-signoff/pending).
+the top from RTL to GDS on the routed shard, with its ECO stage, and a whole
+sign-off run (`so_top_full6`) in which setup, hold, clocks, electrical and
+routing pass in both modes at every corner; the scan shift simulation on both
+final netlists; the project's own drop analysis within the share; CI
+(`.ci/run` passed on a clean clone of commit `17ccd10` with an empty HOME in
+21 minutes; see the commit log for later runs).
 
 Open (each with its figure in signoff/pending):
 
-- The top's hold: -13.7 ps at FF over 22 endpoints, -14.3 ps at TT and
-  -20.1 ps at SS, all scan inputs and `credit_return` (finding L9). Global
-  route now makes a hold pass after its second route; the rest needs a hold
-  ECO on the extracted wires.
-- The top's setup: -99.9 ps at SS on one scan path in func mode
-  (`scan_in[14]` from the west edge into `u_shard3`), which lost the 0.27 ns
-  that the late shard clocks gave it.
-- The top's electrical check: 175 pins over the 0.32 ns slew limit at SS,
-  159 of them scan-enable pins (59 behind one BUFx2 in `u_fifo`).
-- The top's port-register skew for `core_clk`: 94.8 ps at SS against
-  62.5 ps, 3 of 649 registers (`g_lane[0]`'s `input_desc[0]`).
 - The top's IR drop in sign-off: 3.34% (VDD) and 3.18% (VSS) against the
   2.5% share, a `tool:` row. Sign-off puts each shard's current into one
   node at its centre on each strap; the project's own analysis with the
-  current spread along the straps (`make check-ir-spread`) reads 1.55% and
+  current spread along the straps (`make check-ir-spread`) reads 1.56% and
   1.51% (finding L11). The locked SRAM power adds 4 mW to each SRAM's
   Liberty power, where the requirements take 4 mW in all (finding L13); at
   4 mW the lumped analysis read 1.79% on run top_route_4's placement with
   this grid.
-- The top's DRC: 11,958 M4 width markers (M4.W.3) on the shard grid's via
+- The top's DRC: 11,890 M4 width markers (M4.W.3) on the shard grid's via
   landings over the SRAMs' supply pins, a `tool:` row. The top's deck run
   does not draw the pins of the SRAMs inside the shards; the shard's own
   run, which draws them, passes (finding L12).
-- The top's routing: one router marker after detailed route, M6 spacing
-  between net `_12654_` and the monitor keep-out's obstruction.
-- Flat timing: register-to-register setup -62.1 ps at SS in func mode
-  (`grant[31]` into `u_shard7`), and hold -13.7 ps (func) and -12.6 ps
-  (shift) at FF on the same paths as sign-off; shift at SS passes.
-- `make signoff` from a clean checkout of commit `9593078` (the flow of run
-  top_route_4) rebuilt both levels to GDS; the shard passed again (SIGNOFF
-  PASS, 28 checks), and the top's run ended SIGNOFF OPEN (25 passed) on the
-  misses of `so_top_full3`. The project's own checks had not finished at this commit
-  (runs/README.rst), and it has not run on the flow of run top_route_5.
-- The shard's ECO stage stops in the router on a pin without an access point
-  (DRT-1231), and is off by default; the ECO route now retries on the nets
-  that the router names, which has not run yet. The top's ECO stage
-  (`TOP_ECO=1`) has no finished run.
+- Flat timing: register-to-register setup -5.0 ps at SS in func mode
+  (`grant[28]` into `u_shard7`), where sign-off through the shard's view
+  has +57.0 ps on that start point; func FF and both shift corners pass.
+- The flow's own SPEF round trip reads nets whose names hold brackets with
+  wrong wires (finding L16); the ECO's repair reads such a SPEF.
+- `make signoff` from a clean checkout: a clone of commit `9593078` (the
+  flow of run top_route_4) rebuilt both levels to GDS, the shard passed
+  again (SIGNOFF PASS, 28 checks) and the top ended SIGNOFF OPEN (25
+  passed). A clone of commit `f412c5a` rebuilt the shard and its views and
+  the top to global route; its top route was killed for memory while other
+  runs used the machine (runs/README.rst). It has not run on the flow with
+  the top's ECO stage.
+- The shard's ECO stage is off by default and has no finished run with the
+  retry on DRT-1231.
 - The ECO (telemetry pins to the east edge, tighter lane budgets) is not
   started.
 
@@ -145,7 +136,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME` (default `/opt/orfs/flow`).
 |---|---|
 | `signoff run signoff/fpe_top.toml --only lock,design,bench,mutants,coverage` | the README's test command: lock, design, testbench, mutants and coverage |
 | `make shard-place`, `make top-place` | synthesis, floorplan, power grid, scan, placement of each level |
-| `make shard-final`, `make top-final` | clock tree, routing, fill, GDS of each level (the top on the shard's views); `TOP_ECO=1` adds the top's ECO stage |
+| `make shard-final`, `make top-final` | clock tree, routing, fill, GDS of each level (the top on the shard's views, with its ECO and slew stages; `TOP_ECO=0` leaves the ECO out) |
 | `make signoff` | every level to GDS, both whole sign-off runs and the project's own checks |
 | `make check-floorplan`, `make check-floorplan-bad` | floorplan and scan targets, and the check's failing case |
 | `make check-xcheck`, `make check-scan-shift-final`, `make check-slvt`, `make check-flat-timing`, `make check-bumps`, `make check-ir-spread` | the project's own checks (`check-ir-spread`: the top's drop with the shards' current spread along their straps, from the last sign-off run's power) |
