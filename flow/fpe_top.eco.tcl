@@ -121,9 +121,10 @@ proc eco_edits {} {
 
 # The monitor keep-out's obstruction (M1 to M7). Runs top_route_5 and the
 # first ECO each ended with one router marker, M6 spacing between a via's
-# landing on net _12654_ and the keep-out's west edge, which sixty rounds of
-# the router left. While the ECO routes, a guard of eco_guard_um stands round
-# the keep-out on M6, and it is taken off again after the route.
+# landing on net _12654_ and the keep-out's west edge, which stood in every
+# later count that the router reported (18 in the first, 41 in the second).
+# While the ECO routes, a guard of eco_guard_um stands round the keep-out on
+# M6, and it is taken off again after the route.
 set eco_guard_um 0.1
 proc eco_route_guards {} {
   set block [ord::get_db_block]

@@ -29,7 +29,7 @@ Diagnosis of run top_route_5's misses
   of the leaf itself, since both drove early port registers.
 * **Routing, one marker**: M6 spacing between a via landing of net
   ``_12654_`` and the west edge of the monitor keep-out's obstruction. The
-  router's 18 last rounds in run ``top_route_5`` left it.
+  router's 18 last counts of markers in run ``top_route_5`` each showed it.
 
 The ECO stage
 -------------
@@ -280,3 +280,8 @@ Still open
 * The hold pass inserted only 29 buffers for 715 endpoints and stopped 5.6 ps
   short of its margin (RSZ-0064); not traced.
 * The ECO takes 52 minutes of detailed routing for 23,444 nets rerouted.
+
+After this run, a comment in ``flow/fpe_top.eco.tcl`` was corrected (the
+count of router rounds that showed the keep-out marker). The change is to a
+comment only, but it changes the ECO stage's inputs, so the stage runs again
+in a build folder made before it.
