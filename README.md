@@ -91,8 +91,9 @@ the top from RTL to GDS on the routed shard, with its ECO stage, and a whole
 sign-off run (`so_top_full6`) in which setup, hold, clocks, electrical and
 routing pass in both modes at every corner; the scan shift simulation on both
 final netlists; the project's own drop analysis within the share; CI
-(`.ci/run` passed on a clean clone of commit `17ccd10` with an empty HOME in
-21 minutes; see the commit log for later runs).
+(`.ci/run` passed on a clean clone of commit `3b2e382` with an empty HOME in
+22 minutes; the later commits change a comment of the top's ECO script and
+documents).
 
 Open (each with its figure in signoff/pending):
 
