@@ -22,6 +22,7 @@ ir_drop_pct = 0.5
 top_layer = "M6"
 top_supply_layer = "M6"
 
-[power]
-macro_mw.fakeregfile_128x64 = 4.0
-macro_mw.fakeregfile_64x64 = 4.0
+# outline at 52% utilization, from RTL freeze on
+[[goal]]
+figure = "die_area_um2"
+max = 16500

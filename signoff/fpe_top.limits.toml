@@ -60,3 +60,8 @@ min = 4.0
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 14
+
+# outline at 52% utilization, from RTL freeze on
+[[goal]]
+figure = "die_area_um2"
+max = 264000
