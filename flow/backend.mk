@@ -27,7 +27,7 @@ shard-route-detail: shard-route-global
 
 # clock leaves resized for slew at the typical corner and hold repaired with
 # margin, on the routed database, then an incremental route
-ECO_SCRIPTS := flow/fpe_shard.eco.tcl flow/eco_clock_slew.tcl flow/eco.tcl
+ECO_SCRIPTS := flow/fpe_shard.eco.tcl flow/eco_clock_slew.tcl flow/eco.tcl flow/extraction.tcl
 shard-eco: shard-route-detail
 	$(STAGE) $(SHARD_BE)/5_route_eco.odb $(SHARD_BE)/5_route_detail.odb $(COMMON) $(SHARD_SETTINGS) $(ECO_SCRIPTS) $(SHARD_SDC) -- \
 	  $(BE_ENV) ROUTE_THREADS=8 bash -c '$(BE_OPENROAD) flow/eco_clock_slew.tcl && $(BE_OPENROAD) flow/eco.tcl'
@@ -44,11 +44,11 @@ SHARD_ROUTED_STAGE := shard-eco
 endif
 # clock leaves with a slow edge at TT take their SLVT twin, in place
 shard-leaf-vt: $(SHARD_ROUTED_STAGE)
-	$(STAGE) $(SHARD_BE)/5_route_vt.odb $(SHARD_BE)/$(SHARD_ROUTED).odb $(COMMON) $(SHARD_SETTINGS) flow/clock_leaf_vt.tcl flow/clock_leaf_swap.tcl $(SHARD_SDC) -- \
+	$(STAGE) $(SHARD_BE)/5_route_vt.odb $(SHARD_BE)/$(SHARD_ROUTED).odb $(COMMON) $(SHARD_SETTINGS) flow/clock_leaf_vt.tcl flow/clock_leaf_swap.tcl flow/extraction.tcl $(SHARD_SDC) -- \
 	  $(BE_ENV) VT_FROM=$(SHARD_ROUTED) bash -c '$(BE_OPENROAD) flow/clock_leaf_vt.tcl && $(BE_OPENROAD) flow/clock_leaf_swap.tcl'
 
 shard-finish: shard-leaf-vt
-	$(STAGE) $(SHARD_BE)/6_final.odb $(SHARD_BE)/5_route_vt.odb $(COMMON) $(SHARD_SETTINGS) flow/finish.tcl $(SHARD_SDC) -- \
+	$(STAGE) $(SHARD_BE)/6_final.odb $(SHARD_BE)/5_route_vt.odb $(COMMON) $(SHARD_SETTINGS) flow/finish.tcl flow/extraction.tcl $(SHARD_SDC) -- \
 	  $(BE_ENV) FINISH_FROM=5_route_vt $(BE_OPENROAD) flow/finish.tcl
 
 # the fakeregfiles have no layout and stay empty cells

@@ -45,6 +45,28 @@ check-slvt-bad: shard-place-detail
 	grep '^FAIL' $(CHECKS)/slvt_bad_check.log
 	echo "SLVT check rejects an all-SLVT shard"
 
+# The flow's DRC deck over each SRAM of the top's eight shards, with the SRAMs'
+# LEF pins drawn into their empty cells as the shard's own run draws them
+# (design review, finding L12). Without the pins the shard grid's M4 landings
+# on the SRAM supply lines must break M4.W.3.
+
+DRC_PINS := $(CHECKS)/drc_pins
+SRAM_LEFS = $(shell printf 'source flow/platform.tcl\nputs $$sram_lefs\n' | tclsh)
+DRC_PINS_RUN = $(PYTHON) scripts/drc_sram_pins.py $(TOP_BE)/6_final.gds fpe_top --jobs 4 $(addprefix --lef ,$(SRAM_LEFS))
+
+.PHONY: check-drc-sram-pins check-drc-sram-pins-bad
+check-drc-sram-pins:
+	mkdir -p $(DRC_PINS)
+	$(DRC_PINS_RUN) $(DRC_PINS)/pins | tee $(DRC_PINS)/pins.log
+
+check-drc-sram-pins-bad:
+	mkdir -p $(DRC_PINS)
+	if $(DRC_PINS_RUN) $(DRC_PINS)/bare --no-pins > $(DRC_PINS)/bare.log 2>&1; then \
+	  cat $(DRC_PINS)/bare.log; echo "SRAM pin DRC passed the top without its SRAM pins"; exit 1; \
+	fi
+	grep '^FAIL rule/M4.W.3' $(DRC_PINS)/bare.log
+	echo "SRAM pin DRC rejects the top without its SRAM pins"
+
 # flat timing of the top with its eight shards, both modes at both corners
 
 FLAT := $(CHECKS)/flat
@@ -81,6 +103,37 @@ check-flat-timing-placed:
 	  done; \
 	done; \
 	exit $$status
+
+# The top's slews and slacks at SS on the flow's own extraction, read as its
+# stages read it, against sign-off's SPEF of the same layout read as sign-off
+# reads it (scripts/spef_agreement.tcl): no pin's slew and no endpoint's
+# slack may be more than 10 ps apart. SPEF_ODB is the flow's database and
+# SPEF_SIGNOFF the sign-off run of its final layout.
+SPEF_AGREEMENT := $(CHECKS)/spef_agreement
+SPEF_ODB ?= $(TOP_BE)/6_final.odb
+SPEF_SIGNOFF ?= build/signoff/fpe_top
+SPEF_RUN = env DESIGN=fpe_top SPEF_ODB=$(SPEF_ODB) SPEF_SIGNOFF=$(SPEF_SIGNOFF) $(OPENROAD) scripts/spef_agreement.tcl
+
+.PHONY: check-spef-agreement check-spef-agreement-bad
+check-spef-agreement:
+	mkdir -p $(SPEF_AGREEMENT)
+	for way in flow signoff; do \
+	  if ! env SPEF_WAY=$$way OUT_DIR=$(SPEF_AGREEMENT) $(SPEF_RUN) > $(SPEF_AGREEMENT)/$$way.log 2>&1; then \
+	    grep -E '^(  |[0-9]+ of|FAIL)' $(SPEF_AGREEMENT)/$$way.log || true; \
+	    echo "SPEF agreement: the $$way session failed, see $(SPEF_AGREEMENT)/$$way.log"; exit 1; \
+	  fi; \
+	done
+	grep -E '^([0-9]+ of|SPEF AGREEMENT)' $(SPEF_AGREEMENT)/signoff.log
+
+# The stages' former order, with the SDC read ahead of the wires, must fail.
+check-spef-agreement-bad:
+	mkdir -p $(SPEF_AGREEMENT)_bad
+	env SPEF_WAY=constraints_first OUT_DIR=$(SPEF_AGREEMENT)_bad $(SPEF_RUN) > $(SPEF_AGREEMENT)_bad/flow.log 2>&1
+	if env SPEF_WAY=signoff OUT_DIR=$(SPEF_AGREEMENT)_bad $(SPEF_RUN) > $(SPEF_AGREEMENT)_bad/signoff.log 2>&1; then \
+	  tail -n 5 $(SPEF_AGREEMENT)_bad/signoff.log; echo "SPEF agreement passed the SDC read ahead of the wires"; exit 1; \
+	fi
+	grep -E '^([0-9]+ of|FAIL)' $(SPEF_AGREEMENT)_bad/signoff.log
+	echo "SPEF agreement rejects the SDC read ahead of the wires"
 
 # scan shift through every chain of the placed shard
 

@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/extraction.tcl
 # Sign-off reads clock-pin slew at the typical corner alone, so the leaves are
 # found in a session with only that corner loaded. A leaf whose registers see
 # too slow an edge takes the SLVT twin of its buffer, which has the same
@@ -7,12 +8,8 @@ source flow/common.tcl
 # (flow/clock_leaf_swap.tcl).
 load_checkpoint $out/$::env(VT_FROM).odb {tt}
 set ::clock_tree_built 1
-read_constraints flow/constraints/$design.func.sdc
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out/5_route_vt.in.spef
-read_spef $out/5_route_vt.in.spef
+extract_wires $out/5_route_vt.in.spef
+read_extracted $out/5_route_vt.in.spef flow/constraints/$design.func.sdc {tt}
 
 # sign-off's 60 ps less a margin
 set limit 55.0

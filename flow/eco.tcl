@@ -1,22 +1,9 @@
 source flow/common.tcl
+source flow/extraction.tcl
 source flow/$design.eco.tcl
 load_checkpoint $out/5_route_detail.odb {ss ff}
 set ::clock_tree_built 1
-# The SDC names, for each port, the register nearest the clock's mean arrival
-# as its reference (at_mean_arrival), measured when the SDC is read. A level
-# that sets eco_extracted_reference reads the extracted wires first, so that
-# the reference is chosen on them, as sign-off chooses it.
-if {[info exists eco_extracted_reference]} {
-  foreach corner {ss ff} {
-    read_spef -corner $corner $out/5_route_eco.in.spef
-  }
-  read_constraints flow/constraints/$design.func.sdc
-} else {
-  read_constraints flow/constraints/$design.func.sdc
-  foreach corner {ss ff} {
-    read_spef -corner $corner $out/5_route_eco.in.spef
-  }
-}
+read_extracted $out/5_route_eco.in.spef flow/constraints/$design.func.sdc {ss ff}
 set_dont_use $dont_use_cells
 # A level that asks for long-wire or setup repair gives the repairer the
 # kit's wire values, for the nets that it makes or changes (RSZ-0089 without

@@ -1,15 +1,12 @@
 source flow/common.tcl
+source flow/extraction.tcl
 source flow/$design.eco.tcl
 # Sign-off reads clock-pin slew at the typical corner alone, so the leaf
 # drivers to resize are found in a session with only that corner loaded.
 load_checkpoint $out/5_route_detail.odb {tt}
 set ::clock_tree_built 1
-read_constraints flow/constraints/$design.func.sdc
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out/5_route_eco.in.spef
-read_spef $out/5_route_eco.in.spef
+extract_wires $out/5_route_eco.in.spef
+read_extracted $out/5_route_eco.in.spef flow/constraints/$design.func.sdc {tt}
 
 # leaf drivers with a register clock pin above the limit less a margin
 set limit $eco_clock_slew_ps

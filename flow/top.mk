@@ -61,7 +61,7 @@ top-route-detail: top-route-global
 
 # clock leaves resized for slew at the typical corner and hold repaired with
 # margin on the routed top, then an incremental route (flow/eco.tcl)
-TOP_ECO_SCRIPTS := flow/fpe_top.eco.tcl flow/eco_clock_slew.tcl flow/eco.tcl
+TOP_ECO_SCRIPTS := flow/fpe_top.eco.tcl flow/eco_clock_slew.tcl flow/eco.tcl flow/extraction.tcl
 top-eco: top-route-detail
 	$(STAGE) $(TOP_BE)/5_route_eco.odb $(TOP_BE)/5_route_detail.odb $(SHARD_VIEWS) $(COMMON) $(TOP_SETTINGS) $(TOP_ECO_SCRIPTS) $(TOP_SDC) -- \
 	  $(TOP_BE_ENV) ROUTE_THREADS=10 bash -c '$(TOP_BE_OPENROAD) flow/eco_clock_slew.tcl && $(TOP_BE_OPENROAD) flow/eco.tcl'
@@ -78,7 +78,7 @@ endif
 # the shard (flow/clock_leaf_vt.tcl)
 .PHONY: top-leaf-vt
 top-leaf-vt: $(TOP_ROUTED_STAGE)
-	$(STAGE) $(TOP_BE)/5_route_vt.odb $(TOP_BE)/$(TOP_ROUTED).odb $(SHARD_VIEWS) $(COMMON) $(TOP_SETTINGS) flow/clock_leaf_vt.tcl flow/clock_leaf_swap.tcl $(TOP_SDC) -- \
+	$(STAGE) $(TOP_BE)/5_route_vt.odb $(TOP_BE)/$(TOP_ROUTED).odb $(SHARD_VIEWS) $(COMMON) $(TOP_SETTINGS) flow/clock_leaf_vt.tcl flow/clock_leaf_swap.tcl flow/extraction.tcl $(TOP_SDC) -- \
 	  $(TOP_BE_ENV) VT_FROM=$(TOP_ROUTED) bash -c '$(TOP_BE_OPENROAD) flow/clock_leaf_vt.tcl && $(TOP_BE_OPENROAD) flow/clock_leaf_swap.tcl'
 # nets that share an instance's name are renamed (flow/fpe_top.names.tcl)
 top-names: top-leaf-vt
@@ -89,11 +89,11 @@ top-names: top-leaf-vt
 # place (flow/signal_slew_vt.tcl)
 .PHONY: top-slew-vt
 top-slew-vt: top-names
-	$(STAGE) $(TOP_BE)/5_route_slew.odb $(TOP_BE)/5_route_names.odb $(SHARD_VIEWS) $(COMMON) $(TOP_SETTINGS) flow/signal_slew_vt.tcl flow/signal_slew_swap.tcl $(TOP_SDC) -- \
+	$(STAGE) $(TOP_BE)/5_route_slew.odb $(TOP_BE)/5_route_names.odb $(SHARD_VIEWS) $(COMMON) $(TOP_SETTINGS) flow/signal_slew_vt.tcl flow/signal_slew_swap.tcl flow/extraction.tcl $(TOP_SDC) -- \
 	  $(TOP_BE_ENV) SLEW_FROM=5_route_names bash -c '$(TOP_BE_OPENROAD) flow/signal_slew_vt.tcl && $(TOP_BE_OPENROAD) flow/signal_slew_swap.tcl'
 
 top-finish: top-slew-vt
-	$(STAGE) $(TOP_BE)/6_final.odb $(TOP_BE)/5_route_slew.odb $(SHARD_VIEWS) $(COMMON) $(TOP_SETTINGS) flow/finish.tcl $(TOP_SDC) -- \
+	$(STAGE) $(TOP_BE)/6_final.odb $(TOP_BE)/5_route_slew.odb $(SHARD_VIEWS) $(COMMON) $(TOP_SETTINGS) flow/finish.tcl flow/extraction.tcl $(TOP_SDC) -- \
 	  $(TOP_BE_ENV) FINISH_FROM=5_route_slew $(TOP_BE_OPENROAD) flow/finish.tcl
 
 # the shard's layout goes in from its own GDS
