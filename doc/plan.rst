@@ -466,9 +466,12 @@ Floorplan
    * - item
      - shard
      - top
-   * - cells (estimate)
+   * - cells, hand-off sheet (estimate)
      - 26,000
      - 16,000
+   * - cells, placed (see `Measured size`_)
+     - 39,224
+     - 27,329
    * - standard-cell area (estimate)
      - 3,900 um2
      - 2,600 um2
@@ -500,6 +503,160 @@ cells (5,677 flops), and with the measured shard its core came out at
 722.4 x 360.7 um in a die of 724.6 x 362.9 um (run ``top_place_2``). The floorplan scripts size both
 outlines from the measured scan netlist, so the derivations below hold with
 these figures in place of the estimates.
+
+Measured size
+~~~~~~~~~~~~~
+
+The hand-off sheet estimated about 26,000 cells a shard and 16,000 at the top,
+224,000 in all. With ``POLICY_CLASSES`` at 8, the lowest value that the
+interface specification allows, the design is half as large again at
+placement and 1.77 times as large at the final stage. The counts below are of
+standard cells, without taps, fill, SRAMs or shard blocks. All counts are of
+the frozen RTL (commit ``53f1d2f``).
+
+.. list-table:: Cells by level and stage
+   :header-rows: 1
+
+   * - level
+     - hand-off sheet (estimate)
+     - synthesis
+     - placement
+     - final
+   * - shard
+     - 26,000
+     - 38,059
+     - 39,224
+     - 44,829
+   * - top
+     - 16,000
+     - 23,574
+     - 27,329
+     - 38,074
+   * - all (eight shards and the top)
+     - 224,000
+     - 328,046
+     - 341,121
+     - 396,706
+   * - all, against the sheet
+     - 1.00
+     - 1.46
+     - 1.52
+     - 1.77
+
+The synthesis counts are read from the statistics of the flat synthesis
+(``build/fpe_shard/1_synth.stat.txt`` and ``build/fpe_top/1_synth.stat.txt``),
+less the ten SRAMs and the eight shard boxes. They are the ``synth_cells``
+figures of sign-off. The placement counts are those of run ``shard_route_5``
+after detailed placement and of run ``top_route_5`` after its place step. The
+final counts are the instances of the final netlists of run ``shard_route_5``
+(signed off as ``so_shard_full4``) and run ``top_eco_1`` (``so_top_full6``),
+less taps and macros. The final stage summaries count the fill cells as well
+(102,070 and 456,729) and are not used here.
+
+The synthesized netlist is flat, because ``read_slang`` elaborates the design
+into one module and ``synth`` runs with ``-flatten``. The counts by unit
+therefore come from a second synthesis of the same RTL by ``flow/synth.tcl`` in
+``build/size/``, changed only to keep the hierarchy
+(``read_slang --keep-hierarchy``, and ``synth`` without ``-flatten``). That
+run maps each unit on its own and counts 40,754 cells in the shard and 24,021 at the top,
+7.1% and 1.9% more than the flat netlists, which are optimized across unit
+boundaries. The shares are of these totals. Clock gates are counted with the
+unit that holds them.
+
+.. list-table:: Shard cells by unit (hierarchical synthesis in ``build/size/``)
+   :header-rows: 1
+
+   * - unit
+     - module
+     - cells at synthesis
+     - share
+   * - way bank (4)
+     - ``fpe_way_bank``
+     - 14,620
+     - 35.9%
+   * - sketch
+     - ``fpe_sketch``
+     - 8,029
+     - 19.7%
+   * - meter
+     - ``fpe_meter``
+     - 5,875
+     - 14.4%
+   * - configuration
+     - ``fpe_shard_cfg``
+     - 4,530
+     - 11.1%
+   * - insertion
+     - ``fpe_insert``
+     - 3,418
+     - 8.4%
+   * - pipeline registers and selects of the shard itself
+     - ``fpe_shard``
+     - 2,536
+     - 6.2%
+   * - policy table
+     - ``fpe_policy``
+     - 1,746
+     - 4.3%
+   * - shard
+     -
+     - 40,754
+     - 100%
+
+.. list-table:: Top cells by unit (hierarchical synthesis in ``build/size/``)
+   :header-rows: 1
+
+   * - unit
+     - module
+     - cells at synthesis
+     - share
+   * - lane (4), without its hash
+     - ``fpe_lane``
+     - 9,960
+     - 41.5%
+   * - telemetry merge chain
+     - ``fpe_tlm_merge``, ``fpe_merge_stage``
+     - 3,762
+     - 15.7%
+   * - telemetry FIFO
+     - ``fpe_async_fifo``, ``fpe_sync``
+     - 3,508
+     - 14.6%
+   * - hash (4)
+     - ``fpe_hash``
+     - 2,880
+     - 12.0%
+   * - spine drop-off select (8)
+     - ``fpe_spine_drop``
+     - 2,088
+     - 8.7%
+   * - verdict return
+     - ``fpe_verdict_return``
+     - 667
+     - 2.8%
+   * - arbiters
+     - ``fpe_arbiter``
+     - 597
+     - 2.5%
+   * - time extension
+     - ``fpe_time``
+     - 467
+     - 1.9%
+   * - host window, reset synchronizers and the top itself
+     - ``fpe_host_window``, ``fpe_reset_sync``, ``fpe_top``
+     - 92
+     - 0.4%
+   * - top
+     -
+     - 24,021
+     - 100%
+
+The sheet's estimates predate the design review, whose fixes add logic that
+they could not count: the lane queues (finding R1), the forwarding of words in
+flight in the banks and the sketch rows (R3, R4 and S4), and stages 7 and 8
+(S1). The sheet also left out the back end, which adds about 1,200 cells a
+shard at placement and 5,600 more with the clock tree and its repairs (3,800
+and 10,700 at the top).
 
 Shard
 ~~~~~
@@ -696,13 +853,13 @@ unchanged RTL. The ECO has a sign-off configuration of its own with the same
 limits, the ECO port budgets and a ``[frozen]`` table for the clock tree, SRAM
 and shard placement, the shard outlines and all other pins.
 
-At most 3% of the top's cells may be added or moved, about 480 of 16,000
-(estimate). A script compares the ECO database with the base and counts each
-instance that is new or whose master, location or orientation has changed.
-Removed instances are not counted. A shard is touched only if one of its port
-paths fails in the ECO's flat timing, and it is then held to 3% of its own
-cells by the same count. The new pin order is published in the integration
-notes.
+At most 3% of the top's cells may be added or moved, about 1,140 of the 38,074
+in the final top of run ``top_eco_1``. A script compares the ECO database with
+the base and counts each instance that is new or whose master, location or
+orientation has changed. Removed instances are not counted. A shard is touched
+only if one of its port paths fails in the ECO's flat timing, and it is then
+held to 3% of its own cells by the same count. The new pin order is published
+in the integration notes.
 
 Verification and sign-off
 -------------------------
