@@ -93,7 +93,7 @@ VIEW_DEPS := shard-finish
 VIEW_INPUTS = $(SHARD_BE)/6_final.odb $(SHARD_BE)/6_final.spef
 VIEW_ENV = VIEW_ODB=$(SHARD_BE)/6_final.odb VIEW_SPEF=$(SHARD_BE)/6_final.spef
 endif
-VIEW_SCRIPTS := $(COMMON) $(SHARD_SETTINGS) flow/views.tcl $(SHARD_SDC)
+VIEW_SCRIPTS := $(COMMON) $(SHARD_SETTINGS) flow/views.tcl flow/view_tables.py $(SHARD_SDC)
 VIEW_RUN = env DESIGN=fpe_shard OUT_DIR=$(SHARD) FPE_VIEWS=1 $(VIEW_ENV) $(OPENROAD) flow/views.tcl
 
 .PHONY: shard-views

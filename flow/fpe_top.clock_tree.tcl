@@ -347,6 +347,9 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name == fpe_shard" *] 
 }
 close $handle
 
+# wires and slew again, now that the tree has moved cells
+repair_design -slew_margin 10 -cap_margin 10 -max_wire_length $max_wire_um
+
 set hold_margin $cts_hold_margin
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100
 detailed_placement

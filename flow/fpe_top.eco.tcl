@@ -9,10 +9,9 @@ set eco_clock_buffer BUFx24_ASAP7_75t_L
 # reference register was then chosen on the tree's estimated wires, and
 # sign-off found scan_in[36] to a lane register's scan input 13.8 ps short at
 # FF and 18.3 ps at SS (21 and 2 endpoints) where the ECO had seen 8 ps to
-# spare. The reference is now chosen on the extracted wires, and the margin
-# is 12 ps.
+# spare. The reference is now chosen on the extracted wires
+# (flow/extraction.tcl), and the margin is 12 ps.
 set eco_hold_margin 12
-set eco_extracted_reference 1
 
 # cells this close to a change have their nets routed again
 set eco_neighbour_um 2.0
@@ -30,8 +29,8 @@ set eco_slew_margin 20
 # In run top_route_5 one buffer drove 500 um of M4 from scan_in[14]'s port
 # buffer to u_shard3's scan input (9 kohm, 1.7 ns of slew at the shard pin,
 # which has no slew limit of its own), and setup missed by 99.9 ps at SS.
-# Wires longer than this are split by buffers.
-set eco_max_wire_um 200
+# Wires longer than the placement's limit are split by buffers here too.
+set eco_max_wire_um $max_wire_um
 
 # setup is repaired on the extracted wires too
 set eco_setup_margin 10

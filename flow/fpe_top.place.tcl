@@ -90,7 +90,7 @@ set_placement_padding -masters [list [$tie_master getName]] -left 0 -right 0
 # repair and set again after it.
 estimate_parasitics -placement
 unset_case_analysis [get_ports test_mode]
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 10 -cap_margin 10 -max_wire_length $max_wire_um
 set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement

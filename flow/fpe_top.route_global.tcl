@@ -19,7 +19,7 @@ global_route -congestion_iterations 100 -congestion_report_file $out/5_route_glo
 # repair on the global routes
 estimate_parasitics -global_routing
 report_stage $out/5_route_global_before
-repair_design -slew_margin $route_slew_margin -cap_margin 10
+repair_design -slew_margin $route_slew_margin -cap_margin 10 -max_wire_length $max_wire_um
 set hold_margin $route_hold_margin
 repair_timing -setup_margin 0 -hold_margin $hold_margin -repair_tns 100
 detailed_placement

@@ -31,6 +31,11 @@ set place_density 0.60
 set setup_margin 20
 set max_fanout 24
 
+# Run top_route_5 left spine wires of up to 500 um to the routed ECO, which
+# split them with 966 buffers. Placement, the tree and global route now split
+# wires longer than this.
+set max_wire_um 200
+
 # scan
 set max_chain_flops 2000
 set core_chains {32 33 34 35 36 37 38}

@@ -18,9 +18,98 @@ if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
   estimate_parasitics_setup
   estimate_parasitics -placement
 }
-report_checks -path_delay max -digits 1 > $out/${design}_[string toupper $corner].view_check.txt
+set name ${design}_[string toupper $corner]
+report_checks -path_delay max -digits 1 > $out/$name.view_check.txt
 
 if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $out/$design.lef
 }
-write_timing_model -library_name ${design}_[string toupper $corner] $out/${design}_[string toupper $corner].lib
+write_timing_model -library_name $name $out/$name.model.lib
+
+# input constraints by input slew
+# write_timing_model leaves out the derates and takes each input at the slew
+# of an ideal driver, so a long top-level wire into a pin was timed 40 to 60 ps
+# too kindly. Each input's setup and hold constraint is timed here instead,
+# with the derates, from the pin at the clock edge to every register behind it,
+# once for each input slew.
+set clock [get_clocks core_clk]
+set period [get_property $clock period]
+set_clock_uncertainty -setup 0 $clock
+set_clock_uncertainty -hold 0 $clock
+set data_inputs {}
+foreach port [all_inputs] {
+  if {[get_full_name $port] ni {core_clk VDD VSS}} { lappend data_inputs $port }
+}
+set_input_delay 0 -clock $clock $data_inputs
+
+proc worst_slack {kind edge port} {
+  set paths [find_timing_paths -path_delay $kind -${edge}_from $port -group_path_count 1 -endpoint_path_count 1]
+  set worst ""
+  foreach path $paths {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
+
+# slews up to sign-off's limit, which the view also puts on every data input
+set view_input_slews {0 20 40 80 120 160 240 320}
+set table [open $out/$name.constraints.tsv w]
+puts $table "port\tslew_ps\tsetup_rise\tsetup_fall\thold_rise\thold_fall"
+foreach slew $view_input_slews {
+  set_input_transition $slew $data_inputs
+  foreach port $data_inputs {
+    set row [list [get_full_name $port] $slew]
+    foreach kind {max min} {
+      foreach edge {rise fall} {
+        set slack [worst_slack $kind $edge $port]
+        if {$slack eq "" || $slack > 1e20} {
+          lappend row -
+        } elseif {$kind eq "max"} {
+          lappend row [format %.4f [expr {$period - $slack}]]
+        } else {
+          lappend row [format %.4f [expr {-$slack}]]
+        }
+      }
+    }
+    puts $table [join $row \t]
+  }
+}
+close $table
+
+# earliest clock-to-output for the fast view
+# write_timing_model gives every corner the latest clock-to-output, so hold at
+# the top's registers behind the shards' outputs read up to 16 ps better than
+# flat at FF. The fast view, which serves hold, takes the earliest instead,
+# without derates, since the top derates the shard's arcs as cell delays.
+# At 2.88 and 5.76 fF this session reads the delay of about 11 fF, a few ps
+# late, where a session of its own reads 222.5 ps for 227.9 at rep_valid.
+set tables [list $out/$name.model.lib $out/$name.constraints.tsv [lindex $view_input_slews end]]
+if {$corner eq "ff"} {
+  unset_timing_derate
+  set data_outputs [all_outputs]
+  set_output_delay 0 -clock $clock $data_outputs
+  set table [open $out/$name.outputs.tsv w]
+  puts $table "port\tload_ff\tdelay_rise\tdelay_fall\tslew_rise\tslew_fall"
+  foreach load {2.88 5.76 11.52 23.04 46.08 92.16 184.32 368.64 737.28} {
+    set_load $load $data_outputs
+    foreach port $data_outputs {
+      set delays {}
+      set slews {}
+      foreach edge {rise fall} {
+        set path [find_timing_paths -path_delay min -${edge}_to $port -group_path_count 1]
+        if {$path eq ""} break
+        set point [lindex [get_property $path points] end]
+        lappend delays [format %.4f [get_property $point arrival]]
+        lappend slews [format %.4f [get_property [get_property $point pin] slew_min_$edge]]
+      }
+      if {[llength $delays] == 2} {
+        puts $table [join [concat [get_full_name $port] $load $delays $slews] \t]
+      }
+    }
+  }
+  close $table
+  lappend tables $out/$name.outputs.tsv
+}
+
+exec python3 flow/view_tables.py {*}$tables $out/$name.lib
