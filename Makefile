@@ -94,7 +94,8 @@ VIEW_INPUTS = $(SHARD_BE)/6_final.odb $(SHARD_BE)/6_final.spef
 VIEW_ENV = VIEW_ODB=$(SHARD_BE)/6_final.odb VIEW_SPEF=$(SHARD_BE)/6_final.spef
 endif
 VIEW_SCRIPTS := $(COMMON) $(SHARD_SETTINGS) flow/views.tcl flow/view_tables.py $(SHARD_SDC)
-VIEW_RUN = env DESIGN=fpe_shard OUT_DIR=$(SHARD) FPE_VIEWS=1 $(VIEW_ENV) $(OPENROAD) flow/views.tcl
+# one thread count, so that the views repeat exactly
+VIEW_RUN = env DESIGN=fpe_shard OUT_DIR=$(SHARD) FPE_VIEWS=1 $(VIEW_ENV) openroad -threads 4 -no_init -no_splash -exit flow/views.tcl
 
 .PHONY: shard-views
 shard-views: $(SHARD)/fpe_shard.lef $(SHARD)/fpe_shard_SS.lib $(SHARD)/fpe_shard_TT.lib $(SHARD)/fpe_shard_FF.lib

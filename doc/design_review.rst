@@ -358,33 +358,37 @@ raised these findings. Each names the run that showed it.
      - drc check of both levels
    * - L13
      - The requirements take 4 mW for each SRAM in the IR analysis. The
-       locked limits give ``macro_mw = 4.0`` for both SRAM types, which the
+       locked limits gave ``macro_mw = 4.0`` for both SRAM types, which the
        sign-off command adds to the SRAM's Liberty power (4.44 mW in the
-       workload window), so the drop analysis of both levels takes 8.45 mW
+       workload window), so the drop analysis of both levels took 8.45 mW
        an SRAM: 84.5 of the shard's 96.0 mW (run ``so_shard_full4``).
      - moderate
-     - Pending as a limit that misstates the requirements. The figures of
-       both levels are given at the lock's value. The project's own analysis
-       of the top with the shard at 51.6 mW (4 mW an SRAM) is given beside
-       them.
-     - ir check of both levels; ``make check-ir-spread``
+     - Closed. The limits no longer add ``macro_mw``, and the Liberty power
+       of 4.44 mW an SRAM stands for the 4 mW. The shard's whole run on its
+       unchanged database reads 56.0 mW and passes (``so_shard_full5``),
+       and the top's drop reads 1.95% against its 2.5% share
+       (``so_top_ir7``, run ``top_eco_1``'s layout).
+     - ir check of both levels
    * - L14
-     - Wires from the top's ports to the shards' pins can run the width of
-       the die behind one buffer. In run ``top_route_5`` a BUFx12f drove
-       500 um of M4 from ``scan_in[14]``'s port buffer to
+     - Wires from the top's ports and lane logic to the shards' pins can run
+       the width of the die behind one cell. In run ``top_route_5`` a
+       BUFx12f drove 500 um of M4 from ``scan_in[14]``'s port buffer to
        ``u_shard3/scan_in[2]`` (9.0 kohm, 1.71 ns of slew at the pin) and
-       setup missed by 99.9 ps at SS (``so_top_full4``). The shard's timing
-       view gives its input pins no slew limit, so neither the flow's
-       repair nor sign-off's slew check flags such a wire. Global route had
-       shown the path at -134.3 ps, and its run record had taken it for a
-       path that only the flow times.
+       setup missed by 99.9 ps at SS (``so_top_full4``). After the ECO stage
+       of run ``top_eco_1``, 604 shard pins still saw more than 150 ps and
+       330 more than 200 ps, up to 666 ps at ``u_shard1/req_data[27]``
+       behind a NAND2x1. The shard's timing view gave its input pins no
+       slew limit, and the kit's Liberty limits only input pins of standard
+       cells, so neither the flow's repair nor sign-off's slew check flagged
+       such a wire.
      - serious
-     - Fixed by the top's ECO stage (runs/top_eco_1): wires of more than
-       200 um are split by buffers on the extracted wires (486 wires, 966
-       buffers), and setup at SS reads +44.3 ps on the finished top
-       (``so_top_full6``).
-       The place and route stages still leave such wires to the ECO.
-     - slack of the top; ECO log ``5_route_eco.log``
+     - Fixed in the views and the flow. Each data input of the view carries
+       the 320 ps limit, which the flow's repair and sign-off both read, and
+       its setup and hold constraints are tabled by input slew (finding
+       L17). The top splits wires longer than 200 um at placement, after
+       the tree and at global route, so the ECO stage repairs only what the
+       extracted wires show (run ``top_route_6``).
+     - slack and slew of the top; ``make check-view-agreement``
    * - L15
      - The SDC gives each port's delays from the register nearest the
        clock's mean arrival (``at_mean_arrival``), chosen when the SDC is
@@ -401,15 +405,43 @@ raised these findings. Each names the run that showed it.
        estimated wires.
      - slack of the top; runs/top_eco_1
    * - L16
-     - The flow writes its own extraction to SPEF and reads it back. Nets
-       whose own names hold brackets (``request[176]`` and the like, not
-       bus bits) come back with wrong wires: after the ECO, a session at SS
-       read 157 pins on such nets over 300 ps of slew (up to 498 ps in one
-       version of the stage), and sign-off, which extracts on its own,
-       reports none of them.
+     - After the ECO, the slew stage's session at SS read 157 pins over
+       300 ps on nets whose names hold brackets (``request[176]`` and the
+       like), where sign-off reported none, so the flow's SPEF round trip
+       was taken to misread such names. It does not: the flow's SPEF equals
+       sign-off's but for its date, and both read the same wires on every
+       pin. The 157 pins are the drivers' outputs, which the kit's Liberty
+       leaves without a slew limit. The flow did differ in its slack, by up
+       to 31 ps on 689 endpoints, because it read the SDC before the wires
+       and so chose each port's reference register on estimates.
      - moderate
-     - Open in the flow. The top's slew stage (``flow/signal_slew_vt.tcl``)
-       counts such pins and leaves them to sign-off. The ECO's
-       ``repair_design`` reads the same kind of SPEF and may have buffered
-       some of these nets needlessly; this was not traced.
-     - electrical check of the top; ``5_route_slew.log``
+     - Fixed. Every stage that extracts reads the wires ahead of the SDC
+       (``flow/extraction.tcl``), and the slew stage judges only the pins
+       that carry a limit. ``make check-spef-agreement`` counts pins whose
+       slew and endpoints whose slack differ by more than 10 ps between the
+       flow and sign-off: 0 and 0 on run ``top_eco_1``'s layout, 0 and 689
+       with the former order.
+     - ``make check-spef-agreement``
+   * - L17
+     - The shard's timing view is written by ``write_timing_model``, which
+       leaves out the OCV derates, takes every input at the slew of an
+       ideal driver and gives every corner the latest clock-to-output. On
+       run ``top_eco_1`` the worst path into ``u_shard7`` (``grant[28]`` to
+       ``policy_write_entry_s3[50]``, 178 ps of slew at the pin) read
+       +57.0 ps through the view and -5.0 ps flat at SS: 43 ps of the gap
+       came from the input slew and 20 ps from the derates. Paths into
+       ``core_rst_n`` read up to 71.8 ps kinder than flat. Hold from the
+       shards' outputs to the top's registers reads up to 27.3 ps kinder
+       than flat at FF (``u_shard1/rec_valid``).
+     - serious
+     - Fixed for the inputs (``flow/views.tcl``, ``flow/view_tables.py``):
+       each input's setup and hold constraint is timed with the derates at
+       eight input slews from 0 to 320 ps. Through the new views that path
+       reads -7.8 ps, and setup at SS is between 2.8 and 3.3 ps harsher
+       than flat on every shard pin within 100 ps of failing, on run
+       ``top_eco_1``'s layout. Open for the outputs: a Liberty arc holds one
+       clock-to-output table, and an earliest table written from the shard
+       alone puts the top's load behind the pin's inner wire, which the
+       model counts as pin capacitance, so it was not used. Flat timing
+       judges hold on those paths.
+     - ``make check-view-agreement``; ``make check-flat-timing``

@@ -1,8 +1,6 @@
 """Put tabled input constraints and an input slew limit into a timing view.
 
-usage: view_tables.py MODEL_LIB CONSTRAINTS_TSV MAX_TRANSITION_PS [OUTPUTS_TSV] OUT_LIB
-
-With OUTPUTS_TSV, each output's clock-to-output tables take its values.
+usage: view_tables.py MODEL_LIB CONSTRAINTS_TSV MAX_TRANSITION_PS OUT_LIB
 """
 import csv
 import re
@@ -23,57 +21,6 @@ def read_constraints(path):
     return tables
 
 
-OUTPUT_TABLES = {"cell_rise": "delay_rise", "cell_fall": "delay_fall",
-                 "rise_transition": "slew_rise", "fall_transition": "slew_fall"}
-
-
-def read_outputs(path):
-    tables = {}
-    with open(path) as handle:
-        for row in csv.DictReader(handle, delimiter="\t"):
-            port = tables.setdefault(row["port"], {})
-            for column in OUTPUT_TABLES.values():
-                port[(column, round(float(row["load_ff"]), 2))] = row[column]
-    return tables
-
-
-def rewrite_outputs(text, outputs, errors):
-    pin_pattern = re.compile(r'(\n(\s*)pin\("([^"]+)"\) \{\n\s*direction : output;\n)(.*?)(\n\2\})', re.S)
-    table_pattern = re.compile(r'(cell_rise|cell_fall|rise_transition|fall_transition)\((\w+)\) \{\s*'
-                               r'index_1\("([^"]*)"\);\s*values\("([^"]*)"\);', re.S)
-    rewritten = set()
-
-    def rewrite_pin(match):
-        head, indent, port, body, tail = match.groups()
-        if "timing_type : rising_edge" not in body:
-            return match.group(0)
-        if port not in outputs:
-            errors.append(f"{port}: clock-to-output in the model but no earliest arrival")
-            return match.group(0)
-
-        def rewrite_table(table):
-            kind, template, index, _ = table.groups()
-            values = []
-            for load in index.split(","):
-                key = (OUTPUT_TABLES[kind], round(float(load), 2))
-                if key not in outputs[port]:
-                    errors.append(f"{port}: no {key[0]} at {key[1]} fF")
-                    return table.group(0)
-                values.append(outputs[port][key])
-            return f'{kind}({template}) {{\n{indent}      index_1("{index}");\n{indent}      values("{", ".join(values)}");'
-
-        body, count = table_pattern.subn(rewrite_table, body)
-        if count != 4:
-            errors.append(f"{port}: {count} clock-to-output tables in the model, expected 4")
-        rewritten.add(port)
-        return head + body + tail
-
-    text = pin_pattern.sub(rewrite_pin, text)
-    for port in sorted(set(outputs) - rewritten):
-        errors.append(f"{port}: earliest arrival but no clock-to-output in the model")
-    return text, len(rewritten)
-
-
 def table_text(points, indent):
     slews = ", ".join(f"{slew:.1f}" for slew, _ in points)
     values = ", ".join(value for _, value in points)
@@ -81,11 +28,9 @@ def table_text(points, indent):
 
 
 def main():
-    if len(sys.argv) not in (5, 6):
+    if len(sys.argv) != 5:
         sys.exit(__doc__)
-    model, constraints, limit = sys.argv[1:4]
-    outputs = read_outputs(sys.argv[4]) if len(sys.argv) == 6 else None
-    output = sys.argv[-1]
+    model, constraints, limit, output = sys.argv[1:]
     tables = read_constraints(constraints)
     text = open(model).read()
     slews = sorted({slew for port in tables.values() for points in port.values() for slew, _ in points})
@@ -144,15 +89,11 @@ def main():
         timed = all(value != "-" for points in arcs.values() for _, value in points)
         if port not in seen and timed:
             errors.append(f"{port}: timed but not constrained in the model")
-    output_count = 0
-    if outputs is not None:
-        text, output_count = rewrite_outputs(text, outputs, errors)
     if errors:
         sys.exit("view_tables:\n" + "\n".join(errors))
     with open(output, "w") as handle:
         handle.write(text)
-    print(f"view_tables: {len(seen)} inputs tabled at {len(slews)} slews, limit {float(limit):.1f} ps, "
-          f"{output_count} outputs at their earliest arrival")
+    print(f"view_tables: {len(seen)} inputs tabled at {len(slews)} slews, limit {float(limit):.1f} ps")
 
 
 if __name__ == "__main__":

@@ -24,6 +24,9 @@ report_checks -path_delay max -digits 1 > $out/$name.view_check.txt
 if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $out/$design.lef
 }
+# The model's clock-to-output is the latest, without derates, at every
+# corner, so the fast view reads hold at the top's registers behind the
+# shards' outputs kinder than flat timing does, which judges those paths.
 write_timing_model -library_name $name $out/$name.model.lib
 
 # input constraints by input slew
@@ -77,39 +80,5 @@ foreach slew $view_input_slews {
 }
 close $table
 
-# earliest clock-to-output for the fast view
-# write_timing_model gives every corner the latest clock-to-output, so hold at
-# the top's registers behind the shards' outputs read up to 16 ps better than
-# flat at FF. The fast view, which serves hold, takes the earliest instead,
-# without derates, since the top derates the shard's arcs as cell delays.
-# At 2.88 and 5.76 fF this session reads the delay of about 11 fF, a few ps
-# late, where a session of its own reads 222.5 ps for 227.9 at rep_valid.
-set tables [list $out/$name.model.lib $out/$name.constraints.tsv [lindex $view_input_slews end]]
-if {$corner eq "ff"} {
-  unset_timing_derate
-  set data_outputs [all_outputs]
-  set_output_delay 0 -clock $clock $data_outputs
-  set table [open $out/$name.outputs.tsv w]
-  puts $table "port\tload_ff\tdelay_rise\tdelay_fall\tslew_rise\tslew_fall"
-  foreach load {2.88 5.76 11.52 23.04 46.08 92.16 184.32 368.64 737.28} {
-    set_load $load $data_outputs
-    foreach port $data_outputs {
-      set delays {}
-      set slews {}
-      foreach edge {rise fall} {
-        set path [find_timing_paths -path_delay min -${edge}_to $port -group_path_count 1]
-        if {$path eq ""} break
-        set point [lindex [get_property $path points] end]
-        lappend delays [format %.4f [get_property $point arrival]]
-        lappend slews [format %.4f [get_property [get_property $point pin] slew_min_$edge]]
-      }
-      if {[llength $delays] == 2} {
-        puts $table [join [concat [get_full_name $port] $load $delays $slews] \t]
-      }
-    }
-  }
-  close $table
-  lappend tables $out/$name.outputs.tsv
-}
-
-exec python3 flow/view_tables.py {*}$tables $out/$name.lib
+exec python3 flow/view_tables.py $out/$name.model.lib $out/$name.constraints.tsv \
+  [lindex $view_input_slews end] $out/$name.lib

@@ -10,7 +10,7 @@ fpe_shard,excepted_endpoints,0
 fpe_shard,exceptions,4
 fpe_shard,hold_slack_ns,0.002986
 fpe_shard,period_ns,1.25
-fpe_shard,power_mw,96.0276
+fpe_shard,power_mw,56.0276
 fpe_shard,setup_slack_ns,0.023859
 fpe_shard,synth_cells,38059
 fpe_shard,timed_endpoints,29232
