@@ -143,6 +143,7 @@ shard-image: shard-place-detail
 	$(PYTHON) scripts/layout_image.py $(SHARD)/3_place_detail.def doc/images/fpe_shard_place.png
 
 -include flow/checks.mk
+-include flow/eco_io.mk
 
 # continuous integration: shard flow through global placement with its checks
 

@@ -5,61 +5,89 @@ Lightship-FPE is delivered as the hardened block ``fpe_top``, which contains
 eight placed copies of the hardened shard ``fpe_shard``. It is delivered in
 two revisions. The base has the telemetry bus on the north edge. The ECO
 revision (``fpe_top_eco``) has it on the east edge and meets the tighter
-ingress and verdict budgets. A shard is rebuilt for the ECO (``fpe_shard_eco``)
-only if one of its port paths fails there. The behaviour at the ports is given
-in the interface specification.
+ingress and verdict budgets. Both revisions have the same outline, clock
+trees, shard placement and netlist function, and every pin other than the
+telemetry pins stands in the same place. A shard is rebuilt for the ECO
+(``fpe_shard_eco``) only if one of its port paths fails there. The behaviour
+at the ports is given in the interface specification.
 
 Views
 -----
+
+``make handoff`` collects the views into ``build/handoff``, with one folder
+for the shard and one for each top revision (``fpe_shard``, ``fpe_top``,
+``fpe_top_eco``). Each file is named after its folder (``NAME``). The block
+inside every top view is ``fpe_top``, so the two revisions are told apart by
+their folder only.
 
 .. list-table::
    :header-rows: 1
 
    * - view
+     - files
      - contents
    * - GDS
-     - layout of ``fpe_top`` with its shards, and of ``fpe_shard``
+     - ``NAME.gds``
+     - final layout, the top with its shards' layout merged in
    * - LEF
-     - abstract of ``fpe_top``, and the shard abstract
+     - ``NAME.lef``
+     - abstract of the level, written from its final database
    * - Liberty
-     - timing models of ``fpe_top`` and ``fpe_shard``, one file for each
-       corner (SS 0.63 V 100 C, FF 0.77 V)
+     - ``NAME_SS.lib``, ``NAME_TT.lib``, ``NAME_FF.lib``
+     - timing model of the level at each corner, each written in a session of
+       its own from the routed database and its extracted wires
    * - netlist
-     - final Verilog of each level
+     - ``NAME.v``
+     - final Verilog, without fill
    * - SPEF
-     - parasitics extracted from the final layout of each level
+     - ``NAME_SS.spef``, ``NAME_TT.spef``, ``NAME_FF.spef``
+     - parasitics that sign-off extracted from the final layout
    * - SDC
-     - constraints of each level for the modes ``func`` and ``shift``
-   * - database
-     - routed OpenROAD database of each level
+     - ``sdc/NAME.func.sdc``, ``sdc/NAME.shift.sdc``
+     - constraints of the modes ``func`` and ``shift``
+   * - SDC as read
+     - ``sdc/NAME.MODE.CORNER.sdc``
+     - the same constraints as sign-off read them at each corner
    * - reports
-     - timing and static IR drop of each level
+     - ``timing/MODE.CORNER.setup.rpt`` and ``.hold.rpt``, ``ir/``,
+       ``signoff_report.json``
+     - setup and hold of each mode at each corner, static IR drop of each
+       rail, and the whole sign-off verdict
+   * - database
+     - ``NAME.odb``
+     - final OpenROAD database
 
-Each view is delivered for the base and for the ECO revision, and make builds
-all of them under ``build/`` from the checkout. The SRAMs inside the shards
-have typical-only timing views, which sign-off derates by 10%, so the SRAM
-paths in the Liberty models are estimates.
+The port delays in the mode SDC files count from the register nearest the
+clock's mean arrival, which the sign-off's SDC helper finds when the file is
+read. The files as read name that register at each corner and need no
+helper. The SRAMs inside the shards have typical-only timing views, which
+sign-off derates by 10%, so the SRAM paths in the Liberty models are
+estimates. The top's models time each shard through the shard's own model.
 
 Clocks and resets
 -----------------
+
+The clock and reset pins are the same in both revisions. The host clock tree
+is frozen for the ECO, so ``host_clk`` and ``host_rst_n`` stay on the north
+edge.
 
 .. list-table::
    :header-rows: 1
 
    * - port
-     - edge
+     - edge, layer, centre (um)
      - supply
    * - ``core_clk``
-     - west
+     - west, M4, (0.042, 197.436)
      - 800 MHz (1.25 ns), 100 MHz in scan shift
    * - ``host_clk``
-     - north
+     - north, M5, (662.748, 362.838)
      - 500 MHz (2.0 ns), asynchronous to ``core_clk``, 100 MHz in scan shift
    * - ``core_rst_n``
-     - west
+     - west, M4, (0.042, 178.236)
      - active low, asserted and released at any time, at least 8 core cycles
    * - ``host_rst_n``
-     - north
+     - north, M5, (662.652, 362.838)
      - active low, asserted and released at any time, at least 4 host cycles
 
 Each reset is synchronized inside the block into both clock domains, and its
@@ -72,7 +100,8 @@ Port budgets
 ------------
 
 Budgets are the delays outside the block, from the clock edge at the pin, and
-count from the mean clock arrival at the port registers inside it.
+count from the mean clock arrival at the port registers inside it. Each
+revision is signed off to its own column.
 
 .. list-table::
    :header-rows: 1
@@ -106,39 +135,88 @@ ready, and the packet buffer must accept one on each lane in every cycle.
 Pins
 ----
 
+The die is 724.572 x 362.880 um in both revisions, with its lower left corner
+at the origin. Signal routing uses M1 to M7. Each revision has 756 signal
+pins, on M4 on the west and east edges and on M5 on the north edge, and none
+on the south edge. Each signal pin is 0.084 um deep and 0.024 um wide.
+``make pin-table`` writes the Lightship-FPE pin order page, which lists
+every signal pin of both revisions with its edge, layer and centre, from the
+two final databases (``scripts/pin_table.tcl``). It is published once the
+ECO revision has its final database.
+
 .. list-table::
    :header-rows: 1
 
    * - edge
      - base
      - ECO
-   * - west
-     - ``ingL_valid``, ``ingL_ready``, ``ingL_desc[135:0]`` (L = 0 to 3),
-       ``core_clk``, ``core_rst_n``, ``scan_en``, ``test_mode``,
+   * - west (M4)
+     - 636 pins: ``ingL_valid``, ``ingL_ready``, ``ingL_desc[135:0]`` (L = 0
+       to 3), ``core_clk``, ``core_rst_n``, ``scan_en``, ``test_mode``,
        ``scan_in[39:0]``, ``scan_out[39:0]``
      - unchanged
-   * - east
-     - ``vrdL_valid``, ``vrdL_verdict[11:0]``, near the middle of the edge
-     - unchanged, with the telemetry pins north of them
-   * - north
-     - ``tlm_valid``, ``tlm_ready``, ``tlm_data[63:0]``, ``host_clk``,
-       ``host_rst_n``, above the east end
-     - ``host_clk`` and ``host_rst_n`` only
+   * - east (M4)
+     - 52 pins: ``vrdL_valid``, ``vrdL_verdict[11:0]``, from y = 169.404 um
+       (``vrd3_verdict[0]``) to 192.540 um (``vrd0_valid``)
+     - unchanged, and the 66 telemetry pins from y = 255.948 to 268.428 um
+   * - north (M5)
+     - 68 pins from x = 662.460 to 674.172 um: ``tlm_valid``, ``tlm_ready``,
+       ``host_rst_n``, ``host_clk``, then ``tlm_data[0]`` to ``tlm_data[63]``
+       0.096 um apart from x = 668.124 um
+     - ``host_rst_n`` and ``host_clk`` only, in place
 
-The outline is 724.6 x 362.9 um in the first full-size placement (run
-``top_place_2``), which the plan derives from the measured shard outline of
-139.6 x 124.7 um. Signal routing uses M1 to M7.
+In the ECO revision the telemetry pins stand on the east edge at
+x = 724.530 um (pin centre), 63 um north of the last verdict pin, in this
+order from south to north:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - y of the pin centre (um)
+   * - ``tlm_valid``
+     - 255.948
+   * - ``tlm_ready``
+     - 256.140
+   * - ``tlm_data[n]``, n = 0 to 63
+     - 256.332 + 0.192 n, from 256.332 to 268.428
+
+The pins are 0.192 um apart, four M4 tracks, and centred on the telemetry
+logic at the east end of the block. Each pin's buffer stands beside it at the
+east edge of the core.
 
 Power grid
 ----------
 
 The supply nets are ``VDD`` and ``VSS``. The top grid of the block is a mesh of
 M8 horizontal and M9 vertical straps over the whole die, and the chip connects
-to the M9 straps. The IR analysis of the block feeds that mesh from a regular
-pattern of sources at most 40 um apart on each rail, so the bumps or the chip
-grid above it must reach the block at least that densely. From M9 down to the
-cells the static drop is at most 3% on each rail, 0.5% inside the shards and
-2.5% at the top, at the workload's power with 4 mW for each of the 80 SRAMs.
+to the M9 straps. The ECO leaves the grid as it is.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - layer
+     - shape
+     - place
+   * - ``VDD``, 36 pins
+     - M9
+     - 1.6 um wide, 360.738 um long
+     - 18 pairs 40 um apart, the straps of a pair 5.2 um apart, the first
+       strap's west edge at x = 30.28 um
+   * - ``VSS``, 36 pins
+     - M9
+     - 1.6 um wide, 360.738 um long
+     - the same, 20 um west of the ``VDD`` pairs
+
+The IR analysis feeds the mesh from bumps, written into the top's sign-off
+configuration as its power sources by ``scripts/bumps.tcl`` from the power
+grid (``make top-bumps``). Each rail has 180 bumps with 10 um pads, ten on
+each of its 18 pairs of straps, 36.1 um apart along the pair, and the pairs of
+one rail are 40 um apart. The bumps or the chip grid above the block must
+reach it at least that densely. From M9 down to the cells the static drop is at most 3%
+on each rail, 0.5% inside the shards and 2.5% at the top, at the workload's
+power with 4 mW for each of the 80 SRAMs.
 
 The block leaves a 30 x 30 um keep-out for the process and voltage monitor on
 the spine. Its west edge is about 130 um from the west edge of the block
@@ -171,14 +249,41 @@ the logic. The synchronizer flops are not scanned.
      - ``host_clk``
 
 No chain is longer than 2,000 flops. Chain ``n`` runs from ``scan_in[n]`` to
-``scan_out[n]``, and the lengths are reported with the netlists.
+``scan_out[n]``, and the lengths are reported with the netlists. The ECO
+changes no chain.
 
-Telemetry pin order after the ECO
----------------------------------
+Known misses
+------------
 
-The ECO moves ``tlm_valid``, ``tlm_ready`` and ``tlm_data[63:0]`` from the
-north edge to the east edge, north of the verdict pins. ``host_clk`` and
-``host_rst_n`` stay on the north edge, because the host clock tree is frozen.
-The order of the 66 moved pins is set by the ECO script and will be listed
-here, from south to north with their positions. That list has not been
-produced yet.
+Neither revision is signed off. The base's last whole sign-off run
+(``so_top_full6``) ended SIGNOFF OPEN with two open items, both faults of
+the sign-off command, and one of the project's own checks misses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - limit
+     - base
+     - cause
+   * - static IR drop, top
+     - 2.5%
+     - 3.34% (VDD), 3.18% (VSS); 1.56% and 1.51% with each shard's current
+       spread along its straps
+     - sign-off lumps each shard's current at its centre
+   * - DRC, top
+     - clean
+     - 11,890 M4.W.3 markers on the shard grid's vias over SRAM pins
+     - the top's deck run leaves out the SRAM pins inside the shards, which
+       the shard's own run draws clean
+   * - flat timing, register to register
+     - 0 ps or better
+     - setup -5.0 ps at SS (``grant[28]`` into ``u_shard7``)
+     - the shard's view times the path at +57.0 ps
+
+The ECO revision has been run through its pin move, repair and incremental
+global route. There the port paths have at least 150.7 ps of setup and
+10.9 ps of hold slack at SS and FF on the ECO's budgets, and the ECO has
+moved 66 of the top's 38,074 cells (0.17%, against a limit of 3%) and added
+none. Its detailed route, its final database and its sign-off have not been
+run yet.

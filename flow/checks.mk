@@ -17,6 +17,27 @@ check-xcheck-bad:
 	  echo "four-state check fails with $$case"; \
 	done
 
+# the same on the I/O ECO revision's final netlist with the shard's, on the
+# kit's cell models
+XCHECK_ECO := $(CHECKS)/xcheck_eco
+
+.PHONY: check-xcheck-eco check-xcheck-eco-bad
+check-xcheck-eco:
+	mkdir -p $(XCHECK_ECO)
+	cat $(TOP_ECO_IO)/6_final.v $(SHARD_BE)/6_final.v > $(XCHECK_ECO)/fpe_top_eco_final.v
+	XCHECK_DIR=$(XCHECK_ECO) XCHECK_NETLIST=$(XCHECK_ECO)/fpe_top_eco_final.v scripts/xcheck_sim.sh
+
+# The netlist run without the core reset must fail on an unknown output.
+check-xcheck-eco-bad:
+	mkdir -p $(XCHECK_ECO)_bad
+	cat $(TOP_ECO_IO)/6_final.v $(SHARD_BE)/6_final.v > $(XCHECK_ECO)_bad/fpe_top_eco_final.v
+	if XCHECK_DIR=$(XCHECK_ECO)_bad XCHECK_NETLIST=$(XCHECK_ECO)_bad/fpe_top_eco_final.v \
+	  scripts/xcheck_sim.sh +core_reset_cycles=0 > $(XCHECK_ECO)_bad.log 2>&1; then \
+	  cat $(XCHECK_ECO)_bad.log; echo "four-state check passed the ECO netlist without its core reset"; exit 1; \
+	fi
+	grep -m 3 -E '^FAIL [a-z0-9_]+ is ' $(XCHECK_ECO)_bad.log
+	echo "four-state check fails on the ECO netlist without its core reset"
+
 # SLVT share of each level, on its final database
 
 SLVT_ODBS ?= $(SHARD_BE)/6_final.odb $(TOP_BE)/6_final.odb
@@ -72,14 +93,15 @@ check-drc-sram-pins-bad:
 FLAT := $(CHECKS)/flat
 FLAT_TOP := build/signoff/fpe_top
 FLAT_SHARD := build/signoff/fpe_shard
+FLAT_SDC_DESIGN := fpe_top
 
-.PHONY: check-flat-timing check-flat-timing-placed
+.PHONY: check-flat-timing check-flat-timing-eco check-flat-timing-placed
 check-flat-timing:
 	mkdir -p $(FLAT)
 	status=0; \
 	for corner in SS FF; do \
 	  for mode in func shift; do \
-	    env FLAT_CORNER=$$corner FLAT_MODE=$$mode \
+	    env FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_SDC_DESIGN=$(FLAT_SDC_DESIGN) \
 	      FLAT_TOP_V=$(FLAT_TOP)/layout/final.v FLAT_SHARD_V=$(FLAT_SHARD)/layout/final.v \
 	      FLAT_TOP_SPEF=$(FLAT_TOP)/parasitics/$$corner.spef FLAT_SHARD_SPEF=$(FLAT_SHARD)/parasitics/$$corner.spef \
 	      sta -no_splash -exit scripts/flat_timing.tcl > $(FLAT)/$$mode.$$corner.log 2>&1 || status=1; \
@@ -87,6 +109,12 @@ check-flat-timing:
 	  done; \
 	done; \
 	exit $$status
+
+# the same on the I/O ECO revision with its own constraints, from its last
+# sign-off run (ECO_SIGNOFF)
+ECO_SIGNOFF ?= build/signoff/fpe_top_eco
+check-flat-timing-eco:
+	$(MAKE) check-flat-timing FLAT=$(FLAT)_eco FLAT_TOP=$(ECO_SIGNOFF) FLAT_SDC_DESIGN=fpe_top_eco
 
 # the same on netlists written from the placed databases, without parasitics
 check-flat-timing-placed:
@@ -103,6 +131,48 @@ check-flat-timing-placed:
 	  done; \
 	done; \
 	exit $$status
+
+# The top's register-to-register paths through each shard pin, timed through
+# the shard's views and flat with the shard's netlist, func mode at SS and FF
+# (scripts/view_agreement.tcl). Wherever either way is within 100 ps of
+# failing, the view may be no more than 5 ps kinder than flat, in setup at SS
+# and in hold at FF. A view holds one clock-to-output table, the latest at SS
+# and the earliest at FF, so hold at SS and setup at FF are reported only.
+# AGREE_VIEWS names the views' folder.
+AGREE := $(CHECKS)/view_agreement
+AGREE_VIEWS ?= $(SHARD)
+AGREE_SUFFIX ?=
+AGREE_RUN = env AGREE_MODE=func AGREE_TOP_V=$(FLAT_TOP)/layout/final.v \
+  AGREE_SHARD_V=$(FLAT_SHARD)/layout/final.v sta -no_splash -exit scripts/view_agreement.tcl
+
+.PHONY: check-view-agreement check-view-agreement-bad
+check-view-agreement:
+	mkdir -p $(AGREE)
+	status=0; \
+	for corner in SS FF; do \
+	  common="AGREE_CORNER=$$corner AGREE_TOP_SPEF=$(FLAT_TOP)/parasitics/$$corner.spef AGREE_SHARD_SPEF=$(FLAT_SHARD)/parasitics/$$corner.spef"; \
+	  env $$common AGREE_WAY=view AGREE_VIEW=$(AGREE_VIEWS)/fpe_shard_$$corner$(AGREE_SUFFIX).lib AGREE_OUT=$(AGREE)/view.$$corner.tsv \
+	    $(AGREE_RUN) > $(AGREE)/view.$$corner.log 2>&1 & \
+	  env $$common AGREE_WAY=flat AGREE_OUT=$(AGREE)/flat.$$corner.tsv $(AGREE_RUN) > $(AGREE)/flat.$$corner.log 2>&1 & \
+	done; \
+	wait; \
+	for session in view.SS flat.SS view.FF flat.FF; do \
+	  grep -q 'shard pins with timed paths' $(AGREE)/$$session.log && test -s $(AGREE)/$$session.tsv || \
+	    { grep -h '^FAIL' $(AGREE)/$$session.log; echo "view agreement: session $$session failed"; status=1; }; \
+	done; \
+	test $$status = 0 || exit 1; \
+	$(PYTHON) scripts/view_agreement.py $(AGREE)/view.SS.tsv $(AGREE)/flat.SS.tsv "func SS" setup || status=1; \
+	$(PYTHON) scripts/view_agreement.py $(AGREE)/view.FF.tsv $(AGREE)/flat.FF.tsv "func FF" hold || status=1; \
+	exit $$status
+
+# The views as write_timing_model gives them, without the derates, the input
+# slew tables and the earliest clock-to-output, must fail.
+check-view-agreement-bad:
+	if $(MAKE) check-view-agreement AGREE=$(AGREE)_bad AGREE_SUFFIX=.model > $(CHECKS)/view_agreement_bad.log 2>&1; then \
+	  cat $(CHECKS)/view_agreement_bad.log; echo "view agreement passed the views without derates"; exit 1; \
+	fi
+	grep -E '^VIEW AGREEMENT FAIL' $(CHECKS)/view_agreement_bad.log
+	echo "view agreement rejects the views without derates"
 
 # The top's slews and slacks at SS on the flow's own extraction, read as its
 # stages read it, against sign-off's SPEF of the same layout read as sign-off
@@ -153,42 +223,62 @@ check-scan-shift-final:
 	cat $(TOP_BE)/6_final.v $(SHARD_BE)/6_final.v > $(CHECKS)/scan/fpe_top_final.v
 	scripts/scan_shift_sim.sh $(CHECKS)/scan/fpe_top_final.v fpe_top 40 core_clk host_clk
 
-# Every level from the committed files to GDS, then the sign-off command on
-# each level and the project's own checks beside it. Each verdict is kept in
-# build/checks/signoff; the target fails if any of them fails.
+# the same through the I/O ECO revision's final netlist with the shard's
+.PHONY: check-scan-shift-eco
+check-scan-shift-eco:
+	mkdir -p $(CHECKS)/scan_eco
+	cat $(TOP_ECO_IO)/6_final.v $(SHARD_BE)/6_final.v > $(CHECKS)/scan_eco/fpe_top_eco_final.v
+	SCAN_DIR=$(CHECKS)/scan_eco scripts/scan_shift_sim.sh $(CHECKS)/scan_eco/fpe_top_eco_final.v fpe_top 40 core_clk host_clk
+
+# Every level and both revisions of the top from the committed files to GDS,
+# then the sign-off command on each and the project's own checks beside it.
+# Each verdict is kept in build/checks/signoff; the target fails if any of
+# them fails.
 RECORD := $(CHECKS)/signoff
-OWN_CHECKS := check-bumps check-floorplan check-floorplan-top check-slvt check-xcheck check-scan-shift-final check-flat-timing check-ir-spread
+OWN_CHECKS := check-bumps check-floorplan check-floorplan-top check-slvt check-xcheck check-scan-shift-final check-flat-timing check-view-agreement check-spef-agreement check-drc-sram-pins check-ir-spread
+ECO_OWN_CHECKS := check-eco-cells check-flat-timing-eco check-scan-shift-eco check-xcheck-eco check-ir-spread-eco
 
 SIGNOFF_JOBS ?= 4
+
+# The checks' loop calls make as CHECK_MAKE, not $(MAKE), so that make -n
+# prints the loop instead of running it with the sign-off command inside.
+CHECK_MAKE = $(MAKE)
+
 .PHONY: signoff
 signoff:
-	$(MAKE) shard-final shard-views top-final
+	$(MAKE) shard-final shard-views top-final top-eco-io
 	mkdir -p $(RECORD)
 	status=0; \
-	for level in fpe_shard fpe_top; do \
+	for level in fpe_shard fpe_top fpe_top_eco; do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) > $(RECORD)/$$level.log 2>&1 || status=1; \
 	  echo "$$level: $$(tail -n 1 $(RECORD)/$$level.log)"; \
 	done; \
-	for check in $(OWN_CHECKS); do \
-	  if $(MAKE) $$check > $(RECORD)/$$check.log 2>&1; then echo "$$check: passed"; \
+	for check in $(OWN_CHECKS) $(ECO_OWN_CHECKS); do \
+	  if $(CHECK_MAKE) $$check > $(RECORD)/$$check.log 2>&1; then echo "$$check: passed"; \
 	  else echo "$$check: FAILED, see $(RECORD)/$$check.log"; status=1; fi; \
 	done; \
 	exit $$status
 
 # The top's static drop with each shard's current spread over its straps
 # (scripts/ir_spread.tcl), from the instance power of the last sign-off run
-# of each level (build/signoff/NAME, or IR_TOP_SIGNOFF and IR_SHARD_SIGNOFF).
-# IR_LUMPED=1 leaves the current on the shards, as sign-off's drop analysis
-# does.
-.PHONY: check-ir-spread
+# of each level (build/signoff/NAME, or IR_TOP_SIGNOFF and IR_SHARD_SIGNOFF),
+# on the top's final database (IR_ODB). IR_LUMPED=1 leaves the current on
+# the shards, as sign-off's drop analysis does.
+.PHONY: check-ir-spread check-ir-spread-eco
 IR_SPREAD := build/checks/ir_spread
+IR_ODB ?= $(TOP_BE)/6_final.odb
 IR_TOP_SIGNOFF ?= build/signoff/fpe_top
 IR_SHARD_SIGNOFF ?= build/signoff/fpe_shard
 check-ir-spread:
 	test -f $(IR_TOP_SIGNOFF)/power/instances.tsv || { echo "check-ir-spread: no sign-off power run of the top"; exit 1; }
 	mkdir -p $(IR_SPREAD)
 	shard_mw=$$(jq -er '.figures.power_mw' $(IR_SHARD_SIGNOFF)/report.json) || { echo "check-ir-spread: no shard power figure"; exit 1; }; \
-	env IR_STAGE=sinks IR_ODB=$(TOP_BE)/6_final.odb IR_SHARD_MW=$$shard_mw IR_OUT=$(IR_SPREAD) $(OPENROAD) scripts/ir_spread.tcl > $(IR_SPREAD)/sinks.log 2>&1 && \
+	env IR_STAGE=sinks IR_ODB=$(IR_ODB) IR_SHARD_MW=$$shard_mw IR_OUT=$(IR_SPREAD) $(OPENROAD) scripts/ir_spread.tcl > $(IR_SPREAD)/sinks.log 2>&1 && \
 	env IR_ODB=$(IR_SPREAD)/sinks.odb IR_POWER=$(IR_TOP_SIGNOFF)/power/instances.tsv IR_SHARD_MW=$$shard_mw \
 	  IR_BUMPS=signoff/fpe_top.bumps.toml IR_OUT=$(IR_SPREAD) $(OPENROAD) scripts/ir_spread.tcl > $(IR_SPREAD)/solve.log 2>&1; \
 	status=$$?; grep '^ir_spread:' $(IR_SPREAD)/solve.log; exit $$status
+
+# the same on the I/O ECO revision's final database and its sign-off run
+# (ECO_SIGNOFF), on the base's grid and bumps, which the ECO keeps
+check-ir-spread-eco:
+	$(MAKE) check-ir-spread IR_ODB=$(TOP_ECO_IO)/6_final.odb IR_TOP_SIGNOFF=$(ECO_SIGNOFF) IR_SPREAD=$(IR_SPREAD)_eco

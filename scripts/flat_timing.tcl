@@ -5,7 +5,8 @@ set top_netlist $::env(FLAT_TOP_V)
 set shard_netlist $::env(FLAT_SHARD_V)
 set top_spef [expr {[info exists ::env(FLAT_TOP_SPEF)] ? $::env(FLAT_TOP_SPEF) : ""}]
 set shard_spef [expr {[info exists ::env(FLAT_SHARD_SPEF)] ? $::env(FLAT_SHARD_SPEF) : ""}]
-set sdc flow/constraints/fpe_top.$mode.sdc
+set sdc_design [expr {[info exists ::env(FLAT_SDC_DESIGN)] ? $::env(FLAT_SDC_DESIGN) : "fpe_top"}]
+set sdc flow/constraints/$sdc_design.$mode.sdc
 
 set ::env(FLOW_HOME) [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
 source flow/platform.tcl

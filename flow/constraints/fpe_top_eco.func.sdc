@@ -1,0 +1,84 @@
+# times in ps, loads in fF
+
+create_clock -name core_clk -period 1250 [get_ports core_clk]
+create_clock -name host_clk -period 2000 [get_ports host_clk]
+set_clock_uncertainty -setup 35 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Functional mode holds the test controls low. The ECO keeps the base's
+# scan-enable tree and chains, so the flow holds scan enable as sign-off does.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# drive and load at the pins; timing views are written without the driver
+if {![info exists ::env(FPE_VIEWS)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+set host [at_mean_arrival host_clk]
+
+# ingress lanes from the packet buffer
+set lane_inputs [get_ports {ing*_valid ing*_desc[*]}]
+set_input_delay {*}$core -max 600 $lane_inputs
+set_input_delay {*}$core -min 0 $lane_inputs
+
+# lane ready and verdicts to the packet buffer
+set lane_outputs [get_ports {ing*_ready vrd*_valid vrd*_verdict[*]}]
+set_output_delay {*}$core -max 680 $lane_outputs
+set_output_delay {*}$core -min 0 $lane_outputs
+
+# test controls
+set test_controls [get_ports {scan_en test_mode}]
+set_input_delay {*}$core -max 450 $test_controls
+set_input_delay {*}$core -min 0 $test_controls
+
+# scan ports of the core chains, idle in this mode
+set host_scan_in [get_ports {scan_in[39]}]
+set host_scan_out [get_ports {scan_out[39]}]
+set core_scan_in [delete_from_list [get_ports {scan_in[*]}] $host_scan_in]
+set core_scan_out [delete_from_list [get_ports {scan_out[*]}] $host_scan_out]
+set_input_delay {*}$core -max 450 $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
+set_output_delay {*}$core -max 500 $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
+
+# telemetry bus to the host
+set telemetry_inputs [get_ports tlm_ready]
+set telemetry_outputs [get_ports {tlm_valid tlm_data[*]}]
+set_input_delay {*}$host -max 900 $telemetry_inputs
+set_input_delay {*}$host -min 0 $telemetry_inputs
+set_output_delay {*}$host -max 900 $telemetry_outputs
+set_output_delay {*}$host -min 0 $telemetry_outputs
+
+# scan ports of the host chain
+set_input_delay {*}$host -max 450 $host_scan_in
+set_input_delay {*}$host -min 0 $host_scan_in
+set_output_delay {*}$host -max 500 $host_scan_out
+set_output_delay {*}$host -min 0 $host_scan_out
+
+# Both resets are asserted asynchronously at any time and enter both domains
+# through synchronizers. Each is given to the clock of its own pins, and every
+# path from it is bounded by one core period and has no hold check.
+set_input_delay {*}$core 0 [get_ports core_rst_n]
+set_input_delay {*}$host 0 [get_ports host_rst_n]
+set resets [get_ports {core_rst_n host_rst_n}]
+set_max_delay 1250 -ignore_clock_latency -from $resets
+set_false_path -hold -from $resets
+
+# The telemetry FIFO passes Gray-coded pointers through two-flop
+# synchronizers, and its words are read only after the write pointer that
+# covers them has been synchronized. Each crossing is bounded by one core
+# period so that a pointer never arrives later than the word that it covers.
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks host_clk]
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks host_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks host_clk]
+set_false_path -hold -from [get_clocks host_clk] -to [get_clocks core_clk]

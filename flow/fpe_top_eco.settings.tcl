@@ -1,0 +1,25 @@
+source flow/fpe_top.settings.tcl
+
+# Telemetry pins on the east edge, south to north in this order, four M4
+# tracks apart from the centre of the first, and at least
+# telemetry_verdict_gap um north of the verdict pins. The place is fixed, not
+# found from the placement, because the order is published to the chip's top
+# (integration notes, Pins); it centres the band on the telemetry logic of the
+# base (262.17 um).
+set telemetry_pins {tlm_valid tlm_ready}
+for {set bit 0} {$bit < 64} {incr bit} {
+  lappend telemetry_pins "tlm_data\[$bit\]"
+}
+set telemetry_pin_layer M4
+set telemetry_pin_south 255.948
+set telemetry_pin_pitch 0.192
+set telemetry_verdict_gap 20.0
+
+# ports whose paths the ECO repairs; every other cell and net is held
+set eco_port_patterns {ing*_valid ing*_desc* ing*_ready vrd*_valid vrd*_verdict* tlm_*}
+
+# Setup takes the base ECO's margin (flow/fpe_top.eco.tcl). Hold is repaired
+# only where it fails, because the lane ports' hold is the base's, which
+# sign-off passed. With the base's 12 ps the repair would put buffers on lane
+# and scan inputs that the new pins and budgets do not need.
+set eco_io_hold_margin 0
