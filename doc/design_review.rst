@@ -431,17 +431,18 @@ raised these findings. Each names the run that showed it.
        +57.0 ps through the view and -5.0 ps flat at SS: 43 ps of the gap
        came from the input slew and 20 ps from the derates. Paths into
        ``core_rst_n`` read up to 71.8 ps kinder than flat. Hold from the
-       shards' outputs to the top's registers reads up to 27.3 ps kinder
+       shards' outputs to the top's registers read up to 27.3 ps kinder
        than flat at FF (``u_shard1/rec_valid``).
      - serious
-     - Fixed for the inputs (``flow/views.tcl``, ``flow/view_tables.py``):
-       each input's setup and hold constraint is timed with the derates at
-       eight input slews from 0 to 320 ps. Through the new views that path
-       reads -7.8 ps, and setup at SS is between 2.8 and 3.3 ps harsher
-       than flat on every shard pin within 100 ps of failing, on run
-       ``top_eco_1``'s layout. Open for the outputs: a Liberty arc holds one
-       clock-to-output table, and an earliest table written from the shard
-       alone puts the top's load behind the pin's inner wire, which the
-       model counts as pin capacitance, so it was not used. Flat timing
-       judges hold on those paths.
+     - Fixed (``flow/views.tcl``, ``flow/view_tables.py``). Each input's
+       setup and hold constraint is timed with the derates at eight input
+       slews from 0 to 320 ps, and the fast view takes the earliest
+       clock-to-output, timed at each external load and indexed as the
+       model indexes its tables, with the wire inside the pin as pin
+       capacitance. On run ``top_eco_1``'s layout, setup at SS is 2.8 to
+       3.3 ps harsher than flat on every shard pin within 100 ps of
+       failing, and hold at FF at most 3.8 ps kinder (``make
+       check-view-agreement``). The slow and typical views keep the latest
+       clock-to-output, so hold at SS behind the outputs reads up to 29 ps
+       kinder than flat, which flat timing judges.
      - ``make check-view-agreement``; ``make check-flat-timing``

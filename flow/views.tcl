@@ -24,9 +24,6 @@ report_checks -path_delay max -digits 1 > $out/$name.view_check.txt
 if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $out/$design.lef
 }
-# The model's clock-to-output is the latest, without derates, at every
-# corner, so the fast view reads hold at the top's registers behind the
-# shards' outputs kinder than flat timing does, which judges those paths.
 write_timing_model -library_name $name $out/$name.model.lib
 
 # input constraints by input slew
@@ -80,5 +77,49 @@ foreach slew $view_input_slews {
 }
 close $table
 
-exec python3 flow/view_tables.py $out/$name.model.lib $out/$name.constraints.tsv \
-  [lindex $view_input_slews end] $out/$name.lib
+# earliest clock-to-output for the fast view
+# The fast view, which serves hold, read hold at FF behind the shards' outputs
+# up to 27 ps kinder than flat with the model's latest clock-to-output, so it
+# takes the earliest instead, without derates but the SRAMs' extra share,
+# since the top derates the shard's arcs by its own 5%. Each external load is
+# timed with the wires read again, which reduces them with that load at the
+# pin; the tables are then indexed as the model's are, pin capacitance
+# included (flow/view_tables.py).
+set tables [list $out/$name.model.lib $out/$name.constraints.tsv [lindex $view_input_slews end]]
+if {$corner eq "ff"} {
+  set_timing_derate -early 1.0 -cell_delay
+  set_timing_derate -late 1.0 -cell_delay
+  set_timing_derate -early 1.0 -net_delay
+  set_timing_derate -late 1.0 -net_delay
+  set_timing_derate -early [expr {0.90 / 0.95}] -cell_delay [get_lib_cells */fakeregfile_*]
+  set data_outputs [all_outputs]
+  set_output_delay 0 -clock $clock $data_outputs
+  set table [open $out/$name.outputs.tsv w]
+  puts $table "port\tload_ff\tdelay_rise\tdelay_fall\tslew_rise\tslew_fall"
+  foreach load {0 1.44 2.88 5.76 11.52 23.04 46.08 92.16 184.32 368.64 737.28} {
+    set_load $load $data_outputs
+    if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
+      read_spef $::env(VIEW_SPEF)
+    } else {
+      estimate_parasitics -placement
+    }
+    foreach port $data_outputs {
+      set delays {}
+      set slews {}
+      foreach edge {rise fall} {
+        set path [find_timing_paths -path_delay min -${edge}_to $port -group_path_count 1]
+        if {$path eq ""} break
+        set point [lindex [get_property $path points] end]
+        lappend delays [format %.4f [get_property $point arrival]]
+        lappend slews [format %.4f [get_property [get_property $point pin] slew_min_$edge]]
+      }
+      if {[llength $delays] == 2} {
+        puts $table [join [concat [get_full_name $port] $load $delays $slews] \t]
+      }
+    }
+  }
+  close $table
+  lappend tables $out/$name.outputs.tsv
+}
+
+exec python3 flow/view_tables.py {*}$tables $out/$name.lib

@@ -307,6 +307,42 @@ SRAMs. DRC counts are sign-off's, where a whole run was made.
      - 0 router markers; 11,890 M4.W.3 (``tool:`` row)
      - 5,341
      - 52.4%
+   * - run ``shard_route_5``'s database again
+     - shard final, whole sign-off on the present limits (``so_shard_full5``)
+     - +23.9
+     - 0
+     - +3.0 (FF)
+     - 0
+     - 0 (markers only in rules that stock blocks break)
+     - 6,092
+     - 52.5%
+   * - `top_route_6 <top_route_6.rst>`_
+     - top placement on the corrected shard views
+     - +27.6
+     - 0
+     - +20.4
+     - not routed
+     - not routed
+     - 4,432
+     - 52.1%
+   * - `top_route_6 <top_route_6.rst>`_
+     - top clock tree
+     - -49.4
+     - -121.9
+     - +6.5
+     - not routed
+     - not routed
+     - 5,222
+     - 52.4%
+   * - `top_route_6 <top_route_6.rst>`_
+     - top global route
+     - -134.3
+     - -657.1
+     - +10.1
+     - 0
+     - not routed
+     - 5,192
+     - 52.4%
 
 The first two runs read an earlier state of the shard RTL with 8,082 flops and
 had a core of 137.4 x 122.6 um. The third read the committed RTL with 7,293

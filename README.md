@@ -22,12 +22,16 @@ edge.
 
 ## Status
 
-The shard is signed off: its whole sign-off run says SIGNOFF PASS (run
-`so_shard_full4`, runs/shard_route_5), and `make signoff` from a clean
-checkout rebuilt it and passed again. The top is routed to GDS, repaired by
-its ECO stage on the extracted wires, and its whole sign-off run says SIGNOFF
-OPEN with 27 checks passed and two open, each a `tool:` row: IR drop and DRC
-(`so_top_full6`, runs/top_eco_1). It is not signed off. The shard's figures
+The shard is signed off: its whole sign-off run says SIGNOFF PASS on the
+present limits (run `so_shard_full5`, on the database of runs/shard_route_5),
+and `make signoff` from a clean checkout rebuilt it and passed before. The
+top is routed to GDS, repaired by its ECO stage on the extracted wires, and
+its last whole sign-off run says SIGNOFF OPEN with 27 checks passed and two
+open, IR drop and DRC (`so_top_full6`, runs/top_eco_1). On the present
+limits its drop passes (`so_top_ir7`), and DRC stays a `tool:` row. It is not
+signed off: flat timing misses by 5.0 ps on that layout, and the shard's
+timing views were found kinder than flat timing (finding L17). The top is
+being built again on corrected views (runs/top_route_6). The shard's figures
 come from the flow of commit `d1197f8` and the RTL of commit `53f1d2f`,
 unchanged since. The top's come from the flow of commit `5f59d4c` (run
 top_eco_1: run top_route_5's layout, its ECO and slew stages), on that shard.
@@ -36,21 +40,23 @@ top_eco_1: run top_route_5's layout, its ECO and slew stages), on that shard.
 |---|---|---|---|
 | lookups per cycle, four lanes on four shards | 4.0 | 4.00 | whole shard run, `so_shard_full4` |
 | verdict latency without contention | at most 14 cycles | 13 | same |
-| shard sign-off, whole | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `so_shard_full4`, runs/shard_route_5; again by `make signoff` on a clean checkout |
+| shard sign-off, whole | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `so_shard_full5` on the database of runs/shard_route_5; `so_shard_full4` before the limits changed, and again by `make signoff` on a clean checkout |
 | shard setup / hold at sign-off (SS / FF, both modes) | 0 or better | +23.9 / +3.0 ps | `so_shard_full4` |
 | shard clock-pin slew at TT | at most 60 ps | 56.3 ps (60.005 ps before six leaves took SLVT) | `so_shard_full4` (`so_shard_full2`) |
 | shard routing, DRC, LVS trace | clean | 0 router violations, 0 opens, 0 shorts, 0 DRC violations (11,814 markers in rules that stock blocks break, not judged) | `so_shard_full4` |
 | shard static IR drop | at most 0.5% | 0.44% | `so_shard_full4` |
-| shard power (workload window, TT) | | 96.0 mW, 84.5 mW of it SRAMs (estimate) | `so_shard_full4` |
+| shard power (workload window, TT) | | 56.0 mW, 44.4 mW of it SRAMs (estimate) | `so_shard_full5` |
+| shard die area | at most 16,500 um2 | 16,343 um2 | `so_shard_full5` |
 | top sign-off, whole | SIGNOFF PASS | SIGNOFF OPEN, 27 passed; open: IR, DRC, both `tool:` rows (below, and signoff/pending) | `so_top_full6`, runs/top_eco_1 |
-| top power (workload window, TT) | | 791.4 mW, each shard with its own run's 96.0 mW | `so_top_full6` |
+| top power (workload window, TT) | | 791.4 mW, each shard with its own run's 96.0 mW under the former limits (finding L13) | `so_top_full6` |
 | top setup at sign-off, both modes (SS / TT / FF) | 0 or better | +44.3 / +199.2 / +289.0 ps (func; worst `scan_in[14]` into `u_shard3`) | `so_top_full6` |
 | top hold at sign-off (FF / TT / SS) | 0 or better | +4.5 / +15.4 / +23.9 ps | `so_top_full6` |
 | top clock-pin slew at TT, port-register skew at SS | 60 ps; 62.5 ps (core), 100 ps (host) | 43.4 ps; 50.8 ps (core) / 39.3 ps (host) | `so_top_full6` |
 | top slew, capacitance, fanout | Liberty's limits (slew 0.32 ns) | pass, 0 pins over | `so_top_full6` |
-| top static IR drop from bumps 40 um apart | at most 2.5% | 3.34% (VDD), 3.18% (VSS) with each shard's current lumped at its centre (tool: row); 1.56% / 1.51% with it spread along the shards' straps | `so_top_full6`; `make check-ir-spread` on it |
+| top static IR drop from bumps 40 um apart | at most 2.5% | 1.95% (VDD) / 1.85% (VSS), with each shard at its run's 56.0 mW | `so_top_ir7` on run top_eco_1's layout |
+| top die area | at most 264,000 um2 | 262,933 um2 | `so_top_full6` |
 | top routing | clean | 0 router markers, no open, no short | `so_top_full6` |
-| top DRC | clean | 11,890 M4.W.3 markers on the shard grid's via landings over SRAM pins, which the top's deck run draws without the SRAMs' pins (tool: row, finding L12) | `so_top_full6` |
+| top DRC | clean | 11,890 M4.W.3 markers on the shard grid's via landings over SRAM pins, which the top's deck run draws without the SRAMs' pins (tool: row, finding L12); the stand-in with the pins drawn finds no rule beyond a stock block's in the 80 SRAM windows (81,600 M4.W.3 without them) | `so_top_full6`; `make check-drc-sram-pins` on run top_eco_1's GDS |
 | top testbench, gate level, equivalence, crossings, LVS trace, mutants, coverage | pass | pass (gate level 24 runs on the final top; crossings 7 of 7) | `so_top_full6` |
 | flat timing, register to register (SS / FF) | 0 or better | setup -5.0 ps at SS (func, `grant[28]` into `u_shard7`); hold +4.2 ps at FF (func), +5.8 ps (shift); shift SS passes | `make check-flat-timing` on `so_top_full6` |
 | utilization, shard / top (plan's definition) | 52% / 52% | 52.5% / 52.2% | floorplan checks (top: run top_route_5) |
@@ -67,12 +73,14 @@ The shard's timing figures are estimates where they touch the SRAMs, which have
 a typical-only Liberty view (derated by 10% at both corners), and its power and
 IR figures rest on the SRAMs' Liberty power.
 
-The cell counts are well above the hand-off sheet's estimates, with the sizing
-parameter `POLICY_CLASSES` at its lowest allowed value of 8. The locked
-sign-off limits give 52,000 cells a shard and 32,000 at the top, twice the
-hand-off sheet's 26,000 and 16,000. Both levels are within either figure for
-the size check (synthesized cells at most 1.5 times the planned count: 38,059
-and 23,779 cells).
+With the sizing parameter `POLICY_CLASSES` at its lowest allowed value of 8,
+a shard synthesizes to 38,059 cells, places at 39,224 and is routed at
+44,829, and the top's own logic comes to 23,574, 27,329 and 38,074 cells,
+which makes 396,706 cells in all at the final stage against the hand-off
+sheet's 224,000 (doc/plan.rst, section Measured size, with the cells by
+unit). The locked sign-off limits of 52,000 cells a shard and 32,000 at the
+top are twice the sheet's 26,000 and 16,000, and both synthesized counts are
+within 1.5 times the sheet's figures, as the size check requires.
 
 ## RTL freeze
 
@@ -86,45 +94,47 @@ commit message.
 Closed: the specification, plan and review table (doc/); the reference model
 and the self-checking testbench, whose twelve runs pass on RTL and on the
 netlists of both levels; mutants and coverage at their bars; constraints by
-mode for both levels; the shard from RTL to GDS, signed off (SIGNOFF PASS);
-the top from RTL to GDS on the routed shard, with its ECO stage, and a whole
-sign-off run (`so_top_full6`) in which setup, hold, clocks, electrical and
-routing pass in both modes at every corner; the scan shift simulation on both
-final netlists; the project's own drop analysis within the share; CI
-(`.ci/run` passed on a clean clone of commit `3b2e382` with an empty HOME in
-22 minutes; the later commits change a comment of the top's ECO script and
-documents).
+mode for both levels; the shard from RTL to GDS, signed off (SIGNOFF PASS,
+`so_shard_full5`, on the present limits); the top from RTL to GDS on the
+routed shard, with its ECO stage, and a whole sign-off run (`so_top_full6`)
+in which setup, hold, clocks, electrical and routing pass in both modes at
+every corner; the top's drop on the present limits (1.95%, `so_top_ir7`);
+the scan shift simulation on both final netlists; the flow's own extraction
+read as sign-off reads it (`make check-spef-agreement`, finding L16); CI
+(`.ci/run` passed on a clean clone of commit `b31dc76` with an empty HOME in
+26 minutes).
 
 Open (each with its figure in signoff/pending):
 
-- The top's IR drop in sign-off: 3.34% (VDD) and 3.18% (VSS) against the
-  2.5% share, a `tool:` row. Sign-off puts each shard's current into one
-  node at its centre on each strap; the project's own analysis with the
-  current spread along the straps (`make check-ir-spread`) reads 1.56% and
-  1.51% (finding L11). The locked SRAM power adds 4 mW to each SRAM's
-  Liberty power, where the requirements take 4 mW in all (finding L13); at
-  4 mW the lumped analysis read 1.79% on run top_route_4's placement with
-  this grid.
 - The top's DRC: 11,890 M4 width markers (M4.W.3) on the shard grid's via
   landings over the SRAMs' supply pins, a `tool:` row. The top's deck run
-  does not draw the pins of the SRAMs inside the shards; the shard's own
-  run, which draws them, passes (finding L12).
+  does not draw the pins of the SRAMs inside the shards (finding L12). The
+  project's stand-in (`make check-drc-sram-pins`) runs the flow's deck on a
+  copy of the top's GDS whose SRAM cells hold their LEF pins, over the 80
+  SRAM windows, and finds no rule beyond a stock block's, against 81,600
+  M4.W.3 markers on the same windows without the pins.
 - Flat timing: register-to-register setup -5.0 ps at SS in func mode
-  (`grant[28]` into `u_shard7`), where sign-off through the shard's view
-  has +57.0 ps on that start point; func FF and both shift corners pass.
-- The flow's own SPEF round trip reads nets whose names hold brackets with
-  wrong wires (finding L16); the ECO's repair reads such a SPEF.
-- `make signoff` from a clean checkout: a clone of commit `9593078` (the
-  flow of run top_route_4) rebuilt both levels to GDS, the shard passed
-  again (SIGNOFF PASS, 28 checks) and the top ended SIGNOFF OPEN (25
-  passed). A clone of commit `f412c5a` rebuilt the shard and its views and
-  the top to global route; its top route was killed for memory while other
-  runs used the machine (runs/README.rst). It has not run on the flow with
-  the top's ECO stage.
+  (`grant[28]` into `u_shard7`) on run top_eco_1's layout. The shard's
+  timing view had left out the derates and the input slew (finding L17).
+  The views now table each input's constraints by slew with the derates,
+  and agree with flat setup at SS within 3.3 ps on that layout, harsher
+  throughout. The top is being built again on them from its floorplan
+  (runs/top_route_6); that run has no sign-off yet.
+- Hold from the shards' outputs to the top's registers reads up to 27.3 ps
+  kinder through the fast view than flat (`make check-view-agreement` fails
+  on it): the view keeps `write_timing_model`'s latest clock-to-output.
+  Flat timing judges those paths.
+- `make signoff` from a clean checkout has not run on the present flow. A
+  clone of commit `9593078` (the flow of run top_route_4) rebuilt both
+  levels to GDS, and a clone of commit `f412c5a` was killed for memory at
+  the top's detailed route (runs/README.rst).
+- The I/O ECO revision `fpe_top_eco`: its script, constraints, sign-off
+  configuration, cell-delta check and pin table are written and were tried
+  up to the incremental global route on run top_eco_1's database (no
+  repair needed, 66 cells moved, 0 added, 0.17% of 38,074). Its detailed
+  route, sign-off, equivalence and hand-off views have not run.
 - The shard's ECO stage is off by default and has no finished run with the
   retry on DRT-1231.
-- The ECO (telemetry pins to the east edge, tighter lane budgets) is not
-  started.
 
 ## Running
 
@@ -141,6 +151,8 @@ OpenROAD-flow-scripts in `$FLOW_HOME` (default `/opt/orfs/flow`).
 | `make signoff` | every level to GDS, both whole sign-off runs and the project's own checks |
 | `make check-floorplan`, `make check-floorplan-bad` | floorplan and scan targets, and the check's failing case |
 | `make check-xcheck`, `make check-scan-shift-final`, `make check-slvt`, `make check-flat-timing`, `make check-bumps`, `make check-ir-spread` | the project's own checks (`check-ir-spread`: the top's drop with the shards' current spread along their straps, from the last sign-off run's power) |
+| `make check-view-agreement`, `make check-spef-agreement`, `make check-drc-sram-pins` | the shard's views against flat timing, the flow's extraction against sign-off's, and the top's DRC in the SRAM windows with the SRAMs' pins drawn (the `tool:` row's stand-in); each has a `-bad` target that must fail |
+| `make top-eco-io`, `make check-eco-cells`, `make handoff` | the I/O ECO revision on the base's final database, its added and moved cells against 3% of the top's, and the hand-off views of every level and revision in build/handoff |
 | `.ci/run` | what CI runs |
 
 Build products go to `build/`, which is not kept in the repository.
