@@ -230,31 +230,49 @@ check-scan-shift-eco:
 	cat $(TOP_ECO_IO)/6_final.v $(SHARD_BE)/6_final.v > $(CHECKS)/scan_eco/fpe_top_eco_final.v
 	SCAN_DIR=$(CHECKS)/scan_eco scripts/scan_shift_sim.sh $(CHECKS)/scan_eco/fpe_top_eco_final.v fpe_top 40 core_clk host_clk
 
-# Every level and both revisions of the top from the committed files to GDS,
-# then the sign-off command on each and the project's own checks beside it.
-# Each verdict is kept in build/checks/signoff; the target fails if any of
-# them fails.
+# Both levels and both revisions of the top from the committed files to GDS,
+# the sign-off command on each and the project's own checks. In a row they
+# take about seven hours, so each level's sign-off runs while the next is
+# built, and the checks while the ECO revision is signed off (make -j3
+# signoff). Each verdict is kept in build/checks/signoff; the target fails if
+# any of them fails.
 RECORD := $(CHECKS)/signoff
 OWN_CHECKS := check-bumps check-floorplan check-floorplan-top check-slvt check-xcheck check-scan-shift-final check-flat-timing check-view-agreement check-spef-agreement check-drc-sram-pins check-ir-spread
 ECO_OWN_CHECKS := check-eco-cells check-flat-timing-eco check-scan-shift-eco check-xcheck-eco check-ir-spread-eco
+LEVELS := fpe_shard fpe_top fpe_top_eco
 
 SIGNOFF_JOBS ?= 4
 
-# The checks' loop calls make as CHECK_MAKE, not $(MAKE), so that make -n
-# prints the loop instead of running it with the sign-off command inside.
+# The wrappers call make as CHECK_MAKE, not $(MAKE), so that make -n prints
+# them instead of running the checks.
 CHECK_MAKE = $(MAKE)
 
-.PHONY: signoff
-signoff:
-	$(MAKE) shard-final shard-views top-final top-eco-io
+# A top's levels check reads the shard's finished run.
+SIGNOFF_RUNS := $(addprefix signoff-run-,$(LEVELS))
+signoff-run-fpe_shard: shard-final shard-views
+signoff-run-fpe_top: top-final signoff-run-fpe_shard
+signoff-run-fpe_top_eco: top-eco-io signoff-run-fpe_shard
+$(SIGNOFF_RUNS): signoff-run-%:
 	mkdir -p $(RECORD)
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) > $(RECORD)/$*.log 2>&1; echo $$? > $(RECORD)/$*.status
+
+OWN_RUNS := $(addprefix own-,$(OWN_CHECKS))
+ECO_OWN_RUNS := $(addprefix own-,$(ECO_OWN_CHECKS))
+$(OWN_RUNS): signoff-run-fpe_top
+$(ECO_OWN_RUNS): signoff-run-fpe_top_eco
+$(OWN_RUNS) $(ECO_OWN_RUNS): own-%:
+	mkdir -p $(RECORD)
+	$(CHECK_MAKE) $* > $(RECORD)/$*.log 2>&1; echo $$? > $(RECORD)/$*.status
+
+.PHONY: signoff $(SIGNOFF_RUNS) $(OWN_RUNS) $(ECO_OWN_RUNS)
+signoff: $(SIGNOFF_RUNS) $(OWN_RUNS) $(ECO_OWN_RUNS)
 	status=0; \
-	for level in fpe_shard fpe_top fpe_top_eco; do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) > $(RECORD)/$$level.log 2>&1 || status=1; \
-	  echo "$$level: $$(tail -n 1 $(RECORD)/$$level.log)"; \
+	for name in $(LEVELS); do \
+	  echo "$$name: $$(tail -n 1 $(RECORD)/$$name.log)"; \
+	  test "$$(cat $(RECORD)/$$name.status)" = 0 || status=1; \
 	done; \
 	for check in $(OWN_CHECKS) $(ECO_OWN_CHECKS); do \
-	  if $(CHECK_MAKE) $$check > $(RECORD)/$$check.log 2>&1; then echo "$$check: passed"; \
+	  if test "$$(cat $(RECORD)/$$check.status)" = 0; then echo "$$check: passed"; \
 	  else echo "$$check: FAILED, see $(RECORD)/$$check.log"; status=1; fi; \
 	done; \
 	exit $$status
