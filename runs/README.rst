@@ -343,6 +343,24 @@ SRAMs. DRC counts are sign-off's, where a whole run was made.
      - not routed
      - 5,192
      - 52.4%
+   * - `top_route_6 <top_route_6.rst>`_
+     - top ECO stage, extracted wires before repair
+     - -72.6
+     - -324.4
+     - -54.1 (FF)
+     - 0
+     - 0 router markers after detailed route
+     - 5,425
+     - 52.5%
+   * - `top_route_6 <top_route_6.rst>`_
+     - top final, sign-off's slack, clocks and slew (``so_top_r6``)
+     - -131.1
+     - -131.1
+     - -9.9 (FF)
+     - 0
+     - 0 router markers; deck not run
+     - not counted
+     - 52.5%
 
 The first two runs read an earlier state of the shard RTL with 8,082 flops and
 had a core of 137.4 x 122.6 um. The third read the committed RTL with 7,293

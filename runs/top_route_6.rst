@@ -138,9 +138,18 @@ the view is kinder).
      - the same; the slow view keeps the latest clock-to-output
 
 ``make check-view-agreement`` judges setup at SS and hold at FF. With the
-old views it fails on both (``VIEW AGREEMENT FAIL``), and with the new ones
-it passes on run ``top_eco_1``'s layout. These figures come from the two
-scripts run one session each on ``so_top_full6`` and ``so_shard_par``.
+old views the two scripts fail on both (``VIEW AGREEMENT FAIL``), and the
+make target with the views of commit ``1a028ad`` passes on run
+``top_eco_1``'s layout (``so_top_full6`` with ``so_shard_full5``)::
+
+   func SS setup (judged): 47 pins under 100 ps, worst view -7.8 ps (u_shard7/req_data[90]),
+     worst flat -5.0 ps (u_shard7/req_data[90]), view kinder by up to -2.8 ps (u_shard7/req_data[74])
+     and harsher by up to -3.3 ps (u_shard0/core_rst_n), kinder by over 5 ps at 0 pins
+   VIEW AGREEMENT PASS func SS
+   func FF hold (judged): 1021 pins under 100 ps, worst view 10.4 ps (u_shard5/rep_data[11]),
+     worst flat 12.6 ps (u_shard5/rep_data[11]), view kinder by up to +3.8 ps (u_shard1/rec_data[23])
+     and harsher by up to -11.7 ps (u_shard4/rec_data[47]), kinder by over 5 ps at 0 pins
+   VIEW AGREEMENT PASS func FF
 
 The run
 -------
@@ -188,3 +197,100 @@ Why the stage's repair passed over these nets was not found. The other misses
 are scan inputs that cross the die to the shards in the east row through
 chains of BUFx12f (``scan_in[28]`` into ``u_shard7``, -81.9 ps) and the
 flow-only ``scan_en`` paths.
+
+The stages to detailed routing read the views of commit ``b31dc76``, whose
+fast view still had the model's latest clock-to-output. The fast view of
+commit ``1a028ad`` was written while the detailed route ran, so the ECO stage
+and the stages after it read it. Detailed routing ended with no marker after
+41.5 minutes (18.4 GB at the peak).
+
+The ECO stage (``5_route_eco``) read these figures on its own extraction,
+before any repair (SS and FF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - run ``top_eco_1`` (from run ``top_route_5``)
+     - this run
+   * - setup WNS / TNS
+     - -134.3 ps at global route; 966 BUFx2 and -99.9 ps at sign-off before
+       the ECO
+     - -72.6 / -324.4 ps (``scan_en`` into ``u_shard3``, which only the flow
+       times; ``ing1_desc[58]`` -32.4 ps; ``scan_in[14]`` into ``u_shard3``
+       -27.2 ps)
+   * - hold
+     - -13.8 ps at FF
+     - -54.1 ps at FF, ``u_shard0``'s reply outputs to ``reply_ready[4]``
+   * - long-wire and slew repair
+     - 486 wires, 966 buffers
+     - 29 slew misses and 1 long wire, 23 buffers on 29 nets
+   * - setup repair
+     - 
+     - 17 endpoints, 65 cells resized (39 up, 26 to a faster Vt)
+   * - hold repair
+     - 29 buffers
+     - 2,077 buffers on 1,322 endpoints
+
+The hold misses are the fast view's earliest clock-to-output, which the
+stages before had not seen: they are the paths that read up to 27 ps kinder
+through the old view. The legalization of the 2,077 buffers with the other
+cells locked failed (DPL-0033), and the stage legalized again with every
+cell free, so its incremental route reroutes more nets than the change
+alone needs.
+
+The ECO stage's detailed route ended with no marker after 38.8 minutes
+(21.9 GB at the peak). The leaf, name and slew stages, the finish and the GDS
+followed, and the run reached ``6_final.gds`` at 08:17 on the run's clock,
+2 hours 33 minutes after it started.
+
+The finish's own report (SS and FF on the flow's extraction, ``scan_en``
+free) reads setup -131.2 ps and hold -9.9 ps:
+
+* ``scan_in[12]`` into ``u_shard3/scan_in[0]``, -131.2 ps at SS. The ECO's
+  long-wire repair split the wire with three BUFx2 (``wire26714`` to
+  ``wire26712``), each driving 20 to 39 fF, 86 to 159 ps a stage, with
+  380 ps of slew at the shard's pin, over its 320 ps limit. The setup repair
+  that follows could not mend it (RSZ-0062, with RSZ-0075 on the chain's
+  drivers). This is the ECO's weakness of run ``top_eco_1`` (repeaters of
+  the lowest drive), now on a wire that placement and global route should
+  have split.
+* ``scan_en`` into three shards, -8.0 ps and less, which only the flow times.
+* ``ing1_desc[81]`` and ``ing0_desc[73]`` to their lane registers, -1.3 and
+  -0.5 ps.
+* Hold -9.9 ps at FF inside lane 3 (``request[98]`` to ``entry[260]``).
+
+Sign-off, in part
+-----------------
+
+``signoff run signoff/fpe_top.toml --only slack,clocks,electrical,routing``
+(``so_top_r6``) on the finished top reads the same misses:
+
+::
+
+   fail setup/func/SS: -0.13108 ns (at least 0), scan_in[12] to u_shard3/scan_in[0]; 1 of 12490 endpoints miss
+   fail hold/func/FF: -0.009863 ns (at least 0), g_lane[3].u_lane.request[98]$_DFF_P_/QN to
+     g_lane[3].u_lane.entry[260]$_DFF_P_/SI; 2 of 12485 endpoints miss, by 0.01133 ns in all
+   fail slew/func/SS: 1 pins over; worst u_shard3/scan_in[0] 0.3798 ns (at most 0.32)
+   fail slew/func/FF: 3 pins over; worst place15665/A 0.4149 ns (at most 0.32), place15663/A 0.3826 ns
+   fail port_skew/func/FF/core_clk: 0.065846 ns (at most 0.0625), g_lane[0].u_lane.input_desc[117]$_DFF_P_/CLK
+     at 0.4644, mean 0.3985; 101 of 649 port registers over
+
+The shard pin's slew is now judged by sign-off, through the limit in the
+view, where run ``top_eco_1``'s 666 ps pins were not. Setup at SS otherwise
+passes with every other endpoint, and hold misses on two endpoints inside
+lane 3 by up to 9.9 ps at FF. The port skew at FF (65.8 ps against 62.5)
+is new: at SS it passed in run ``top_eco_1`` with 50.8 ps, and FF was not
+traced here.
+
+What failed or was not checked
+------------------------------
+
+* The run is not signed off, and no whole sign-off run, flat timing or other
+  own check has been made on it.
+* The wire into ``u_shard3/scan_in[0]``: neither the placement's nor global
+  route's repair split it, and the ECO split it with BUFx2. Both causes are
+  open.
+* The run mixed two fast views (before and after the detailed route), so it
+  does not repeat exactly what a clean ``make signoff`` of commit ``1a028ad``
+  or later gives.

@@ -25,16 +25,20 @@ edge.
 The shard is signed off: its whole sign-off run says SIGNOFF PASS on the
 present limits (run `so_shard_full5`, on the database of runs/shard_route_5),
 and `make signoff` from a clean checkout rebuilt it and passed before. The
-top is routed to GDS, repaired by its ECO stage on the extracted wires, and
-its last whole sign-off run says SIGNOFF OPEN with 27 checks passed and two
-open, IR drop and DRC (`so_top_full6`, runs/top_eco_1). On the present
-limits its drop passes (`so_top_ir7`), and DRC stays a `tool:` row. It is not
-signed off: flat timing misses by 5.0 ps on that layout, and the shard's
-timing views were found kinder than flat timing (finding L17). The top is
-being built again on corrected views (runs/top_route_6). The shard's figures
-come from the flow of commit `d1197f8` and the RTL of commit `53f1d2f`,
-unchanged since. The top's come from the flow of commit `5f59d4c` (run
-top_eco_1: run top_route_5's layout, its ECO and slew stages), on that shard.
+top's last whole sign-off run says SIGNOFF OPEN with 27 checks passed and two
+open, IR drop and DRC (`so_top_full6`, run top_eco_1, flow of commit
+`5f59d4c`). On the present limits its drop passes (`so_top_ir7`), and DRC
+stays a `tool:` row with the project's stand-in passing. It is not signed
+off: flat timing misses by 5.0 ps on that layout, and the shard's timing
+views were found kinder than flat timing (finding L17). The views were
+corrected, and the top was built again on them from its floorplan (run
+top_route_6, flow of commit `b31dc76`, the fast view of `1a028ad` from its
+ECO stage on): sign-off's timing groups on it (`so_top_r6`) miss setup by
+131.1 ps on one scan input wire into `u_shard3`, hold by 9.9 ps on two lane
+endpoints at FF, slew on three pins and port skew at FF by 3.3 ps, and it has
+no whole run. The table below gives run top_eco_1's figures unless a row
+names another run. The shard's figures come from the flow of commit
+`d1197f8` and the RTL of commit `53f1d2f`, unchanged since.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -101,8 +105,9 @@ in which setup, hold, clocks, electrical and routing pass in both modes at
 every corner; the top's drop on the present limits (1.95%, `so_top_ir7`);
 the scan shift simulation on both final netlists; the flow's own extraction
 read as sign-off reads it (`make check-spef-agreement`, finding L16); CI
-(`.ci/run` passed on a clean clone of commit `b31dc76` with an empty HOME in
-26 minutes).
+(`.ci/run` passed on a clean clone of commit `662573c` with an empty HOME in
+25 minutes; the later commits change documents, run records, pictures and
+signoff/pending).
 
 Open (each with its figure in signoff/pending):
 
@@ -113,18 +118,22 @@ Open (each with its figure in signoff/pending):
   copy of the top's GDS whose SRAM cells hold their LEF pins, over the 80
   SRAM windows, and finds no rule beyond a stock block's, against 81,600
   M4.W.3 markers on the same windows without the pins.
+- Run top_route_6, the top on the corrected views: setup -131.1 ps at SS
+  on `scan_in[12]` into `u_shard3/scan_in[0]` with 0.380 ns of slew at the
+  pin, a wire that placement and global route did not split and the ECO
+  stage split with BUFx2; hold -9.9 ps at FF on two endpoints in lane 3;
+  0.415 ns of slew at FF on `place15665/A`; core port skew 65.8 ps at FF
+  (`so_top_r6`, slack, clocks and electrical only). Its ECO stage's wire
+  repair shrank from 966 buffers to 23, and its hold repair grew to 2,077
+  buffers on the fast view's earliest clock-to-output.
 - Flat timing: register-to-register setup -5.0 ps at SS in func mode
-  (`grant[28]` into `u_shard7`) on run top_eco_1's layout. The shard's
-  timing view had left out the derates and the input slew (finding L17).
-  The views now table each input's constraints by slew with the derates,
-  and agree with flat setup at SS within 3.3 ps on that layout, harsher
-  throughout. The top is being built again on them from its floorplan
-  (runs/top_route_6); that run has no sign-off yet.
-- Hold from the shards' outputs to the top's registers reads up to 27.3 ps
-  kinder through the fast view than flat (`make check-view-agreement` fails
-  on it): the view keeps `write_timing_model`'s latest clock-to-output.
-  Flat timing judges those paths.
-- `make signoff` from a clean checkout has not run on the present flow. A
+  (`grant[28]` into `u_shard7`) on run top_eco_1's layout, where the views
+  then read +57.0 ps. With the corrected views the same layout reads -7.8 ps
+  through them (`make check-view-agreement` passes: setup at SS 2.8 to
+  3.3 ps harsher than flat, hold at FF at most 3.8 ps kinder). Flat timing
+  has not run on run top_route_6.
+- `make -j3 signoff` from a clean checkout has not run on the present flow;
+  in a row its parts take about seven hours on this machine. A
   clone of commit `9593078` (the flow of run top_route_4) rebuilt both
   levels to GDS, and a clone of commit `f412c5a` was killed for memory at
   the top's detailed route (runs/README.rst).
