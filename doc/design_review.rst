@@ -387,7 +387,11 @@ raised these findings. Each names the run that showed it.
        its setup and hold constraints are tabled by input slew (finding
        L17). The top splits wires longer than 200 um at placement, after
        the tree and at global route, so the ECO stage repairs only what the
-       extracted wires show (run ``top_route_6``).
+       extracted wires show: 23 buffers on 29 nets in run ``top_route_6``,
+       against 966. In that run global route's setup repair removed the
+       four repeaters of the 518 um wire into ``u_shard3/scan_in[0]``
+       (-131.1 ps at SS after the ECO), so it and the ECO's setup repair
+       now keep buffers; not yet run.
      - slack and slew of the top; ``make check-view-agreement``
    * - L15
      - The SDC gives each port's delays from the register nearest the

@@ -52,9 +52,10 @@ if {[info exists eco_free_ports] && [llength $eco_free_ports]} {
   foreach port $eco_free_ports { set_case_analysis 0 [get_ports $port] }
 }
 
-# setup on the extracted wires, where a level asks for it
+# setup on the extracted wires, where a level asks for it, keeping the
+# long-wire repeaters (flow/fpe_top.route_global.tcl)
 if {[info exists eco_setup_margin]} {
-  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
+  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal
 }
 
 # hold, with the margin that flat timing takes from the block

@@ -21,7 +21,10 @@ estimate_parasitics -global_routing
 report_stage $out/5_route_global_before
 repair_design -slew_margin $route_slew_margin -cap_margin 10 -max_wire_length $max_wire_um
 set hold_margin $route_hold_margin
-repair_timing -setup_margin 0 -hold_margin $hold_margin -repair_tns 100
+# Buffer removal took out the four repeaters that placement had put on the
+# 518 um wire from scan_in[12] to u_shard3 and upsized its first buffer, which
+# left 0.38 ns of slew at the pin and -131 ps after the ECO (run top_route_6).
+repair_timing -setup_margin 0 -hold_margin $hold_margin -repair_tns 100 -skip_buffer_removal
 detailed_placement
 
 # The incremental mode stopped on a vertical edge usage of 65535 (GRT-0229)

@@ -190,10 +190,10 @@ The worst path at global route is the one that run ``top_route_5`` missed
 by 99.9 ps: ``scan_in[14]``'s port buffer ``input557``, then one BUFx12f,
 ``place15575``, driving 105.7 fF to ``u_shard3/scan_in[2]`` with 1.61 ns of
 slew at the pin. Neither the 320 ps limit now on the pin nor the 200 um wire
-limit made the placement's or global route's repair split that wire. A
-session of its own on the saved global route read 98 ps of slew at that pin,
-837 ps at ``u_shard3/scan_in[0]`` and 36 shard pins between 320 and 336 ps.
-Why the stage's repair passed over these nets was not found. The other misses
+limit made global route's repair split that wire again, after its setup
+repair had removed the placement's repeaters (below). A session of its own
+on the saved global route read 98 ps of slew at that pin, 837 ps at
+``u_shard3/scan_in[0]`` and 36 shard pins between 320 and 336 ps. The other misses
 are scan inputs that cross the die to the shards in the east row through
 chains of BUFx12f (``scan_in[28]`` into ``u_shard7``, -81.9 ps) and the
 flow-only ``scan_en`` paths.
@@ -288,9 +288,17 @@ What failed or was not checked
 
 * The run is not signed off, and no whole sign-off run, flat timing or other
   own check has been made on it.
-* The wire into ``u_shard3/scan_in[0]``: neither the placement's nor global
-  route's repair split it, and the ECO split it with BUFx2. Both causes are
-  open.
+* The wire into ``u_shard3/scan_in[0]`` was split at placement: after the
+  tree, ``scan_in[12]``'s port buffer fed a BUFx6f and four repeaters about
+  100 um apart (``place16867`` to ``place16863``). Global route's setup
+  repair removed the four (``RSZ-0059 Removed 7 buffers``) and upsized
+  ``place16867`` to BUFx24, which then drove the 518 um alone, and the ECO
+  split the wire again with BUFx2. Global route's and the ECO's setup repair
+  now keep buffers (``-skip_buffer_removal``, commit after ``2a3438f``); this
+  has not been run. The same removal explains run ``top_route_5``'s 500 um
+  wire into ``u_shard3/scan_in[2]``, which the earlier record put down to the
+  placement, and the 1.61 ns pin at this run's global route. Why the ECO's
+  repeaters are BUFx2 is open.
 * The run mixed two fast views (before and after the detailed route), so it
   does not repeat exactly what a clean ``make signoff`` of commit ``1a028ad``
   or later gives.
