@@ -286,15 +286,20 @@ traced here.
 What failed or was not checked
 ------------------------------
 
-* The run is not signed off, and no whole sign-off run, flat timing or other
-  own check has been made on it.
+* Flat timing (``make check-flat-timing`` on ``so_top_r6`` and
+  ``so_shard_full5``) passes func SS (register to register, setup +84.0 ps,
+  hold +16.2 ps) and both shift corners (hold +5.8 ps at FF), and misses
+  hold at FF by 9.9 ps on the lane-3 path above. The -5.0 ps into
+  ``u_shard7`` of run ``top_eco_1`` is gone.
+* The run is not signed off. No whole sign-off run and no own check other
+  than flat timing has been made on it.
 * The wire into ``u_shard3/scan_in[0]`` was split at placement: after the
   tree, ``scan_in[12]``'s port buffer fed a BUFx6f and four repeaters about
   100 um apart (``place16867`` to ``place16863``). Global route's setup
   repair removed the four (``RSZ-0059 Removed 7 buffers``) and upsized
   ``place16867`` to BUFx24, which then drove the 518 um alone, and the ECO
   split the wire again with BUFx2. Global route's and the ECO's setup repair
-  now keep buffers (``-skip_buffer_removal``, commit after ``2a3438f``); this
+  now keep buffers (``-skip_buffer_removal``, commit ``bc06ccf``); this
   has not been run. The same removal explains run ``top_route_5``'s 500 um
   wire into ``u_shard3/scan_in[2]``, which the earlier record put down to the
   placement, and the 1.61 ns pin at this run's global route. Why the ECO's

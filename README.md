@@ -63,6 +63,7 @@ names another run. The shard's figures come from the flow of commit
 | top DRC | clean | 11,890 M4.W.3 markers on the shard grid's via landings over SRAM pins, which the top's deck run draws without the SRAMs' pins (tool: row, finding L12); the stand-in with the pins drawn finds no rule beyond a stock block's in the 80 SRAM windows (81,600 M4.W.3 without them) | `so_top_full6`; `make check-drc-sram-pins` on run top_eco_1's GDS |
 | top testbench, gate level, equivalence, crossings, LVS trace, mutants, coverage | pass | pass (gate level 24 runs on the final top; crossings 7 of 7) | `so_top_full6` |
 | flat timing, register to register (SS / FF) | 0 or better | setup -5.0 ps at SS (func, `grant[28]` into `u_shard7`); hold +4.2 ps at FF (func), +5.8 ps (shift); shift SS passes | `make check-flat-timing` on `so_top_full6` |
+| flat timing on the rebuilt top (SS / FF) | 0 or better | func SS setup +84.0 ps, hold +16.2 ps; func FF hold -9.9 ps (lane 3, inside the top); shift passes at both | `make check-flat-timing` on `so_top_r6`, run top_route_6 |
 | utilization, shard / top (plan's definition) | 52% / 52% | 52.5% / 52.2% | floorplan checks (top: run top_route_5) |
 | cells a shard (placed / routed, 8 policy classes) | about 26,000 | 39,224 / 44,829 | runs/shard_route_5 |
 | cells at the top (placed / final, without fill) | about 16,000 | 27,329 / 38,074 | runs/top_route_5, `so_top_full6` |
@@ -130,8 +131,10 @@ Open (each with its figure in signoff/pending):
   (`grant[28]` into `u_shard7`) on run top_eco_1's layout, where the views
   then read +57.0 ps. With the corrected views the same layout reads -7.8 ps
   through them (`make check-view-agreement` passes: setup at SS 2.8 to
-  3.3 ps harsher than flat, hold at FF at most 3.8 ps kinder). Flat timing
-  has not run on run top_route_6.
+  3.3 ps harsher than flat, hold at FF at most 3.8 ps kinder). On run
+  top_route_6 flat timing passes func SS (setup +84.0 ps, hold +16.2 ps)
+  and both shift corners, and misses hold at FF by 9.9 ps on the lane-3 path
+  that sign-off also reports.
 - `make -j3 signoff` from a clean checkout has not run on the present flow;
   in a row its parts take about seven hours on this machine. A
   clone of commit `9593078` (the flow of run top_route_4) rebuilt both
