@@ -276,7 +276,8 @@ Sign-off, in part
    fail port_skew/func/FF/core_clk: 0.065846 ns (at most 0.0625), g_lane[0].u_lane.input_desc[117]$_DFF_P_/CLK
      at 0.4644, mean 0.3985; 101 of 649 port registers over
 
-The shard pin's slew is now judged by sign-off, through the limit in the
+Routing passes (6 of 6: no router marker, open or short). The shard pin's
+slew is now judged by sign-off, through the limit in the
 view, where run ``top_eco_1``'s 666 ps pins were not. Setup at SS otherwise
 passes with every other endpoint, and hold misses on two endpoints inside
 lane 3 by up to 9.9 ps at FF. The port skew at FF (65.8 ps against 62.5)
