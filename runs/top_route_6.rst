@@ -292,8 +292,11 @@ What failed or was not checked
   hold +16.2 ps) and both shift corners (hold +5.8 ps at FF), and misses
   hold at FF by 9.9 ps on the lane-3 path above. The -5.0 ps into
   ``u_shard7`` of run ``top_eco_1`` is gone.
-* The run is not signed off. No whole sign-off run and no own check other
-  than flat timing has been made on it.
+* The flow's extraction agrees with sign-off's (``make
+  check-spef-agreement`` on ``so_top_r6``): 0 of 128,569 pins with slew and
+  0 of 18,895 endpoints with slack more than 10 ps apart at SS.
+* The run is not signed off. No whole sign-off run has been made on it, and
+  of the own checks only flat timing and the extraction agreement.
 * The wire into ``u_shard3/scan_in[0]`` was split at placement: after the
   tree, ``scan_in[12]``'s port buffer fed a BUFx6f and four repeaters about
   100 um apart (``place16867`` to ``place16863``). Global route's setup
