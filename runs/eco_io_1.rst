@@ -44,3 +44,8 @@ the lane and telemetry port paths and held the rest (86,067 objects). It
 found 14 setup endpoints and could not mend them all (RSZ-0062), and 2 hold
 endpoints. 80 cells changed, 1,163 cells beside them had their nets routed
 again, and 1,881 nets were rerouted.
+
+Its detailed route started at 08:45 on the run's clock and was still in its
+third round at 09:07, when this record was written. The finish, the GDS,
+``make check-eco-cells``, equivalence and the sign-off run of
+``fpe_top_eco`` have not run on it.

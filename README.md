@@ -143,8 +143,11 @@ Open (each with its figure in signoff/pending):
 - The I/O ECO revision `fpe_top_eco`: its script, constraints, sign-off
   configuration, cell-delta check and pin table are written and were tried
   up to the incremental global route on run top_eco_1's database (no
-  repair needed, 66 cells moved, 0 added, 0.17% of 38,074). Its detailed
-  route, sign-off, equivalence and hand-off views have not run.
+  repair needed, 66 cells moved, 0 added, 0.17% of 38,074). A run on run
+  top_route_6's database (runs/eco_io_1) reached its detailed route, with
+  the lane inputs at +10.4 ps of setup at SS on the 600 ps budget after
+  repair; its route had not ended when this was written. Its sign-off,
+  equivalence, cell count and hand-off views have not run.
 - The shard's ECO stage is off by default and has no finished run with the
   retry on DRT-1231.
 
