@@ -70,7 +70,7 @@ names another run. The shard's figures come from the flow of commit
 | SRAMs | 80 | 80 (10 a shard) | synthesis |
 | SLVT share, shard / top | at most 35% | 7.1% / 5.7% (top: run top_eco_1) | `make check-slvt` on the final databases |
 | scan chains | at most 2,000 flops | shard: 4 chains of 1,710 at most; top: 40 chains of 1,711 at most; the shift simulation passes on both final netlists | `make check-scan-shift-final` |
-| mutants caught, top / shard | 85% of 30, control 70% of 20 | 28 / 28 of 30, control 20 / 16 of 20 | top: the helper's run of commit `5d72975`; shard: `so_shard_full4` |
+| mutants caught, top / shard | 85% of 30, control 70% of 20 | 28 / 28 of 30, control 20 / 16 of 20 | top: a mutants run on commit `5d72975`; shard: `so_shard_full4` |
 | coverage of lines / branches | 90% / 90% | 100% / 99.3% | `so_shard_full4` |
 
 
