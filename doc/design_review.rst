@@ -446,7 +446,29 @@ raised these findings. Each names the run that showed it.
        capacitance. On run ``top_eco_1``'s layout, setup at SS is 2.8 to
        3.3 ps harsher than flat on every shard pin within 100 ps of
        failing, and hold at FF at most 3.8 ps kinder (``make
-       check-view-agreement``). The slow and typical views keep the latest
+       check-view-agreement``). The slow and typical views hold the latest
        clock-to-output, so hold at SS behind the outputs reads up to 29 ps
-       kinder than flat, which flat timing judges.
+       kinder than flat, which flat timing judges. Since finding L18 every
+       corner's clock-to-output is timed on the extracted wires.
      - ``make check-view-agreement``; ``make check-flat-timing``
+   * - L18
+     - ``write_timing_model`` lumps each output's load at its driver, so the
+       wire inside the shard from its last buffer to the pin does not slow
+       the edge. The slow view gave ``scan_out[0]`` 20 ps of slew at no load
+       outside and 98 ps at 69 fF, where the same session timed on the
+       extracted wires gives 116 and 864 ps. The fast view, timed that way
+       since finding L17, showed it first: in run ``top_route_6`` sign-off
+       read 0.415 ns at FF at ``place15665/A`` behind ``u_shard5/scan_out[0]``
+       and two more pins behind scan outputs, while SS and TT read no miss
+       there. The shards' scan outputs have the steepest curves (5.5 to
+       7.8 ps of slew for each fF outside, against at most 4.9 on any other
+       output), and the top's ``repair_design`` does not buffer a net that a
+       shard drives.
+     - moderate
+     - Fixed in the views and the top's placement, not yet run through the
+       flow. Every corner's clock-to-output and output slew are timed on the
+       extracted wires at eleven loads (``flow/views.tcl``), the latest at
+       SS and TT and the earliest at FF, and the top puts a buffer at each
+       shard's scan output pin before its first repair
+       (``flow/fpe_top.place.tcl``).
+     - slew of the top; ``make check-view-agreement``

@@ -79,6 +79,27 @@ foreach bterm [$block getBTerms] {
   [$flop findITerm SE] connect $enable_net
   [$tie findITerm [lindex $tie_low 1]] connect $enable_net
 }
+# The shards' scan outputs leave through a long wire inside the shard, so
+# their slew climbs 5.5 to 7.8 ps for each fF of load outside (the shard's
+# views, timed on its extracted wires), against at most 4.9 on any other
+# output. In run top_route_6 all three slew misses at FF lay behind them
+# (up to 0.415 ns at place15665/A), and repair_design does not buffer a net
+# that a shard drives. Each gets a buffer at its pin, so that the shard
+# drives only that buffer.
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set pin_name [[$iterm getMTerm] getName]
+    if {![regexp {^scan_out\[([0-9]+)\]$} $pin_name -> bit]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_$::primary_vt -net [get_nets [$net getName]] \
+      -location [list $x $y] -buffer_name [$inst getName]_scan_out${bit}_buffer
+  }
+}
 global_connect
 set_placement_padding -masters [list [$tie_master getName]] -left 1 -right 1
 detailed_placement

@@ -77,49 +77,58 @@ foreach slew $view_input_slews {
 }
 close $table
 
-# earliest clock-to-output for the fast view
-# The fast view, which serves hold, read hold at FF behind the shards' outputs
-# up to 27 ps kinder than flat with the model's latest clock-to-output, so it
-# takes the earliest instead, without derates but the SRAMs' extra share,
-# since the top derates the shard's arcs by its own 5%. Each external load is
-# timed with the wires read again, which reduces them with that load at the
-# pin; the tables are then indexed as the model's are, pin capacitance
-# included (flow/view_tables.py).
+# clock-to-output at each external load
+# write_timing_model takes each output's load as lumped at the driver, so
+# the wire inside the block from its last buffer to the pin does not slow the
+# edge: its slow view gave scan_out[0] 1 ps of slew per fF of load, where the
+# extracted wire gives 7.8 (fast corner), and the top read slew at SS and TT
+# too kindly behind the shards' outputs. It also gives every corner the latest
+# clock-to-output, which read hold at FF up to 27 ps kinder than flat. Each
+# corner's clock-to-output is therefore timed here on the extracted wires:
+# the latest at SS and TT, the earliest at FF, without derates but the SRAMs'
+# extra share, since the top derates the shard's arcs by its own 5%. Each
+# external load is timed with the wires read again, which reduces them with
+# that load at the pin; the tables are then indexed as the model's are, pin
+# capacitance included (flow/view_tables.py).
 set tables [list $out/$name.model.lib $out/$name.constraints.tsv [lindex $view_input_slews end]]
 if {$corner eq "ff"} {
-  set_timing_derate -early 1.0 -cell_delay
-  set_timing_derate -late 1.0 -cell_delay
-  set_timing_derate -early 1.0 -net_delay
-  set_timing_derate -late 1.0 -net_delay
-  set_timing_derate -early [expr {0.90 / 0.95}] -cell_delay [get_lib_cells */fakeregfile_*]
-  set data_outputs [all_outputs]
-  set_output_delay 0 -clock $clock $data_outputs
-  set table [open $out/$name.outputs.tsv w]
-  puts $table "port\tload_ff\tdelay_rise\tdelay_fall\tslew_rise\tslew_fall"
-  foreach load {0 1.44 2.88 5.76 11.52 23.04 46.08 92.16 184.32 368.64 737.28} {
-    set_load $load $data_outputs
-    if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
-      read_spef $::env(VIEW_SPEF)
-    } else {
-      estimate_parasitics -placement
+  set output_kind min
+} else {
+  set output_kind max
+}
+set_timing_derate -early 1.0 -cell_delay
+set_timing_derate -late 1.0 -cell_delay
+set_timing_derate -early 1.0 -net_delay
+set_timing_derate -late 1.0 -net_delay
+set_timing_derate -early [expr {0.90 / 0.95}] -cell_delay [get_lib_cells */fakeregfile_*]
+set_timing_derate -late [expr {1.10 / 1.05}] -cell_delay [get_lib_cells */fakeregfile_*]
+set data_outputs [all_outputs]
+set_output_delay 0 -clock $clock $data_outputs
+set table [open $out/$name.outputs.tsv w]
+puts $table "port\tload_ff\tdelay_rise\tdelay_fall\tslew_rise\tslew_fall"
+foreach load {0 1.44 2.88 5.76 11.52 23.04 46.08 92.16 184.32 368.64 737.28} {
+  set_load $load $data_outputs
+  if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
+    read_spef $::env(VIEW_SPEF)
+  } else {
+    estimate_parasitics -placement
+  }
+  foreach port $data_outputs {
+    set delays {}
+    set slews {}
+    foreach edge {rise fall} {
+      set path [find_timing_paths -path_delay $output_kind -${edge}_to $port -group_path_count 1]
+      if {$path eq ""} break
+      set point [lindex [get_property $path points] end]
+      lappend delays [format %.4f [get_property $point arrival]]
+      lappend slews [format %.4f [get_property [get_property $point pin] slew_${output_kind}_$edge]]
     }
-    foreach port $data_outputs {
-      set delays {}
-      set slews {}
-      foreach edge {rise fall} {
-        set path [find_timing_paths -path_delay min -${edge}_to $port -group_path_count 1]
-        if {$path eq ""} break
-        set point [lindex [get_property $path points] end]
-        lappend delays [format %.4f [get_property $point arrival]]
-        lappend slews [format %.4f [get_property [get_property $point pin] slew_min_$edge]]
-      }
-      if {[llength $delays] == 2} {
-        puts $table [join [concat [get_full_name $port] $load $delays $slews] \t]
-      }
+    if {[llength $delays] == 2} {
+      puts $table [join [concat [get_full_name $port] $load $delays $slews] \t]
     }
   }
-  close $table
-  lappend tables $out/$name.outputs.tsv
 }
+close $table
+lappend tables $out/$name.outputs.tsv
 
 exec python3 flow/view_tables.py {*}$tables $out/$name.lib
