@@ -128,10 +128,7 @@ foreach net [$block getNets] {
   }
 }
 
-# port register leaves
-# Sign-off holds the registers on port paths within 5% of the period from the
-# mean. A leaf whose port registers still come early gets buffers in front
-# of it, one for each 20 ps.
+# registers on port paths
 proc port_registers {skip} {
   set found {}
   foreach bterm [[ord::get_db_block] getBTerms] {
@@ -163,22 +160,83 @@ proc port_registers {skip} {
   dict keys $found
 }
 
+# Each port register leaf's offset from its clock's mean arrival, at SS and
+# at FF, averaged over its port registers: a dict from the leaf's net to
+# {ss ff} in ps.
+proc port_leaf_offsets {} {
+  estimate_parasitics -placement
+  array unset ::offset_of
+  foreach clock {core_clk host_clk} {
+    set mean_ss [mean_clock_arrival $clock ss]
+    set mean_ff [mean_clock_arrival $clock ff]
+    lassign [::clock_arrival::measure $clock] - pins -
+    dict for {pin corners} $pins {
+      set ::offset_of([[sta::sta_to_db_inst [$pin instance]] getName]) \
+        [list [expr {[sta::time_sta_ui [dict get $corners ss]] - $mean_ss}] \
+              [expr {[sta::time_sta_ui [dict get $corners ff]] - $mean_ff}]]
+    }
+  }
+  set values {}
+  foreach iterm [port_registers {core_clk host_clk scan_en test_mode core_rst_n host_rst_n}] {
+    set name [[$iterm getInst] getName]
+    if {![info exists ::offset_of($name)]} continue
+    dict lappend values [$iterm getNet] $::offset_of($name)
+  }
+  set offsets {}
+  dict for {net pairs} $values {
+    set count [llength $pairs]
+    dict set offsets $net [list [expr {[tcl::mathop::+ {*}[lmap pair $pairs {lindex $pair 0}]] / $count}] \
+                                [expr {[tcl::mathop::+ {*}[lmap pair $pairs {lindex $pair 1}]] / $count}]]
+  }
+  return $offsets
+}
+
 # Clock nets are estimated only once the clocks are propagated.
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-set offsets {}
-foreach clock {core_clk host_clk} {
-  set mean [mean_clock_arrival $clock ss]
-  lassign [::clock_arrival::measure $clock] - pins -
-  dict for {pin corners} $pins {
-    set offset_of([[sta::sta_to_db_inst [$pin instance]] getName]) [expr {[sta::time_sta_ui [dict get $corners ss]] - $mean}]
-  }
+
+# late port register leaves
+# In run top_route_6 lane 0's input registers hung on a leaf 107 um from the
+# level-4 buffer that drove it, and that wire made them 48 ps late at SS and
+# 66 ps at FF, where a wire shrinks less than a cell, against the 62.5 ps
+# that sign-off allows (5% of the period); the padding below only mends
+# early leaves. A port register leaf that comes late at either corner, more
+# than 50 um from its driver, gets a clock buffer halfway along that wire.
+set master [[ord::get_db] findMaster $clock_buffer]
+set late_reach [expr {50 * $dbu}]
+dict for {net pair} [port_leaf_offsets] {
+  lassign $pair ss ff
+  set leaf [[$net getFirstOutput] getInst]
+  if {![string match clkbuf* [$leaf getName]]} continue
+  set input [$leaf findITerm A]
+  set upstream [$input getNet]
+  set driver [[$upstream getFirstOutput] getInst]
+  lassign [centre [$driver getBBox]] dx dy
+  lassign [centre [$leaf getBBox]] lx ly
+  set distance [expr {abs($dx - $lx) + abs($dy - $ly)}]
+  puts [format "%s: port registers %.1f ps (SS) and %.1f ps (FF) from the mean, %.1f um from %s" \
+    [$leaf getName] $ss $ff [expr {double($distance) / $dbu}] [$driver getName]]
+  if {max($ss, $ff) <= 10 || $distance <= $late_reach} continue
+  set repeater [odb::dbInst_create $block $master [$leaf getName]_repeater]
+  $repeater setLocation [expr {round(($dx + $lx) / 2.0 - [$master getWidth] / 2.0)}] \
+    [expr {round(($dy + $ly) / 2.0 - [$master getHeight] / 2.0)}]
+  $repeater setPlacementStatus PLACED
+  $input disconnect
+  [$repeater findITerm A] connect $upstream
+  set repeated [odb::dbNet_create $block [$leaf getName]_repeated]
+  $repeated setSigType CLOCK
+  [$repeater findITerm Y] connect $repeated
+  $input connect $repeated
+  puts "  a repeater halfway"
 }
-foreach iterm [port_registers {core_clk host_clk scan_en test_mode core_rst_n host_rst_n}] {
-  set name [[$iterm getInst] getName]
-  if {![info exists offset_of($name)]} continue
-  dict lappend offsets [$iterm getNet] $offset_of($name)
+
+# port register leaves
+# Sign-off holds the registers on port paths within 5% of the period from the
+# mean. A leaf whose port registers still come early gets buffers in front
+# of it, one for each 20 ps.
+set offsets {}
+dict for {net pair} [port_leaf_offsets] {
+  dict set offsets $net [list [lindex $pair 0]]
 }
 set master [[ord::get_db] findMaster $clock_buffer]
 dict for {net values} $offsets {
