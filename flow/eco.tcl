@@ -132,9 +132,12 @@ set route_threads [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREA
 set_thread_count $route_threads
 # The router can stop on a pin without an access point (DRT-1231) on a net
 # that the ECO did not touch. The nets of the pins that it names, read from
-# this stage's log, lose their wires too and the route runs again; if the
-# log names none, every signal net loses its wires and is routed again on
-# the kept guides.
+# this stage's log, lose their wires too and the route runs again. If it
+# stops so a second time, or the log names no new pin, every signal net
+# loses its wires and is routed again on the kept guides, which gives every
+# pin its access points afresh; a stop after that ends the stage. (The I/O
+# ECO's trial on run top_route_6's database stopped on a new untouched pin
+# in each of its first three rounds, about 20 minutes each.)
 proc unreachable_pins {} {
   set log $::out/5_route_eco.log
   if {![file exists $log]} { return {} }
@@ -162,10 +165,10 @@ set attempt 0
 set done_pins {}
 while {[catch {detailed_route -output_drc $out/5_route_eco.drc.rpt -verbose 1} message]} {
   incr attempt
-  if {![string match *DRT-1231* $message] || $attempt > 3} { error "ECO route: $message" }
+  if {![string match *DRT-1231* $message] || $attempt > 2} { error "ECO route: $message" }
   set pins [lmap name [unreachable_pins] { expr {$name in $done_pins ? [continue] : $name} }]
   set nets {}
-  if {[llength $pins]} {
+  if {[llength $pins] && $attempt == 1} {
     foreach name $pins {
       lappend done_pins $name
       set iterm [$block findITerm $name]
@@ -178,7 +181,7 @@ while {[catch {detailed_route -output_drc $out/5_route_eco.drc.rpt -verbose 1} m
     foreach net [$block getNets] {
       if {![$net isSpecial]} { lappend nets $net }
     }
-    puts "ECO route, attempt $attempt: DRT-1231 on pins the log does not name; every signal net is routed again"
+    puts "ECO route, attempt $attempt: DRT-1231 on [expr {[llength $pins] ? [join $pins {, }] : {no pin that the log names anew}}]; every signal net is routed again"
   }
   foreach net $nets {
     set wire [$net getWire]

@@ -289,28 +289,39 @@ foreach guard [eco_route_guards] {
 
 # On a pin without an access point (DRT-1231) the nets of the pins that the
 # router names in this stage's log lose their wires, and the route runs
-# again, three times at most, as in flow/eco.tcl.
+# again. If it stops so a second time, or the log names no new pin, every
+# signal net loses its wires and is routed again on the kept guides, which
+# gives every pin its access points afresh; a stop after that ends the
+# stage, as in flow/eco.tcl. The trial on run top_route_6's database
+# stopped on a new untouched pin in each of its first three rounds
+# (g_lane[2].u_lane.entry[235]'s SI, then a u_merge register's SE).
 set log $out/5_route_eco_io.log
 if {![file exists $log]} { error "ECO route: no stage log $log to read the router's messages from" }
 set attempt 0
 set done_pins {}
 while {[catch {detailed_route -output_drc $out/5_route_eco_io.drc.rpt -verbose 1} message]} {
   incr attempt
-  if {![string match *DRT-1231* $message] || $attempt > 3} { error "ECO route: $message" }
+  if {![string match *DRT-1231* $message] || $attempt > 2} { error "ECO route: $message" }
   set handle [open $log]
   set found [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $handle]]
   close $handle
   set nets {}
+  set named {}
   foreach {- name} $found {
     if {$name in $done_pins} continue
     lappend done_pins $name
+    lappend named $name
     set iterm [$block findITerm $name]
     if {$iterm eq "NULL"} { error "ECO route: no pin $name" }
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} { lappend nets $net }
   }
-  if {![llength $nets]} { error "ECO route: DRT-1231 on no pin that the log names anew" }
-  puts "ECO route, attempt $attempt: DRT-1231; the nets of [llength $nets] pins are routed again"
+  if {![llength $nets] || $attempt > 1} {
+    set nets [lmap net [$block getNets] { expr {[$net isSpecial] ? [continue] : $net} }]
+    puts "ECO route, attempt $attempt: DRT-1231 on [expr {[llength $named] ? [join $named {, }] : {no pin that the log names anew}}]; every signal net is routed again"
+  } else {
+    puts "ECO route, attempt $attempt: DRT-1231 on [join $named {, }]; their nets are routed again"
+  }
   foreach net $nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
