@@ -137,7 +137,7 @@ set_thread_count $route_threads
 # loses its wires and is routed again on the kept guides, which gives every
 # pin its access points afresh; a stop after that ends the stage. (The I/O
 # ECO's trial on run top_route_6's database stopped on a new untouched pin
-# in each of its first three rounds, about 20 minutes each.)
+# in each of its first two rounds, of about 20 minutes each.)
 proc unreachable_pins {} {
   set log $::out/5_route_eco.log
   if {![file exists $log]} { return {} }

@@ -293,7 +293,7 @@ foreach guard [eco_route_guards] {
 # signal net loses its wires and is routed again on the kept guides, which
 # gives every pin its access points afresh; a stop after that ends the
 # stage, as in flow/eco.tcl. The trial on run top_route_6's database
-# stopped on a new untouched pin in each of its first three rounds
+# stopped on a new untouched pin in each of its first two rounds
 # (g_lane[2].u_lane.entry[235]'s SI, then a u_merge register's SE).
 set log $out/5_route_eco_io.log
 if {![file exists $log]} { error "ECO route: no stage log $log to read the router's messages from" }
