@@ -49,3 +49,21 @@ Its detailed route started at 08:45 on the run's clock and was still in its
 third round at 09:07, when this record was written. The finish, the GDS,
 ``make check-eco-cells``, equivalence and the sign-off run of
 ``fpe_top_eco`` have not run on it.
+
+The route was stopped with the session that started it, in its third
+round. A second try of the same stage (``eco_io_2``: the same database and
+script, at 6 threads and 6 routing threads instead of 8 and 10, from 10:13 on a
+later session's clock) stopped twice on a pin without an access point
+(DRT-1231), each time on an untouched register beside the changes, after
+about 20 and 35 minutes:
+
+* ``g_lane[2].u_lane.entry[235]``'s SI, in the router's second round;
+* ``u_merge.g_column[1].u_record.count[1]``'s SE, in the second round of
+  the next try, after the first pin's net had been routed again.
+
+Its third try was stopped at 12:52, in its second round (1,847 markers),
+to give its memory (21 GB) to the clean sign-off run. From commit
+``c5860ab`` on, a second such stop routes every signal net again on the kept
+guides instead of trying two more pins (``flow/fpe_top_eco_io.tcl``, and
+``flow/eco.tcl`` for the base's ECO stage). Neither the finish nor the GDS
+of this revision has run on this database.

@@ -1,0 +1,128 @@
+Release 1: the fixes after run top_route_6, and ``make signoff`` from a clean clone
+==================================================================================
+
+Run ``top_route_6`` (``so_top_r6``) left the top with four misses: setup
+-131.1 ps on the wire into ``u_shard3/scan_in[0]``, hold -9.9 ps at FF in
+lane 3, slew on three pins at FF, and core port skew of 65.8 ps at FF
+against 62.5 ps. The first was mended in the flow at the end of that run
+(global route and the ECO stage keep their repeaters, not yet run). This
+record gives the causes found for the other misses, the fixes, what was
+measured on them before the clean run, and the clean run itself.
+
+Shard outputs: slew at the top (review finding L18)
+----------------------------------------------------
+
+The three slew misses at FF (``place15665/A`` 0.415 ns, ``place15663/A``
+0.383 ns, ``place15772/A`` 0.344 ns) are each the first load of a shard's
+``scan_out`` pin (``u_shard5/scan_out[0]`` and ``[1]``, ``u_shard1``'s
+``scan_out[1]``). The fast view has, since run ``top_route_6``, its output
+tables timed on the extracted wires; the slow and typical views kept
+``write_timing_model``'s, which take the load as lumped at the driver.
+Timed the same way on the shard's final database and SPEF
+(``flow/views.tcl``, one corner a session):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``scan_out[0]``, rising
+     - slow view as written by the model
+     - SS, timed on the wires
+     - FF, timed on the wires
+   * - slew, no load outside
+     - 20.1 ps
+     - 115.9 ps
+     - 108.4 ps
+   * - slew, 92.16 fF outside
+     - 98.9 ps (model index 92.16 less 23.3 fF inside)
+     - 864.2 ps
+     - 826.2 ps
+   * - clock-to-output, no load outside
+     - 419.4 ps
+     - 399.4 ps
+     - 238.5 ps
+
+The edge is bound by the wire inside the shard from its last buffer
+(``wire6615``, a BUFx16f) to the pin, which hardly changes with the corner,
+and which the model leaves out. Slew grows 5.5 to 7.8 ps for each fF
+outside on the four scan outputs and at most 4.9 ps on any other output
+(``rec_data[34]``). The top's ``repair_design`` did not buffer these nets in
+the ECO stage of run ``top_route_6`` (its report before and after the
+repair shows ``place15665/A`` at 414.6 and 414.9 ps).
+
+Fixes (commit ``b5987a0``): every corner's clock-to-output and output slew
+are now timed on the extracted wires at eleven loads, the latest at SS and
+TT and the earliest at FF, and the top's placement puts a BUFx4 at each
+shard's ``scan_out`` pin before its first repair, so that the shard drives
+only that buffer. On a trial of the placement stage with the new views
+(on run ``top_route_6``'s global placement, 6 threads) the 32 buffers
+legalized within 1.8 um, the stage read no slew or capacitance miss at SS,
+and setup +27.6 ps, as before.
+
+``make check-view-agreement`` with the new views on run ``top_route_6``'s
+layout (``so_top_r6`` with ``so_shard_full5``), views in
+``build/diag/views_new``:
+
+* func SS setup (judged): 3 pins within 100 ps, view kinder by at most
+  3.0 ps and harsher by at most 3.2 ps, PASS;
+* func FF hold (judged): 851 pins within 100 ps, view kinder by at most
+  3.6 ps and harsher by at most 6.0 ps, PASS;
+* func SS hold (reported only): view kinder by up to 14.4 ps on 61 pins,
+  where the former views read up to 29 ps.
+
+Core port skew at FF
+--------------------
+
+All 101 port registers over the limit at FF in ``so_top_r6`` are lane 0's
+``input_desc`` registers, 48 ps after the mean at SS and 66 ps at FF. They
+hang on ``clkbuf_leaf_94_core_clk`` and its neighbours, each 65 to 111 um
+from the level-4 buffer ``clkbuf_4_5_0_core_clk`` (30 loads, 80 fF); that
+stage took 143.6 ps at FF and 169.4 ps at SS (wire and leaf cell). A wire
+shrinks less than a cell from SS to FF, and the tree stage padded only
+early leaves, judged at SS.
+
+Measured with the tree stage's own port-leaf offsets on the clock tree of
+run ``top_route_6`` (``4_cts.odb``), with the clock wires estimated at
+placement and then on a fresh global route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - worst port leaf, placement estimate (SS / FF)
+     - worst port leaf, global routes (SS / FF)
+     - ``clkbuf_leaf_94_core_clk``, global routes (SS / FF)
+   * - run ``top_route_6``
+     - 21.3 / 26.1 ps
+     - 54.8 / 64.7 ps
+     - 44.9 / 64.7 ps
+   * - with late-leaf repeaters, on the new placement
+     - 24.6 / 22.9 ps
+     - 53.6 / 48.3 ps
+     - 38.4 / 48.0 ps
+
+The global-route estimate of the old tree reads within 1.1 ps of sign-off's
+65.8 ps at FF. The fix (commit ``8168f2f``): a port register leaf that comes
+late at SS or FF by more than 10 ps, and lies more than 50 um from its
+driver, gets a BUFx12 clock buffer halfway along that wire, before the
+early leaves are padded. On the trial it placed 32 such buffers. The
+53.6 ps at SS in the new tree is the host clock's ``clkbuf_3_0_1_host_clk``,
+whose limit is 100 ps.
+
+The trials ran in a separate work tree on this session's views; they are
+not the clean run's figures.
+
+The clean run
+-------------
+
+A clone of commit ``b5987a0`` with an empty build folder started
+``make -j3 signoff`` at 10:00 on this session's clock. At 10:11, when only
+the shard's stages up to global route and the top's synthesis had run, the
+clone was advanced to commit ``afad5c0``, which changes only the top's
+clock-tree script and signoff/pending (the top's port-skew rows removed).
+At 12:11, during the top's detailed route, it was advanced again to commit
+``ab311c8``, which changes only the two ECO route scripts (``flow/eco.tcl``
+and ``flow/fpe_top_eco_io.tcl``: after a second stop on a pin without an
+access point, every signal net is routed again on its kept guides). No
+stage that reads a changed file had started at either point, so the run is
+the one that a clean checkout of ``ab311c8`` gives; the stages record the
+content of their inputs, and none was built from an older one.
