@@ -391,7 +391,9 @@ raised these findings. Each names the run that showed it.
        against 966. In that run global route's setup repair removed the
        four repeaters of the 518 um wire into ``u_shard3/scan_in[0]``
        (-131.1 ps at SS after the ECO), so it and the ECO's setup repair
-       now keep buffers; not yet run.
+       now keep buffers. Release run 1 (the flow of commit ``ab311c8``)
+       passes sign-off's slack and electrical groups at every corner, with
+       setup +60.5 ps at SS.
      - slack and slew of the top; ``make check-view-agreement``
    * - L15
      - The SDC gives each port's delays from the register nearest the
@@ -465,8 +467,9 @@ raised these findings. Each names the run that showed it.
        output), and the top's ``repair_design`` does not buffer a net that a
        shard drives.
      - moderate
-     - Fixed in the views and the top's placement, not yet run through the
-       flow. Every corner's clock-to-output and output slew are timed on the
+     - Fixed in the views and the top's placement. Release run 1 (the flow
+       of commit ``ab311c8``) reads no slew or capacitance miss at any corner
+       (sign-off's electrical group, 13 of 13). Every corner's clock-to-output and output slew are timed on the
        extracted wires at eleven loads (``flow/views.tcl``), the latest at
        SS and TT and the earliest at FF, and the top puts a buffer at each
        shard's scan output pin before its first repair

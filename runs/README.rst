@@ -392,6 +392,14 @@ only, and their utilization is the stage summary's, over the whole core.
 ``make signoff`` from a clean checkout
 --------------------------------------
 
+Release run 1 (`release_1 <release_1.rst>`_) is the first on the present
+flow: ``make -j3 signoff`` in a clone with an empty build folder, which
+gives what a clean checkout of commit ``ab311c8`` gives. The shard signed
+off (``SIGNOFF PASS fpe_shard: 28 passed``) 1 h 31 min in, and the base
+top's GDS was written 3 h 31 min in; its sign-off passed every group that
+had ended by 14:36, with DRC, the project's own checks and the I/O ECO
+revision still running.
+
 A clone of commit ``9593078`` (the flow of run ``top_route_4``) with an
 empty build folder ran ``make signoff`` from 16:45 on the stop's clock. Its
 top's placement stage was stopped by mistake at 17:58 and ``make signoff``

@@ -126,3 +126,67 @@ access point, every signal net is routed again on its kept guides). No
 stage that reads a changed file had started at either point, so the run is
 the one that a clean checkout of ``ab311c8`` gives; the stages record the
 content of their inputs, and none was built from an older one.
+
+Times are on this session's clock, from 10:00:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - ended
+     - result
+   * - shard, synthesis to GDS
+     - 10:52
+     - detailed route 0 markers; database byte-identical to that of
+       ``so_shard_full5`` (same ``6_final.odb`` checksum)
+   * - shard views, one corner a session
+     - 10:59
+     - the same three files as the trial views above
+   * - shard sign-off
+     - 11:31
+     - ``SIGNOFF PASS fpe_shard: 28 passed``; the lock check is not
+       applicable in a clone with no locked limits beside it
+   * - top placement
+     - 11:31
+     - setup +21.0 ps at SS, no slew miss; 28,351 cells
+   * - top clock tree
+     - 11:35
+     - 22 late-leaf repeaters; setup -68.5 ps, hold +8.2 ps (estimates)
+   * - top global route
+     - 11:57
+     - setup -56.3 ps, hold +4.3 ps after repair (run ``top_route_6``:
+       -134.3 ps and +10.1 ps)
+   * - top detailed route
+     - 12:41
+     - 0 markers
+   * - top ECO stage
+     - 13:27
+     - before repair on the extracted wires: setup -45.5 ps, hold
+       -32.3 ps; 1,553 hold buffers; 1,616 cells changed, 19,741 nets
+       rerouted; 0 markers, no DRT-1231
+   * - top GDS
+     - 13:31
+     - the flow's final report: setup +11.4 ps, hold +9.1 ps
+   * - I/O ECO, pins and repair to global route
+     - 13:33
+     - 68 cells changed, 61 beside them, 225 nets rerouted; the lane
+       inputs +36.5 ps of setup at SS on the 600 ps budget without repair
+   * - I/O ECO, detailed route
+     - running
+     - stopped on a pin without an access point in its first two rounds
+       (``u_fifo.g_entry[7].word[14]``'s SI, then
+       ``u_fifo.g_entry[13].word[22]``'s D); every signal net was then
+       routed again on its guides. From 14:32 its threads ran at nice 15, so
+       that the top's sign-off had the cores first.
+
+The top's sign-off (from 13:31, ``-j 4``), groups as they ended:
+
+* passed: size, structure, crossings, design, placement, equiv (6 of 6),
+  parasitics, electrical (13 of 13), slack (33 of 33), corners (11 of 11),
+  grid, lvs, clocks (16 of 16), constrained, exceptions, sdc, macros,
+  bench, rtl, coverage, power, routing (6 of 6), gatesim (24 of 24), ir;
+* not applicable: lock, frozen, rebuilt, antenna;
+* worst slack read from its timing reports: setup +60.5 ps (func SS),
+  +192.7 (TT), +272.3 (FF); hold +18.8 ps (SS), +14.9 (TT), +9.1 (FF);
+  shift setup +820.6 ps at SS and hold as func;
+* DRC was still running at 14:36, 214 of its 541 windows done.

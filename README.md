@@ -11,81 +11,65 @@ The design is built in ASAP7 at 800 MHz as two levels: the shard `fpe_shard`
 (ten SRAMs, hardened once and placed eight times as `u_shard0` to `u_shard7`)
 and the top `fpe_top`.
 
-<img src="doc/images/fpe_top_place.png" width="480" alt="placed top level">
-<img src="doc/images/fpe_shard_route.png" width="240" alt="routed shard">
+<img src="doc/images/fpe_top_route.png" width="480" alt="routed top level, release run 1">
 
-The top after placement (left): shards in two rows facing the spine, the monitor
-keep-out (red) a fifth of the way in from the west edge, lane logic at the west
-end, verdict and telemetry logic at the east end. The routed shard (right):
-SRAM columns on the west and east edges and in the centre, pins on the south
-edge.
+The routed top of release run 1 (`make -j3 signoff` from a clean clone,
+drawn by `make top-route-image`): shards in two rows facing the spine, lane
+logic at the west end, the monitor keep-out a fifth of the way in, verdict
+and telemetry logic at the east end.
 
 ## Status
 
-The shard is signed off: its whole sign-off run says SIGNOFF PASS on the
-present limits (run `so_shard_full5`, on the database of runs/shard_route_5),
-and `make signoff` from a clean checkout rebuilt it and passed before. The
-top's last whole sign-off run says SIGNOFF OPEN with 27 checks passed and two
-open, IR drop and DRC (`so_top_full6`, run top_eco_1, flow of commit
-`5f59d4c`). On the present limits its drop passes (`so_top_ir7`), and DRC
-stays a `tool:` row with the project's stand-in passing. It is not signed
-off: flat timing misses by 5.0 ps on that layout, and the shard's timing
-views were found kinder than flat timing (finding L17). The views were
-corrected, and the top was built again on them from its floorplan (run
-top_route_6, flow of commit `b31dc76`, the fast view of `1a028ad` from its
-ECO stage on): sign-off's timing groups on it (`so_top_r6`) miss setup by
-131.1 ps on one scan input wire into `u_shard3`, hold by 9.9 ps on two lane
-endpoints at FF, slew on three pins and port skew at FF by 3.3 ps, and it has
-no whole run. The table below gives run top_eco_1's figures unless a row
-names another run. The shard's figures come from the flow of commit
-`d1197f8` and the RTL of commit `53f1d2f`, unchanged since.
+Figures below come from release run 1 (runs/release_1.rst): `make -j3
+signoff` in a clone with an empty build folder, which builds every level
+and revision from the committed files and signs each off. The run is the
+one that a clean checkout of commit `ab311c8` gives (the clone was advanced
+twice, each time before any stage that reads a changed file had started).
+It was still running when this was written: the base top's DRC, the
+project's own checks and the I/O ECO revision had not ended.
 
-| target | specification | measured | run |
+- **Shard (`fpe_shard`): signed off.** SIGNOFF PASS, 28 passed, in the
+  clean run; the database is byte-identical to that of `so_shard_full5`.
+- **Top (`fpe_top`): not yet signed off.** In the clean run every group
+  that has ended passed: slack, clocks, electrical, corners, routing, ir,
+  lvs, equivalence, gate-level simulation, power, bench, coverage and the
+  rest (27 groups). DRC was still running; its known fault is a `tool:` row
+  (below). Run top_route_6's misses (setup on a scan wire, hold in lane 3,
+  slew behind the shards' scan outputs, port skew at FF) are gone.
+- **I/O ECO revision (`fpe_top_eco`): not signed off.** Its route on the
+  clean run's base database was running (68 cells changed, 225 nets
+  rerouted; the lane ports already meet the ECO's budgets at global route:
+  +36.5 ps of setup at SS on the 600 ps input budget).
+- `.ci/run` passed on a clean clone of commit `e0d5690` with an empty HOME
+  in 26.5 minutes.
+
+| target | specification | base (`fpe_top`, release run 1, `ab311c8`) | ECO revision (`fpe_top_eco`) |
 |---|---|---|---|
-| lookups per cycle, four lanes on four shards | 4.0 | 4.00 | whole shard run, `so_shard_full4` |
-| verdict latency without contention | at most 14 cycles | 13 | same |
-| shard sign-off, whole | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `so_shard_full5` on the database of runs/shard_route_5; `so_shard_full4` before the limits changed, and again by `make signoff` on a clean checkout |
-| shard setup / hold at sign-off (SS / FF, both modes) | 0 or better | +23.9 / +3.0 ps | `so_shard_full4` |
-| shard clock-pin slew at TT | at most 60 ps | 56.3 ps (60.005 ps before six leaves took SLVT) | `so_shard_full4` (`so_shard_full2`) |
-| shard routing, DRC, LVS trace | clean | 0 router violations, 0 opens, 0 shorts, 0 DRC violations (11,814 markers in rules that stock blocks break, not judged) | `so_shard_full4` |
-| shard static IR drop | at most 0.5% | 0.44% | `so_shard_full4` |
-| shard power (workload window, TT) | | 56.0 mW, 44.4 mW of it SRAMs (estimate) | `so_shard_full5` |
-| shard die area | at most 16,500 um2 | 16,343 um2 | `so_shard_full5` |
-| top sign-off, whole | SIGNOFF PASS | SIGNOFF OPEN, 27 passed; open: IR, DRC, both `tool:` rows (below, and signoff/pending) | `so_top_full6`, runs/top_eco_1 |
-| top power (workload window, TT) | | 791.4 mW, each shard with its own run's 96.0 mW under the former limits (finding L13) | `so_top_full6` |
-| top setup at sign-off, both modes (SS / TT / FF) | 0 or better | +44.3 / +199.2 / +289.0 ps (func; worst `scan_in[14]` into `u_shard3`) | `so_top_full6` |
-| top hold at sign-off (FF / TT / SS) | 0 or better | +4.5 / +15.4 / +23.9 ps | `so_top_full6` |
-| top clock-pin slew at TT, port-register skew at SS | 60 ps; 62.5 ps (core), 100 ps (host) | 43.4 ps; 50.8 ps (core) / 39.3 ps (host) | `so_top_full6` |
-| top slew, capacitance, fanout | Liberty's limits (slew 0.32 ns) | pass, 0 pins over | `so_top_full6` |
-| top static IR drop from bumps 40 um apart | at most 2.5% | 1.95% (VDD) / 1.85% (VSS), with each shard at its run's 56.0 mW | `so_top_ir7` on run top_eco_1's layout |
-| top die area | at most 264,000 um2 | 262,933 um2 | `so_top_full6` |
-| top routing | clean | 0 router markers, no open, no short | `so_top_full6` |
-| top DRC | clean | 11,890 M4.W.3 markers on the shard grid's via landings over SRAM pins, which the top's deck run draws without the SRAMs' pins (tool: row, finding L12); the stand-in with the pins drawn finds no rule beyond a stock block's in the 80 SRAM windows (81,600 M4.W.3 without them) | `so_top_full6`; `make check-drc-sram-pins` on run top_eco_1's GDS |
-| top testbench, gate level, equivalence, crossings, LVS trace, mutants, coverage | pass | pass (gate level 24 runs on the final top; crossings 7 of 7) | `so_top_full6` |
-| flat timing, register to register (SS / FF) | 0 or better | setup -5.0 ps at SS (func, `grant[28]` into `u_shard7`); hold +4.2 ps at FF (func), +5.8 ps (shift); shift SS passes | `make check-flat-timing` on `so_top_full6` |
-| flat timing on the rebuilt top (SS / FF) | 0 or better | func SS setup +84.0 ps, hold +16.2 ps; func FF hold -9.9 ps (lane 3, inside the top); shift passes at both | `make check-flat-timing` on `so_top_r6`, run top_route_6 |
-| utilization, shard / top (plan's definition) | 52% / 52% | 52.5% / 52.2% | floorplan checks (top: run top_route_5) |
-| cells a shard (placed / routed, 8 policy classes) | about 26,000 | 39,224 / 44,829 | runs/shard_route_5 |
-| cells at the top (placed / final, without fill) | about 16,000 | 27,329 / 38,074 | runs/top_route_5, `so_top_full6` |
-| SRAMs | 80 | 80 (10 a shard) | synthesis |
-| SLVT share, shard / top | at most 35% | 7.1% / 5.7% (top: run top_eco_1) | `make check-slvt` on the final databases |
-| scan chains | at most 2,000 flops | shard: 4 chains of 1,710 at most; top: 40 chains of 1,711 at most; the shift simulation passes on both final netlists | `make check-scan-shift-final` |
-| mutants caught, top / shard | 85% of 30, control 70% of 20 | 28 / 28 of 30, control 20 / 16 of 20 | top: a mutants run on commit `5d72975`; shard: `so_shard_full4` |
-| coverage of lines / branches | 90% / 90% | 100% / 99.3% | `so_shard_full4` |
+| shard sign-off, whole | SIGNOFF PASS | SIGNOFF PASS, 28 passed (release run 1; `so_shard_full5` on the same database) | the same shard |
+| top sign-off, whole | SIGNOFF PASS, or OPEN on `tool:` rows | 27 groups passed; DRC running | not run |
+| setup at sign-off, func (SS / TT / FF) | 0 or better | +60.5 / +192.7 / +272.3 ps | not run |
+| hold at sign-off, func (SS / TT / FF) | 0 or better | +18.8 / +14.9 / +9.1 ps | not run |
+| setup / hold at sign-off, shift | 0 or better | +820.6 ps at SS; hold as func | not run |
+| lane input / verdict output budgets | 450 / 500 ps base; 600 / 680 ps ECO | met (slack group passes) | +36.5 ps on the lane inputs at SS at 600 ps, global route |
+| clocks (tree, slew, port skew), slew, capacitance | limits of the lock | pass (clocks 16 of 16, electrical 13 of 13) | not run |
+| static IR drop from the bumps | at most 2.5% (the top's share) | pass (ir 2 of 2) | not run |
+| routing, LVS trace | clean | pass (routing 6 of 6, lvs 7 of 7) | not run |
+| DRC | clean | running; the `tool:` row stands (below) | not run |
+| equivalence, gate level, testbench, coverage | pass | pass (equiv 6 of 6, gatesim 24 of 24, bench 16 of 16, coverage 3 of 3) | not run |
+| flat timing across the hierarchy | 0 or better at SS and FF, both modes | not yet run on this layout | not run |
+| cells added or moved by the ECO | at most 3% of the top's | | 68 changed at global route; `make check-eco-cells` not yet run |
+| shard die area / top die area | 16,500 / 264,000 um2 | 16,343 / 262,933 um2 (outlines unchanged) | the same outline |
+| cells a shard (placed / routed) and at the top (placed) | about 26,000 and 16,000 | 39,224 / 44,829; top 28,351 | |
+| SRAMs | 80 | 80 (10 a shard) | the same |
 
+The hand-off sheet's cell estimates are too low for the specification's
+smallest configuration (8 policy classes): a shard places at about 39,200
+cells and the top at about 28,300 (doc/plan.rst, section Measured size,
+with the cells by unit). No cell was added or removed to reach a size.
 
-The shard's timing figures are estimates where they touch the SRAMs, which have
-a typical-only Liberty view (derated by 10% at both corners), and its power and
-IR figures rest on the SRAMs' Liberty power.
-
-With the sizing parameter `POLICY_CLASSES` at its lowest allowed value of 8,
-a shard synthesizes to 38,059 cells, places at 39,224 and is routed at
-44,829, and the top's own logic comes to 23,574, 27,329 and 38,074 cells,
-which makes 396,706 cells in all at the final stage against the hand-off
-sheet's 224,000 (doc/plan.rst, section Measured size, with the cells by
-unit). The locked sign-off limits of 52,000 cells a shard and 32,000 at the
-top are twice the sheet's 26,000 and 16,000, and both synthesized counts are
-within 1.5 times the sheet's figures, as the size check requires.
+The shard's timing figures are estimates where they touch the SRAMs, which
+have a typical-only Liberty view (derated by 10% at both corners), and its
+power and IR figures rest on the SRAMs' Liberty power.
 
 ## RTL freeze
 
@@ -99,55 +83,42 @@ commit message.
 Closed: the specification, plan and review table (doc/); the reference model
 and the self-checking testbench, whose twelve runs pass on RTL and on the
 netlists of both levels; mutants and coverage at their bars; constraints by
-mode for both levels; the shard from RTL to GDS, signed off (SIGNOFF PASS,
-`so_shard_full5`, on the present limits); the top from RTL to GDS on the
-routed shard, with its ECO stage, and a whole sign-off run (`so_top_full6`)
-in which setup, hold, clocks, electrical and routing pass in both modes at
-every corner; the top's drop on the present limits (1.95%, `so_top_ir7`);
-the scan shift simulation on both final netlists; the flow's own extraction
-read as sign-off reads it (`make check-spef-agreement`, finding L16); CI
-(`.ci/run` passed on a clean clone of commit `662573c` with an empty HOME in
-25 minutes; the later commits change documents, run records, pictures and
-signoff/pending).
+mode for both levels; the shard from RTL to GDS, signed off (SIGNOFF PASS in
+release run 1 and in `so_shard_full5`); the top's IR drop on the present
+limits; the flow's own extraction read as sign-off reads it (`make
+check-spef-agreement`, finding L16); the shard's views timed on its
+extracted wires at every corner (findings L17, L18; `make
+check-view-agreement` passes on run top_route_6's layout); CI.
 
-Open (each with its figure in signoff/pending):
+Open:
 
-- The top's DRC: 11,890 M4 width markers (M4.W.3) on the shard grid's via
-  landings over the SRAMs' supply pins, a `tool:` row. The top's deck run
-  does not draw the pins of the SRAMs inside the shards (finding L12). The
-  project's stand-in (`make check-drc-sram-pins`) runs the flow's deck on a
-  copy of the top's GDS whose SRAM cells hold their LEF pins, over the 80
-  SRAM windows, and finds no rule beyond a stock block's, against 81,600
-  M4.W.3 markers on the same windows without the pins.
-- Run top_route_6, the top on the corrected views: setup -131.1 ps at SS
-  on `scan_in[12]` into `u_shard3/scan_in[0]` with 0.380 ns of slew at the
-  pin, a wire that placement and global route did not split and the ECO
-  stage split with BUFx2; hold -9.9 ps at FF on two endpoints in lane 3;
-  0.415 ns of slew at FF on `place15665/A`; core port skew 65.8 ps at FF
-  (`so_top_r6`, slack, clocks and electrical only). Its ECO stage's wire
-  repair shrank from 966 buffers to 23, and its hold repair grew to 2,077
-  buffers on the fast view's earliest clock-to-output.
-- Flat timing: register-to-register setup -5.0 ps at SS in func mode
-  (`grant[28]` into `u_shard7`) on run top_eco_1's layout, where the views
-  then read +57.0 ps. With the corrected views the same layout reads -7.8 ps
-  through them (`make check-view-agreement` passes: setup at SS 2.8 to
-  3.3 ps harsher than flat, hold at FF at most 3.8 ps kinder). On run
-  top_route_6 flat timing passes func SS (setup +84.0 ps, hold +16.2 ps)
-  and both shift corners, and misses hold at FF by 9.9 ps on the lane-3 path
-  that sign-off also reports.
-- `make -j3 signoff` from a clean checkout has not run on the present flow;
-  in a row its parts take about seven hours on this machine. A
-  clone of commit `9593078` (the flow of run top_route_4) rebuilt both
-  levels to GDS, and a clone of commit `f412c5a` was killed for memory at
-  the top's detailed route (runs/README.rst).
-- The I/O ECO revision `fpe_top_eco`: its script, constraints, sign-off
-  configuration, cell-delta check and pin table are written and were tried
-  up to the incremental global route on run top_eco_1's database (no
-  repair needed, 66 cells moved, 0 added, 0.17% of 38,074). A run on run
-  top_route_6's database (runs/eco_io_1) reached its detailed route, with
-  the lane inputs at +10.4 ps of setup at SS on the 600 ps budget after
-  repair; its route had not ended when this was written. Its sign-off,
-  equivalence, cell count and hand-off views have not run.
+- **The top's DRC, a `tool:` row** (signoff/pending, and `fpe_top_eco:drc`
+  for the ECO revision). The top's deck run draws the LEF pins of the top's
+  own black boxes but not those of the SRAMs inside the shards, so the
+  shard grid's M4 landings on the SRAMs' supply pins stand alone there:
+  11,890 M4.W.3 markers in `so_top_full6` (finding L12). Tried again
+  on this session: a window over an SRAM column of run top_route_6's GDS, cut
+  by sign-off and run by hand with its deck, reads 58 M4.W.3 markers, as the
+  window over the same place did in `so_top_full6`. The project's stand-in, `make
+  check-drc-sram-pins`, runs the flow's deck on a copy of the top's GDS
+  whose SRAM cells hold their LEF pins, over the 80 SRAM windows: no M4.W.3
+  and no rule beyond a stock block's on run top_eco_1's GDS, against 81,600
+  M4.W.3 markers on the same windows without the pins. It runs again in
+  release run 1 after the top's sign-off.
+- **The top's whole verdict and the project's own checks on release run
+  1**: DRC, flat timing, view agreement, SPEF agreement, the DRC stand-in,
+  the spread IR drop, scan shift and four-state simulation were still to
+  run when this was written. Flat timing last ran on run top_route_6
+  (func FF hold -9.9 ps, the `flat_timing` row of signoff/pending).
+- **The I/O ECO revision `fpe_top_eco`**: its route was running in release
+  run 1. Its sign-off, equivalence on its netlist, `make check-eco-cells`,
+  its own checks, the pin table in doc/integration.rst and the hand-off
+  views (`make handoff`) have not run on it. Its earlier trial on run
+  top_route_6's database stopped twice on pins without access points
+  (runs/eco_io_1.rst); the route now routes every net again on its kept
+  guides after a second such stop.
+- Release 1.0 is not tagged: the top and the ECO revision are not signed
+  off.
 - The shard's ECO stage is off by default and has no finished run with the
   retry on DRT-1231.
 
@@ -163,7 +134,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME` (default `/opt/orfs/flow`).
 | `signoff run signoff/fpe_top.toml --only lock,design,bench,mutants,coverage` | the README's test command: lock, design, testbench, mutants and coverage |
 | `make shard-place`, `make top-place` | synthesis, floorplan, power grid, scan, placement of each level |
 | `make shard-final`, `make top-final` | clock tree, routing, fill, GDS of each level (the top on the shard's views, with its ECO and slew stages; `TOP_ECO=0` leaves the ECO out) |
-| `make -j3 signoff` | both levels and both revisions of the top to GDS, the three whole sign-off runs and the project's own checks on each; a level's sign-off runs while the next is built (about seven hours in a row) |
+| `make -j3 signoff` | both levels and both revisions of the top to GDS, the three whole sign-off runs and the project's own checks on each; a level's sign-off runs while the next is built (in release run 1 the shard's GDS was written 52 minutes in, its sign-off ended at 1 h 31 min, and the base top's GDS was written at 3 h 31 min; the whole run takes longer than a session's six working hours) |
 | `make check-floorplan`, `make check-floorplan-bad` | floorplan and scan targets, and the check's failing case |
 | `make check-xcheck`, `make check-scan-shift-final`, `make check-slvt`, `make check-flat-timing`, `make check-bumps`, `make check-ir-spread` | the project's own checks (`check-ir-spread`: the top's drop with the shards' current spread along their straps, from the last sign-off run's power) |
 | `make check-view-agreement`, `make check-spef-agreement`, `make check-drc-sram-pins` | the shard's views against flat timing, the flow's extraction against sign-off's, and the top's DRC in the SRAM windows with the SRAMs' pins drawn (the `tool:` row's stand-in); each has a `-bad` target that must fail |
