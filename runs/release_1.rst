@@ -190,3 +190,15 @@ The top's sign-off (from 13:31, ``-j 4``), groups as they ended:
   +192.7 (TT), +272.3 (FF); hold +18.8 ps (SS), +14.9 (TT), +9.1 (FF);
   shift setup +820.6 ps at SS and hold as func;
 * DRC was still running at 14:36, 214 of its 541 windows done.
+
+The project's own checks, run by hand in the clone on the run's databases
+while ``make signoff`` went on (the same make targets, with their outputs in
+``build/checks_early``; ``make signoff`` runs them again after the top's
+sign-off):
+
+* ``make check-flat-timing`` (both final netlists, each copy's SPEF from the
+  sign-off runs, 14:40 to 14:54): PASS in all four sessions. func SS:
+  setup +84.0 ps, hold +18.8 ps register to register; func FF: hold
+  +4.2 ps register to register (+3.5 ps on every path); shift SS: setup
+  +1,108.5 ps, hold +24.1 ps; shift FF: hold +5.8 ps. Run ``top_route_6``'s
+  -9.9 ps of hold at FF in lane 3 is gone.
