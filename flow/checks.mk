@@ -252,9 +252,12 @@ SIGNOFF_RUNS := $(addprefix signoff-run-,$(LEVELS))
 signoff-run-fpe_shard: shard-final shard-views
 signoff-run-fpe_top: top-final signoff-run-fpe_shard
 signoff-run-fpe_top_eco: top-eco-io signoff-run-fpe_shard
+# The recipes run under bash -e (.SHELLFLAGS), so each keeps its command's
+# status instead of stopping on it: in release run 1 a failed top run
+# stopped make itself, and the own checks and the ECO revision never ran.
 $(SIGNOFF_RUNS): signoff-run-%:
 	mkdir -p $(RECORD)
-	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) > $(RECORD)/$*.log 2>&1; echo $$? > $(RECORD)/$*.status
+	status=0; signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) > $(RECORD)/$*.log 2>&1 || status=$$?; echo $$status > $(RECORD)/$*.status
 
 OWN_RUNS := $(addprefix own-,$(OWN_CHECKS))
 ECO_OWN_RUNS := $(addprefix own-,$(ECO_OWN_CHECKS))
@@ -262,7 +265,7 @@ $(OWN_RUNS): signoff-run-fpe_top
 $(ECO_OWN_RUNS): signoff-run-fpe_top_eco
 $(OWN_RUNS) $(ECO_OWN_RUNS): own-%:
 	mkdir -p $(RECORD)
-	$(CHECK_MAKE) $* > $(RECORD)/$*.log 2>&1; echo $$? > $(RECORD)/$*.status
+	status=0; $(CHECK_MAKE) $* > $(RECORD)/$*.log 2>&1 || status=$$?; echo $$status > $(RECORD)/$*.status
 
 .PHONY: signoff $(SIGNOFF_RUNS) $(OWN_RUNS) $(ECO_OWN_RUNS)
 signoff: $(SIGNOFF_RUNS) $(OWN_RUNS) $(ECO_OWN_RUNS)
