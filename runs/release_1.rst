@@ -191,10 +191,35 @@ The top's sign-off (from 13:31, ``-j 4``), groups as they ended:
   shift setup +820.6 ps at SS and hold as func;
 * DRC was still running at 14:36, 214 of its 541 windows done.
 
+It ended at 15:10 (1 h 39 min) with ``SIGNOFF FAIL fpe_top (not signed
+off): 27 passed; failed: record; open: drc``:
+
+* drc: open on its ``tool:`` row only, 11,979 M4.W.3 markers at the shard
+  grid's landings on the SRAM pins (first at 347.20, 93.88 um), the deck run
+  on 541 windows; the GDS holds every wire, via, pin and cell of the
+  database;
+* mutants (2 of 2), levels and goals passed; die area 262,933 um2;
+* clocks: core port-register skew 41.3 / 43.6 / 46.0 ps at SS / TT / FF
+  against 62.5 ps (run ``top_route_6``: 65.8 ps at FF), clock-pin slew
+  36.3 ps at TT;
+* record failed on two figures: cell area 5,466.4 um2 against 5,340.9 and
+  power 471.8 mW against 791.4 in runs/signoff.csv. Those figures were
+  recorded from run ``top_eco_1`` (``so_top_full6``), whose power took each
+  shard's 96.0 mW under the former limits (finding L13), and were not
+  recorded again after the limits and the top changed. They were renewed
+  from this run's databases afterwards (``--only size,placement,power
+  --record``), see below.
+
+``make`` stopped there: its sign-off wrapper ran under bash's ``-e``, so
+the top's failing run ended the recipe and make waited only for the I/O
+ECO's route. The project's own checks and the ECO revision's sign-off were
+not started by it. The wrappers keep their command's status since commit
+``5c087ea``.
+
 The project's own checks, run by hand in the clone on the run's databases
-while ``make signoff`` went on (the same make targets, with their outputs in
-``build/checks_early``; ``make signoff`` runs them again after the top's
-sign-off):
+(the same make targets, with their outputs in ``build/checks_early``), from
+14:40 while the top's DRC went on; ``make signoff`` stopped before it
+reached them (below):
 
 * ``make check-flat-timing`` (both final netlists, each copy's SPEF from the
   sign-off runs, 14:40 to 14:54): PASS in all four sessions. func SS:
@@ -202,3 +227,11 @@ sign-off):
   +4.2 ps register to register (+3.5 ps on every path); shift SS: setup
   +1,108.5 ps, hold +24.1 ps; shift FF: hold +5.8 ps. Run ``top_route_6``'s
   -9.9 ps of hold at FF in lane 3 is gone.
+* ``make check-spef-agreement`` (the flow's extraction against sign-off's
+  SPEF, SS): 0 of 125,439 pins with slew and 0 of 18,895 endpoints with
+  slack more than 10 ps apart, PASS.
+* ``make check-drc-sram-pins`` (the DRC row's stand-in, on this run's GDS
+  with the SRAMs' LEF pins drawn, 80 windows, 425 s): no rule beyond stock
+  blocks, PASS. Markers that the SRAM pins make among themselves and that a
+  pins-only run reproduces at the same place (M4.S.2 6,656, M4.S.3 11,840,
+  M4.W.5 1,152) are not counted.
