@@ -172,12 +172,20 @@ Times are on this session's clock, from 10:00:
      - 68 cells changed, 61 beside them, 225 nets rerouted; the lane
        inputs +36.5 ps of setup at SS on the 600 ps budget without repair
    * - I/O ECO, detailed route
-     - running
+     - 15:15
      - stopped on a pin without an access point in its first two rounds
        (``u_fifo.g_entry[7].word[14]``'s SI, then
        ``u_fifo.g_entry[13].word[22]``'s D); every signal net was then
-       routed again on its guides. From 14:32 its threads ran at nice 15, so
-       that the top's sign-off had the cores first.
+       routed again on its guides (40 min, 22.1 GB peak). From 14:32 its
+       threads ran at nice 15, so that the top's sign-off had the cores
+       first. **That route ended with 820 router markers**, all Metal
+       Spacing on M1 and M2 between a supply rail and a gated clock's root
+       net (``clknet_0_g_lane[0].u_lane.g_slot[0].slot_clock`` and the
+       like), stuck at 820 from its fourth round to its last. The base's
+       own detailed route of the same nets had none. The fallback of commit
+       ``c5860ab`` therefore does not give a clean route; its cause (the
+       clock roots' non-default spacing met anew at the rails, or the fill
+       that the final database holds) is not yet found.
 
 The top's sign-off (from 13:31, ``-j 4``), groups as they ended:
 
