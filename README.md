@@ -25,41 +25,56 @@ signoff` in a clone with an empty build folder, which builds every level
 and revision from the committed files and signs each off. The run is the
 one that a clean checkout of commit `ab311c8` gives (the clone was advanced
 twice, each time before any stage that reads a changed file had started).
-It was still running when this was written: the base top's DRC, the
-project's own checks and the I/O ECO revision had not ended.
+`make` stopped after the top's sign-off run failed (its wrapper ran under
+bash's `-e`, fixed in commit `5c087ea`), so the project's own checks were
+run by hand on its databases with the same make targets, and the I/O ECO
+revision was not signed off.
 
-- **Shard (`fpe_shard`): signed off.** SIGNOFF PASS, 28 passed, in the
-  clean run; the database is byte-identical to that of `so_shard_full5`.
-- **Top (`fpe_top`): not yet signed off.** In the clean run every group
-  that has ended passed: slack, clocks, electrical, corners, routing, ir,
-  lvs, equivalence, gate-level simulation, power, bench, coverage and the
-  rest (27 groups). DRC was still running; its known fault is a `tool:` row
-  (below). Run top_route_6's misses (setup on a scan wire, hold in lane 3,
-  slew behind the shards' scan outputs, port skew at FF) are gone.
-- **I/O ECO revision (`fpe_top_eco`): not signed off.** Its route on the
-  clean run's base database was running (68 cells changed, 225 nets
-  rerouted; the lane ports already meet the ECO's budgets at global route:
-  +36.5 ps of setup at SS on the 600 ps input budget).
+- **Shard (`fpe_shard`): signed off.** SIGNOFF PASS, 28 passed; the
+  database is byte-identical to that of `so_shard_full5`.
+- **Top (`fpe_top`): not signed off.** Its run ended `SIGNOFF FAIL fpe_top:
+  27 passed; failed: record; open: drc`. DRC is open on its `tool:` row
+  only (below), with its stand-in passing on this layout. The record check
+  failed because runs/signoff.csv held run top_eco_1's cell area and power
+  (791.4 mW under the former limits, finding L13); they were renewed from
+  this run's databases (commit `34b56ce`), and a whole run on them was
+  started again. Every other group passed: slack, clocks, electrical,
+  corners, routing, ir, lvs, equiv, gatesim, mutants, bench, coverage and
+  the rest. Run top_route_6's misses are gone.
+- **Own checks on it, all passed:** flat timing (both modes at SS and FF),
+  SPEF agreement, the DRC stand-in, the spread IR drop (1.28% / 1.46%),
+  SLVT share, bumps, both floorplan checks, four-state simulation; the scan
+  shift simulation and view agreement were still running.
+- **I/O ECO revision (`fpe_top_eco`): not signed off.** On the clean run's
+  base it changed 68 cells (the lane ports already met the ECO's budgets),
+  but its route stopped twice on pins without access points and then,
+  routing every net again, ended with 820 router markers (metal spacing
+  between gated clock roots and the rails on M1 and M2). Its finish, GDS,
+  sign-off and cell count have not run.
 - `.ci/run` passed on a clean clone of commit `e0d5690` with an empty HOME
   in 26.5 minutes.
 
 | target | specification | base (`fpe_top`, release run 1, `ab311c8`) | ECO revision (`fpe_top_eco`) |
 |---|---|---|---|
-| shard sign-off, whole | SIGNOFF PASS | SIGNOFF PASS, 28 passed (release run 1; `so_shard_full5` on the same database) | the same shard |
-| top sign-off, whole | SIGNOFF PASS, or OPEN on `tool:` rows | 27 groups passed; DRC running | not run |
+| shard sign-off, whole | SIGNOFF PASS | SIGNOFF PASS, 28 passed | the same shard |
+| top sign-off, whole | SIGNOFF PASS, or OPEN on `tool:` rows | SIGNOFF FAIL: 27 passed; record failed on stale figures (renewed since); drc open on its `tool:` row | not run: its route ended with 820 router markers |
 | setup at sign-off, func (SS / TT / FF) | 0 or better | +60.5 / +192.7 / +272.3 ps | not run |
 | hold at sign-off, func (SS / TT / FF) | 0 or better | +18.8 / +14.9 / +9.1 ps | not run |
 | setup / hold at sign-off, shift | 0 or better | +820.6 ps at SS; hold as func | not run |
-| lane input / verdict output budgets | 450 / 500 ps base; 600 / 680 ps ECO | met (slack group passes) | +36.5 ps on the lane inputs at SS at 600 ps, global route |
-| clocks (tree, slew, port skew), slew, capacitance | limits of the lock | pass (clocks 16 of 16, electrical 13 of 13) | not run |
-| static IR drop from the bumps | at most 2.5% (the top's share) | pass (ir 2 of 2) | not run |
-| routing, LVS trace | clean | pass (routing 6 of 6, lvs 7 of 7) | not run |
-| DRC | clean | running; the `tool:` row stands (below) | not run |
-| equivalence, gate level, testbench, coverage | pass | pass (equiv 6 of 6, gatesim 24 of 24, bench 16 of 16, coverage 3 of 3) | not run |
-| flat timing across the hierarchy | 0 or better at SS and FF, both modes | not yet run on this layout | not run |
-| cells added or moved by the ECO | at most 3% of the top's | | 68 changed at global route; `make check-eco-cells` not yet run |
-| shard die area / top die area | 16,500 / 264,000 um2 | 16,343 / 262,933 um2 (outlines unchanged) | the same outline |
-| cells a shard (placed / routed) and at the top (placed) | about 26,000 and 16,000 | 39,224 / 44,829; top 28,351 | |
+| lane input / verdict output budgets | 450 / 500 ps base; 600 / 680 ps ECO | met (slack passes) | +36.5 ps on the lane inputs at SS at 600 ps, global route |
+| core port-register skew (SS / TT / FF) | at most 62.5 ps | 41.3 / 43.6 / 46.0 ps | not run |
+| clock-pin slew at TT | at most 60 ps | 36.3 ps | not run |
+| slew, capacitance, fanout | the Liberty's and views' limits | pass, 0 pins over | not run |
+| static IR drop from the bumps | at most 2.5% (the top's share) | pass (sign-off); 1.28% VDD / 1.46% VSS with the shards' current spread (`make check-ir-spread`) | not run |
+| routing, LVS trace | clean | pass, 0 router markers | 820 router markers after the ECO route |
+| DRC | clean | 11,979 M4.W.3 markers, the `tool:` row (below); stand-in `make check-drc-sram-pins` passes on this GDS | not run |
+| equivalence, gate level, testbench, mutants, coverage | pass | pass (equiv 6 of 6, gatesim 24 of 24, bench 16 of 16, mutants 2 of 2, coverage 3 of 3) | not run |
+| flat timing across the hierarchy, register to register | 0 or better at SS and FF, both modes | func SS setup +84.0 / hold +18.8 ps; func FF hold +4.2 ps; shift SS hold +24.1, FF +5.8 ps: pass | not run |
+| power (workload window, TT) | | 471.8 mW, each shard at its own run's 56.0 mW | |
+| cells added or moved by the ECO | at most 3% of the top's | | 68 changed at global route; `make check-eco-cells` not run |
+| shard die area / top die area | 16,500 / 264,000 um2 | 16,343 / 262,933 um2 | the same outline |
+| cells a shard (placed / routed) and at the top (placed / final) | about 26,000 and 16,000 | 39,224 / 44,829; top 28,351 / 39,554 | |
+| SLVT share, shard / top | at most 35% | 7.1% / 5.5% | |
 | SRAMs | 80 | 80 (10 a shard) | the same |
 
 The hand-off sheet's cell estimates are too low for the specification's
@@ -97,26 +112,23 @@ Open:
   own black boxes but not those of the SRAMs inside the shards, so the
   shard grid's M4 landings on the SRAMs' supply pins stand alone there:
   11,890 M4.W.3 markers in `so_top_full6` (finding L12). Tried again
-  on this session: a window over an SRAM column of run top_route_6's GDS, cut
+  in this session: a window over an SRAM column of run top_route_6's GDS, cut
   by sign-off and run by hand with its deck, reads 58 M4.W.3 markers, as the
   window over the same place did in `so_top_full6`. The project's stand-in, `make
   check-drc-sram-pins`, runs the flow's deck on a copy of the top's GDS
   whose SRAM cells hold their LEF pins, over the 80 SRAM windows: no M4.W.3
   and no rule beyond a stock block's on run top_eco_1's GDS, against 81,600
-  M4.W.3 markers on the same windows without the pins. It runs again in
-  release run 1 after the top's sign-off.
-- **The top's whole verdict and the project's own checks on release run
-  1**: DRC, flat timing, view agreement, SPEF agreement, the DRC stand-in,
-  the spread IR drop, scan shift and four-state simulation were still to
-  run when this was written. Flat timing last ran on run top_route_6
-  (func FF hold -9.9 ps, the `flat_timing` row of signoff/pending).
-- **The I/O ECO revision `fpe_top_eco`**: its route was running in release
-  run 1. Its sign-off, equivalence on its netlist, `make check-eco-cells`,
-  its own checks, the pin table in doc/integration.rst and the hand-off
-  views (`make handoff`) have not run on it. Its earlier trial on run
-  top_route_6's database stopped twice on pins without access points
-  (runs/eco_io_1.rst); the route now routes every net again on its kept
-  guides after a second such stop.
+  M4.W.3 markers on the same windows without the pins. Release run 1's top
+  reads 11,979 M4.W.3 markers, and the stand-in passes on its GDS.
+- **The top's whole verdict**: release run 1's top run failed only on the
+  record check's stale figures, besides the DRC `tool:` row. A whole run on
+  the renewed figures was started on the same databases; `make signoff`
+  from a clean checkout has yet to give the verdict in one piece.
+- **The I/O ECO revision `fpe_top_eco`**: its route on release run 1's base
+  ended with 820 router markers (runs/release_1.rst). Its finish, sign-off,
+  equivalence on its netlist, `make check-eco-cells`, its own checks, the
+  pin table in doc/integration.rst and the hand-off views (`make handoff`)
+  have not run on it.
 - Release 1.0 is not tagged: the top and the ECO revision are not signed
   off.
 - The shard's ECO stage is off by default and has no finished run with the
