@@ -243,3 +243,13 @@ reached them (below):
   blocks, PASS. Markers that the SRAM pins make among themselves and that a
   pins-only run reproduces at the same place (M4.S.2 6,656, M4.S.3 11,840,
   M4.W.5 1,152) are not counted.
+* ``make check-ir-spread`` (the top's drop with each shard's current spread
+  over its straps, from this run's power): VDD 9.0 mV (1.28%), VSS
+  10.2 mV (1.46%), limit 2.5%, PASS.
+* ``make check-slvt``: shard 7.1% (3,192 of 44,829 cells), top 5.5%
+  (2,160 of 39,554), limit 35%, PASS.
+* ``make check-bumps``: the committed bump table equals the one written from
+  this run's grid (180 bumps a rail, columns at most 40 um apart), PASS.
+* ``make check-floorplan`` and ``make check-floorplan-top``: clean.
+* ``make check-xcheck`` (four-state simulation): 152 descriptors, 152
+  verdicts, 0 failures, PASS.
