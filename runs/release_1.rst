@@ -253,3 +253,6 @@ reached them (below):
 * ``make check-floorplan`` and ``make check-floorplan-top``: clean.
 * ``make check-xcheck`` (four-state simulation): 152 descriptors, 152
   verdicts, 0 failures, PASS.
+* ``make check-scan-shift-final`` (a 2,300-bit pattern through every chain
+  of both final netlists, 1,699 s): the shard's 4 chains and the top's 40
+  chains return it, PASS.
