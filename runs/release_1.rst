@@ -256,3 +256,12 @@ reached them (below):
 * ``make check-scan-shift-final`` (a 2,300-bit pattern through every chain
   of both final netlists, 1,699 s): the shard's 4 chains and the top's 40
   chains return it, PASS.
+* ``make check-view-agreement`` (the shard's views against the flat
+  netlist at every shard pin, this run's layout, 40 min): func SS setup
+  (judged) on 2 pins within 100 ps, the view at most 3.0 ps harsher and
+  never more than 5 ps kinder, PASS; func FF hold (judged) on 894 pins, the
+  view at most 3.9 ps kinder, PASS; func SS hold (reported only) up to
+  13.8 ps kinder on 27 pins.
+
+Every one of the eleven own checks that ``make signoff`` runs on the base
+passed on this run's databases, run by hand as above.
