@@ -396,9 +396,12 @@ Release run 1 (`release_1 <release_1.rst>`_) is the first on the present
 flow: ``make -j3 signoff`` in a clone with an empty build folder, which
 gives what a clean checkout of commit ``ab311c8`` gives. The shard signed
 off (``SIGNOFF PASS fpe_shard: 28 passed``) 1 h 31 min in, and the base
-top's GDS was written 3 h 31 min in; its sign-off passed every group that
-had ended by 14:36, with DRC, the project's own checks and the I/O ECO
-revision still running.
+top's GDS was written 3 h 31 min in. The top's run ended ``SIGNOFF FAIL``
+on the record check alone (stale figures in runs/signoff.csv) with DRC
+open on its ``tool:`` row, and ``make`` stopped there (its wrapper ran
+under ``-e``). On the renewed figures a whole run on the same databases says
+``SIGNOFF OPEN fpe_top: 28 passed; open: drc``, and the eleven own checks,
+run by hand, pass. The I/O ECO's route ended with 820 router markers.
 
 A clone of commit ``9593078`` (the flow of run ``top_route_4``) with an
 empty build folder ran ``make signoff`` from 16:45 on the stop's clock. Its

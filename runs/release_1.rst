@@ -265,3 +265,17 @@ reached them (below):
 
 Every one of the eleven own checks that ``make signoff`` runs on the base
 passed on this run's databases, run by hand as above.
+
+The top's whole run again on the renewed figures
+-------------------------------------------------
+
+With the cell area and power of runs/signoff.csv renewed from this run's
+databases (commit ``34b56ce``), the top's whole sign-off ran again on the
+same databases, ``signoff run signoff/fpe_top.toml -j 8 --out
+build/so_top_rel1b`` in the clone, from 15:26 (57 min):
+``SIGNOFF OPEN fpe_top (not signed off): 28 passed; open: drc``. Record
+passed (19 of 19), and DRC is open on its ``tool:`` row only (11,979
+M4.W.3 markers, the same as in the run that ``make`` started), with its
+stand-in passing on this GDS. This run was started by hand, not by ``make
+signoff``; a clean ``make -j3 signoff`` on the present main has yet to give
+this verdict in one piece.

@@ -32,19 +32,22 @@ revision was not signed off.
 
 - **Shard (`fpe_shard`): signed off.** SIGNOFF PASS, 28 passed; the
   database is byte-identical to that of `so_shard_full5`.
-- **Top (`fpe_top`): not signed off.** Its run ended `SIGNOFF FAIL fpe_top:
-  27 passed; failed: record; open: drc`. DRC is open on its `tool:` row
-  only (below), with its stand-in passing on this layout. The record check
-  failed because runs/signoff.csv held run top_eco_1's cell area and power
-  (791.4 mW under the former limits, finding L13); they were renewed from
-  this run's databases (commit `34b56ce`), and a whole run on them was
-  started again. Every other group passed: slack, clocks, electrical,
-  corners, routing, ir, lvs, equiv, gatesim, mutants, bench, coverage and
-  the rest. Run top_route_6's misses are gone.
-- **Own checks on it, all passed:** flat timing (both modes at SS and FF),
-  SPEF agreement, the DRC stand-in, the spread IR drop (1.28% / 1.46%),
-  SLVT share, bumps, both floorplan checks, four-state simulation; the scan
-  shift simulation and view agreement were still running.
+- **Top (`fpe_top`): SIGNOFF OPEN on its `tool:` row only, not yet from
+  one `make signoff`.** The run that make started ended `SIGNOFF FAIL
+  fpe_top: 27 passed; failed: record; open: drc`: runs/signoff.csv held run
+  top_eco_1's cell area and power (791.4 mW under the former limits,
+  finding L13). With them renewed from this run's databases (commit
+  `34b56ce`), a whole run on the same databases (`so_top_rel1b`, started by
+  hand) says `SIGNOFF OPEN fpe_top: 28 passed; open: drc`. DRC is open on
+  its `tool:` row only (below), with its stand-in passing on this layout.
+  Every other group passed: slack, clocks, electrical, corners, routing,
+  ir, lvs, equiv, gatesim, mutants, bench, coverage, record and the rest.
+  Run top_route_6's misses are gone.
+- **Own checks on it, all eleven passed** (run by hand with the same make
+  targets): flat timing (both modes at SS and FF), view agreement, SPEF
+  agreement, the DRC stand-in, the spread IR drop (1.28% / 1.46%), SLVT
+  share, bumps, both floorplan checks, the four-state simulation and the
+  scan shift simulation.
 - **I/O ECO revision (`fpe_top_eco`): not signed off.** On the clean run's
   base it changed 68 cells (the lane ports already met the ECO's budgets),
   but its route stopped twice on pins without access points and then,
@@ -57,7 +60,7 @@ revision was not signed off.
 | target | specification | base (`fpe_top`, release run 1, `ab311c8`) | ECO revision (`fpe_top_eco`) |
 |---|---|---|---|
 | shard sign-off, whole | SIGNOFF PASS | SIGNOFF PASS, 28 passed | the same shard |
-| top sign-off, whole | SIGNOFF PASS, or OPEN on `tool:` rows | SIGNOFF FAIL: 27 passed; record failed on stale figures (renewed since); drc open on its `tool:` row | not run: its route ended with 820 router markers |
+| top sign-off, whole | SIGNOFF PASS, or OPEN on `tool:` rows | SIGNOFF OPEN, 28 passed, open: drc (`tool:` row) on the renewed record (`so_top_rel1b`); the run that make started: FAIL on the stale record figures, 27 passed | not run: its route ended with 820 router markers |
 | setup at sign-off, func (SS / TT / FF) | 0 or better | +60.5 / +192.7 / +272.3 ps | not run |
 | hold at sign-off, func (SS / TT / FF) | 0 or better | +18.8 / +14.9 / +9.1 ps | not run |
 | setup / hold at sign-off, shift | 0 or better | +820.6 ps at SS; hold as func | not run |
@@ -120,10 +123,12 @@ Open:
   and no rule beyond a stock block's on run top_eco_1's GDS, against 81,600
   M4.W.3 markers on the same windows without the pins. Release run 1's top
   reads 11,979 M4.W.3 markers, and the stand-in passes on its GDS.
-- **The top's whole verdict**: release run 1's top run failed only on the
-  record check's stale figures, besides the DRC `tool:` row. A whole run on
-  the renewed figures was started on the same databases; `make signoff`
-  from a clean checkout has yet to give the verdict in one piece.
+- **One clean `make signoff` with every verdict in one piece**: release
+  run 1 stopped after the top's run (wrapper bug, fixed), and its top run
+  failed on stale record figures (renewed). The top's OPEN verdict and the
+  own checks come from runs started by hand on its databases. A clean
+  `make -j3 signoff` on the present main should give them in one run; its
+  base part took about 5.5 hours here.
 - **The I/O ECO revision `fpe_top_eco`**: its route on release run 1's base
   ended with 820 router markers (runs/release_1.rst). Its finish, sign-off,
   equivalence on its netlist, `make check-eco-cells`, its own checks, the
