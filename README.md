@@ -106,7 +106,7 @@ release run 1 and in `so_shard_full5`); the top's IR drop on the present
 limits; the flow's own extraction read as sign-off reads it (`make
 check-spef-agreement`, finding L16); the shard's views timed on its
 extracted wires at every corner (findings L17, L18; `make
-check-view-agreement` passes on run top_route_6's layout); CI.
+check-view-agreement` passes on release run 1's layout); flat timing, SPEF agreement and the other own checks on release run 1; the base top's sign-off groups on release run 1, all but the DRC `tool:` row; CI.
 
 Open:
 
