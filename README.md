@@ -54,8 +54,9 @@ revision was not signed off.
   routing every net again, ended with 820 router markers (metal spacing
   between gated clock roots and the rails on M1 and M2). Its finish, GDS,
   sign-off and cell count have not run.
-- `.ci/run` passed on a clean clone of commit `e0d5690` with an empty HOME
-  in 26.5 minutes.
+- `.ci/run` passed on a clean clone of commit `1131548` with an empty HOME
+  in 26.7 minutes; the commits after it change only the README and run
+  records.
 
 | target | specification | base (`fpe_top`, release run 1, `ab311c8`) | ECO revision (`fpe_top_eco`) |
 |---|---|---|---|
