@@ -183,9 +183,13 @@ Times are on this session's clock, from 10:00:
        net (``clknet_0_g_lane[0].u_lane.g_slot[0].slot_clock`` and the
        like), stuck at 820 from its fourth round to its last. The base's
        own detailed route of the same nets had none. The fallback of commit
-       ``c5860ab`` therefore does not give a clean route; its cause (the
-       clock roots' non-default spacing met anew at the rails, or the fill
-       that the final database holds) is not yet found.
+       ``c5860ab`` therefore does not give a clean route, and its cause is
+       not yet found. The first markers lie at the input pins of the gated
+       clocks' level-4 buffers (``clkbuf_4_0_0_g_lane[0].u_lane.g_slot[0].slot_clock``
+       at 89.748, 193.590 um) on their root nets, which carry the tree's
+       non-default rule ``CTS_NDR_0`` (M1 and M2 spacing 36 nm, twice the
+       default) next to the rails; the ECO script removes the fill before
+       it routes.
 
 The top's sign-off (from 13:31, ``-j 4``), groups as they ended:
 
