@@ -290,13 +290,35 @@ foreach guard [eco_route_guards] {
 # On a pin without an access point (DRT-1231) the nets of the pins that the
 # router names in this stage's log lose their wires, and the route runs
 # again. If it stops so a second time, or the log names no new pin, every
-# signal net loses its wires and is routed again on the kept guides, which
-# gives every pin its access points afresh; a stop after that ends the
-# stage, as in flow/eco.tcl. The trial on run top_route_6's database
+# signal net but the clock nets loses its wires and is routed again on the
+# kept guides; a stop after that ends the stage. The trial on run
+# top_route_6's database
 # stopped on a new untouched pin in each of its first two rounds
 # (g_lane[2].u_lane.entry[235]'s SI, then a u_merge register's SE).
 set log $out/5_route_eco_io.log
 if {![file exists $log]} { error "ECO route: no stage log $log to read the router's messages from" }
+
+# Non-default rules. The router, run on the base's final database with
+# nothing changed and allowed two rounds, finds 410 markers and clears none
+# (run eco_io_3, no_change): metal spacing on M1 and M2 between a supply rail or a cell
+# and a net under the clock tree's non-default rules (twice the spacing), at
+# the wires that the base's own route laid to the clock buffers' pins. The
+# technology LEF's rules, which sign-off's routing check applies afresh,
+# hold there: the base passes it with no marker. Release run 1's ECO route
+# tore such wires up and could not lay them again (524 markers in its first
+# round, two stops on pins without an access point, 820 at its end). The
+# rules are therefore taken off every net while the router works and put
+# back after it: the clock nets keep their wires, and the wires laid anew
+# keep the technology's spacing.
+set ndr_nets {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule eq "NULL"} continue
+  lappend ndr_nets $net $rule
+  $net setNonDefaultRule NULL
+}
+puts "non-default rules taken off for the route: [expr {[llength $ndr_nets] / 2}] nets"
+
 set attempt 0
 set done_pins {}
 while {[catch {detailed_route -output_drc $out/5_route_eco_io.drc.rpt -verbose 1} message]} {
@@ -317,8 +339,9 @@ while {[catch {detailed_route -output_drc $out/5_route_eco_io.drc.rpt -verbose 1
     if {$net ne "NULL" && ![$net isSpecial]} { lappend nets $net }
   }
   if {![llength $nets] || $attempt > 1} {
-    set nets [lmap net [$block getNets] { expr {[$net isSpecial] ? [continue] : $net} }]
-    puts "ECO route, attempt $attempt: DRT-1231 on [expr {[llength $named] ? [join $named {, }] : {no pin that the log names anew}}]; every signal net is routed again"
+    # The clock tree is frozen: its nets keep their wires.
+    set nets [lmap net [$block getNets] { expr {[$net isSpecial] || [$net getSigType] eq "CLOCK" || [dict exists $ndr_nets $net] ? [continue] : $net} }]
+    puts "ECO route, attempt $attempt: DRT-1231 on [expr {[llength $named] ? [join $named {, }] : {no pin that the log names anew}}]; every signal net but the clock nets is routed again"
   } else {
     puts "ECO route, attempt $attempt: DRT-1231 on [join $named {, }]; their nets are routed again"
   }
@@ -328,5 +351,8 @@ while {[catch {detailed_route -output_drc $out/5_route_eco_io.drc.rpt -verbose 1
   }
 }
 foreach guard $guards { odb::dbObstruction_destroy $guard }
+foreach {net rule} $ndr_nets {
+  $net setNonDefaultRule $rule
+}
 check_antennas -report_file $out/5_route_eco_io.antenna.txt
 save 5_route_eco_io

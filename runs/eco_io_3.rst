@@ -1,0 +1,84 @@
+ECO I/O 3: why the I/O ECO's route did not converge, and the fix
+================================================================
+
+Three runs of the I/O ECO's route stage (``flow/fpe_top_eco_io.tcl``), each
+on a copy of release run 1's base database (``6_final.odb`` and its SPEF,
+the database that a clean checkout of the current main builds), in a work
+tree of its own beside release run 2, at 8 threads, nice 19. Times are on
+this session's clock. The first two were stopped by hand once they had
+shown what they were for.
+
+``supply_pins`` (17:17 to 17:37): supply pins disconnected
+-----------------------------------------------------------
+
+Hypothesis: the base's finish connects the supply pins of the cells made
+after the power grid (clock-tree, hold and wire buffers: 11,228 cells
+unconnected in the base's routed database ``5_route_eco.odb``), and the
+router then holds the clock nets' non-default spacing against them. The
+script disconnected all 115,032 supply pins before the route.
+
+Result: the first round counted 51, 79, 322, 476 and 592 markers at 10,
+20, 50, 60 and 80% of the die, against 36, 59, 252, 381 and 479 in release
+run 1's ECO route. The hypothesis is wrong; the run was stopped and the
+change taken out.
+
+``no_change`` (17:51 to 18:18): the router on the base, nothing changed
+------------------------------------------------------------------------
+
+A script that loads the base's final database, removes the fill, sets the
+routing layers and the ECO's route guards, and runs ``detailed_route
+-droute_end_iter 1`` with no ECO change at all.
+
+Result: 410 markers after the first round and still 410 after the second,
+all Metal Spacing, 148 on M1 and 262 on M2:
+
+* 261 between a supply net (VDD 112, VSS 149) and a gated clock's root net
+  (``clknet_0_*``), at the via that the base's route laid on the input pin of
+  a level-4 clock buffer (first at 89.766, 193.599 um, on
+  ``clknet_0_g_lane[0].u_lane.g_slot[0].slot_clock``);
+* 72 between a supply net and another clock net of the tree (the gated
+  clocks ``u_fifo.g_entry[*].entry_clock`` and the like);
+* the rest between a clock gate cell and its own output net, or between two
+  clock nets.
+
+Every marker involves a net under one of the tree's non-default rules
+(twice the spacing on M1 and M2). The base passes sign-off's routing check,
+which runs the router's checker afresh with the technology LEF's rules, with
+no marker; so these are the non-default rule's spacing, which the base's own
+route left at the technology's spacing beside its pin vias. Why the base's
+own route accepted them, and whether the post-route swaps of the cells'
+threshold flavour play a part, was not traced.
+
+The first round of the ECO's route (release run 1: 524 markers) thus
+starts with these 410; the router tears their clock nets up, cannot lay
+them again at twice the spacing beside the rails, and on the way stops on
+pins whose access points fall outside its window (DRT-1231, twice). Routing
+every net again then ended with 820 markers on the same nets.
+
+``ndr_off`` (18:20 to 18:45): the fix
+-------------------------------------
+
+The script takes the non-default rule off every net that has one (107 nets)
+before the detailed route, and puts each back after it. The clock nets thus
+keep their wires; the wires that the ECO lays anew keep the technology's
+spacing, which sign-off's routing check applies. A fallback that routes
+every net again now leaves the clock nets out, since the clock tree is
+frozen.
+
+Result, on the same base:
+
+* 66 telemetry pins on M4 at the east edge, 255.948 to 268.428 um, 0.192 um
+  apart; 68 cells changed, 61 beside them, 225 nets routed again (as in
+  release run 1);
+* port paths at global route, worst slack in ps (setup SS / FF, hold
+  SS / FF): lane inputs 36.5 / 342.6, 68.7 / 19.4; lane outputs 76.9 /
+  217.9, 75.3 / 34.0; telemetry inputs 472.6 / 725.4, 70.8 / 37.7;
+  telemetry outputs 710.2 / 889.2, 169.0 / 86.2;
+* detailed route: 128 markers after the first round (shorts and
+  end-of-line spacing of the new wires, M2 to M4), **0 after the second**;
+  no DRT-1231; 21 min 39 s for the route, 25 min for the stage, 20.7 GB
+  peak; antenna check 0 net and 0 pin violations.
+
+Not run on this database: the finish, the GDS, ``make check-eco-cells``
+and sign-off. Release run 2 runs the stage with this script (commit below)
+on its own base.
