@@ -36,24 +36,25 @@ all Metal Spacing, 148 on M1 and 262 on M2:
   (``clknet_0_*``), at the via that the base's route laid on the input pin of
   a level-4 clock buffer (first at 89.766, 193.599 um, on
   ``clknet_0_g_lane[0].u_lane.g_slot[0].slot_clock``);
-* 72 between a supply net and another clock net of the tree (the gated
-  clocks ``u_fifo.g_entry[*].entry_clock`` and the like);
-* the rest between a clock gate cell and its own output net, or between two
-  clock nets.
+* 84 between a supply net and another net of the clock tree;
+* 21 between a clock gate cell and its own output net;
+* 44 between two clock nets, or a clock net and a signal net.
 
-Every marker involves a net under one of the tree's non-default rules
-(twice the spacing on M1 and M2). The base passes sign-off's routing check,
+Each of the 410 markers involves one of the 92 nets that carry one of the
+tree's non-default rules (twice the spacing on M1 and M2), read from the
+database for each net that the report names. The base passes sign-off's routing check,
 which runs the router's checker afresh with the technology LEF's rules, with
 no marker; so these are the non-default rule's spacing, which the base's own
 route left at the technology's spacing beside its pin vias. Why the base's
 own route accepted them, and whether the post-route swaps of the cells'
 threshold flavour play a part, was not traced.
 
-The first round of the ECO's route (release run 1: 524 markers) thus
-starts with these 410; the router tears their clock nets up, cannot lay
-them again at twice the spacing beside the rails, and on the way stops on
-pins whose access points fall outside its window (DRT-1231, twice). Routing
-every net again then ended with 820 markers on the same nets.
+Release run 1's ECO route thus began from these 410 (524 after its first
+round, with the new nets' own markers); it did not clear them, stopped twice
+on pins without an access point (DRT-1231) in later rounds, and, routing
+every net again, ended with 820 markers on the same kind of nets. That the
+router's rip-up of those clock nets led it to the two stops is likely but
+was not shown.
 
 ``ndr_off`` (18:20 to 18:45): the fix
 -------------------------------------
