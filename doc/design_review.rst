@@ -475,3 +475,26 @@ raised these findings. Each names the run that showed it.
        shard's scan output pin before its first repair
        (``flow/fpe_top.place.tcl``).
      - slew of the top; ``make check-view-agreement``
+   * - L19
+     - The router, run on the base's final database with nothing changed,
+       finds 410 markers and clears none in two rounds (run ``eco_io_3``):
+       metal spacing on M1 and M2, each beside one of the 92 nets under the
+       clock tree's non-default rules (twice the spacing), mostly where the
+       base's route laid a via on a level-4 clock buffer's input next to
+       the rail. The technology's rules hold there, and sign-off's routing
+       check, which applies them, passes the base. The I/O ECO's route,
+       which starts from these markers, tore up clock nets that the ECO
+       must not touch, stopped twice on pins without an access point
+       (DRT-1231) and ended with 820 markers (release run 1).
+     - serious
+     - Fixed in the I/O ECO (``flow/fpe_top_eco_io.tcl``): the rules come off
+       every net while the router works and go back after it, so the clock
+       nets keep their wires and the new wires keep the technology's
+       spacing; a fallback that routes every net again leaves the clock
+       nets out. The same route on release run 1's base ends with 0 markers
+       after two rounds. Why the base's own route left those vias at the
+       technology's spacing was not traced. The base's own ECO stage
+       (``flow/eco.tcl``), which routes on the freshly routed database,
+       keeps its former fallback; its route in release run 1 ended with 0
+       markers and no stop.
+     - routing of ``fpe_top_eco``; runs/eco_io_3

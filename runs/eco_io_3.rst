@@ -80,6 +80,24 @@ Result, on the same base:
   no DRT-1231; 21 min 39 s for the route, 25 min for the stage, 20.7 GB
   peak; antenna check 0 net and 0 pin violations.
 
-Not run on this database: the finish, the GDS, ``make check-eco-cells``
-and sign-off. Release run 2 runs the stage with this script (commit below)
-on its own base.
+The rest of the revision, on this route, by the same commands as make's
+(18:51 to 19:12):
+
+* finish (fill, netlist, SPEF) and GDS: 1 min 20 s and 13 s;
+* ``scripts/eco_cell_delta.tcl`` (``make check-eco-cells``): 39,554 top
+  cells in the base, limit 1,186 (3%); 2 added and 66 moved (0.17%), 0
+  resized, 0 removed; 0 shard, SRAM, tap or clock-tree cells changed; 66
+  telemetry pins moved and no other pin: ECO CELLS PASS;
+* sign-off of ``fpe_top_eco`` with ``--only`` size, frozen, equiv,
+  placement, electrical, parasitics, slack, corners, lvs, clocks, routing
+  and levels (``so_eco_trial``, 19 min): all twelve passed (SIGNOFF PARTIAL,
+  12 passed). Setup +41.8 ps at SS, +167.1 ps at TT, +214.1 ps at FF; hold
+  +18.8 ps at SS; every port path within the ECO's budgets (worst output:
+  +71.6 ps of setup at SS, ``ing0_ready``); 0 router markers, 0 opens and 0
+  shorts on 40,783 signal nets; frozen 6 of 6; equivalence 6 of 6.
+
+DRC, IR drop, power, gate-level simulation and the other groups were not
+run here. A second trial with the stage's own thread counts (make gives
+the router 10 threads) then gives the figures for the record
+(``eco_io_3_record``, below). Release run 2 runs the stage with this
+script on its own base.
