@@ -13,4 +13,5 @@ hardened once and placed eight times.
    interface
    plan
    integration
+   pin_order
    design_review

@@ -139,10 +139,11 @@ The die is 724.572 x 362.880 um in both revisions, with its lower left corner
 at the origin. Signal routing uses M1 to M7. Each revision has 756 signal
 pins, on M4 on the west and east edges and on M5 on the north edge, and none
 on the south edge. Each signal pin is 0.084 um deep and 0.024 um wide.
-``make pin-table`` writes the Lightship-FPE pin order page, which lists
-every signal pin of both revisions with its edge, layer and centre, from the
-two final databases (``scripts/pin_table.tcl``). It is published once the
-ECO revision has its final database.
+The Lightship-FPE pin order page lists every signal pin of both revisions
+with its edge, layer and centre. ``make pin-table`` writes it from the two
+final databases (``scripts/pin_table.tcl``); the page in the repository was
+written by that script from release run 1's base database and the ECO
+revision's database of run ``eco_io_3``, with the same targets' inputs.
 
 .. list-table::
    :header-rows: 1
