@@ -97,7 +97,28 @@ The rest of the revision, on this route, by the same commands as make's
   shorts on 40,783 signal nets; frozen 6 of 6; equivalence 6 of 6.
 
 DRC, IR drop, power, gate-level simulation and the other groups were not
-run here. A second trial with the stage's own thread counts (make gives
-the router 10 threads) then gives the figures for the record
-(``eco_io_3_record``, below). Release run 2 runs the stage with this
-script on its own base.
+run here.
+
+``eco_io_3_record`` (19:14 to 19:38): make's thread counts
+-----------------------------------------------------------
+
+The same stage with make's own thread counts (``openroad -threads 8``, the
+router at 10 threads against 8 above), then the finish and the GDS, on a
+fresh copy of the same base. The routed database and the final database are
+byte-identical to ``ndr_off``'s (sha256 ``1ec109f2...`` and
+``51beb0fd...``); the two GDS files differ in their bytes and were not
+compared further. The shard's and the top's databases of release run 2 were
+byte-identical to release run 1's at every stage compared (the shard's
+final database, the top's tree and global route), so release run 2's ECO
+stage is expected to give this database too.
+
+A sign-off run of ``fpe_top_eco`` on it with ``--record`` and the groups
+that give the record's figures (bench, size, placement, power, slack,
+routing, exceptions, constrained, sdc, clocks; ``so_eco_record``) wrote the
+revision's rows into runs/signoff.csv, which had none, so that the
+revision's whole run has a record to compare (19:42 to 20:12; SIGNOFF
+PARTIAL, 10 passed; 17 figures written). Its figures: setup +41.8 ps and
+hold +9.1 ps (worst over modes and corners), power 471.8 mW, cell area
+5,466.6 um2, wire length 707,780 um, 25,297 timed endpoints. Its routing
+check notes that the nets under a non-default rule were held to the LEF's
+spacing, not to that rule's.
