@@ -116,7 +116,7 @@ A sign-off run of ``fpe_top_eco`` on it with ``--record`` and the groups
 that give the record's figures (bench, size, placement, power, slack,
 routing, exceptions, constrained, sdc, clocks; ``so_eco_record``) wrote the
 revision's rows into runs/signoff.csv, which had none, so that the
-revision's whole run has a record to compare (19:42 to 20:12; SIGNOFF
+revision's whole run has a record to compare (19:42 to 20:02; SIGNOFF
 PARTIAL, 10 passed; 17 figures written). Its figures: setup +41.8 ps and
 hold +9.1 ps (worst over modes and corners), power 471.8 mW, cell area
 5,466.6 um2, wire length 707,780 um, 25,297 timed endpoints. Its routing
