@@ -73,12 +73,20 @@ check-slvt-bad: shard-place-detail
 
 DRC_PINS := $(CHECKS)/drc_pins
 SRAM_LEFS = $(shell printf 'source flow/platform.tcl\nputs $$sram_lefs\n' | tclsh)
-DRC_PINS_RUN = $(PYTHON) scripts/drc_sram_pins.py $(TOP_BE)/6_final.gds fpe_top --jobs 4 $(addprefix --lef ,$(SRAM_LEFS))
+DRC_PINS_GDS = $(TOP_BE)/6_final.gds
+DRC_PINS_RUN = $(PYTHON) scripts/drc_sram_pins.py $(DRC_PINS_GDS) fpe_top --jobs 4 $(addprefix --lef ,$(SRAM_LEFS))
 
-.PHONY: check-drc-sram-pins check-drc-sram-pins-bad
+# check-drc-sram-pins-eco: the same on the I/O ECO revision's GDS, the
+# stand-in of that revision's DRC row
+.PHONY: check-drc-sram-pins check-drc-sram-pins-eco check-drc-sram-pins-bad
 check-drc-sram-pins:
 	mkdir -p $(DRC_PINS)
 	$(DRC_PINS_RUN) $(DRC_PINS)/pins | tee $(DRC_PINS)/pins.log
+
+check-drc-sram-pins-eco: DRC_PINS_GDS = $(TOP_ECO_IO)/6_final.gds
+check-drc-sram-pins-eco:
+	mkdir -p $(DRC_PINS)
+	$(DRC_PINS_RUN) $(DRC_PINS)/eco | tee $(DRC_PINS)/eco.log
 
 check-drc-sram-pins-bad:
 	mkdir -p $(DRC_PINS)
@@ -238,7 +246,7 @@ check-scan-shift-eco:
 # any of them fails.
 RECORD := $(CHECKS)/signoff
 OWN_CHECKS := check-bumps check-floorplan check-floorplan-top check-slvt check-xcheck check-scan-shift-final check-flat-timing check-view-agreement check-spef-agreement check-drc-sram-pins check-ir-spread
-ECO_OWN_CHECKS := check-eco-cells check-flat-timing-eco check-scan-shift-eco check-xcheck-eco check-ir-spread-eco
+ECO_OWN_CHECKS := check-eco-cells check-flat-timing-eco check-scan-shift-eco check-xcheck-eco check-ir-spread-eco check-drc-sram-pins-eco
 LEVELS := fpe_shard fpe_top fpe_top_eco
 
 SIGNOFF_JOBS ?= 4
