@@ -256,35 +256,33 @@ changes no chain.
 Known misses
 ------------
 
-Neither revision is signed off. The base's last whole sign-off run
-(``so_top_full6``) ended SIGNOFF OPEN with two open items, both faults of
-the sign-off command, and one of the project's own checks misses.
+Release run 2 (``make -j3 signoff`` from a clean checkout of commit
+``ee06325``) signs the shard off and leaves each top revision SIGNOFF OPEN
+on one item, a fault of the sign-off command's DRC run at the top:
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - limit
-     - base
+     - base and ECO revision
      - cause
-   * - static IR drop, top
-     - 2.5%
-     - 3.34% (VDD), 3.18% (VSS); 1.56% and 1.51% with each shard's current
-       spread along its straps
-     - sign-off lumps each shard's current at its centre
    * - DRC, top
      - clean
-     - 11,890 M4.W.3 markers on the shard grid's vias over SRAM pins
+     - 11,979 M4.W.3 markers on the shard grid's vias over SRAM pins, in
+       each revision
      - the top's deck run leaves out the SRAM pins inside the shards, which
-       the shard's own run draws clean
-   * - flat timing, register to register
-     - 0 ps or better
-     - setup -5.0 ps at SS (``grant[28]`` into ``u_shard7``)
-     - the shard's view times the path at +57.0 ps
+       the shard's own run draws clean; the project's stand-in (``make
+       check-drc-sram-pins``, ``make check-drc-sram-pins-eco``) draws them
+       and finds no rule beyond a stock block's over the 80 SRAM windows
 
-The ECO revision has been run through its pin move, repair and incremental
-global route. There the port paths have at least 150.7 ps of setup and
-10.9 ps of hold slack at SS and FF on the ECO's budgets, and the ECO has
-moved 66 of the top's 38,074 cells (0.17%, against a limit of 3%) and added
-none. Its detailed route, its final database and its sign-off have not been
-run yet.
+Every other sign-off group passes in both revisions, among them timing at
+every corner in both modes on each revision's budgets (ECO: setup +41.8 ps
+at SS on the 600 ps input budget, hold +9.1 ps at FF), static IR drop
+(1.95% on VDD, 1.85% on VSS, against 2.5% at the top), routing, the LVS
+trace, equivalence and the gate-level simulations. The ECO revision added 2
+cells and moved 66 of the base top's 39,554 (0.17%, against 3%) and left
+the clock trees, the outline and every other pin as they were.
+
+The SRAMs have typical-only timing views, derated by 10% at the slow and
+fast corners, so timing and power through them are estimates.

@@ -33,6 +33,12 @@ top-eco-io-gds: top-eco-io-finish shard-gds
 
 top-eco-io: top-eco-io-gds
 
+# the routed ECO revision's picture, as the base's (make top-route-image)
+.PHONY: top-eco-io-route-image
+top-eco-io-route-image: top-eco-io-finish
+	mkdir -p doc/images
+	$(PYTHON) scripts/route_image.py $(TOP_ECO_IO)/6_final.def doc/images/fpe_top_eco_route.png
+
 # added and moved cells against 3% of the base top's cells
 
 ECO_CELLS := $(OPENROAD) scripts/eco_cell_delta.tcl
