@@ -397,8 +397,8 @@ checkout of commit ``ee06325`` gives: ``make -j3 signoff`` from an empty
 build folder, started at the session's start. ``SIGNOFF PASS fpe_shard: 28
 passed`` at 1 h 18 min; ``SIGNOFF OPEN fpe_top: 28 passed; open: drc`` at
 4 h 33 min and ``SIGNOFF OPEN fpe_top_eco: 29 passed; open: drc`` at
-4 h 53 min, each open on its DRC ``tool:`` row alone; the own checks after
-them (results in the record). Every database compared is byte-identical to
+4 h 53 min, each open on its DRC ``tool:`` row alone; all sixteen own
+checks passed, and make ended with status 0 after 5 h 26 min. Every database compared is byte-identical to
 release run 1's, and the I/O ECO's to run ``eco_io_3``'s trials
 (`eco_io_3 <eco_io_3.rst>`_: the ECO's route converges once the clock
 tree's non-default rules are off while the router works, finding L19).

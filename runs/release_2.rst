@@ -175,3 +175,16 @@ make targets:
 * ``scripts/route_image.py`` on the ECO revision's DEF (``make
   top-eco-io-route-image``, a target added after the clone's commit):
   doc/images/fpe_top_eco_route.png.
+
+The ECO revision's last own checks, and the end:
+
+* ``check-ir-spread-eco`` (22:35): pass, 1.28% on VDD and 1.46% on VSS;
+* ``check-scan-shift-eco`` (22:37): pass, each of the 44 chains returns
+  its pattern through the ECO revision's netlist;
+* ``make`` printed every verdict and ``passed`` for each of its sixteen own
+  checks, and ended with status 0 at 22:37:45: 5 h 26 min of wall time,
+  22.6 GB of peak resident memory in one process (``/usr/bin/time``).
+
+Not in this run: ``check-drc-sram-pins-eco`` (run by hand, above), and the
+hand-off views, the pin table and the ECO picture, which ``make signoff``
+does not build.

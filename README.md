@@ -49,8 +49,11 @@ OPEN: its one open item is the DRC `tool:` row, whose stand-in passes.
   (both modes at SS and FF), view agreement (SS setup at most 2.9 ps harsher through the views, FF hold at most 3.9 ps kinder), SPEF agreement, the DRC
   stand-in, the spread IR drop (1.28% / 1.46%), SLVT share, bumps, both
   floorplan checks, the four-state simulation and the scan shift
-  simulation. On the ECO revision: `make check-eco-cells` passed and the DRC
-  stand-in passed (run by hand); ECO_OWN_REST
+  simulation. On the ECO revision, all five of the make run passed: the cell
+  count, flat timing, the scan shift simulation and the four-state
+  simulation on its netlist, and the spread IR drop; its DRC stand-in,
+  added after the run's commit, passed when run by hand on the run's GDS.
+  The whole `make -j3 signoff` took 5 h 26 min and ended with status 0.
 - `.ci/run` passed on a clean clone of commit `5a44eb2` with an empty HOME
   in 24 minutes; the commits after it change the ECO's check list, an image
   target, documents and run records.
@@ -66,7 +69,7 @@ OPEN: its one open item is the DRC `tool:` row, whose stand-in passes.
 | core port-register skew (SS / TT / FF) | at most 62.5 ps | 41.3 / 43.6 / 46.0 ps | 41.3 / 43.6 / 46.0 ps |
 | clock-pin slew at TT | at most 60 ps | 36.3 ps | 35.9 ps |
 | slew, capacitance, fanout | the Liberty's and views' limits | pass, 0 pins over | pass, 0 pins over |
-| static IR drop from the bumps (VDD / VSS) | at most 2.5% (the top's share) | 1.95% / 1.85% (sign-off); 1.28% / 1.46% with the shards' current spread along their straps (`make check-ir-spread`) | 1.95% / 1.85% (sign-off); `make check-ir-spread-eco`: not finished when this was written |
+| static IR drop from the bumps (VDD / VSS) | at most 2.5% (the top's share) | 1.95% / 1.85% (sign-off); 1.28% / 1.46% with the shards' current spread along their straps (`make check-ir-spread`) | 1.95% / 1.85% (sign-off); 1.28% / 1.46% with the shards' current spread (`make check-ir-spread-eco`) |
 | routing, LVS trace | clean | pass, 0 router markers | pass, 0 router markers |
 | DRC | clean | 11,979 M4.W.3 markers, the `tool:` row; stand-in passes on this GDS (`make check-drc-sram-pins`) | 11,979 M4.W.3 markers, the `tool:` row; stand-in passes on its GDS (`make check-drc-sram-pins-eco`, run by hand on the make run's GDS) |
 | equivalence, gate level, testbench, mutants, coverage | pass | pass (equiv 6 of 6, gatesim 24 of 24, bench 16 of 16, mutants 2 of 2, coverage 3 of 3) | pass (equiv 6 of 6 against the unchanged RTL, gatesim 24 of 24, bench 16 of 16, mutants 2 of 2, coverage 3 of 3) |
@@ -147,7 +150,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME` (default `/opt/orfs/flow`).
 | `signoff run signoff/fpe_top.toml --only lock,design,bench,mutants,coverage` | the README's test command: lock, design, testbench, mutants and coverage |
 | `make shard-place`, `make top-place` | synthesis, floorplan, power grid, scan, placement of each level |
 | `make shard-final`, `make top-final` | clock tree, routing, fill, GDS of each level (the top on the shard's views, with its ECO and slew stages; `TOP_ECO=0` leaves the ECO out) |
-| `make -j3 signoff` | both levels and both revisions of the top to GDS, the three whole sign-off runs and the project's own checks on each; a level's sign-off runs while the next is built (release run 2: the shard signed off 1 h 18 min in, the base top's GDS was written at 3 h 02 min and the ECO revision's at 3 h 27 min, and the two top verdicts came at 4 h 33 min and 4 h 53 min, with the own checks after them) |
+| `make -j3 signoff` | both levels and both revisions of the top to GDS, the three whole sign-off runs and the project's own checks on each; a level's sign-off runs while the next is built (release run 2: the shard signed off 1 h 18 min in, the base top's GDS was written at 3 h 02 min and the ECO revision's at 3 h 27 min, and the two top verdicts came at 4 h 33 min and 4 h 53 min; with the sixteen own checks the whole run took 5 h 26 min) |
 | `make check-floorplan`, `make check-floorplan-bad` | floorplan and scan targets, and the check's failing case |
 | `make check-xcheck`, `make check-scan-shift-final`, `make check-slvt`, `make check-flat-timing`, `make check-bumps`, `make check-ir-spread` | the project's own checks (`check-ir-spread`: the top's drop with the shards' current spread along their straps, from the last sign-off run's power) |
 | `make check-view-agreement`, `make check-spef-agreement`, `make check-drc-sram-pins` | the shard's views against flat timing, the flow's extraction against sign-off's, and the top's DRC in the SRAM windows with the SRAMs' pins drawn (the `tool:` row's stand-in); each has a `-bad` target that must fail |
