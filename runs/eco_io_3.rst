@@ -110,7 +110,8 @@ byte-identical to ``ndr_off``'s (sha256 ``1ec109f2...`` and
 compared further. The shard's and the top's databases of release run 2 were
 byte-identical to release run 1's at every stage compared (the shard's
 final database, the top's tree and global route), so release run 2's ECO
-stage is expected to give this database too.
+stage was expected to give this database too, and did: its routed and
+final databases have the same sha256 (runs/release_2.rst).
 
 A sign-off run of ``fpe_top_eco`` on it with ``--record`` and the groups
 that give the record's figures (bench, size, placement, power, slack,

@@ -31,6 +31,9 @@ another run, the row names it.
 
 Only the shard is signed off (SIGNOFF PASS). Each top revision is SIGNOFF
 OPEN: its one open item is the DRC `tool:` row, whose stand-in passes.
+Release 1.0 is tagged `v1.0`. The run shared the machine with the I/O
+ECO's trials (run eco_io_3) and a CI run for part of its time, so its wall
+time is longer than the run alone would take.
 
 - **Shard (`fpe_shard`): signed off.** `SIGNOFF PASS fpe_shard: 28
   passed`.
