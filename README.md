@@ -57,9 +57,9 @@ time is longer than the run alone would take.
   simulation on its netlist, and the spread IR drop; its DRC stand-in,
   added after the run's commit, passed when run by hand on the run's GDS.
   The whole `make -j3 signoff` took 5 h 26 min and ended with status 0.
-- `.ci/run` passed on a clean clone of commit `5a44eb2` with an empty HOME
-  in 24 minutes; the commits after it change the ECO's check list, an image
-  target, documents and run records.
+- `.ci/run` passed on a clean clone of commit `5d85664` with an empty HOME
+  in 24 minutes; the commits after it change only the README and run
+  records.
 
 | target | specification | base (`fpe_top`, release run 2, `ee06325`) | ECO revision (`fpe_top_eco`, release run 2, `ee06325`) |
 |---|---|---|---|
