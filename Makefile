@@ -149,3 +149,5 @@ shard-image: shard-place-detail
 
 .PHONY: ci-flow
 ci-flow: shard-place-global check-floorplan check-floorplan-bad check-flow-faults
+-include flow/eco_clear_src.mk
+-include flow/eco_clear.mk

@@ -861,6 +861,79 @@ only if one of its port paths fails in the ECO's flat timing, and it is then
 held to 3% of its own cells by the same count. The new pin order is published
 in the integration notes.
 
+The clear-on-read ECO
+---------------------
+
+Release 1.1 adds ``READ_CLEAR_COUNTER`` (opcode 6) to the shard as an ECO on
+the routed shard of release 1.0. The RTL, model and testbench changes are
+patches in ``eco/clear/`` that make applies to a copy, and the base stages
+still rebuild release 1.0. The ECO script runs on a copy of the base shard's
+final database and its extracted wires, and the revised shard then goes
+through the base's finish, stream and view stages. Both top revisions keep
+their 1.0 databases, and their GDS is the 1.0 layout streamed with the revised
+shard.
+
+The clear adds no register. Opcode 6 shares the reply path of opcode 5, so the
+only new state is the decision at stage 10, and that decision reads the
+opcode that the slot's reply entry already holds (bit 17 of the entry's head
+is opcode bit 1, which is 1 for opcode 6 and 0 for opcode 5). The entry is
+written at stage 4 and stays allocated until its reply is taken, after stage
+10. The gates are added at four places, and every register keeps its cell,
+place and clock:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - change
+     - gates
+   * - 3
+     - ``error_s4`` falls for opcode 6 with a counter below 9, as for opcode
+       5: the register's old D is ANDed with the inverse of that term, which
+       reads the request register's inverted outputs (request bits 23:4)
+     - 8
+   * - 4
+     - the slot's ``read_counter`` bit (stage-5 register, bit 4 of the slot
+       pipeline) is ORed with ``!error_s4`` and opcode 6, from the stage-4
+       opcode registers
+     - 3
+   * - 10
+     - ``clear = execute[10] & read_counter & opcode[1] & !host_down_q &
+       reset_n``, with opcode bit 1 selected from the four entries' heads by
+       the slot's entry field, and one select a counter from the slot's
+       address
+     - 33
+   * - counters
+     - bits 31:1 of counter c take ``D & !(clear & select_c)``, so they load
+       zero on a clear; bit 0 takes ``D ^ (clear & select_c & q0)``, which
+       gives the counter's event of that cycle, because the base's next bit 0
+       is the event exclusive-ORed with the present bit when the reset is
+       released
+     - 297
+
+About 340 cells are added, under 1% of the shard's cells, against the limit
+of 3% (about 1,345). The counters have no clock gate, so no gate enable
+changes. The clear's fan-out to the 32 bits of each counter is buffered by the
+ECO's design repair. The core reset is taken from the buffer of
+``core_rst_n``'s tree that lies nearest the counters, and ``host_down_q`` from
+its register's inverted output.
+
+Every other cell and net is held while the new cells are repaired, and the
+base's cells stay locked while the new cells are legalized, so that no base
+cell moves. The nets of the new cells, the nets whose connections changed
+and the signal nets of cells within 2 um of a new cell lose their wires and
+are routed again incrementally. Clock nets keep their wires, because the tree
+is frozen. As in the I/O ECO, the non-default rules come off every net while
+the router works and go back after it. Every SPEF read in the ECO's stages
+stops on a pin that the reader cannot find (STA-1652), so that no net is
+timed without its parasitics.
+
+The sign-off configuration of the revised shard proves equivalence against
+the patched RTL's synthesis, and holds the ports, outline, pins and pin order,
+the clock tree and the placement of every base cell to the base shard's final
+database in ``[frozen]``. Those of the two top revisions hold the top's own
+cells, placement and routing to their 1.0 databases.
+
 Verification and sign-off
 -------------------------
 

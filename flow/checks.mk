@@ -275,8 +275,8 @@ $(OWN_RUNS) $(ECO_OWN_RUNS): own-%:
 	mkdir -p $(RECORD)
 	status=0; $(CHECK_MAKE) $* > $(RECORD)/$*.log 2>&1 || status=$$?; echo $$status > $(RECORD)/$*.status
 
-.PHONY: signoff $(SIGNOFF_RUNS) $(OWN_RUNS) $(ECO_OWN_RUNS)
-signoff: $(SIGNOFF_RUNS) $(OWN_RUNS) $(ECO_OWN_RUNS)
+.PHONY: signoff-1.0 $(SIGNOFF_RUNS) $(OWN_RUNS) $(ECO_OWN_RUNS)
+signoff-1.0: $(SIGNOFF_RUNS) $(OWN_RUNS) $(ECO_OWN_RUNS)
 	status=0; \
 	for name in $(LEVELS); do \
 	  echo "$$name: $$(tail -n 1 $(RECORD)/$$name.log)"; \

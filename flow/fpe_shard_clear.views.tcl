@@ -1,0 +1,2 @@
+source flow/strict_spef.tcl
+source flow/views.tcl
