@@ -13,5 +13,6 @@ hardened once and placed eight times.
    interface
    plan
    integration
+   verification
    pin_order
    design_review

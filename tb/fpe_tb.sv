@@ -1084,6 +1084,92 @@ module fpe_tb;
     end
   endtask
 
+  // counters in one word of each row, in the given lane of the tested row and lane 0 of the other
+  function automatic key_t word_key(input int shard, input int row, input int word, input int lane);
+    hash_t wanted;
+    wanted = '0;
+    wanted[HASH_SHARD_LSB +: 3] = 3'(shard);
+    wanted[HASH_SK0_LSB +: 8] = {6'(word), 2'(row == 0 ? lane : 0)};
+    wanted[HASH_SK1_LSB +: 8] = {6'(word), 2'(row == 1 ? lane : 0)};
+    return key_for_hash(random_key(), wanted, (74'hFFFF << 58) | 74'h7);
+  endfunction
+
+  // every word of both rows read one tick after its last write, row 0 on shard 0 and row 1 on shard 1
+  task automatic sketch_every_word();
+    localparam int EPOCH = 1024;
+    key_t light_keys [2][64];
+    key_t heavy_keys [2][64];
+    longint base;
+
+    // counters cleared by 15 idle ticks
+    for (int s = 0; s < 2; s++) begin
+      queue_config(s, OP_WRITE_PARAM, 16'd0, 64'd5);
+      queue_config(s, OP_WRITE_PARAM, 16'd1, 64'd16);
+    end
+    flush_configs();
+    wait_cycles(16 * 16 + 40);
+    for (int s = 0; s < 2; s++) queue_config(s, OP_WRITE_PARAM, 16'd1, 64'(EPOCH));
+    flush_configs();
+    base = epoch_base(0);
+
+    // In each word a flow of 4 misses and one of 8 share a counter of 12 in the other row. One tick later
+    // the first reads 3 and the second, through the first one's write-back, 5, on each side of the threshold.
+    for (int s = 0; s < 2; s++) begin
+      for (int w = 0; w < 64; w++) begin
+        light_keys[s][w] = word_key(s, s, w, 0);
+        heavy_keys[s][w] = word_key(s, s, w, 1);
+        for (int i = 0; i < 4; i++) push_lookup(s, light_keys[s][w], 64, 0, 0);
+        for (int i = 0; i < 8; i++) push_lookup(s, heavy_keys[s][w], 64, 0, 0);
+      end
+    end
+    wait_idle();
+    if (edge_count > base + EPOCH - 2 * EPOCH_FUZZ) fail("sketch words still written at the first tick");
+
+    wait_edge(base + EPOCH + 100);
+    for (int s = 0; s < 2; s++) begin
+      for (int w = 0; w < 64; w++) begin
+        push_lookup(s, light_keys[s][w], 64, 0, 0);
+        push_lookup(s, heavy_keys[s][w], 64, 0, 0);
+      end
+    end
+    wait_idle();
+    if (edge_count > base + 2 * EPOCH - 2 * EPOCH_FUZZ) fail("sketch words still read at the second tick");
+    $display("sketch: 64 words of each row halved by one tick");
+  endtask
+
+  // A write of epoch_cycles in the cycle of a tick restarts the count without that tick. Four writes an
+  // epoch apart each land on the tick of the one before, so a flow's 64 misses are still counted in full.
+  task automatic sketch_restart_on_tick();
+    localparam int EPOCH = 64;
+    key_t key;
+    logic [11:0] verdict;
+
+    queue_config(0, OP_WRITE_PARAM, 16'd1, 64'd16);
+    flush_configs();
+    wait_cycles(16 * 16 + 40);
+    queue_config(0, OP_WRITE_PARAM, 16'd0, 64'd40);
+    queue_config(0, OP_WRITE_PARAM, 16'd1, 64'd65536);
+    flush_configs();
+    key = key_on_shard(0);
+    for (int i = 0; i < 64; i++) push_lookup(0, key, 64, 0, 0);
+    wait_quiet();
+
+    // one write per reply credit
+    for (int i = 0; i < REPLY_CREDITS; i++) begin
+      push_config(0, 0, OP_WRITE_PARAM, 16'd1, 64'(EPOCH));
+      push_idle(0, i < REPLY_CREDITS - 1 ? EPOCH - 1 : EPOCH / 2 - 1);
+    end
+    push_lookup(0, key, 64, 0, 0);
+    while (!lanes_sent(4'b0001)) @(posedge core_clk);
+    do @(posedge core_clk); while (!vrd_valid[0]);
+    verdict = vrd_verdict[0];
+    $display("sketch: verdict %03h after %0d restarts on a tick", verdict, REPLY_CREDITS - 1);
+    if (!verdict[V_HEAVY])
+      fail($sformatf("flow of 64 misses not heavy against a threshold of 40 after %0d restarts on a tick",
+                     REPLY_CREDITS - 1));
+    wait_quiet();
+  endtask
+
   // one configuration descriptor on each lane in one cycle, then every reply taken
   task automatic config_burst(input int half, input logic [3:0] opcode, input logic [15:0] address,
                               input logic [63:0] data);
@@ -1654,6 +1740,112 @@ module fpe_tb;
              (1 << INDEX_W));
   endtask
 
+  logic [11:0] collected [LANES][$];
+
+  // the next verdicts of the lanes in mask, in order, until each has count
+  task automatic collect_verdicts(input bit [3:0] mask, input int count);
+    bit missing;
+    foreach (collected[l]) collected[l].delete();
+    do begin
+      @(posedge core_clk);
+      missing = 0;
+      for (int l = 0; l < LANES; l++) begin
+        if (mask[l] && vrd_valid[l] && collected[l].size() < count) collected[l].push_back(vrd_verdict[l]);
+        if (mask[l] && collected[l].size() < count) missing = 1;
+      end
+    end while (missing);
+  endtask
+
+  // resident flows that the shard inserted into one age group of one way
+  function automatic void group_flows(input int shard, input int way, input int group, output key_t keys[$]);
+    logic [63:0] record;
+    tag_t tag;
+    keys.delete();
+    foreach (model.shards[shard].record_log[i]) begin
+      record = model.shards[shard].record_log[i];
+      tag = record[47:0];
+      if (record[63:60] == TLM_INSERTED && record[56:55] == 2'(way) && record[54:52] == 3'(group) &&
+          model.shards[shard].flows.exists(tag)) begin
+        if (status_of(model.shards[shard].flows[tag].key) == RESIDENT)
+          keys.push_back(model.shards[shard].flows[tag].key);
+      end
+    end
+  endfunction
+
+  // The age step must reach every slot in the same cycle, which the model's fuzz leaves open. The flows of
+  // every_slot_ages, empty and of rate 0, give a sweep that finds the step to the cycle, and one step later
+  // flows of age group 6 of way 2 in shards 4 to 7 are read in the two cycles before it and the two from it.
+  task automatic age_step_edge();
+    localparam int SWEEP = 400;
+    localparam int MARGIN = 400;
+    key_t sweep[$];
+    key_t probes[LANES][$];
+    key_t found[$];
+    int burst;
+    longint origin;
+    longint window;
+    longint start;
+    int first_full;
+    logic [1:0] color;
+
+    burst = int'(decode_policy(model.shards[0].policy[1]).burst);
+    origin = model.shards[0].age_origin;
+    window = (edge_count - origin) / AGE_STEP_CYCLES;
+    for (int s = 0; s < 4 && sweep.size() < SWEEP; s++) begin
+      foreach (model.shards[s].flows[tag]) begin
+        if (sweep.size() < SWEEP && status_of(model.shards[s].flows[tag].key) == RESIDENT)
+          sweep.push_back(model.shards[s].flows[tag].key);
+      end
+    end
+    for (int l = 0; l < LANES; l++) begin
+      group_flows(l + 4, 2, 6, found);
+      if (found.size() < 4) fail($sformatf("shard %0d has %0d flows in age group 6 of way 2", l + 4, found.size()));
+      for (int i = 0; i < 4 && i < found.size(); i++) probes[l].push_back(found[i]);
+    end
+
+    // probes written one step after the sweep
+    wait_edge(origin + (window + 1) * AGE_STEP_CYCLES + MARGIN);
+    foreach (probes[l]) foreach (probes[l][i]) push_lookup(l, probes[l][i], 1, 1, 0);
+    wait_idle();
+
+    // sweep across the third step
+    start = origin + (window + 3) * AGE_STEP_CYCLES - SWEEP / 2;
+    wait_edge(start);
+    foreach (sweep[i]) push_lookup(0, sweep[i], burst, 1, 0);
+    collect_verdicts(4'b0001, sweep.size());
+    first_full = -1;
+    foreach (collected[0][i]) begin
+      color = collected[0][i][V_COLOR_LSB +: 2];
+      if (first_full < 0 && color == COLOR_GREEN) first_full = i;
+      if (color != (first_full < 0 ? COLOR_RED : COLOR_GREEN))
+        fail($sformatf("sweep read %0d of %0d across an age step has color %0d", i, sweep.size(), color));
+    end
+    wait_idle();
+    if (first_full < 2 || first_full > sweep.size() - 2) begin
+      fail($sformatf("age step at sweep read %0d of %0d", first_full, sweep.size()));
+      return;
+    end
+
+    // probes at the same offsets one step later
+    wait_edge(start + AGE_STEP_CYCLES);
+    foreach (probes[l]) begin
+      push_idle(l, first_full - 2);
+      foreach (probes[l][i]) push_lookup(l, probes[l][i], burst, 1, 0);
+    end
+    collect_verdicts(4'hF, 4);
+    foreach (collected[l]) begin
+      foreach (collected[l][i]) begin
+        color = collected[l][i][V_COLOR_LSB +: 2];
+        if (color != (i < 2 ? COLOR_RED : COLOR_GREEN))
+          fail($sformatf("shard %0d, age group 6 of way 2: read %0d cycles %s the age step has color %0d", l + 4,
+                         i < 2 ? 2 - i : i - 2, i < 2 ? "before" : "after", color));
+      end
+    end
+    wait_idle();
+    $display("meter: age step at sweep read %0d of %0d, and at the same cycle one step later in four shards",
+             first_full, sweep.size());
+  endtask
+
   // single address bits on every shard: reads answer in range or with the error bit, writes out of range do nothing
   task automatic address_bits();
     for (int b = 0; b < 16; b++) begin
@@ -1873,11 +2065,18 @@ module fpe_tb;
       "reset_core": test_reset_core();
       "reset_host": test_reset_host();
       "reset_both": test_reset_both();
-      "sketch": test_sketch();
+      "sketch": begin
+        test_sketch();
+        sketch_every_word();
+        sketch_restart_on_tick();
+      end
       "displace": test_displace();
       "time": test_time();
       "backpressure": test_backpressure();
-      "meter": test_meter();
+      "meter": begin
+        test_meter();
+        age_step_edge();
+      end
       "config": test_config();
       "random": test_random();
       default: fail($sformatf("unknown test %s", test_name));

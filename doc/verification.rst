@@ -1,0 +1,204 @@
+Verification
+============
+
+The testbench ``fpe_tb`` holds one ``fpe_top`` and drives it only at its
+ports. It sends descriptors on the four lanes, takes telemetry words with a
+chosen pattern of ``tlm_ready``, pulses both resets, and hands every verdict,
+reply and flow record to the transaction-level model ``fpe_model``, which
+follows the interface specification. The model allows the timing freedom
+that the specification leaves. The epoch tick of the sketch may fall up to 12
+cycles either side of the cycle that the model assumes after each restart, and
+an age step up to 160 cycles either side. Where that freedom could hide an
+error, the testbench checks the outcome directly.
+
+The shard is verified through the same testbench. In the sign-off of the
+shard every instance of ``fpe_shard`` in the top carries the mutant, so a
+change at a shard port counts only where it reaches a port of the top.
+
+Runs
+----
+
+Each run is one entry of the bench plusargs of both design files, and each
+ends with ``BENCH PASS``. The twelve runs together must stay under 40 seconds
+of simulation, because the gate-level and mutants groups repeat them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stimulus and checks
+   * - ``+test=workload +seed=1``
+     - four lanes to four different shards in every cycle, which gives the
+       lookup rate, latency and power window
+   * - ``+test=contention +seed=2``
+     - lanes that meet at one shard, and the round-robin order
+   * - ``+test=reset_core +seed=3``
+     - core resets under traffic, with a reset in each cycle of a reply's way
+   * - ``+test=reset_host +seed=4``
+     - host resets while replies and flow records are in flight, and the
+       credits that come back after them
+   * - ``+test=reset_both +seed=5``
+     - both resets at random offsets from each other
+   * - ``+test=sketch +seed=6``
+     - sketch increments, heavy flags, epoch halving of every word of both
+       rows, and restarts of the epoch counter
+   * - ``+test=displace +seed=7``
+     - insertion into full slots, displacement, eviction and the full
+       insertion queue
+   * - ``+test=time +seed=8``
+     - the time counter, swapped timestamps and the 13-bit wrap
+   * - ``+test=backpressure +seed=9``
+     - reply credits while the host holds ``tlm_ready`` low
+   * - ``+test=meter +seed=10``
+     - refill, colours, backoff, every slot of every way, and the exact cycle
+       of the age step
+   * - ``+test=config +seed=11``
+     - every opcode and address bit, and configuration writes between lookups
+   * - ``+test=random +seed=12``
+     - random traffic, configuration and backpressure
+
+Directed checks
+---------------
+
+The sketch run reads each of the 64 words of each row once, one epoch tick
+after its last write. Shard 0 tests row 0 and shard 1 tests row 1. In each
+word a flow of 4 misses and a flow of 8 misses share a counter of 12 in the
+other row, so the tested row gives the smaller count. With a threshold of 5
+the first flow must read 3 and stay below it, and the second must read 5. A
+word that is not halved, or halved twice, turns one of them. Every read lies
+well away from a tick, so the model judges the heavy flags.
+
+The interface specification does not say whether a write of ``epoch_cycles``
+that falls in the cycle of a tick still gives that tick. The design restarts
+the count without it, and the testbench checks the heavy flag itself. Four
+writes of an epoch of 64 cycles are sent exactly 64 cycles apart, so that each
+lands on the tick that the one before set up. A flow of 64 misses must then
+still be heavy against a threshold of 40 half an epoch after the last write.
+
+An age step reaches every slot in the same cycle. The meter run reuses the
+rate-0 flows that fill every slot, sweeps 400 of them across a step with one
+read in each cycle, and takes the first read that finds a full bucket as the
+step. Every read before it must find the bucket empty and every read from it
+full. One step later, flows of age group 6 of way 2 in shards 4 to 7 are read
+at the same offsets. The two reads before the step must find the bucket
+empty and the two from it must find it full.
+
+Mutants
+-------
+
+The numbers are the rows of the table that the mutants group writes into its
+run folder (``mutants/mutants.csv``). A shard mutant lies in every shard, and
+a top mutant lies in the flattened top, shards included. The table lists the
+survivors of release 1.0. A survivor that no port can show is given the
+reason.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - level
+     - place and change
+     - before
+     - now
+   * - 3
+     - shard
+     - ``fpe_shard_cfg``, ``first_data``: bit 28 of the parameter write's
+       data stuck at 0 where it enters the reply entry
+     - survived
+     - survives, no port can differ (below)
+   * - 27
+     - shard
+     - ``fpe_shard``, ``slot_free_s3``: ``!clearing`` stuck at 1
+     - survived
+     - survives, no port of the top can differ (below)
+   * - 103
+     - shard
+     - ``fpe_sketch``, enable of the clock gate of age group 4 in row 1:
+       ``epoch_tick | clear_active`` inverted
+     - survived
+     - caught by the sketch run (every word of both rows)
+   * - 104
+     - shard
+     - ``fpe_sketch``, ``group_write`` of age group 4 in row 1: the group
+       compare stuck at 1
+     - survived
+     - caught by the sketch run (every word of both rows)
+   * - 105
+     - shard
+     - ``fpe_sketch``, age of word 59 in row 0: the increment of 1 inverted
+       to 0
+     - survived
+     - caught by the sketch run (every word of both rows)
+   * - 106
+     - shard
+     - ``fpe_sketch``, ``epoch_tick``: the restart condition stuck at 0, so
+       a write of ``epoch_cycles`` on a tick still gives the tick
+     - survived
+     - caught by the sketch run (restarts on a tick)
+   * - 4
+     - top
+     - ``fpe_lane`` of lane 0, ``ready``: the core reset stuck inactive
+     - survived
+     - survives, no port can differ (below)
+   * - 12
+     - top
+     - ``fpe_way_bank`` of way 2 in shard 5, clock gate of age group 6:
+       ``core_clk`` inverted at its clock pin
+     - survived
+     - caught by the meter run (age step to the cycle)
+
+Mutant 3 changes only bit 28 of the data that a ``WRITE_PARAM`` stores in its
+reply entry at stage 4. For every other opcode the bit is already zero, and a
+``READ_POLICY`` takes its data through the other input of the mutated
+multiplexer. The parameter write at stage 9 reads bits 23:0 of the entry. At
+stage 10 the entry's data is replaced by the reply data of zero, in the same
+cycle that marks the entry complete, and a reply leaves only from a complete
+entry. No register that reaches a port ever reads the bit.
+
+Mutant 27 makes a free slot of every cycle without a request, also during the
+clear. The insertion engine takes a free slot only while it holds a request.
+The clear follows every core reset, which empties the insertion queue and
+returns the engine to idle, and requests come only from lookups. The top opens
+its lanes only after every shard has cleared (``lanes_enabled`` follows
+``init_done``), so no lookup reaches a shard during its clear and the engine
+stays idle. Outside the clear the mutated term is 1 in the design as well. A
+shard on its own could show the mutant only through a request during the
+clear, which an assertion in the shard forbids.
+
+Mutant 4 lets the ready flop of lane 0 take ``lanes_enabled`` and its queue
+count at the first edge of a core reset instead of 0. ``lanes_enabled`` is
+cleared at that same edge, so from the second edge on the flop holds 0 as in
+the design. In the cycle between, the flop reaches ``ing0_ready`` only through
+its gate with the synchronized core reset, which is low, and inside the lane
+it feeds only the next value of the flop. The synchronized reset stays low for
+at least 8 cycles, so no port can differ.
+
+Mutant 12 moves the update of the 16 ages of that group to the falling edge
+of ``core_clk``. Writes of those ages are already covered by the forwarding
+of the slot seven ahead, so only a lookup whose stage 3 falls in the cycle of
+the age step, of a flow that reaches age 3 there, sees the new age one cycle
+early.
+
+.. list-table:: Mutants group results (caught of drawn)
+   :header-rows: 1
+
+   * - level
+     - draw
+     - release 1.0
+     - now
+   * - shard
+     - all modules
+     - 28 of 30
+     - 28 of 30
+   * - shard
+     - control logic
+     - 16 of 20
+     - 20 of 20
+   * - top
+     - all modules
+     - 28 of 30
+     - 29 of 30
+   * - top
+     - control logic
+     - 20 of 20
+     - 20 of 20
