@@ -898,25 +898,35 @@ place and clock:
        opcode registers
      - 3
    * - 10
-     - ``clear = execute[10] & read_counter & opcode[1] & !host_down_q &
-       reset_n``, with opcode bit 1 selected from the four entries' heads by
-       the slot's entry field, and one select a counter from the slot's
-       address
+     - ``clear = execute[10] & read_counter & opcode[1] & !host_down_q``,
+       with opcode bit 1 selected from the four entries' heads by the slot's
+       entry field, and one select a counter from the slot's address
      - 33
    * - counters
-     - bits 31:1 of counter c take ``D & !(clear & select_c)``, so they load
-       zero on a clear; bit 0 takes ``D ^ (clear & select_c & q0)``, which
-       gives the counter's event of that cycle, because the base's next bit 0
-       is the event exclusive-ORed with the present bit when the reset is
-       released
-     - 297
+     - bits 31:1 of counter c take ``!(clear & select_c)`` into their
+       next-state AND, so they load zero on a clear, and bit 0 takes
+       ``q0 & clear & select_c`` exclusive-ORed into the input of its AND
+       that is not the reset, which gives the counter's event of that cycle
+     - 304
 
-About 340 cells are added, under 1% of the shard's cells, against the limit
-of 3% (about 1,345). The counters have no clock gate, so no gate enable
+In the base netlist each counter bit's next state is an AND of the core reset
+with the rest of the bit's logic for 243 of the 288 bits, and the reset
+arrives late from its port (the shard's worst setup path runs from
+``core_rst_n``). The clear of bits 31:1 enters the input of that AND with the
+most setup slack, which is the reset's own input where the bit's logic is the
+later one. The other 45 bits (AO21 and NOR2 gates) take the clear at their D
+pin, where the base's next state is zero in reset. Bit 0 is an AND of the
+reset with one or two inputs, and its exclusive-OR goes ahead of them, so the
+clear needs no reset term of its own.
+
+About 350 cells are added, under 1% of the shard's cells, against the limit
+of 3% (about 1,345). The ECO's cell count (``make check-eco-cells-clear``)
+counts every cell that is new, resized or moved against the base shard's
+final database, repair buffers included and fill cells left out, so the
+refill at the finish is not counted. The counters have no clock gate, so no gate enable
 changes. The clear's fan-out to the 32 bits of each counter is buffered by the
-ECO's design repair. The core reset is taken from the buffer of
-``core_rst_n``'s tree that lies nearest the counters, and ``host_down_q`` from
-its register's inverted output.
+ECO's design repair where it needs it, and ``host_down_q`` is taken from its
+register's inverted output.
 
 Every other cell and net is held while the new cells are repaired, and the
 base's cells stay locked while the new cells are legalized, so that no base

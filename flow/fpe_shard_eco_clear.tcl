@@ -6,6 +6,23 @@ load_checkpoint $out/6_base.odb {ss ff}
 set ::clock_tree_built 1
 remove_fillers
 
+# Timing of the base picks where the clear enters each counter bit. The
+# estimator serves single nets only after one whole estimate, which the
+# extracted wires then replace; they go in ahead of the SDC, as sign-off
+# reads them, and again after it for the loads that it sets.
+estimate_parasitics_setup
+estimate_parasitics -placement
+foreach corner {ss ff} {
+  read_spef -corner $corner $out/6_base.spef
+}
+read_constraints flow/constraints/fpe_shard.func.sdc
+foreach corner {ss ff} {
+  read_spef -corner $corner $out/6_base.spef
+}
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+report_stage $out/5_clear_base
+
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 
@@ -20,7 +37,6 @@ foreach net [$block getNets] {
   dict set nets_before [$net getName] [lsort [lmap iterm [$net getITerms] { $iterm getName }]]
 }
 
-global_route -start_incremental
 
 # registers by their RTL names (the netlist escapes the brackets)
 set registers {}
@@ -43,33 +59,46 @@ proc pin_net {inst pin} {
 # The registers have only QN, so each read below is of the inverted value.
 proc inverted {name} { pin_net [register $name] QN }
 
-# The core reset, where the tree of buffers from core_rst_n reaches nearest
-# the counters; every net on the way carries the port's value.
-proc reset_net_near {x y} {
+# nets of the core reset's buffer tree, from core_rst_n
+proc reset_tree_nets {} {
   set block [ord::get_db_block]
   set queue [list [[$block findBTerm core_rst_n] getNet]]
-  set best ""
-  set best_distance 0
+  set nets {}
   while {[llength $queue]} {
     set queue [lassign $queue net]
+    if {[dict exists $nets $net]} continue
+    dict set nets $net 1
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
-      if {![string match BUF* [[$inst getMaster] getName]]} continue
-      set next [pin_net $inst Y]
-      lappend queue $next
-      lassign [$inst getLocation] ix iy
-      set distance [expr {abs($ix - $x) + abs($iy - $y)}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best $next
-        set best_distance $distance
-      }
+      if {[string match BUF* [[$inst getMaster] getName]]} { lappend queue [pin_net $inst Y] }
     }
   }
-  if {$best eq ""} { set best [[$block findBTerm core_rst_n] getNet] }
-  return $best
+  return $nets
 }
 
+# a counter bit's next-state AND with the core reset: its cell and other inputs
+proc reset_and {flop} {
+  set net [pin_net $flop D]
+  if {[llength [$net getITerms]] != 2} { return {} }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  if {![regexp {^AND[234]x} [[$driver getMaster] getName]]} { return {} }
+  set reset {}
+  set others {}
+  foreach iterm [$driver getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set pin [[$iterm getMTerm] getName]
+    if {[dict exists $::reset_nets [$iterm getNet]] && $reset eq ""} {
+      set reset $pin
+    } else {
+      lappend others $pin
+    }
+  }
+  if {$reset eq ""} { return {} }
+  list $driver $others
+}
 # New cells and nets. A net takes its cell's name with _y after it, since a
 # net that shares an instance's name loses its parasitics in the SPEF read
 # (STA-1652).
@@ -97,13 +126,38 @@ proc gate {master name pins} {
   lappend ::added $inst
   return $out
 }
-# D pin of a register: it takes the net from the new gate, and the old net
-# feeds the gate
-proc redrive {inst net} {
-  set iterm [$inst findITerm D]
+# A pin (a register's D, by default) takes the net from a new gate, and the
+# old net feeds the gate.
+proc redrive {inst net {pin D}} {
+  set iterm [$inst findITerm $pin]
   $iterm disconnect
   $iterm connect $net
 }
+
+# For bits 1 to 31 the clear (AND keep) may enter any input of the AND, the
+# reset's too, and takes the one with the most setup slack at SS.
+set reset_nets [reset_tree_nets]
+set entry_pin {}
+foreach counter {0 1 2 3 4 5 6 7 8} {
+  for {set bit 1} {$bit < 32} {incr bit} {
+    set found [reset_and [register u_cfg.counters\[$counter\]\[$bit\]]]
+    if {![llength $found]} continue
+    set driver [lindex $found 0]
+    set best ""
+    foreach iterm [$driver getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set pin [[$iterm getMTerm] getName]
+      set slack [get_property [get_pins [$driver getName]/$pin] slack_max]
+      if {$best eq "" || $slack > $best_slack} {
+        set best $pin
+        set best_slack $slack
+      }
+    }
+    dict set entry_pin $driver $best
+  }
+}
+
+global_route -start_incremental
 
 # stage 3: READ_CLEAR_COUNTER's address is valid as READ_COUNTER's (a
 # counter below 9), so error_s4 falls for it
@@ -174,24 +228,21 @@ set opcode10_high [gate AO22x1 opcode10_bit1_n_high [list A1 [lindex $entry_sele
 set opcode10_inverted [gate OR2x2 opcode10_bit1_n [list A $opcode10_low B $opcode10_high]]
 set clear_slot [gate NOR3x1 clear_slot_s10 [list A [inverted u_cfg.execute\[10\]] B [slot10_inverted read_counter] C $opcode10_inverted]]
 
-set counter_sum_x 0
-set counter_sum_y 0
-foreach counter {0 1 2 3 4 5 6 7 8} {
-  lassign [[register u_cfg.counters\[$counter\]\[0\]] getLocation] x y
-  incr counter_sum_x $x
-  incr counter_sum_y $y
-}
-set reset_n [reset_net_near [expr {$counter_sum_x / 9}] [expr {$counter_sum_y / 9}]]
-puts "ECO: core reset taken from net [$reset_n getName]"
-set clear_s10 [gate AND3x1 clear_s10 [list A $clear_slot B [inverted host_down_q] C $reset_n]]
+set clear_s10 [gate AND2x2 clear_s10 [list A $clear_slot B [inverted host_down_q]]]
 
 # counter select by the slot's address
 set address_inverted [lmap bit {0 1 2 3} { slot10_inverted address$bit }]
 set address_true [lmap bit {0 1 2 3} { gate INVx1 address10_$bit [list A [lindex $address_inverted $bit]] }]
 
 # Counter c restarts: bits 1 to 31 load zero, and bit 0 loads the counter's
-# event of this cycle, which is the base's next bit 0 exclusive-ORed with the
-# present one (the reset is in the clear, so the base's reset stands).
+# event of this cycle. The base's next-state gate of each bit ANDs the core
+# reset, which arrives late from its port, with the rest of the bit's logic.
+# The clear goes into the rest (the next bit ANDed with keep, and for bit 0
+# the next bit exclusive-ORed with the present bit when cleared, which gives
+# the event), so that the reset's path keeps its base delay. A bit whose gate
+# is not such an AND takes the clear at its D pin, after the reset, which
+# then needs no term of its own, since the base's D is zero in reset.
+set at_gate 0
 foreach counter {0 1 2 3 4 5 6 7 8} {
   set literals {}
   foreach bit {0 1 2 3} {
@@ -201,12 +252,36 @@ foreach counter {0 1 2 3 4 5 6 7 8} {
   set keep [gate NAND2x1 counter${counter}_keep [list A $clear_s10 B $select]]
   for {set bit 1} {$bit < 32} {incr bit} {
     set flop [register u_cfg.counters\[$counter\]\[$bit\]]
-    redrive $flop [gate AND2x2 counter${counter}_d$bit [list A [pin_net $flop D] B $keep]]
+    set found [reset_and $flop]
+    if {[llength $found]} {
+      set driver [lindex $found 0]
+      set pin [dict get $entry_pin $driver]
+      redrive $driver [gate AND2x2 counter${counter}_d$bit [list A [pin_net $driver $pin] B $keep]] $pin
+      incr at_gate
+    } else {
+      redrive $flop [gate AND2x2 counter${counter}_d$bit [list A [pin_net $flop D] B $keep]]
+    }
   }
   set flop [register u_cfg.counters\[$counter\]\[0\]]
   set present [gate NOR2x1 counter${counter}_bit0_cleared [list A $keep B [pin_net $flop QN]]]
-  redrive $flop [gate XOR2x2 counter${counter}_d0 [list A [pin_net $flop D] B $present]]
+  set found [reset_and $flop]
+  if {![llength $found]} { error "ECO: bit 0 of counter $counter has no AND with the core reset at its D" }
+  lassign $found driver others
+  if {[llength $others] == 1} {
+    set pin [lindex $others 0]
+    redrive $driver [gate XOR2x2 counter${counter}_d0 [list A [pin_net $driver $pin] B $present]] $pin
+  } elseif {[llength $others] == 2} {
+    lassign $others first second
+    set rest [gate AND2x2 counter${counter}_d0_rest [list A [pin_net $driver $first] B [pin_net $driver $second]]]
+    set next [gate XOR2x2 counter${counter}_d0 [list A $rest B $present]]
+    redrive $driver $next $first
+    redrive $driver $next $second
+  } else {
+    error "ECO: bit 0 of counter $counter: [llength $others] inputs beside the reset"
+  }
+  incr at_gate
 }
+puts "ECO: the clear enters $at_gate of 288 counter bits ahead of their reset gate, the rest at D"
 puts "ECO: [llength $added] cells added, [llength $new_nets] nets made"
 foreach net [$block getNets] {
   if {[$block findInst [$net getName]] ne "NULL"} { error "ECO: net [$net getName] shares an instance's name" }
@@ -264,24 +339,14 @@ foreach net [$block getNets] {
   if {[dict get $nets_before $name] ne [lsort [lmap iterm [$net getITerms] { $iterm getName }]]} { lappend changed_nets $net }
 }
 
-# Timing is read only now, after the edits. The estimator serves single nets
-# only after one whole estimate, which the extracted wires then replace; they
-# go in ahead of the SDC, as sign-off reads them, and again after it for the
-# loads that it sets. The changed nets are then estimated again, since the
-# base's wires no longer match their pins. Edits made with timing loaded
-# leave the estimator with nets that it has not estimated, and the repairs
-# then stop (EST-0104).
-estimate_parasitics_setup
+# The edits leave the estimator with nets that it has not estimated, and the
+# repairs would stop on them (EST-0104), so the whole design is estimated
+# again and the base's wires read again over it. The changed nets are then
+# estimated anew, since the base's wires no longer match their pins.
 estimate_parasitics -placement
 foreach corner {ss ff} {
   read_spef -corner $corner $out/6_base.spef
 }
-read_constraints flow/constraints/fpe_shard.func.sdc
-foreach corner {ss ff} {
-  read_spef -corner $corner $out/6_base.spef
-}
-set_dont_use $dont_use_cells
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 foreach net $changed_nets {
   est::estimate_parasitic_net [sta::find_net [$net getName]]
 }

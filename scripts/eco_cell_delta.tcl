@@ -106,12 +106,12 @@ foreach name [dict keys $eco_pins] {
   if {![dict exists $base_pins $name]} { lappend pins_frozen $name }
 }
 
-set changed [expr {[llength $added] + [llength $moved]}]
-puts [format "top cells in the base: %d, limit %d added or moved (%.1f%%)" $top_cells $limit $limit_pct]
-puts [format "added %d, moved %d, together %d (%.2f%%)" [llength $added] [llength $moved] $changed \
-  [expr {$top_cells ? 100.0 * $changed / $top_cells : 0.0}]]
-puts "resized in place [llength $resized], removed [llength $removed]"
-puts "shards, SRAMs, taps and clock-tree cells changed: [llength $frozen]"
+set changed [expr {[llength $added] + [llength $moved] + [llength $resized]}]
+puts [format "cells of the level in the base: %d, limit %d added, moved or resized (%.1f%%)" $top_cells $limit $limit_pct]
+puts [format "added %d, moved %d, resized in place %d, together %d (%.2f%%)" [llength $added] [llength $moved] \
+  [llength $resized] $changed [expr {$top_cells ? 100.0 * $changed / $top_cells : 0.0}]]
+puts "removed [llength $removed]"
+puts "hardened blocks, SRAMs, taps and clock-tree cells changed: [llength $frozen]"
 puts "pins moved: [llength $pins_moved] free ($free_pins), [llength $pins_frozen] others"
 
 set failed 0
@@ -120,7 +120,7 @@ if {$top_cells == 0} {
   set failed 1
 }
 if {$changed > $limit} {
-  puts "FAIL over the limit: $changed cells added or moved, at most $limit"
+  puts "FAIL over the limit: $changed cells added, moved or resized, at most $limit"
   set failed 1
 }
 if {[llength $frozen]} {
