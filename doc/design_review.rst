@@ -498,3 +498,170 @@ raised these findings. Each names the run that showed it.
        keeps its former fallback; its route in release run 1 ended with 0
        markers and no stop.
      - routing of ``fpe_top_eco``; runs/eco_io_3
+   * - L20
+     - The cause left open in L19, traced on the shard of release run 3
+       (runs/l19_trace): the router, started again on the unchanged final
+       shard, finds 497 markers at once and clears none, all metal spacing
+       within 0.06 um of a VIA12 that a net under the clock tree's
+       non-default rule has on a clock buffer's or clock gate's M1 pin.
+       The router routes each such net's last stretch to a cell pin at the
+       technology's spacing (tapering, on by default), writes those pieces
+       to the database without the rule, and on reading the wires again
+       takes every piece as under the rule. Sign-off's routing check,
+       outside a routing worker, applies no rule spacing while tapering is
+       on, so it passes the base.
+     - moderate
+     - The cause lies in the router, not in the ECO scripts. Every ECO route
+       on a database of an earlier session takes the rules off every net
+       while the router works and puts them back after it (the I/O ECO and
+       the shard's clear ECO); with the rules off the unchanged shard routes
+       with 0 markers in one round. Marking the rule nets' wires FIXED kept
+       all 497 markers. The base's post-route ECO stage, which routes on
+       the database of the stage before it, keeps its former fallback; its
+       route ended with 0 markers in release runs 1 and 2, which the trace
+       does not explain.
+     - runs/l19_trace; the shard ECO's route (0 markers, no DRT-1231)
+
+Release 1.1: counters cleared on read
+-------------------------------------
+
+The change (interface specification, Counter clears) and its ECO plan
+(implementation plan, The clear-on-read ECO) were given to a reviewer who
+had no part in them and got only those two documents. Findings C1 to C13
+are that reviewer's, each worked as a case through the two documents. C14
+came from the ECO's own first trial.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 32 16
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - Neither document said in which cycle opcode 5's reply reads the
+       counter. If the reply read the cycle before the clear's, an insertion
+       counted between them would be wiped by the clear and lost; if it
+       read the cycle after, the whole count would be.
+     - serious
+     - No change to the design: the reply takes the counter's register in
+       the slot's stage-10 cycle, and the clear is formed from the stage-10
+       registers of the same cycle and takes effect at the next edge. The
+       plan now states it.
+     - ``+clear=directed`` (a lookup in the slot before and after a clear,
+       an insertion in the clear's cycle), ``+clear=sustained`` (the sum on
+       every counter)
+   * - C2
+     - The slot's ``read_counter`` bit is set on a lookup whose request bits
+       7:4 read as opcode 6 (one lookup in 16), and on a refused clear.
+     - moderate
+     - No change: the same holds for opcode 5 in release 1.0, and every user
+       of the bit, the clear included, is gated by ``execute[10]``, which
+       only executed configuration descriptors set. The plan now says so.
+     - ``+clear=sustained`` (random lookups beside clears, the sum on every
+       counter), ``+clear=directed`` (refused clear)
+   * - C3
+     - The clear was ANDed with ``reset_n`` and its fan-out was placed on the
+       late core reset's path to the counters, inside the 600 ps input
+       budget, with the base's cells locked.
+     - moderate
+     - The clear now needs no reset term: it enters each bit's next-state
+       AND at the input with the most setup slack, and bit 0's
+       exclusive-OR goes ahead of its reset AND. The flow's worst setup at
+       SS after the ECO is +12.6 ps (``core_rst_n`` to ``execute[5]``, a
+       base path), against +20.7 ps in the base and +5.9 ps with the clear
+       at the D pins.
+     - sign-off timing of ``fpe_shard_clear``; flat timing of both top
+       revisions
+   * - C4
+     - The stage-3 decode adds a load to each of request bits 23:4, which
+       also feed the tag SRAMs' addresses, so those nets are routed again
+       with their drivers locked.
+     - minor
+     - No change: one gate input a net, and the nets' timing is judged on
+       the revised shard's extracted wires.
+     - sign-off timing of ``fpe_shard_clear``
+   * - C5
+     - The verification plan had no test of the clear or of the sum rule.
+     - moderate
+     - Directed cases for every row of the specification's table and a
+       sustained run that checks the sum on every counter of every shard
+       were added to the patched testbench.
+     - ``+clear=directed``, ``+clear=sustained``
+   * - C6
+     - The specification's host-down window and its edge counts for a
+       clear near ``host_rst_n`` disagreed by a cycle, because the window
+       was not defined at the shard's own register.
+     - minor
+     - The specification defines the window by the shard's registered copy
+       of the host-down state and gives the latency from ``host_rst_n``.
+     - ``+clear=directed`` (host reset with clears in flight)
+   * - C7
+     - The release note said that opcode 6 no longer returns the error bit,
+       against the out-of-range rule, and that its reply is the same as
+       opcode 5's, whose opcode field differs.
+     - minor
+     - Reworded: the same data and error bit for a counter address of 0 to
+       8.
+     - ``+clear=directed`` (out-of-range clear)
+   * - C8
+     - The sum rule ignored the 32-bit wrap. Counter 0 can wrap in 5.37 s.
+     - minor
+     - The sum is stated modulo 2^32, and a counter must be read or
+       cleared at least once in 2^32 cycles.
+     - specification
+   * - C9
+     - A reply from before a core reset can reach the host after the reset
+       is asserted, since ``tlm_valid`` falls within three host cycles.
+     - minor
+     - The specification states that such a reply belongs to the run
+       before the reset.
+     - ``+clear=directed`` (core reset during a clear)
+   * - C10
+     - Rows of the new table were stated in internal cycles (an insertion
+       counted in the clear's cycle), which a testbench cannot see at the
+       ports.
+     - minor
+     - The rows are stated as a testbench sees them: for insertions and
+       evictions near a clear only the sum is specified.
+     - ``+clear=directed``, ``+clear=sustained``
+   * - C11
+     - The guidance to host software after a host reset could be read two
+       ways, and "since the previous clear" was ambiguous after a clear that
+       cleared nothing.
+     - minor
+     - Reworded: the previous clear is the previous one that took effect,
+       and new totals include the first clear after the reset.
+     - specification
+   * - C12
+     - The plan's cell count left out repair cells and did not say how the
+       finish's fill is counted.
+     - minor
+     - The plan states the counting rule. Measured: 350 cells added (348
+       of the edit and 2 of the repair), 0 moved, 0 resized, 0.78% of the
+       base shard's 44,829 cells.
+     - ``make check-eco-cells-clear`` and ``-bad``
+   * - C13
+     - The non-default rules come off every net during the ECO's route, so
+       a new wire may run at the technology's spacing beside a clock wire,
+       which then misses its rule's spacing and sees coupling that the tree
+       was not timed with.
+     - minor
+     - No change to the route (the router cannot route the unchanged clock
+       wires with the rules on, finding L19). The clock nets keep their
+       wires, their timing is judged on the revised shard's extracted
+       wires, and sign-off's routing check holds every net to the
+       technology's spacing.
+     - sign-off's clocks, slack and routing groups of ``fpe_shard_clear``
+   * - C14
+     - The ECO's first trial named each new net after its cell. The SPEF
+       then gave those nets' nodes as pins of the cells, and the finish's
+       read could not find 1,001 of them (STA-1652): those nets would have
+       been timed on estimates.
+     - moderate
+     - New nets take their cell's name with ``_y`` after it, the ECO stops
+       if a net shares an instance's name, and every SPEF read of the ECO's
+       stages stops on STA-1652 (``flow/strict_spef.tcl``).
+     - ``make check-strict-spef-bad``; the ECO's finish and views

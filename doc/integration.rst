@@ -11,11 +11,33 @@ telemetry pins stands in the same place. A shard is rebuilt for the ECO
 (``fpe_shard_eco``) only if one of its port paths fails there. The behaviour
 at the ports is given in the interface specification.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the configuration opcode ``READ_CLEAR_COUNTER`` (6), which
+returns a shard counter's value and restarts the counter from zero (interface
+specification, Counter clears). It is built as an ECO on the routed shard of
+release 1.0, and both top revisions of 1.0 take the revised shard unchanged
+otherwise. Release 1.1 therefore delivers three levels: the revised shard
+(``fpe_shard_clear``) and the two top revisions on it (``fpe_top_clear``,
+the base, and ``fpe_top_eco_clear``, the I/O ECO revision).
+
+The top sees no change in the revised shard's outline, pins, pin order, clock
+pin or scan chains, and the top's own cells, placement and routing are those
+of release 1.0. The shard's abstract is written again from the revised
+shard and carries the same pins. Its timing views change only where the new
+gates lie, in the counters and the configuration decode, and the only shard
+pin whose paths reach them is ``core_rst_n``. No flop is added, so every scan chain keeps its length and
+order. A host that does not send opcode 6 sees release 1.0's behaviour, since
+opcode 6 returned an error in release 1.0 and changed nothing.
+
 Views
 -----
 
-``make handoff`` collects the views into ``build/handoff``, with one folder
-for the shard and one for each top revision (``fpe_shard``, ``fpe_top``,
+``make handoff`` collects the views of release 1.1 into ``build/handoff``,
+with one folder for the revised shard and one for each top revision on it
+(``fpe_shard_clear``, ``fpe_top_clear``, ``fpe_top_eco_clear``), and
+``make handoff-1.0`` those of release 1.0 (``fpe_shard``, ``fpe_top``,
 ``fpe_top_eco``). Each file is named after its folder (``NAME``). The block
 inside every top view is ``fpe_top``, so the two revisions are told apart by
 their folder only.

@@ -509,6 +509,9 @@ Bits 63:57 are not stored. A ``WRITE_POLICY`` ignores them and a
    * - 8
      - flow records dropped during a host reset
 
+A counter is read with ``READ_COUNTER``. From release 1.1 it can also be read
+and restarted from zero with ``READ_CLEAR_COUNTER`` (see Counter clears).
+
 Configuration
 -------------
 
@@ -519,26 +522,37 @@ Configuration
      - name
      - address
      - reply data
+     - release
    * - 1
      - ``WRITE_POLICY``
      - class
      - 0
+     - 1.0
    * - 2
      - ``READ_POLICY``
      - [4:0] class, [5] upper half
      - entry bits [31:0], or [63:32] when address[5] is set
+     - 1.0
    * - 3
      - ``WRITE_PARAM``
      - parameter
      - 0
+     - 1.0
    * - 4
      - ``READ_PARAM``
      - parameter
      - value
+     - 1.0
    * - 5
      - ``READ_COUNTER``
      - counter
      - value
+     - 1.0
+   * - 6
+     - ``READ_CLEAR_COUNTER``
+     - counter
+     - value, and the counter restarts from zero
+     - 1.1
 
 Any other opcode, or an address out of range (a class of ``POLICY_CLASSES``
 or more, other address bits set, a parameter above 1, a counter above 8), has
@@ -558,6 +572,51 @@ and it produces no reply. When several configuration descriptors are granted in
 one cycle, credits go to them in order of shard number. A credit returns after
 the host takes the reply, a few cycles later. Replies are never lost while the
 host is out of reset.
+
+Counter clears
+~~~~~~~~~~~~~~
+
+``READ_CLEAR_COUNTER`` is added in release 1.1. It takes the address of
+``READ_COUNTER`` and returns the same data and error bit, the counter's value
+after every earlier slot (the reply's opcode field carries 6). In the same
+cycle the counter restarts from zero. An event that the counter counts in
+that cycle is kept in the new count, because the reply does not include it.
+Each clear therefore returns the events counted since the previous clear of
+the counter that took effect (or since the core reset), and no event is lost
+or counted twice.
+
+Over any run, the values returned by the clears of a counter, plus a final
+``READ_COUNTER``, add up to the events that the counter saw, modulo 2^32
+since the counters wrap. A counter must be read or cleared at least once in
+2^32 core cycles (5.3 s at 800 MHz) for each value to be unambiguous. The sum
+starts at the last core reset, which zeroes every counter and discards the
+replies still in flight. A reply that the host takes after ``core_rst_n`` is
+asserted, before ``tlm_valid`` falls, belongs to the run before the reset.
+
+A clear with an address out of range behaves as a ``READ_COUNTER`` out of
+range. It returns the error bit and data zero, and clears nothing. A clear
+that is refused, for want of a reply credit or while the host is down, is not
+executed and clears nothing.
+
+A host reset is the one exception to the sum. A clear that took effect before
+the host reset reached the shard, and whose reply is then discarded, has still
+restarted its counter, so the count that it carried is lost to the host. Only
+a clear that holds a reply credit can be lost this way, which makes at most
+four lost clears per host reset. Whether a clear near a host reset takes
+effect is decided in its last pipeline cycle by the host-down state as the
+shard registers it, which follows ``host_rst_n`` by a few core cycles, and not
+by the window of the Resets table. Counting core clock edges from a clear's
+grant (two edges after its acceptance if it does not wait) to the last edge
+before ``host_rst_n`` falls, a clear has taken effect when the count is 8 or
+more, and has cleared nothing when it is 5 or less. In between, either can
+happen. A clear that clears nothing this way has its reply discarded.
+
+Host software cannot tell which of its unanswered clears took effect, so it
+should treat a host reset as the restart of its totals. For example, it can
+close its totals at the reset and start new ones that include the value of
+the first clear of each counter after it. That value holds the events since
+the last clear that took effect before the reset, the flow records dropped
+during the host reset among them.
 
 Telemetry
 ---------
@@ -662,3 +721,57 @@ Requests that meet
      - The read takes a credit or is refused. Its reply waits for the host.
    * - Epoch tick and a sketch update in flight
      - The tick halves every counter, including those being updated.
+
+From release 1.1, a counter clear meets other events as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - Insertion or eviction near a clear
+     - Insertions and evictions are not tied to slots, so one counted near a
+       clear falls either in the clear's value or in the next read or clear
+       of the counter, never in both and never in neither. Only the sum is
+       specified.
+   * - Lookup, or insertion request dropped because the queue was full, in
+       the slot next to a clear
+     - These are counted in slot order and never in a clear's own cycle. One
+       in the slot before the clear is in its reply, and one in the slot after
+       is in the new period.
+   * - Flow record dropped during a host reset, and a clear of counter 8
+     - Records are dropped and counted only while the host is down, when no
+       clear takes effect, so the two never meet. The first clear of counter 8
+       after the host reset includes the records dropped in it.
+   * - Two clears of one counter in consecutive slots
+     - The first returns the count. No slot lies between them, so the second
+       returns zero, or one for counter 5 or 6 when an insertion or eviction
+       was counted between the two.
+   * - Clear refused for want of a reply credit
+     - The clear is not executed and clears nothing. Its verdict has the
+       refused bit and it has no reply.
+   * - Clear whose reply is discarded by a host reset
+     - If the clear took effect before the host reset reached the shard, its
+       count is lost to the host. Otherwise it cleared nothing. See Counter
+       clears for the cycles.
+   * - Core reset during a clear
+     - Every counter is zeroed and the clear's reply, if still in flight, is
+       discarded. Counting and the sum of clears restart at the reset.
+
+Revisions
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - change
+   * - 1.0
+     - First release.
+   * - 1.1
+     - ``READ_CLEAR_COUNTER`` (opcode 6) reads a shard counter and restarts it
+       from zero (Configuration, Counter clears), and the second table of
+       Requests that meet gives the cases in which a clear meets other
+       events. With a counter address of 0 to 8, opcode 6 now returns the
+       counter's value without the error bit. Out of range it returns the
+       error bit and data zero, as any opcode does. Nothing else changes.

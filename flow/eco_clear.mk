@@ -187,7 +187,7 @@ CLEAR_OWN_CHECKS := check-eco-cells-clear check-slvt-clear check-scan-shift-clea
 ECO_CLEAR_OWN_CHECKS := check-eco-cells check-scan-shift-eco-clear check-xcheck-eco-clear check-flat-timing-eco-clear \
   check-drc-sram-pins-eco-clear check-ir-spread-eco-clear
 BASE_OWN_CHECKS_11 := check-bumps check-floorplan check-floorplan-top
-SIGNOFF_CONFIGS = $(wildcard signoff/*.toml)
+SIGNOFF_INCLUDES = $(wildcard signoff/*.limits.toml) signoff/fpe_top.bumps.toml
 
 SIGNOFF_RUNS_11 := $(addprefix signoff-run-,$(LEVELS_11))
 signoff-run-fpe_shard_clear: shard-eco-clear shard-clear-synth eco-clear-src
@@ -195,7 +195,7 @@ signoff-run-fpe_shard_clear: shard-eco-clear shard-clear-synth eco-clear-src
 signoff-run-fpe_top_clear: top-clear-gds signoff-run-fpe_shard_clear
 signoff-run-fpe_top_eco_clear: top-eco-clear-gds signoff-run-fpe_shard_clear
 $(SIGNOFF_RUNS_11): signoff-run-%:
-	scripts/run_once.sh $* $(RECORD_11) $(SIGNOFF_CONFIGS) -- signoff run signoff/$*.toml -j $(SIGNOFF_JOBS)
+	scripts/run_once.sh $* $(RECORD_11) signoff/$*.toml $(SIGNOFF_INCLUDES) -- signoff run signoff/$*.toml -j $(SIGNOFF_JOBS)
 
 # An own check is kept while the sign-off runs that it reads, the scripts and
 # the make files stay the same.
@@ -222,3 +222,55 @@ signoff: $(SIGNOFF_RUNS_11) $(OWN_RUNS_11) $(ECO_OWN_RUNS_11) $(BASE_OWN_RUNS_11
 	  else echo "$$check: FAILED, see $(RECORD_11)/$$check.log"; status=1; fi; \
 	done; \
 	exit $$status
+
+# Views of the top revisions of release 1.1, a corner a session, as
+# top-views writes them but with the revised shard's views
+define TOP_VIEW_CLEAR_TCL
+source flow/common.tcl
+proc block_views {kind {corner ""}} {
+  if {$$kind eq "lef"} { return [list build/fpe_shard_clear/fpe_shard.lef] }
+  return [list build/fpe_shard_clear/fpe_shard_[string toupper $$corner].lib]
+}
+set corner $$::env(VIEW_CORNER)
+load_checkpoint $$::env(VIEW_ODB) [list $$corner]
+read_spef $$::env(VIEW_SPEF)
+set ::clock_tree_built 1
+read_constraints flow/constraints/$$design.func.sdc
+read_spef $$::env(VIEW_SPEF)
+set name $${design}_[string toupper $$corner]
+if {$$corner eq "ss"} {
+  write_abstract_lef -bloat_occupied_layers $$out/$$design.lef
+}
+write_timing_model -library_name $$name $$out/$$name.lib
+endef
+export TOP_VIEW_CLEAR_TCL
+
+# $(call top_clear_views,DESIGN,DATABASE_FOLDER,VIEW_FOLDER)
+top_clear_views = mkdir -p $(3); \
+	printf '%s\n' "source flow/strict_spef.tcl" "$$TOP_VIEW_CLEAR_TCL" > $(3)/write_views.tcl; \
+	for corner in SS TT FF; do \
+	  $(STAGE) $(3)/$(1)_$$corner.lib $(2)/6_final.odb $(2)/6_final.spef $(SHARD_CLEAR_VIEWS) $(COMMON) flow/strict_spef.tcl \
+	    flow/$(1).settings.tcl $(TOP_SETTINGS) flow/constraints/$(1).func.sdc $(3)/write_views.tcl -- \
+	    env DESIGN=$(1) OUT_DIR=$(3) FPE_VIEWS=1 VIEW_CORNER=$${corner,,} VIEW_ODB=$(2)/6_final.odb VIEW_SPEF=$(2)/6_final.spef \
+	    $(TOP_ECO_IO_OPENROAD) $(3)/write_views.tcl; \
+	done
+
+.PHONY: top-clear-views top-eco-clear-views
+top-clear-views: top-finish shard-eco-clear-views
+	$(call top_clear_views,fpe_top,$(TOP_BE),$(TOP_CLEAR)/views)
+
+top-eco-clear-views: top-eco-io-finish shard-eco-clear-views
+	$(call top_clear_views,fpe_top_eco,$(TOP_ECO_IO),$(TOP_ECO_CLEAR)/views)
+
+# hand-off views of release 1.1 (make handoff-1.0 gives release 1.0's)
+.PHONY: handoff handoff-fpe_shard_clear handoff-fpe_top_clear handoff-fpe_top_eco_clear
+handoff: handoff-fpe_shard_clear handoff-fpe_top_clear handoff-fpe_top_eco_clear
+
+handoff-fpe_shard_clear: shard-eco-clear
+	$(call handoff,fpe_shard_clear,$(SHARD_CLEAR)/6_final.gds,$(SHARD_CLEAR)/fpe_shard.lef,$(SHARD_CLEAR)/fpe_shard,$(SHARD_CLEAR)/6_final.v,$(SHARD_CLEAR)/6_final.odb,fpe_shard)
+
+handoff-fpe_top_clear: top-clear-gds top-clear-views
+	$(call handoff,fpe_top_clear,$(TOP_CLEAR)/6_final.gds,$(TOP_CLEAR)/views/fpe_top.lef,$(TOP_CLEAR)/views/fpe_top,$(TOP_BE)/6_final.v,$(TOP_BE)/6_final.odb,fpe_top)
+
+handoff-fpe_top_eco_clear: top-eco-clear-gds top-eco-clear-views
+	$(call handoff,fpe_top_eco_clear,$(TOP_ECO_CLEAR)/6_final.gds,$(TOP_ECO_CLEAR)/views/fpe_top_eco.lef,$(TOP_ECO_CLEAR)/views/fpe_top_eco,$(TOP_ECO_IO)/6_final.v,$(TOP_ECO_IO)/6_final.odb,fpe_top_eco)

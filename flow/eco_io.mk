@@ -154,7 +154,7 @@ top-eco-io-views: top-eco-io-finish
 HANDOFF := build/handoff
 HANDOFF_SIGNOFF ?= build/signoff
 
-# $(call handoff,NAME,GDS,LEF,LIB_STEM,NETLIST,DATABASE)
+# $(call handoff,NAME,GDS,LEF,LIB_STEM,NETLIST,DATABASE[,SDC_NAME])
 handoff = rm -rf $(HANDOFF)/$(1); \
 	mkdir -p $(HANDOFF)/$(1)/sdc $(HANDOFF)/$(1)/timing $(HANDOFF)/$(1)/ir; \
 	signoff_run=$(or $(HANDOFF_$(1)),$(HANDOFF_SIGNOFF)/$(1)); \
@@ -170,7 +170,7 @@ handoff = rm -rf $(HANDOFF)/$(1); \
 	  cp $$signoff_run/parasitics/$$corner.spef $(HANDOFF)/$(1)/$(1)_$$corner.spef; \
 	done; \
 	for mode in func shift; do \
-	  cp flow/constraints/$(1).$$mode.sdc $(HANDOFF)/$(1)/sdc/; \
+	  cp flow/constraints/$(or $(7),$(1)).$$mode.sdc $(HANDOFF)/$(1)/sdc/$(1).$$mode.sdc; \
 	  for corner in SS TT FF; do \
 	    cp $$signoff_run/timing/$$mode/$$corner/effective.sdc $(HANDOFF)/$(1)/sdc/$(1).$$mode.$$corner.sdc; \
 	    cp $$signoff_run/timing/$$mode/$$corner/setup.rpt $(HANDOFF)/$(1)/timing/$$mode.$$corner.setup.rpt; \
@@ -184,8 +184,8 @@ handoff = rm -rf $(HANDOFF)/$(1); \
 	jq -er '"\(.verdict)"' $$signoff_run/report.json > $(HANDOFF)/$(1)/signoff_verdict.txt; \
 	cp $$signoff_run/report.json $(HANDOFF)/$(1)/signoff_report.json
 
-.PHONY: handoff handoff-fpe_shard handoff-fpe_top handoff-fpe_top_eco
-handoff: handoff-fpe_shard handoff-fpe_top handoff-fpe_top_eco
+.PHONY: handoff-1.0 handoff-fpe_shard handoff-fpe_top handoff-fpe_top_eco
+handoff-1.0: handoff-fpe_shard handoff-fpe_top handoff-fpe_top_eco
 
 handoff-fpe_shard: shard-gds shard-views
 	$(call handoff,fpe_shard,$(SHARD_BE)/6_final.gds,$(SHARD)/fpe_shard.lef,$(SHARD)/fpe_shard,$(SHARD_BE)/6_final.v,$(SHARD_BE)/6_final.odb)
