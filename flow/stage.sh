@@ -25,6 +25,12 @@ digest=$( {
   openroad -version 2>/dev/null | head -n 1
 } | sha256sum | cut -d' ' -f1)
 
+# One make at a time works on an output: a second one waits here and then
+# finds the stage up to date.
+mkdir -p "$(dirname "$output")"
+exec 9> "$output.lock"
+flock 9
+
 # the stage is redone when the content of its inputs, its command or a tool changes
 stamp=$output.inputs
 if [ -f "$output" ] && [ -f "$stamp" ] && [ "$(cat "$stamp")" = "$digest" ]; then

@@ -44,6 +44,8 @@ digest() {
 }
 
 mkdir -p "$record"
+exec 9> "$record/$name.lock"
+flock 9
 stamp=$record/$name.inputs
 if [ -f "$stamp" ] && [ -f "$record/$name.status" ] && [ "$(cat "$stamp")" = "$(digest "$@")" ]; then
   echo "run_once.sh: $name is up to date (status $(cat "$record/$name.status"))"
