@@ -94,11 +94,12 @@ check-eco-cells-clear-bad: shard-finish
 	grep '^FAIL over the limit' $(ECO_CELLS_BAD)/shard_over_limit.log
 	echo "ECO cell check rejects the shard copy over the limit"
 
-# A SPEF that names a pin the design lacks must stop the strict reader.
+# A SPEF that names a pin the design lacks (pin ZZ of the instance under
+# name 77261) must stop the strict reader.
 .PHONY: check-strict-spef-bad
 check-strict-spef-bad: shard-finish
 	mkdir -p $(CHECKS)/strict_spef
-	awk '{ print } !done && /^\*CONN/ { print "*I no_such_cell:A I *L 0.1"; done = 1 }' $(SHARD_BE)/6_final.spef > $(CHECKS)/strict_spef/bad.spef
+	awk '{ print } !done && /^\*CAP/ { print "9999 *77261:ZZ 0.0001"; done = 1 }' $(SHARD_BE)/6_final.spef > $(CHECKS)/strict_spef/bad.spef
 	printf '%s\n' 'source flow/strict_spef.tcl' 'source flow/common.tcl' 'load_checkpoint $$::env(SPEF_ODB) {ss}' \
 	  'read_spef $$::env(SPEF_FILE)' 'puts "strict SPEF read passed"' > $(CHECKS)/strict_spef/read.tcl
 	if env DESIGN=fpe_shard OUT_DIR=$(CHECKS)/strict_spef SPEF_ODB=$(SHARD_BE)/6_final.odb SPEF_FILE=$(CHECKS)/strict_spef/bad.spef \
