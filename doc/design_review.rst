@@ -516,11 +516,33 @@ raised these findings. Each names the run that showed it.
        while the router works and puts them back after it (the I/O ECO and
        the shard's clear ECO); with the rules off the unchanged shard routes
        with 0 markers in one round. Marking the rule nets' wires FIXED kept
-       all 497 markers. The base's post-route ECO stage, which routes on
-       the database of the stage before it, keeps its former fallback; its
-       route ended with 0 markers in release runs 1 and 2, which the trace
-       does not explain.
+       all 497 markers. The base top's post-route ECO stage ends with 0
+       markers because it takes the wires off 83 of the top's 107 rule nets,
+       which the router lays again with fresh tapering (9,325 markers after
+       its first round, 0 after its fifth in release run 3); it keeps its
+       former fallback.
      - runs/l19_trace; the shard ECO's route (0 markers, no DRT-1231)
+   * - L21
+     - The base top's post-route ECO stage reads its SPEF while 84 clock
+       nets share a cell's name (``u_shardN_clock_N``, the leaf delay nets
+       and six host clock nets), which the names stage renames only after
+       it. Each read reports 1,527 pins not found (STA-1652) and drops 227
+       internal nodes, so those nets lose their wire parasitics. Measured on
+       release run 3's routed top (runs/spef_names): the stage saw the
+       shards' clock pins 19 to 94 ps early at SS, setup -45.5 ps at SS
+       against +14.7 ps with complete parasitics, and hold -32.3 ps at FF
+       against -11.1 ps. It made 18 setup resizes that complete parasitics
+       do not ask for, and 1,553 hold buffers where 806 would have served
+       (1,582 cells added against 835).
+     - moderate
+     - The base is frozen and release 1.0's databases are kept byte for
+       byte, so its stage stays as it is; its final database is timed by
+       sign-off on complete parasitics and passes, and the cost is about
+       750 extra hold buffers, not a miss. Every SPEF read of the new ECO
+       stages stops on STA-1652 (``flow/strict_spef.tcl``), and the shard's
+       ECO checks that no new net shares an instance's name. A rebuilt base
+       would run the names stage ahead of the post-route ECO stage.
+     - runs/spef_names; ``make check-strict-spef-bad``
 
 Release 1.1: counters cleared on read
 -------------------------------------

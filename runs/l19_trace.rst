@@ -1,5 +1,5 @@
-L19 trace: clock-rule markers at the tree's pin vias
-====================================================
+Clock-rule markers at the tree's pin vias (L19 trace)
+=====================================================
 
 The clock tree builder gives the root and upper nets of each tree a
 non-default rule of its own (``CTS_NDR_0`` and on). Each rule keeps the
@@ -160,12 +160,13 @@ state through the database.
   (``checkMetalSpacing`` passes ``getDRWorker() || !AUTO_TAPER_NDR_NETS``).
   That is why sign-off passes the base.
 
-A later route does not clear the markers because it keeps the rule nets'
-wires: the other side is a supply rail that the router cannot move, and a
-net under a rule or on the clock tree may escape rip-up for a number of
-rounds (``NDR_NETS_RIPUP_HARDINESS`` 3, ``CLOCK_NETS_TRUNK_RIPUP_HARDINESS``
-100, ``CLOCK_NETS_LEAF_RIPUP_HARDINESS`` 10 in ``drNet``). That last point
-is read from the source and was not tried.
+A later route does not clear the markers at once because it keeps the rule
+nets' wires. The other side is mostly a supply rail that the router cannot
+move, and a net under a rule or on the clock tree may escape rip-up for a
+number of rounds (``NDR_NETS_RIPUP_HARDINESS`` 3,
+``CLOCK_NETS_TRUNK_RIPUP_HARDINESS`` 100,
+``CLOCK_NETS_LEAF_RIPUP_HARDINESS`` 10 in ``drNet``). That last point is
+read from the source and was not tried.
 
 The stop on DRT-1231 came at ``bank_time_s5[43]$_DFF_P_/SI``, a scan flop
 about 2 um from the markers of ``clknet_0_u_meter.stage11_clock``, in a round
@@ -173,18 +174,51 @@ that works round the markers. Without the rules the route had no marker and
 no stop. This matches the stops of the shard's and the I/O ECO's routes, but
 the link was not shown further.
 
+The base's ECO stage
+--------------------
+
+The top's post-route ECO stage (``flow/eco.tcl``) of release run 3 routes
+with the rules on and ended with 0 markers, after 9,325, 567, 328 and 6 in
+its first four rounds. Its script, replayed on the same database up to the
+route, removes the wires of every net of the 1,616 cells that it changes
+and of the 16,340 cells beside them (19,741 nets), which takes in 83 of the
+107 rule nets. Those are laid anew in the stage's own session, so their pin
+vias are tapered again. The other 24 rule nets keep their wires into the
+route. Their VIA12s, decoded from ``5_route_detail.odb`` and
+``5_route_eco.odb``, fare as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - VIA12 of the 24 kept rule nets
+     - count
+   * - before the route, all without the rule
+     - 60
+   * - moved by the router to another place
+     - 25
+   * - laid again in the same place, without the rule
+     - 7
+   * - kept as read, now written with the rule
+     - 28
+
+The router thus reroutes part of these nets in its rounds, and writes the
+vias that it kept back with the rule, having read them as untapered. Those
+28 passed the rule's spacing, since the route ended with 0 markers. Which
+of the 32 others had been markers was not recorded.
+
 What an ECO script should do
 ----------------------------
 
-An ECO route on a database from an earlier session should take the rules
-off every net while the router works and put them back after it, as the
-I/O ECO (``flow/fpe_top_eco_io.tcl``) does. The clock nets then keep their
-wires, and sign-off's check, which holds every net to the technology's
-spacing, still applies. The base's ECO stage (``flow/eco.tcl``) and the
-shard's, which meet the same nets, would need the same step. Setting the
-rule nets' wire type to FIXED with ``setWireType`` is no substitute: the
-router takes a net's fixed state from its encoded wire paths, and
-``final_fixed`` kept all 497 markers.
+An ECO route on a database from an earlier session should take the rules off
+every net while the router works and put them back after it, as the I/O ECO
+(``flow/fpe_top_eco_io.tcl``) does. The clock nets then keep their wires,
+and sign-off's check, which holds every net to the technology's spacing,
+still applies. The base's ECO stage (``flow/eco.tcl``) gets by with the
+rules on because it lays most rule nets anew and reroutes the others in its
+rounds. A smaller ECO on the same database would meet the old vias as
+markers. Setting the rule nets' wire type to FIXED with ``setWireType`` is
+no substitute. The router takes a net's fixed state from its encoded wire
+paths, and ``final_fixed`` kept all 497 markers.
 
 Not checked
 -----------
