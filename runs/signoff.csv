@@ -48,6 +48,23 @@ fpe_top,setup_slack_ns,0.04432
 fpe_top,synth_cells,23574
 fpe_top,timed_endpoints,25297
 fpe_top,wire_length_um,698020
+fpe_top_clear,bench_latency_cycles,13
+fpe_top_clear,bench_lookups_per_cycle,4
+fpe_top_clear,bench_window_end_ns,2853.4
+fpe_top_clear,bench_window_start_ns,1603.4
+fpe_top_clear,cell_area_um2,5466.38
+fpe_top_clear,core_area_um2,260588
+fpe_top_clear,die_area_um2,262933
+fpe_top_clear,excepted_endpoints,330
+fpe_top_clear,exceptions,15
+fpe_top_clear,hold_slack_ns,0.009051
+fpe_top_clear,max_delays_ns,1.25
+fpe_top_clear,period_ns,1.25
+fpe_top_clear,power_mw,471.939
+fpe_top_clear,setup_slack_ns,0.055494
+fpe_top_clear,synth_cells,23574
+fpe_top_clear,timed_endpoints,25297
+fpe_top_clear,wire_length_um,710711
 fpe_top_eco,bench_latency_cycles,13
 fpe_top_eco,bench_lookups_per_cycle,4
 fpe_top_eco,bench_window_end_ns,2853.4
