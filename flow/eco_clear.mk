@@ -64,14 +64,17 @@ shard-eco-clear-route-image: shard-eco-clear-finish
 	mkdir -p doc/images
 	$(PYTHON) scripts/route_image.py $(SHARD_CLEAR)/6_final.def doc/images/fpe_shard_clear_route.png
 
-# Both top revisions keep their 1.0 databases; their GDS is the 1.0 layout
-# streamed with the revised shard.
+# Both top revisions keep their 1.0 databases, copied as each revision's own
+# (sign-off's frozen group holds them to the 1.0 files); their GDS is the 1.0
+# layout streamed with the revised shard.
 .PHONY: top-clear-gds top-eco-clear-gds
 top-clear-gds: top-finish shard-eco-clear
+	$(STAGE) $(TOP_CLEAR)/6_final.odb $(TOP_BE)/6_final.odb -- cp $(TOP_BE)/6_final.odb $(TOP_CLEAR)/6_final.odb
 	$(STAGE) $(TOP_CLEAR)/6_final.gds $(TOP_BE)/6_final.def $(SHARD_CLEAR)/fpe_shard.lef $(SHARD_CLEAR)/6_final.gds flow/stream.py -- \
 	  $(PYTHON) flow/stream.py $(TOP_BE)/6_final.def $(TOP_CLEAR)/6_final.gds fpe_top fpe_shard $(SHARD_CLEAR)/fpe_shard.lef $(SHARD_CLEAR)/6_final.gds
 
 top-eco-clear-gds: top-eco-io-finish shard-eco-clear
+	$(STAGE) $(TOP_ECO_CLEAR)/6_final.odb $(TOP_ECO_IO)/6_final.odb -- cp $(TOP_ECO_IO)/6_final.odb $(TOP_ECO_CLEAR)/6_final.odb
 	$(STAGE) $(TOP_ECO_CLEAR)/6_final.gds $(TOP_ECO_IO)/6_final.def $(SHARD_CLEAR)/fpe_shard.lef $(SHARD_CLEAR)/6_final.gds flow/stream.py -- \
 	  $(PYTHON) flow/stream.py $(TOP_ECO_IO)/6_final.def $(TOP_ECO_CLEAR)/6_final.gds fpe_top fpe_shard $(SHARD_CLEAR)/fpe_shard.lef $(SHARD_CLEAR)/6_final.gds
 

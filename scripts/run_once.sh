@@ -31,7 +31,7 @@ digest() {
     done
     if [ -n "$report" ]; then
       [ -f "$report" ] || echo "no report"
-      jq -r '.inputs // {} | keys[]' "$report" 2>/dev/null | while read -r path; do
+      { jq -r '.inputs // {} | keys[]' "$report" 2>/dev/null || echo "unread report"; } | while read -r path; do
         if [ -f "$path" ]; then
           printf '%s %s\n' "$(sha256sum < "$path" | cut -d' ' -f1)" "$path"
         else

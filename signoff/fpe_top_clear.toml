@@ -20,11 +20,11 @@ lef = "build/fpe_shard_clear/fpe_shard.lef"
 gds = "build/fpe_shard_clear/6_final.gds"
 lib = { slow = "build/fpe_shard_clear/fpe_shard_SS.lib", typical = "build/fpe_shard_clear/fpe_shard_TT.lib", fast = "build/fpe_shard_clear/fpe_shard_FF.lib" }
 
-# The top of release 1.0 on the revised shard: its database is the base
-# top's, and its GDS that layout streamed with the revised shard's.
+# The top of release 1.0 on the revised shard: its database is a copy of
+# the base top's, and its GDS that layout streamed with the revised shard's.
 [files]
 synth = "build/fpe_top/1_synth.v"
-odb = "build/fpe_top_be/6_final.odb"
+odb = "build/fpe_top_clear/6_final.odb"
 gds = "build/fpe_top_clear/6_final.gds"
 
 # The top's own cells, placement and routing are those of release 1.0.

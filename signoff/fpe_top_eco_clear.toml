@@ -21,12 +21,12 @@ gds = "build/fpe_shard_clear/6_final.gds"
 lib = { slow = "build/fpe_shard_clear/fpe_shard_SS.lib", typical = "build/fpe_shard_clear/fpe_shard_TT.lib", fast = "build/fpe_shard_clear/fpe_shard_FF.lib" }
 
 # The I/O ECO revision of release 1.0 on the revised shard: its database is
-# that revision's, and its GDS that layout streamed with the revised shard's.
+# a copy of that revision's, and its GDS that layout streamed with the revised shard's.
 # The I/O ECO changes no RTL and release 1.1 none of the top's, so the
 # synthesized netlist is the base's.
 [files]
 synth = "build/fpe_top/1_synth.v"
-odb = "build/fpe_top_eco/6_final.odb"
+odb = "build/fpe_top_eco_clear/6_final.odb"
 gds = "build/fpe_top_eco_clear/6_final.gds"
 
 [[mode]]
