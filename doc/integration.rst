@@ -275,6 +275,41 @@ No chain is longer than 2,000 flops. Chain ``n`` runs from ``scan_in[n]`` to
 ``scan_out[n]``, and the lengths are reported with the netlists. The ECO
 changes no chain.
 
+Sign-off notes
+--------------
+
+Every sign-off group of the delivered levels passes, but some pass with a
+note that limits what they prove. These bear on the figures above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group and level
+     - what is left unproved
+   * - equivalence with the RTL, top
+     - 68 of 18,180 compare points rest on 20,000 random cycles and not on
+       a proof. They are bits of the lanes' queue entries that hold the
+       hash's way indices and tag, which are parity trees of about 13 key
+       bits that synthesis rebuilds with shared sub-trees, and the prover
+       does not decide those cones in its time. The final netlist is proved
+       equal to the synthesized netlist in full.
+   * - routing, shard and top
+     - Nets under the clock tree's non-default rules are held to the
+       technology's spacing, not to twice it. The router lays each clock
+       net's last stretch to a pin at the technology's spacing on purpose,
+       and the ECO routes lay new wires beside clock wires at that spacing.
+       The coupling is in the extracted wires and so in the timing.
+   * - DRC, shard
+     - The deck runs on a sample of the shard's windows (37 of 182).
+   * - LVS, shard and top
+     - Metal and vias are traced to every cell pin, and no device is
+       extracted.
+   * - equivalence, shard and top
+     - Compared with ``scan_en`` and ``test_mode`` low. The chains are
+       checked by the project's scan shift simulation.
+   * - power and timing through the SRAMs
+     - Estimates from typical-only views, and no glitch power.
+
 Known misses
 ------------
 

@@ -201,17 +201,30 @@ signoff-run-fpe_top_eco_clear: top-eco-clear-gds signoff-run-fpe_shard_clear
 $(SIGNOFF_RUNS_11): signoff-run-%:
 	scripts/run_once.sh $* $(RECORD_11) signoff/$*.toml $(SIGNOFF_INCLUDES) -- signoff run signoff/$*.toml -j $(SIGNOFF_JOBS)
 
-# An own check is kept while the sign-off runs that it reads, the scripts and
-# the make files stay the same.
-CHECK_INPUTS_11 = $(wildcard scripts/* flow/*.mk flow/*.tcl flow/*.py tb/* Makefile) \
-  $(addprefix $(RECORD_11)/,$(addsuffix .inputs,$(LEVELS_11)))
+# An own check is kept while the scripts, the make files and the files that
+# it reads stay the same, and those that read a sign-off run's netlist,
+# SPEF or power also while that run's inputs do. The checks on the
+# databases and netlists alone start as soon as those exist, beside the
+# sign-off runs.
+CHECK_INPUTS_11 = $(wildcard scripts/* flow/*.mk flow/*.tcl flow/*.py tb/* Makefile)
+SIGNED_INPUTS_11 = $(addprefix $(RECORD_11)/,$(addsuffix .inputs,$(LEVELS_11)))
+LATE_CHECKS_11 := check-flat-timing-clear check-view-agreement-clear check-ir-spread-clear \
+  check-flat-timing-eco-clear check-ir-spread-eco-clear
 OWN_RUNS_11 := $(addprefix own11-,$(CLEAR_OWN_CHECKS))
 ECO_OWN_RUNS_11 := $(addprefix own11-,$(ECO_CLEAR_OWN_CHECKS))
 BASE_OWN_RUNS_11 := $(addprefix own11-,$(BASE_OWN_CHECKS_11))
-$(OWN_RUNS_11): signoff-run-fpe_top_clear
-$(ECO_OWN_RUNS_11): signoff-run-fpe_top_eco_clear
+own11-check-flat-timing-clear own11-check-view-agreement-clear own11-check-ir-spread-clear: signoff-run-fpe_top_clear
+own11-check-flat-timing-eco-clear own11-check-ir-spread-eco-clear: signoff-run-fpe_top_eco_clear
+own11-check-eco-cells-clear own11-check-slvt-clear: shard-eco-clear-finish
+own11-check-scan-shift-clear own11-check-xcheck-clear: shard-eco-clear-finish top-finish
+own11-check-drc-sram-pins-clear: top-clear-gds
+own11-check-eco-cells: top-eco-io-finish
+own11-check-scan-shift-eco-clear own11-check-xcheck-eco-clear: shard-eco-clear-finish top-eco-io-finish
+own11-check-drc-sram-pins-eco-clear: top-eco-clear-gds
 $(BASE_OWN_RUNS_11): top-place
-$(OWN_RUNS_11) $(ECO_OWN_RUNS_11) $(BASE_OWN_RUNS_11): own11-%:
+$(addprefix own11-,$(LATE_CHECKS_11)): own11-%:
+	scripts/run_once.sh $* $(RECORD_11) $(CHECK_INPUTS_11) $(SIGNED_INPUTS_11) -- $(CHECK_MAKE) $*
+$(filter-out $(addprefix own11-,$(LATE_CHECKS_11)),$(OWN_RUNS_11) $(ECO_OWN_RUNS_11) $(BASE_OWN_RUNS_11)): own11-%:
 	scripts/run_once.sh $* $(RECORD_11) $(CHECK_INPUTS_11) -- $(CHECK_MAKE) $*
 
 .PHONY: signoff $(SIGNOFF_RUNS_11) $(OWN_RUNS_11) $(ECO_OWN_RUNS_11) $(BASE_OWN_RUNS_11)
