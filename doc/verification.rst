@@ -202,3 +202,45 @@ early.
      - control logic
      - 20 of 20
      - 20 of 20
+
+Release 1.1
+-----------
+
+The testbench of release 1.1 is the patched copy (``make eco-clear-src``).
+It keeps the twelve runs and adds the counter clears to two of them, so that
+the runs still fit the 40 seconds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - added stimulus and checks
+   * - ``+test=config +seed=11 +clear=directed``
+     - a core reset 0 to 15 cycles after a clear; lookups in the slots either
+       side of a clear of counters 0 to 4; slots swept across an insertion
+       and an eviction so that the event falls in the clear's own cycle, with
+       two clears in a row; dropped insertion requests either side of a
+       clear; two clears in consecutive slots; a clear refused for want of a
+       credit; clears near a host reset (lost, stopped, and counters 5 and 8
+       with records dropped); a clear out of range
+   * - ``+test=random +seed=12 +clear=sustained``
+     - random traffic with clears of all nine counters in all eight shards,
+       a host reset and a final ``READ_COUNTER`` of each, and the sum rule
+       checked on every counter
+
+The model predicts the replies of clears from the events that each counter
+saw less what earlier clears took out. Counters 0 to 4 are predicted
+exactly. Counters 5 to 8 are checked within the ranges that
+``READ_COUNTER`` already allows, because the time of an insertion is free.
+A clear near a host reset is taken as lost, stopped or either by its time
+against the reset (interface specification, Counter clears). Each new check
+was seen to fail on a deliberately broken copy of the patched RTL or of the
+test, and no broken copy is kept.
+
+Sign-off's function groups on the patched RTL pass: shard 28 of 30 and 20 of
+20 mutants caught, top 29 of 30 and 20 of 20, with the survivors of the
+table above and none in the new logic. A mutant in the new logic,
+``counter_clear[0]`` stuck at 0, was proved equivalent: synthesis splits the
+counter's clear and increment into two write enables, and the mutant reaches
+only the increment's, which differs only for a lookup counted in the clear's
+own cycle, which cannot happen.
