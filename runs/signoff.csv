@@ -82,3 +82,20 @@ fpe_top_eco,setup_slack_ns,0.041768
 fpe_top_eco,synth_cells,23574
 fpe_top_eco,timed_endpoints,25297
 fpe_top_eco,wire_length_um,707780
+fpe_top_eco_clear,bench_latency_cycles,13
+fpe_top_eco_clear,bench_lookups_per_cycle,4
+fpe_top_eco_clear,bench_window_end_ns,2853.4
+fpe_top_eco_clear,bench_window_start_ns,1603.4
+fpe_top_eco_clear,cell_area_um2,5466.58
+fpe_top_eco_clear,core_area_um2,260588
+fpe_top_eco_clear,die_area_um2,262933
+fpe_top_eco_clear,excepted_endpoints,330
+fpe_top_eco_clear,exceptions,15
+fpe_top_eco_clear,hold_slack_ns,0.009103
+fpe_top_eco_clear,max_delays_ns,1.25
+fpe_top_eco_clear,period_ns,1.25
+fpe_top_eco_clear,power_mw,471.938
+fpe_top_eco_clear,setup_slack_ns,0.041768
+fpe_top_eco_clear,synth_cells,23574
+fpe_top_eco_clear,timed_endpoints,25297
+fpe_top_eco_clear,wire_length_um,707780
