@@ -60,8 +60,11 @@ iverilog -g2012 -o "$out/scan.vvp" -s scan_shift_tb "$out/scan_shift_tb.sv" "$ne
   rtl/macros/*.sv tb/ICGx1_ASAP7_75t_R.sv > "$out/compile.log" 2>&1 \
   || { cat "$out/compile.log"; echo "FAIL compile"; exit 1; }
 
+# The top's forty chains took 1,699 s on an idle machine (release run 2) and
+# ran past 1,800 s beside two top sign-off runs (release run 3), so the
+# limit is three times the idle time.
 status=0
-timeout 1800 vvp -n "$out/scan.vvp" > "$out/run.log" 2>&1 || status=$?
+timeout 5400 vvp -n "$out/scan.vvp" > "$out/run.log" 2>&1 || status=$?
 cat "$out/run.log"
 if [[ $status -ne 0 ]]; then
   echo "FAIL simulation stopped with status $status"
