@@ -1,0 +1,147 @@
+Release run 3: release 1.1 from a clean checkout
+=================================================
+
+Release 1.1 adds ``READ_CLEAR_COUNTER`` as an ECO on the routed shard (run
+``eco_clear_1``). This run builds it from the committed files in a clone
+with an empty build folder (``/var/cache/fpe-r11``), on one machine of this
+kind (15 cores, 47 GB), and signs off what 1.1 delivers.
+
+How it ran
+----------
+
+The clone was made of commit ``45840cc`` (release 1.0) at 07:04 on this
+session's clock, and ``make -j3 shard-final shard-views top-final
+top-eco-io`` built the base stages from it. At 09:40 the kernel's
+out-of-memory killer ended the top's detailed route, which shared the
+machine with two other routers of the ECO's trials and the L19 trace; make
+was started again on the same build folder and redid that stage alone, with
+the clone's processes protected (``oom_score_adj``). The clone was then
+advanced to later commits of main while make ran, each time before any
+stage that reads a changed file had started, so the base stages are those
+of a clean checkout. Every base stage's inputs are unchanged since release
+1.0, and each of them checks the content of its inputs (``flow/stage.sh``).
+The shard's ECO stages and the shard's sign-off of 1.1 were started by
+``make signoff-run-fpe_shard_clear`` at 10:11 beside the base build, and
+``make -j3 signoff`` for release 1.1 at 10:37, on commit ``ab9815d`` and
+later ``b7d6436``. Stages and sign-off runs lock their outputs, so the makes
+shared the build folder, and ``make -j3 signoff`` found the stages and runs
+that the others had finished and did not redo them.
+
+The first sign-off run of ``fpe_top_clear`` (11:20) was stopped by hand at
+11:52: its frozen group refused a start that is the final layout itself, and
+the configurations of both top revisions now take copies of their 1.0
+databases (commit ``6ac3bd9``). make was started again on that commit, and
+later as ``make -j6 signoff`` on ``138f78a`` after the out-of-memory kill
+below; the extra jobs only wait on the locks of the stages and runs that
+another make holds.
+
+Memory
+------
+
+The machine has 47 GB and no swap. The kernel's out-of-memory killer ended
+processes of this run four times, each while other heavy work shared the
+machine:
+
+* 09:21, the top's detailed route (16 GB), beside the shard ECO's trial
+  route and the L19 trace's route; make was started again at 09:40 and redid
+  that stage;
+* 11:28, the I/O ECO's route (20.7 GB), beside the first sign-off run of
+  the base top on the revised shard and a record run; the second make,
+  waiting on that stage's lock, ran it again from the start, and it ended
+  at 11:53 with 0 markers after two rounds, as in release run 2;
+* 12:32, the sign-off run of ``fpe_top_clear`` (its own process held 12 GB),
+  beside the sign-off run of ``fpe_top_eco_clear``, a CI run and the own
+  checks; its record was removed and make ran it again from 12:33;
+* the same minute, the scan shift simulations of both revisions ran past
+  their 1,800 s limit and failed. The limit is now 5,400 s (the top's forty
+  chains took 1,699 s on an idle machine in release run 2), and make ran
+  them again.
+
+A process's out-of-memory score can be raised here but not lowered, so the
+helper processes, CI and the record runs were given the highest score and
+the own checks a raised one, and the sign-off runs kept the default.
+
+Databases
+---------
+
+Every base database is byte-identical to release 1.0's where release 1.0
+has a record of it: the I/O ECO revision's final database has the sha256 of
+release run 2's and run ``eco_io_3``'s (``51beb0fd...``), and the top's
+flow figures are those of release run 2 (setup +11.4 ps, hold +9.1 ps at
+the flow's finish). The revised shard's routed and final databases are
+byte-identical to those of the trial in the work tree (run
+``eco_clear_1``). The top revisions of 1.1 take copies of their 1.0
+databases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - sha256
+   * - ``build/fpe_shard_be/6_final.odb`` (base shard)
+     - ``b773509f066ccf972c232b149f65668076cb4f76384577bdfae750559a40f917``
+   * - ``build/fpe_top_be/6_final.odb`` (base top), and its copy
+       ``build/fpe_top_clear/6_final.odb``
+     - ``fc968b4f66dae415bf8bb44e8602dc1e9c9f6ca74f0aef091e7b66f268f43179``
+   * - ``build/fpe_top_eco/6_final.odb`` (I/O ECO revision), and its copy
+       ``build/fpe_top_eco_clear/6_final.odb``
+     - ``51beb0fd0d20ad91af7a6090a722052ed215e0bb8a94790ffc6a0d60c4eed817``
+   * - ``build/fpe_shard_clear/6_final.odb`` (revised shard)
+     - ``f8bc3d95b3c659c50f71e95d928ce7e8b17ebf689f9706d255254f96a1705da7``
+   * - ``build/fpe_shard_clear/5_route_clear.odb`` (the shard ECO's route)
+     - ``d6c23c90a21ea25ae72f83d230d0109eaa7b2f229eacbc67074fa2204466fde2``
+   * - ``build/fpe_shard_be/5_route_detail.odb``
+     - ``faeb24ccf1673331fae550514a5680aca4982e8542390a60234f0941210e7c89``
+   * - ``build/fpe_top_be/5_route_detail.odb``
+     - ``8ff9ee5ec49adb861ebe1ab0c9b15336a7b0dce0d971c18a5b2e0da411d1108f``
+   * - ``build/fpe_top_be/5_route_eco.odb``
+     - ``89f4c8603b3c5dedd5ea23f3201e1abd9deb8211d27a5f0bd93787a9bc219cea``
+
+The GDS files are not compared by their bytes: the stream writes the date
+into them.
+
+Times
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - ended
+   * - base shard, synthesis to GDS
+     - 07:54 (detailed route 07:13 to 07:52)
+   * - base shard views, a corner a session
+     - 08:03
+   * - top placement, tree, global route
+     - 08:35, 08:40, 09:02
+   * - top detailed route (second start at 09:40)
+     - 10:20
+   * - top ECO stage, finish
+     - 11:17, 11:18
+   * - shard ECO: edit and route, finish, GDS, views
+     - 10:29, 10:29, 10:31, 10:42
+   * - ``fpe_shard_clear`` sign-off
+     - 11:14
+   * - I/O ECO route (second start at 11:28), finish, GDS
+     - 11:53, 11:54, 11:55
+
+Results
+-------
+
+``SIGNOFF PASS fpe_shard_clear: 29 passed; not applicable: lock, antenna,
+rebuilt, levels, faults`` (11:14), with setup +15.9 ps, hold +2.9 ps, 56.0
+mW, equivalence with the patched RTL's synthesis 6 of 6 and frozen 6 of 6.
+
+The whole runs of ``fpe_top_clear`` (from 12:33) and ``fpe_top_eco_clear``
+(from 12:03) were running when this record was written.
+
+Own checks ended by then, each passed: ``check-eco-cells-clear`` (350
+added, 0 moved, 0 resized, 0.78%), ``check-eco-cells`` (the I/O ECO: 2
+added, 66 moved, 0.17%), ``check-slvt-clear`` (shard 7.1%, top 5.5%),
+``check-bumps``, ``check-floorplan``, ``check-floorplan-top``,
+``check-xcheck-clear`` and ``check-xcheck-eco-clear`` (152 descriptors, 152
+verdicts, 52 telemetry words, 0 failures each), ``check-scan-shift-clear``
+and ``check-scan-shift-eco-clear`` (every chain of the revised shard, and of
+both top revisions with it), ``check-drc-sram-pins-clear`` and
+``check-drc-sram-pins-eco-clear`` (no rule beyond a stock block's over the
+80 SRAM windows).

@@ -27,7 +27,7 @@ shard-eco-clear-route-image`).
 |---|---|---|---|
 | RTL freeze | `53f1d2f` | the RTL of release 1.0 | |
 | 1.0 | `ee06325` (README at `45840cc`) | the shard `fpe_shard`, the base top `fpe_top` and the I/O ECO revision `fpe_top_eco` | release run 2 (runs/release_2.rst): `SIGNOFF PASS fpe_shard`, both tops SIGNOFF OPEN on their DRC `tool:` rows alone; `make signoff-1.0` repeats its sign-off runs |
-| 1.1 | COMMIT11 | `READ_CLEAR_COUNTER` as an ECO on the routed shard: the revised shard `fpe_shard_clear` and both top revisions on it, `fpe_top_clear` and `fpe_top_eco_clear` | release run 3 (runs/release_3.rst), STATUS11 |
+| 1.1 | `138f78a` | `READ_CLEAR_COUNTER` as an ECO on the routed shard: the revised shard `fpe_shard_clear` and both top revisions on it, `fpe_top_clear` and `fpe_top_eco_clear` | release run 3 (runs/release_3.rst), in progress at this commit: the revised shard SIGNOFF PASS, the two top revisions' sign-off runs running |
 
 The repository's tags (`v1.0`, `rtl-freeze`) are not published, so the
 table names each release by its commit.
@@ -50,9 +50,9 @@ folder). Where a figure comes from another run, the row names it.
   changes (`make check-eco-cells-clear`). Setup +15.9 ps and hold +2.9 ps
   over all modes and corners (release 1.0's shard: +23.9 / +3.0 ps), 56.0
   mW.
-- **Base top on the revised shard (`fpe_top_clear`):** TOPCLEAR.
-- **I/O ECO revision on the revised shard (`fpe_top_eco_clear`):** TOPECO.
-- **Own checks:** OWNCHECKS
+- **Base top on the revised shard (`fpe_top_clear`):** its whole sign-off run in release run 3 was running when this README was written (every group that had ended had passed: design, equivalence, structure, crossings, placement, grid, macros, LVS, timing, power, IR, coverage, bench, gate-level simulation, rtl). The record run of its figure groups (`build/signoff/fpe_top_clear_record`) read setup +55.5 ps and hold +9.1 ps, worst over modes and corners, and 471.9 mW.
+- **I/O ECO revision on the revised shard (`fpe_top_eco_clear`):** its whole sign-off run in release run 3 was running when this README was written (every group that had ended had passed, routing, gate-level simulation and mutants among them). Its record run read setup +41.8 ps (the lane input on its 600 ps budget, as in 1.0) and hold +9.1 ps, and 471.9 mW.
+- **Own checks:** passed in release run 3 so far: the ECO's cell count (350 added, 0 moved), the I/O ECO's cell count (2 added, 66 moved), SLVT share, bumps, both floorplans, the four-state simulation and the scan shift simulation through every chain of both revisions' netlists with the revised shard, and the DRC stand-in on both revisions' GDS. Flat timing, view agreement and the spread IR drop read the top sign-off runs and follow them
 - **Surviving mutants:** shard survivors 103 to 106 and top survivor 12
   are now caught by new tests; survivors 3, 27 (28 in the patched RTL's
   draw) and 4 cannot change any port, for the reasons in the verification
@@ -60,9 +60,19 @@ folder). Where a figure comes from another run, the row names it.
   of 20 (doc/verification.rst).
 - **CI:** `.ci/run` passed on a clean clone of commit `e151fdf` with an
   empty HOME in 29 min 48 s, at nice 19 beside release run 3; it now also
-  runs the patched RTL's testbench, mutants and coverage. CICOMMITS
+  runs the patched RTL's testbench, mutants and coverage. A second run, on commit `33718db`, passed its function, shard-flow and shard-early steps, and its patched-RTL and shard-views steps were ended by the out-of-memory killer beside release run 3 (runs/release_3.rst).
 
-TABLE11
+| target | specification | revised shard (`fpe_shard_clear`) | base top on it (`fpe_top_clear`) | I/O ECO revision on it (`fpe_top_eco_clear`) |
+|---|---|---|---|---|
+| sign-off, whole | SIGNOFF PASS, or OPEN on `tool:` rows | SIGNOFF PASS, 29 passed | running in release run 3 | running in release run 3 |
+| setup at sign-off, func (worst over corners) | 0 or better | +15.9 ps (1.0: +23.9) | +55.5 ps (record run) | +41.8 ps (record run; 1.0: +41.8) |
+| hold at sign-off (worst over modes and corners) | 0 or better | +2.9 ps (1.0: +3.0) | +9.1 ps (record run) | +9.1 ps (record run) |
+| equivalence | proved | with the patched RTL's synthesis, 6 of 6; rtl 6 of 6 | 6 of 6 (release run 3) | 6 of 6 (release run 3) |
+| frozen against the 1.0 database | unchanged | ports, clock tree, outline, pins, pin order, placement: 6 of 6 | in the whole run | in the whole run |
+| cells added, moved or resized by the ECO | at most 3% | 350 added, 0 moved, 0 resized (0.78% of 44,829; `make check-eco-cells-clear`) | none of the top's own | none of the top's own; the I/O ECO's 2 added and 66 moved stand (`make check-eco-cells`) |
+| power (workload window) | | 56.0 mW | 471.9 mW (record run) | 471.9 mW (record run) |
+| DRC | clean | pass (3 of 3) | in the whole run; the `tool:` row of 1.0 is listed | in the whole run; the `tool:` row of 1.0 is listed |
+| SLVT share | at most 35% | 7.1% (3,192 of 45,179) | 5.5% | 5.5% |
 
 The shard's timing figures are estimates where they touch the SRAMs, which
 have a typical-only Liberty view (derated by 10% at both corners), and its
@@ -88,7 +98,37 @@ The runs of release 1.1 print the same notes as those of 1.0.
 
 ## Closed and open
 
-CLOSED_OPEN
+Closed: the specification, plan and review table (doc/); the reference model
+and the self-checking testbench, whose twelve runs pass on RTL and on the
+netlists of both levels; mutants and coverage at their bars, with every
+survivor of release 1.0 either caught by a new test or shown unable to change
+a port (doc/verification.rst); release 1.0 (the shard, the base top and the
+I/O ECO revision, release run 2); release 1.1's change as an ECO on the
+routed shard: its specification rows, patches, tests, review (findings C1 to
+C14), ECO script, sign-off configurations and make targets, with the revised
+shard signed off and its cells within 3%; the cause of finding L19 (L20,
+runs/l19_trace) and the cost of the base top's ECO stage reading its SPEF
+without 84 clock nets' parasitics (L21, runs/spef_names), with every SPEF
+read of the new ECO stages stopping on that warning; CI.
+
+Open:
+
+- **Release run 3 not finished at this commit.** The two top revisions'
+  whole sign-off runs and the own checks that read them (flat timing, view
+  agreement, spread IR drop) were running; make resumes them from the
+  build folder (`make -j3 signoff`).
+- **The top's DRC, a `tool:` row for each revision** (signoff/pending), as in
+  release 1.0: the top's deck run draws the LEF pins of the top's own black
+  boxes but not those of the SRAMs inside the shards, so the shard grid's M4
+  landings on the SRAMs' supply pins stand alone there (11,979 M4.W.3
+  markers in release run 2). The stand-in (`make check-drc-sram-pins-clear`,
+  `make check-drc-sram-pins-eco-clear`) passed on both revisions' GDS in
+  release run 3.
+- **Surviving mutants that cannot change a port:** shard 3 and 27 (28 in
+  the patched RTL's draw) and top 4, with their reasons in the mutant table.
+- The base top's post-route ECO stage keeps its former fallback and reads
+  its SPEF without 84 clock nets' parasitics (finding L21); the base is
+  frozen.
 
 ## Running
 
@@ -101,7 +141,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME` (default `/opt/orfs/flow`).
 |---|---|
 | `signoff run signoff/fpe_top.toml --only lock,design,bench,mutants,coverage` | the README's test command: lock, design, testbench, mutants and coverage |
 | `make shard-place`, `make top-place` | synthesis, floorplan, power grid, scan, placement of each level |
-| `make shard-final`, `make top-final` | clock tree, routing, fill, GDS of each level (the top on the shard's views, with its ECO and slew stages; `TOP_ECO=0` leaves the ECO out) |
+| `make shard-final`, `make top-final` | clock tree, routing, fill, GDS of each level (the top on the shard's views, with its ECO and slew stages; `TO471.9 mW (record run)=0` leaves the ECO out) |
 | `make -j3 signoff` | release 1.1 from the committed files: both levels and both top revisions of 1.0 to GDS, the shard ECO, the revised shard's and both revised tops' GDS, the three whole sign-off runs of 1.1 and the project's own checks on each; each sign-off run and check is kept with its status in build/checks/signoff-1.1 and is not run again while its inputs stay the same, so an interrupted run resumes where it stopped |
 | `make signoff-1.0` | release 1.0's three sign-off runs and own checks |
 | `make shard-eco-clear`, `make shard-clear-synth`, `make eco-clear-src`, `make check-eco-cells-clear`, `make check-strict-spef-bad` | the shard ECO (edit, repair, incremental route, finish, GDS and views of the revised shard), the patched RTL's synthesis, the patched sources in build/eco_clear/src, the ECO's added, moved and resized cells against 3% (with its `-bad` copy), and the strict SPEF read's failing case |
