@@ -132,8 +132,36 @@ Results
 rebuilt, levels, faults`` (11:14), with setup +15.9 ps, hold +2.9 ps, 56.0
 mW, equivalence with the patched RTL's synthesis 6 of 6 and frozen 6 of 6.
 
-The whole runs of ``fpe_top_clear`` (from 12:33) and ``fpe_top_eco_clear``
-(from 12:03) were running when this record was written.
+``fpe_top_eco_clear`` (12:03 to 13:59): ``SIGNOFF FAIL fpe_top_eco_clear
+(not signed off): 28 passed; failed: frozen; open: drc; not applicable:
+lock, antenna, rebuilt, faults``. Setup +41.8 ps and hold +9.1 ps, worst
+over modes and corners, 471.9 mW, equivalence 6 of 6, rtl 7 of 7, gate-level
+simulation 24 of 24, mutants 2 of 2, routing, LVS, IR, levels, goals and
+record 19 of 19. DRC (6,997 s, 541 of the die's 2,701 windows)::
+
+   OPEN  drc          3 of 4 items passed, 6997 s
+           fail rule/M4.W.3: 11979 of 'M4 vertical width may not be an even
+           integer multiple of its minimum width' at (347.20, 93.88) in fpe_top ...
+
+That is release 1.0's ``tool:`` row, with the same count and first place.
+Frozen failed with ``error run: frozen.start is the final layout itself``:
+sign-off compares the start with the final layout by content, and the
+revision's database is a copy of the start. The configurations of both top
+revisions now start from the 1.0 DEF (commit ``08e3694``); a run of the
+frozen group alone on the same databases then passed 24 of 24 on each
+revision (``so_frozen_top``, ``so_frozen_eco`` in a scratch folder). The
+whole run was not made again in this session.
+
+``fpe_top_clear``: its first run (11:20) was stopped by hand for the same
+frozen fault before it was understood, its second (from 11:53) was ended by
+the out-of-memory killer at 12:32, and its third (from 12:33) was stopped by
+hand at 13:46, 72 minutes in, because its DRC had done 201 of 541 windows
+and could not end within the session; stopping it gave the machine to
+``fpe_top_eco_clear``'s DRC. Every group of the third run that had ended had
+passed (design, equivalence, structure, crossings, placement, grid, macros,
+LVS, timing, power, IR, coverage, bench, gate-level simulation, rtl). Its
+run of the figure groups with ``--record`` (``fpe_top_clear_record`` in the
+work tree) read setup +55.5 ps and hold +9.1 ps and 471.9 mW.
 
 Own checks ended by then, each passed: ``check-eco-cells-clear`` (350
 added, 0 moved, 0 resized, 0.78%), ``check-eco-cells`` (the I/O ECO: 2
@@ -145,3 +173,37 @@ and ``check-scan-shift-eco-clear`` (every chain of the revised shard, and of
 both top revisions with it), ``check-drc-sram-pins-clear`` and
 ``check-drc-sram-pins-eco-clear`` (no rule beyond a stock block's over the
 80 SRAM windows).
+
+Wall time and resuming
+----------------------
+
+The run did not end within the session: from 07:04 to the last own check at
+about 14:10 it was interrupted four times, and the base top's sign-off of
+1.1 was not finished. Each time make was started again on the same build
+folder and did not redo a finished stage or run: every stage checks the
+content of its inputs and takes a lock on its output (``flow/stage.sh``),
+and every sign-off run and own check keeps its status and the content of
+what it read (``scripts/run_once.sh``). The shard's sign-off of 1.1, for
+one, ran once at 10:42 to 11:14 and was found up to date by the three later
+makes. A run whose record is that of a killed or failed try is made again
+only once its record is removed or its inputs change.
+
+For a slower host the critical path was shortened without touching the
+base stages: ``make signoff`` of 1.1 runs no sign-off of release 1.0
+(``make signoff-1.0`` does), each top revision's sign-off starts as soon as
+its GDS and the revised shard's run exist, and the own checks that read only
+databases and netlists run beside the sign-off runs. On this machine the
+limit was memory, not cores: two top sign-off runs (12 to 15 GB in the
+command's own process each) beside the own checks' simulations exhausted the
+47 GB. The base stages' thread counts are unchanged, and no host of the slow
+kind was used, so the six-hour figure for such a host was not measured.
+
+Own checks that read ``fpe_top_eco_clear``'s sign-off run, started by hand
+with ``make own11-check-flat-timing-eco-clear own11-check-ir-spread-eco-clear``
+after that run ended (its make had stopped on the stopped base-top run):
+the spread IR drop passed (9.0 mV on VDD, 1.28%, and 10.2 mV on VSS, 1.46%,
+against 2.5%), and flat timing passed at SS in both modes (func setup
++79.9 ps and hold +18.8 ps register to register; shift setup +1,108.5 ps,
+hold +24.1 ps). Flat timing at FF was still running when this record was
+written. The base top's late checks (flat timing, view agreement, spread
+drop on the revised shard) did not run, since its sign-off run did not end.

@@ -27,7 +27,7 @@ shard-eco-clear-route-image`).
 |---|---|---|---|
 | RTL freeze | `53f1d2f` | the RTL of release 1.0 | |
 | 1.0 | `ee06325` (README at `45840cc`) | the shard `fpe_shard`, the base top `fpe_top` and the I/O ECO revision `fpe_top_eco` | release run 2 (runs/release_2.rst): `SIGNOFF PASS fpe_shard`, both tops SIGNOFF OPEN on their DRC `tool:` rows alone; `make signoff-1.0` repeats its sign-off runs |
-| 1.1 | `138f78a` | `READ_CLEAR_COUNTER` as an ECO on the routed shard: the revised shard `fpe_shard_clear` and both top revisions on it, `fpe_top_clear` and `fpe_top_eco_clear` | release run 3 (runs/release_3.rst), in progress at this commit: the revised shard SIGNOFF PASS, the two top revisions' sign-off runs running |
+| 1.1 | `138f78a` | `READ_CLEAR_COUNTER` as an ECO on the routed shard: the revised shard `fpe_shard_clear` and both top revisions on it, `fpe_top_clear` and `fpe_top_eco_clear` | release run 3 (runs/release_3.rst), not finished: `SIGNOFF PASS fpe_shard_clear`; `fpe_top_eco_clear` 28 passed, DRC open on its `tool:` row and frozen failed on a configuration fault since fixed (commit `08e3694`); `fpe_top_clear` not run to its end |
 
 The repository's tags (`v1.0`, `rtl-freeze`) are not published, so the
 table names each release by its commit.
@@ -50,9 +50,41 @@ folder). Where a figure comes from another run, the row names it.
   changes (`make check-eco-cells-clear`). Setup +15.9 ps and hold +2.9 ps
   over all modes and corners (release 1.0's shard: +23.9 / +3.0 ps), 56.0
   mW.
-- **Base top on the revised shard (`fpe_top_clear`):** its whole sign-off run in release run 3 was running when this README was written (every group that had ended had passed: design, equivalence, structure, crossings, placement, grid, macros, LVS, timing, power, IR, coverage, bench, gate-level simulation, rtl). The record run of its figure groups (`build/signoff/fpe_top_clear_record`) read setup +55.5 ps and hold +9.1 ps, worst over modes and corners, and 471.9 mW.
-- **I/O ECO revision on the revised shard (`fpe_top_eco_clear`):** its whole sign-off run in release run 3 was running when this README was written (every group that had ended had passed, routing, gate-level simulation and mutants among them). Its record run read setup +41.8 ps (the lane input on its 600 ps budget, as in 1.0) and hold +9.1 ps, and 471.9 mW.
-- **Own checks:** passed in release run 3 so far: the ECO's cell count (350 added, 0 moved), the I/O ECO's cell count (2 added, 66 moved), SLVT share, bumps, both floorplans, the four-state simulation and the scan shift simulation through every chain of both revisions' netlists with the revised shard, and the DRC stand-in on both revisions' GDS. Flat timing, view agreement and the spread IR drop read the top sign-off runs and follow them
+- **I/O ECO revision on the revised shard (`fpe_top_eco_clear`): not signed
+  off yet.** Its whole run in release run 3 ended `SIGNOFF FAIL
+  fpe_top_eco_clear: 28 passed; failed: frozen; open: drc`. Every other group
+  passed: timing (setup +41.8 ps on the lane inputs' 600 ps budget, as in
+  1.0, hold +9.1 ps), equivalence 6 of 6, rtl, gate-level simulation 24 of
+  24, routing, LVS, IR, power 471.9 mW, mutants, levels and record 19 of 19.
+  DRC reads the 1.0 row's 11,979 M4.W.3 markers (the `tool:` row, whose
+  stand-in passes on this GDS). Frozen failed because sign-off refuses a
+  start whose content is the final layout itself, and the configuration's
+  start was the 1.0 database, of which the revision's database is a copy.
+  The start is now the 1.0 DEF, and the frozen group alone then passes 24 of
+  24 (ports, netlist, clock tree, placement, pins, pin order, outline, and
+  the wires on M1 to M9) on both top revisions' databases. The whole run
+  must be made again on that commit.
+- **Base top on the revised shard (`fpe_top_clear`): not signed off yet.**
+  Its first whole run was stopped for the frozen fault above, its second was
+  ended by the out-of-memory killer, and its third was stopped by hand at
+  13:46, 72 minutes in, with every group that had ended passing (design,
+  equivalence, structure, crossings, placement, grid, macros, LVS, timing,
+  power, IR, coverage, bench, gate-level simulation, rtl), because its DRC
+  could not end within the session. A record run of its figure groups read
+  setup +55.5 ps and hold +9.1 ps, worst over modes and corners, and
+  471.9 mW.
+- **Own checks in release run 3**, all passed that ran: the ECO's cell count
+  (350 added, 0 moved), the I/O ECO's (2 added, 66 moved), SLVT share,
+  bumps, both floorplans, the four-state simulation and the scan shift
+  simulation through every chain of both revisions' netlists with the
+  revised shard, the DRC stand-in on both revisions' GDS, and flat timing of
+  the I/O ECO revision on the revised shard at SS (func setup +79.9 ps and
+  hold +18.8 ps register to register, against +84.0 and +18.8 in 1.0; shift
+  setup +1,108.5 and hold +24.1 ps), and its spread IR drop (1.28% on VDD,
+  1.46% on VSS, against 2.5%). Its flat timing at FF was still running at
+  this commit. Flat timing, view agreement and the spread drop of the base
+  top on the revised shard need that revision's sign-off run and did not
+  run.
 - **Surviving mutants:** shard survivors 103 to 106 and top survivor 12
   are now caught by new tests; survivors 3, 27 (28 in the patched RTL's
   draw) and 4 cannot change any port, for the reasons in the verification
@@ -64,14 +96,14 @@ folder). Where a figure comes from another run, the row names it.
 
 | target | specification | revised shard (`fpe_shard_clear`) | base top on it (`fpe_top_clear`) | I/O ECO revision on it (`fpe_top_eco_clear`) |
 |---|---|---|---|---|
-| sign-off, whole | SIGNOFF PASS, or OPEN on `tool:` rows | SIGNOFF PASS, 29 passed | running in release run 3 | running in release run 3 |
-| setup at sign-off, func (worst over corners) | 0 or better | +15.9 ps (1.0: +23.9) | +55.5 ps (record run) | +41.8 ps (record run; 1.0: +41.8) |
-| hold at sign-off (worst over modes and corners) | 0 or better | +2.9 ps (1.0: +3.0) | +9.1 ps (record run) | +9.1 ps (record run) |
-| equivalence | proved | with the patched RTL's synthesis, 6 of 6; rtl 6 of 6 | 6 of 6 (release run 3) | 6 of 6 (release run 3) |
-| frozen against the 1.0 database | unchanged | ports, clock tree, outline, pins, pin order, placement: 6 of 6 | in the whole run | in the whole run |
+| sign-off, whole | SIGNOFF PASS, or OPEN on `tool:` rows | SIGNOFF PASS, 29 passed | not run to its end (stopped at 72 min, every ended group passing) | SIGNOFF FAIL, 28 passed; failed: frozen (configuration fault, since fixed); open: drc (`tool:` row) |
+| setup at sign-off, func (worst over corners) | 0 or better | +15.9 ps (1.0: +23.9) | +55.5 ps (record run; 1.0: +60.5) | +41.8 ps (1.0: +41.8) |
+| hold at sign-off (worst over modes and corners) | 0 or better | +2.9 ps (1.0: +3.0) | +9.1 ps (record run; 1.0: +9.1) | +9.1 ps (1.0: +9.1) |
+| equivalence | proved | with the patched RTL's synthesis, 6 of 6; rtl 6 of 6 | 6 of 6 (third run) | 6 of 6; rtl 7 of 7 |
+| frozen against the 1.0 database | unchanged | ports, clock tree, outline, pins, pin order, placement: 6 of 6 | 24 of 24 against the 1.0 DEF (frozen alone, commit `08e3694`) | 24 of 24 against the 1.0 DEF (frozen alone, commit `08e3694`) |
 | cells added, moved or resized by the ECO | at most 3% | 350 added, 0 moved, 0 resized (0.78% of 44,829; `make check-eco-cells-clear`) | none of the top's own | none of the top's own; the I/O ECO's 2 added and 66 moved stand (`make check-eco-cells`) |
-| power (workload window) | | 56.0 mW | 471.9 mW (record run) | 471.9 mW (record run) |
-| DRC | clean | pass (3 of 3) | in the whole run; the `tool:` row of 1.0 is listed | in the whole run; the `tool:` row of 1.0 is listed |
+| power (workload window) | | 56.0 mW | 471.9 mW (record run) | 471.9 mW |
+| DRC | clean | pass (3 of 3) | not reached | 11,979 M4.W.3 markers, the `tool:` row; stand-in passes (`make check-drc-sram-pins-eco-clear`) |
 | SLVT share | at most 35% | 7.1% (3,192 of 45,179) | 5.5% | 5.5% |
 
 The shard's timing figures are estimates where they touch the SRAMs, which
@@ -113,10 +145,18 @@ read of the new ECO stages stopping on that warning; CI.
 
 Open:
 
-- **Release run 3 not finished at this commit.** The two top revisions'
-  whole sign-off runs and the own checks that read them (flat timing, view
-  agreement, spread IR drop) were running; make resumes them from the
-  build folder (`make -j3 signoff`).
+- **Release 1.1's tops are not signed off.** Release run 3 signed off the
+  revised shard, but its run of `fpe_top_eco_clear` failed on the frozen
+  group's configuration (fixed, the group alone now passes) and its run of
+  `fpe_top_clear` was stopped before its DRC ended. Both whole runs, and the
+  own checks that read them (flat timing and view agreement of the base top
+  on the revised shard, and its spread IR drop), must be made again:
+  `make -j3 signoff` on the run's build folder redoes only those, since the
+  frozen fix changes their configurations and nothing else. On a machine of
+  this kind, two top runs beside each other and the own checks exhausted
+  memory three times; they should run one after the other.
+- **CI near 20 minutes:** `.ci/run` took 29 min 48 s at nice 19 beside
+  release run 3; its two function steps now run beside the flow steps.
 - **The top's DRC, a `tool:` row for each revision** (signoff/pending), as in
   release 1.0: the top's deck run draws the LEF pins of the top's own black
   boxes but not those of the SRAMs inside the shards, so the shard grid's M4
