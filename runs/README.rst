@@ -397,7 +397,7 @@ stages from a clean clone of release 1.0's commit, the shard's
 clear-on-read ECO (`eco_clear_1 <eco_clear_1.rst>`_) and ``make signoff``
 of 1.1, resumed on the same build folder after the clone was advanced and
 after three out-of-memory kills. ``SIGNOFF PASS fpe_shard_clear: 29
-passed``; the two top revisions' whole runs were still running at the commit that added this row. Its base databases are byte-identical to release 1.0's,
+passed``; the I/O ECO revision's whole run failed only on a frozen configuration fault, since fixed, with DRC open on its ``tool:`` row, and the base top's run did not end within the stop. Its base databases are byte-identical to release 1.0's,
 and the revised shard's to the trial's. The traces of design review
 findings L20 and L21 are `l19_trace <l19_trace.rst>`_ and `spef_names
 <spef_names.rst>`_.
