@@ -204,6 +204,6 @@ after that run ended (its make had stopped on the stopped base-top run):
 the spread IR drop passed (9.0 mV on VDD, 1.28%, and 10.2 mV on VSS, 1.46%,
 against 2.5%), and flat timing passed at SS in both modes (func setup
 +79.9 ps and hold +18.8 ps register to register; shift setup +1,108.5 ps,
-hold +24.1 ps). Flat timing at FF was still running when this record was
-written. The base top's late checks (flat timing, view agreement, spread
+hold +24.1 ps) and at FF (func hold +4.2 ps, shift hold +5.8 ps), in all
+four sessions as in release 1.0. The base top's late checks (flat timing, view agreement, spread
 drop on the revised shard) did not run, since its sign-off run did not end.

@@ -80,9 +80,9 @@ folder). Where a figure comes from another run, the row names it.
   revised shard, the DRC stand-in on both revisions' GDS, and flat timing of
   the I/O ECO revision on the revised shard at SS (func setup +79.9 ps and
   hold +18.8 ps register to register, against +84.0 and +18.8 in 1.0; shift
-  setup +1,108.5 and hold +24.1 ps), and its spread IR drop (1.28% on VDD,
-  1.46% on VSS, against 2.5%). Its flat timing at FF was still running at
-  this commit. Flat timing, view agreement and the spread drop of the base
+  setup +1,108.5 and hold +24.1 ps) and at FF (func hold +4.2 ps, shift
+  hold +5.8 ps, as in 1.0), and its spread IR drop (1.28% on VDD, 1.46% on
+  VSS, against 2.5%). Flat timing, view agreement and the spread drop of the base
   top on the revised shard need that revision's sign-off run and did not
   run.
 - **Surviving mutants:** shard survivors 103 to 106 and top survivor 12
