@@ -354,7 +354,13 @@ raised these findings. Each names the run that showed it.
      - moderate
      - Open, as a fault of the sign-off command's top-level deck run
        (``tool:`` row in signoff/pending). The shard's layout is the same
-       inside the top, and the shard's own run passes on it.
+       inside the top, and the shard's own run passes on it. Tried again
+       in release run 3 with sign-off 1.6d, in a scratch configuration of
+       ``fpe_top_clear`` that names the SRAMs' LEF files in its
+       ``[[macro]]`` entries: the window that the run cut over the SRAM
+       column at x 336.9 to 346.7 um, y 87.7 to 98.7 um, read 58 M4.W.3
+       markers under the run's own deck, so naming the LEF does not draw
+       the pins inside the shards, and the row stands.
      - drc check of both levels
    * - L13
      - The requirements take 4 mW for each SRAM in the IR analysis. The

@@ -181,7 +181,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME` (default `/opt/orfs/flow`).
 |---|---|
 | `signoff run signoff/fpe_top.toml --only lock,design,bench,mutants,coverage` | the README's test command: lock, design, testbench, mutants and coverage |
 | `make shard-place`, `make top-place` | synthesis, floorplan, power grid, scan, placement of each level |
-| `make shard-final`, `make top-final` | clock tree, routing, fill, GDS of each level (the top on the shard's views, with its ECO and slew stages; `TO471.9 mW (record run)=0` leaves the ECO out) |
+| `make shard-final`, `make top-final` | clock tree, routing, fill, GDS of each level (the top on the shard's views, with its ECO and slew stages; `TOP_ECO=0` leaves the ECO out) |
 | `make -j3 signoff` | release 1.1 from the committed files: both levels and both top revisions of 1.0 to GDS, the shard ECO, the revised shard's and both revised tops' GDS, the three whole sign-off runs of 1.1 and the project's own checks on each; each sign-off run and check is kept with its status in build/checks/signoff-1.1 and is not run again while its inputs stay the same, so an interrupted run resumes where it stopped |
 | `make signoff-1.0` | release 1.0's three sign-off runs and own checks |
 | `make shard-eco-clear`, `make shard-clear-synth`, `make eco-clear-src`, `make check-eco-cells-clear`, `make check-strict-spef-bad` | the shard ECO (edit, repair, incremental route, finish, GDS and views of the revised shard), the patched RTL's synthesis, the patched sources in build/eco_clear/src, the ECO's added, moved and resized cells against 3% (with its `-bad` copy), and the strict SPEF read's failing case |
