@@ -313,6 +313,15 @@ note that limits what they prove. These bear on the figures above.
 Known misses
 ------------
 
+Release run 3 (``make -j3 signoff`` of release 1.1 from a clean checkout,
+ended on commit ``fb5a2b3``) signs the revised shard off and leaves each
+top revision on it SIGNOFF OPEN on the same one item as release 1.0, with
+the same 11,979 markers; every other group passes in both (setup +55.5 ps
+on the base top and +41.8 ps on the I/O ECO revision, hold +9.1 ps, IR
+drop 1.95% and 1.85%, 471.9 mW), and so does every own check, the DRC
+stand-ins on both revisions' GDS (``make check-drc-sram-pins-clear``,
+``make check-drc-sram-pins-eco-clear``) among them.
+
 Release run 2 (``make -j3 signoff`` from a clean checkout of commit
 ``ee06325``) signs the shard off and leaves each top revision SIGNOFF OPEN
 on one item, a fault of the sign-off command's DRC run at the top:

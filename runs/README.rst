@@ -395,12 +395,15 @@ only, and their utilization is the stage summary's, over the whole core.
 Release run 3 (`release_3 <release_3.rst>`_) builds release 1.1: the base
 stages from a clean clone of release 1.0's commit, the shard's
 clear-on-read ECO (`eco_clear_1 <eco_clear_1.rst>`_) and ``make signoff``
-of 1.1, resumed on the same build folder after the clone was advanced and
-after three out-of-memory kills. ``SIGNOFF PASS fpe_shard_clear: 29
-passed``; the I/O ECO revision's whole run failed only on a frozen configuration fault, since fixed, with DRC open on its ``tool:`` row, and the base top's run did not end within the stop. Its base databases are byte-identical to release 1.0's,
-and the revised shard's to the trial's. The traces of design review
-findings L20 and L21 are `l19_trace <l19_trace.rst>`_ and `spef_names
-<spef_names.rst>`_.
+of 1.1, resumed on the same build folder over two sessions, after the
+clone was advanced and after out-of-memory kills, and ended with status 0
+on commit ``fb5a2b3``. ``SIGNOFF PASS fpe_shard_clear: 29 passed``;
+``SIGNOFF OPEN fpe_top_clear: 29 passed; open: drc`` and ``SIGNOFF OPEN
+fpe_top_eco_clear: 29 passed; open: drc``, each open on its DRC ``tool:``
+row alone; all seventeen own checks passed. Its base databases are
+byte-identical to release 1.0's, and the revised shard's to the trial's.
+The traces of design review findings L20 and L21 are `l19_trace
+<l19_trace.rst>`_ and `spef_names <spef_names.rst>`_.
 
 Release run 2 (`release_2 <release_2.rst>`_) is the run that a clean
 checkout of commit ``ee06325`` gives: ``make -j3 signoff`` from an empty

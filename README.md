@@ -9,7 +9,12 @@ policy tables and read counters over a 64-bit telemetry bus on the host clock.
 
 The design is built in ASAP7 at 800 MHz as two levels: the shard `fpe_shard`
 (ten SRAMs, hardened once and placed eight times as `u_shard0` to `u_shard7`)
-and the top `fpe_top`.
+and the top `fpe_top`. Measured size (implementation plan, Measured size),
+in standard cells without taps, fill, SRAMs or shard blocks: 39,224 placed
+per shard and 27,329 at the top, 341,121 in all (396,706 final: 44,829 a
+shard and 38,074 at the top), against the hand-off sheet's 26,000, 16,000
+and 224,000. Release 1.1's ECO adds 350 cells to the shard, 2,800 over the
+eight copies.
 
 <img src="doc/images/fpe_top_route.png" width="480" alt="routed top level, release run 2">
 
@@ -27,10 +32,11 @@ shard-eco-clear-route-image`).
 |---|---|---|---|
 | RTL freeze | `53f1d2f` | the RTL of release 1.0 | |
 | 1.0 | `ee06325` (README at `45840cc`) | the shard `fpe_shard`, the base top `fpe_top` and the I/O ECO revision `fpe_top_eco` | release run 2 (runs/release_2.rst): `SIGNOFF PASS fpe_shard`, both tops SIGNOFF OPEN on their DRC `tool:` rows alone; `make signoff-1.0` repeats its sign-off runs |
-| 1.1 | `138f78a` | `READ_CLEAR_COUNTER` as an ECO on the routed shard: the revised shard `fpe_shard_clear` and both top revisions on it, `fpe_top_clear` and `fpe_top_eco_clear` | release run 3 (runs/release_3.rst), not finished: `SIGNOFF PASS fpe_shard_clear`; `fpe_top_eco_clear` 28 passed, DRC open on its `tool:` row and frozen failed on a configuration fault since fixed (commit `08e3694`); `fpe_top_clear` not run to its end |
+| 1.1 | `fb5a2b3` (README at the commit that adds this row) | `READ_CLEAR_COUNTER` as an ECO on the routed shard: the revised shard `fpe_shard_clear` and both top revisions on it, `fpe_top_clear` and `fpe_top_eco_clear` | release run 3 (runs/release_3.rst): `SIGNOFF PASS fpe_shard_clear`, both tops SIGNOFF OPEN on their DRC `tool:` rows alone, all seventeen own checks passed; `make signoff` repeats it |
 
 The repository's tags (`v1.0`, `rtl-freeze`) are not published, so the
-table names each release by its commit.
+table names each release by its commit. Later commits change documents
+only, unless the run table says otherwise.
 
 ## Status
 
@@ -39,7 +45,8 @@ release 1.1 in a clone with an empty build folder from the committed files
 (the base stages from a clean checkout of release 1.0's commit, the clone
 then advanced to later commits before any stage that reads a changed file
 had started, and `make -j3 signoff` of release 1.1 resumed on its build
-folder). Where a figure comes from another run, the row names it.
+folder over two sessions, ending at commit `fb5a2b3` with status 0). Where
+a figure comes from another run, the row names it.
 
 - **Revised shard (`fpe_shard_clear`): signed off.** `SIGNOFF PASS
   fpe_shard_clear: 29 passed`, with equivalence proved against the patched
@@ -50,60 +57,58 @@ folder). Where a figure comes from another run, the row names it.
   changes (`make check-eco-cells-clear`). Setup +15.9 ps and hold +2.9 ps
   over all modes and corners (release 1.0's shard: +23.9 / +3.0 ps), 56.0
   mW.
-- **I/O ECO revision on the revised shard (`fpe_top_eco_clear`): not signed
-  off yet.** Its whole run in release run 3 ended `SIGNOFF FAIL
-  fpe_top_eco_clear: 28 passed; failed: frozen; open: drc`. Every other group
-  passed: timing (setup +41.8 ps on the lane inputs' 600 ps budget, as in
-  1.0, hold +9.1 ps), equivalence 6 of 6, rtl, gate-level simulation 24 of
-  24, routing, LVS, IR, power 471.9 mW, mutants, levels and record 19 of 19.
-  DRC reads the 1.0 row's 11,979 M4.W.3 markers (the `tool:` row, whose
-  stand-in passes on this GDS). Frozen failed because sign-off refuses a
-  start whose content is the final layout itself, and the configuration's
-  start was the 1.0 database, of which the revision's database is a copy.
-  The start is now the 1.0 DEF, and the frozen group alone then passes 24 of
-  24 (ports, netlist, clock tree, placement, pins, pin order, outline, and
-  the wires on M1 to M9) on both top revisions' databases. The whole run
-  must be made again on that commit.
-- **Base top on the revised shard (`fpe_top_clear`): not signed off yet.**
-  Its first whole run was stopped for the frozen fault above, its second was
-  ended by the out-of-memory killer, and its third was stopped by hand at
-  13:46, 72 minutes in, with every group that had ended passing (design,
-  equivalence, structure, crossings, placement, grid, macros, LVS, timing,
-  power, IR, coverage, bench, gate-level simulation, rtl), because its DRC
-  could not end within the session. A record run of its figure groups read
-  setup +55.5 ps and hold +9.1 ps, worst over modes and corners, and
-  471.9 mW.
-- **Own checks in release run 3**, all passed that ran: the ECO's cell count
-  (350 added, 0 moved), the I/O ECO's (2 added, 66 moved), SLVT share,
-  bumps, both floorplans, the four-state simulation and the scan shift
-  simulation through every chain of both revisions' netlists with the
-  revised shard, the DRC stand-in on both revisions' GDS, and flat timing of
-  the I/O ECO revision on the revised shard at SS (func setup +79.9 ps and
-  hold +18.8 ps register to register, against +84.0 and +18.8 in 1.0; shift
-  setup +1,108.5 and hold +24.1 ps) and at FF (func hold +4.2 ps, shift
-  hold +5.8 ps, as in 1.0), and its spread IR drop (1.28% on VDD, 1.46% on
-  VSS, against 2.5%). Flat timing, view agreement and the spread drop of the base
-  top on the revised shard need that revision's sign-off run and did not
-  run.
+- **Base top on the revised shard (`fpe_top_clear`) and I/O ECO revision on
+  it (`fpe_top_eco_clear`): SIGNOFF OPEN on their DRC `tool:` rows alone.**
+  Each whole run: `29 passed; open: drc`. Frozen 24 of 24 against the 1.0
+  DEF (ports, netlist, clock tree, placement, pins, pin order, outline and
+  the wires on M1 to M9), equivalence 6 of 6, rtl 7 of 7, gate-level
+  simulation 24 of 24, routing with 0 markers, LVS, IR (1.95% / 1.85%
+  against 2.5%), power 471.9 mW, mutants on the patched RTL (29 of 30, 20
+  of 20), levels (the revised shard's PASS), goals and record. DRC reads
+  release 1.0's 11,979 M4.W.3 markers, first at (347.20, 93.88) um, in
+  each: the `tool:` row, tried again with sign-off 1.6d and with the SRAMs'
+  LEF named at the top (design review, L12), whose stand-in passes on both
+  GDS.
+- **Own checks in release run 3:** all seventeen passed: the ECO's cell
+  count (350 added, 0 moved), the I/O ECO's (2 added, 66 moved), SLVT
+  share, bumps, both floorplans, the four-state simulation and the scan
+  shift simulation through every chain of both revisions' netlists with
+  the revised shard, the DRC stand-in on both revisions' GDS, flat timing
+  of both revisions on the revised shard in all four sessions (func SS
+  setup +79.9 ps and hold +18.8 ps register to register; func FF hold
+  +4.2 ps; shift SS setup +1,108.5 ps, shift FF hold +5.8 ps; as in 1.0),
+  the revised shard's views against flat timing (where judged, func SS
+  setup and func FF hold on pins within 100 ps, no view kinder than flat
+  by more than 3.9 ps, against 5 ps), and the spread IR drop of both
+  revisions (1.28% on VDD, 1.46% on VSS, against 2.5%).
+- **Hand-off views of 1.1:** `make handoff` wrote the three levels' views
+  in release run 3, each checked against the GDS that its sign-off run
+  judged.
 - **Surviving mutants:** shard survivors 103 to 106 and top survivor 12
   are now caught by new tests; survivors 3, 27 (28 in the patched RTL's
   draw) and 4 cannot change any port, for the reasons in the verification
   document's mutant table. Shard 28 of 30 and 20 of 20, top 29 of 30 and 20
   of 20 (doc/verification.rst).
-- **CI:** `.ci/run` passed on a clean clone of commit `e151fdf` with an
-  empty HOME in 29 min 48 s, at nice 19 beside release run 3; it now also
-  runs the patched RTL's testbench, mutants and coverage. A second run, on commit `33718db`, passed its function, shard-flow and shard-early steps, and its patched-RTL and shard-views steps were ended by the out-of-memory killer beside release run 3 (runs/release_3.rst).
+- **CI:** `.ci/run` passed on commit `fb5a2b3` as landed in 1,219 s, and on
+  a clean clone of `0dbdd52` with an empty HOME in 1,476 s at nice 5 beside
+  release run 3's last own checks; it runs the testbench, mutants and
+  coverage of both release 1.0's RTL and the patched RTL of 1.1.
+- **Slow host:** `make signoff` of 1.1 cannot end within six hours on a
+  host of the slower kind (an estimate of about 7 h 10 min from release
+  run 2's stage times and that host's detailed routes; runs/release_3.rst).
+  It resumes from its build folder without redoing a finished stage or run.
 
 | target | specification | revised shard (`fpe_shard_clear`) | base top on it (`fpe_top_clear`) | I/O ECO revision on it (`fpe_top_eco_clear`) |
 |---|---|---|---|---|
-| sign-off, whole | SIGNOFF PASS, or OPEN on `tool:` rows | SIGNOFF PASS, 29 passed | not run to its end (stopped at 72 min, every ended group passing) | SIGNOFF FAIL, 28 passed; failed: frozen (configuration fault, since fixed); open: drc (`tool:` row) |
-| setup at sign-off, func (worst over corners) | 0 or better | +15.9 ps (1.0: +23.9) | +55.5 ps (record run; 1.0: +60.5) | +41.8 ps (1.0: +41.8) |
-| hold at sign-off (worst over modes and corners) | 0 or better | +2.9 ps (1.0: +3.0) | +9.1 ps (record run; 1.0: +9.1) | +9.1 ps (1.0: +9.1) |
-| equivalence | proved | with the patched RTL's synthesis, 6 of 6; rtl 6 of 6 | 6 of 6 (third run) | 6 of 6; rtl 7 of 7 |
-| frozen against the 1.0 database | unchanged | ports, clock tree, outline, pins, pin order, placement: 6 of 6 | 24 of 24 against the 1.0 DEF (frozen alone, commit `08e3694`) | 24 of 24 against the 1.0 DEF (frozen alone, commit `08e3694`) |
+| sign-off, whole | SIGNOFF PASS, or OPEN on `tool:` rows | SIGNOFF PASS, 29 passed | SIGNOFF OPEN, 29 passed; open: drc (`tool:` row) | SIGNOFF OPEN, 29 passed; open: drc (`tool:` row) |
+| setup at sign-off, func (worst over corners) | 0 or better | +15.9 ps (1.0: +23.9) | +55.5 ps (1.0: +60.5) | +41.8 ps (1.0: +41.8) |
+| hold at sign-off (worst over modes and corners) | 0 or better | +2.9 ps (1.0: +3.0) | +9.1 ps (1.0: +9.1) | +9.1 ps (1.0: +9.1) |
+| equivalence | proved | with the patched RTL's synthesis, 6 of 6; rtl 6 of 6 | 6 of 6; rtl 7 of 7 | 6 of 6; rtl 7 of 7 |
+| frozen against the 1.0 database | unchanged | ports, clock tree, outline, pins, pin order, placement: 6 of 6 | 24 of 24 against the 1.0 DEF | 24 of 24 against the 1.0 DEF |
 | cells added, moved or resized by the ECO | at most 3% | 350 added, 0 moved, 0 resized (0.78% of 44,829; `make check-eco-cells-clear`) | none of the top's own | none of the top's own; the I/O ECO's 2 added and 66 moved stand (`make check-eco-cells`) |
-| power (workload window) | | 56.0 mW | 471.9 mW (record run) | 471.9 mW |
-| DRC | clean | pass (3 of 3) | not reached | 11,979 M4.W.3 markers, the `tool:` row; stand-in passes (`make check-drc-sram-pins-eco-clear`) |
+| power (workload window) | | 56.0 mW | 471.9 mW | 471.9 mW |
+| IR drop at sign-off (VDD / VSS) | at most 2.5% at the top | 0.44% | 1.95% / 1.85% | 1.95% / 1.85% |
+| DRC | clean | pass (3 of 3) | 11,979 M4.W.3 markers, the `tool:` row; stand-in passes (`make check-drc-sram-pins-clear`) | 11,979 M4.W.3 markers, the `tool:` row; stand-in passes (`make check-drc-sram-pins-eco-clear`) |
 | SLVT share | at most 35% | 7.1% (3,192 of 45,179) | 5.5% | 5.5% |
 
 The shard's timing figures are estimates where they touch the SRAMs, which
@@ -135,35 +140,32 @@ and the self-checking testbench, whose twelve runs pass on RTL and on the
 netlists of both levels; mutants and coverage at their bars, with every
 survivor of release 1.0 either caught by a new test or shown unable to change
 a port (doc/verification.rst); release 1.0 (the shard, the base top and the
-I/O ECO revision, release run 2); release 1.1's change as an ECO on the
-routed shard: its specification rows, patches, tests, review (findings C1 to
-C14), ECO script, sign-off configurations and make targets, with the revised
-shard signed off and its cells within 3%; the cause of finding L19 (L20,
-runs/l19_trace) and the cost of the base top's ECO stage reading its SPEF
-without 84 clock nets' parasitics (L21, runs/spef_names), with every SPEF
-read of the new ECO stages stopping on that warning; CI.
+I/O ECO revision, release run 2); release 1.1 (release run 3): its
+specification rows, patches, tests, review (findings C1 to C14), the ECO on
+the routed shard with its cells within 3%, the revised shard signed off,
+both top revisions on it SIGNOFF OPEN on their DRC `tool:` rows alone,
+every own check passed and its hand-off views written; the cause of
+finding L19 (L20, runs/l19_trace) and the cost of the base top's ECO stage
+reading its SPEF without 84 clock nets' parasitics (L21, runs/spef_names),
+with every SPEF read of the new ECO stages stopping on that warning; CI.
 
 Open:
 
-- **Release 1.1's tops are not signed off.** Release run 3 signed off the
-  revised shard, but its run of `fpe_top_eco_clear` failed on the frozen
-  group's configuration (fixed, the group alone now passes) and its run of
-  `fpe_top_clear` was stopped before its DRC ended. Both whole runs, and the
-  own checks that read them (flat timing and view agreement of the base top
-  on the revised shard, and its spread IR drop), must be made again:
-  `make -j3 signoff` on the run's build folder redoes only those, since the
-  frozen fix changes their configurations and nothing else. On a machine of
-  this kind, two top runs beside each other and the own checks exhausted
-  memory three times; they should run one after the other.
-- **CI near 20 minutes:** `.ci/run` took 29 min 48 s at nice 19 beside
-  release run 3; its two function steps now run beside the flow steps.
 - **The top's DRC, a `tool:` row for each revision** (signoff/pending), as in
   release 1.0: the top's deck run draws the LEF pins of the top's own black
   boxes but not those of the SRAMs inside the shards, so the shard grid's M4
   landings on the SRAMs' supply pins stand alone there (11,979 M4.W.3
-  markers in release run 2). The stand-in (`make check-drc-sram-pins-clear`,
-  `make check-drc-sram-pins-eco-clear`) passed on both revisions' GDS in
-  release run 3.
+  markers in each revision in release run 3, as in release run 2). Naming
+  the SRAMs' LEF at the top does not change it (design review, L12). The
+  stand-in (`make check-drc-sram-pins-clear`, `make
+  check-drc-sram-pins-eco-clear`) passed on both revisions' GDS in release
+  run 3.
+- **Six hours on a slower host:** not met and not measured; by the
+  estimate in runs/release_3.rst, `make signoff` of 1.1 needs about 7 h 10
+  min on a host whose detailed routes take 75 and 83 min, and resumes
+  from its build folder after an interruption. On a machine of this kind
+  with 47 GB, the two top sign-off runs side by side came within 2.6 GB of
+  its memory.
 - **Surviving mutants that cannot change a port:** shard 3 and 27 (28 in
   the patched RTL's draw) and top 4, with their reasons in the mutant table.
 - The base top's post-route ECO stage keeps its former fallback and reads
