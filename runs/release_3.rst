@@ -298,6 +298,11 @@ available at 15:12 (the view stages had ended at 14:47 and the scratch DRC
 run had been stopped), with nothing else of this run on the machine; no
 process was killed.
 
+The clone was then advanced to commit ``5fe3718`` (documents only), and
+``make -j3 signoff`` on the same build folder found every stage, run and
+check up to date, printed the same three verdicts and seventeen passed own
+checks, and ended with status 0 in 12 s.
+
 Views and hand-off: ``make top-clear-views top-eco-clear-views`` (14:42 to
 14:47) wrote each top revision's abstract and a timing view a corner, a
 session each, and ``make handoff`` (16:45) collected the three levels'
