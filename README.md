@@ -35,8 +35,10 @@ shard-eco-clear-route-image`).
 | 1.1 | `fb5a2b3` (README at the commit that adds this row) | `READ_CLEAR_COUNTER` as an ECO on the routed shard: the revised shard `fpe_shard_clear` and both top revisions on it, `fpe_top_clear` and `fpe_top_eco_clear` | release run 3 (runs/release_3.rst): `SIGNOFF PASS fpe_shard_clear`, both tops SIGNOFF OPEN on their DRC `tool:` rows alone, all seventeen own checks passed; `make signoff` repeats it |
 
 The repository's tags (`v1.0`, `rtl-freeze`) are not published, so the
-table names each release by its commit. Later commits change documents
-only, unless the run table says otherwise.
+table names each release by its commit. The commits after `fb5a2b3` that
+this README's figures come with change documents only: on `5fe3718`, `make
+-j3 signoff` on release run 3's build folder found every stage, run and
+check up to date and printed the same verdicts.
 
 ## Status
 
