@@ -205,9 +205,11 @@ The clone was advanced to commit ``fb5a2b3`` at 14:41, which changes only
 documents and the two top configurations' ``[frozen]`` start, and ``make
 -j3 signoff`` was started on the same build folder. It was stopped by hand
 three minutes in, while a larger core count for the two top runs was
-weighed and dropped (it would have changed the make files, which every own
-check counts among its inputs, and so redone them all), and started again
-at 14:44 on the same commit. It found every stage, the revised shard's run
+weighed, and started again at 14:44 on the same commit with the committed
+count (four each). The larger count was dropped: it would have changed the
+make files, which every own check counts among its inputs, and so redone
+them all, and more groups at once would raise each run's memory, where the
+two runs at four cores each later came within 2.6 GB of the machine's. It found every stage, the revised shard's run
 and every own check that reads no top run up to date, and ran only the two
 top revisions' whole runs and the five own checks that read them:
 
