@@ -3,9 +3,6 @@ source flow/platform.tcl
 set design $::env(DESIGN)
 set out $::env(OUT_DIR)
 source flow/$design.settings.tcl
-if {[info exists ::env(FLOW_OVERRIDES)]} {
-  source $::env(FLOW_OVERRIDES)
-}
 set_thread_count [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 6}]
 
 proc read_views {corners} {
@@ -105,4 +102,11 @@ proc report_stage {prefix} {
     -digits 1 > $prefix.setup.txt
   report_checks -path_delay min -group_path_count 5 -digits 1 > $prefix.hold.txt
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $prefix.electrical.txt
+}
+
+# A run's own settings and procedures, such as release 1.2's top's
+# (flow/fpe_top12.overrides.tcl), go in last, so that they can replace those
+# above.
+if {[info exists ::env(FLOW_OVERRIDES)]} {
+  source $::env(FLOW_OVERRIDES)
 }

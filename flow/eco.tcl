@@ -1,7 +1,12 @@
+# every SPEF read stops on a pin that it cannot find (review finding L21)
+source flow/strict_spef.tcl
 source flow/common.tcl
 source flow/extraction.tcl
 source flow/$design.eco.tcl
-load_checkpoint $out/5_route_detail.odb {ss ff}
+# the routed database that the stage starts from: the top's names stage
+# comes ahead of it, so that no net shares a cell's name when the SPEF is read
+set eco_from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "5_route_detail"}]
+load_checkpoint $out/$eco_from.odb {ss ff}
 set ::clock_tree_built 1
 read_extracted $out/5_route_eco.in.spef flow/constraints/$design.func.sdc {ss ff}
 set_dont_use $dont_use_cells
@@ -161,11 +166,28 @@ if {[llength [info procs eco_route_guards]]} {
     puts "ECO route guard: $layer $x0 $y0 $x1 $y1"
   }
 }
+# A level may take the non-default rules off every net while the router
+# works and put them back after it (eco_rules_off), as the I/O ECO and the
+# shard's clear ECO do: with the rules on, the router lays each rule net's
+# last stretch to a pin at the technology's spacing and then reads those
+# pieces as under the rule (review finding L20). Such a level also goes
+# without the fallback below that routes every signal net again.
+set rules_off [expr {[info exists eco_rules_off] && $eco_rules_off}]
+set ndr_nets {}
+if {$rules_off} {
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL"} continue
+    lappend ndr_nets $net $rule
+    $net setNonDefaultRule NULL
+  }
+  puts "ECO route: non-default rules taken off for the route: [expr {[llength $ndr_nets] / 2}] nets"
+}
 set attempt 0
 set done_pins {}
 while {[catch {detailed_route -output_drc $out/5_route_eco.drc.rpt -verbose 1} message]} {
   incr attempt
-  if {![string match *DRT-1231* $message] || $attempt > 2} { error "ECO route: $message" }
+  if {![string match *DRT-1231* $message] || $attempt > 2 || ($rules_off && $attempt > 1)} { error "ECO route: $message" }
   set pins [lmap name [unreachable_pins] { expr {$name in $done_pins ? [continue] : $name} }]
   set nets {}
   if {[llength $pins] && $attempt == 1} {
@@ -189,5 +211,8 @@ while {[catch {detailed_route -output_drc $out/5_route_eco.drc.rpt -verbose 1} m
   }
 }
 foreach guard $guards { odb::dbObstruction_destroy $guard }
+foreach {net rule} $ndr_nets {
+  $net setNonDefaultRule $rule
+}
 check_antennas -report_file $out/5_route_eco.antenna.txt
 save 5_route_eco

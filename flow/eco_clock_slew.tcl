@@ -1,9 +1,14 @@
+# every SPEF read stops on a pin that it cannot find (review finding L21)
+source flow/strict_spef.tcl
 source flow/common.tcl
 source flow/extraction.tcl
 source flow/$design.eco.tcl
+# the routed database that the stage starts from: the top's names stage
+# comes ahead of it, so that no net shares a cell's name when the SPEF is read
+set eco_from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "5_route_detail"}]
 # Sign-off reads clock-pin slew at the typical corner alone, so the leaf
 # drivers to resize are found in a session with only that corner loaded.
-load_checkpoint $out/5_route_detail.odb {tt}
+load_checkpoint $out/$eco_from.odb {tt}
 set ::clock_tree_built 1
 extract_wires $out/5_route_eco.in.spef
 read_extracted $out/5_route_eco.in.spef flow/constraints/$design.func.sdc {tt}

@@ -2,15 +2,27 @@
 # They stand apart from flow/fpe_top.settings.tcl so that a change here
 # redoes the stages from the tree on, and not the floorplan and placement.
 #
-# Run top_route_3 repaired with 10 ps at both and ended 23 to 34 ps short of
-# hold on extracted wires at FF (review finding L9). The first attempt of run
-# top_route_4 took 25 and 35 ps: the tree's repair put chains of up to 16
-# hold buffers on lane inputs, setup fell to -100.2 ps after the tree and
-# -174.0 ps at global route, where 6,800 endpoints wanted hold repair, and the
-# run was stopped. The margins are back at 10 ps.
-set cts_hold_margin 10
-set route_hold_margin 10
+# Release 1.0's first runs: top_route_3 repaired with 10 ps at both and ended
+# 23 to 34 ps short of hold on extracted wires at FF (review finding L9, whose
+# cause was the shard's timing views); the first attempt of run top_route_4
+# took 25 and 35 ps, and the tree's repair put chains of up to 16 hold buffers
+# on lane inputs.
 
-# Three pins of run top_route_4 ended 1 to 9% over the slew limit on
-# extracted wires, so global route's repair keeps 20% of margin.
+# Hold margins. Release 1.1's top repaired hold with 10 ps at the tree and
+# at global route and 12 ps after detailed routing, each on its own estimate,
+# and kept 18.8 ps of hold slack at FF on average behind its 3,227 scan-chain
+# hold buffers and 49.1 ps behind the lane inputs' 4,821 (runs/top_account_1).
+# Sign-off asks for 0. The tree and global route now repair to 5 ps, and the
+# post-route stage, on the extracted wires of every net, to the margin that
+# flat timing takes from the shard (flow/fpe_top.eco.tcl).
+set cts_hold_margin 5
+set route_hold_margin 5
+
+# Global route's repair keeps 20% of slew margin (release 1.0: three pins of
+# run top_route_4 ended 1 to 9% over the limit on extracted wires).
 set route_slew_margin 20
+
+# The registers behind the lane inputs are clocked this far from the mean
+# at FF (ps), within this window, and no later (flow/fpe_top.clock_tree.tcl).
+set input_leaf_target -25
+set input_leaf_window 10

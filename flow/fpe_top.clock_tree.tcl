@@ -129,10 +129,12 @@ foreach net [$block getNets] {
 }
 
 # registers on port paths
-proc port_registers {skip} {
+proc port_registers {skip {pattern *} {direction ""}} {
   set found {}
   foreach bterm [[ord::get_db_block] getBTerms] {
     if {[$bterm getName] in $skip || [$bterm getNet] eq "NULL"} continue
+    if {![string match $pattern [$bterm getName]]} continue
+    if {$direction ne "" && [$bterm getIoType] ne $direction} continue
     set forward [expr {[$bterm getIoType] eq "INPUT"}]
     set seen {}
     set queue [list [$bterm getNet]]
@@ -163,7 +165,7 @@ proc port_registers {skip} {
 # Each port register leaf's offset from its clock's mean arrival, at SS and
 # at FF, averaged over its port registers: a dict from the leaf's net to
 # {ss ff} in ps.
-proc port_leaf_offsets {} {
+proc port_leaf_offsets {{pattern *} {direction ""}} {
   estimate_parasitics -placement
   array unset ::offset_of
   foreach clock {core_clk host_clk} {
@@ -177,7 +179,7 @@ proc port_leaf_offsets {} {
     }
   }
   set values {}
-  foreach iterm [port_registers {core_clk host_clk scan_en test_mode core_rst_n host_rst_n}] {
+  foreach iterm [port_registers {core_clk host_clk scan_en test_mode core_rst_n host_rst_n} $pattern $direction] {
     set name [[$iterm getInst] getName]
     if {![info exists ::offset_of($name)]} continue
     dict lappend values [$iterm getNet] $::offset_of($name)
@@ -230,6 +232,56 @@ dict for {net pair} [port_leaf_offsets] {
   puts "  a repeater halfway"
 }
 
+# input port register leaves
+# A lane input's minimum input delay counts from the register nearest the
+# mean arrival, so a register behind a lane input that is clocked after the
+# mean needs that lateness, plus the hold uncertainty and the flop's hold
+# time, as delay on its data path. In release 1.1 those registers came 31 ps
+# after the mean at FF on average (lane 2's on a leaf at the end of a 100 um
+# wire), and 4,821 hold buffers, 8.8 a register, made it up (runs/
+# top_account_1). Their setup has more than 480 ps to spare at the ECO's
+# 600 ps budget, and sign-off allows them 62.5 ps from the mean. So each leaf
+# that clocks only registers behind lane inputs is planned for
+# $input_leaf_target ps from the mean at FF: a later leaf takes its clock one
+# level further up the tree, at most twice, and an earlier one gets delay
+# buffers in the step below.
+proc leaf_offsets_ff {pattern direction} {
+  set offsets {}
+  dict for {net pair} [port_leaf_offsets $pattern $direction] {
+    dict set offsets $net [lindex $pair 1]
+  }
+  return $offsets
+}
+set other_leaves [dict keys [port_leaf_offsets * OUTPUT]]
+set input_leaves {}
+set lane_offsets [leaf_offsets_ff {ing*} INPUT]
+dict for {net offset} $lane_offsets {
+  if {$net in $other_leaves} continue
+  dict set input_leaves $net $offset
+}
+for {set level 0} {$level < 2} {incr level} {
+  set moved 0
+  dict for {net offset} $input_leaves {
+    if {$offset <= $input_leaf_target + $input_leaf_window} continue
+    set leaf [[$net getFirstOutput] getInst]
+    if {![string match clkbuf* [$leaf getName]]} continue
+    set input [$leaf findITerm A]
+    set driver [[[$input getNet] getFirstOutput] getInst]
+    if {![string match clkbuf* [$driver getName]] && ![string match *_repeater [$driver getName]]} continue
+    set upstream [[$driver findITerm A] getNet]
+    $input disconnect
+    $input connect $upstream
+    incr moved
+    puts [format "%s: lane input registers %.1f ps from the mean at FF, clocked from the input of %s" \
+      [$leaf getName] $offset [$driver getName]]
+  }
+  if {!$moved} break
+  set updated [leaf_offsets_ff {ing*} INPUT]
+  dict for {net offset} $input_leaves {
+    if {[dict exists $updated $net]} { dict set input_leaves $net [dict get $updated $net] }
+  }
+}
+
 # port register leaves
 # Sign-off holds the registers on port paths within 5% of the period from the
 # mean. A leaf whose port registers still come early gets buffers in front
@@ -238,12 +290,18 @@ set offsets {}
 dict for {net pair} [port_leaf_offsets] {
   dict set offsets $net [list [lindex $pair 0]]
 }
+# the lane input leaves are measured at FF against their own target
+set input_now [leaf_offsets_ff {ing*} INPUT]
 set master [[ord::get_db] findMaster $clock_buffer]
 dict for {net values} $offsets {
   set leaf [[$net getFirstOutput] getInst]
   if {![string match clkbuf* [$leaf getName]]} continue
   set offset [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
   set stages [expr {int(round((-$offset - 10) / 20.0))}]
+  if {[dict exists $input_leaves $net] && [dict exists $input_now $net]} {
+    set offset [dict get $input_now $net]
+    set stages [expr {int(round(($input_leaf_target - $offset) / 20.0))}]
+  }
   if {$stages < 1} continue
   lassign [$leaf getLocation] x y
   set input [$leaf findITerm A]

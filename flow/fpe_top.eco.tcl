@@ -13,6 +13,10 @@ set eco_clock_buffer BUFx24_ASAP7_75t_L
 # (flow/extraction.tcl), and the margin is 12 ps.
 set eco_hold_margin 12
 
+# Non-default rules come off every net while the ECO's router works, and the
+# route stops rather than routing every signal net again (review finding L20).
+set eco_rules_off 1
+
 # cells this close to a change have their nets routed again
 set eco_neighbour_um 2.0
 

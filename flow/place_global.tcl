@@ -9,7 +9,13 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_$primary_vt
 set_max_fanout $max_fanout [current_design]
 
-global_placement -density $place_density -timing_driven -routability_driven -pad_left 1 -pad_right 1
+# A run may keep the timing-driven passes from keeping their buffers
+# (gpl_keep_resize_below_overflow, flow/fpe_top12.overrides.tcl).
+set keep_resize {}
+if {[info exists gpl_keep_resize_below_overflow]} {
+  set keep_resize [list -keep_resize_below_overflow $gpl_keep_resize_below_overflow]
+}
+global_placement -density $place_density -timing_driven -routability_driven -pad_left 1 -pad_right 1 {*}$keep_resize
 source scripts/scan_stitch.tcl
 
 # A tie cell beside each constant pin, the SRAM write masks included. This
