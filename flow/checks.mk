@@ -6,6 +6,14 @@ CHECKS := build/checks
 check-xcheck:
 	scripts/xcheck_sim.sh
 
+# the same on the base top's final netlist with the revised shard's, on the
+# kit's cell models
+.PHONY: check-xcheck-final
+check-xcheck-final:
+	mkdir -p $(CHECKS)/xcheck_final
+	cat $(TOP_BE)/6_final.v $(SHARD_CLEAR)/6_final.v > $(CHECKS)/xcheck_final/fpe_top_final.v
+	XCHECK_DIR=$(CHECKS)/xcheck_final XCHECK_NETLIST=$(CHECKS)/xcheck_final/fpe_top_final.v scripts/xcheck_sim.sh
+
 # Both runs must fail: the shards skip their SRAM clear, and the core reset is
 # never asserted.
 check-xcheck-bad:
@@ -24,13 +32,13 @@ XCHECK_ECO := $(CHECKS)/xcheck_eco
 .PHONY: check-xcheck-eco check-xcheck-eco-bad
 check-xcheck-eco:
 	mkdir -p $(XCHECK_ECO)
-	cat $(TOP_ECO_IO)/6_final.v $(SHARD_BE)/6_final.v > $(XCHECK_ECO)/fpe_top_eco_final.v
+	cat $(TOP_ECO_IO)/6_final.v $(SHARD_CLEAR)/6_final.v > $(XCHECK_ECO)/fpe_top_eco_final.v
 	XCHECK_DIR=$(XCHECK_ECO) XCHECK_NETLIST=$(XCHECK_ECO)/fpe_top_eco_final.v scripts/xcheck_sim.sh
 
 # The netlist run without the core reset must fail on an unknown output.
 check-xcheck-eco-bad:
 	mkdir -p $(XCHECK_ECO)_bad
-	cat $(TOP_ECO_IO)/6_final.v $(SHARD_BE)/6_final.v > $(XCHECK_ECO)_bad/fpe_top_eco_final.v
+	cat $(TOP_ECO_IO)/6_final.v $(SHARD_CLEAR)/6_final.v > $(XCHECK_ECO)_bad/fpe_top_eco_final.v
 	if XCHECK_DIR=$(XCHECK_ECO)_bad XCHECK_NETLIST=$(XCHECK_ECO)_bad/fpe_top_eco_final.v \
 	  scripts/xcheck_sim.sh +core_reset_cycles=0 > $(XCHECK_ECO)_bad.log 2>&1; then \
 	  cat $(XCHECK_ECO)_bad.log; echo "four-state check passed the ECO netlist without its core reset"; exit 1; \
@@ -40,7 +48,7 @@ check-xcheck-eco-bad:
 
 # SLVT share of each level, on its final database
 
-SLVT_ODBS ?= $(SHARD_BE)/6_final.odb $(TOP_BE)/6_final.odb
+SLVT_ODBS ?= $(SHARD_CLEAR)/6_final.odb $(TOP_BE)/6_final.odb
 
 .PHONY: check-slvt check-slvt-bad
 check-slvt:
@@ -100,7 +108,7 @@ check-drc-sram-pins-bad:
 
 FLAT := $(CHECKS)/flat
 FLAT_TOP := build/signoff/fpe_top
-FLAT_SHARD := build/signoff/fpe_shard
+FLAT_SHARD := build/signoff/fpe_shard_clear
 FLAT_SDC_DESIGN := fpe_top
 
 .PHONY: check-flat-timing check-flat-timing-eco check-flat-timing-placed
@@ -148,7 +156,7 @@ check-flat-timing-placed:
 # and the earliest at FF, so hold at SS and setup at FF are reported only.
 # AGREE_VIEWS names the views' folder.
 AGREE := $(CHECKS)/view_agreement
-AGREE_VIEWS ?= $(SHARD)
+AGREE_VIEWS ?= $(SHARD_CLEAR)
 AGREE_SUFFIX ?=
 AGREE_RUN = env AGREE_MODE=func AGREE_TOP_V=$(FLAT_TOP)/layout/final.v \
   AGREE_SHARD_V=$(FLAT_SHARD)/layout/final.v sta -no_splash -exit scripts/view_agreement.tcl
@@ -227,66 +235,24 @@ check-scan-shift:
 .PHONY: check-scan-shift-final
 check-scan-shift-final:
 	mkdir -p $(CHECKS)/scan
-	scripts/scan_shift_sim.sh $(SHARD_BE)/6_final.v fpe_shard 4 core_clk
-	cat $(TOP_BE)/6_final.v $(SHARD_BE)/6_final.v > $(CHECKS)/scan/fpe_top_final.v
+	scripts/scan_shift_sim.sh $(SHARD_CLEAR)/6_final.v fpe_shard 4 core_clk
+	cat $(TOP_BE)/6_final.v $(SHARD_CLEAR)/6_final.v > $(CHECKS)/scan/fpe_top_final.v
 	scripts/scan_shift_sim.sh $(CHECKS)/scan/fpe_top_final.v fpe_top 40 core_clk host_clk
 
 # the same through the I/O ECO revision's final netlist with the shard's
 .PHONY: check-scan-shift-eco
 check-scan-shift-eco:
 	mkdir -p $(CHECKS)/scan_eco
-	cat $(TOP_ECO_IO)/6_final.v $(SHARD_BE)/6_final.v > $(CHECKS)/scan_eco/fpe_top_eco_final.v
+	cat $(TOP_ECO_IO)/6_final.v $(SHARD_CLEAR)/6_final.v > $(CHECKS)/scan_eco/fpe_top_eco_final.v
 	SCAN_DIR=$(CHECKS)/scan_eco scripts/scan_shift_sim.sh $(CHECKS)/scan_eco/fpe_top_eco_final.v fpe_top 40 core_clk host_clk
 
-# Both levels and both revisions of the top from the committed files to GDS,
-# the sign-off command on each and the project's own checks. In a row they
-# take about seven hours, so each level's sign-off runs while the next is
-# built, and the checks while the ECO revision is signed off (make -j3
-# signoff). Each verdict is kept in build/checks/signoff; the target fails if
-# any of them fails.
-RECORD := $(CHECKS)/signoff
-OWN_CHECKS := check-bumps check-floorplan check-floorplan-top check-slvt check-xcheck check-scan-shift-final check-flat-timing check-view-agreement check-spef-agreement check-drc-sram-pins check-ir-spread
-ECO_OWN_CHECKS := check-eco-cells check-flat-timing-eco check-scan-shift-eco check-xcheck-eco check-ir-spread-eco check-drc-sram-pins-eco
-LEVELS := fpe_shard fpe_top fpe_top_eco
-
+# The sign-off runs and the own checks of a release: make signoff
+# (flow/eco_clear.mk).
 SIGNOFF_JOBS ?= 4
 
 # The wrappers call make as CHECK_MAKE, not $(MAKE), so that make -n prints
 # them instead of running the checks.
 CHECK_MAKE = $(MAKE)
-
-# A top's levels check reads the shard's finished run.
-SIGNOFF_RUNS := $(addprefix signoff-run-,$(LEVELS))
-signoff-run-fpe_shard: shard-final shard-views
-signoff-run-fpe_top: top-final signoff-run-fpe_shard
-signoff-run-fpe_top_eco: top-eco-io signoff-run-fpe_shard
-# The recipes run under bash -e (.SHELLFLAGS), so each keeps its command's
-# status instead of stopping on it: in release run 1 a failed top run
-# stopped make itself, and the own checks and the ECO revision never ran.
-$(SIGNOFF_RUNS): signoff-run-%:
-	mkdir -p $(RECORD)
-	status=0; signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) > $(RECORD)/$*.log 2>&1 || status=$$?; echo $$status > $(RECORD)/$*.status
-
-OWN_RUNS := $(addprefix own-,$(OWN_CHECKS))
-ECO_OWN_RUNS := $(addprefix own-,$(ECO_OWN_CHECKS))
-$(OWN_RUNS): signoff-run-fpe_top
-$(ECO_OWN_RUNS): signoff-run-fpe_top_eco
-$(OWN_RUNS) $(ECO_OWN_RUNS): own-%:
-	mkdir -p $(RECORD)
-	status=0; $(CHECK_MAKE) $* > $(RECORD)/$*.log 2>&1 || status=$$?; echo $$status > $(RECORD)/$*.status
-
-.PHONY: signoff-1.0 $(SIGNOFF_RUNS) $(OWN_RUNS) $(ECO_OWN_RUNS)
-signoff-1.0: $(SIGNOFF_RUNS) $(OWN_RUNS) $(ECO_OWN_RUNS)
-	status=0; \
-	for name in $(LEVELS); do \
-	  echo "$$name: $$(tail -n 1 $(RECORD)/$$name.log)"; \
-	  test "$$(cat $(RECORD)/$$name.status)" = 0 || status=1; \
-	done; \
-	for check in $(OWN_CHECKS) $(ECO_OWN_CHECKS); do \
-	  if test "$$(cat $(RECORD)/$$check.status)" = 0; then echo "$$check: passed"; \
-	  else echo "$$check: FAILED, see $(RECORD)/$$check.log"; status=1; fi; \
-	done; \
-	exit $$status
 
 # The top's static drop with each shard's current spread over its straps
 # (scripts/ir_spread.tcl), from the instance power of the last sign-off run
@@ -297,7 +263,7 @@ signoff-1.0: $(SIGNOFF_RUNS) $(OWN_RUNS) $(ECO_OWN_RUNS)
 IR_SPREAD := build/checks/ir_spread
 IR_ODB ?= $(TOP_BE)/6_final.odb
 IR_TOP_SIGNOFF ?= build/signoff/fpe_top
-IR_SHARD_SIGNOFF ?= build/signoff/fpe_shard
+IR_SHARD_SIGNOFF ?= build/signoff/fpe_shard_clear
 check-ir-spread:
 	test -f $(IR_TOP_SIGNOFF)/power/instances.tsv || { echo "check-ir-spread: no sign-off power run of the top"; exit 1; }
 	mkdir -p $(IR_SPREAD)

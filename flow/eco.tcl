@@ -63,7 +63,9 @@ if {[info exists eco_setup_margin]} {
   repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal
 }
 
-# hold, with the margin that flat timing takes from the block
+# hold, with the margin that flat timing takes from the block; a level may
+# add to it where its paths meet a block (eco_hold_setup)
+if {[llength [info procs eco_hold_setup]]} { eco_hold_setup }
 repair_timing -hold -hold_margin $eco_hold_margin
 
 # Only new and resized cells move: the rest are locked while they are legalized.

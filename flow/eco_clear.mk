@@ -64,20 +64,6 @@ shard-eco-clear-route-image: shard-eco-clear-finish
 	mkdir -p doc/images
 	$(PYTHON) scripts/route_image.py $(SHARD_CLEAR)/6_final.def doc/images/fpe_shard_clear_route.png
 
-# Both top revisions keep their 1.0 databases, copied as each revision's own
-# (sign-off's frozen group holds them to the 1.0 files); their GDS is the 1.0
-# layout streamed with the revised shard.
-.PHONY: top-clear-gds top-eco-clear-gds
-top-clear-gds: top-finish shard-eco-clear
-	$(STAGE) $(TOP_CLEAR)/6_final.odb $(TOP_BE)/6_final.odb -- cp $(TOP_BE)/6_final.odb $(TOP_CLEAR)/6_final.odb
-	$(STAGE) $(TOP_CLEAR)/6_final.gds $(TOP_BE)/6_final.def $(SHARD_CLEAR)/fpe_shard.lef $(SHARD_CLEAR)/6_final.gds flow/stream.py -- \
-	  $(PYTHON) flow/stream.py $(TOP_BE)/6_final.def $(TOP_CLEAR)/6_final.gds fpe_top fpe_shard $(SHARD_CLEAR)/fpe_shard.lef $(SHARD_CLEAR)/6_final.gds
-
-top-eco-clear-gds: top-eco-io-finish shard-eco-clear
-	$(STAGE) $(TOP_ECO_CLEAR)/6_final.odb $(TOP_ECO_IO)/6_final.odb -- cp $(TOP_ECO_IO)/6_final.odb $(TOP_ECO_CLEAR)/6_final.odb
-	$(STAGE) $(TOP_ECO_CLEAR)/6_final.gds $(TOP_ECO_IO)/6_final.def $(SHARD_CLEAR)/fpe_shard.lef $(SHARD_CLEAR)/6_final.gds flow/stream.py -- \
-	  $(PYTHON) flow/stream.py $(TOP_ECO_IO)/6_final.def $(TOP_ECO_CLEAR)/6_final.gds fpe_top fpe_shard $(SHARD_CLEAR)/fpe_shard.lef $(SHARD_CLEAR)/6_final.gds
-
 # added, moved and resized cells of the revised shard against 3% of the
 # base shard's cells; every pin, SRAM, tap and clock-tree cell frozen
 .PHONY: check-eco-cells-clear check-eco-cells-clear-bad
@@ -112,182 +98,72 @@ check-strict-spef-bad: shard-finish
 	grep -m 1 'pins not found' $(CHECKS)/strict_spef/bad.log
 	echo "the strict SPEF read stops on a pin that the design lacks"
 
-# The project's own checks on the revised revisions: flat timing and view
-# agreement on the revised shard's netlist, SPEF and views, the DRC stand-in
-# on each revision's GDS, the spread drop with the revised shard's power, and
-# the scan shift and four-state simulations through the revised netlists.
-SHARD_CLEAR_SIGNOFF := build/signoff/fpe_shard_clear
-TOP_CLEAR_SIGNOFF := build/signoff/fpe_top_clear
-TOP_ECO_CLEAR_SIGNOFF := build/signoff/fpe_top_eco_clear
-
-.PHONY: check-slvt-clear check-flat-timing-clear check-flat-timing-eco-clear check-view-agreement-clear \
-  check-drc-sram-pins-clear check-drc-sram-pins-eco-clear check-ir-spread-clear check-ir-spread-eco-clear \
-  check-scan-shift-clear check-scan-shift-eco-clear check-xcheck-clear check-xcheck-eco-clear
-
-check-slvt-clear:
-	$(MAKE) check-slvt SLVT_ODBS="$(SHARD_CLEAR)/6_final.odb $(TOP_BE)/6_final.odb"
-
-check-flat-timing-clear:
-	$(MAKE) check-flat-timing FLAT=$(FLAT)_clear FLAT_TOP=$(TOP_CLEAR_SIGNOFF) FLAT_SHARD=$(SHARD_CLEAR_SIGNOFF)
-
-check-flat-timing-eco-clear:
-	$(MAKE) check-flat-timing FLAT=$(FLAT)_eco_clear FLAT_TOP=$(TOP_ECO_CLEAR_SIGNOFF) FLAT_SHARD=$(SHARD_CLEAR_SIGNOFF) \
-	  FLAT_SDC_DESIGN=fpe_top_eco
-
-check-view-agreement-clear:
-	$(MAKE) check-view-agreement AGREE=$(AGREE)_clear AGREE_VIEWS=$(SHARD_CLEAR) FLAT_TOP=$(TOP_CLEAR_SIGNOFF) \
-	  FLAT_SHARD=$(SHARD_CLEAR_SIGNOFF)
-
-check-drc-sram-pins-clear: DRC_PINS_GDS = $(TOP_CLEAR)/6_final.gds
-check-drc-sram-pins-clear:
-	mkdir -p $(DRC_PINS)
-	$(DRC_PINS_RUN) $(DRC_PINS)/clear | tee $(DRC_PINS)/clear.log
-
-check-drc-sram-pins-eco-clear: DRC_PINS_GDS = $(TOP_ECO_CLEAR)/6_final.gds
-check-drc-sram-pins-eco-clear:
-	mkdir -p $(DRC_PINS)
-	$(DRC_PINS_RUN) $(DRC_PINS)/eco_clear | tee $(DRC_PINS)/eco_clear.log
-
-check-ir-spread-clear:
-	$(MAKE) check-ir-spread IR_ODB=$(TOP_BE)/6_final.odb IR_TOP_SIGNOFF=$(TOP_CLEAR_SIGNOFF) \
-	  IR_SHARD_SIGNOFF=$(SHARD_CLEAR_SIGNOFF) IR_SPREAD=$(IR_SPREAD)_clear
-
-check-ir-spread-eco-clear:
-	$(MAKE) check-ir-spread IR_ODB=$(TOP_ECO_IO)/6_final.odb IR_TOP_SIGNOFF=$(TOP_ECO_CLEAR_SIGNOFF) \
-	  IR_SHARD_SIGNOFF=$(SHARD_CLEAR_SIGNOFF) IR_SPREAD=$(IR_SPREAD)_eco_clear
-
-check-scan-shift-clear:
-	mkdir -p $(CHECKS)/scan_clear
-	SCAN_DIR=$(CHECKS)/scan_clear scripts/scan_shift_sim.sh $(SHARD_CLEAR)/6_final.v fpe_shard 4 core_clk
-	cat $(TOP_BE)/6_final.v $(SHARD_CLEAR)/6_final.v > $(CHECKS)/scan_clear/fpe_top_clear_final.v
-	SCAN_DIR=$(CHECKS)/scan_clear scripts/scan_shift_sim.sh $(CHECKS)/scan_clear/fpe_top_clear_final.v fpe_top 40 core_clk host_clk
-
-check-scan-shift-eco-clear:
-	mkdir -p $(CHECKS)/scan_eco_clear
-	cat $(TOP_ECO_IO)/6_final.v $(SHARD_CLEAR)/6_final.v > $(CHECKS)/scan_eco_clear/fpe_top_eco_clear_final.v
-	SCAN_DIR=$(CHECKS)/scan_eco_clear scripts/scan_shift_sim.sh $(CHECKS)/scan_eco_clear/fpe_top_eco_clear_final.v fpe_top 40 core_clk host_clk
-
-check-xcheck-clear:
-	mkdir -p $(CHECKS)/xcheck_clear
-	cat $(TOP_BE)/6_final.v $(SHARD_CLEAR)/6_final.v > $(CHECKS)/xcheck_clear/fpe_top_clear_final.v
-	XCHECK_DIR=$(CHECKS)/xcheck_clear XCHECK_NETLIST=$(CHECKS)/xcheck_clear/fpe_top_clear_final.v scripts/xcheck_sim.sh
-
-check-xcheck-eco-clear:
-	mkdir -p $(CHECKS)/xcheck_eco_clear
-	cat $(TOP_ECO_IO)/6_final.v $(SHARD_CLEAR)/6_final.v > $(CHECKS)/xcheck_eco_clear/fpe_top_eco_clear_final.v
-	XCHECK_DIR=$(CHECKS)/xcheck_eco_clear XCHECK_NETLIST=$(CHECKS)/xcheck_eco_clear/fpe_top_eco_clear_final.v scripts/xcheck_sim.sh
-
-# Release 1.1 from the committed files: the base stages, both ECOs, the
-# sign-off command on the revised shard and on both top revisions with it,
-# and the own checks of each (make -j3 signoff). The 1.0 sign-off runs are
-# make signoff-1.0. Each sign-off run and own check is kept with its status
-# in build/checks/signoff-1.1 and is not run again while its inputs stay the
+# Release 1.2 from the committed files (make -j3 signoff): the base shard
+# and its clear ECO, the top placed, clocked and routed on the revised shard
+# (flow/top.mk), its I/O ECO (flow/eco_io.mk), the sign-off command on the
+# revised shard and on both top revisions, and the project's own checks on
+# each. Each sign-off run and own check is kept with its status in
+# build/checks/signoff-1.2 and is not run again while its inputs stay the
 # same (scripts/run_once.sh), so that an interrupted run resumes where it
-# stopped; the stages resume in the same way (flow/stage.sh).
-RECORD_11 := $(CHECKS)/signoff-1.1
-LEVELS_11 := fpe_shard_clear fpe_top_clear fpe_top_eco_clear
-CLEAR_OWN_CHECKS := check-eco-cells-clear check-slvt-clear check-scan-shift-clear check-xcheck-clear \
-  check-flat-timing-clear check-view-agreement-clear check-drc-sram-pins-clear check-ir-spread-clear
-ECO_CLEAR_OWN_CHECKS := check-eco-cells check-scan-shift-eco-clear check-xcheck-eco-clear check-flat-timing-eco-clear \
-  check-drc-sram-pins-eco-clear check-ir-spread-eco-clear
-BASE_OWN_CHECKS_11 := check-bumps check-floorplan check-floorplan-top
+# stopped; the stages resume in the same way (flow/stage.sh). Releases 1.0
+# and 1.1 are built from their own commits (README, Releases).
+RECORD_12 := $(CHECKS)/signoff-1.2
+LEVELS_12 := fpe_shard_clear fpe_top fpe_top_eco
+TOP_OWN_CHECKS := check-eco-cells-clear check-slvt check-scan-shift-final check-xcheck-final check-flat-timing \
+  check-view-agreement check-spef-agreement check-drc-sram-pins check-ir-spread
+ECO_OWN_CHECKS_12 := check-eco-cells check-pin-order check-scan-shift-eco check-xcheck-eco check-flat-timing-eco \
+  check-drc-sram-pins-eco check-ir-spread-eco
+BASE_OWN_CHECKS := check-bumps check-floorplan check-floorplan-top
 SIGNOFF_INCLUDES = $(wildcard signoff/*.limits.toml) signoff/fpe_top.bumps.toml
 
-SIGNOFF_RUNS_11 := $(addprefix signoff-run-,$(LEVELS_11))
+SIGNOFF_RUNS_12 := $(addprefix signoff-run-,$(LEVELS_12))
 signoff-run-fpe_shard_clear: shard-eco-clear shard-clear-synth eco-clear-src
 # a top's drc and lvs take the revised shard's GDS from the shard's run
-signoff-run-fpe_top_clear: top-clear-gds signoff-run-fpe_shard_clear
-signoff-run-fpe_top_eco_clear: top-eco-clear-gds signoff-run-fpe_shard_clear
-$(SIGNOFF_RUNS_11): signoff-run-%:
-	scripts/run_once.sh $* $(RECORD_11) signoff/$*.toml $(SIGNOFF_INCLUDES) -- signoff run signoff/$*.toml -j $(SIGNOFF_JOBS)
+signoff-run-fpe_top: top-gds signoff-run-fpe_shard_clear
+signoff-run-fpe_top_eco: top-eco-io-gds signoff-run-fpe_shard_clear
+$(SIGNOFF_RUNS_12): signoff-run-%:
+	scripts/run_once.sh $* $(RECORD_12) signoff/$*.toml $(SIGNOFF_INCLUDES) -- signoff run signoff/$*.toml -j $(SIGNOFF_JOBS)
 
 # An own check is kept while the scripts, the make files and the files that
 # it reads stay the same, and those that read a sign-off run's netlist,
 # SPEF or power also while that run's inputs do. The checks on the
 # databases and netlists alone start as soon as those exist, beside the
 # sign-off runs.
-CHECK_INPUTS_11 = $(wildcard scripts/* flow/*.mk flow/*.tcl flow/*.py tb/* Makefile)
-SIGNED_INPUTS_11 = $(addprefix $(RECORD_11)/,$(addsuffix .inputs,$(LEVELS_11)))
-LATE_CHECKS_11 := check-flat-timing-clear check-view-agreement-clear check-ir-spread-clear \
-  check-flat-timing-eco-clear check-ir-spread-eco-clear
-OWN_RUNS_11 := $(addprefix own11-,$(CLEAR_OWN_CHECKS))
-ECO_OWN_RUNS_11 := $(addprefix own11-,$(ECO_CLEAR_OWN_CHECKS))
-BASE_OWN_RUNS_11 := $(addprefix own11-,$(BASE_OWN_CHECKS_11))
-own11-check-flat-timing-clear own11-check-view-agreement-clear own11-check-ir-spread-clear: signoff-run-fpe_top_clear
-own11-check-flat-timing-eco-clear own11-check-ir-spread-eco-clear: signoff-run-fpe_top_eco_clear
-own11-check-eco-cells-clear own11-check-slvt-clear: shard-eco-clear-finish
-own11-check-scan-shift-clear own11-check-xcheck-clear: shard-eco-clear-finish top-finish
-own11-check-drc-sram-pins-clear: top-clear-gds
-own11-check-eco-cells: top-eco-io-finish
-own11-check-scan-shift-eco-clear own11-check-xcheck-eco-clear: shard-eco-clear-finish top-eco-io-finish
-own11-check-drc-sram-pins-eco-clear: top-eco-clear-gds
-$(BASE_OWN_RUNS_11): top-place
-$(addprefix own11-,$(LATE_CHECKS_11)): own11-%:
-	scripts/run_once.sh $* $(RECORD_11) $(CHECK_INPUTS_11) $(SIGNED_INPUTS_11) -- $(CHECK_MAKE) $*
-$(filter-out $(addprefix own11-,$(LATE_CHECKS_11)),$(OWN_RUNS_11) $(ECO_OWN_RUNS_11) $(BASE_OWN_RUNS_11)): own11-%:
-	scripts/run_once.sh $* $(RECORD_11) $(CHECK_INPUTS_11) -- $(CHECK_MAKE) $*
+CHECK_INPUTS_12 = $(wildcard scripts/* flow/*.mk flow/*.tcl flow/*.py tb/* Makefile doc/pin_order.rst)
+SIGNED_INPUTS_12 = $(addprefix $(RECORD_12)/,$(addsuffix .inputs,$(LEVELS_12)))
+LATE_CHECKS_12 := check-flat-timing check-view-agreement check-spef-agreement check-ir-spread \
+  check-flat-timing-eco check-ir-spread-eco
+OWN_RUNS_12 := $(addprefix own12-,$(TOP_OWN_CHECKS) $(ECO_OWN_CHECKS_12) $(BASE_OWN_CHECKS))
+own12-check-flat-timing own12-check-view-agreement own12-check-spef-agreement own12-check-ir-spread: signoff-run-fpe_top
+own12-check-flat-timing-eco own12-check-ir-spread-eco: signoff-run-fpe_top_eco
+own12-check-eco-cells-clear: shard-eco-clear-finish
+own12-check-slvt own12-check-scan-shift-final own12-check-xcheck-final: shard-eco-clear-finish top-finish
+own12-check-drc-sram-pins: top-gds
+own12-check-eco-cells own12-check-pin-order: top-eco-io-finish
+own12-check-scan-shift-eco own12-check-xcheck-eco: shard-eco-clear-finish top-eco-io-finish
+own12-check-drc-sram-pins-eco: top-eco-io-gds
+$(addprefix own12-,$(BASE_OWN_CHECKS)): top-place
+$(addprefix own12-,$(LATE_CHECKS_12)): own12-%:
+	scripts/run_once.sh $* $(RECORD_12) $(CHECK_INPUTS_12) $(SIGNED_INPUTS_12) -- $(CHECK_MAKE) $*
+$(filter-out $(addprefix own12-,$(LATE_CHECKS_12)),$(OWN_RUNS_12)): own12-%:
+	scripts/run_once.sh $* $(RECORD_12) $(CHECK_INPUTS_12) -- $(CHECK_MAKE) $*
 
-.PHONY: signoff $(SIGNOFF_RUNS_11) $(OWN_RUNS_11) $(ECO_OWN_RUNS_11) $(BASE_OWN_RUNS_11)
-signoff: $(SIGNOFF_RUNS_11) $(OWN_RUNS_11) $(ECO_OWN_RUNS_11) $(BASE_OWN_RUNS_11)
+.PHONY: signoff $(SIGNOFF_RUNS_12) $(OWN_RUNS_12)
+signoff: $(SIGNOFF_RUNS_12) $(OWN_RUNS_12)
 	status=0; \
-	for name in $(LEVELS_11); do \
-	  echo "$$name: $$(tail -n 1 $(RECORD_11)/$$name.log)"; \
-	  test "$$(cat $(RECORD_11)/$$name.status)" = 0 || status=1; \
+	for name in $(LEVELS_12); do \
+	  echo "$$name: $$(tail -n 1 $(RECORD_12)/$$name.log)"; \
+	  test "$$(cat $(RECORD_12)/$$name.status)" = 0 || status=1; \
 	done; \
-	for check in $(BASE_OWN_CHECKS_11) $(CLEAR_OWN_CHECKS) $(ECO_CLEAR_OWN_CHECKS); do \
-	  if test "$$(cat $(RECORD_11)/$$check.status)" = 0; then echo "$$check: passed"; \
-	  else echo "$$check: FAILED, see $(RECORD_11)/$$check.log"; status=1; fi; \
+	for check in $(BASE_OWN_CHECKS) $(TOP_OWN_CHECKS) $(ECO_OWN_CHECKS_12); do \
+	  if test "$$(cat $(RECORD_12)/$$check.status)" = 0; then echo "$$check: passed"; \
+	  else echo "$$check: FAILED, see $(RECORD_12)/$$check.log"; status=1; fi; \
 	done; \
 	exit $$status
 
-# Views of the top revisions of release 1.1, a corner a session, as
-# top-views writes them but with the revised shard's views
-define TOP_VIEW_CLEAR_TCL
-source flow/common.tcl
-proc block_views {kind {corner ""}} {
-  if {$$kind eq "lef"} { return [list build/fpe_shard_clear/fpe_shard.lef] }
-  return [list build/fpe_shard_clear/fpe_shard_[string toupper $$corner].lib]
-}
-set corner $$::env(VIEW_CORNER)
-load_checkpoint $$::env(VIEW_ODB) [list $$corner]
-read_spef $$::env(VIEW_SPEF)
-set ::clock_tree_built 1
-read_constraints flow/constraints/$$design.func.sdc
-read_spef $$::env(VIEW_SPEF)
-set name $${design}_[string toupper $$corner]
-if {$$corner eq "ss"} {
-  write_abstract_lef -bloat_occupied_layers $$out/$$design.lef
-}
-write_timing_model -library_name $$name $$out/$$name.lib
-endef
-export TOP_VIEW_CLEAR_TCL
-
-# $(call top_clear_views,DESIGN,DATABASE_FOLDER,VIEW_FOLDER)
-top_clear_views = mkdir -p $(3); \
-	printf '%s\n' "source flow/strict_spef.tcl" "$$TOP_VIEW_CLEAR_TCL" > $(3)/write_views.tcl; \
-	for corner in SS TT FF; do \
-	  $(STAGE) $(3)/$(1)_$$corner.lib $(2)/6_final.odb $(2)/6_final.spef $(SHARD_CLEAR_VIEWS) $(COMMON) flow/strict_spef.tcl \
-	    flow/$(1).settings.tcl $(TOP_SETTINGS) flow/constraints/$(1).func.sdc $(3)/write_views.tcl -- \
-	    env DESIGN=$(1) OUT_DIR=$(3) FPE_VIEWS=1 VIEW_CORNER=$${corner,,} VIEW_ODB=$(2)/6_final.odb VIEW_SPEF=$(2)/6_final.spef \
-	    $(TOP_ECO_IO_OPENROAD) $(3)/write_views.tcl; \
-	done
-
-.PHONY: top-clear-views top-eco-clear-views
-top-clear-views: top-finish shard-eco-clear-views
-	$(call top_clear_views,fpe_top,$(TOP_BE),$(TOP_CLEAR)/views)
-
-top-eco-clear-views: top-eco-io-finish shard-eco-clear-views
-	$(call top_clear_views,fpe_top_eco,$(TOP_ECO_IO),$(TOP_ECO_CLEAR)/views)
-
-# hand-off views of release 1.1 (make handoff-1.0 gives release 1.0's)
-.PHONY: handoff handoff-fpe_shard_clear handoff-fpe_top_clear handoff-fpe_top_eco_clear
-handoff: handoff-fpe_shard_clear handoff-fpe_top_clear handoff-fpe_top_eco_clear
+# hand-off views of release 1.2: the revised shard and both top revisions
+.PHONY: handoff handoff-fpe_shard_clear
+handoff: handoff-fpe_shard_clear handoff-fpe_top handoff-fpe_top_eco
 
 handoff-fpe_shard_clear: shard-eco-clear
 	$(call handoff,fpe_shard_clear,$(SHARD_CLEAR)/6_final.gds,$(SHARD_CLEAR)/fpe_shard.lef,$(SHARD_CLEAR)/fpe_shard,$(SHARD_CLEAR)/6_final.v,$(SHARD_CLEAR)/6_final.odb,fpe_shard)
-
-handoff-fpe_top_clear: top-clear-gds top-clear-views
-	$(call handoff,fpe_top_clear,$(TOP_CLEAR)/6_final.gds,$(TOP_CLEAR)/views/fpe_top.lef,$(TOP_CLEAR)/views/fpe_top,$(TOP_BE)/6_final.v,$(TOP_BE)/6_final.odb,fpe_top)
-
-handoff-fpe_top_eco_clear: top-eco-clear-gds top-eco-clear-views
-	$(call handoff,fpe_top_eco_clear,$(TOP_ECO_CLEAR)/6_final.gds,$(TOP_ECO_CLEAR)/views/fpe_top_eco.lef,$(TOP_ECO_CLEAR)/views/fpe_top_eco,$(TOP_ECO_IO)/6_final.v,$(TOP_ECO_IO)/6_final.odb,fpe_top_eco)

@@ -3,9 +3,9 @@
 
 TOP_ECO_IO := build/fpe_top_eco
 TOP_ECO_IO_THREADS ?= 8
-TOP_ECO_IO_ENV := env DESIGN=fpe_top_eco OUT_DIR=$(TOP_ECO_IO) NUM_CORES=$(TOP_ECO_IO_THREADS)
+TOP_ECO_IO_ENV := env DESIGN=fpe_top_eco OUT_DIR=$(TOP_ECO_IO) NUM_CORES=$(TOP_ECO_IO_THREADS) FLOW_OVERRIDES=$(TOP_OVERRIDES)
 TOP_ECO_IO_OPENROAD := openroad -threads $(TOP_ECO_IO_THREADS) -no_init -no_splash -exit
-TOP_ECO_IO_SETTINGS := flow/fpe_top_eco.settings.tcl $(TOP_SETTINGS) flow/fpe_top.eco.tcl
+TOP_ECO_IO_SETTINGS := flow/fpe_top_eco.settings.tcl $(TOP_SETTINGS) flow/fpe_top.eco.tcl $(TOP_OVERRIDES)
 TOP_ECO_IO_SDC := flow/constraints/fpe_top_eco.func.sdc
 
 .PHONY: top-eco-io top-eco-io-route top-eco-io-finish top-eco-io-gds
@@ -17,19 +17,19 @@ $(TOP_ECO_IO)/6_base.odb: top-finish
 
 # pins, repair and incremental route (flow/fpe_top_eco_io.tcl)
 top-eco-io-route: $(TOP_ECO_IO)/6_base.odb
-	$(STAGE) $(TOP_ECO_IO)/5_route_eco_io.odb $(TOP_ECO_IO)/6_base.odb $(TOP_ECO_IO)/6_base.spef $(SHARD_VIEWS) $(COMMON) \
+	$(STAGE) $(TOP_ECO_IO)/5_route_eco_io.odb $(TOP_ECO_IO)/6_base.odb $(TOP_ECO_IO)/6_base.spef $(TOP_SHARD_VIEWS) $(COMMON) \
 	  $(TOP_ECO_IO_SETTINGS) flow/fpe_top_eco_io.tcl $(TOP_ECO_IO_SDC) -- \
 	  $(TOP_ECO_IO_ENV) ROUTE_THREADS=10 $(TOP_ECO_IO_OPENROAD) flow/fpe_top_eco_io.tcl
 
 # fill, netlist and extraction, as the base's finish
 top-eco-io-finish: top-eco-io-route
-	$(STAGE) $(TOP_ECO_IO)/6_final.odb $(TOP_ECO_IO)/5_route_eco_io.odb $(SHARD_VIEWS) $(COMMON) $(TOP_ECO_IO_SETTINGS) \
+	$(STAGE) $(TOP_ECO_IO)/6_final.odb $(TOP_ECO_IO)/5_route_eco_io.odb $(TOP_SHARD_VIEWS) $(COMMON) $(TOP_ECO_IO_SETTINGS) \
 	  flow/finish.tcl flow/extraction.tcl $(TOP_ECO_IO_SDC) -- \
 	  $(TOP_ECO_IO_ENV) FINISH_FROM=5_route_eco_io $(TOP_ECO_IO_OPENROAD) flow/finish.tcl
 
-top-eco-io-gds: top-eco-io-finish shard-gds
-	$(STAGE) $(TOP_ECO_IO)/6_final.gds $(TOP_ECO_IO)/6_final.def $(SHARD)/fpe_shard.lef $(SHARD_GDS) flow/stream.py -- \
-	  $(PYTHON) flow/stream.py $(TOP_ECO_IO)/6_final.def $(TOP_ECO_IO)/6_final.gds fpe_top fpe_shard $(SHARD)/fpe_shard.lef $(SHARD_GDS)
+top-eco-io-gds: top-eco-io-finish shard-eco-clear
+	$(STAGE) $(TOP_ECO_IO)/6_final.gds $(TOP_ECO_IO)/6_final.def $(TOP_SHARD)/fpe_shard.lef $(TOP_SHARD_GDS) flow/stream.py -- \
+	  $(PYTHON) flow/stream.py $(TOP_ECO_IO)/6_final.def $(TOP_ECO_IO)/6_final.gds fpe_top fpe_shard $(TOP_SHARD)/fpe_shard.lef $(TOP_SHARD_GDS)
 
 top-eco-io: top-eco-io-gds
 
@@ -108,6 +108,31 @@ pin-table: top-finish top-eco-io-finish
 	env PIN_BASE_ODB=$(TOP_BE)/6_final.odb PIN_ECO_ODB=$(TOP_ECO_IO)/6_final.odb PIN_OUT=doc/pin_order.rst \
 	  $(OPENROAD) scripts/pin_table.tcl
 
+# Every signal pin of both revisions, with its edge, layer and place, and
+# the pin order, must equal the published table of release 1.1's revisions
+# (doc/pin_order.rst, which release 1.1 took unchanged from 1.0's
+# databases): the table is written again from the final databases and
+# compared line for line.
+PIN_ORDER := $(CHECKS)/pin_order
+.PHONY: check-pin-order check-pin-order-bad
+check-pin-order: top-finish top-eco-io-finish
+	mkdir -p $(PIN_ORDER)
+	env PIN_BASE_ODB=$(TOP_BE)/6_final.odb PIN_ECO_ODB=$(TOP_ECO_IO)/6_final.odb PIN_OUT=$(PIN_ORDER)/pin_order.rst \
+	  $(OPENROAD) scripts/pin_table.tcl > $(PIN_ORDER)/pin_table.log 2>&1
+	diff doc/pin_order.rst $(PIN_ORDER)/pin_order.rst > $(PIN_ORDER)/diff.txt || \
+	  { head -n 20 $(PIN_ORDER)/diff.txt; echo "FAIL pin order: the pins differ from the published table"; exit 1; }
+	echo "pin order: every signal pin of both revisions as published"
+
+# The published table with two neighbouring pins of the ECO revision's east
+# edge swapped must fail.
+check-pin-order-bad: check-pin-order
+	awk '/tlm_data\[0\]``/ && !done { held = $$0; getline; print; print held; done = 1; next } { print }' \
+	  doc/pin_order.rst > $(PIN_ORDER)/swapped.rst
+	if diff -q $(PIN_ORDER)/swapped.rst $(PIN_ORDER)/pin_order.rst > /dev/null; then \
+	  echo "pin order check passed a table with two pins swapped"; exit 1; \
+	fi
+	echo "pin order check rejects a table with two pins swapped"
+
 # Abstract and timing views of each top revision, one corner a session (with
 # several loaded, the fast view gets the slow clock-to-output). As for the
 # shard, the SDC is read without the clock port's driving cell.
@@ -131,9 +156,9 @@ export TOP_VIEW_TCL
 top_views = mkdir -p $(2)/views; \
 	printf '%s\n' "$$TOP_VIEW_TCL" > $(2)/views/write_views.tcl; \
 	for corner in SS TT FF; do \
-	  $(STAGE) $(2)/views/$(1)_$$corner.lib $(2)/6_final.odb $(2)/6_final.spef $(SHARD_VIEWS) $(COMMON) \
+	  $(STAGE) $(2)/views/$(1)_$$corner.lib $(2)/6_final.odb $(2)/6_final.spef $(TOP_SHARD_VIEWS) $(COMMON) $(TOP_OVERRIDES) \
 	    flow/$(1).settings.tcl $(TOP_SETTINGS) flow/constraints/$(1).func.sdc $(2)/views/write_views.tcl -- \
-	    env DESIGN=$(1) OUT_DIR=$(2)/views FPE_VIEWS=1 VIEW_CORNER=$${corner,,} VIEW_ODB=$(2)/6_final.odb VIEW_SPEF=$(2)/6_final.spef \
+	    env DESIGN=$(1) OUT_DIR=$(2)/views FPE_VIEWS=1 FLOW_OVERRIDES=$(TOP_OVERRIDES) VIEW_CORNER=$${corner,,} VIEW_ODB=$(2)/6_final.odb VIEW_SPEF=$(2)/6_final.spef \
 	    $(TOP_ECO_IO_OPENROAD) $(2)/views/write_views.tcl; \
 	done
 
@@ -184,12 +209,8 @@ handoff = rm -rf $(HANDOFF)/$(1); \
 	jq -er '"\(.verdict)"' $$signoff_run/report.json > $(HANDOFF)/$(1)/signoff_verdict.txt; \
 	cp $$signoff_run/report.json $(HANDOFF)/$(1)/signoff_report.json
 
-.PHONY: handoff-1.0 handoff-fpe_shard handoff-fpe_top handoff-fpe_top_eco
-handoff-1.0: handoff-fpe_shard handoff-fpe_top handoff-fpe_top_eco
-
-handoff-fpe_shard: shard-gds shard-views
-	$(call handoff,fpe_shard,$(SHARD_BE)/6_final.gds,$(SHARD)/fpe_shard.lef,$(SHARD)/fpe_shard,$(SHARD_BE)/6_final.v,$(SHARD_BE)/6_final.odb)
-
+# release 1.2's top revisions (make handoff gives them with the revised shard)
+.PHONY: handoff-fpe_top handoff-fpe_top_eco
 handoff-fpe_top: top-gds top-views
 	$(call handoff,fpe_top,$(TOP_BE)/6_final.gds,$(TOP_BE)/views/fpe_top.lef,$(TOP_BE)/views/fpe_top,$(TOP_BE)/6_final.v,$(TOP_BE)/6_final.odb)
 

@@ -12,17 +12,21 @@
 # at global route and 12 ps after detailed routing, each on its own estimate,
 # and kept 18.8 ps of hold slack at FF on average behind its 3,227 scan-chain
 # hold buffers and 49.1 ps behind the lane inputs' 4,821 (runs/top_account_1).
-# Sign-off asks for 0. The tree and global route now repair to 5 ps, and the
-# post-route stage, on the extracted wires of every net, to the margin that
-# flat timing takes from the shard (flow/fpe_top.eco.tcl).
-set cts_hold_margin 5
-set route_hold_margin 5
+# Sign-off asks for 0. The tree and global route now repair to 3 ps, and the
+# post-route stage, on the extracted wires of every net, to 4 ps; where a
+# path meets a shard, each adds the 8 ps that flat timing takes from the
+# shard's view and extraction (flow/fpe_top.hold.tcl, flow/fpe_top.eco.tcl).
+set cts_hold_margin 3
+set route_hold_margin 3
+set shard_hold_extra 8
 
 # Global route's repair keeps 20% of slew margin (release 1.0: three pins of
 # run top_route_4 ended 1 to 9% over the limit on extracted wires).
 set route_slew_margin 20
 
 # The registers behind the lane inputs are clocked this far from the mean
-# at FF (ps), within this window, and no later (flow/fpe_top.clock_tree.tcl).
-set input_leaf_target -25
-set input_leaf_window 10
+# at FF (ps), within the window, and no earlier than the floor at SS, well
+# inside sign-off's 62.5 ps (flow/fpe_top.clock_tree.tcl).
+set input_leaf_target_ff -8
+set input_leaf_window 6
+set input_leaf_floor_ss -45

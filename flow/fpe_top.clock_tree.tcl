@@ -241,45 +241,95 @@ dict for {net pair} [port_leaf_offsets] {
 # wire), and 4,821 hold buffers, 8.8 a register, made it up (runs/
 # top_account_1). Their setup has more than 480 ps to spare at the ECO's
 # 600 ps budget, and sign-off allows them 62.5 ps from the mean. So each leaf
-# that clocks only registers behind lane inputs is planned for
-# $input_leaf_target ps from the mean at FF: a later leaf takes its clock one
-# level further up the tree, at most twice, and an earlier one gets delay
-# buffers in the step below.
-proc leaf_offsets_ff {pattern direction} {
-  set offsets {}
-  dict for {net pair} [port_leaf_offsets $pattern $direction] {
-    dict set offsets $net [lindex $pair 1]
-  }
-  return $offsets
-}
+# that clocks registers behind lane inputs and none on an output's path is
+# planned for $input_leaf_target_ff ps from the mean at FF, where hold binds,
+# within the window, and no earlier than $input_leaf_floor_ss ps at SS: a
+# later leaf takes its clock from a buffer of its own, halfway along the
+# wire from a buffer further up its own branch of the tree, one level up for
+# each round that finds it late and one down for each that finds it early or
+# past the floor; the best of five rounds is kept. Moving such leaves up the
+# tree without a buffer left them 10 to 16 ps late at FF; branches of their
+# own from the trunk, as the shards have, loaded the root and moved every
+# register; and a target of -30 ps at SS put leaves up to 60 ps early there
+# while others stayed 23 ps late at FF, where wires count for more (trial
+# runs of release 1.2, implementation plan).
 set other_leaves [dict keys [port_leaf_offsets * OUTPUT]]
-set input_leaves {}
-set lane_offsets [leaf_offsets_ff {ing*} INPUT]
-dict for {net offset} $lane_offsets {
+set leaf_plan {}
+dict for {net pair} [port_leaf_offsets {ing*} INPUT] {
   if {$net in $other_leaves} continue
-  dict set input_leaves $net $offset
+  lassign $pair ss ff
+  if {$ff <= $input_leaf_target_ff + $input_leaf_window} continue
+  set leaf [[$net getFirstOutput] getInst]
+  if {![string match clkbuf* [$leaf getName]]} continue
+  # the nets up the leaf's branch: its own input's, then each buffer's
+  # input above it, as far as the root
+  set ancestors [list [[$leaf findITerm A] getNet]]
+  while {[llength $ancestors] < 5} {
+    set driver [[lindex $ancestors end] getFirstOutput]
+    if {$driver eq "NULL"} break
+    set above [[$driver getInst] findITerm A]
+    if {$above eq "NULL" || [$above getNet] eq "NULL"} break
+    lappend ancestors [$above getNet]
+  }
+  dict set leaf_plan $net [list $leaf $ancestors 0 {}]
+  puts [format "%s: lane input registers %.1f ps (SS) and %.1f ps (FF) from the mean, %d levels above it" \
+    [$leaf getName] $ss $ff [expr {[llength $ancestors] - 1}]]
 }
-for {set level 0} {$level < 2} {incr level} {
-  set moved 0
-  dict for {net offset} $input_leaves {
-    if {$offset <= $input_leaf_target + $input_leaf_window} continue
-    set leaf [[$net getFirstOutput] getInst]
-    if {![string match clkbuf* [$leaf getName]]} continue
-    set input [$leaf findITerm A]
-    set driver [[[$input getNet] getFirstOutput] getInst]
-    if {![string match clkbuf* [$driver getName]] && ![string match *_repeater [$driver getName]]} continue
-    set upstream [[$driver findITerm A] getNet]
-    $input disconnect
-    $input connect $upstream
-    incr moved
-    puts [format "%s: lane input registers %.1f ps from the mean at FF, clocked from the input of %s" \
-      [$leaf getName] $offset [$driver getName]]
+
+proc hang_leaf {leaf ancestors level} {
+  global block clock_buffer
+  foreach inst [$block getInsts] {
+    if {[string match [$leaf getName]_tap [$inst getName]]} { odb::dbInst_destroy $inst }
   }
-  if {!$moved} break
-  set updated [leaf_offsets_ff {ing*} INPUT]
-  dict for {net offset} $input_leaves {
-    if {[dict exists $updated $net]} { dict set input_leaves $net [dict get $updated $net] }
+  set old [$block findNet [$leaf getName]_tapped]
+  set input [$leaf findITerm A]
+  $input disconnect
+  if {$old ne "NULL"} { odb::dbNet_destroy $old }
+  if {$level == 0} {
+    $input connect [lindex $ancestors 0]
+    return
   }
+  set net [lindex $ancestors $level]
+  set master [[ord::get_db] findMaster $clock_buffer]
+  lassign [centre [[[$net getFirstOutput] getInst] getBBox]] x0 y0
+  lassign [centre [$leaf getBBox]] x1 y1
+  set buffer [odb::dbInst_create $block $master [$leaf getName]_tap]
+  $buffer setLocation [expr {round(($x0 + $x1) / 2.0 - [$master getWidth] / 2.0)}] \
+    [expr {round(($y0 + $y1) / 2.0 - [$master getHeight] / 2.0)}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  set tapped [odb::dbNet_create $block [$leaf getName]_tapped]
+  $tapped setSigType CLOCK
+  [$buffer findITerm Y] connect $tapped
+  $input connect $tapped
+}
+
+for {set round 0} {$round < 5 && [dict size $leaf_plan]} {incr round} {
+  dict for {net entry} $leaf_plan {
+    lassign $entry leaf ancestors level
+    hang_leaf $leaf $ancestors $level
+  }
+  set now [port_leaf_offsets {ing*} INPUT]
+  dict for {net entry} $leaf_plan {
+    lassign $entry leaf ancestors level best
+    lassign [dict get $now $net] ss ff
+    set error [expr {$ff - $input_leaf_target_ff}]
+    # a level that puts the leaf past the floor at SS counts as 100 ps off
+    set score [expr {$ss < $input_leaf_floor_ss ? 100.0 : abs($error)}]
+    if {$best eq "" || $score < [lindex $best 0]} { set best [list $score $level $ss $ff] }
+    if {$ss < $input_leaf_floor_ss || $error < -$input_leaf_window} {
+      if {$level > 0} { incr level -1 }
+    } elseif {$error > $input_leaf_window && $level < [llength $ancestors] - 1} {
+      incr level
+    }
+    dict set leaf_plan $net [list $leaf $ancestors $level $best]
+  }
+}
+dict for {net entry} $leaf_plan {
+  lassign $entry leaf ancestors - best
+  lassign $best - level ss ff
+  hang_leaf $leaf $ancestors $level
+  puts [format "%s: hung %d levels up: %.1f ps (SS) and %.1f ps (FF) from the mean" [$leaf getName] $level $ss $ff]
 }
 
 # port register leaves
@@ -290,18 +340,12 @@ set offsets {}
 dict for {net pair} [port_leaf_offsets] {
   dict set offsets $net [list [lindex $pair 0]]
 }
-# the lane input leaves are measured at FF against their own target
-set input_now [leaf_offsets_ff {ing*} INPUT]
 set master [[ord::get_db] findMaster $clock_buffer]
 dict for {net values} $offsets {
   set leaf [[$net getFirstOutput] getInst]
   if {![string match clkbuf* [$leaf getName]]} continue
   set offset [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
   set stages [expr {int(round((-$offset - 10) / 20.0))}]
-  if {[dict exists $input_leaves $net] && [dict exists $input_now $net]} {
-    set offset [dict get $input_now $net]
-    set stages [expr {int(round(($input_leaf_target - $offset) / 20.0))}]
-  }
   if {$stages < 1} continue
   lassign [$leaf getLocation] x y
   set input [$leaf findITerm A]
@@ -463,10 +507,23 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name == fpe_shard" *] 
 }
 close $handle
 
+# the lane input registers' leaves against the mean, at SS and FF
+set handle [open $out/4_cts.lane_clock.txt w]
+puts $handle [format "lane input register leaves, target %.1f ps from the mean at FF; hung higher: %d" $input_leaf_target_ff [dict size $leaf_plan]]
+dict for {net pair} [port_leaf_offsets {ing*} INPUT] {
+  lassign $pair ss ff
+  set leaf [[$net getFirstOutput] getInst]
+  puts $handle [format "%s: %.1f ps (SS), %.1f ps (FF)%s" [$leaf getName] $ss $ff \
+    [expr {[dict exists $leaf_plan $net] ? ", hung higher" : ""}]]
+}
+close $handle
+
 # wires and slew again, now that the tree has moved cells
 repair_design -slew_margin 10 -cap_margin 10 -max_wire_length $max_wire_um
 
 set hold_margin $cts_hold_margin
+source flow/fpe_top.hold.tcl
+shard_hold_uncertainty $shard_hold_extra
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100
 detailed_placement
 optimize_mirroring

@@ -10,8 +10,15 @@ set eco_clock_buffer BUFx24_ASAP7_75t_L
 # sign-off found scan_in[36] to a lane register's scan input 13.8 ps short at
 # FF and 18.3 ps at SS (21 and 2 endpoints) where the ECO had seen 8 ps to
 # spare. The reference is now chosen on the extracted wires
-# (flow/extraction.tcl), and the margin is 12 ps.
-set eco_hold_margin 12
+# (flow/extraction.tcl), and the margin was 12 ps everywhere. Release 1.2
+# keeps 12 ps where a path meets a shard and takes 4 ps elsewhere
+# (flow/fpe_top.hold.tcl).
+set eco_hold_margin 4
+proc eco_hold_setup {} {
+  source flow/fpe_top.hold.tcl
+  shard_hold_uncertainty $::eco_shard_hold_extra
+}
+set eco_shard_hold_extra 8
 
 # Non-default rules come off every net while the ECO's router works, and the
 # route stops rather than routing every signal net again (review finding L20).

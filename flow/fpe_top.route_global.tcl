@@ -6,6 +6,8 @@ source flow/fpe_top.backend.tcl
 load_checkpoint $out/4_cts.odb {ss ff}
 set ::clock_tree_built 1
 read_constraints flow/constraints/$design.func.sdc
+source flow/fpe_top.hold.tcl
+shard_hold_uncertainty $shard_hold_extra
 estimate_parasitics_setup
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer

@@ -10,10 +10,8 @@ proc block_views {kind {corner ""}} {
   return [list build/fpe_shard_clear/fpe_shard_[string toupper $corner].lib]
 }
 
-# Global placement's timing-driven passes keep the buffers of their repair
-# once overflow is below this value. At the default of 1.0, release 1.0's
-# placement kept them from the first pass, at an overflow of 0.635, where
-# cells still lie far from their final places: 4,931 and then 2,646 buffers,
-# 803.7 um2 (+15.7%), of which 4,807 cells reached the final layout. Here
-# the passes only weight nets, and repair_design buffers the placed netlist.
-set gpl_keep_resize_below_overflow 0.0
+# Global placement keeps the buffers of its timing-driven passes, as in
+# release 1.0. Kept out, with repair_design on the placed netlist in their
+# place (place_global.tcl's gpl_keep_resize_below_overflow at 0), the top
+# came to 30,844 cells and 5,281.8 um2 after detailed placement against
+# 28,198 and 4,411.6 um2 (implementation plan, Release 1.2).

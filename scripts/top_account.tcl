@@ -16,8 +16,15 @@ file mkdir $dest
 # one corner a session, as sign-off times them
 load_checkpoint $::env(ACCOUNT_ODB) [list $corner]
 # without extracted wires (a placed database), only the cell table
+# ACCOUNT_SPEF=placement times a database before routing on the placement's
+# wire estimate
 set timed [expr {$::env(ACCOUNT_SPEF) ne ""}]
-if {$timed} {
+if {$::env(ACCOUNT_SPEF) eq "placement"} {
+  set ::clock_tree_built 1
+  read_constraints flow/constraints/$design.func.sdc
+  estimate_parasitics_setup
+  estimate_parasitics -placement
+} elseif {$timed} {
   set ::clock_tree_built 1
   read_extracted $::env(ACCOUNT_SPEF) flow/constraints/$design.func.sdc [list $corner]
 }

@@ -1,5 +1,5 @@
 include = ["signoff/fpe_top.limits.toml", "signoff/fpe_top.bumps.toml"]
-design = "designs/fpe_top.json"
+design = "designs/fpe_top_clear.json"
 # the top reads eight shards flat, about ten times the shard, so every
 # tool gets four times its time-out
 patience = 4
@@ -12,18 +12,32 @@ model = ["rtl/macros/fakeregfile_128x64.sv"]
 name = "fakeregfile_64x64"
 model = ["rtl/macros/fakeregfile_64x64.sv"]
 
-# the routed shard: its abstract and a timing view a corner, each written in
-# a session of its own, and its GDS
+# the revised shard of release 1.1: its abstract and a timing view a corner,
+# each written in a session of its own, and its GDS
 [[macro]]
 name = "fpe_shard"
-lef = "build/fpe_shard/fpe_shard.lef"
-gds = "build/fpe_shard_be/6_final.gds"
-lib = { slow = "build/fpe_shard/fpe_shard_SS.lib", typical = "build/fpe_shard/fpe_shard_TT.lib", fast = "build/fpe_shard/fpe_shard_FF.lib" }
+lef = "build/fpe_shard_clear/fpe_shard.lef"
+gds = "build/fpe_shard_clear/6_final.gds"
+lib = { slow = "build/fpe_shard_clear/fpe_shard_SS.lib", typical = "build/fpe_shard_clear/fpe_shard_TT.lib", fast = "build/fpe_shard_clear/fpe_shard_FF.lib" }
 
+# Release 1.2's base top: placed, clocked and routed again on the revised
+# shard of release 1.1 (implementation plan, Release 1.2). Release 1.1's RTL
+# is unchanged, so its synthesized netlist is the base's.
 [files]
 synth = "build/fpe_top/1_synth.v"
 odb = "build/fpe_top_be/6_final.odb"
 gds = "build/fpe_top_be/6_final.gds"
+
+# Held to release 1.1's base top: its ports, outline, pins and pin order
+# were laid at the floorplan, whose database (floorplan and power grid, made
+# on the base shard's abstract, which the revised shard shares) release 1.2
+# starts from unchanged; runs/release_4 compares its sha256 with release
+# 1.1's. The shards' and the keep-out's places and the grid are held by make
+# check-floorplan-top.
+[frozen]
+start = "build/fpe_top/2_pdn.odb"
+keep = ["ports", "outline", "pins", "pin_order"]
+reason = "release 1.2 places, clocks and routes the top's own cells again; its ports, outline, pins and pin order stay those of release 1.1's base top"
 
 [[mode]]
 name = "func"

@@ -1,5 +1,5 @@
 include = ["signoff/fpe_top.limits.toml", "signoff/fpe_top.bumps.toml"]
-design = "designs/fpe_top.json"
+design = "designs/fpe_top_clear.json"
 # the top reads eight shards flat, about ten times the shard, so every
 # tool gets four times its time-out
 patience = 4
@@ -12,13 +12,13 @@ model = ["rtl/macros/fakeregfile_128x64.sv"]
 name = "fakeregfile_64x64"
 model = ["rtl/macros/fakeregfile_64x64.sv"]
 
-# the routed shard, as in the base: its abstract and a timing view a corner,
+# the revised shard of release 1.1, as in the base: its abstract and a timing view a corner,
 # each written in a session of its own, and its GDS
 [[macro]]
 name = "fpe_shard"
-lef = "build/fpe_shard/fpe_shard.lef"
-gds = "build/fpe_shard_be/6_final.gds"
-lib = { slow = "build/fpe_shard/fpe_shard_SS.lib", typical = "build/fpe_shard/fpe_shard_TT.lib", fast = "build/fpe_shard/fpe_shard_FF.lib" }
+lef = "build/fpe_shard_clear/fpe_shard.lef"
+gds = "build/fpe_shard_clear/6_final.gds"
+lib = { slow = "build/fpe_shard_clear/fpe_shard_SS.lib", typical = "build/fpe_shard_clear/fpe_shard_TT.lib", fast = "build/fpe_shard_clear/fpe_shard_FF.lib" }
 
 # The ECO changes no RTL, so the synthesized netlist is the base's.
 [files]

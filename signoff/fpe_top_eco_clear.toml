@@ -1,106 +1,0 @@
-include = ["signoff/fpe_top.limits.toml", "signoff/fpe_top.bumps.toml"]
-design = "designs/fpe_top_clear.json"
-# the top reads eight shards flat, about ten times the shard, so every
-# tool gets four times its time-out
-patience = 4
-
-[[macro]]
-name = "fakeregfile_128x64"
-model = ["rtl/macros/fakeregfile_128x64.sv"]
-
-[[macro]]
-name = "fakeregfile_64x64"
-model = ["rtl/macros/fakeregfile_64x64.sv"]
-
-# the revised shard of release 1.1: its abstract and a timing view a corner,
-# each written in a session of its own, and its GDS
-[[macro]]
-name = "fpe_shard"
-lef = "build/fpe_shard_clear/fpe_shard.lef"
-gds = "build/fpe_shard_clear/6_final.gds"
-lib = { slow = "build/fpe_shard_clear/fpe_shard_SS.lib", typical = "build/fpe_shard_clear/fpe_shard_TT.lib", fast = "build/fpe_shard_clear/fpe_shard_FF.lib" }
-
-# The I/O ECO revision of release 1.0 on the revised shard: its database is
-# a copy of that revision's, and its GDS that layout streamed with the revised shard's.
-# The I/O ECO changes no RTL and release 1.1 none of the top's, so the
-# synthesized netlist is the base's.
-[files]
-synth = "build/fpe_top/1_synth.v"
-odb = "build/fpe_top_eco_clear/6_final.odb"
-gds = "build/fpe_top_eco_clear/6_final.gds"
-
-[[mode]]
-name = "func"
-sdc = ["flow/constraints/fpe_top_eco.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["flow/constraints/fpe_top_eco.shift.sdc"]
-
-# The ECO's budgets (Lightship-FPE requirements, Late change). They bind in
-# the functional mode ahead of the locked entry for every port.
-[[timing.port]]
-name = ["ing*_valid", "ing*_desc"]
-modes = ["func"]
-input_ns = [0.0, 0.6]
-
-[[timing.port]]
-name = ["vrd*_valid", "vrd*_verdict", "ing*_ready"]
-modes = ["func"]
-output_ns = [0.0, 0.68]
-
-# The top's own cells, placement and routing are those of the I/O ECO
-# revision's release 1.0 database, as its DEF gives them; sign-off refuses
-# a start whose content is the final layout itself, which the copy of the
-# 1.0 database is.
-[frozen]
-start = "build/fpe_top_eco/6_final.def"
-keep = ["ports", "netlist", "clock_tree", "placement", "pins", "pin_order", "outline"]
-layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "release 1.1 changes only the shard, so the top's own cells, places and wires stay those of the I/O ECO revision's release 1.0 database"
-
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the top's flops become scan flops at the floorplan, are stitched into chains after global placement, and each chain's end takes a pipeline flop at placement"
-
-# Clock-domain crossings and asynchronous inputs, as in the base (Lightship-FPE
-# interface specification, Resets and Telemetry)
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n"]
-to = ["u_core_reset.first", "u_core_reset.second", "u_core_reset_host.first", "u_core_reset_host.second"]
-modes = ["func"]
-reason = "the core reset is asserted asynchronously and released through a two-flop synchronizer in each domain"
-
-[[crossing]]
-scheme = "reset"
-from = ["host_rst_n"]
-to = ["u_host_reset.first", "u_host_reset.second", "u_host_reset_core.first", "u_host_reset_core.second"]
-modes = ["func"]
-reason = "the host reset is asserted asynchronously and released through a two-flop synchronizer in each domain"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_fifo.read_gray", "u_fifo.u_write_sync.source"]
-reason = "the telemetry FIFO's Gray-coded read and write pointers, each through a two-flop synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_fifo.g_entry[*].word"]
-to = ["tlm_data"]
-reason = "FIFO words are read in the host domain only once the synchronized write pointer covers them"
-
-[[crossing]]
-scheme = "static"
-from = ["u_shard*.rep_data", "u_shard*.rec_data"]
-to = ["u_merge.g_column[*].u_reply.data", "u_merge.g_column[*].u_reply.tail_word", "u_merge.g_column[*].u_record.data", "u_merge.g_column[*].u_record.tail_word"]
-reason = "the shard ties rep_data[63:60], rep_data[51:48] and rec_data[63:62] to the fixed fields of the telemetry word (listed as constant outputs at the shard's level); a constant output has no timing arc in the shard's view"
-
-# The sustained four-lane window of the workload run, fed from the base's
-# bumps: the ECO leaves the power grid as it is.
-[power]
-workload = "test=workload,seed=1"
-from_ns = "window_start_ns"
-to_ns = "window_end_ns"
