@@ -6,9 +6,11 @@ source flow/$design.eco.tcl
 # the routed database that the stage starts from: the top's names stage
 # comes ahead of it, so that no net shares a cell's name when the SPEF is read
 set eco_from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "5_route_detail"}]
-load_checkpoint $out/$eco_from.odb {ss ff}
+# the corners of the session: a level may name fewer (ECO_CORNERS)
+set eco_corners [expr {[info exists ::env(ECO_CORNERS)] ? $::env(ECO_CORNERS) : "ss ff"}]
+load_checkpoint $out/$eco_from.odb $eco_corners
 set ::clock_tree_built 1
-read_extracted $out/5_route_eco.in.spef flow/constraints/$design.func.sdc {ss ff}
+read_extracted $out/5_route_eco.in.spef flow/constraints/$design.func.sdc $eco_corners
 set_dont_use $dont_use_cells
 # A level that asks for long-wire or setup repair gives the repairer the
 # kit's wire values, for the nets that it makes or changes (RSZ-0089 without
@@ -67,6 +69,7 @@ if {[info exists eco_setup_margin]} {
 # add to it where its paths meet a block (eco_hold_setup)
 if {[llength [info procs eco_hold_setup]]} { eco_hold_setup }
 repair_timing -hold -hold_margin $eco_hold_margin
+if {[llength [info procs eco_hold_after]]} { eco_hold_after $moved_before }
 
 # Only new and resized cells move: the rest are locked while they are legalized.
 set locked {}

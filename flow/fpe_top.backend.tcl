@@ -12,12 +12,12 @@
 # at global route and 12 ps after detailed routing, each on its own estimate,
 # and kept 18.8 ps of hold slack at FF on average behind its 3,227 scan-chain
 # hold buffers and 49.1 ps behind the lane inputs' 4,821 (runs/top_account_1).
-# Sign-off asks for 0. The tree and global route now repair to 3 ps, and the
-# post-route stage, on the extracted wires of every net, to 4 ps; where a
-# path meets a shard, each adds the 8 ps that flat timing takes from the
-# shard's view and extraction (flow/fpe_top.hold.tcl, flow/fpe_top.eco.tcl).
+# Sign-off asks for 0. The tree's hold repair, in a session a corner (flow/
+# fpe_top.hold_repair.tcl), now keeps 3 ps, global route repairs no hold,
+# and the post-route stage, on the extracted wires of every net, keeps 4 ps;
+# where a path meets a shard, each adds the 8 ps that flat timing takes from
+# the shard's view and extraction (flow/fpe_top.hold.tcl, flow/fpe_top.eco.tcl).
 set cts_hold_margin 3
-set route_hold_margin 3
 set shard_hold_extra 8
 
 # Global route's repair keeps 20% of slew margin (release 1.0: three pins of
@@ -30,3 +30,28 @@ set route_slew_margin 20
 set input_leaf_target_ff -8
 set input_leaf_window 6
 set input_leaf_floor_ss -45
+
+# Hold repair may use the kit's delay cells (HB1xp67 to HB4xp67, RVT), which
+# the platform's list bars with every other xp cell for pin access. Behind a
+# lane input, hold at FF asks for about 40 ps beyond the clock skew even with
+# the register at the mean: the input delay counts from a reference
+# register's early arrival and the capture is timed late, so the OCV derates
+# on 400 ps of clock latency come to about 40 ps, and no reconvergence
+# credit applies (runs/top_account_1). HB4xp67 gives 37.8 ps at FF in
+# 0.102 um2 against BUFx2's 16.7 ps in 0.073 um2. They are allowed for the
+# hold repairs alone (allow_hold_cells and bar_hold_cells).
+set ::hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+proc allow_hold_cells {} {
+  foreach cell $::hold_cells { unset_dont_use [get_lib_cells */$cell] }
+}
+proc bar_hold_cells {} {
+  foreach cell $::hold_cells { set_dont_use [get_lib_cells */$cell] }
+}
+
+# Whether the tree builder may add dummy loads to balance its leaves
+# (flow/fpe_top.clock_tree.tcl). On release 1.2's placement, the tree with
+# them (557 cells in the first trial) and its hold repair came to 32,567
+# cells and 4,960.5 um2, and without them to 31,509 cells and 4,819.2 um2,
+# with fewer hold cells at FF (2,221 against 2,737) and the shards' clock
+# pins as near their target (runs/top_place_3).
+if {![info exists cts_dummy_loads]} { set cts_dummy_loads 0 }

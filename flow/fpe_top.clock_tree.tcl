@@ -32,8 +32,13 @@ foreach inst [$block getInsts] {
 # after the mean through four long-wire buffers.
 repair_clock_inverters
 set clock_buffer BUFx12_ASAP7_75t_$primary_vt
+# The tree builder's dummy loads (clkload*) balance its leaves: in release
+# 1.2's first trial tree 557 of them, large clock inverters, took 91.9 um2
+# and switch with the clock. cts_dummy_loads (flow/fpe_top.backend.tcl) says
+# whether it may add them.
+set dummy_option [expr {$cts_dummy_loads ? {} : {-dont_use_dummy_load}}]
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
-  -clustering_unbalance_ratio 0.9 -root_buf $clock_buffer -buf_list [list $clock_buffer]
+  -clustering_unbalance_ratio 0.9 -root_buf $clock_buffer -buf_list [list $clock_buffer] {*}$dummy_option
 
 # clock gates one level up
 # A gated register sits three stages below its clock gate's leaf buffer,
@@ -521,15 +526,14 @@ close $handle
 # wires and slew again, now that the tree has moved cells
 repair_design -slew_margin 10 -cap_margin 10 -max_wire_length $max_wire_um
 
-set hold_margin $cts_hold_margin
-source flow/fpe_top.hold.tcl
-shard_hold_uncertainty $shard_hold_extra
-repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100
+# setup here; hold is repaired after this session in one session a corner
+# (flow/fpe_top.hold_repair.tcl), as sign-off times it
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 detailed_placement
 optimize_mirroring
 check_placement -verbose
 
 estimate_parasitics -placement
-report_stage $out/4_cts
+report_stage $out/4_cts_setup
 report_clock_skew >> $out/4_cts.skew.txt
-save 4_cts
+save 4_cts_setup

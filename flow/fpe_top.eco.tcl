@@ -17,8 +17,16 @@ set eco_hold_margin 4
 proc eco_hold_setup {} {
   source flow/fpe_top.hold.tcl
   shard_hold_uncertainty $::eco_shard_hold_extra
+  # the delay cells, for this repair alone (flow/fpe_top.backend.tcl)
+  source flow/fpe_top.backend.tcl
+  allow_hold_cells
 }
 set eco_shard_hold_extra 8
+# the new hold cells trimmed to the smallest that keeps the margin
+proc eco_hold_after {before} {
+  trim_hold_cells $before $::eco_hold_margin
+  bar_hold_cells
+}
 
 # Non-default rules come off every net while the ECO's router works, and the
 # route stops rather than routing every signal net again (review finding L20).

@@ -69,3 +69,36 @@ proc shard_hold_uncertainty {extra} {
   puts [format "hold uncertainty %.0f ps (%.0f ps over the constraints' %.0f) at %d shard clock pins and %d top register clock pins behind shard outputs" \
     [expr {$base + $extra}] $extra $base 8 [llength $registers]]
 }
+
+# The repair puts in the cell with the most delay for its area (HB4xp67,
+# 37.8 ps at FF) wherever a path is short, also where a few ps are missing.
+# Each cell that it added (not in present, a dict of the names before it)
+# is then tried, smallest first, as HB1xp67, BUFx2, HB2xp67 and HB3xp67 of
+# the same row and place (each is narrower than HB4xp67 or as wide, so the
+# placement stays legal), and keeps the smallest with which every path
+# through it still has the margin (ps).
+proc through_hold {inst} {
+  set slack [get_property [get_pins [$inst getName]/Y] slack_min]
+  expr {$slack eq "" ? 1e9 : $slack}
+}
+proc trim_hold_cells {present margin} {
+  set trims {HB1xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R}
+  set trimmed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $present [$inst getName]]} continue
+    if {![regexp {^hold[0-9]+$} [$inst getName]]} continue
+    set master [$inst getMaster]
+    set width [$master getWidth]
+    foreach name $trims {
+      set smaller [[ord::get_db] findMaster $name]
+      if {$smaller eq "NULL" || [$smaller getWidth] > $width || $smaller eq $master} continue
+      $inst swapMaster $smaller
+      if {[through_hold $inst] >= $margin} {
+        incr trimmed
+        break
+      }
+      $inst swapMaster $master
+    }
+  }
+  puts "hold cells trimmed to a smaller cell: $trimmed"
+}

@@ -58,12 +58,17 @@ $(TOP_BE)/3_place_detail.odb: top-place
 	mkdir -p $(TOP_BE)
 	cp $(TOP)/3_place.odb $@
 
+# the tree with its setup repair, then hold repaired in a session with FF
+# alone and one with SS alone (flow/fpe_top.hold_repair.tcl)
+TOP_HOLD_SCRIPTS := flow/fpe_top.hold.tcl flow/fpe_top.hold_repair.tcl flow/extraction.tcl flow/strict_spef.tcl
 top-tree: top-place $(TOP_BE)/3_place_detail.odb
-	$(STAGE) $(TOP_BE)/4_cts.odb $(TOP_BE)/3_place_detail.odb $(TOP_BE_INPUTS) $(TOP_BACKEND) flow/fpe_top.clock_tree.tcl $(TOP_SDC) -- \
-	  $(TOP_BE_ENV) $(TOP_BE_OPENROAD) flow/fpe_top.clock_tree.tcl
+	$(STAGE) $(TOP_BE)/4_cts.odb $(TOP_BE)/3_place_detail.odb $(TOP_BE_INPUTS) $(TOP_BACKEND) flow/fpe_top.clock_tree.tcl $(TOP_HOLD_SCRIPTS) $(TOP_SDC) -- \
+	  $(TOP_BE_ENV) bash -c '$(TOP_BE_OPENROAD) flow/fpe_top.clock_tree.tcl && \
+	    HOLD_FROM=4_cts_setup HOLD_TO=4_cts_ff HOLD_CORNER=ff $(TOP_BE_OPENROAD) flow/fpe_top.hold_repair.tcl > $(TOP_BE)/4_cts_ff.log 2>&1 && \
+	    HOLD_FROM=4_cts_ff HOLD_TO=4_cts HOLD_CORNER=ss $(TOP_BE_OPENROAD) flow/fpe_top.hold_repair.tcl > $(TOP_BE)/4_cts_ss.log 2>&1' 
 
 top-route-global: top-tree
-	$(STAGE) $(TOP_BE)/5_route_global.odb $(TOP_BE)/4_cts.odb $(TOP_BE_INPUTS) $(TOP_BACKEND) flow/fpe_top.route_global.tcl $(TOP_SDC) -- \
+	$(STAGE) $(TOP_BE)/5_route_global.odb $(TOP_BE)/4_cts.odb $(TOP_BE_INPUTS) $(TOP_BACKEND) flow/fpe_top.hold.tcl flow/fpe_top.route_global.tcl $(TOP_SDC) -- \
 	  $(TOP_BE_ENV) $(TOP_BE_OPENROAD) flow/fpe_top.route_global.tcl
 
 top-route-detail: top-route-global
@@ -79,10 +84,10 @@ top-names: top-route-detail
 
 # clock leaves resized for slew at the typical corner and hold repaired with
 # margin on the routed top, then an incremental route (flow/eco.tcl)
-TOP_ECO_SCRIPTS := flow/fpe_top.eco.tcl flow/eco_clock_slew.tcl flow/eco.tcl flow/extraction.tcl flow/strict_spef.tcl
+TOP_ECO_SCRIPTS := flow/fpe_top.eco.tcl flow/eco_clock_slew.tcl flow/eco.tcl flow/extraction.tcl flow/strict_spef.tcl flow/fpe_top.hold.tcl $(TOP_BACKEND)
 top-eco: top-names
 	$(STAGE) $(TOP_BE)/5_route_eco.odb $(TOP_BE)/5_route_names.odb $(TOP_BE_INPUTS) $(TOP_ECO_SCRIPTS) $(TOP_SDC) -- \
-	  $(TOP_BE_ENV) ECO_FROM=5_route_names ROUTE_THREADS=10 bash -c '$(TOP_BE_OPENROAD) flow/eco_clock_slew.tcl && $(TOP_BE_OPENROAD) flow/eco.tcl'
+	  $(TOP_BE_ENV) ECO_FROM=5_route_names ROUTE_THREADS=10 bash -c '$(TOP_BE_OPENROAD) flow/eco_clock_slew.tcl && ECO_CORNERS=ff $(TOP_BE_OPENROAD) flow/eco.tcl'
 
 # clock leaves with a slow edge at TT take their SLVT twin, in place, as in
 # the shard (flow/clock_leaf_vt.tcl)

@@ -65,7 +65,7 @@ if {!$timed} {
 
 # hold buffers: the resizer names them hold<N>
 proc is_hold {inst} { regexp {^hold[0-9]+$} [$inst getName] }
-proc is_buffer {inst} { regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName] }
+proc is_buffer {inst} { regexp {^(BUF|INV|CKINV|HB[0-9])} [[$inst getMaster] getName] }
 
 proc driver_pin {net} {
   foreach bterm [$net getBTerms] {
