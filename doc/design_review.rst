@@ -693,3 +693,142 @@ came from the ECO's own first trial.
        if a net shares an instance's name, and every SPEF read of the ECO's
        stages stops on STA-1652 (``flow/strict_spef.tcl``).
      - ``make check-strict-spef-bad``; the ECO's finish and views
+
+Release 1.2: the top for area and power
+---------------------------------------
+
+The recovery plan (implementation plan, Release 1.2) and the interface
+specification were given to a reviewer who had no part in the work and got
+only those two documents, with the task of breaking the plan. Findings P1
+to P13 are that reviewer's, each worked as a case through the two
+documents; the reviewer marked where the documents did not give enough to
+decide. The answers below name the change or the run that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 32 16
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The lane leaves are planned against the mean arrival, which moving
+       them shifts, and nothing holds the absolute latency that the port
+       budgets rest on. The set of registers behind the mean was not stated.
+     - serious
+     - The mean is that of every register of the clock (the SDC's
+       ``at_mean_arrival``, over 5,661 flops), so moving the 548 lane
+       registers' leaves moves it by a few ps, and the plan re-measures it in
+       each of its rounds. The mean itself moves with the tree; sign-off
+       judges the budgets and the port registers' skew against it at each
+       corner, and the integration notes give the new figures.
+     - sign-off's port and skew checks of both revisions; the integration
+       notes' clock figures
+   * - P2
+     - The I/O ECO taken again loads SS and FF together, reads each lane
+       input's hold about 35 ps worse than sign-off and would add hold cells
+       on up to 548 inputs, against a 3% limit taken from an old count.
+     - serious
+     - The I/O ECO now repairs hold on the telemetry paths alone and holds
+       the lane paths for it (``flow/fpe_top_eco.settings.tcl``); the lane
+       ports keep the base's minimum delays. The limit is 3% of the new
+       base's cells, counted by ``make check-eco-cells`` on the two final
+       databases. The base's final SPEF comes after its names stage.
+     - ``make check-eco-cells``; the I/O ECO's log of held objects
+   * - P3
+     - Nothing ties the ECO's pins and order, or the base floorplan, to
+       release 1.1; the ECO's rules would allow a shard ECO.
+     - serious
+     - ``make check-pin-order`` writes the pin table of both 1.2 revisions
+       and compares it line for line with the published table of 1.1
+       (fails on a table with two pins swapped, ``make
+       check-pin-order-bad``). The base's ``[frozen]`` start is the
+       floorplan and grid database, whose sha256 is compared with release
+       1.1's in the release record. The shard is 1.1's, checked by sha256;
+       no shard ECO is taken in 1.2.
+     - ``make check-pin-order``; the release record's sha256 table
+   * - P4
+     - Hold repair uses the kit's delay cells (HB*xp67), which the platform
+       bars with every xp cell for pin access.
+     - serious
+     - They are allowed for hold repair alone and must route clean: the
+       detailed route's markers, sign-off's routing, DRC and LVS on the 1.2
+       revisions judge them. Should they not route, the hold repair goes
+       back to BUF cells.
+     - the 1.2 base's detailed route and sign-off run
+   * - P5
+     - The post-route hold repair at FF alone cannot see hold that only SS
+       asks for, on paths out of the early lane leaves or at the shards.
+     - moderate
+     - Open as a risk: the tree's SS session repairs it on estimates, and
+       sign-off times hold at SS and FF in both modes. A post-route SS
+       session is the fix if sign-off finds any.
+     - sign-off's hold at SS in func and shift
+   * - P6
+     - Scan shift gains skew boundaries at the lane leaves, with no lockup
+       latch and thinner margins.
+     - moderate
+     - The chains and their order are the placement's, as in 1.1. Shift
+       hold is timed by sign-off's shift mode at SS and FF, and the flow's
+       repairs time the shift paths with scan enable free. Every lane leaf
+       is on core_clk, so no hop crosses a clock and no lockup latch is
+       needed; the scan shift simulation runs without delays and checks the
+       chains' order and length only.
+     - sign-off's shift mode; ``make check-scan-shift-final``
+   * - P7
+     - Base closure does not time the port paths against the ECO's tighter
+       budgets.
+     - moderate
+     - The place stage reports the lane ports at the ECO's budgets
+       (inputs +470.4 ps, outputs +26.9 ps on the 1.2 placement), and the
+       I/O ECO repairs setup on them with its margin.
+     - the I/O ECO's port report; sign-off of ``fpe_top_eco``
+   * - P8
+     - Registers that share a leaf with lane registers either keep the old
+       lateness or are pulled early with them.
+     - moderate
+     - A leaf that clocks any register on an output's path is left as the
+       tree made it; the leaves that are moved clock lane input registers
+       and other registers off the port paths, whose hold the repair sees.
+     - ``4_cts.lane_clock.txt`` of the tree stage
+   * - P9
+     - Trimmed hold cells and threshold swaps are judged at one corner and
+       can lose hold on side loads.
+     - moderate
+     - The trim checks the worst path through the cell's output at the
+       corner of its session, and the later SS and FF sessions repair what
+       it leaves. The power stage loads SS and FF, holds every clock-network
+       cell and fails if hold falls below its margin.
+     - the power stage's log; sign-off's hold
+   * - P10
+     - The power stage can save at most the top's leakage, 0.057 mW of
+       23.57 mW.
+     - minor
+     - Kept as a measured stage with its swaps listed; its gain is in the
+       release record. The power target rests on the hold cells and the
+       tree's dummy loads.
+     - the release record's power table
+   * - P11
+     - The SLVT share may rise as hold cells are removed.
+     - minor
+     - ``make check-slvt`` on both 1.2 final databases.
+     - ``make check-slvt``
+   * - P12
+     - Release 1.1's figures disagree with each other (added cells, dummy
+       loads, cell area, 38,074 against 39,554).
+     - minor
+     - One count throughout, sign-off's ``placed_cells`` and
+       ``cell_area_um2`` of the base revision; 38,074 was run top_eco_1's
+       count in the README. 11,204 cells were added and one placed cell
+       removed (28,351 - 1 + 11,204 = 39,554). The first trial tree had 557
+       dummy loads, release 1.1 568.
+     - runs/top_account_1
+   * - P13
+     - The plan's latency goal (14 cycles) and its telemetry budget differ
+       from the specification's 13 cycles and 0.5 ns.
+     - minor
+     - Not part of release 1.2, whose RTL and testbench are locked. Listed
+       for the next change of the function.
+     - open

@@ -944,6 +944,115 @@ the clock tree and the placement of every base cell to the base shard's final
 database in ``[frozen]``. Those of the two top revisions hold the top's own
 cells, placement and routing to their 1.0 databases.
 
+Release 1.2: the top for area and power
+---------------------------------------
+
+Release 1.2 places, clocks and routes the top again on the revised shard of
+release 1.1, to recover area and power where the back end, not the
+function, sets them. The RTL, the testbench and the shard of 1.1 with its
+database and views stay as they are. The top's floorplan and power grid are
+release 1.0's, made by the same stages (on the base shard's abstract, which
+the revised shard's equals byte for byte), so the outline, every pin and the
+pin order, the shards' and the keep-out's places and the straps are those of
+release 1.1. From placement on, the top's stages read the revised shard's
+views (``flow/fpe_top12.overrides.tcl``, named in ``FLOW_OVERRIDES``). The
+I/O ECO is then taken again on the new base by the same script and rules
+(see `The ECO`_).
+
+Where release 1.1's cells go
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1's top (runs/top_account_1) grew from 28,351 cells (4,440.7 um2)
+at placement to 39,554 (5,466.6 um2) at the end, as sign-off counts them.
+Of the 11,204 cells added, 9,633 (702.2 um2) are hold buffers and 1,444
+(293.6 um2) the clock tree, 568 of them the tree builder's dummy loads. Half
+the hold buffers (4,821) sit behind the lane inputs, 3,227 on the scan
+chains' shift paths and 904 behind shard outputs. The top's own power is
+23.57 mW at the workload window: 5.67 mW clock network, 6.61 mW registers,
+9.36 mW logic, 1.88 mW hold buffers and 0.057 mW leakage.
+
+Causes and fixes
+~~~~~~~~~~~~~~~~
+
+Each idea was judged on trial trees of the placed top before a detailed
+route (runs/top_place_3).
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - cause
+     - fix
+   * - hold behind the lane inputs
+     - A lane input's minimum input delay counts from the register nearest
+       the mean arrival (the SDC's ``at_mean_arrival``). Hold at FF then asks
+       for the OCV derates on 400 ps of clock latency (about 40 ps, with no
+       reconvergence credit), the uncertainty and the hold time, less the
+       input buffer, beyond any lateness of the capture register. Release
+       1.1's lane registers came 31 ps after the mean at FF. The flow's
+       sessions loaded SS and FF together, and the register nearest the mean
+       at both came 37 ps before the mean at FF, so the flow read each lane
+       input about 35 ps worse at FF than sign-off, which times one corner
+       at a time.
+     - The tree's hold repair runs in a session with FF alone and then one
+       with SS alone (``flow/fpe_top.hold_repair.tcl``), and the post-route
+       stage repairs hold with FF alone. The leaves that clock only lane
+       input registers are planned for -8 ps from the mean at FF, and no
+       earlier than -45 ps at SS against sign-off's 62.5 ps. Hold repair may
+       use the kit's delay cells (HB4xp67 gives 37.8 ps at FF in 0.102 um2,
+       BUFx2 16.7 ps in 0.073 um2), and each cell that it adds is then
+       trimmed to the smallest that keeps the margin.
+   * - hold on the scan chains
+     - A shift path runs from one flop's ``QN`` to the next flop's ``SI``.
+       Release 1.1 repaired every hold path with 10 ps at the tree, 10 ps at
+       global route and 12 ps after routing, each on its own estimate; most
+       of its shift-path buffers sit between neighbours on one clock leaf
+       and keep 18 ps of slack.
+     - 3 ps at the tree and 4 ps after routing, no hold repair at global
+       route, and 8 ps more only at the clock pins where a path meets a
+       shard (``flow/fpe_top.hold.tcl``), where flat timing of 1.1 read hold
+       up to 3.9 ps worse than the shard's view.
+   * - hold behind shard outputs
+     - Repaired at the tree on placement estimates with 10 ps and never
+       taken back; they keep 71.8 ps of hold slack on average.
+     - As above.
+   * - clock tree
+     - The tree builder balanced its leaves with 557 dummy loads (large
+       clock inverters, 91.9 um2), which switch with the clock.
+     - No dummy loads. The trial tree without them needed fewer hold cells
+       (2,221 against 2,737) and kept the shards' clock pins as near their
+       target.
+   * - post-route ECO
+     - Its SPEF read dropped the parasitics of 84 clock nets that shared a
+       cell's name (L21), so it added 1,553 hold buffers where 806 would have
+       served, and its route kept the fallback of routing every net again
+       (L20).
+     - The names stage runs ahead of it, every SPEF read stops on a pin
+       that it cannot find (STA-1652), and its route takes the non-default
+       rules off while it works and has no fallback.
+   * - global placement's buffers
+     - Its timing-driven passes keep the buffers of their repair (4,807
+       cells in 1.1's final layout).
+     - Kept. With the passes only weighting nets and ``repair_design`` on
+       the placed netlist instead, the placed top grew to 30,844 cells and
+       5,281.8 um2 against 28,198 and 4,411.6 um2.
+   * - power after closure
+     - Cells on paths with setup to spare stay in the flavour that repair
+       gave them.
+     - A stage after closure (``flow/fpe_top.power.tcl``) swaps them toward
+       RVT in place, keeping 25 ps of setup at SS and the hold margin, with
+       the clock network and the slew swaps held, and lists each swap.
+       Downsizing, which moves pins and so wires, is not done.
+
+Every figure of release 1.1 is held: setup and hold at sign-off in every
+mode and corner, the port budgets of both revisions and their skew at the
+port registers, the telemetry budgets, the SLVT share, the drop, flat
+timing, view agreement, scan shift and the four-state simulation. The
+targets of release 1.2, each measured as release 1.1's was, are the top's
+own final cells and cell area each at least 10% lower than 1.1's 39,554
+cells and 5,466.4 um2 (sign-off's ``placed_cells`` and ``cell_area_um2``),
+and the top's own power lower than 1.1's 23.57 mW.
+
 Verification and sign-off
 -------------------------
 

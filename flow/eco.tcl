@@ -8,18 +8,26 @@ source flow/$design.eco.tcl
 set eco_from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "5_route_detail"}]
 # the corners of the session: a level may name fewer (ECO_CORNERS)
 set eco_corners [expr {[info exists ::env(ECO_CORNERS)] ? $::env(ECO_CORNERS) : "ss ff"}]
+# the stage's own name (ECO_TO), for a level that makes more than one pass;
+# a later pass extracts its start itself (ECO_EXTRACT=1)
+set eco_to [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "5_route_eco"}]
 load_checkpoint $out/$eco_from.odb $eco_corners
 set ::clock_tree_built 1
-read_extracted $out/5_route_eco.in.spef flow/constraints/$design.func.sdc $eco_corners
+set eco_spef $out/5_route_eco.in.spef
+if {[info exists ::env(ECO_EXTRACT)] && $::env(ECO_EXTRACT)} {
+  set eco_spef $out/$eco_to.in.spef
+  extract_wires $eco_spef
+}
+read_extracted $eco_spef flow/constraints/$design.func.sdc $eco_corners
 set_dont_use $dont_use_cells
 # A level that asks for long-wire or setup repair gives the repairer the
 # kit's wire values, for the nets that it makes or changes (RSZ-0089 without
 # them); the other nets keep their extracted values.
-if {[info exists eco_max_wire_um] || [info exists eco_setup_margin]} {
+if {[info exists eco_max_wire_um] || [info exists eco_setup_margin] || [info exists eco_hold_margin]} {
   estimate_parasitics_setup
 }
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-report_stage $out/5_route_eco_before
+report_stage $out/${eco_to}_before
 
 set block [ord::get_db_block]
 set moved_before {}
@@ -30,9 +38,13 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 # clock leaf drivers whose register pins were slow at the typical corner
-set handle [open $out/5_route_eco.clock_drivers.txt]
-set drivers [string trim [read $handle]]
-close $handle
+set drivers_file [expr {[info exists ::env(ECO_DRIVERS)] ? $::env(ECO_DRIVERS) : "$out/5_route_eco.clock_drivers.txt"}]
+set drivers {}
+if {$drivers_file ne ""} {
+  set handle [open $drivers_file]
+  set drivers [string trim [read $handle]]
+  close $handle
+}
 set stronger [[ord::get_db] findMaster $eco_clock_buffer]
 foreach name $drivers {
   set inst [$block findInst $name]
@@ -68,8 +80,10 @@ if {[info exists eco_setup_margin]} {
 # hold, with the margin that flat timing takes from the block; a level may
 # add to it where its paths meet a block (eco_hold_setup)
 if {[llength [info procs eco_hold_setup]]} { eco_hold_setup }
-repair_timing -hold -hold_margin $eco_hold_margin
-if {[llength [info procs eco_hold_after]]} { eco_hold_after $moved_before }
+if {[info exists eco_hold_margin]} {
+  repair_timing -hold -hold_margin $eco_hold_margin
+  if {[llength [info procs eco_hold_after]]} { eco_hold_after $moved_before }
+}
 
 # Only new and resized cells move: the rest are locked while they are legalized.
 set locked {}
@@ -149,7 +163,7 @@ set_thread_count $route_threads
 # ECO's trial on run top_route_6's database stopped on a new untouched pin
 # in each of its first two rounds, of about 20 minutes each.)
 proc unreachable_pins {} {
-  set log $::out/5_route_eco.log
+  set log $::out/$::eco_to.log
   if {![file exists $log]} { return {} }
   set handle [open $log]
   set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $handle]]
@@ -190,7 +204,7 @@ if {$rules_off} {
 }
 set attempt 0
 set done_pins {}
-while {[catch {detailed_route -output_drc $out/5_route_eco.drc.rpt -verbose 1} message]} {
+while {[catch {detailed_route -output_drc $out/$eco_to.drc.rpt -verbose 1} message]} {
   incr attempt
   if {![string match *DRT-1231* $message] || $attempt > 2 || ($rules_off && $attempt > 1)} { error "ECO route: $message" }
   set pins [lmap name [unreachable_pins] { expr {$name in $done_pins ? [continue] : $name} }]
@@ -219,5 +233,5 @@ foreach guard $guards { odb::dbObstruction_destroy $guard }
 foreach {net rule} $ndr_nets {
   $net setNonDefaultRule $rule
 }
-check_antennas -report_file $out/5_route_eco.antenna.txt
-save 5_route_eco
+check_antennas -report_file $out/$eco_to.antenna.txt
+save $eco_to

@@ -161,3 +161,15 @@ proc eco_route_guards {} {
   if {![llength $guards]} { error "eco_route_guards: no M6 obstruction for the keep-out" }
   return $guards
 }
+
+# Two passes after routing (ECO_PASS). The first repairs slew and setup with
+# SS and FF loaded and leaves hold alone; the second repairs hold with FF
+# alone, on the first pass's extracted wires, where the port budgets' reference
+# register is the one that sign-off takes at FF (flow/fpe_top.hold_repair.tcl).
+if {[info exists ::env(ECO_PASS)]} {
+  switch $::env(ECO_PASS) {
+    setup { unset eco_hold_margin }
+    hold { unset eco_free_ports eco_setup_margin eco_max_wire_um }
+    default { error "ECO_PASS is setup or hold, not $::env(ECO_PASS)" }
+  }
+}

@@ -54,17 +54,23 @@ set hold_before [expr {[sta::worst_slack_cmd min] * 1e12}]
 
 repair_timing -recover_power 100 -match_cell_footprint -setup_margin $power_setup_margin
 
-# undo swaps whose cells now drive a pin over its slew limit at SS
+# undo swaps whose cells now drive an input pin over the kit's slew limit
+# (0.32 ns on standard-cell inputs) at SS
+set limit_ps 320.0
 set undone 0
-foreach pin [sta::check_slew_violators] {
-  set net [get_nets -quiet -of_objects $pin]
-  if {$net eq ""} continue
-  set source [get_pins -quiet -of_objects $net -filter "direction == output"]
-  if {$source eq ""} continue
-  set name [get_full_name [get_cells -of_objects $source]]
-  set inst [$block findInst $name]
-  if {$inst eq "NULL" || ![dict exists $before $name]} continue
-  if {[dict get $before $name] ne [[$inst getMaster] getName]} {
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] eq [[$inst getMaster] getName]} continue
+  set worst 0.0
+  foreach pin [get_pins -quiet -of_objects [get_cells $name] -filter "direction == output"] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set slew [get_property $load slew_max]
+      if {$slew ne "" && $slew > $worst} { set worst $slew }
+    }
+  }
+  if {$worst > $limit_ps} {
     $inst swapMaster [[ord::get_db] findMaster [dict get $before $name]]
     incr undone
   }

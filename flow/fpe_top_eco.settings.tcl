@@ -23,3 +23,11 @@ set eco_port_patterns {ing*_valid ing*_desc* ing*_ready vrd*_valid vrd*_verdict*
 # sign-off passed. With the base's 12 ps the repair would put buffers on lane
 # and scan inputs that the new pins and budgets do not need.
 set eco_io_hold_margin 0
+
+# Hold is repaired on the telemetry paths alone. The ECO moves no lane pin
+# and keeps the lane ports' minimum delays, and its session loads SS and FF
+# together, in which the SDC's reference register for the port budgets came
+# 37 ps before the mean at FF on release 1.2's trial trees: the repair then
+# read each lane input's hold about 35 ps worse than sign-off, which times
+# each corner alone (implementation plan, Release 1.2).
+set eco_io_hold_port_patterns {tlm_*}

@@ -134,34 +134,39 @@ report_port_paths 5_eco_io_moved
 # Repairs on the lane and telemetry port paths. Every cell and net off those
 # paths is held (dont-touch) while the repairer works, so that the rest of the
 # base, signed off with its own margins, stays as it is.
-set path_insts {}
-set path_nets {}
-foreach bterm [$block getBTerms] {
-  set repaired 0
-  foreach pattern $eco_port_patterns {
-    if {[string match $pattern [$bterm getName]]} { set repaired 1 }
-  }
-  if {!$repaired} continue
-  set forward [expr {[$bterm getIoType] eq "INPUT"}]
-  set queue [list [$bterm getNet]]
-  while {[llength $queue]} {
-    set queue [lassign $queue net]
-    if {[dict exists $path_nets $net]} continue
-    dict set path_nets $net 1
-    foreach iterm [$net getITerms] {
-      if {[$iterm getIoType] ne [expr {$forward ? "INPUT" : "OUTPUT"}]} continue
-      set inst [$iterm getInst]
-      if {[[$inst getMaster] isBlock]} continue
-      dict set path_insts $inst 1
-      if {[regexp {^(DFF|SDF|ICG)} [[$inst getMaster] getName]]} continue
-      foreach other [$inst getITerms] {
-        if {[$other getIoType] ne [expr {$forward ? "OUTPUT" : "INPUT"}]} continue
-        set next [$other getNet]
-        if {$next ne "NULL" && [$next getSigType] eq "SIGNAL"} { lappend queue $next }
+proc port_paths {patterns} {
+  set block [ord::get_db_block]
+  set path_insts {}
+  set path_nets {}
+  foreach bterm [$block getBTerms] {
+    set repaired 0
+    foreach pattern $patterns {
+      if {[string match $pattern [$bterm getName]]} { set repaired 1 }
+    }
+    if {!$repaired} continue
+    set forward [expr {[$bterm getIoType] eq "INPUT"}]
+    set queue [list [$bterm getNet]]
+    while {[llength $queue]} {
+      set queue [lassign $queue net]
+      if {[dict exists $path_nets $net]} continue
+      dict set path_nets $net 1
+      foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne [expr {$forward ? "INPUT" : "OUTPUT"}]} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} continue
+        dict set path_insts $inst 1
+        if {[regexp {^(DFF|SDF|ICG)} [[$inst getMaster] getName]]} continue
+        foreach other [$inst getITerms] {
+          if {[$other getIoType] ne [expr {$forward ? "OUTPUT" : "INPUT"}]} continue
+          set next [$other getNet]
+          if {$next ne "NULL" && [$next getSigType] eq "SIGNAL"} { lappend queue $next }
+        }
       }
     }
   }
+  list $path_insts $path_nets
 }
+lassign [port_paths $eco_port_patterns] path_insts path_nets
 set held {}
 foreach inst [$block getInsts] {
   if {[dict exists $path_insts $inst] || [$inst isDoNotTouch]} continue
@@ -179,7 +184,27 @@ puts "port paths: [dict size $path_insts] cells and [dict size $path_nets] nets 
 est::set_parasitics_src placement
 repair_design -slew_margin $eco_slew_margin -cap_margin 10 -max_wire_length $eco_max_wire_um
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
+
+# Hold only on the paths of eco_io_hold_port_patterns: the lane paths are
+# held for it as well (see flow/fpe_top_eco.settings.tcl).
+lassign [port_paths $eco_io_hold_port_patterns] hold_insts hold_nets
+lassign [port_paths $eco_port_patterns] open_insts open_nets
+set held_for_hold {}
+dict for {inst -} $open_insts {
+  if {[dict exists $hold_insts $inst] || [$inst isDoNotTouch]} continue
+  $inst setDoNotTouch 1
+  lappend held_for_hold $inst
+}
+dict for {net -} $open_nets {
+  if {[dict exists $hold_nets $net] || [$net isDoNotTouch]} continue
+  $net setDoNotTouch 1
+  lappend held_for_hold $net
+}
+puts "hold repair: [llength $held_for_hold] lane path objects held"
 repair_timing -hold -setup_margin 0 -hold_margin $eco_io_hold_margin
+foreach object $held_for_hold {
+  $object setDoNotTouch 0
+}
 foreach object $held {
   $object setDoNotTouch 0
 }
