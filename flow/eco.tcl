@@ -8,17 +8,14 @@ source flow/$design.eco.tcl
 set eco_from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "5_route_detail"}]
 # the corners of the session: a level may name fewer (ECO_CORNERS)
 set eco_corners [expr {[info exists ::env(ECO_CORNERS)] ? $::env(ECO_CORNERS) : "ss ff"}]
-# the stage's own name (ECO_TO), for a level that makes more than one pass;
-# a later pass extracts its start itself (ECO_EXTRACT=1)
+# the stage's own name (ECO_TO), for a level that makes more than one pass
+# The wires come extracted from flow/eco_clock_slew.tcl's session: extraction
+# drops the router's patches from the database, and in the session that then
+# routed, the top's second pass started from 550,000 markers.
 set eco_to [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "5_route_eco"}]
 load_checkpoint $out/$eco_from.odb $eco_corners
 set ::clock_tree_built 1
-set eco_spef $out/5_route_eco.in.spef
-if {[info exists ::env(ECO_EXTRACT)] && $::env(ECO_EXTRACT)} {
-  set eco_spef $out/$eco_to.in.spef
-  extract_wires $eco_spef
-}
-read_extracted $eco_spef flow/constraints/$design.func.sdc $eco_corners
+read_extracted $out/5_route_eco.in.spef flow/constraints/$design.func.sdc $eco_corners
 set_dont_use $dont_use_cells
 # A level that asks for long-wire or setup repair gives the repairer the
 # kit's wire values, for the nets that it makes or changes (RSZ-0089 without

@@ -164,12 +164,19 @@ proc eco_route_guards {} {
 
 # Two passes after routing (ECO_PASS). The first repairs slew and setup with
 # SS and FF loaded and leaves hold alone; the second repairs hold with FF
-# alone, on the first pass's extracted wires, where the port budgets' reference
-# register is the one that sign-off takes at FF (flow/fpe_top.hold_repair.tcl).
+# alone, on the first pass's wires extracted again, where the port budgets'
+# reference register is the one that sign-off takes at FF (flow/
+# fpe_top.hold_repair.tcl). Clock drivers found slow at TT after the first
+# pass are resized in the second.
 if {[info exists ::env(ECO_PASS)]} {
   switch $::env(ECO_PASS) {
     setup { unset eco_hold_margin }
-    hold { unset eco_free_ports eco_setup_margin eco_max_wire_um }
+    hold {
+      # the port register edits time SS, which this pass does not load,
+      # and the first pass has made them
+      unset eco_free_ports eco_setup_margin eco_max_wire_um
+      rename eco_edits {}
+    }
     default { error "ECO_PASS is setup or hold, not $::env(ECO_PASS)" }
   }
 }

@@ -89,7 +89,8 @@ top-eco: top-names
 	$(STAGE) $(TOP_BE)/5_route_eco.odb $(TOP_BE)/5_route_names.odb $(TOP_BE_INPUTS) $(TOP_ECO_SCRIPTS) $(TOP_SDC) -- \
 	  $(TOP_BE_ENV) ECO_FROM=5_route_names ROUTE_THREADS=10 bash -c '$(TOP_BE_OPENROAD) flow/eco_clock_slew.tcl && \
 	    ECO_PASS=setup ECO_TO=5_route_eco_setup $(TOP_BE_OPENROAD) flow/eco.tcl > $(TOP_BE)/5_route_eco_setup.log 2>&1 && \
-	    ECO_PASS=hold ECO_CORNERS=ff ECO_EXTRACT=1 ECO_DRIVERS= ECO_FROM=5_route_eco_setup $(TOP_BE_OPENROAD) flow/eco.tcl'
+	    ECO_FROM=5_route_eco_setup $(TOP_BE_OPENROAD) flow/eco_clock_slew.tcl > $(TOP_BE)/5_route_eco_slew2.log 2>&1 && \
+	    ECO_PASS=hold ECO_CORNERS=ff ECO_FROM=5_route_eco_setup $(TOP_BE_OPENROAD) flow/eco.tcl'
 
 # clock leaves with a slow edge at TT take their SLVT twin, in place, as in
 # the shard (flow/clock_leaf_vt.tcl)

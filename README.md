@@ -31,14 +31,18 @@ shard-eco-clear-route-image`).
 | release | commit | delivers | signed off by |
 |---|---|---|---|
 | RTL freeze | `53f1d2f` | the RTL of release 1.0 | |
-| 1.0 | `ee06325` (README at `45840cc`) | the shard `fpe_shard`, the base top `fpe_top` and the I/O ECO revision `fpe_top_eco` | release run 2 (runs/release_2.rst): `SIGNOFF PASS fpe_shard`, both tops SIGNOFF OPEN on their DRC `tool:` rows alone; `make signoff-1.0` repeats its sign-off runs |
-| 1.1 | `fb5a2b3` (README at the commit that adds this row) | `READ_CLEAR_COUNTER` as an ECO on the routed shard: the revised shard `fpe_shard_clear` and both top revisions on it, `fpe_top_clear` and `fpe_top_eco_clear` | release run 3 (runs/release_3.rst): `SIGNOFF PASS fpe_shard_clear`, both tops SIGNOFF OPEN on their DRC `tool:` rows alone, all seventeen own checks passed; `make signoff` repeats it |
+| 1.0 | `ee06325` (README at `45840cc`) | the shard `fpe_shard`, the base top `fpe_top` and the I/O ECO revision `fpe_top_eco` | release run 2 (runs/release_2.rst): `SIGNOFF PASS fpe_shard`, both tops SIGNOFF OPEN on their DRC `tool:` rows alone; `make signoff-1.0` at `fb5a2b3` repeats its sign-off runs |
+| 1.1 | `fb5a2b3` (README at `99ffde6`) | `READ_CLEAR_COUNTER` as an ECO on the routed shard: the revised shard `fpe_shard_clear` and both top revisions on it, `fpe_top_clear` and `fpe_top_eco_clear` | release run 3 (runs/release_3.rst): `SIGNOFF PASS fpe_shard_clear`, both tops SIGNOFF OPEN on their DRC `tool:` rows alone, all seventeen own checks passed; `make -j3 signoff` at `fb5a2b3` repeats it |
+| 1.2 | not released | the top placed, clocked and routed again on the revised shard for area and power, `fpe_top` and its I/O ECO revision `fpe_top_eco` | in progress (see Status); `make -j3 signoff` on main builds it |
 
 The repository's tags (`v1.0`, `rtl-freeze`) are not published, so the
-table names each release by its commit. The commits after `fb5a2b3` that
-this README's figures come with change documents only: on `5fe3718`, `make
--j3 signoff` on release run 3's build folder found every stage, run and
-check up to date and printed the same verdicts.
+table names each release by its commit. Releases 1.0 and 1.1 are built from
+their own commits. From release 1.2 on, main's make files build release 1.2
+only: the base shard and its clear ECO as in 1.1 (the same databases byte
+for byte), then the top from placement on the revised shard, so the targets
+that built the top revisions of 1.0 and 1.1 on main are gone (`make
+signoff-1.0`, `make handoff-1.0`, `TOP_ECO=0`, and the sign-off
+configurations `fpe_top_clear` and `fpe_top_eco_clear`).
 
 ## Status
 
@@ -183,17 +187,17 @@ OpenROAD-flow-scripts in `$FLOW_HOME` (default `/opt/orfs/flow`).
 
 | command | what it does |
 |---|---|
-| `signoff run signoff/fpe_top.toml --only lock,design,bench,mutants,coverage` | the README's test command: lock, design, testbench, mutants and coverage |
-| `make shard-place`, `make top-place` | synthesis, floorplan, power grid, scan, placement of each level |
-| `make shard-final`, `make top-final` | clock tree, routing, fill, GDS of each level (the top on the shard's views, with its ECO and slew stages; `TOP_ECO=0` leaves the ECO out) |
-| `make -j3 signoff` | release 1.1 from the committed files: both levels and both top revisions of 1.0 to GDS, the shard ECO, the revised shard's and both revised tops' GDS, the three whole sign-off runs of 1.1 and the project's own checks on each; each sign-off run and check is kept with its status in build/checks/signoff-1.1 and is not run again while its inputs stay the same, so an interrupted run resumes where it stopped |
-| `make signoff-1.0` | release 1.0's three sign-off runs and own checks |
-| `make shard-eco-clear`, `make shard-clear-synth`, `make eco-clear-src`, `make check-eco-cells-clear`, `make check-strict-spef-bad` | the shard ECO (edit, repair, incremental route, finish, GDS and views of the revised shard), the patched RTL's synthesis, the patched sources in build/eco_clear/src, the ECO's added, moved and resized cells against 3% (with its `-bad` copy), and the strict SPEF read's failing case |
-| `signoff run signoff/fpe_top_clear.toml --only lock,design,bench,mutants,coverage` | the testbench, mutants and coverage of the patched RTL (after `make eco-clear-src`) |
+| `signoff run signoff/fpe_top.toml --only lock,design,bench,mutants,coverage` | the README's test command: lock, design, testbench, mutants and coverage of release 1.1's RTL, which release 1.2 keeps (after `make eco-clear-src`) |
+| `make shard-place`, `make top-place` | synthesis, floorplan, power grid, scan, placement of each level (the top from placement on the revised shard's views) |
+| `make shard-final`, `make shard-eco-clear` | the base shard to GDS, and the revised shard of release 1.1 from it (edit, repair, incremental route, finish, GDS and views) |
+| `make top-final` | the top's tree with its hold sessions a corner, global and detailed route, names, the post-route ECO in two passes, the slew and power stages, fill and GDS with the revised shard |
+| `make -j3 signoff` | release 1.2 from the committed files: the base shard, its clear ECO, the top, its I/O ECO, the whole sign-off runs of the revised shard and both top revisions and the project's own checks on each; each sign-off run and check is kept with its status in build/checks/signoff-1.2 and is not run again while its inputs stay the same, so an interrupted run resumes where it stopped |
+| `make top-account` | the top's cells by class, hold buffers by endpoint group and its own power by class (runs/top_account_1) |
+| `make shard-clear-synth`, `make eco-clear-src`, `make check-eco-cells-clear`, `make check-strict-spef-bad` | the patched RTL's synthesis, the patched sources in build/eco_clear/src, the shard ECO's added, moved and resized cells against 3% (with its `-bad` copy), and the strict SPEF read's failing case |
 | `make check-floorplan`, `make check-floorplan-bad` | floorplan and scan targets, and the check's failing case |
-| `make check-xcheck`, `make check-scan-shift-final`, `make check-slvt`, `make check-flat-timing`, `make check-bumps`, `make check-ir-spread` | the project's own checks (`check-ir-spread`: the top's drop with the shards' current spread along their straps, from the last sign-off run's power) |
+| `make check-xcheck`, `make check-xcheck-final`, `make check-scan-shift-final`, `make check-slvt`, `make check-flat-timing`, `make check-bumps`, `make check-ir-spread` | the project's own checks (`check-ir-spread`: the top's drop with the shards' current spread along their straps, from the last sign-off run's power) |
 | `make check-view-agreement`, `make check-spef-agreement`, `make check-drc-sram-pins` | the shard's views against flat timing, the flow's extraction against sign-off's, and the top's DRC in the SRAM windows with the SRAMs' pins drawn (the `tool:` row's stand-in); each has a `-bad` target that must fail |
-| `make top-eco-io`, `make check-eco-cells`, `make handoff` | the I/O ECO revision on the base's final database, its added and moved cells against 3% of the top's, and the hand-off views of release 1.1's three levels in build/handoff (`make handoff-1.0` for release 1.0's) (GDS, LEF, Liberty and SPEF a corner, netlist, SDC a mode, database, setup and hold reports, IR reports and the sign-off verdict; each folder is checked against the GDS that its sign-off run judged) |
+| `make top-eco-io`, `make check-eco-cells`, `make check-pin-order`, `make handoff` | the I/O ECO revision on the base's final database, its added and moved cells against 3% of the base's, both revisions' pins against the published pin order (with its `-bad` case), and the hand-off views of release 1.2's three levels in build/handoff (GDS, LEF, Liberty and SPEF a corner, netlist, SDC a mode, database, setup and hold reports, IR reports and the sign-off verdict; each folder is checked against the GDS that its sign-off run judged) |
 | `make check-drc-sram-pins-eco`, `make pin-table`, `make top-eco-io-route-image` | the DRC stand-in on the ECO revision's GDS, the pin order page of both revisions, and the ECO revision's picture |
 | `.ci/run` | what CI runs |
 
