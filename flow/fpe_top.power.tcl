@@ -52,7 +52,13 @@ foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMast
 set setup_before [expr {[sta::worst_slack_cmd max] * 1e12}]
 set hold_before [expr {[sta::worst_slack_cmd min] * 1e12}]
 
+# The resizer's swaps call the global router, which a session on a routed
+# database has not started: without it, recover_power stopped on a
+# segmentation fault in its first swap. Swaps of one footprint change no
+# connection, so the incremental route has nothing to route.
+global_route -start_incremental
 repair_timing -recover_power 100 -match_cell_footprint -setup_margin $power_setup_margin
+global_route -end_incremental
 
 # undo swaps whose cells now drive an input pin over the kit's slew limit
 # (0.32 ns on standard-cell inputs) at SS

@@ -19,6 +19,7 @@ import sys
 from collections import Counter, defaultdict
 
 HOLD = re.compile(r"^hold[0-9]+$")
+csv.field_size_limit(sys.maxsize)
 
 
 def read(path):

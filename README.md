@@ -46,6 +46,32 @@ configurations `fpe_top_clear` and `fpe_top_eco_clear`).
 
 ## Status
 
+### Release 1.2 (main, in progress)
+
+Release 1.2 re-implements the top on the revised shard of 1.1 for area and
+power (implementation plan, Release 1.2). It is not yet released: `make
+signoff` has not run on main from a clean checkout, and no whole sign-off
+run of a 1.2 top exists. The figures below come from run `top_route_7`
+(runs/top_route_7.rst), the 1.2 base built stage by stage with the
+committed scripts of commit `ce0ab93` in a build folder whose floorplan,
+power grid and revised shard are release run 3's (their sha256 are
+release 1.1's), and from the account of release 1.1 in runs/top_account_1.
+
+| figure (the base top's own cells, as sign-off counts them) | release 1.1 (`fpe_top_clear`, release run 3) | release 1.2 (run `top_route_7`) | change |
+|---|---|---|---|
+| standard cells, final | 39,554 | 32,601 | -17.6% (target: at least -10%) |
+| standard-cell area, final | 5,466.4 um2 | 4,927.8 um2 | -9.85% (target: at least -10%, missed by 8.1 um2) |
+| hold cells | 9,633 (702.2 um2) | 3,159 (220.8 um2) | -67% |
+| clock tree cells | 1,444 (293.6 um2, 568 dummy loads) | 931 (220.1 um2, none) | -36% |
+| hold cells behind lane inputs / on scan chains / behind shard outputs | 4,821 / 3,227 / 904 | 1,239 / 1,726 / 103 | |
+| cells at placement | 28,351 (4,440.7 um2) | 28,332 (4,441.3 um2) | |
+
+The causes and fixes are in the implementation plan (Release 1.2) and runs
+top_account_1 and top_place_3. The plan's review (design review, findings
+P1 to P13) was made by a reviewer with only the specification and the plan.
+
+### Release 1.1 (signed off)
+
 Figures below come from release run 3 (runs/release_3.rst), which built
 release 1.1 in a clone with an empty build folder from the committed files
 (the base stages from a clean checkout of release 1.0's commit, the clone
