@@ -15,7 +15,15 @@ set eco_corners [expr {[info exists ::env(ECO_CORNERS)] ? $::env(ECO_CORNERS) : 
 set eco_to [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "5_route_eco"}]
 load_checkpoint $out/$eco_from.odb $eco_corners
 set ::clock_tree_built 1
-read_extracted $out/5_route_eco.in.spef flow/constraints/$design.func.sdc $eco_corners
+# A pass on sign-off's own extraction (ECO_SPEF_DIR, its parasitics folder
+# with one SPEF a corner) times the paths as sign-off did.
+if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
+  foreach corner $eco_corners { read_spef -corner $corner $::env(ECO_SPEF_DIR)/[string toupper $corner].spef }
+  read_constraints flow/constraints/$design.func.sdc
+  foreach corner $eco_corners { read_spef -corner $corner $::env(ECO_SPEF_DIR)/[string toupper $corner].spef }
+} else {
+  read_extracted $out/5_route_eco.in.spef flow/constraints/$design.func.sdc $eco_corners
+}
 set_dont_use $dont_use_cells
 # A level that asks for long-wire or setup repair gives the repairer the
 # kit's wire values, for the nets that it makes or changes (RSZ-0089 without

@@ -20,12 +20,16 @@ proc eco_hold_setup {} {
   # the delay cells, for this repair alone (flow/fpe_top.backend.tcl)
   source flow/fpe_top.backend.tcl
   allow_hold_cells
+  if {[info exists ::eco_hold_lanes]} { set ::eco_lanes_held [hold_lane_inputs] }
 }
 set eco_shard_hold_extra 8
 # the new hold cells trimmed to the smallest that keeps the margin
 proc eco_hold_after {before} {
   trim_hold_cells $before $::eco_hold_margin
   bar_hold_cells
+  if {[info exists ::eco_lanes_held]} {
+    foreach object $::eco_lanes_held { $object setDoNotTouch 0 }
+  }
 }
 
 # Non-default rules come off every net while the ECO's router works, and the
@@ -177,6 +181,22 @@ if {[info exists ::env(ECO_PASS)]} {
       unset eco_free_ports eco_setup_margin eco_max_wire_um
       rename eco_edits {}
     }
-    default { error "ECO_PASS is setup or hold, not $::env(ECO_PASS)" }
+    fix {
+      # a touch-up on sign-off's own extraction with SS and FF: setup and
+      # hold, the lane input paths held for hold
+      unset eco_free_ports eco_max_wire_um
+      rename eco_edits {}
+      set ::eco_hold_lanes 1
+    }
+    power {
+      # power recovery after closure (flow/fpe_top.power.tcl) in place of
+      # the port register edits; no other repair
+      unset eco_free_ports eco_setup_margin eco_max_wire_um eco_hold_margin
+      rename eco_edits {}
+      proc eco_edits {} { source flow/fpe_top.power.tcl }
+      # only the nets of resized cells are routed again
+      set eco_neighbour_um 0.0
+    }
+    default { error "ECO_PASS is setup, hold, fix or power, not $::env(ECO_PASS)" }
   }
 }

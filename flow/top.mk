@@ -106,12 +106,14 @@ top-slew-vt: top-leaf-vt
 	$(STAGE) $(TOP_BE)/5_route_slew.odb $(TOP_BE)/5_route_vt.odb $(TOP_BE_INPUTS) flow/signal_slew_vt.tcl flow/signal_slew_swap.tcl flow/extraction.tcl $(TOP_SDC) -- \
 	  $(TOP_BE_ENV) SLEW_FROM=5_route_vt bash -c '$(TOP_BE_OPENROAD) flow/signal_slew_vt.tcl && $(TOP_BE_OPENROAD) flow/signal_slew_swap.tcl'
 
-# power recovery after closure: threshold swaps toward RVT where setup has
-# slack to spare, in place (flow/fpe_top.power.tcl)
+# power recovery after closure: threshold swaps toward RVT and downsizing
+# where setup has slack to spare, as a post-route ECO pass that routes the
+# resized cells' nets again (flow/fpe_top.power.tcl)
 .PHONY: top-power
 top-power: top-slew-vt
-	$(STAGE) $(TOP_BE)/5_route_power.odb $(TOP_BE)/5_route_slew.odb $(TOP_BE_INPUTS) flow/fpe_top.power.tcl flow/extraction.tcl flow/strict_spef.tcl $(TOP_SDC) -- \
-	  $(TOP_BE_ENV) POWER_FROM=5_route_slew $(TOP_BE_OPENROAD) flow/fpe_top.power.tcl
+	$(STAGE) $(TOP_BE)/5_route_power.odb $(TOP_BE)/5_route_slew.odb $(TOP_BE_INPUTS) $(TOP_ECO_SCRIPTS) flow/fpe_top.power.tcl $(TOP_SDC) -- \
+	  $(TOP_BE_ENV) ECO_FROM=5_route_slew ROUTE_THREADS=10 bash -c '$(TOP_BE_OPENROAD) flow/eco_clock_slew.tcl > $(TOP_BE)/5_route_power_slew.log 2>&1 && \
+	    ECO_PASS=power ECO_TO=5_route_power ECO_DRIVERS= $(TOP_BE_OPENROAD) flow/eco.tcl'
 
 top-finish: top-power
 	$(STAGE) $(TOP_BE)/6_final.odb $(TOP_BE)/5_route_power.odb $(TOP_BE_INPUTS) flow/finish.tcl flow/extraction.tcl $(TOP_SDC) -- \
