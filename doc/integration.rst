@@ -31,6 +31,25 @@ pin whose paths reach them is ``core_rst_n``. No flop is added, so every scan ch
 order. A host that does not send opcode 6 sees release 1.0's behaviour, since
 opcode 6 returned an error in release 1.0 and changed nothing.
 
+Release 1.2
+-----------
+
+Release 1.2 places, clocks and routes the top again on the revised shard of
+release 1.1, for area and power. Nothing changes at the pins: the outline,
+every pin with its layer and place, the pin order of both revisions, the
+shards' and the keep-out's places and the power grid are those of release
+1.1 (``make check-pin-order`` compares both revisions' pins with the
+published table), and the shard is release 1.1's, database and views. What
+changes for the chip is the top's timing, power and drop reports, which the
+hand-off folders carry.
+
+Release 1.2 is not released yet. On run ``top_route_7``'s base, before its
+touch-up, sign-off read the top's own power at the workload window as
+21.7 mW against release 1.1's 23.6 mW (470.0 mW with the shards, against
+471.9 mW), the static drop as 1.95% on VDD and 1.85% on VSS, as before, and
+the port registers' skew from the mean as 38.1 ps (core clock) and 43.9 ps
+(host clock) at SS. The clock pins' slew is at most 31.0 ps at TT.
+
 Views
 -----
 
