@@ -78,6 +78,42 @@ Faults met on the way
   the session. The stage now starts an incremental route around the
   repair; this run was finished from the slew stage without it.
 
+First sign-off run
+------------------
+
+Sign-off 1.6d on that base, every group but ``drc``, ``bench``,
+``coverage`` and ``mutants`` (the RTL is release 1.1's, whose testbench,
+coverage and mutants pass in CI), with ``--record``, 22:34 to 23:19::
+
+  FAIL  slack        30 of 33 items passed, 816 s
+    fail setup/func/SS: -0.000752 ns (at least 0), scan_in[28] to u_shard7/scan_in[0]; 1 of 12490 endpoints miss
+    fail hold/func/FF: -0.008302 ns (at least 0), g_lane[3].u_lane.input_desc[30]$_DFF_P_/QN to g_lane[3].u_lane.input_desc[35]$_DFF_P_/SI; 3 of 12485 endpoints miss
+    fail hold/shift/FF: the same three endpoints
+  SIGNOFF FAIL fpe_top (not signed off): 24 passed; failed: slack, goals
+
+``goals`` failed only because the bench was not run, so its latency
+figure was missing. Every other group passed: frozen 4 of 4 against the
+floorplan database (ports, outline, pins, pin order), equivalence 6 of 6,
+rtl 7 of 7, gate-level simulation 24 of 24, routing 6 of 6, LVS 7 of 7,
+clocks 16 of 16 (port skew at SS 38.1 ps on the core clock and 43.9 ps on
+the host clock, clock-pin slew 31.0 ps at TT), electrical 13 of 13, IR
+1.95% on VDD and 1.85% on VSS, and power 470.0 mW (the top's own 21.66 mW).
+
+The hold miss is a shift path between two lane 3 registers whose clocks
+come 84 ps apart (41 ps of it reconverges). The flow's own extraction at
+FF gave that path +0.3 ps; sign-off's gave -8.3 ps. The lane inputs
+themselves pass hold in sign-off.
+
+Touch-up on sign-off's extraction
+---------------------------------
+
+``flow/eco.tcl`` with ``ECO_PASS=fix`` (SS and FF, sign-off's SPEF of each
+corner, the lane input paths held for hold) on the slew stage's database:
+80 setup endpoints and 157 hold endpoints short of their margins in its
+view, 78 cells changed (9 hold insertions, 77 trimmed), 3,441 nets routed
+again, 0 markers after four iterations (22:53 to 23:31). The base then has
+32,678 cells and 4,932.4 um2, 3,236 of them hold cells (225.3 um2).
+
 Not run yet
 -----------
 

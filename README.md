@@ -183,6 +183,19 @@ with every SPEF read of the new ECO stages stopping on that warning; CI.
 
 Open:
 
+- **Release 1.2 (issue: the top re-implemented for area and power):** in
+  progress. Done: the account of release 1.1 (runs/top_account_1), the
+  causes and fixes judged on trial trees (runs/top_place_3), the review
+  (design review, P1 to P13), the 1.2 base routed with the committed
+  scripts and touched up on sign-off's extraction (run top_route_7). Not
+  done: `make signoff` of 1.2 from a clean checkout, whole sign-off runs of
+  both 1.2 revisions (DRC and mutants were left out of the runs so far),
+  the own checks that read a whole run, the hand-off views, the layout
+  picture of the new base, and the power recovery pass on the routed base
+  (in place it took the area to 4,885.5 um2, but it resizes cells and must
+  route them again, which it now does as an ECO pass not yet run). The
+  area target is not met: 4,932.4 um2 against at most 4,919.7 (-9.77%).
+  The post-route touch-up on sign-off's extraction is not yet a make stage.
 - **The top's DRC, a `tool:` row for each revision** (signoff/pending), as in
   release 1.0: the top's deck run draws the LEF pins of the top's own black
   boxes but not those of the SRAMs inside the shards, so the shard grid's M4
@@ -200,9 +213,10 @@ Open:
   its memory.
 - **Surviving mutants that cannot change a port:** shard 3 and 27 (28 in
   the patched RTL's draw) and top 4, with their reasons in the mutant table.
-- The base top's post-route ECO stage keeps its former fallback and reads
-  its SPEF without 84 clock nets' parasitics (finding L21); the base is
-  frozen.
+- Release 1.1's base top's post-route ECO stage kept its former fallback
+  and read its SPEF without 84 clock nets' parasitics (finding L21); the
+  1.2 flow runs the names stage ahead of it and routes with the rules off
+  and without the fallback.
 
 ## Running
 
