@@ -115,10 +115,18 @@ if {[catch {check_placement -verbose} message]} {
 # Wires of every net whose pins moved or changed. The router found no access
 # point on an untouched neighbour's pin once (DRT-1231), so the nets of the
 # cells beside each change are routed again too.
+# A cell that only took another threshold flavour keeps its footprint and
+# pins, and its wires stay.
+proc flavour_only {was now} {
+  expr {[regsub {_(L|R|SL)$} $was {}] eq [regsub {_(L|R|SL)$} $now {}]}
+}
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $moved_before $name] && [dict get $moved_before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+  if {[dict exists $moved_before $name]} {
+    lassign [dict get $moved_before $name] place master
+    if {$place eq [$inst getLocation] && ($master eq [[$inst getMaster] getName] || [flavour_only $master [[$inst getMaster] getName]])} continue
+  }
   lappend changed $inst
 }
 set reach [expr {int($eco_neighbour_um * [$block getDbUnitsPerMicron])}]
