@@ -389,6 +389,23 @@ only, and their utilization is the stage summary's, over the whole core.
 .. image:: ../doc/images/fpe_top_place.png
    :width: 480
 
+Release 1.2
+-----------
+
+Release 1.2 re-implements the top on the revised shard for area and power.
+`top_account_1 <top_account_1.rst>`_ counts release 1.1's top (9,633 hold
+buffers, 4,821 of them behind the lane inputs, and the top's own 23.57 mW
+split by class). `top_place_3 <top_place_3.rst>`_ judges the fixes on the
+placed top and on trial trees: placement as in 1.1, hold repaired in a
+session a corner with the kit's delay cells, trimmed, and no dummy loads in
+the tree (31,509 cells and 4,819.2 um2 after the tree, against 36,103 and
+5,199.0 in 1.1). `top_route_7 <top_route_7.rst>`_ routes that base with the
+committed scripts and touches it up on sign-off's extraction: 32,678 cells
+and 4,932.4 um2 (1.1: 39,554 and 5,466.4), 3,236 hold cells, the top's own
+power 21.66 mW before the touch-up. Its sign-off runs without DRC and
+mutants miss setup by 0.5 ps on one endpoint and hold by 8.3 ps on four
+shift paths (signoff/pending); every other group passes.
+
 ``make signoff`` from a clean checkout
 --------------------------------------
 
