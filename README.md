@@ -16,9 +16,10 @@ shard and 38,074 at the top), against the hand-off sheet's 26,000, 16,000
 and 224,000. Release 1.1's ECO adds 350 cells to the shard, 2,800 over the
 eight copies.
 
-<img src="doc/images/fpe_top_route.png" width="480" alt="routed top level, release run 2">
+<img src="doc/images/fpe_top_route.png" width="480" alt="routed top level of release 1.2, run top_route_7">
 
-The routed top (`make top-route-image`): shards in two rows facing the
+The routed top of release 1.2 (run top_route_7 after its touch-up, `make
+top-route-image`; release 1.1's picture is in its commit): shards in two rows facing the
 spine, lane logic at the west end, the monitor keep-out a fifth of the way
 in, verdict and telemetry logic at the east end. The I/O ECO revision
 `fpe_top_eco` (doc/images/fpe_top_eco_route.png, `make
