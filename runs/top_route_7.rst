@@ -114,9 +114,74 @@ view, 78 cells changed (9 hold insertions, 77 trimmed), 3,441 nets routed
 again, 0 markers after four iterations (22:53 to 23:31). The base then has
 32,678 cells and 4,932.4 um2, 3,236 of them hold cells (225.3 um2).
 
+Second sign-off run
+-------------------
+
+Sign-off 1.6d on the touched-up base, every group but ``drc`` and
+``mutants``, 23:37 to 00:25 (from a copy of the work tree, so the lock was
+not compared and the pending list was that of commit ``49953ea``)::
+
+  FAIL  slack        30 of 33 items passed, 327 s
+    fail setup/func/SS: -0.000515 ns (at least 0), scan_in[28] to u_shard7/scan_in[0]; 1 of 12490 endpoints miss
+    fail hold/func/FF: -0.0083 ns (at least 0), g_lane[3].u_lane.input_desc[30]$_DFF_P_/QN to g_lane[3].u_lane.input_desc[35]$_DFF_P_/SI; 4 of 12485 endpoints miss
+    fail hold/shift/FF: the same four endpoints
+  SIGNOFF FAIL fpe_top (not signed off): 27 passed; failed: slack
+
+The touch-up did not reach the shift path that sign-off fails: with SS and
+FF loaded, on sign-off's own SPEF, its hold repair read that path as
+passing, and ended on a lane input's ``D`` (-2.2 ps), which it held. The
+reason why a register-to-register path reads differently with two corners
+loaded than with FF alone is not traced. Every other group passed: bench 16
+of 16, coverage 3 of 3, gate-level simulation 24 of 24, equivalence 6 of 6,
+rtl 7 of 7, frozen 4 of 4, routing, LVS, clocks (port skew 37.9 ps at SS,
+30.9 ps at FF, 29.9 ps at TT on the core clock, against 62.5 ps), IR 1.95%
+and 1.85%, goals and record. Figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 (``fpe_top_clear``)
+     - this run
+   * - ``placed_cells``
+     - 39,554
+     - 32,678
+   * - ``cell_area_um2``
+     - 5,466.4
+     - 4,932.2
+   * - ``power_mw``, with the shards
+     - 471.94
+     - 470.02
+   * - the top's own power
+     - 23.57 mW
+     - 21.66 mW
+   * - clock / registers / logic, sign-off's split (mW)
+     - 5.67 / 6.62 / 11.27
+     - 5.22 / 6.72 / 9.72
+   * - hold cells' power (mW, scripts/top_account.py)
+     - 1.88
+     - 0.32 (before the touch-up)
+
+Own checks on this base: the SLVT share 6.0% (1,960 of 32,678), the
+four-state simulation on the final netlists (XCHECK PASS), and the scan
+shift simulation through all forty chains (SCAN SHIFT PASS). Flat timing,
+view agreement, the spread drop, the SPEF agreement and the DRC stand-in
+read a whole sign-off run and were not run.
+
+I/O ECO on this base
+--------------------
+
+``flow/fpe_top_eco_io.tcl`` on the touched-up base, by the same rules, its
+hold repair on the telemetry paths alone (23:37 to 00:26): 153 cells
+changed (51 added, 71 moved, 31 resized, 0.47% against the 3% limit of
+980), no hardened block, SRAM, tap or clock-tree cell changed, only the 66
+telemetry pins moved (``scripts/eco_cell_delta.tcl``: ECO CELLS PASS). The
+pin table of both revisions equals the published one of release 1.1 line
+for line, and a copy with two pins swapped fails the comparison.
+
 Not run yet
 -----------
 
-A whole sign-off run, the project's own checks and the I/O ECO on this base
-were started after this record was first written; their results are added
-below when they end.
+A whole sign-off run of either revision (DRC and mutants were left out),
+the own checks that read one, the power recovery pass, ``make signoff``
+from a clean checkout, and the hand-off views.

@@ -50,26 +50,34 @@ configurations `fpe_top_clear` and `fpe_top_eco_clear`).
 ### Release 1.2 (main, in progress)
 
 Release 1.2 re-implements the top on the revised shard of 1.1 for area and
-power (implementation plan, Release 1.2). It is not yet released: `make
-signoff` has not run on main from a clean checkout, and no whole sign-off
-run of a 1.2 top exists. The figures below come from run `top_route_7`
-(runs/top_route_7.rst), the 1.2 base built stage by stage with the
-committed scripts of commit `ce0ab93` in a build folder whose floorplan,
-power grid and revised shard are release run 3's (their sha256 are
-release 1.1's), and from the account of release 1.1 in runs/top_account_1.
+power (implementation plan, Release 1.2). It is not released and not signed
+off: `make signoff` has not run on main from a clean checkout, and the 1.2
+tops' sign-off runs so far left out DRC and mutants. The figures below come
+from run `top_route_7` (runs/top_route_7.rst), the 1.2 base built stage by
+stage with the committed scripts in a build folder whose floorplan, power
+grid and revised shard are release run 3's (their databases' sha256 are
+release 1.1's), touched up on sign-off's extraction, and from the account of
+release 1.1 in runs/top_account_1.
 
 | figure (the base top's own cells, as sign-off counts them) | release 1.1 (`fpe_top_clear`, release run 3) | release 1.2 (run `top_route_7`) | change |
 |---|---|---|---|
-| standard cells, final | 39,554 | 32,601 | -17.6% (target: at least -10%) |
-| standard-cell area, final | 5,466.4 um2 | 4,927.8 um2 | -9.85% (target: at least -10%, missed by 8.1 um2) |
-| hold cells | 9,633 (702.2 um2) | 3,159 (220.8 um2) | -67% |
+| standard cells, final | 39,554 | 32,678 | -17.4% (target: at least -10%, met) |
+| standard-cell area, final | 5,466.4 um2 | 4,932.2 um2 | -9.77% (target: at least -10%, missed by 12.5 um2; signoff/pending) |
+| the top's own power at the workload window | 23.57 mW | 21.66 mW | -8.1% (target: lower, met) |
+| hold cells | 9,633 (702.2 um2) | 3,236 (225.3 um2) | -66% |
+| hold cells behind lane inputs / on scan chains / behind shard outputs | 4,821 / 3,227 / 904 | 1,239 / 1,757 / 134 | |
 | clock tree cells | 1,444 (293.6 um2, 568 dummy loads) | 931 (220.1 um2, none) | -36% |
-| hold cells behind lane inputs / on scan chains / behind shard outputs | 4,821 / 3,227 / 904 | 1,239 / 1,726 / 103 | |
-| cells at placement | 28,351 (4,440.7 um2) | 28,332 (4,441.3 um2) | |
+| sign-off (every group but DRC and mutants) | whole run: 29 passed, open: drc | 27 passed; failed: slack (setup -0.5 ps on 1 endpoint, hold -8.3 ps on 4 shift paths; signoff/pending) | |
+| port skew at SS (core / host clock) | within 62.5 / 100 ps | 37.9 / 43.9 ps | |
+| IR drop (VDD / VSS) | 1.95% / 1.85% | 1.95% / 1.85% | |
+| I/O ECO on the base | 2 added, 66 moved | 153 changed (0.47%, limit 980), pins as published (`make check-pin-order`) | |
+| SLVT share | 5.5% | 6.0% | |
 
-The causes and fixes are in the implementation plan (Release 1.2) and runs
-top_account_1 and top_place_3. The plan's review (design review, findings
-P1 to P13) was made by a reviewer with only the specification and the plan.
+The I/O ECO revision's sign-off run on the new base was started at the
+end of this session. The causes and fixes are in the implementation plan
+(Release 1.2) and runs top_account_1 and top_place_3; the plan's review
+(design review, findings P1 to P13) was made by a reviewer with only the
+specification and the plan.
 
 ### Release 1.1 (signed off)
 
