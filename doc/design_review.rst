@@ -762,10 +762,14 @@ decide. The answers below name the change or the run that covers each.
      - The post-route hold repair at FF alone cannot see hold that only SS
        asks for, on paths out of the early lane leaves or at the shards.
      - moderate
-     - Open as a risk: the tree's SS session repairs it on estimates, and
-       sign-off times hold at SS and FF in both modes. A post-route SS
-       session is the fix if sign-off finds any.
-     - sign-off's hold at SS in func and shift
+     - Sign-off of run top_route_7 found no hold miss at SS. It found four
+       at FF instead, on shift paths inside lane 3 (-8.3 ps), which the
+       flow's own extraction read at +0.3 ps and a touch-up with SS and FF
+       loaded on sign-off's extraction read as passing; a hold pass with FF
+       alone on that extraction read -8.3 ps, as sign-off, and repaired
+       them. Every hold repair of the top now runs with one corner loaded,
+       the touch-up too (``flow/fpe_top.eco.tcl``).
+     - sign-off's hold at SS and FF in func and shift (runs/top_route_7)
    * - P6
      - Scan shift gains skew boundaries at the lane leaves, with no lockup
        latch and thinner margins.

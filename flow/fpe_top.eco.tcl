@@ -20,16 +20,12 @@ proc eco_hold_setup {} {
   # the delay cells, for this repair alone (flow/fpe_top.backend.tcl)
   source flow/fpe_top.backend.tcl
   allow_hold_cells
-  if {[info exists ::eco_hold_lanes]} { set ::eco_lanes_held [hold_lane_inputs] }
 }
 set eco_shard_hold_extra 8
 # the new hold cells trimmed to the smallest that keeps the margin
 proc eco_hold_after {before} {
   trim_hold_cells $before $::eco_hold_margin
   bar_hold_cells
-  if {[info exists ::eco_lanes_held]} {
-    foreach object $::eco_lanes_held { $object setDoNotTouch 0 }
-  }
 }
 
 # Non-default rules come off every net while the ECO's router works, and the
@@ -171,7 +167,10 @@ proc eco_route_guards {} {
 # alone, on the first pass's wires extracted again, where the port budgets'
 # reference register is the one that sign-off takes at FF (flow/
 # fpe_top.hold_repair.tcl). Clock drivers found slow at TT after the first
-# pass are resized in the second.
+# pass are resized in the second. A touch-up after a sign-off run takes the
+# same passes on sign-off's own extraction (ECO_SPEF_DIR): in run
+# top_route_7 a hold repair with SS and FF loaded on that extraction read a
+# shift path as passing that FF alone read at -8.3 ps, as sign-off did.
 if {[info exists ::env(ECO_PASS)]} {
   switch $::env(ECO_PASS) {
     setup { unset eco_hold_margin }
@@ -180,13 +179,6 @@ if {[info exists ::env(ECO_PASS)]} {
       # and the first pass has made them
       unset eco_free_ports eco_setup_margin eco_max_wire_um
       rename eco_edits {}
-    }
-    fix {
-      # a touch-up on sign-off's own extraction with SS and FF: setup and
-      # hold, the lane input paths held for hold
-      unset eco_free_ports eco_max_wire_um
-      rename eco_edits {}
-      set ::eco_hold_lanes 1
     }
     power {
       # power recovery after closure (flow/fpe_top.power.tcl) in place of
@@ -197,6 +189,6 @@ if {[info exists ::env(ECO_PASS)]} {
       # only the nets of resized cells are routed again
       set eco_neighbour_um 0.0
     }
-    default { error "ECO_PASS is setup, hold, fix or power, not $::env(ECO_PASS)" }
+    default { error "ECO_PASS is setup, hold or power, not $::env(ECO_PASS)" }
   }
 }

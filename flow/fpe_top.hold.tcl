@@ -102,36 +102,3 @@ proc trim_hold_cells {present margin} {
   }
   puts "hold cells trimmed to a smaller cell: $trimmed"
 }
-
-# The cells and nets on the paths from the lane inputs to their registers,
-# held (dont-touch) while a hold repair with SS and FF loaded works, since
-# such a session reads their hold at FF worse than sign-off does (flow/
-# fpe_top.hold_repair.tcl); returns the objects held.
-proc hold_lane_inputs {} {
-  set block [ord::get_db_block]
-  set held {}
-  set seen {}
-  set queue {}
-  foreach bterm [$block getBTerms] {
-    if {[regexp {^ing[0-9]+_(valid|desc)} [$bterm getName]] && [$bterm getNet] ne "NULL"} { lappend queue [$bterm getNet] }
-  }
-  while {[llength $queue]} {
-    set queue [lassign $queue net]
-    if {[dict exists $seen $net]} continue
-    dict set seen $net 1
-    if {![$net isDoNotTouch]} { $net setDoNotTouch 1; lappend held $net }
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      if {[[$inst getMaster] isBlock] || [$inst isDoNotTouch]} continue
-      if {[[$inst getMaster] isSequential]} continue
-      $inst setDoNotTouch 1
-      lappend held $inst
-      foreach other [$inst getITerms] {
-        if {[$other isOutputSignal] && [$other getNet] ne "NULL"} { lappend queue [$other getNet] }
-      }
-    }
-  }
-  puts "lane input paths held for the hold repair: [llength $held] objects"
-  return $held
-}
