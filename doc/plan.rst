@@ -1036,13 +1036,23 @@ route (runs/top_place_3).
      - Kept. With the passes only weighting nets and ``repair_design`` on
        the placed netlist instead, the placed top grew to 30,844 cells and
        5,281.8 um2 against 28,198 and 4,411.6 um2.
+   * - the flow's extraction against sign-off's
+     - On run top_route_7 the flow's own extraction read a shift path in
+       lane 3 at +0.3 ps of hold at FF, and sign-off -8.3 ps; a repair with
+       SS and FF loaded on sign-off's own SPEF also read it as passing.
+     - A touch-up after a sign-off run: the post-route ECO's setup pass
+       (SS) and hold pass (FF alone) on sign-off's SPEF (``ECO_SPEF_DIR``).
+       It is not yet a make stage.
    * - power after closure
      - Cells on paths with setup to spare stay in the flavour that repair
        gave them.
-     - A stage after closure (``flow/fpe_top.power.tcl``) swaps them toward
-       RVT in place, keeping 25 ps of setup at SS and the hold margin, with
-       the clock network and the slew swaps held, and lists each swap.
-       Downsizing, which moves pins and so wires, is not done.
+     - A post-route ECO pass after closure (``flow/fpe_top.power.tcl``,
+       ``ECO_PASS=power``) swaps them toward RVT and downsizes them,
+       keeping 25 ps of setup at SS and the hold margin, with the clock
+       network and the slew swaps held, lists each change and routes the
+       resized cells' nets again. In place on run top_route_7's base it
+       changed 8,520 cells and took the area from 4,927.8 to 4,885.5 um2;
+       as a routed pass it has not run yet.
 
 Every figure of release 1.1 is held: setup and hold at sign-off in every
 mode and corner, the port budgets of both revisions and their skew at the
