@@ -767,8 +767,10 @@ decide. The answers below name the change or the run that covers each.
        flow's own extraction read at +0.3 ps and a touch-up with SS and FF
        loaded on sign-off's extraction read as passing; a hold pass with FF
        alone on that extraction read -8.3 ps, as sign-off, and repaired
-       them. Every hold repair of the top now runs with one corner loaded,
-       the touch-up too (``flow/fpe_top.eco.tcl``).
+       them to +4.0 ps in its own view (7 insertions, 51 trims). Every hold
+       repair of the top now runs with one corner loaded, the touch-up too
+       (``flow/fpe_top.eco.tcl``). The base routed after that pass has not
+       yet been signed off.
      - sign-off's hold at SS and FF in func and shift (runs/top_route_7)
    * - P6
      - Scan shift gains skew boundaries at the lane leaves, with no lockup
