@@ -179,6 +179,20 @@ telemetry pins moved (``scripts/eco_cell_delta.tcl``: ECO CELLS PASS). The
 pin table of both revisions equals the published one of release 1.1 line
 for line, and a copy with two pins swapped fails the comparison.
 
+Second touch-up, FF alone
+-------------------------
+
+The post-route ECO's hold pass with FF alone on the second sign-off run's
+SPEF (``ECO_PASS=hold ECO_CORNERS=ff ECO_SPEF_DIR=...``) read the same
+path as sign-off::
+
+  0 |  0 |  0 | 0 | +0.0% | -8.300 | -15.188 | g_lane[3].u_lane.input_desc[35]$_DFF_P_/SI
+  final |  0 |  7 | 0 | +0.0% |  4.002 |   0.000 | g_lane[3].u_lane.input_desc[34]$_DFF_P_/D
+
+58 endpoints short of the margin, 7 insertions and 51 trims, 2,295 nets
+routed again (1,551 markers after the first iteration). The setup miss of
+0.5 ps at SS takes the setup pass with SS alone, which has not run.
+
 Not run yet
 -----------
 
