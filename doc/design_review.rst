@@ -769,8 +769,9 @@ decide. The answers below name the change or the run that covers each.
        alone on that extraction read -8.3 ps, as sign-off, and repaired
        them to +4.0 ps in its own view (7 insertions, 51 trims). Every hold
        repair of the top now runs with one corner loaded, the touch-up too
-       (``flow/fpe_top.eco.tcl``). The base routed after that pass has not
-       yet been signed off.
+       (``flow/fpe_top.eco.tcl``). After its route, sign-off still reads
+       the worst of those paths at -8.2 ps (one endpoint, against four);
+       the cause is open (signoff/pending).
      - sign-off's hold at SS and FF in func and shift (runs/top_route_7)
    * - P6
      - Scan shift gains skew boundaries at the lane leaves, with no lockup

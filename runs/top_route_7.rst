@@ -190,8 +190,13 @@ path as sign-off::
   final |  0 |  7 | 0 | +0.0% |  4.002 |   0.000 | g_lane[3].u_lane.input_desc[34]$_DFF_P_/D
 
 58 endpoints short of the margin, 7 insertions and 51 trims, 2,295 nets
-routed again (1,551 markers after the first iteration). The setup miss of
-0.5 ps at SS takes the setup pass with SS alone, which has not run.
+routed again (1,551, 64, 17 and 0 markers). Sign-off on the result, groups
+equiv, parasitics, corners, slack, clocks and electrical only (01:06 to
+01:13), still reads the worst of the four paths at -8.2 ps at FF in func
+and shift (one endpoint now, against four), and the setup miss of 0.5 ps
+at SS on ``scan_in[28]``; equivalence 6 of 6 and every other item passed.
+Why the repair's +4.0 ps did not hold on that endpoint after routing was not
+traced before the session ended. The setup pass with SS alone has not run.
 
 Not run yet
 -----------

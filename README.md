@@ -67,7 +67,7 @@ release 1.1 in runs/top_account_1.
 | hold cells | 9,633 (702.2 um2) | 3,236 (225.3 um2) | -66% |
 | hold cells behind lane inputs / on scan chains / behind shard outputs | 4,821 / 3,227 / 904 | 1,239 / 1,757 / 134 | |
 | clock tree cells | 1,444 (293.6 um2, 568 dummy loads) | 931 (220.1 um2, none) | -36% |
-| sign-off (every group but DRC and mutants) | whole run: 29 passed, open: drc | 27 passed; failed: slack (setup -0.5 ps on 1 endpoint, hold -8.3 ps on 4 shift paths; signoff/pending) | |
+| sign-off (every group but DRC and mutants) | whole run: 29 passed, open: drc | 27 passed; failed: slack (setup -0.5 ps on 1 endpoint, hold -8.3 ps on 4 shift paths; signoff/pending); after a second touch-up (timing groups only) hold -8.2 ps on 1 path | |
 | port skew at SS (core / host clock) | within 62.5 / 100 ps | 37.9 / 43.9 ps | |
 | IR drop (VDD / VSS) | 1.95% / 1.85% | 1.95% / 1.85% | |
 | I/O ECO on the base | 2 added, 66 moved | 153 changed (0.47%, limit 980), pins as published (`make check-pin-order`) | |
