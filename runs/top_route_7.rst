@@ -179,6 +179,17 @@ telemetry pins moved (``scripts/eco_cell_delta.tcl``: ECO CELLS PASS). The
 pin table of both revisions equals the published one of release 1.1 line
 for line, and a copy with two pins swapped fails the comparison.
 
+Sign-off of the I/O ECO revision
+--------------------------------
+
+Sign-off 1.6d on the revision, every group but ``drc`` and ``mutants``,
+00:27 to 01:20, with ``--record``: ``SIGNOFF FAIL fpe_top_eco: 26 passed;
+failed: slack``. The slack misses are the base's (setup -0.5 ps on
+``scan_in[28]``, hold -8.3 ps on four shift paths in lane 3); every port
+path at the ECO's budgets passes, frozen 6 of 6 against the base, equivalence
+6 of 6, bench, coverage, gate-level simulation, routing, LVS, IR and clocks
+pass (port skew 37.9 ps at SS). 32,729 cells, 4,940.0 um2, 470.02 mW.
+
 Second touch-up, FF alone
 -------------------------
 

@@ -73,8 +73,9 @@ release 1.1 in runs/top_account_1.
 | I/O ECO on the base | 2 added, 66 moved | 153 changed (0.47%, limit 980), pins as published (`make check-pin-order`) | |
 | SLVT share | 5.5% | 6.0% | |
 
-The I/O ECO revision's sign-off run on the new base was started at the
-end of this session. The causes and fixes are in the implementation plan
+The I/O ECO revision on the new base (sign-off without DRC and mutants):
+26 passed; failed: slack, the base's misses alone; every port path at the
+ECO's budgets passes (runs/top_route_7.rst). The causes and fixes are in the implementation plan
 (Release 1.2) and runs top_account_1 and top_place_3; the plan's review
 (design review, findings P1 to P13) was made by a reviewer with only the
 specification and the plan.
