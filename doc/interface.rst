@@ -361,11 +361,14 @@ A resident flow's meter state is:
      - consecutive red packets, modulo 4
    * - age
      - 2
-     - age steps since the last update, saturating at 3
+     - age steps since the last time was set, saturating at 3
 
 An age step occurs every 8,192 core cycles, counted from the end of the core
-reset. The age is the number of age steps between the cycle in which the state
-was last written and the cycle in which it is read, saturating at 3.
+reset. The age is the number of age steps between the setting of the state's
+last time and the cycle in which the state is read, saturating at 3. The last
+time is set by the lookup that last updated the state or, for a state written
+by insertion, by the request. The age moves with the state, and no age step is
+lost while a state is read, moved, held in the stash or written.
 
 A policed descriptor with length ``L`` and extended time ``T`` that hits a
 flow updates its state from the state left by the previous update of the same
@@ -429,8 +432,8 @@ Each step reads the slots like a lookup and sees every update before it.
 - If the flow is already resident, the request ends without effect.
 - If one of the flow's four slots is empty, the flow is written into the
   lowest such way and an insertion record is sent. Its state is: tokens
-  ``burst * 256``, the requested rate, last time the requested ``T``, backoff
-  0, streak 0.
+  ``burst * 256``, the requested rate, last time the requested ``T``, age the
+  number of age steps since the request (at most 3), backoff 0, streak 0.
 - Otherwise the flow displaces the resident of one slot, which moves to the
   stash and is placed next, at one of its own other ways. A flow in the stash
   stays resident: lookups hit it and update it.
@@ -661,8 +664,12 @@ taken, the insertion engine waits.
 Resets
 ------
 
-Each reset is asserted asynchronously and released synchronously in both
-clock domains.
+Each reset is asserted asynchronously. In each clock domain its assertion and
+its release reach the registers through a two-flop synchronizer, so the domain
+is cleared at the third edge of its clock after the assertion, or the fourth
+when the assertion falls in the first flop's setup window. Registers work
+normally at the edges before. Only ``ingL_ready`` and ``tlm_valid`` fall as
+the pin falls.
 
 .. list-table::
    :header-rows: 1
@@ -672,12 +679,17 @@ clock domains.
      - effect
    * - ``core_rst_n``
      - 8 core cycles
-     - Clears the core domain. Descriptors in flight are lost and no verdict
-       is given for them, but verdicts already driven when the reset is
-       asserted are still valid at the next edge. Every ``ingL_ready`` falls
-       as the reset is asserted and stays low until 128 cycles after release,
-       while the shards clear their tag and sketch SRAMs. The telemetry FIFO
-       is emptied and ``tlm_valid`` falls within three host cycles.
+     - Clears the core domain. A verdict driven before the clearing edge is
+       valid at the edge after it is driven: one driven before the assertion
+       or at the first two ``core_clk`` edges after it (three, when the
+       clearing edge is the fourth) is given, for a descriptor accepted before
+       the assertion. ``vrdL_valid`` is low from the clearing edge on, and the
+       descriptors still in flight then are lost with no verdict. Every
+       ``ingL_ready`` falls as the reset is asserted and stays low until 128
+       cycles after release, while the shards clear their tag and sketch
+       SRAMs. The telemetry FIFO is emptied, and ``tlm_valid`` falls, at the
+       third ``host_clk`` edge after the assertion (the fourth when the
+       assertion falls in the synchronizer's setup window).
    * - ``host_rst_n``
      - 4 host cycles
      - Clears the host domain and empties the telemetry FIFO. ``tlm_valid``

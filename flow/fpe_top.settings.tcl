@@ -43,4 +43,4 @@ set host_chains {39}
 set scan_chain_groups [dict create \
   core_clk [lmap chain $core_chains {list "scan_in\[$chain\]" "scan_out\[$chain\]"}] \
   host_clk [lmap chain $host_chains {list "scan_in\[$chain\]" "scan_out\[$chain\]"}]]
-set sync_first_stages {*u_*sync*.first*}
+set sync_first_stages {*u_*sync*.first* *u_*_reset*.sample_first*}

@@ -572,8 +572,9 @@ package fpe_model;
           next.meter.last = f.requests[i].t_ext;
           next.meter.backoff = '0;
           next.meter.streak = '0;
+          // an inserted state's age counts from its request, as its last time does
           next.written_early = f.requests[i].at;
-          next.written_late = s.grant_edge;
+          next.written_late = f.requests[i].at;
           prior.push_back(next);
         end
       end

@@ -4,6 +4,7 @@ module fpe_insert
   input  logic                          clock,
   input  logic                          reset_n,
   input  logic                          test_enable,
+  input  logic                          age_step,
 
   input  logic                          request_valid,
   input  logic [TAG_W-1:0]              request_tag,
@@ -18,6 +19,7 @@ module fpe_insert
   output logic [TAG_W-1:0]              step_tag,
   output logic [WAYS-1:0][INDEX_W-1:0]  step_index,
   output logic [TIME_W-1:0]             step_time,
+  output logic [AGE_W-1:0]              step_age,
   output logic [RATE_W-1:0]             step_rate,
   output logic [BURST_W-1:0]            step_burst,
 
@@ -71,6 +73,7 @@ module fpe_insert
   logic              duplicate;
   logic              push;
   logic              pop;
+  logic [AGE_W-1:0]  queue_age [QUEUE_ENTRIES];
 
   assign queue_full = &queue_valid;
   assign pop = state == IDLE && queue_valid[queue_head];
@@ -122,6 +125,20 @@ module fpe_insert
 
     assign queue[entry] = entry_value;
     assign queued[entry] = queue_valid[entry] && entry_value.tag == request_tag;
+
+    // age steps since the request, so that the inserted state's age and its
+    // last time (the request's time) describe the same moment
+    logic [AGE_W-1:0] entry_age;
+
+    always_ff @(posedge clock) begin
+      if (entry_write) begin
+        entry_age <= '0;
+      end else begin
+        entry_age <= age_after(entry_age, age_step);
+      end
+    end
+
+    assign queue_age[entry] = entry_age;
   end
 
   // stash entry: flow, and the slot it left
@@ -298,6 +315,16 @@ module fpe_insert
           state <= READY;
         end
       endcase
+    end
+  end
+
+  // the request's age goes on counting while the engine holds it; it is still
+  // the inserted flow's in the cycle after step_s5, where the meter takes it
+  always_ff @(posedge clock) begin
+    if (pop) begin
+      step_age <= age_after(queue_age[queue_head], age_step);
+    end else begin
+      step_age <= age_after(step_age, age_step);
     end
   end
 

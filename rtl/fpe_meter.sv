@@ -20,6 +20,7 @@ module fpe_meter
 
   input  logic [TIME_W-1:0]            time_s6,
   input  logic [RATE_W-1:0]            rate_s6,
+  input  logic [AGE_W-1:0]             fresh_age_s6,
   input  logic [LEN_W-1:0]             length_s7,
   input  logic [BURST_W-1:0]           burst_s7,
   input  logic [BURST_W-1:0]           yellow_s7,
@@ -111,7 +112,7 @@ module fpe_meter
 
   always_ff @(posedge stash_clock) begin
     if (stash_write[10]) begin
-      stash_time_held <= stash_out_time_s10;
+      stash_time_held <= time_after(stash_out_time_s10, age_step);
       stash_bucket_held <= stash_out_bucket_s10;
     end else if (age_step && stash_time_held.age != 2'd3) begin
       stash_time_held.age <= stash_time_held.age + 2'd1;
@@ -190,9 +191,9 @@ module fpe_meter
   );
 
   always_ff @(posedge stage6_clock) begin
-    bank_time_s6 <= bank_time_selected;
+    bank_time_s6 <= time_after(bank_time_selected, age_step);
     bank_bucket_s6 <= bank_bucket_selected;
-    stash_time_s6 <= stash_time_merged;
+    stash_time_s6 <= time_after(stash_time_merged, age_step);
     stash_bucket_s6 <= stash_bucket_merged;
     newer_bank_s6 <= newer_bank;
     newer_stash_s6 <= newer_stash;
@@ -239,7 +240,7 @@ module fpe_meter
   assign updated_time.age = '0;
   assign fresh_time.last = time_s6;
   assign fresh_time.rate = rate_s6;
-  assign fresh_time.age = '0;
+  assign fresh_time.age = fresh_age_s6;
 
   logic stage7_clock;
 
@@ -260,11 +261,11 @@ module fpe_meter
 
   always_ff @(posedge stage7_clock) begin
     case (bank_source[6])
-      FROM_FRESH: bank_out_time_s7 <= fresh_time;
-      FROM_STASH: bank_out_time_s7 <= stash_time_now;
+      FROM_FRESH: bank_out_time_s7 <= time_after(fresh_time, age_step);
+      FROM_STASH: bank_out_time_s7 <= time_after(stash_time_now, age_step);
       default: bank_out_time_s7 <= updated_time;
     endcase
-    stash_out_time_s7 <= stash_path[6] ? updated_time : bank_time_now;
+    stash_out_time_s7 <= stash_path[6] ? updated_time : time_after(bank_time_now, age_step);
     elapsed_s7 <= elapsed;
     rate_s7 <= path_time.rate;
     full_s7 <= full_bucket;
@@ -311,8 +312,8 @@ module fpe_meter
   logic [BURST_W-1:0]   burst_minus_length_s8;
 
   always_ff @(posedge stage8_clock) begin
-    bank_out_time_s8 <= bank_out_time_s7;
-    stash_out_time_s8 <= stash_out_time_s7;
+    bank_out_time_s8 <= time_after(bank_out_time_s7, age_step);
+    stash_out_time_s8 <= time_after(stash_out_time_s7, age_step);
     product_s8 <= product;
     full_s8 <= full_s7;
     newer_bank_s8 <= newer_bank_s7[1];
@@ -422,8 +423,8 @@ module fpe_meter
   );
 
   always_ff @(posedge stage9_clock) begin
-    bank_out_time_s9 <= bank_out_time_s8;
-    stash_out_time_s9 <= stash_out_time_s8;
+    bank_out_time_s9 <= time_after(bank_out_time_s8, age_step);
+    stash_out_time_s9 <= time_after(stash_out_time_s8, age_step);
     case (bank_source[8])
       FROM_FRESH: bank_out_bucket_s9 <= fresh_bucket;
       FROM_STASH: bank_out_bucket_s9 <= stash_old;
@@ -461,14 +462,14 @@ module fpe_meter
   );
 
   always_ff @(posedge stage10_clock) begin
-    bank_out_time_s10 <= bank_out_time_s9;
+    bank_out_time_s10 <= time_after(bank_out_time_s9, age_step);
     bank_out_bucket_s10 <= bank_out_bucket_s9;
-    stash_out_time_s10 <= stash_out_time_s9;
+    stash_out_time_s10 <= time_after(stash_out_time_s9, age_step);
     stash_out_bucket_s10 <= stash_out_bucket_s9;
   end
 
   always_ff @(posedge stage11_clock) begin
-    bank_out_time_s11 <= bank_out_time_s10;
+    bank_out_time_s11 <= time_after(bank_out_time_s10, age_step);
     bank_out_bucket_s11 <= bank_out_bucket_s10;
   end
 

@@ -189,4 +189,18 @@ package fpe_pkg;
     logic [TOKENS_W-1:0]  tokens;
   } meter_bucket_t;
 
+  // An age counts the age steps since its state's last time was taken. Every
+  // register that carries an age takes the step of the edge that loads it, so
+  // that no step is lost between the read of a state and its write.
+  function automatic logic [AGE_W-1:0] age_after(input logic [AGE_W-1:0] age, input logic step);
+    return (step && age != 2'd3) ? age + 2'd1 : age;
+  endfunction
+
+  function automatic meter_time_t time_after(input meter_time_t value, input logic step);
+    meter_time_t aged;
+    aged = value;
+    aged.age = age_after(value.age, step);
+    return aged;
+  endfunction
+
 endpackage

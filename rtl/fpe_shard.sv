@@ -97,6 +97,7 @@ module fpe_shard
   logic [TAG_W-1:0]              step_tag;
   logic [WAYS-1:0][INDEX_W-1:0]  step_index;
   logic [TIME_W-1:0]             step_time;
+  logic [AGE_W-1:0]              step_age;
   logic [RATE_W-1:0]             step_rate;
   logic [BURST_W-1:0]            step_burst;
 
@@ -366,6 +367,7 @@ module fpe_shard
     .clock(clock),
     .reset_n(reset_n),
     .test_enable(scan_en),
+    .age_step(age_step),
     .request_valid(request_push),
     .request_tag(tag_s10),
     .request_base(index_s10[0]),
@@ -378,6 +380,7 @@ module fpe_shard
     .step_tag(step_tag),
     .step_index(step_index),
     .step_time(step_time),
+    .step_age(step_age),
     .step_rate(step_rate),
     .step_burst(step_burst),
     .tag_s5(tag_s5),
@@ -562,6 +565,7 @@ module fpe_shard
     .bank_bucket_s5(bank_bucket_s5),
     .time_s6(time_s6),
     .rate_s6(rate_s6),
+    .fresh_age_s6(step_age),
     .length_s7(length_s7),
     .burst_s7(burst_s7),
     .yellow_s7(yellow_s7),

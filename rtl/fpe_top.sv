@@ -38,38 +38,50 @@ module fpe_top
   output logic [TOP_SCAN_CHAINS-1:0] scan_out
 );
 
-  // reset synchronizers, each reset into both domains
+  // reset synchronizers, each reset into both domains; the registers take
+  // the synchronously asserted copies, the port gates the asynchronous ones
   logic core_reset_n;
   logic core_reset_host_n;
   logic host_reset_n;
   logic host_reset_core_n;
+  logic core_reset_gate_n;
+  logic host_reset_gate_n;
+  logic core_reset_host_gate_n;
+  logic host_reset_core_gate_n;
+  logic unused_reset_gates;
 
-  fpe_reset_sync u_core_reset (
+  assign unused_reset_gates = ^{core_reset_host_gate_n, host_reset_core_gate_n};
+
+  fpe_reset_sync #(.GATE(1'b1)) u_core_reset (
     .clock(core_clk),
     .reset_in_n(core_rst_n),
     .test_mode(test_mode),
-    .reset_out_n(core_reset_n)
+    .reset_out_n(core_reset_n),
+    .reset_gate_n(core_reset_gate_n)
   );
 
   fpe_reset_sync u_core_reset_host (
     .clock(host_clk),
     .reset_in_n(core_rst_n),
     .test_mode(test_mode),
-    .reset_out_n(core_reset_host_n)
+    .reset_out_n(core_reset_host_n),
+    .reset_gate_n(core_reset_host_gate_n)
   );
 
-  fpe_reset_sync u_host_reset (
+  fpe_reset_sync #(.GATE(1'b1)) u_host_reset (
     .clock(host_clk),
     .reset_in_n(host_rst_n),
     .test_mode(test_mode),
-    .reset_out_n(host_reset_n)
+    .reset_out_n(host_reset_n),
+    .reset_gate_n(host_reset_gate_n)
   );
 
   fpe_reset_sync u_host_reset_core (
     .clock(core_clk),
     .reset_in_n(host_rst_n),
     .test_mode(test_mode),
-    .reset_out_n(host_reset_core_n)
+    .reset_out_n(host_reset_core_n),
+    .reset_gate_n(host_reset_core_gate_n)
   );
 
   // lane pins
@@ -84,7 +96,7 @@ module fpe_top
   assign ingress_desc = {ing3_desc, ing2_desc, ing1_desc, ing0_desc};
 
   // the reset gate is the only cell between these flops and their pins
-  assign ingress_ready = lane_ready & {LANES{core_reset_n}};
+  assign ingress_ready = lane_ready & {LANES{core_reset_gate_n}};
 
   assign ing0_ready = ingress_ready[0];
   assign ing1_ready = ingress_ready[1];
@@ -498,7 +510,7 @@ module fpe_top
     .read_data(tlm_data)
   );
 
-  assign tlm_valid = fifo_read_valid && host_reset_n;
+  assign tlm_valid = fifo_read_valid && host_reset_gate_n;
 
   // the top's own chains are stitched after synthesis
   assign scan_out[TOP_SCAN_CHAINS-1:SHARDS*SHARD_SCAN_CHAINS] = '0;

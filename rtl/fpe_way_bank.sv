@@ -56,7 +56,7 @@ module fpe_way_bank
   always_ff @(posedge clock) begin
     clear_local <= clear;
     clear_index_local <= clear_index;
-    write_age <= time_value[9].age;
+    write_age <= age_after(time_value[9].age, age_step);
   end
 
   // macros
@@ -118,7 +118,7 @@ module fpe_way_bank
 
       always_ff @(posedge group_clock) begin
         if (group_write && index_pipe[10][GROUP_BITS-1:0] == GROUP_BITS'(entry)) begin
-          entry_age <= write_age;
+          entry_age <= age_after(write_age, age_step);
         end else if (age_step && entry_age != 2'd3) begin
           entry_age <= entry_age + 2'd1;
         end
@@ -136,7 +136,7 @@ module fpe_way_bank
     for (int ahead = 1; ahead <= 7; ahead++) begin
       same_s4[ahead] <= index_s3 == index_pipe[3 + ahead];
     end
-    age_s4 <= age[index_s3];
+    age_s4 <= age_after(age[index_s3], age_step);
   end
 
   // stage 5: merge the older writes, newest last
@@ -177,7 +177,7 @@ module fpe_way_bank
   always_ff @(posedge clock) begin
     tag_word_s5 <= tag_merged;
     stored_hit_s5 <= tag_merged[TAG_W] && tag_merged[TAG_W-1:0] == tag_s4;
-    time_s5 <= time_merged;
+    time_s5 <= time_after(time_merged, age_step);
     bucket_s5 <= bucket_merged;
     same_index_s5 <= same_s4[4:1];
   end

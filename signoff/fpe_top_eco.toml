@@ -72,16 +72,16 @@ reason = "the top's flops become scan flops at the floorplan, are stitched into 
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
-to = ["u_core_reset.first", "u_core_reset.second", "u_core_reset_host.first", "u_core_reset_host.second"]
+to = ["u_core_reset.sample_first", "u_core_reset.sample_second", "u_core_reset_host.sample_first", "u_core_reset_host.sample_second", "u_core_reset.g_gate.first", "u_core_reset.g_gate.second"]
 modes = ["func"]
-reason = "the core reset is asserted asynchronously and released through a two-flop synchronizer in each domain"
+reason = "the core reset is asserted asynchronously; in each domain a two-flop synchronizer gives the registers their copy, asserted and released on an edge, and in the core domain a two-flop chain with an asynchronous clear gives the ingL_ready gate its copy"
 
 [[crossing]]
 scheme = "reset"
 from = ["host_rst_n"]
-to = ["u_host_reset.first", "u_host_reset.second", "u_host_reset_core.first", "u_host_reset_core.second"]
+to = ["u_host_reset.sample_first", "u_host_reset.sample_second", "u_host_reset_core.sample_first", "u_host_reset_core.sample_second", "u_host_reset.g_gate.first", "u_host_reset.g_gate.second"]
 modes = ["func"]
-reason = "the host reset is asserted asynchronously and released through a two-flop synchronizer in each domain"
+reason = "the host reset is asserted asynchronously; in each domain a two-flop synchronizer gives the registers their copy, asserted and released on an edge, and in the host domain a two-flop chain with an asynchronous clear gives the tlm_valid gate its copy"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -96,9 +96,9 @@ reason = "FIFO words are read in the host domain only once the synchronized writ
 
 [[crossing]]
 scheme = "static"
-from = ["u_shard*.rep_data", "u_shard*.rec_data"]
+from = ["u_shard*.rep_data[63]", "u_shard*.rep_data[62]", "u_shard*.rep_data[61]", "u_shard*.rep_data[60]", "u_shard*.rep_data[51]", "u_shard*.rep_data[50]", "u_shard*.rep_data[49]", "u_shard*.rep_data[48]", "u_shard*.rec_data[63]", "u_shard*.rec_data[62]"]
 to = ["u_merge.g_column[*].u_reply.data", "u_merge.g_column[*].u_reply.tail_word", "u_merge.g_column[*].u_record.data", "u_merge.g_column[*].u_record.tail_word"]
-reason = "the shard ties rep_data[63:60], rep_data[51:48] and rec_data[63:62] to the fixed fields of the telemetry word (listed as constant outputs at the shard's level); a constant output has no timing arc in the shard's view"
+reason = "the shard ties these ten bits, rep_data[63:60], rep_data[51:48] and rec_data[63:62], to the fixed fields of the telemetry word (listed as constant outputs at the shard's level); a constant output has no timing arc in the shard's view"
 
 # The sustained four-lane window of the workload run, fed from the base's
 # bumps: the ECO leaves the power grid as it is.

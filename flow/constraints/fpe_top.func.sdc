@@ -76,9 +76,17 @@ set_input_delay {*}$host -min 0 $host_scan_in
 set_output_delay {*}$host -max 500 $host_scan_out
 set_output_delay {*}$host -min 0 $host_scan_out
 
-# Both resets are asserted asynchronously at any time and enter both domains
-# through synchronizers. Each is given to the clock of its own pins, and every
-# path from it is bounded by one core period and has no hold check.
+# Both resets are asserted asynchronously at any time. In each domain a
+# reset pin reaches only the first stage of a two-flop synchronizer of plain
+# flops, whose output is the synchronous reset of every register of the
+# domain, so that the assertion and the release both reach the registers just
+# after a clock edge, on paths timed as register paths; and, for the core
+# reset in the core domain and the host reset in the host domain, the
+# asynchronous clears of a two-flop chain whose output gates ingL_ready or
+# tlm_valid and falls with the pin. Each pin is given to the clock of its own
+# pins; every path from it is bounded by one core period, so that a gate falls
+# within a core period of the pin, and has no hold check, since the first
+# stages sample the pin as an asynchronous input.
 set_input_delay {*}$core 0 [get_ports core_rst_n]
 set_input_delay {*}$host 0 [get_ports host_rst_n]
 set resets [get_ports {core_rst_n host_rst_n}]
