@@ -231,6 +231,15 @@ resident twice while it moves. A flow in the stash that finds no empty slot
 after eight displacements is evicted and reported. Under full load insertion starves, as the
 interface specification states.
 
+A request may wait in the queue and the engine without limit, while the 16-bit
+last time only covers half its range. Each queue entry and the engine
+therefore count the age steps since the request, saturating at 3, and the
+meter writes that count as the new flow's age. The age of every state in
+flight (the way banks' read and write registers, the meter's stages and the
+stash) takes the age step of the edge that loads it, so no step is lost
+between the read of a state and its write, whether it is updated, moved or
+held in the stash.
+
 Configuration and initialization
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -418,13 +427,20 @@ delay of 1.25 ns, one core period.
 
 Each reset is asserted asynchronously at its pin and synchronized into both
 domains, which makes four synchronizers. The logic behind them uses synchronous
-resets, because no ASAP7 scan flop has an asynchronous reset. Either reset
-clears both FIFO pointers and their synchronizers, and ``tlm_valid`` stays low
-until both domains are out of reset. Each registered ``ingL_ready``, and
-``tlm_valid`` for the host reset, is ANDed next to its pin with the
-asynchronously asserted output of its synchronizer. That AND is the only gate
-between a port register and its pin, and it stops a transfer at the edge where
-the reset starts. The effect and the minimum length of each reset are given in
+resets, because no ASAP7 scan flop has an asynchronous reset. Each synchronizer
+samples its pin with two plain flops, and their output is the synchronous
+reset of every register of the domain, so the assertion, like the release,
+reaches the registers just after a clock edge and its paths are ordinary
+register paths. The domain is therefore cleared at the third edge after the
+assertion. Either reset clears both FIFO pointers and their synchronizers,
+and ``tlm_valid`` stays low until both domains are out of reset. Each
+registered ``ingL_ready``, and ``tlm_valid`` for the host reset, is ANDed next
+to its pin with a second copy of its reset, from a two-flop chain with an
+asynchronous clear in the core synchronizer of the core reset and the host
+synchronizer of the host reset. That AND is the only gate between a port
+register and its pin, and it stops a transfer at the edge where the reset
+starts. ``vrdL_valid`` has no gate, so verdicts still leave at the two edges
+before the clearing edge. The effect and the minimum length of each reset are given in
 the interface specification, section Resets.
 
 Clock gates use the ICG cell behind ``fpe_clock_gate``, with ``scan_en`` on its
@@ -454,8 +470,9 @@ the chain with SE tied low, so it shifts in both modes and adds one flop to
 the chain. No chain is longer than 2,000 flops, which allows 8,000 flops in a
 shard. The
 host chain shifts on ``host_clk`` and all others on ``core_clk``, both at 100
-MHz. The reset synchronizer flops are not scanned, and in ``test_mode`` they
-are bypassed so that the reset pins act directly.
+MHz. The synchronizers' flops with an asynchronous clear are not scanned, and
+in ``test_mode`` every synchronizer is bypassed so that the reset pins act
+directly. A chain never ends on a synchronizer's first flop.
 
 Floorplan
 ---------
