@@ -361,14 +361,17 @@ A resident flow's meter state is:
      - consecutive red packets, modulo 4
    * - age
      - 2
-     - age steps since the last time was set, saturating at 3
+     - age steps since the last time was recorded, saturating at 3
 
 An age step occurs every 8,192 core cycles, counted from the end of the core
-reset. The age is the number of age steps between the setting of the state's
-last time and the cycle in which the state is read, saturating at 3. The last
-time is set by the lookup that last updated the state or, for a state written
-by insertion, by the request. The age moves with the state, and no age step is
-lost while a state is read, moved, held in the stash or written.
+reset. A lookup granted 8,192 k - 2 or more core cycles after the first
+``core_clk`` edge after the release of ``core_rst_n`` sees the k-th age step,
+and one granted earlier does not. The age is the number of age steps after the
+edge at which the state's last time was recorded, saturating at 3. That edge
+is the fifth ``core_clk`` edge after the grant of the lookup that last updated
+the state or, for a state written by insertion, the ninth edge after the grant
+of the miss that requested it. The age moves with the state, and no later step
+is lost while the state waits, moves, is held in the stash or is written.
 
 A policed descriptor with length ``L`` and extended time ``T`` that hits a
 flow updates its state from the state left by the previous update of the same
@@ -417,13 +420,22 @@ that has not been written for 15 or more epoch ticks reads as zero. The value
 of a counter is therefore the value last written into its word, shifted right
 by the number of epoch ticks since that write, or zero after 15 ticks. The
 epoch counter starts when the SRAM clear ends and restarts when
-``epoch_cycles`` is written.
+``epoch_cycles`` is written. After a core reset, a miss granted
+``epoch_cycles`` + 123 or more core cycles after the first ``core_clk`` edge
+after the release sees the first tick, and one granted earlier does not. After
+a write, a miss granted ``epoch_cycles`` + 3 or more core cycles after the
+grant of the write sees the first tick of the new period, and one granted
+earlier does not. A tick of the old period is given only if a miss granted two
+core cycles after the write would see it.
 
 A heavy hitter whose class has ``insert_enable`` set requests its insertion.
 The request carries the tag, the way indices, the extended time, and the
 class's rate and burst at that moment. A request is dropped when the same tag
-is already queued or being inserted. A request that finds the four-entry queue
-full is dropped and counted.
+is already queued or being inserted, and is then not counted, even when the
+queue is full. A request that finds the four-entry queue full is dropped and
+counted. The insertion engine takes the oldest request from the queue as soon
+as it is idle, also when it has no free cycle, so that up to five requests
+wait under full load.
 
 The insertion engine works on one request at a time and uses only the cycles
 in which no descriptor enters the shard. Under full load, insertion starves.
@@ -486,7 +498,10 @@ Bits 63:57 are not stored. A ``WRITE_POLICY`` ignores them and a
    * - 1
      - ``epoch_cycles``
      - 24
-     - 65,536 (values below 16 act as 16)
+     - 65,536 (values below 16 act as 16 and read back as written)
+
+``WRITE_PARAM`` keeps the low 16 or 24 bits of its data and ignores the rest,
+with no error.
 
 .. list-table:: Shard counters (32 bits, wrapping, reset to zero)
    :header-rows: 1
@@ -573,8 +588,11 @@ reply credits. When a configuration descriptor is granted its shard, it takes a
 credit. When none is left it is not executed, its verdict has the refused bit,
 and it produces no reply. When several configuration descriptors are granted in
 one cycle, credits go to them in order of shard number. A credit returns after
-the host takes the reply, a few cycles later. Replies are never lost while the
-host is out of reset.
+the host takes the reply. A configuration descriptor granted at the sixth or a
+later ``core_clk`` edge after the ``host_clk`` edge at which the host takes a
+reply can use that reply's credit. Replies are never lost while the host is out
+of reset. With ``tlm_ready`` high, a reply is valid on the port at most 38 core
+cycles after its descriptor's grant.
 
 Counter clears
 ~~~~~~~~~~~~~~
@@ -657,7 +675,8 @@ Telemetry
 
 An insertion record gives the flow's first slot. An eviction record gives the
 slot that the evicted flow had last left. Replies from one shard leave in
-slot order. Between shards, and between records and replies, the order is
+slot order. Flow records of one shard leave in the order in which the shard
+makes them. Between shards, and between records and replies, the order is
 free. Flow records use at most 12 of the 16 FIFO entries. When those are
 taken, the insertion engine waits.
 
@@ -666,10 +685,10 @@ Resets
 
 Each reset is asserted asynchronously. In each clock domain its assertion and
 its release reach the registers through a two-flop synchronizer, so the domain
-is cleared at the third edge of its clock after the assertion, or the fourth
-when the assertion falls in the first flop's setup window. Registers work
-normally at the edges before. Only ``ingL_ready`` and ``tlm_valid`` fall as
-the pin falls.
+is cleared at the third or the fourth edge of its clock after the assertion,
+as the assertion falls early or late in the cycle. Registers work normally at
+the edges before. Only ``ingL_ready`` and ``tlm_valid`` fall with the pin,
+within 0.625 ns.
 
 .. list-table::
    :header-rows: 1
@@ -685,19 +704,23 @@ the pin falls.
        clearing edge is the fourth) is given, for a descriptor accepted before
        the assertion. ``vrdL_valid`` is low from the clearing edge on, and the
        descriptors still in flight then are lost with no verdict. Every
-       ``ingL_ready`` falls as the reset is asserted and stays low until 128
-       cycles after release, while the shards clear their tag and sketch
-       SRAMs. The telemetry FIFO is emptied, and ``tlm_valid`` falls, at the
-       third ``host_clk`` edge after the assertion (the fourth when the
-       assertion falls in the synchronizer's setup window).
+       ``ingL_ready`` falls as the reset is asserted and stays low while the
+       shards clear their tag and sketch SRAMs. It is first high again at the
+       133rd or the 134th ``core_clk`` edge after the release, as the release
+       falls early or late in the cycle, and every other count from the
+       release moves with it. The telemetry FIFO is emptied, and
+       ``tlm_valid`` falls, at the clearing edge of the host domain.
    * - ``host_rst_n``
      - 4 host cycles
      - Clears the host domain and empties the telemetry FIFO. ``tlm_valid``
-       falls as the reset is asserted. While the reset is asserted, as seen in
-       the core domain, and for 64 core cycles after, every configuration
-       descriptor is refused, replies still in flight are discarded, and
-       flow records produced by the shards are dropped and counted (counter
-       8). All reply credits are restored at the end of those 64 cycles.
+       falls as the reset is asserted. After the core domain's clearing edge,
+       while the reset is asserted and for 64 core cycles after its release
+       there, every configuration descriptor granted is refused, replies still
+       in flight are discarded, and flow records produced by the shards are
+       dropped and counted (counter 8). A record made before this time is either delivered after it or
+       dropped and counted, unless it is already in the telemetry FIFO, where
+       it is lost and not counted. All reply credits are restored at the end
+       of those 64 cycles.
 
 After either reset, ``tlm_valid`` stays low until both domains are out of
 reset. Verdicts and lanes are not affected by a host reset.
