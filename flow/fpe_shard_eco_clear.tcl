@@ -353,11 +353,13 @@ foreach net $changed_nets {
 sta::delays_invalid
 report_stage $out/5_clear_edit
 
-# Repairs on the new cells and the nets that they join. Every other cell and
-# net is held (dont-touch), so that the rest of the shard, signed off with
-# its own margins, stays as it is.
+# Repairs on the new cells and their nets. Every other cell and net is held
+# (dont-touch), so that the rest of the shard, signed off with its own
+# margins, stays as it is. A base net that a new cell joins keeps its held
+# loads, and repair_design stops with RSZ-3006 where it would buffer one, so
+# base nets are held too.
 set open_nets {}
-foreach net $changed_nets { dict set open_nets $net 1 }
+foreach net $new_nets { dict set open_nets $net 1 }
 set held {}
 foreach inst [$block getInsts] {
   if {$inst in $added || [$inst isDoNotTouch]} continue
