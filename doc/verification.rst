@@ -33,7 +33,9 @@ of simulation, because the gate-level and mutants groups repeat them.
    * - ``+test=contention +seed=2``
      - lanes that meet at one shard, and the round-robin order
    * - ``+test=reset_core +seed=3``
-     - core resets under traffic, with a reset in each cycle of a reply's way
+     - core resets under traffic, with a reset in each cycle of a reply's way,
+       verdicts due at the three edges after each assertion and a telemetry
+       word held across it
    * - ``+test=reset_host +seed=4``
      - host resets while replies and flow records are in flight, and the
        credits that come back after them
@@ -44,7 +46,8 @@ of simulation, because the gate-level and mutants groups repeat them.
        rows, and restarts of the epoch counter
    * - ``+test=displace +seed=7``
      - insertion into full slots, displacement, eviction and the full
-       insertion queue
+       insertion queue, then insertion after a long wait behind a flood of
+       the shard or a telemetry hold
    * - ``+test=time +seed=8``
      - the time counter, swapped timestamps and the 13-bit wrap
    * - ``+test=backpressure +seed=9``
@@ -75,6 +78,27 @@ writes of an epoch of 64 cycles are sent exactly 64 cycles apart, so that each
 lands on the tick that the one before set up. A flow of 64 misses must then
 still be heavy against a threshold of 40 half an epoch after the last write.
 
+A reset reaches the registers of each domain at the third edge of its clock
+after the assertion, the clearing edge. The testbench asserts the core reset
+between two edges, and the model keeps the core domain running until the
+clearing edge. The verdicts due at the first three edges after the assertion,
+for descriptors granted before it, are checked against the model like any
+others. At the clearing edge the model drops the descriptors still in flight
+and clears its state, so a verdict after it fails as a verdict with no
+descriptor due. The reset_core run counts the verdicts at each of the three
+edges and the telemetry words held across an assertion, and fails if any
+count is zero. A word that the host holds at a core reset must stay on
+``tlm_data`` up to the third ``host_clk`` edge after the assertion, and
+``tlm_valid`` must be low from the fourth. A host edge at the very instant of
+the assertion is not counted and lets the FIFO empty one edge sooner. Every
+``ingL_ready`` must be low 1 ps after the core reset's pin falls, and
+``tlm_valid`` 1 ps after the host reset's. In the core domain a host reset
+refuses configuration descriptors granted from the fifth core edge after its
+assertion. Those granted up to the
+third are executed and their replies discarded, and one granted at the fourth
+may be either, as the clearing edge is the fourth when the first flop of the
+synchronizer resolves late.
+
 An age step reaches every slot in the same cycle. The meter run reuses the
 rate-0 flows that fill every slot, sweeps 400 of them across a step with one
 read in each cycle, and takes the first read that finds a full bucket as the
@@ -82,6 +106,121 @@ step. Every read before it must find the bucket empty and every read from it
 full. One step later, flows of age group 6 of way 2 in shards 4 to 7 are read
 at the same offsets. The two reads before the step must find the bucket
 empty and the two from it must find it full.
+
+An inserted flow's last time is the time of its request and its age counts
+from the same moment, however long the insertion engine waited. The displace
+run ends with both legal causes of a wait. A new flow of shard 2 misses at
+edge 5 of a flood that leaves the shard no idle cycle until edge 40,005, so it
+is inserted with a time about 40,000 ticks old. Then 32 new flows of shard 7
+miss 60 cycles apart while the host holds ``tlm_ready`` low for 40,000 cycles.
+The record entries of the telemetry FIFO fill, the engine waits, and the
+requests queued behind it are carried out only when the host resumes. Every
+flow has a rate of one byte per tick and a burst of 3,000 bytes, and is then
+sent 64 bytes every 128 cycles, which is half its rate. The flooded flow is
+sent during the hold, which changes none of its verdicts. Besides the model's
+check of each verdict, the run counts the colours itself. All 200 verdicts of
+the flooded flow must be green and none of the 1,920 verdicts of the 32 flows
+may be red. At least one request must also have been dropped for a full queue
+during the hold, which shows that the queued requests waited for the host.
+
+Reset timing
+------------
+
+Zero-delay simulation clears every register of a domain at one edge, so it
+cannot show where in the cycle a reset reaches them. ``make
+check-reset-timing`` runs a delay model of the RTL under Icarus
+(``tb/fpe_reset_timing_tb.sv`` and ``scripts/reset_timing_sim.sh``). It is
+not a simulation of the netlist. The cells have no delays and every flop is
+ideal. The script gives the register copy of each reset synchronizer
+(``reset_out_n``) a transport delay to the registers, one for the assertion
+and one for the release, which the bench sets per instance. The reset pins
+reach the synchronizers' first flops and the port gates with no delay, so the
+edges are counted from the fall as it arrives there.
+
+A change of a register copy less than 40 ps before or 20 ps after an edge of
+its clock fails, since it could leave a register metastable. These are the
+setup and hold of ``DFFHQNx1`` at the typical corner and the slowest data
+slew, rounded up. The synchronizers' first flops are ideal too, so they take
+a fall 25 ps before an edge at that edge, and the bench then allows the
+clearing edge to be the fourth.
+
+Each run sweeps the core reset's fall over 13 offsets from 25 to 1,150 ps
+before a core edge and over 21 offsets from 25 to 1,950 ps before a host edge.
+In each of these 34 cases a counter reply waits in the telemetry FIFO with
+``tlm_ready`` low, and each lane sends a lookup to its own shard in every
+cycle, so four verdicts are due at every edge. The bench checks each verdict
+at 13 cycles after its acceptance, the verdicts due at the first three core
+edges after the assertion and none after them, ``ingL_ready`` low from the
+first edge, the held word up to the third host edge and ``tlm_valid`` low
+from the fourth, and an empty FIFO after the reset. The check ends with
+``RESET TIMING PASS`` and takes about a minute.
+
+The constraints bound the register copy as a register path, from a clock
+edge to within the period less setup. The check runs three delays in each
+domain, the hold time, the middle of that range and the period less setup.
+``make check-reset-timing-bad`` runs the same bench on the RTL before the
+synchronous assertion, whose register copy the pin cleared asynchronously.
+That copy was bounded only by one core period from the pin, so the delays
+there are 0, 625 and 1,250 ps in both domains, and the run must fail.
+
+.. list-table:: Reset timing results (34 offsets per row)
+   :header-rows: 1
+
+   * - RTL
+     - core and host delay (ps)
+     - verdicts at core edges 1, 2 and 3 after the assertion
+     - ``tlm_valid`` falls at host edge
+     - offsets with a change in a window
+     - result
+   * - now
+     - 20 and 20
+     - 4, 4 and 4
+     - 3
+     - 0
+     - pass
+   * - now
+     - 615 and 980
+     - 4, 4 and 4
+     - 3
+     - 0
+     - pass
+   * - now
+     - 1,210 and 1,960
+     - 4, 4 and 4
+     - 3
+     - 0
+     - pass
+   * - before
+     - 0 and 0
+     - 4, 0 and 0
+     - 1
+     - 3
+     - fail
+   * - before
+     - 625 and 625
+     - 4, 0 and 0 at 17 offsets, 4, 4 and 0 at 17
+     - 1 at 24 offsets, 2 at 10
+     - 4
+     - fail
+   * - before
+     - 1,250 and 1,250
+     - 4, 4 and 0
+     - 1 at 13 offsets, 2 at 21
+     - 4
+     - fail
+
+With the longest delay the RTL before gave a verdict at the second edge for a
+descriptor that was in flight at the assertion, at every offset, and with 625
+ps the clearing edge moved with the offset. A delay of 1,230 ps on the
+present RTL, beyond the register path's bound, fails at every offset.
+
+The model does not delay the reset pins' own paths to the first flops and to
+the ``ingL_ready`` and ``tlm_valid`` gates. The constraints allow each of
+these up to half a core period. Counted from the pin, a later arrival at the
+first flop can move the clearing edge to the fourth, as the interface
+specification allows, and a later gate can leave ``ingL_ready`` high at the
+first edge after a fall less than 0.625 ns before it. The host reset's timing in the
+core domain is checked only by the zero-delay runs.
 
 Mutants
 -------
@@ -166,12 +305,13 @@ shard on its own could show the mutant only through a request during the
 clear, which an assertion in the shard forbids.
 
 Mutant 4 lets the ready flop of lane 0 take ``lanes_enabled`` and its queue
-count at the first edge of a core reset instead of 0. ``lanes_enabled`` is
-cleared at that same edge, so from the second edge on the flop holds 0 as in
-the design. In the cycle between, the flop reaches ``ing0_ready`` only through
-its gate with the synchronized core reset, which is low, and inside the lane
-it feeds only the next value of the flop. The synchronized reset stays low for
-at least 8 cycles, so no port can differ.
+count at the clearing edge of a core reset instead of 0. ``lanes_enabled`` is
+cleared at that same edge, so from the next edge on the flop holds 0 as in the
+design. In the cycle between, the flop reaches ``ing0_ready`` only through its
+gate with the core reset's gate copy, which falls with the pin, and inside the
+lane it feeds only the next value of the flop. The gate copy stays low until
+two edges after the release, at least 8 cycles after the assertion, so no
+port can differ.
 
 Mutant 12 moves the update of the 16 ages of that group to the falling edge
 of ``core_clk``. Writes of those ages are already covered by the forwarding

@@ -277,3 +277,32 @@ check-ir-spread:
 # (ECO_SIGNOFF), on the base's grid and bumps, which the ECO keeps
 check-ir-spread-eco:
 	$(MAKE) check-ir-spread IR_ODB=$(TOP_ECO_IO)/6_final.odb IR_TOP_SIGNOFF=$(ECO_SIGNOFF) IR_SPREAD=$(IR_SPREAD)_eco
+
+# Core reset falling late in a cycle while verdicts are in flight, on a delay
+# model of the RTL in which each synchronizer's register copy takes the
+# longest distribution delay that its constraint allows (verification
+# document, Reset timing).
+RESET_TIMING := $(CHECKS)/reset_timing
+RESET_TIMING_BEFORE := 9171eb6~1
+
+.PHONY: check-reset-timing check-reset-timing-bad
+check-reset-timing:
+	RESET_TIMING_DIR=$(RESET_TIMING) scripts/reset_timing_sim.sh rtl
+
+# The RTL before the synchronous assertion, whose register copy leaves the
+# pin through the asynchronous clear and is bounded only by the pin's one
+# core period, must fail with a reset inside a setup or hold window.
+check-reset-timing-bad:
+	rm -rf $(RESET_TIMING)_bad/before
+	mkdir -p $(RESET_TIMING)_bad/before/rtl/macros
+	for file in $$(git ls-tree -r --name-only $(RESET_TIMING_BEFORE) rtl); do \
+	  git show $(RESET_TIMING_BEFORE):$$file > $(RESET_TIMING)_bad/before/$$file || exit 1; \
+	done
+	if RESET_TIMING_DIR=$(RESET_TIMING)_bad RESET_TIMING_DELAYS="0:0 625:625 1250:1250" \
+	  scripts/reset_timing_sim.sh $(RESET_TIMING)_bad/before/rtl > $(RESET_TIMING)_bad.log 2>&1; then \
+	  cat $(RESET_TIMING)_bad.log; echo "reset timing check passed the RTL of $(RESET_TIMING_BEFORE)"; exit 1; \
+	fi
+	grep -q '^SCENARIO' $(RESET_TIMING)_bad.log || { cat $(RESET_TIMING)_bad.log; echo "reset timing check did not run"; exit 1; }
+	grep -m 1 'ps before the next$$' $(RESET_TIMING)_bad.log || { echo "no reset inside a window"; exit 1; }
+	grep -m 3 -E '^FAIL .*(no verdict|withdrawn)' $(RESET_TIMING)_bad.log
+	echo "reset timing check fails on the RTL of $(RESET_TIMING_BEFORE)"

@@ -6,6 +6,9 @@ package fpe_model;
   typedef logic [HASH_W-1:0] hash_t;
   typedef logic [TAG_W-1:0] tag_t;
 
+  // edges from a reset's assertion to the clearing edge of a domain
+  localparam int RESET_CLEAR_EDGE = 3;
+
   // timing freedom allowed by the specification, in core cycles
   localparam int POLICY_CLASSES = 8;
   localparam int VERDICT_DELAY = 11;
@@ -851,7 +854,6 @@ package fpe_model;
     shard_model shards[SHARDS];
     slot_t waiting[LANES][$];
     slot_t flying[LANES][$];
-    slot_t reset_tail[LANES][$];
     slot_t arriving[$];
     int round_robin[SHARDS];
     longint lane_blocked[LANES];
@@ -866,6 +868,9 @@ package fpe_model;
     word_t early_words[$];
     longint core_reset_edge;
     bit in_core_reset;
+    bit clear_pending;
+    longint clear_edge;
+    int reset_verdicts[RESET_CLEAR_EDGE];
     longint last_host_reset_release;
     bit host_reset_seen;
     int serial;
@@ -902,9 +907,6 @@ package fpe_model;
           end
         end
         waiting[i].delete();
-        reset_tail[i].delete();
-        foreach (flying[i][k]) if (flying[i][k].verdict_edge == at + 1) reset_tail[i].push_back(flying[i][k]);
-        lost_in_reset -= reset_tail[i].size();
         flying[i].delete();
       end
       lost_in_reset += arriving.size();
@@ -927,7 +929,16 @@ package fpe_model;
       core_reset_edge = at;
     endfunction
 
+    // The core domain runs on until the clearing edge, the third after the
+    // assertion. Verdicts due until then are given, and grants made meanwhile
+    // are lost with it, so none is modelled.
+    function void core_assert(input longint at);
+      clear_pending = 1;
+      clear_edge = at + RESET_CLEAR_EDGE;
+    endfunction
+
     function void core_release(input longint at);
+      if (clear_pending) fail($sformatf("core reset released at edge %0d, before its clearing edge %0d", at, clear_edge));
       for (int s = 0; s < SHARDS; s++) shards[s].age_origin = at;
       in_core_reset = 0;
     endfunction
@@ -959,8 +970,8 @@ package fpe_model;
       int state;
       state = 0;
       foreach (host_windows[i]) begin
-        if (at <= host_windows[i].asserted) continue;
-        if (at == host_windows[i].asserted + 1) begin
+        if (at <= host_windows[i].asserted + RESET_CLEAR_EDGE) continue;
+        if (at == host_windows[i].asserted + RESET_CLEAR_EDGE + 1) begin
           if (state == 0) state = 2;
         end else if (host_windows[i].released < 0 || at <= host_windows[i].released + DRAIN_END_MIN) begin
           state = 1;
@@ -985,7 +996,7 @@ package fpe_model;
           state = at >= holders[i].take_edge + CREDIT_RETURN_MAX ? 2 : 1;
         end
         foreach (host_windows[w]) begin
-          if (host_windows[w].asserted + 1 >= holders[i].grant_edge && host_windows[w].released >= 0) begin
+          if (host_windows[w].asserted + RESET_CLEAR_EDGE + 1 >= holders[i].grant_edge && host_windows[w].released >= 0) begin
             if (at > host_windows[w].released + DRAIN_END_MAX) state = 2;
             else if (at > host_windows[w].released + DRAIN_END_MIN && state == 0) state = 1;
           end
@@ -1056,7 +1067,7 @@ package fpe_model;
       int lane;
       now = at;
 
-      for (int sh = 0; sh < SHARDS; sh++) begin
+      for (int sh = 0; sh < SHARDS && !clear_pending; sh++) begin
         for (int k = 1; k <= LANES; k++) begin
           lane = (round_robin[sh] + k) % LANES;
           if (waiting[lane].size() > 0 && waiting[lane][0].shard == sh && waiting[lane][0].grant_edge < 0) begin
@@ -1067,7 +1078,7 @@ package fpe_model;
         end
       end
       for (int l = 0; l < LANES; l++) begin
-        if (waiting[l].size() > 0) begin
+        if (waiting[l].size() > 0 && !clear_pending) begin
           if (waiting[l][0].grant_edge == at) begin
             s = waiting[l].pop_front();
             s.verdict_edge = at + VERDICT_DELAY;
@@ -1081,23 +1092,6 @@ package fpe_model;
       foreach (arriving[i]) waiting[arriving[i].lane].push_back(arriving[i]);
       arriving.delete();
 
-      // a verdict already driven as the core reset came is still sampled at the next edge
-      for (int l = 0; l < LANES; l++) begin
-        if (reset_tail[l].size() > 0 && reset_tail[l][0].verdict_edge == at) begin
-          s = reset_tail[l].pop_front();
-          if (vrd_valid[l]) begin
-            verdicts++;
-            if (vrd[l][V_CONFIG] != s.is_config || vrd[l][V_SHARD_LSB +: 3] != 3'(s.shard))
-              fail($sformatf("lane %0d desc %0d: verdict %03h at the edge after a core reset, for shard %0d", l,
-                             s.serial, vrd[l], s.shard));
-          end else begin
-            lost_in_reset++;
-          end
-          vrd_valid[l] = 1'b0;
-        end
-        reset_tail[l].delete();
-      end
-
       for (int l = 0; l < LANES; l++) begin
         if (vrd_valid[l]) begin
           if (flying[l].size() == 0 || flying[l][0].verdict_edge > at) begin
@@ -1110,9 +1104,11 @@ package fpe_model;
             s.got = vrd[l];
             done.push_back(s);
             verdicts++;
+            if (clear_pending) reset_verdicts[RESET_CLEAR_EDGE - int'(clear_edge - at) - 1]++;
           end
         end
-        while (flying[l].size() > 0 && flying[l][0].verdict_edge < at) begin
+        while (flying[l].size() > 0 && (flying[l][0].verdict_edge < at ||
+                                         (clear_pending && at == clear_edge && flying[l][0].verdict_edge == at))) begin
           s = flying[l].pop_front();
           fail($sformatf("lane %0d desc %0d (shard %0d): no verdict at edge %0d", l, s.serial, s.shard, s.verdict_edge));
         end
@@ -1126,6 +1122,12 @@ package fpe_model;
       end
 
       retry_early(at);
+
+      // the clearing edge of a core reset
+      if (clear_pending && at == clear_edge) begin
+        clear_pending = 0;
+        core_reset(at);
+      end
     endfunction
 
     function void run_config(input slot_t s, input logic [11:0] got);
@@ -1165,7 +1167,7 @@ package fpe_model;
 
       r = shards[s.shard].configure(s);
       discard = 0;
-      foreach (host_windows[w]) if (host_windows[w].asserted + 1 >= s.grant_edge) discard = 1;
+      foreach (host_windows[w]) if (host_windows[w].asserted + RESET_CLEAR_EDGE + 1 >= s.grant_edge) discard = 1;
       h.grant_edge = s.grant_edge;
       h.take_edge = -1;
       h.released = 0;

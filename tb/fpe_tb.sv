@@ -96,7 +96,11 @@ module fpe_tb;
   bit core_down = 1'b1;
   bit clearing;
   longint core_release_edge;
-  longint core_assert_host_edge;
+  realtime core_assert_time;
+  realtime last_host_edge_time = -1.0;
+  int core_host_edges;
+  bit core_assert_on_edge;
+  int words_held_to_clear;
   bit host_down = 1'b1;
   longint reset_host_edge;
   int stalls [LANES];
@@ -413,14 +417,30 @@ module fpe_tb;
 
   always @(posedge host_clk) begin
     host_edges++;
+    last_host_edge_time = $realtime;
+
+    // A host edge at the instant of a core reset's assertion may be taken by
+    // the synchronizer as either side of it. It is not counted, and the FIFO
+    // may then be emptied one edge sooner.
+    if (core_down) begin
+      if ($realtime == core_assert_time) core_assert_on_edge = 1;
+      else core_host_edges++;
+    end
     if (!host_rst_n) begin
       if (tlm_valid && host_edges > 1) fail($sformatf("tlm_valid high during host reset at host edge %0d", host_edges));
-    end else if (core_down && host_edges > core_assert_host_edge + 3) begin
-      if (tlm_valid) fail($sformatf("tlm_valid high %0d host cycles into a core reset", host_edges - core_assert_host_edge));
+    end else if (core_down && core_host_edges > RESET_CLEAR_EDGE) begin
+      if (tlm_valid) fail($sformatf("tlm_valid high at host edge %0d after a core reset's assertion", core_host_edges));
     end
-    if (host_rst_n && last_valid && !last_taken && last_reset_host_edge < host_edges - 1 && !core_down) begin
-      if (!tlm_valid || tlm_data != last_data)
-        fail($sformatf("telemetry word %016h withdrawn or changed before it was taken", last_data));
+    if (host_rst_n && last_valid && !last_taken && last_reset_host_edge < host_edges - 1 &&
+        (!core_down || core_host_edges <= RESET_CLEAR_EDGE - int'(core_assert_on_edge))) begin
+      if (!tlm_valid || tlm_data != last_data) begin
+        if (core_down)
+          fail($sformatf("telemetry word %016h withdrawn at host edge %0d after a core reset's assertion", last_data,
+                         core_host_edges));
+        else fail($sformatf("telemetry word %016h withdrawn or changed before it was taken", last_data));
+      end else if (core_down && core_host_edges == RESET_CLEAR_EDGE - int'(core_assert_on_edge)) begin
+        words_held_to_clear++;
+      end
     end
     if (host_rst_n && tlm_valid && tlm_ready) model.telemetry(tlm_data, edge_count);
     last_valid = host_rst_n && tlm_valid;
@@ -442,9 +462,12 @@ module fpe_tb;
     core_rst_n = 1'b0;
     core_down = 1;
     clearing = 0;
-    core_assert_host_edge = host_edges;
-    last_reset_host_edge = host_edges + 4;
-    model.core_reset(edge_count);
+    core_assert_time = $realtime;
+    core_host_edges = 0;
+    core_assert_on_edge = last_host_edge_time == $realtime;
+    model.core_assert(edge_count);
+    #0.001;
+    if (ing_ready != '0) fail($sformatf("ingL_ready %b did not fall as the core reset was asserted", ing_ready));
   endtask
 
   task automatic release_core_reset();
@@ -762,6 +785,14 @@ module fpe_tb;
       flush_configs();
     end
     reset_sweep();
+
+    // the rounds above hold words and verdicts across each assertion
+    $display("reset_core: %0d, %0d and %0d verdicts at the first three edges after the assertions, %0d words held",
+             model.reset_verdicts[0], model.reset_verdicts[1], model.reset_verdicts[2], words_held_to_clear);
+    for (int k = 0; k < RESET_CLEAR_EDGE; k++) begin
+      if (model.reset_verdicts[k] == 0) fail($sformatf("no verdict at edge %0d after any core reset's assertion", k + 1));
+    end
+    if (words_held_to_clear == 0) fail("no telemetry word held up to a core reset's clearing edge");
   endtask
 
   task automatic reset_sweep();
@@ -926,6 +957,8 @@ module fpe_tb;
       push_config(1, 5, OP_READ_PARAM, 16'd1, 64'd0);
       wait_cycles(pick(30, 80));
       core_delay = real'($urandom % 1000) / 1000.0 * core_period;
+      // a fall at the edge itself would race the first flop of each synchronizer
+      if (core_delay == 0.0) core_delay = 0.001;
       host_delay = core_delay + (real'($urandom % 1000) / 1000.0 * 10.0 - 4.0);
       if (host_delay < 0.0) host_delay = 0.0;
       fork
@@ -1978,6 +2011,149 @@ module fpe_tb;
     if (records_of(5, TLM_EVICTED) < 1) fail("no eviction record after a fifth flow was inserted into four full ways");
   endtask
 
+  function automatic bit insertion_seen(input int shard, input key_t key);
+    foreach (model.shards[shard].record_log[i]) begin
+      if (model.shards[shard].record_log[i][63:60] == TLM_INSERTED && model.shards[shard].record_log[i][47:0] == tag_of(key))
+        return 1;
+    end
+    return 0;
+  endfunction
+
+  // threshold 1, one byte per tick, class 1 inserts and class 2 does not
+  task automatic insert_wait_policies(input int shard);
+    queue_config(shard, OP_WRITE_PARAM, 16'd0, 64'd1);
+    set_policy(shard, 1, make_policy(256, 3000, 0, 0, 0, 1));
+    set_policy(shard, 2, make_policy(256, 3000, 0, 0, 0, 0));
+    flush_configs();
+  endtask
+
+  // Insertion after a long wait, by both legal causes. A new flow of shard 2 misses at edge 5 of a flood that
+  // leaves the shard no idle cycle up to edge 40,005. Then 32 new flows of shard 7 miss 60 cycles apart while
+  // the host holds tlm_ready low for 40,000 cycles, and the requests left behind the full record FIFO are
+  // carried out only when the host resumes. Each flow is then sent at half its rate and must stay green,
+  // because a bucket inserted with an old time reads full.
+  task automatic test_insert_wait();
+    localparam int FLOOD_SHARD = 2;
+    localparam int FLOOD = 40005;
+    localparam int FLOOD_PACKETS = 200;
+    localparam int HOLD_SHARD = 7;
+    localparam int HOLD_LANE = HOLD_SHARD % LANES;
+    localparam int HOLD = 40000;
+    localparam int HOLD_FLOWS = 32;
+    localparam int HOLD_PACKETS = 60;
+    key_t resident;
+    key_t late;
+    key_t keys[$];
+    int classes[$];
+    key_t backlog[$];
+    longint limit;
+    longint hold_start;
+    logic [31:0] dropped_before;
+    logic [31:0] dropped;
+    logic [11:0] verdict;
+    int green;
+    int red;
+    int missed;
+    int red_of[HOLD_FLOWS];
+    int red_flows;
+
+    insert_wait_policies(FLOOD_SHARD);
+    insert_wait_policies(HOLD_SHARD);
+    queue_config(HOLD_SHARD, OP_READ_COUNTER, 16'd7, 64'd0);
+    flush_configs();
+    dropped_before = counter_seen(HOLD_SHARD, 7);
+    resident = key_on_shard(FLOOD_SHARD);
+    keys = '{resident};
+    classes = '{1};
+    make_resident(keys, classes, 1);
+    wait_quiet();
+
+    // flood on lane 0, the new flow on lane 1
+    late = key_on_shard(FLOOD_SHARD);
+    class_of[late] = 1;
+    for (int c = 0; c <= FLOOD; c++) push_lookup(0, resident, 64, 2, 0);
+    push_idle(1, 5);
+    push_lookup(1, late, 10, 1, 0);
+    while (!lanes_sent(4'b0011)) @(posedge core_clk);
+    if (insertion_seen(FLOOD_SHARD, late))
+      fail($sformatf("shard %0d inserted a flow while a flood took every cycle", FLOOD_SHARD));
+    limit = edge_count + 1000;
+    while (!insertion_seen(FLOOD_SHARD, late) && edge_count < limit) @(posedge core_clk);
+    if (!insertion_seen(FLOOD_SHARD, late))
+      fail($sformatf("shard %0d: no insertion record within 1,000 cycles of the flood's end", FLOOD_SHARD));
+    wait_idle();
+
+    // telemetry hold, with the backlog's misses on lane 3
+    tlm_mode = 0;
+    hold_start = edge_count;
+    for (int i = 0; i < HOLD_FLOWS; i++) begin
+      backlog.push_back(key_on_shard(HOLD_SHARD));
+      class_of[backlog[i]] = 1;
+      push_lookup(HOLD_LANE, backlog[i], 10, 1, 0);
+      push_idle(HOLD_LANE, 59);
+    end
+
+    // meanwhile the flooded flow at half its rate, 64 bytes every 128 cycles
+    for (int i = 0; i < FLOOD_PACKETS; i++) begin
+      push_lookup(1, late, 64, 2, 0);
+      push_idle(1, 127);
+    end
+    collect_verdicts(4'b0010, FLOOD_PACKETS);
+    green = 0;
+    red = 0;
+    foreach (collected[1][i]) begin
+      if (collected[1][i][V_HIT] && collected[1][i][V_COLOR_LSB +: 2] == COLOR_GREEN) green++;
+      if (collected[1][i][V_COLOR_LSB +: 2] == COLOR_RED) red++;
+    end
+    $display("insert_wait: flow inserted after a flood of %0d cycles, %0d of %0d verdicts green, %0d red", FLOOD,
+             green, FLOOD_PACKETS, red);
+    if (green != FLOOD_PACKETS)
+      fail($sformatf("flow inserted after a flood of %0d cycles, sent at half its rate: %0d of %0d verdicts green, %0d red",
+                     FLOOD, green, FLOOD_PACKETS, red));
+
+    // host resumes
+    wait_edge(hold_start + HOLD);
+    tlm_mode = 1;
+    queue_config(HOLD_SHARD, OP_READ_COUNTER, 16'd7, 64'd0);
+    flush_configs();
+    dropped = counter_seen(HOLD_SHARD, 7) - dropped_before;
+    $display("insert_wait: %0d of %0d insertion requests dropped during a telemetry hold of %0d cycles", dropped,
+             HOLD_FLOWS, HOLD);
+    if (dropped == 0)
+      fail($sformatf("no insertion request dropped during a telemetry hold of %0d cycles, so none waited for the host",
+                     HOLD));
+
+    // the backlog's flows at half their rate, each 64 bytes every 128 cycles
+    for (int p = 0; p < HOLD_PACKETS; p++) begin
+      foreach (backlog[i]) begin
+        push_lookup(HOLD_LANE, backlog[i], 64, 1, 0);
+        push_idle(HOLD_LANE, 3);
+      end
+    end
+    collect_verdicts(4'(1 << HOLD_LANE), HOLD_PACKETS * HOLD_FLOWS);
+    green = 0;
+    red = 0;
+    missed = 0;
+    foreach (red_of[i]) red_of[i] = 0;
+    foreach (collected[HOLD_LANE][n]) begin
+      verdict = collected[HOLD_LANE][n];
+      if (!verdict[V_HIT]) missed++;
+      else if (verdict[V_COLOR_LSB +: 2] == COLOR_GREEN) green++;
+      else if (verdict[V_COLOR_LSB +: 2] == COLOR_RED) begin
+        red++;
+        red_of[n % HOLD_FLOWS]++;
+      end
+    end
+    red_flows = 0;
+    foreach (red_of[i]) if (red_of[i] > 0) red_flows++;
+    wait_idle();
+    $display("insert_wait: %0d flows after the hold, %0d verdicts green, %0d red, %0d misses", HOLD_FLOWS, green, red,
+             missed);
+    if (red != 0)
+      fail($sformatf("%0d of %0d verdicts red, in %0d of %0d flows inserted around a telemetry hold of %0d cycles", red,
+                     HOLD_PACKETS * HOLD_FLOWS, red_flows, HOLD_FLOWS, HOLD));
+  endtask
+
   task automatic test_random();
     key_t key;
     int roll;
@@ -2070,7 +2246,10 @@ module fpe_tb;
         sketch_every_word();
         sketch_restart_on_tick();
       end
-      "displace": test_displace();
+      "displace": begin
+        test_displace();
+        test_insert_wait();
+      end
       "time": test_time();
       "backpressure": test_backpressure();
       "meter": begin
