@@ -2,10 +2,11 @@
 set eco_clear_vt L
 
 # Repairs on the new cells: the base ECO's slew margin and a setup margin of
-# 10 ps, as at the top's ECO, by resizing only, because every net off the
-# new cells is held.
+# 30 ps, by resizing only, because every net off the new cells is held. The
+# ECO's estimated wires read up to 21 ps kinder than the routed and extracted
+# shard on the counters' reset paths.
 set eco_clear_slew_margin 20
-set eco_clear_setup_margin 10
+set eco_clear_setup_margin 30
 
 # Hold is repaired only where it fails, as in the top's I/O ECO: the base's
 # paths passed sign-off with their own margin, and their cells and nets are
