@@ -58,14 +58,14 @@ reason = "the top's flops become scan flops at the floorplan, are stitched into 
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
-to = ["u_core_reset.sample_first", "u_core_reset.sample_second", "u_core_reset_host.sample_first", "u_core_reset_host.sample_second", "u_core_reset.g_gate.first", "u_core_reset.g_gate.second"]
+to = ["u_core_reset.sample_first", "u_core_reset_host.sample_first", "u_core_reset.g_gate.first", "u_core_reset.g_gate.second"]
 modes = ["func"]
 reason = "the core reset is asserted asynchronously; in each domain a two-flop synchronizer gives the registers their copy, asserted and released on an edge, and in the core domain a two-flop chain with an asynchronous clear gives the ingL_ready gate its copy"
 
 [[crossing]]
 scheme = "reset"
 from = ["host_rst_n"]
-to = ["u_host_reset.sample_first", "u_host_reset.sample_second", "u_host_reset_core.sample_first", "u_host_reset_core.sample_second", "u_host_reset.g_gate.first", "u_host_reset.g_gate.second"]
+to = ["u_host_reset.sample_first", "u_host_reset_core.sample_first", "u_host_reset.g_gate.first", "u_host_reset.g_gate.second"]
 modes = ["func"]
 reason = "the host reset is asserted asynchronously; in each domain a two-flop synchronizer gives the registers their copy, asserted and released on an edge, and in the host domain a two-flop chain with an asynchronous clear gives the tlm_valid gate its copy"
 
