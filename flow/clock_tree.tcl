@@ -57,8 +57,18 @@ foreach inst [$block getInsts] {
 }
 puts "ungated leaf nets: [llength $leaves]"
 
+# Each SRAM's clock pins take a tree buffer of their own beside them, fed
+# from the net that feeds the nearest leaf, so that they sit at a leaf's depth.
+# Hung on a flop leaf, their load and wire slowed that leaf's flops past
+# sign-off's clock slew at the typical corner.
+set sram_pins {}
 foreach iterm $sram_clock_pins {
-  lassign [centre [$iterm getBBox]] x y
+  dict lappend sram_pins [[$iterm getInst] getName] $iterm
+}
+set sram_buffer [[ord::get_db] findMaster $clock_buffer]
+set sram_leaf 0
+dict for {name iterms} $sram_pins {
+  lassign [centre [[lindex $iterms 0] getBBox]] x y
   set best ""
   set best_distance 0
   foreach leaf $leaves {
@@ -69,9 +79,18 @@ foreach iterm $sram_clock_pins {
       set best_distance $distance
     }
   }
-  $iterm connect $best
-  puts [format "%s/%s on %s, %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+  set feed [[[$best getFirstOutput] getInst] findITerm A]
+  set buffer [odb::dbInst_create $block $sram_buffer clkbuf_sram_$sram_leaf]
+  set net [odb::dbNet_create $block clknet_sram_$sram_leaf]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [$feed getNet]
+  [$buffer findITerm Y] connect $net
+  foreach iterm $iterms { $iterm connect $net }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts [format "%s: clock pins on clkbuf_sram_%d, beside %s (%.1f um away)" $name $sram_leaf \
     [$best getName] [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+  incr sram_leaf
 }
 
 estimate_parasitics -placement

@@ -102,6 +102,14 @@ module fpe_arbiter
     end
   end
 
-  credits_bounded: assert property (@(posedge clock) disable iff (!reset_n) credits <= CREDIT_W'(REPLY_CREDITS));
+  // checks from the first clearing edge, before which the power-up state is undefined
+  bit cleared = 1'b0;
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) cleared <= 1'b1;
+  end
+
+  credits_bounded: assert property (@(posedge clock) disable iff (!reset_n || !cleared)
+    credits <= CREDIT_W'(REPLY_CREDITS));
 
 endmodule

@@ -102,7 +102,14 @@ module fpe_async_fifo
 
   assign used = write_pointer - released;
 
-  no_overflow: assert property (@(posedge core_clock) disable iff (!core_reset_n)
+  // checked from the first clearing edge, before which the power-up state is undefined
+  bit cleared = 1'b0;
+
+  always_ff @(posedge core_clock) begin
+    if (!core_reset_n) cleared <= 1'b1;
+  end
+
+  no_overflow: assert property (@(posedge core_clock) disable iff (!core_reset_n || !cleared)
     !write_valid || used != POINTER_W'(TLM_FIFO_DEPTH));
 
   // host side: output register on the port

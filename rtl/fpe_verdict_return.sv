@@ -60,8 +60,15 @@ module fpe_verdict_return
     verdict <= selected;
   end
 
+  // checked from the first clearing edge, before which the power-up state is undefined
+  bit cleared = 1'b0;
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) cleared <= 1'b1;
+  end
+
   for (genvar lane = 0; lane < LANES; lane++) begin : g_check
-    single_owner: assert property (@(posedge clock) disable iff (!reset_n) $onehot0(owner[lane]));
+    single_owner: assert property (@(posedge clock) disable iff (!reset_n || !cleared) $onehot0(owner[lane]));
   end
 
 endmodule

@@ -331,9 +331,9 @@ module fpe_tb;
     edge_count++;
     for (int l = 0; l < LANES; l++) sampled[l] = vrd_verdict[l];
 
-    // Registers hold their power-up state until the first edge of the
-    // power-up reset, so outputs are judged from the second edge on.
-    if (edge_count > 1) model.edge_step(edge_count, vrd_valid, sampled);
+    // Registers hold their power-up state until the clearing edge of the
+    // power-up reset, so outputs are judged from the edge after it.
+    if (edge_count > RESET_CLEAR_EDGE) model.edge_step(edge_count, vrd_valid, sampled);
 
     for (int l = 0; l < LANES; l++) begin
       if (ing_valid[l] && !ing_ready[l]) stalls[l]++;
