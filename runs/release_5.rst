@@ -1,0 +1,116 @@
+Release run 5: the mended RTL from a clean checkout (in progress)
+=================================================================
+
+``make -j3 signoff`` of main after the repairs of the insertion age and of
+the resets' synchronous assertion, in a clone with an empty build folder
+(``/var/cache/fpe-r13``, 15 cores, 47 GB; the former build folders were not
+on this machine). The RTL change reaches both levels, so every level is
+built again from synthesis: the base shard, its clear ECO (the same scripted
+edit as release 1.1, on the new base), the base top with release 1.2's
+flow, and the I/O ECO. The run is not finished; make resumes it from its
+build folder, and each stage and sign-off run is redone only when the
+content of its inputs changes.
+
+How it ran
+----------
+
+Times are on this session's clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - time
+     - commit
+     - event
+   * - 13:41
+     - ``9171eb6``
+     - clone made; ``make -j3 top-gds shard-eco-clear`` started
+   * - 14:46
+     - 
+     - base shard finished (synthesis 13:42, global route 13:52, detailed
+       route 14:45 with 0 markers after four optimization rounds); flow's
+       report: setup +51.0 ps, hold +0.1 ps at SS and FF
+   * - 15:00
+     - ``10e982c``
+     - the clear ECO stopped in ``repair_design`` with RSZ-3006 (it would
+       have buffered ``_02476_``, a base net with 19 held loads that a new
+       cell joins); only the new nets are now open to repair
+   * - 15:17
+     - 
+     - clear ECO routed (348 cells added, 0 router markers); flow's report
+       on the finished revised shard: setup -4.3 ps at SS, from
+       ``core_rst_n`` to ``u_cfg.counters[1][31]`` through
+       ``eco_clear_counter1_d31``
+   * - 15:46
+     - ``4e6fc95``
+     - make stopped; the ECO's setup margin raised from 10 to 30 ps (the
+       ECO's estimate had found no path within 10 ps); the ECO again: 3 new
+       cells resized, flow's report setup +12.0 ps, hold +0.1 ps
+   * - 16:07 to 16:31
+     - ``e9dfbdd``
+     - first whole sign-off run of the revised shard (below); the top
+       placed on its views (run crossings_1 judged the crossing entries on
+       that placement)
+   * - 16:40
+     - ``550893b``
+     - make stopped; the shard's clock tree and the power-up checks changed
+       (below); ``make -j3 signoff`` started again, redoing the shard from
+       its clock tree and the top from synthesis
+
+First sign-off run of the revised shard
+---------------------------------------
+
+``SIGNOFF FAIL fpe_shard_clear (not signed off): 25 passed; failed:
+gatesim, ir, clocks, record``. Setup +12.0 ps and hold +0.08 ps over every
+mode and corner, power 55.9 mW, bench, equivalence, rtl, coverage, DRC (3 of
+3), LVS and mutants passed.
+
+::
+
+    FAIL  gatesim      0 of 24 items passed
+            fail synth/test=workload,seed=1: fails from seed1, seed2, seed3, ones: %Error: fpe_verdict_return.sv:64: Assertion failed in fpe_tb.dut.u_verdict_return.g_check[1].single_owner
+    FAIL  ir           0 of 2 items passed
+            fail drop/VDD: 0.64471 % (at most 0.5), 4.51 mV at clkbuf_leaf_93_core_clk_regs (78.84, 84.51)
+            fail drop/VSS: 0.72171 % (at most 0.5), 5.05 mV at clkbuf_leaf_93_core_clk_regs (78.84, 84.78)
+    FAIL  clocks       8 of 10 items passed
+            fail slew/func/TT: 86.333 ps (at most 60), u_sketch.g_row[1].age_s8[1]$_DFF_P_/CLK; 5 of 6848 pins over
+    FAIL  record       17 of 18 items passed
+            fail wire_length_um: 2.6968e+05, recorded as 2.7678e+05 (within 5.54e+03)
+
+- **gatesim.** The gate-level runs start from random and all-ones flop
+  states. The registers' reset now arrives through two plain flops, so for
+  the first two edges after power-up the state is undefined, and the top's
+  RTL assertion on the verdict return (the top is RTL in the shard's
+  gate-level runs) fired at the first edge. The design behaves as the
+  mended Resets rule says, but neither the assertions nor the testbench
+  allowed for it. Fix: the three top assertions start at the first clearing
+  edge, the testbench judges verdicts from the edge after it, and the
+  interface specification says that ``vrdL_valid`` is to be ignored until
+  then. The assertion flag changes the top's synthesized netlist (checked
+  by synthesizing both), so the top is built again from synthesis. With the
+  fix, the gate-level group alone on copies of this run's revised shard
+  (``signoff run signoff/fpe_shard_clear.toml --only gatesim``, from a
+  working tree that also held testbench additions then in progress) passed
+  24 of 24.
+- **clocks and ir.** The clock tree hangs each SRAM's clock pins on the
+  nearest flop leaf. On this placement that leaf was up to 48.6 um away
+  (``u_tag_ram`` of way 0 on ``clknet_leaf_61``), so the leaves' flops saw
+  up to 89.8 ps at TT before the leaf swap stage and 86.3 ps after it, and
+  seven leaf buffers were swapped to SLVT. The two hottest points of the
+  drop map are two of those swapped leaf buffers at the left end of rows
+  beside an SRAM (``clkbuf_leaf_93`` and ``clkbuf_leaf_95``, 0.645% and
+  0.643%; 24 instances over 0.5%). Fix: each SRAM's clock pins take a tree
+  buffer of their own beside them, fed from the net that feeds the nearest
+  leaf, so no flop leaf carries an SRAM. A trial of the tree stage on this
+  run's placement gave setup +36.8 ps and hold +5.5 ps (before: +36.8 and
+  +4.3). Whether it removes the IR hotspot is judged by the next sign-off
+  run.
+- **record.** The figures of runs/signoff.csv are release 1.1's layout. They
+  are recorded again (``--record``) from the final run of the new layout.
+
+State when last read
+--------------------
+
+At 16:40 make was started again on ``550893b``; the shard's clock tree, routes,
+clear ECO and sign-off and the whole top are still to run. Nothing of the top
+has been routed in this run, and neither top revision has a sign-off run.

@@ -18,8 +18,9 @@ eight copies.
 
 <img src="doc/images/fpe_top_route.png" width="480" alt="routed top level of release 1.2, run top_route_8">
 
-The routed top of release 1.2 (run top_route_8 after its touch-up, `make
-top-route-image`; release 1.1's picture is in its commit): shards in two rows facing the
+The routed top of release 1.2 on the RTL before the repairs below (run
+top_route_8 after its touch-up, `make top-route-image`; release 1.1's
+picture is in its commit): shards in two rows facing the
 spine, lane logic at the west end, the monitor keep-out a fifth of the way
 in, verdict and telemetry logic at the east end. The I/O ECO revision
 `fpe_top_eco` (doc/images/fpe_top_eco_route.png, `make
@@ -34,29 +35,82 @@ shard-eco-clear-route-image`).
 | RTL freeze | `53f1d2f` | the RTL of release 1.0 | |
 | 1.0 | `ee06325` (README at `45840cc`) | the shard `fpe_shard`, the base top `fpe_top` and the I/O ECO revision `fpe_top_eco` | release run 2 (runs/release_2.rst): `SIGNOFF PASS fpe_shard`, both tops SIGNOFF OPEN on their DRC `tool:` rows alone; `make signoff-1.0` at `fb5a2b3` repeats its sign-off runs |
 | 1.1 | `fb5a2b3` (README at `99ffde6`) | `READ_CLEAR_COUNTER` as an ECO on the routed shard: the revised shard `fpe_shard_clear` and both top revisions on it, `fpe_top_clear` and `fpe_top_eco_clear` | release run 3 (runs/release_3.rst): `SIGNOFF PASS fpe_shard_clear`, both tops SIGNOFF OPEN on their DRC `tool:` rows alone, all seventeen own checks passed; `make -j3 signoff` at `fb5a2b3` repeats it |
-| 1.2 | not released | the top placed, clocked and routed again on the revised shard for area and power, `fpe_top` and its I/O ECO revision `fpe_top_eco` | in progress (see Status); `make -j3 signoff` on main builds it |
+| 1.2 | not released | the repairs of the insertion age and of the resets' assertion on every level, and the top placed, clocked and routed again on the revised shard for area and power: the revised shard `fpe_shard_clear`, `fpe_top` and its I/O ECO revision `fpe_top_eco` | in progress (see Status); `make -j3 signoff` on main builds it (release run 5) |
 
 The repository's tags (`v1.0`, `rtl-freeze`) are not published, so the
 table names each release by its commit. Releases 1.0 and 1.1 are built from
 their own commits. From release 1.2 on, main's make files build release 1.2
-only: the base shard and its clear ECO as in 1.1 (the same databases byte
-for byte), then the top from placement on the revised shard, so the targets
+only: the base shard from the repaired RTL and its clear ECO, then the top
+on the revised shard with release 1.2's flow, so the targets
 that built the top revisions of 1.0 and 1.1 on main are gone (`make
 signoff-1.0`, `make handoff-1.0`, `TOP_ECO=0`, and the sign-off
 configurations `fpe_top_clear` and `fpe_top_eco_clear`).
 
 ## Status
 
-### Release 1.2 (main, in progress)
+### Main: the repaired RTL (in progress)
+
+Two defects of the laid-out design were mended in the RTL (interface
+specification, Meter, Sketch and insertion and Resets; implementation plan,
+Insertion and Clocks, resets and test):
+
+- **Insertion after a long wait.** An inserted flow's last time is its
+  request's, but its age used to start at the write, so a flow inserted
+  after a wait of 32,768 ticks or more read its elapsed time as negative
+  and got no refill for up to another 25,000 cycles. The queue entries and
+  the insertion engine now count the age steps since the request, and every
+  register that carries an age takes the step of its loading edge, so that
+  no step is lost while a state is read, moved, held in the stash or
+  written.
+- **The resets' assertion.** Each synchronizer cleared its flops
+  asynchronously, and its output was the synchronous reset of every
+  register, so the assertion reached the verdict and telemetry port
+  registers at no fixed point of the cycle. Each reset now reaches the
+  registers through two plain flops, so a domain is cleared at the third or
+  fourth edge after the pin falls; an asynchronously cleared chain is kept
+  only for the `ingL_ready` and `tlm_valid` gates, and the reset pins'
+  paths are bounded by half a core period. Verdicts still leave at the
+  edges before the clearing edge, as the Resets table now states.
+
+What was run on the repaired RTL (commits `9171eb6` to `550893b`):
+
+- The testbench's twelve runs pass on the RTL (`signoff run
+  signoff/fpe_top.toml --only bench`: 16 of 16 items; so_bench2 and
+  so_bench3). The displace run ends with the two waits of the defect: a flow
+  inserted after a 40,005-cycle flood gets 200 of 200 green verdicts (46 on
+  the former RTL), and 32 flows inserted around a 40,000-cycle telemetry
+  hold get no red verdict (70 red on the former RTL). The reset runs check
+  the verdicts at the edges before the clearing edge against the model.
+- `make check-reset-timing`, a delay model of the RTL with each
+  synchronizer's register copy at the longest delay its constraint allows
+  and the core reset's fall swept over 34 offsets, passes; on the former
+  RTL (`make check-reset-timing-bad`) it fails. It is not a netlist
+  simulation (verification document, Reset timing).
+- `.ci/run` passed on a clean clone of `cd510c8` with an empty HOME in
+  about 1,430 s at nice 10.
+- The interface specification's ten open rules (issue 31) are closed
+  against the present RTL.
+- Release run 5 (runs/release_5.rst) builds every level again from
+  synthesis. Its first revised shard failed sign-off on gate-level
+  simulation (the power-up state before the clearing edge), IR drop (0.645%
+  against 0.5%) and clock slew (86.3 ps against 60 at TT), with setup +12.0
+  ps and hold +0.08 ps; the fixes (the assertions and testbench from the
+  clearing edge, a tree buffer of its own for each SRAM) are in, and the
+  shard and the top are being built again. The crossing check passed on
+  that run's placed base top with the narrowed static entry (run
+  crossings_1).
+
+### Release 1.2 on the former RTL (run top_route_8)
 
 Release 1.2 re-implements the top on the revised shard of 1.1 for area and
-power (implementation plan, Release 1.2). It is not released and not signed
-off: `make signoff` of 1.2 from a clean checkout (release run 4,
-runs/release_4.rst) started this session; when this README was last
-written (07:25) it had built the base top through its touch-up, finish and
-GDS and was running the base's whole sign-off run and the I/O ECO, and the
-revised shard is `SIGNOFF PASS fpe_shard_clear: 29 passed` in that run.
-make resumes it from its build folder. The 1.2 figures below come
+power (implementation plan, Release 1.2). Its flow was first taken on the
+RTL before the repairs above (commit `11fb754` and earlier). Release run 4
+(runs/release_4.rst), `make signoff` of that RTL from a clean checkout,
+had built the base top through its touch-up, finish and GDS, with the
+revised shard `SIGNOFF PASS fpe_shard_clear: 29 passed`, when the session
+ended. Its build folder is not on this machine, so it did not finish, and
+the repaired RTL replaces it. The figures below describe the flow on the former
+RTL and are not the repaired design's. They come
 from run `top_route_8` (runs/top_route_8.rst): the make chain's databases
 up to the slew stage (byte for byte those of release run 4), then the power
 pass, the touch-up and the finish stage run by hand with the committed
