@@ -103,7 +103,9 @@ report_clock_skew > $out/4_cts.skew.txt
 set ::clock_tree_built 1
 read_constraints flow/constraints/$design.func.sdc
 estimate_parasitics -placement
-set hold_margin 10
+# The routed and extracted shard has read up to 10 ps less hold than this
+# estimate (scan hops at FF), and the shard has no post-route hold repair.
+set hold_margin 20
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100
 detailed_placement
 optimize_mirroring
