@@ -688,7 +688,7 @@ its release reach the registers through a two-flop synchronizer, so the domain
 is cleared at the third or the fourth edge of its clock after the assertion,
 as the assertion falls early or late in the cycle. Registers work normally at
 the edges before. Only ``ingL_ready`` and ``tlm_valid`` fall with the pin,
-within 0.625 ns. At power-up the registers hold no defined value until the
+within one core cycle. At power-up the registers hold no defined value until the
 clearing edge, so ``vrdL_valid`` must be ignored until the third ``core_clk``
 edge after power-up with ``core_rst_n`` asserted, while ``ingL_ready`` and
 ``tlm_valid`` are held low by their gates.

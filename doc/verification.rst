@@ -215,11 +215,12 @@ ps the clearing edge moved with the offset. A delay of 1,230 ps on the
 present RTL, beyond the register path's bound, fails at every offset.
 
 The model does not delay the reset pins' own paths to the first flops and to
-the ``ingL_ready`` and ``tlm_valid`` gates. The constraints allow each of
-these up to half a core period. Counted from the pin, a later arrival at the
-first flop can move the clearing edge to the fourth, as the interface
+the ``ingL_ready`` and ``tlm_valid`` gates. The constraints bound each of
+these to one core period from the clock edge less the clock's insertion delay
+(about 0.55 ns at the slow corner). Counted from the pin, a later arrival at
+the first flop can move the clearing edge to the fourth, as the interface
 specification allows, and a later gate can leave ``ingL_ready`` high at the
-first edge after a fall less than 0.625 ns before it. The host reset's timing in the
+first edge after a fall just before it. The host reset's timing in the
 core domain is checked only by the zero-delay runs.
 
 Mutants

@@ -73,15 +73,17 @@ set_output_delay {*}$host -min 0 $host_scan_out
 # reset in the core domain and the host reset in the host domain, the
 # asynchronous clears of a two-flop chain whose output gates ingL_ready or
 # tlm_valid and falls with the pin. Each pin is given to the clock of its own
-# pins. Every path from it is bounded by half a core period and has no hold
-# check, since the first stages sample the pin as an asynchronous input. The
-# bound keeps the pin's arrival at a first stage clear of the setup window of
-# the edge after the next, so a domain is cleared at the third or the fourth
-# edge after the pin falls, and a gate falls within 0.625 ns of it.
+# pins, at the tree's mean arrival, and every path from it is bounded by one
+# core period from the clock edge, which leaves the wire the period less the
+# insertion delay (about 0.55 ns at SS). A fall then reaches a first stage
+# well before the setup window of the edge after the next, so a domain is
+# cleared at the third or the fourth edge after the pin falls, and a gate
+# falls within a core period of it. The paths have no hold check, since the
+# first stages sample the pin as an asynchronous input.
 set_input_delay {*}$core 0 [get_ports core_rst_n]
 set_input_delay {*}$host 0 [get_ports host_rst_n]
 set resets [get_ports {core_rst_n host_rst_n}]
-set_max_delay 625 -ignore_clock_latency -from $resets
+set_max_delay 1250 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
 # The telemetry FIFO passes Gray-coded pointers through two-flop

@@ -68,8 +68,7 @@ Insertion and Clocks, resets and test):
   registers at no fixed point of the cycle. Each reset now reaches the
   registers through two plain flops, so a domain is cleared at the third or
   fourth edge after the pin falls; an asynchronously cleared chain is kept
-  only for the `ingL_ready` and `tlm_valid` gates, and the reset pins'
-  paths are bounded by half a core period. Verdicts still leave at the
+  only for the `ingL_ready` and `tlm_valid` gates. Verdicts still leave at the
   edges before the clearing edge, as the Resets table now states.
 
 What was run on the repaired RTL (commits `9171eb6` to `550893b`):
