@@ -108,9 +108,51 @@ mode and corner, power 55.9 mW, bench, equivalence, rtl, coverage, DRC (3 of
 - **record.** The figures of runs/signoff.csv are release 1.1's layout. They
   are recorded again (``--record``) from the final run of the new layout.
 
+Second revised shard and the top's tree
+---------------------------------------
+
+The shard built again from its tree on ``550893b`` (detailed route 16:52 to
+17:22, 0 markers; no clock leaf needed its SLVT twin) and its clear ECO gave
+``SIGNOFF FAIL fpe_shard_clear`` at 18:20, with clocks (10 of 10) and the
+gate-level group (24 of 24) passing, and:
+
+::
+
+    FAIL  slack        34 of 36 items passed
+            fail hold/func/FF: -0.004344 ns (at least 0), bank_time[72]$_DFF_P_/QN to u_meter.bank_time_s6[12]$_DFF_P_/SI; 7 of 14496 endpoints miss, by 0.01444 ns in all
+    FAIL  ir           0 of 2 items passed
+            fail drop/VDD: 0.67086 % (at most 0.5), 4.7 mV at clkbuf_sram_9 (78.462, 82.89)
+            fail drop/VSS: 0.654 % (at most 0.5), 4.58 mV at clkbuf_sram_9 (78.462, 83.16)
+
+(the run was stopped after these groups, before mutants and record).
+
+- **hold.** The flow's final report had already read -4.3 ps at FF on the
+  same scan hops, where the tree's repair had estimated +5.5 ps; the shard
+  has no post-route hold repair. The tree's hold margin is now 20 ps
+  (``c2f6514``), which the tree stage met with 1,691 hold buffers (cell area
+  6,409 um2 at the tree, against 6,059 with 10 ps), and the routed base
+  shard read +6.7 ps of hold and +47.9 ps of setup in the flow's report.
+- **ir.** The drop stays where it was in the first run: the new tree buffer
+  of the second sketch row's SRAM sits where ``clkbuf_leaf_93`` sat, at the
+  left end of the rows beside the two SRAMs placed back to back at x = 59.2
+  and 67.6 um, whose pins face x = 78 um. In the first run the filler cells
+  beside the buffer read 0.641%, so the whole row ends there sit low, not the
+  buffer alone. The shard's grid and placement near those pins have to
+  change; that was not tried in this run.
+- **the top.** The top was placed and clocked on this shard's views. At its
+  tree it missed setup by 475 ps, on the reset pins' paths: the ports arrive
+  at the tree's mean arrival (697 ps at SS), and the half-period bound of
+  ``ccf2657`` left no time for the wire. The bound is back to one core
+  period from the clock edge (``9445eab``), which leaves about 0.55 ns for
+  the wire and already keeps the clearing edge at the third or fourth edge.
+  The top's build was stopped at 18:21, before its detailed route.
+
+A second build folder (``/var/cache/fpe-r13b``, a clone of ``c2f6514``
+with a copy of this run's synthesis and placement) took the shard from its
+tree with the 20 ps margin from 17:32.
+
 State when last read
 --------------------
 
-At 16:40 make was started again on ``550893b``; the shard's clock tree, routes,
-clear ECO and sign-off and the whole top are still to run. Nothing of the top
-has been routed in this run, and neither top revision has a sign-off run.
+See the README's status for the last reading. Nothing of the top has been
+routed on the repaired RTL, and neither top revision has a sign-off run.
