@@ -249,25 +249,35 @@ both top revisions on it SIGNOFF OPEN on their DRC `tool:` rows alone,
 every own check passed and its hand-off views written; the cause of
 finding L19 (L20, runs/l19_trace) and the cost of the base top's ECO stage
 reading its SPEF without 84 clock nets' parasitics (L21, runs/spef_names),
-with every SPEF read of the new ECO stages stopping on that warning; CI.
+with every SPEF read of the new ECO stages stopping on that warning; the
+interface specification's ten open rules (issue 31); CI.
 
 Open:
 
-- **Release 1.2 (issue: the top re-implemented for area and power):** in
-  progress. Done: the account of release 1.1 (runs/top_account_1), the
-  causes and fixes judged on trial trees (runs/top_place_3), the review
-  (design review, P1 to P13), the base routed with the committed scripts
-  (run top_route_7), the touch-up stage and the routed power pass (run
-  top_route_8, whose base meets the area and cell targets and passes every
-  sign-off group that was run). Not done: release run 4 (`make signoff`
-  from a clean checkout) to its end, with the whole sign-off runs of both
-  1.2 top revisions (DRC and mutants included), the I/O ECO on the new base
-  and its touch-up, the own checks that read a whole run (flat timing, view
-  agreement, spread IR, SPEF agreement, the DRC stand-in), the hand-off
-  views and the release record's sha256 table. The layout picture above is
-  run top_route_8's base. `.ci/run` passed on a clean clone of `11fb754`
-  with an empty HOME in 1,820 s, at nice 10 beside release run 4; the
-  commits after it change documents and run records only.
+- **The repairs of the insertion age and the resets' assertion (issue 29):**
+  the RTL, model, testbench, timed reset check, constraints and documents
+  are done; the layout is not. Release run 5 has not yet given a revised
+  shard that passes sign-off (the drop near the SRAM pins at x = 78 um,
+  listed in signoff/pending), the top has not been routed on the repaired
+  RTL, and neither top revision has a sign-off run or the project's own
+  checks that read one.
+- **The top's static crossing entry (issue 30):** narrowed to the ten
+  constant bits in both top configurations; the crossing check passed with
+  it on release run 5's placed base top (run crossings_1). It has not run on
+  the I/O ECO revision, which is not built yet.
+- **Release 1.2 (the top re-implemented for area and power):** its flow is
+  done on the former RTL (runs top_route_7 and top_route_8) and is taken
+  again on the repaired RTL by release run 5. Not done: the whole sign-off
+  runs of both top revisions, the I/O ECO and its touch-up on the new base,
+  the own checks that read a whole run, the hand-off views and the release
+  record's sha256 table. The layout picture above is run top_route_8's base
+  on the former RTL.
+- **Surviving mutants of the repaired RTL:** the top's draw keeps 27 of 30
+  and 17 of 20 (survivors 4, 8, 13, 90, 97, 107; CI run of `cd510c8`) and
+  the shard's 27 of 30 and 19 of 20 (survivors 3, 6, 27, 102; release run
+  5's first shard sign-off). Survivors 3, 4 and 27 cannot change a port
+  (verification document, Mutants); the others lie in the age counting and
+  the clock gate of one age group, and need better tests.
 - **The top's DRC, a `tool:` row for each revision** (signoff/pending), as in
   release 1.0: the top's deck run draws the LEF pins of the top's own black
   boxes but not those of the SRAMs inside the shards, so the shard grid's M4
@@ -283,8 +293,6 @@ Open:
   from its build folder after an interruption. On a machine of this kind
   with 47 GB, the two top sign-off runs side by side came within 2.6 GB of
   its memory.
-- **Surviving mutants that cannot change a port:** shard 3 and 27 (28 in
-  the patched RTL's draw) and top 4, with their reasons in the mutant table.
 - Release 1.1's base top's post-route ECO stage kept its former fallback
   and read its SPEF without 84 clock nets' parasitics (finding L21); the
   1.2 flow runs the names stage ahead of it and routes with the rules off
@@ -308,6 +316,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME` (default `/opt/orfs/flow`).
 | `make shard-clear-synth`, `make eco-clear-src`, `make check-eco-cells-clear`, `make check-strict-spef-bad` | the patched RTL's synthesis, the patched sources in build/eco_clear/src, the shard ECO's added, moved and resized cells against 3% (with its `-bad` copy), and the strict SPEF read's failing case |
 | `make check-floorplan`, `make check-floorplan-bad` | floorplan and scan targets, and the check's failing case |
 | `make check-xcheck`, `make check-xcheck-final`, `make check-scan-shift-final`, `make check-slvt`, `make check-flat-timing`, `make check-bumps`, `make check-ir-spread` | the project's own checks (`check-ir-spread`: the top's drop with the shards' current spread along their straps, from the last sign-off run's power) |
+| `make check-reset-timing`, `make check-reset-timing-bad` | the core reset falling late in a cycle while verdicts are in flight, on a delay model of the RTL (verification document, Reset timing), and the same on the former RTL, which must fail |
 | `make check-view-agreement`, `make check-spef-agreement`, `make check-drc-sram-pins` | the shard's views against flat timing, the flow's extraction against sign-off's, and the top's DRC in the SRAM windows with the SRAMs' pins drawn (the `tool:` row's stand-in); each has a `-bad` target that must fail |
 | `make top-eco-io`, `make check-eco-cells`, `make check-pin-order`, `make handoff` | the I/O ECO revision on the base's final database, its added and moved cells against 3% of the base's, both revisions' pins against the published pin order (with its `-bad` case), and the hand-off views of release 1.2's three levels in build/handoff (GDS, LEF, Liberty and SPEF a corner, netlist, SDC a mode, database, setup and hold reports, IR reports and the sign-off verdict; each folder is checked against the GDS that its sign-off run judged) |
 | `make check-drc-sram-pins-eco`, `make pin-table`, `make top-eco-io-route-image` | the DRC stand-in on the ECO revision's GDS, the pin order page of both revisions, and the ECO revision's picture |
