@@ -411,8 +411,16 @@ sign-off does and edits without a repair command, and runs the power pass
 routed (4,888.6 um2 after it), with its sign-off run.
 
 Release run 4 (`release_4 <release_4.rst>`_) is ``make signoff`` of release
-1.2 from a clean checkout; it had not ended when this session's work
-landed.
+1.2 from a clean checkout; it had not ended when its session's work landed,
+and its build folder is not on the present machine.
+
+Release run 5 (`release_5 <release_5.rst>`_) is ``make signoff`` after the
+repairs of the insertion age and the resets' assertion, which change both
+levels' RTL. Its revised shards have not yet passed sign-off: the first on
+gate-level runs, IR and clock slew, the second on hold (-4.3 ps) and IR
+(0.671%), and the third reads -18.1 ps of setup in the flow's report.
+`crossings_1 <crossings_1.rst>`_ judges the top's crossing entries on its
+placed base top.
 
 ``make signoff`` from a clean checkout
 --------------------------------------

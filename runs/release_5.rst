@@ -147,12 +147,44 @@ gate-level group (24 of 24) passing, and:
   the wire and already keeps the clearing edge at the third or fourth edge.
   The top's build was stopped at 18:21, before its detailed route.
 
+Third revised shard (second build folder)
+-----------------------------------------
+
 A second build folder (``/var/cache/fpe-r13b``, a clone of ``c2f6514``
 with a copy of this run's synthesis and placement) took the shard from its
-tree with the 20 ps margin from 17:32.
+tree with the 20 ps margin from 17:32. The routed base shard read +47.9 ps
+of setup and +6.7 ps of hold in the flow's report (detailed route 17:35 to
+18:14, 0 markers), but the revised shard after its clear ECO read -18.1 ps
+of setup (TNS -25.4 ps), again on ``core_rst_n`` to
+``u_cfg.counters[1][31]``. The tree's hold repair had put a buffer on the
+reset's input path (``hold14088``, 56 ps at SS), ahead of the ten-gate OR
+chain into the counters' next state, and the ECO's gate at the end of it
+(``eco_clear_counter1_d31``, resized to ``AND2x4`` SLVT by the ECO's repair)
+could not win the rest back. No sign-off run was made of it.
+
+::
+
+    core_rst_n (in)                          896.9
+    input2/Y (BUFx4_ASAP7_75t_L)             937.4
+    hold14088/Y (BUFx2_ASAP7_75t_R)          993.2
+    _51462_/Y (INVx1_ASAP7_75t_SL)          1040.3
+    ... nine OR gates ...                   1375.8
+    eco_clear_counter1_d31/Y (AND2x4_SL)    1488.0
+    u_cfg.counters[1][31]/D                 1491.1   required 1473.0
+
+So neither hold margin closes the revised shard as the flow stands: 10 ps
+leaves the scan hops short of hold, and 20 ps buffers the reset's input
+path short of setup. The next attempt should keep the tree's hold repair
+off the reset input's path (or repair hold on the routed shard), and change
+the grid near the SRAM pins at x = 78 um for the drop.
+
+A trial in a third folder (``/var/cache/fpe-r13c``, from ``c2f6514`` with
+the core grid's M5 straps at a pitch of 2.7 um instead of 5.4 um, a change
+that is not committed) started at 18:24 to judge the grid's share of the
+drop; it had not reached its route when this record was written.
 
 State when last read
 --------------------
 
-See the README's status for the last reading. Nothing of the top has been
-routed on the repaired RTL, and neither top revision has a sign-off run.
+Nothing of the top has been routed on the repaired RTL, and neither top
+revision has a sign-off run. make resumes the run from its build folder.
