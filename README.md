@@ -85,19 +85,28 @@ What was run on the repaired RTL (commits `9171eb6` to `550893b`):
   and the core reset's fall swept over 34 offsets, passes; on the former
   RTL (`make check-reset-timing-bad`) it fails. It is not a netlist
   simulation (verification document, Reset timing).
-- `.ci/run` passed on a clean clone of `cd510c8` with an empty HOME in
-  about 1,430 s at nice 10.
+- `.ci/run` passed on clean clones of `cd510c8` and `c2f6514` with an
+  empty HOME, in about 1,430 s and 1,370 s at nice 10 beside the release
+  run's builds; the commits after `c2f6514` restore one constraint's
+  former bound (the early sign-off run of the top passes with it) and
+  change documents, run records and a pending row.
 - The interface specification's ten open rules (issue 31) are closed
   against the present RTL.
 - Release run 5 (runs/release_5.rst) builds every level again from
-  synthesis. Its first revised shard failed sign-off on gate-level
-  simulation (the power-up state before the clearing edge), IR drop (0.645%
-  against 0.5%) and clock slew (86.3 ps against 60 at TT), with setup +12.0
-  ps and hold +0.08 ps; the fixes (the assertions and testbench from the
-  clearing edge, a tree buffer of its own for each SRAM) are in, and the
-  shard and the top are being built again. The crossing check passed on
-  that run's placed base top with the narrowed static entry (run
-  crossings_1).
+  synthesis, and has not yet given a revised shard that passes sign-off.
+  The first failed on gate-level simulation (the power-up state before the
+  clearing edge), IR drop (0.645% against 0.5%) and clock slew (86.3 ps
+  against 60 at TT), with setup +12.0 ps and hold +0.08 ps. With the
+  assertions and testbench judging from the clearing edge and a tree buffer
+  of its own for each SRAM, the second passed clocks and gate-level
+  simulation but missed hold by 4.3 ps at FF on scan hops and IR at 0.671%
+  (signoff/pending), at the row ends beside the SRAM pins at x = 78 um. With
+  a 20 ps hold margin at the tree, the third reads -18.1 ps of setup in the
+  flow's report, on the reset's input path through a tree hold buffer.
+  The top was placed and clocked once, on the first shard, and not routed;
+  neither top revision has a sign-off run on the repaired RTL. The
+  crossing check passed on that placed base top with the narrowed static
+  entry (run crossings_1).
 
 ### Release 1.2 on the former RTL (run top_route_8)
 
