@@ -53,8 +53,9 @@ of simulation, because the gate-level and mutants groups repeat them.
    * - ``+test=backpressure +seed=9``
      - reply credits while the host holds ``tlm_ready`` low
    * - ``+test=meter +seed=10``
-     - refill, colours, backoff, every slot of every way, and the exact cycle
-       of the age step
+     - refill, colours, backoff, every slot of every way, the exact cycle of
+       the age step, and displacement chains whose moves are written at a
+       step edge and away from one
    * - ``+test=config +seed=11``
      - every opcode and address bit, and configuration writes between lookups
    * - ``+test=random +seed=12``
@@ -104,8 +105,61 @@ rate-0 flows that fill every slot, sweeps 400 of them across a step with one
 read in each cycle, and takes the first read that finds a full bucket as the
 step. Every read before it must find the bucket empty and every read from it
 full. One step later, flows of age group 6 of way 2 in shards 4 to 7 are read
-at the same offsets. The two reads before the step must find the bucket
-empty and the two from it must find it full.
+at the same offsets. These flows have age 2. The two reads before the step
+must find the bucket empty and the two from it must find it full. One more
+step later, four other flows of that group, of age 1, are read in the first
+four cycles that see the step. They reach age 2, so all four must find the
+bucket empty.
+
+An age moves with its state and takes every step, also at the edge where the
+state is written. The meter run checks this on moves. A new flow whose four
+slots hold rate-0 flows makes the insertion engine displace them in a chain,
+which ends in an eviction. The moved flows have an empty bucket and age 3, or
+in two chains age 2, as they are read once more just after the third step
+edge before the move. A move on a step edge adds that step, so after the chain
+every flow of it must find a full bucket. The engine steps only in cycles in
+which no descriptor enters the shard. The testbench therefore keeps the shard
+busy with lookups of another flow and leaves one cycle in 16 free, so that
+each step of the chain takes a known cycle. A step whose free cycle lies five
+cycles before the first read that sees an age step writes its move at the
+step edge. The engine takes its victims in turn from way 0, so the chain of a
+new flow with the slots of the set goes round the set twice, and that of a new
+flow of another fold goes round it once and leaves by the new flow's way 1
+slot. The table gives the six chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - shard
+     - way and index of the move
+     - age at the move
+     - move written at
+   * - 0
+     - 2, 114
+     - 3
+     - the step edge one step after the sweep
+   * - 1
+     - 1, 17
+     - 2
+     - the step edge one step after the sweep
+   * - 3
+     - 3, 8
+     - 2
+     - the step edge one step after the sweep
+   * - 0
+     - 0, 95
+     - 3
+     - no step edge
+   * - 2
+     - 3, 40
+     - 3
+     - no step edge
+   * - 0
+     - 3, 127
+     - 3
+     - the step edge two steps after the sweep
+
+The six slots are those of mutants 8, 102, 6, 107, 90 and 97 (Mutants).
 
 An inserted flow's last time is the time of its request and its age counts
 from the same moment, however long the insertion engine waited. The displace
@@ -229,8 +283,12 @@ Mutants
 The numbers are the rows of the table that the mutants group writes into its
 run folder (``mutants/mutants.csv``). A shard mutant lies in every shard, and
 a top mutant lies in the flattened top, shards included. The table lists the
-survivors of release 1.0. A survivor that no port can show is given the
-reason.
+survivors of release 1.0 under the numbers of its draws, from mutant 3 to
+mutant 12, and then the survivors of the draws on the present RTL, in which
+every register that carries an age takes the step of the edge that loads it.
+Top mutant 13 of the present draw is the change of release 1.0's mutant 12,
+and shard mutants 3 and 27 are drawn again under the same numbers. A survivor
+that no port can show is given the reason.
 
 .. list-table::
    :header-rows: 1
@@ -285,7 +343,49 @@ reason.
      - ``fpe_way_bank`` of way 2 in shard 5, clock gate of age group 6:
        ``core_clk`` inverted at its clock pin
      - survived
-     - caught by the meter run (age step to the cycle)
+     - drawn as mutant 13 (below)
+   * - 6
+     - shard
+     - ``fpe_pkg``, ``age_after`` in the write of the age of way 3, index 8:
+       bit 0 of the constant 1 inverted in ``age + 2'd1``
+     - survived
+     - caught by the meter run (a move at age 2 on a step edge)
+   * - 102
+     - shard
+     - ``fpe_pkg``, ``age_after`` in the write of the age of way 1, index 17:
+       ``age != 2'd3`` stuck at 0
+     - survived
+     - caught by the meter run (a move at age 2 on a step edge)
+   * - 8
+     - top
+     - ``fpe_pkg``, ``age_after`` in the write of the age of way 2, index 114
+       in shard 0: bit 1 of the constant 3 inverted in ``age != 2'd3``
+     - survived
+     - caught by the meter run (a move at age 3 on a step edge)
+   * - 13
+     - top
+     - ``fpe_way_bank`` of way 2 in shard 5, clock gate of age group 6:
+       ``core_clk`` inverted at its clock pin
+     - survived
+     - caught by the meter run (flows of age 1 read from the age step)
+   * - 90
+     - top
+     - ``fpe_pkg``, ``age_after`` in the write of the age of way 3, index 40
+       in shard 2: ``write_age[0]`` stuck at 0 on the input without a step
+     - survived
+     - caught by the meter run (a move at age 3 away from a step edge)
+   * - 97
+     - top
+     - ``fpe_pkg``, ``age_after`` in the write of the age of way 3, index 127
+       in shard 0: ``age != 2'd3`` inverted
+     - survived
+     - caught by the meter run (a move at age 3 on a step edge)
+   * - 107
+     - top
+     - ``fpe_pkg``, ``age_after`` in the write of the age of way 0, index 95
+       in shard 0: ``write_age[0]`` stuck at 0 on the input without a step
+     - survived
+     - caught by the meter run (a move at age 3 away from a step edge)
 
 Mutant 3 changes only bit 28 of the data that a ``WRITE_PARAM`` stores in its
 reply entry at stage 4. For every other opcode the bit is already zero, and a
@@ -314,11 +414,17 @@ lane it feeds only the next value of the flop. The gate copy stays low until
 two edges after the release, at least 8 cycles after the assertion, so no
 port can differ.
 
-Mutant 12 moves the update of the 16 ages of that group to the falling edge
-of ``core_clk``. Writes of those ages are already covered by the forwarding
-of the slot seven ahead, so only a lookup whose stage 3 falls in the cycle of
-the age step, of a flow that reaches age 3 there, sees the new age one cycle
-early.
+Mutant 13 moves the update of the 16 ages of that group to the falling edge
+of ``core_clk``, half a cycle before the step edge. Writes of those ages are
+already covered by the forwarding of the slot seven ahead. The read that
+takes its age entry at the step edge, the third that sees the step, then adds
+the step to an age that has already taken it. A flow of age 2 reads 3 either
+way, so only a flow of age 1 shows the mutant, with a full bucket at age 3.
+
+Mutants 6, 8, 97 and 102 change the age written into one slot only when the
+write falls on a step edge, and mutants 90 and 107 only when it does not and
+the age is odd. The meter run moves flows of age 2 or 3 into those slots, so
+that a wrong age shows as an empty bucket at the next read.
 
 .. list-table:: Mutants group results (caught of drawn)
    :header-rows: 1
@@ -334,7 +440,7 @@ early.
    * - shard
      - control logic
      - 16 of 20
-     - 20 of 20
+     - 20 of 20, and one more proved equivalent
    * - top
      - all modules
      - 28 of 30

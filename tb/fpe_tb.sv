@@ -1775,18 +1775,25 @@ module fpe_tb;
 
   logic [11:0] collected [LANES][$];
 
-  // the next verdicts of the lanes in mask, in order, until each has count
-  task automatic collect_verdicts(input bit [3:0] mask, input int count);
+  // the next verdicts of each lane, in order, until each lane has its count
+  task automatic collect_counts(input int counts[LANES]);
     bit missing;
     foreach (collected[l]) collected[l].delete();
     do begin
       @(posedge core_clk);
       missing = 0;
       for (int l = 0; l < LANES; l++) begin
-        if (mask[l] && vrd_valid[l] && collected[l].size() < count) collected[l].push_back(vrd_verdict[l]);
-        if (mask[l] && collected[l].size() < count) missing = 1;
+        if (vrd_valid[l] && collected[l].size() < counts[l]) collected[l].push_back(vrd_verdict[l]);
+        if (collected[l].size() < counts[l]) missing = 1;
       end
     end while (missing);
+  endtask
+
+  // the next verdicts of the lanes in mask, in order, until each has count
+  task automatic collect_verdicts(input bit [3:0] mask, input int count);
+    int counts[LANES];
+    foreach (counts[l]) counts[l] = mask[l] ? count : 0;
+    collect_counts(counts);
   endtask
 
   // resident flows that the shard inserted into one age group of one way
@@ -1805,16 +1812,138 @@ module fpe_tb;
     end
   endfunction
 
+  // the resident flow that the shard inserted into one slot
+  function automatic key_t slot_resident(input int shard, input int way, input logic [6:0] index);
+    logic [63:0] record;
+    tag_t tag;
+    foreach (model.shards[shard].record_log[i]) begin
+      record = model.shards[shard].record_log[i];
+      tag = record[47:0];
+      if (record[63:60] == TLM_INSERTED && record[56:55] == 2'(way) && record[54:48] == index &&
+          model.shards[shard].flows.exists(tag)) begin
+        if (status_of(model.shards[shard].flows[tag].key) == RESIDENT) return model.shards[shard].flows[tag].key;
+      end
+    end
+    fail($sformatf("no resident flow inserted into way %0d, index %0d of shard %0d", way, index, shard));
+    return '0;
+  endfunction
+
+  // the residents of the four slots of one slot's flow, in way order
+  function automatic void slot_set(input int shard, input int way, input logic [6:0] index, output key_t keys[$]);
+    key_t resident;
+    logic [6:0] base;
+    keys.delete();
+    resident = slot_resident(shard, way, index);
+    base = index ^ way_index(7'd0, tag_of(resident), way);
+    for (int w = 0; w < WAYS; w++)
+      keys.push_back(w == way ? resident : slot_resident(shard, w, way_index(base, tag_of(resident), w)));
+  endfunction
+
+  function automatic key_t new_flow(input int shard, input logic [6:0] base, input logic [6:0] fold);
+    logic [63:0] raw;
+    key_t key;
+    raw = {$urandom, $urandom};
+    raw[6:0] = raw[6:0] ^ fold7(raw[47:0]) ^ fold;
+    key = key_for_hash(random_key(), {16'($urandom), raw[47:0], base, 3'(shard)}, (74'd1 << 58) - 1);
+    class_of[key] = 1;
+    return key;
+  endfunction
+
+  localparam int REQUEST_WAIT = 40;
+  localparam int STEP_SPACING = 16;
+
+  // The new flow's miss is followed by a filler's lookups in every cycle but one in each STEP_SPACING from
+  // REQUEST_WAIT on. The engine steps only in a cycle without a lookup, so step k of the chain takes free
+  // cycle k, and the stream ends with the last one.
+  task automatic push_timed_chain(input int lane, input key_t newcomer, input key_t filler, input int steps,
+                                  output int fillers);
+    push_lookup(lane, newcomer, 0, 1, 0);
+    fillers = 0;
+    for (int c = 1; c <= REQUEST_WAIT + (steps - 1) * STEP_SPACING; c++) begin
+      if (c >= REQUEST_WAIT && (c - REQUEST_WAIT) % STEP_SPACING == 0) push_idle(lane, 1);
+      else begin
+        push_lookup(lane, filler, 1, 1, 0);
+        fillers++;
+      end
+    end
+  endtask
+
+  // after the eviction that ends a chain, every flow of it still resident must find a full bucket
+  task automatic read_chain(input string name, input key_t keys[$], input int burst);
+    longint limit;
+    int lane;
+    int evicted;
+    int green;
+    key_t kept[$];
+    lane = shard_of(keys[0]) % LANES;
+    limit = edge_count + 2000;
+    do begin
+      @(posedge core_clk);
+      evicted = 0;
+      for (int i = 0; i < keys.size() - 1; i++) if (status_of(keys[i]) == ABSENT) evicted++;
+    end while (evicted == 0 && edge_count < limit);
+    wait_idle();
+    foreach (keys[i]) if (status_of(keys[i]) != ABSENT) kept.push_back(keys[i]);
+    if (evicted != 1 || kept.size() != keys.size() - 1) begin
+      fail($sformatf("%s: %0d flows evicted and %0d resident after the displacement chain", name, evicted,
+                     kept.size()));
+      return;
+    end
+    foreach (kept[i]) push_lookup(lane, kept[i], burst, 1, 0);
+    collect_verdicts(4'(1 << lane), kept.size());
+    green = 0;
+    foreach (collected[lane][i]) begin
+      if (collected[lane][i][V_HIT] && collected[lane][i][V_COLOR_LSB +: 2] == COLOR_GREEN) green++;
+    end
+    wait_idle();
+    $display("meter: %s, %0d of %0d flows green after the displacement chain", name, green, kept.size());
+    if (green != kept.size())
+      fail($sformatf("%s: %0d of %0d flows green after the displacement chain", name, green, kept.size()));
+  endtask
+
   // The age step must reach every slot in the same cycle, which the model's fuzz leaves open. The flows of
-  // every_slot_ages, empty and of rate 0, give a sweep that finds the step to the cycle, and one step later
-  // flows of age group 6 of way 2 in shards 4 to 7 are read in the two cycles before it and the two from it.
+  // every_slot_ages, empty and of rate 0, give a sweep that finds the step to the cycle. One step later flows
+  // of age 2 in age group 6 of way 2 in shards 4 to 7 are read in the two cycles before it and the two from
+  // it, and one more step later flows of age 1 of the same group in the first four cycles that see it.
+  // Displacement chains move flows of age 2 or 3 into chosen slots, four of them with the move written at a
+  // step edge, and each flow of a chain must then find a full bucket.
   task automatic age_step_edge();
     localparam int SWEEP = 400;
     localparam int MARGIN = 400;
+    localparam int LEAD = 200;
+    // a step in the free cycle this far before the first read that sees an age step writes its slot at the step
+    localparam int WRITE_AHEAD = 5;
+    localparam int CHAINS = 6;
+    localparam int CHAIN_SHARD[CHAINS] = '{0, 0, 0, 2, 1, 3};
+    localparam int CHAIN_WAY[CHAINS] = '{2, 3, 0, 3, 1, 3};
+    localparam int CHAIN_INDEX[CHAINS] = '{114, 127, 95, 40, 17, 8};
+    // age of the moved flows at the move, 2 for those read again with the probes
+    localparam int CHAIN_AGE[CHAINS] = '{3, 3, 3, 3, 2, 2};
+    // steps after the sweep's step of the edge that the move is written at, 0 for a move away from a step
+    localparam int CHAIN_EDGE[CHAINS] = '{1, 2, 0, 0, 1, 1};
+    // The engine takes its victims in turn from way 0. A new flow of the shard's fold then goes round its set
+    // twice, so that the last moves into ways 0, 2 and 3 are steps 5, 7 and 8. One of another fold goes round
+    // once and leaves by its way 1 slot, so that the moves into ways 1 to 3 are steps 2 to 4.
+    localparam bit CHAIN_FOREIGN[CHAINS] = '{0, 0, 0, 0, 1, 1};
+    localparam int CHAIN_MOVE[CHAINS] = '{7, 8, 5, 8, 2, 4};
     key_t sweep[$];
     key_t probes[LANES][$];
+    key_t young[LANES][$];
     key_t found[$];
+    key_t chains[CHAINS][$];
+    key_t members[$];
+    key_t more[$];
+    key_t newcomer;
+    key_t fillers_of[SHARDS];
+    bit taken[key_t];
+    bit chained[LANES];
+    logic [6:0] base;
+    logic [6:0] fold;
+    string names[CHAINS];
+    int counts[LANES];
+    int fillers;
     int burst;
+    int lane;
     longint origin;
     longint window;
     longint start;
@@ -1824,21 +1953,61 @@ module fpe_tb;
     burst = int'(decode_policy(model.shards[0].policy[1]).burst);
     origin = model.shards[0].age_origin;
     window = (edge_count - origin) / AGE_STEP_CYCLES;
+
+    // chain flows, the new flow last
+    foreach (chains[k]) begin
+      slot_set(CHAIN_SHARD[k], CHAIN_WAY[k], 7'(CHAIN_INDEX[k]), members);
+      base = hash_base(key_hash(members[0]));
+      fold = fold7(tag_of(members[0]));
+      newcomer = new_flow(CHAIN_SHARD[k], base, CHAIN_FOREIGN[k] ? fold ^ 7'd1 : fold);
+      if (CHAIN_FOREIGN[k]) begin
+        slot_set(CHAIN_SHARD[k], 1, way_index(base, tag_of(newcomer), 1), more);
+        foreach (more[i]) members.push_back(more[i]);
+      end
+      members.push_back(newcomer);
+      chains[k] = members;
+      foreach (chains[k][i]) begin
+        if (taken.exists(chains[k][i]))
+          fail($sformatf("chain %0d shares flow %012h with another", k, tag_of(chains[k][i])));
+        taken[chains[k][i]] = 1;
+      end
+      names[k] = $sformatf("move into way %0d, index %0d of shard %0d at age %0d", CHAIN_WAY[k], CHAIN_INDEX[k],
+                           CHAIN_SHARD[k], CHAIN_AGE[k]);
+      if (CHAIN_EDGE[k] > 0) names[k] = {names[k], " on a step edge"};
+    end
+    foreach (fillers_of[s]) begin
+      fillers_of[s] = '0;
+      foreach (model.shards[s].flows[tag]) begin
+        if (fillers_of[s] == '0 && status_of(model.shards[s].flows[tag].key) == RESIDENT &&
+            !taken.exists(model.shards[s].flows[tag].key))
+          fillers_of[s] = model.shards[s].flows[tag].key;
+      end
+      taken[fillers_of[s]] = 1;
+    end
     for (int s = 0; s < 4 && sweep.size() < SWEEP; s++) begin
       foreach (model.shards[s].flows[tag]) begin
-        if (sweep.size() < SWEEP && status_of(model.shards[s].flows[tag].key) == RESIDENT)
+        if (sweep.size() < SWEEP && status_of(model.shards[s].flows[tag].key) == RESIDENT &&
+            !taken.exists(model.shards[s].flows[tag].key))
           sweep.push_back(model.shards[s].flows[tag].key);
       end
     end
     for (int l = 0; l < LANES; l++) begin
       group_flows(l + 4, 2, 6, found);
-      if (found.size() < 4) fail($sformatf("shard %0d has %0d flows in age group 6 of way 2", l + 4, found.size()));
-      for (int i = 0; i < 4 && i < found.size(); i++) probes[l].push_back(found[i]);
+      if (found.size() < 8) begin
+        fail($sformatf("shard %0d has %0d flows in age group 6 of way 2", l + 4, found.size()));
+        return;
+      end
+      probes[l] = found[0:3];
+      young[l] = found[4:7];
     end
 
-    // probes written one step after the sweep
+    // probes written one step after the sweep, and the flows that move at age 2 emptied
     wait_edge(origin + (window + 1) * AGE_STEP_CYCLES + MARGIN);
     foreach (probes[l]) foreach (probes[l][i]) push_lookup(l, probes[l][i], 1, 1, 0);
+    foreach (chains[k]) begin
+      if (CHAIN_AGE[k] == 2)
+        for (int w = 0; w < WAYS; w++) push_lookup(CHAIN_SHARD[k] % LANES, chains[k][w], burst, 1, 0);
+    end
     wait_idle();
 
     // sweep across the third step
@@ -1859,23 +2028,79 @@ module fpe_tb;
       return;
     end
 
-    // probes at the same offsets one step later
-    wait_edge(start + AGE_STEP_CYCLES);
+    // young probes emptied after the step
+    wait_edge(origin + (window + 3) * AGE_STEP_CYCLES + MARGIN);
+    foreach (young[l]) foreach (young[l][i]) push_lookup(l, young[l][i], burst, 1, 0);
+    wait_idle();
+
+    // probes at the same offsets one step later, with chains whose moves are written at the step edge
+    wait_edge(start + AGE_STEP_CYCLES - LEAD);
+    foreach (counts[l]) begin
+      counts[l] = 4;
+      chained[l] = 0;
+    end
+    foreach (chains[k]) begin
+      if (CHAIN_EDGE[k] == 1) begin
+        lane = CHAIN_SHARD[k] % LANES;
+        push_idle(lane, LEAD + first_full - WRITE_AHEAD - REQUEST_WAIT - (CHAIN_MOVE[k] - 1) * STEP_SPACING);
+        push_timed_chain(lane, chains[k][chains[k].size() - 1], fillers_of[CHAIN_SHARD[k]], CHAIN_MOVE[k], fillers);
+        push_idle(lane, WRITE_AHEAD - 3);
+        counts[lane] += fillers + 1;
+        chained[lane] = 1;
+      end
+    end
     foreach (probes[l]) begin
-      push_idle(l, first_full - 2);
+      if (!chained[l]) push_idle(l, LEAD + first_full - 2);
       foreach (probes[l][i]) push_lookup(l, probes[l][i], burst, 1, 0);
     end
-    collect_verdicts(4'hF, 4);
+    collect_counts(counts);
     foreach (collected[l]) begin
-      foreach (collected[l][i]) begin
-        color = collected[l][i][V_COLOR_LSB +: 2];
+      for (int i = 0; i < 4; i++) begin
+        color = collected[l][collected[l].size() - 4 + i][V_COLOR_LSB +: 2];
         if (color != (i < 2 ? COLOR_RED : COLOR_GREEN))
           fail($sformatf("shard %0d, age group 6 of way 2: read %0d cycles %s the age step has color %0d", l + 4,
                          i < 2 ? 2 - i : i - 2, i < 2 ? "before" : "after", color));
       end
     end
-    wait_idle();
-    $display("meter: age step at sweep read %0d of %0d, and at the same cycle one step later in four shards",
+    foreach (chains[k]) if (CHAIN_EDGE[k] == 1) read_chain(names[k], chains[k], burst);
+
+    // chains away from a step
+    foreach (chains[k]) begin
+      if (CHAIN_EDGE[k] == 0) push_lookup(CHAIN_SHARD[k] % LANES, chains[k][chains[k].size() - 1], 0, 1, 0);
+    end
+    foreach (chains[k]) if (CHAIN_EDGE[k] == 0) read_chain(names[k], chains[k], burst);
+
+    // young probes from the step one step later, with chains whose moves are written at the step edge
+    wait_edge(start + 2 * AGE_STEP_CYCLES - LEAD);
+    foreach (counts[l]) begin
+      counts[l] = 4;
+      chained[l] = 0;
+    end
+    foreach (chains[k]) begin
+      if (CHAIN_EDGE[k] == 2) begin
+        lane = CHAIN_SHARD[k] % LANES;
+        push_idle(lane, LEAD + first_full - WRITE_AHEAD - REQUEST_WAIT - (CHAIN_MOVE[k] - 1) * STEP_SPACING);
+        push_timed_chain(lane, chains[k][chains[k].size() - 1], fillers_of[CHAIN_SHARD[k]], CHAIN_MOVE[k], fillers);
+        push_idle(lane, WRITE_AHEAD - 1);
+        counts[lane] += fillers + 1;
+        chained[lane] = 1;
+      end
+    end
+    foreach (young[l]) begin
+      if (!chained[l]) push_idle(l, LEAD + first_full);
+      foreach (young[l][i]) push_lookup(l, young[l][i], burst, 1, 0);
+    end
+    collect_counts(counts);
+    foreach (collected[l]) begin
+      for (int i = 0; i < 4; i++) begin
+        color = collected[l][collected[l].size() - 4 + i][V_COLOR_LSB +: 2];
+        if (color != COLOR_RED)
+          fail($sformatf("shard %0d, age group 6 of way 2: read %0d from the age step of a flow of age 1 has color %0d",
+                         l + 4, i, color));
+      end
+    end
+    foreach (chains[k]) if (CHAIN_EDGE[k] == 2) read_chain(names[k], chains[k], burst);
+    $display("meter: age step at sweep read %0d of %0d, and at the same cycle one and two steps later in four shards",
              first_full, sweep.size());
   endtask
 

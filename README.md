@@ -281,12 +281,14 @@ Open:
   the own checks that read a whole run, the hand-off views and the release
   record's sha256 table. The layout picture above is run top_route_8's base
   on the former RTL.
-- **Surviving mutants of the repaired RTL:** the top's draw keeps 27 of 30
-  and 17 of 20 (survivors 4, 8, 13, 90, 97, 107; CI run of `cd510c8`) and
-  the shard's 27 of 30 and 19 of 20 (survivors 3, 6, 27, 102; release run
-  5's first shard sign-off). Survivors 3, 4 and 27 cannot change a port
-  (verification document, Mutants); the others lie in the age counting and
-  the clock gate of one age group, and need better tests.
+- **Surviving mutants of the repaired RTL:** the draws first kept top
+  survivors 4, 8, 13, 90, 97 and 107 and shard survivors 3, 6, 27 and 102.
+  The meter run now also reads flows at age 1 across a step and runs
+  displacement chains whose moves are written on and away from a step edge,
+  which catch 6, 8, 13, 90, 97, 102 and 107: top 29 of 30 and 20 of 20,
+  shard 28 of 30 and 20 of 20 (verification document, Mutants). Survivors 3,
+  4 and 27 cannot change a port. The new checks depend on when the engine
+  takes its victims and free cycles, as the verification document says.
 - **The top's DRC, a `tool:` row for each revision** (signoff/pending), as in
   release 1.0: the top's deck run draws the LEF pins of the top's own black
   boxes but not those of the SRAMs inside the shards, so the shard grid's M4
