@@ -85,11 +85,9 @@ What was run on the repaired RTL (commits `9171eb6` to `550893b`):
   and the core reset's fall swept over 34 offsets, passes; on the former
   RTL (`make check-reset-timing-bad`) it fails. It is not a netlist
   simulation (verification document, Reset timing).
-- `.ci/run` passed on clean clones of `cd510c8` and `c2f6514` with an
-  empty HOME, in about 1,430 s and 1,370 s at nice 10 beside the release
-  run's builds; the commits after `c2f6514` restore one constraint's
-  former bound (the early sign-off run of the top passes with it) and
-  change documents, run records and a pending row.
+- `.ci/run` passed on clean clones of `cd510c8`, `c2f6514` and `00bd47b`
+  with an empty HOME, in about 1,430 s, 1,370 s and 1,350 s at nice 10
+  beside the release run's builds.
 - The interface specification's ten open rules (issue 31) are closed
   against the present RTL.
 - Release run 5 (runs/release_5.rst) builds every level again from
