@@ -763,8 +763,10 @@ Pins
 Power grid
 ~~~~~~~~~~
 
-The shard grid has M1 rails, M5 vertical straps that also reach the macros' M4
-supply bars, and M6 horizontal straps, which are its supply pins. The top grid
+The shard grid has M1 rails, M5 vertical straps every 2.7 um that also reach
+the macros' M4 supply bars, and M6 horizontal straps, which are its supply
+pins. The M5 pitch is set by the row ends beside the SRAM pins, which are fed
+from one side only. The top grid
 has M9 vertical and M8 horizontal straps fed from a regular bump pattern at
 most 40 um apart on each rail, given to the IR analysis as ``power.sources``.
 M7 vertical straps join M8 to the shards' M6 straps and to the top's rails, and

@@ -178,10 +178,35 @@ path short of setup. The next attempt should keep the tree's hold repair
 off the reset input's path (or repair hold on the routed shard), and change
 the grid near the SRAM pins at x = 78 um for the drop.
 
-A trial in a third folder (``/var/cache/fpe-r13c``, from ``c2f6514`` with
-the core grid's M5 straps at a pitch of 2.7 um instead of 5.4 um, a change
-that is not committed) started at 18:24 to judge the grid's share of the
-drop; it had not reached its route when this record was written.
+Grid trial
+----------
+
+A third folder (``/var/cache/fpe-r13c``, from ``c2f6514`` with the core
+grid's M5 straps at a pitch of 2.7 um instead of 5.4 um) took the shard from
+its floorplan at 18:24. Placement and the tree came out as in the second
+folder (48,863 cells at the tree), the route ended with 0 markers, and the
+routed base shard read +44.9 ps of setup and +3.7 ps of hold in the flow's
+report. On its revised shard, sign-off's power, IR, clocks and slack groups
+(``--only power,ir,clocks,slack``) gave:
+
+::
+
+    PASS  clocks       10 of 10 items passed
+    PASS  power        3 of 3 items passed
+    drop/VDD: 0.322 % (at most 0.5), 2.25 mV at clkbuf_sram_4 (78.462, 117.99)
+    drop/VSS: 0.29529 % (at most 0.5), 2.07 mV at clkbuf_sram_4 (78.462, 118.26)
+    FAIL  slack        35 of 36 items passed
+            fail setup/func/SS: -0.023613 ns (at least 0), core_rst_n to u_cfg.counters[1][31]$_SDFFCE_PN0P_/D; 3 of 14496 endpoints miss
+
+The drop fell from 0.671% to 0.322%, so the pitch is committed
+(``flow/fpe_shard.pdn.tcl``) and the pending row for the shard's IR is
+removed. The setup miss is the third shard's, from the tree's hold buffer
+on the reset's input path.
+
+A fourth variant in the second folder (the 2.7 um pitch and a 50 ps minimum
+input delay on the shard's ``core_rst_n``, which keeps the tree's hold
+repair off the reset's input path; neither committed when it started at
+18:50) was still in its clear ECO when this record was written.
 
 State when last read
 --------------------

@@ -97,10 +97,13 @@ What was run on the repaired RTL (commits `9171eb6` to `550893b`):
   against 60 at TT), with setup +12.0 ps and hold +0.08 ps. With the
   assertions and testbench judging from the clearing edge and a tree buffer
   of its own for each SRAM, the second passed clocks and gate-level
-  simulation but missed hold by 4.3 ps at FF on scan hops and IR at 0.671%
-  (signoff/pending), at the row ends beside the SRAM pins at x = 78 um. With
-  a 20 ps hold margin at the tree, the third reads -18.1 ps of setup in the
-  flow's report, on the reset's input path through a tree hold buffer.
+  simulation but missed hold by 4.3 ps at FF on scan hops and IR at 0.671%,
+  at the row ends beside the SRAM pins at x = 78 um. With a 20 ps hold
+  margin at the tree, the third reads -18.1 ps of setup in the flow's
+  report, on the reset's input path through a tree hold buffer. A trial
+  with the shard's M5 straps at half their pitch brought the drop to
+  0.322% (the pitch is now the flow's) and passed clocks, with the same
+  setup miss (-23.6 ps at sign-off).
   The top was placed and clocked once, on the first shard, and not routed;
   neither top revision has a sign-off run on the repaired RTL. The
   crossing check passed on that placed base top with the narrowed static
@@ -264,8 +267,8 @@ Open:
 - **The repairs of the insertion age and the resets' assertion (issue 29):**
   the RTL, model, testbench, timed reset check, constraints and documents
   are done; the layout is not. Release run 5 has not yet given a revised
-  shard that passes sign-off (the drop near the SRAM pins at x = 78 um,
-  listed in signoff/pending), the top has not been routed on the repaired
+  shard that passes sign-off (the last miss is setup on the reset's input
+  path into the counters), the top has not been routed on the repaired
   RTL, and neither top revision has a sign-off run or the project's own
   checks that read one.
 - **The top's static crossing entry (issue 30):** narrowed to the ten
