@@ -206,7 +206,18 @@ on the reset's input path.
 A fourth variant in the second folder (the 2.7 um pitch and a 50 ps minimum
 input delay on the shard's ``core_rst_n``, which keeps the tree's hold
 repair off the reset's input path; neither committed when it started at
-18:50) was still in its clear ECO when this record was written.
+18:50) routed with 0 markers (base shard +36.7 ps of setup, +4.6 ps of hold
+in the flow's report). Its revised shard reads -1.9 ps of setup in the
+flow's report (against -20.4 ps in the grid trial), on the same path with no
+hold buffer on it: the reset's input buffer now drives 17 loads at 80 ps of
+slew into the ten-gate OR chain, and the ECO's gate at its end. The minimum
+delay is committed with the pitch. No sign-off run was made of it, and the
+third and fourth shards' sign-off would differ from the flow's report by a
+few ps (the grid trial's read 3.2 ps worse). The clear ECO holds every base
+cell, so the last few ps on this path need the ECO's repair to be allowed
+to resize the base cells of the paths through its new cells (within the 3%
+of the ECO's cell check), or a larger share of the reset's 600 ps input
+budget left to the shard.
 
 State when last read
 --------------------
