@@ -418,7 +418,9 @@ Release run 5 (`release_5 <release_5.rst>`_) is ``make signoff`` after the
 repairs of the insertion age and the resets' assertion, which change both
 levels' RTL. Its revised shards have not yet passed sign-off: the first on
 gate-level runs, IR and clock slew, the second on hold (-4.3 ps) and IR
-(0.671%), and the third reads -18.1 ps of setup in the flow's report.
+(0.671%), the third reads -18.1 ps of setup in the flow's report, a grid
+trial at half the M5 pitch drops 0.322% with -23.6 ps of setup at
+sign-off, and the fourth reads -1.9 ps in the flow's report.
 `crossings_1 <crossings_1.rst>`_ judges the top's crossing entries on its
 placed base top.
 

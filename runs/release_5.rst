@@ -211,13 +211,16 @@ in the flow's report). Its revised shard reads -1.9 ps of setup in the
 flow's report (against -20.4 ps in the grid trial), on the same path with no
 hold buffer on it: the reset's input buffer now drives 17 loads at 80 ps of
 slew into the ten-gate OR chain, and the ECO's gate at its end. The minimum
-delay is committed with the pitch. No sign-off run was made of it, and the
+delay was committed (``cfe212e``) and taken back: CI's early sign-off run of
+the shard refused it (``fail input_delay/func: core_rst_n: [0.05, 0.6] ns as
+written at SS (min at most 0, max at least 0.6)``), since the port budgets
+require a minimum input delay of at most 0. No sign-off run was made of the
+fourth shard, and the
 third and fourth shards' sign-off would differ from the flow's report by a
 few ps (the grid trial's read 3.2 ps worse). The clear ECO holds every base
-cell, so the last few ps on this path need the ECO's repair to be allowed
-to resize the base cells of the paths through its new cells (within the 3%
-of the ECO's cell check), or a larger share of the reset's 600 ps input
-budget left to the shard.
+cell, so the way left is the ECO's repair resizing the base cells of the
+paths through its new cells (within the 3% of the ECO's cell check), or
+hold repair after the route in place of the tree's 20 ps margin.
 
 State when last read
 --------------------

@@ -49,11 +49,6 @@ set_input_delay {*}$core -min 0 [get_ports {rep_ready rec_ready}]
 set controls [get_ports {core_rst_n age_step host_down shard_id[*] scan_en test_mode scan_in[*]}]
 set_input_delay {*}$core -max 600 $controls
 set_input_delay {*}$core -min 0 $controls
-
-# The reset comes from the top's synchronizer across the spine. A minimum
-# delay of 50 ps keeps the tree's hold repair off its long path into the
-# counters; the top times the pin's own hold from the shard's views.
-set_input_delay {*}$core -min 50 [get_ports core_rst_n]
 set_output_delay {*}$core -max 600 [get_ports {init_done scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {init_done scan_out[*]}]
 

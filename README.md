@@ -87,7 +87,10 @@ What was run on the repaired RTL (commits `9171eb6` to `550893b`):
   simulation (verification document, Reset timing).
 - `.ci/run` passed on clean clones of `cd510c8`, `c2f6514` and `00bd47b`
   with an empty HOME, in about 1,430 s, 1,370 s and 1,350 s at nice 10
-  beside the release run's builds.
+  beside the release run's builds, and on `2b75465` (the shard's grid at
+  half the M5 pitch) in about 1,070 s. On `cfe212e` it failed in the shard's
+  early sign-off run, on the reset's minimum input delay, which the next
+  commit takes back.
 - The interface specification's ten open rules (issue 31) are closed
   against the present RTL.
 - Release run 5 (runs/release_5.rst) builds every level again from
@@ -103,7 +106,10 @@ What was run on the repaired RTL (commits `9171eb6` to `550893b`):
   report, on the reset's input path through a tree hold buffer. A trial
   with the shard's M5 straps at half their pitch brought the drop to
   0.322% (the pitch is now the flow's) and passed clocks, with the same
-  setup miss (-23.6 ps at sign-off).
+  setup miss (-23.6 ps at sign-off). With a 50 ps minimum input delay on the
+  shard's reset as well, the fourth revised shard read -1.9 ps on that path
+  in the flow's report, but sign-off's port budgets refuse a minimum input
+  delay above 0, so that constraint was taken back.
   The top was placed and clocked once, on the first shard, and not routed;
   neither top revision has a sign-off run on the repaired RTL. The
   crossing check passed on that placed base top with the narrowed static
