@@ -71,11 +71,11 @@ Insertion and Clocks, resets and test):
   only for the `ingL_ready` and `tlm_valid` gates. Verdicts still leave at the
   edges before the clearing edge, as the Resets table now states.
 
-What was run on the repaired RTL (commits `9171eb6` to `550893b`):
+What was run on the repaired RTL (commits `9171eb6` to `44e1be5`):
 
 - The testbench's twelve runs pass on the RTL (`signoff run
-  signoff/fpe_top.toml --only bench`: 16 of 16 items; so_bench2 and
-  so_bench3). The displace run ends with the two waits of the defect: a flow
+  signoff/fpe_top.toml --only bench`: 16 of 16 items; so_bench2 to
+  so_bench4). The displace run ends with the two waits of the defect: a flow
   inserted after a 40,005-cycle flood gets 200 of 200 green verdicts (46 on
   the former RTL), and 32 flows inserted around a 40,000-cycle telemetry
   hold get no red verdict (70 red on the former RTL). The reset runs check
