@@ -90,7 +90,8 @@ What was run on the repaired RTL (commits `9171eb6` to `44e1be5`):
   beside the release run's builds, and on `2b75465` (the shard's grid at
   half the M5 pitch) in about 1,070 s. On `cfe212e` it failed in the shard's
   early sign-off run, on the reset's minimum input delay, which the next
-  commit takes back.
+  commit takes back; it passed again on `44e1be5` in about 920 s. The
+  commits after it change the README only.
 - The interface specification's ten open rules (issue 31) are closed
   against the present RTL.
 - Release run 5 (runs/release_5.rst) builds every level again from
