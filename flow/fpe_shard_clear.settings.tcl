@@ -25,3 +25,7 @@ foreach {stage base} {5 0 10 45} {
   set slot_bit($stage,entry0) [expr {$base + 7}]
   set slot_bit($stage,entry1) [expr {$base + 8}]
 }
+
+# A reset load moved ahead of a tree hold buffer keeps this much hold at
+# every corner on the estimated wires of its two nets.
+set eco_clear_bypass_hold_margin 10

@@ -380,6 +380,60 @@ foreach object $held {
   $object setDoNotTouch 0
 }
 
+# A clear gate at a counter's D lengthens the core reset's path into it,
+# which the tree's hold repair may already have lengthened with hold buffers
+# on the reset's buffer tree, for the short reset paths that share their net.
+# A load of such a buffer whose setup stays short of the ECO's margin takes
+# the buffer's input net instead, where its hold keeps
+# eco_clear_bypass_hold_margin at every corner; the buffer keeps its other
+# loads. Each move is judged on the estimated wires of the two nets and
+# taken back if it fails either test.
+proc pin_slacks {pin} {
+  set p [get_pins $pin]
+  list [get_property $p slack_max] [get_property $p slack_min]
+}
+proc reestimate {nets} {
+  foreach net $nets { est::estimate_parasitic_net [sta::find_net [$net getName]] }
+  sta::delays_invalid
+}
+set bypassed {}
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set moves 0
+  foreach net [dict keys [reset_tree_nets]] {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![string match hold* [$driver getName]]} continue
+    set in_net [pin_net $driver A]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set pin [$iterm getName]
+      lassign [pin_slacks $pin] setup hold
+      if {$setup >= $eco_clear_setup_margin} continue
+      $iterm disconnect
+      $iterm connect $in_net
+      reestimate [list $net $in_net]
+      lassign [pin_slacks $pin] new_setup new_hold
+      if {$new_hold >= $eco_clear_bypass_hold_margin && $new_setup > $setup} {
+        puts [format "ECO: %s moved from %s's output to its input: setup %.1f -> %.1f ps, hold %.1f -> %.1f ps" \
+          $pin [$driver getName] $setup $new_setup $hold $new_hold]
+        lappend bypassed $pin
+        incr moves
+      } else {
+        puts [format "ECO: %s kept on %s's output: moved, setup %.1f -> %.1f ps, hold %.1f -> %.1f ps" \
+          $pin [$driver getName] $setup $new_setup $hold $new_hold]
+        $iterm disconnect
+        $iterm connect $net
+        reestimate [list $net $in_net]
+      }
+    }
+  }
+  if {!$moves} break
+}
+puts "ECO: [llength $bypassed] reset loads moved ahead of a hold buffer"
+report_stage $out/5_clear_bypass
+
 # The new cells join the supplies only now: the estimator would otherwise
 # stop the repairs on the supply nets' changed connections (EST-0104).
 global_connect
