@@ -938,6 +938,17 @@ pin, where the base's next state is zero in reset. Bit 0 is an AND of the
 reset with one or two inputs, and its exclusive-OR goes ahead of them, so the
 clear needs no reset term of its own.
 
+A clear gate at D lengthens the reset's path into that bit. The tree's hold
+repair (20 ps of margin) puts hold buffers on the reset's buffer tree for
+the short reset paths, and a long path that shares such a buffer's net
+pays its delay too. After the new cells' repair, each load of a hold buffer
+on the reset's tree whose setup stays below the ECO's setup margin of 30 ps
+takes the buffer's input net instead, if its hold then keeps 10 ps at every
+corner on the estimated wires of the two nets (otherwise the move is taken
+back); the buffer keeps its other loads, and no cell is added, moved or
+resized by it. The ECO's log lists each move with its setup and hold before
+and after.
+
 About 350 cells are added, under 1% of the shard's cells, against the limit
 of 3% (about 1,345). The ECO's cell count (``make check-eco-cells-clear``)
 counts every cell that is new, resized or moved against the base shard's

@@ -19,14 +19,14 @@ $(TOP_ECO_IO)/6_base.odb: top-finish
 top-eco-io-route: $(TOP_ECO_IO)/6_base.odb
 	$(STAGE) $(TOP_ECO_IO)/5_route_eco_io.odb $(TOP_ECO_IO)/6_base.odb $(TOP_ECO_IO)/6_base.spef $(TOP_SHARD_VIEWS) $(COMMON) \
 	  $(TOP_ECO_IO_SETTINGS) flow/fpe_top_eco_io.tcl $(TOP_ECO_IO_SDC) -- \
-	  $(TOP_ECO_IO_ENV) ROUTE_THREADS=10 $(TOP_ECO_IO_OPENROAD) flow/fpe_top_eco_io.tcl
+	  $(TOP_ECO_IO_ENV) ROUTE_THREADS=$(TOP_ROUTE_THREADS) $(TOP_ECO_IO_OPENROAD) flow/fpe_top_eco_io.tcl
 
 # the touch-up, as the base's (flow/touchup.sh)
 .PHONY: top-eco-io-touchup
 top-eco-io-touchup: top-eco-io-route
 	$(STAGE) $(TOP_ECO_IO)/5_route_eco_io_touch.odb $(TOP_ECO_IO)/5_route_eco_io.odb $(TOP_SHARD_VIEWS) $(COMMON) $(TOP_ECO_IO_SETTINGS) \
 	  flow/fpe_top_eco.eco.tcl $(TOP_ECO_SCRIPTS) $(TOUCHUP_SCRIPTS) $(TOP_ECO_IO_SDC) flow/constraints/fpe_top_eco.shift.sdc -- \
-	  $(TOP_ECO_IO_ENV) ROUTE_THREADS=10 flow/touchup.sh 5_route_eco_io 5_route_eco_io_touch
+	  $(TOP_ECO_IO_ENV) ROUTE_THREADS=$(TOP_ROUTE_THREADS) flow/touchup.sh 5_route_eco_io 5_route_eco_io_touch
 
 # fill, netlist and extraction, as the base's finish
 top-eco-io-finish: top-eco-io-touchup

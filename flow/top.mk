@@ -48,6 +48,9 @@ check-floorplan-top: top-place
 TOP_BE := build/fpe_top_be
 TOP_BE_ENV := env DESIGN=fpe_top OUT_DIR=$(TOP_BE) NUM_CORES=8 FLOW_OVERRIDES=$(TOP_OVERRIDES)
 TOP_BE_OPENROAD := openroad -threads 8 -no_init -no_splash -exit
+# the detailed router of the top's stages, which run alone on the machine,
+# at a fixed thread count so that its results repeat
+TOP_ROUTE_THREADS := 14
 SHARD_GDS = $(SHARD_BE)/6_final.gds
 TOP_SHARD_GDS = $(TOP_SHARD)/6_final.gds
 TOP_BE_INPUTS = $(TOP_SHARD_VIEWS) $(COMMON) $(TOP_SETTINGS) $(TOP_OVERRIDES)
@@ -73,7 +76,7 @@ top-route-global: top-tree
 
 top-route-detail: top-route-global
 	$(STAGE) $(TOP_BE)/5_route_detail.odb $(TOP_BE)/5_route_global.odb $(TOP_BE_INPUTS) flow/fpe_top.route_detail.tcl -- \
-	  $(TOP_BE_ENV) ROUTE_THREADS=10 $(TOP_BE_OPENROAD) flow/fpe_top.route_detail.tcl
+	  $(TOP_BE_ENV) ROUTE_THREADS=$(TOP_ROUTE_THREADS) $(TOP_BE_OPENROAD) flow/fpe_top.route_detail.tcl
 
 # Nets that share an instance's name are renamed (flow/fpe_top.names.tcl)
 # ahead of the post-route ECO stage, so that its SPEF reads find every pin
@@ -87,7 +90,7 @@ top-names: top-route-detail
 TOP_ECO_SCRIPTS := flow/fpe_top.eco.tcl flow/eco_clock_slew.tcl flow/eco.tcl flow/extraction.tcl flow/strict_spef.tcl flow/fpe_top.hold.tcl $(TOP_BACKEND)
 top-eco: top-names
 	$(STAGE) $(TOP_BE)/5_route_eco.odb $(TOP_BE)/5_route_names.odb $(TOP_BE_INPUTS) $(TOP_ECO_SCRIPTS) $(TOP_SDC) -- \
-	  $(TOP_BE_ENV) ECO_FROM=5_route_names ROUTE_THREADS=10 bash -c '$(TOP_BE_OPENROAD) flow/eco_clock_slew.tcl && \
+	  $(TOP_BE_ENV) ECO_FROM=5_route_names ROUTE_THREADS=$(TOP_ROUTE_THREADS) bash -c '$(TOP_BE_OPENROAD) flow/eco_clock_slew.tcl && \
 	    ECO_PASS=setup ECO_TO=5_route_eco_setup $(TOP_BE_OPENROAD) flow/eco.tcl > $(TOP_BE)/5_route_eco_setup.log 2>&1 && \
 	    ECO_FROM=5_route_eco_setup $(TOP_BE_OPENROAD) flow/eco_clock_slew.tcl > $(TOP_BE)/5_route_eco_slew2.log 2>&1 && \
 	    ECO_PASS=hold ECO_CORNERS=ff ECO_FROM=5_route_eco_setup $(TOP_BE_OPENROAD) flow/eco.tcl'
@@ -112,7 +115,7 @@ top-slew-vt: top-leaf-vt
 .PHONY: top-power
 top-power: top-slew-vt
 	$(STAGE) $(TOP_BE)/5_route_power.odb $(TOP_BE)/5_route_slew.odb $(TOP_BE_INPUTS) $(TOP_ECO_SCRIPTS) flow/fpe_top.power.tcl $(TOP_SDC) -- \
-	  $(TOP_BE_ENV) ECO_FROM=5_route_slew ROUTE_THREADS=10 bash -c '$(TOP_BE_OPENROAD) flow/eco_clock_slew.tcl > $(TOP_BE)/5_route_power_slew.log 2>&1 && \
+	  $(TOP_BE_ENV) ECO_FROM=5_route_slew ROUTE_THREADS=$(TOP_ROUTE_THREADS) bash -c '$(TOP_BE_OPENROAD) flow/eco_clock_slew.tcl > $(TOP_BE)/5_route_power_slew.log 2>&1 && \
 	    ECO_PASS=power ECO_TO=5_route_power ECO_DRIVERS= $(TOP_BE_OPENROAD) flow/eco.tcl'
 
 # touch-up in rounds: endpoints short of small margins, listed as sign-off
@@ -123,7 +126,7 @@ top-power: top-slew-vt
 TOUCHUP_SCRIPTS := flow/touchup.sh flow/touchup_list.tcl flow/touchup_edits.tcl flow/touchup.settings.tcl flow/constraints/fpe_top.shift.sdc
 top-touchup: top-power
 	$(STAGE) $(TOP_BE)/5_route_touch.odb $(TOP_BE)/5_route_power.odb $(TOP_BE_INPUTS) $(TOP_ECO_SCRIPTS) $(TOUCHUP_SCRIPTS) $(TOP_SDC) -- \
-	  $(TOP_BE_ENV) ROUTE_THREADS=10 flow/touchup.sh 5_route_power 5_route_touch
+	  $(TOP_BE_ENV) ROUTE_THREADS=$(TOP_ROUTE_THREADS) flow/touchup.sh 5_route_power 5_route_touch
 
 top-finish: top-touchup
 	$(STAGE) $(TOP_BE)/6_final.odb $(TOP_BE)/5_route_touch.odb $(TOP_BE_INPUTS) flow/finish.tcl flow/extraction.tcl $(TOP_SDC) -- \
