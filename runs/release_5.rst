@@ -222,8 +222,59 @@ cell, so the way left is the ECO's repair resizing the base cells of the
 paths through its new cells (within the 3% of the ECO's cell check), or
 hold repair after the route in place of the tree's 20 ps margin.
 
+Fifth revised shard (fourth build folder)
+-----------------------------------------
+
+A fourth build folder (``/var/cache/fpe-r14``, a clone of ``ca3c1d3`` with
+a copy of the grid trial's build folder, whose base shard the committed
+files rebuild: every base stage was found up to date, and the power grid
+stage, run again, gave the same database) took the revised shard from its
+clear ECO at 21:09 (next session's clock, 2026-12-27). The ECO now moves a
+reset load ahead of the tree's hold buffer where its setup stays short of
+the ECO's 30 ps margin and its hold keeps 10 ps (implementation plan, The
+clear-on-read ECO). Its log:
+
+::
+
+    ECO: the clear enters 251 of 288 counter bits ahead of their reset gate, the rest at D
+    ECO: 348 cells added, 348 nets made
+    ECO: _51462_/A moved from hold14088's output to its input: setup -13.0 -> 26.5 ps, hold 49.8 -> 34.5 ps
+    ECO: 1 reset loads moved ahead of a hold buffer
+    ECO: 348 cells new or changed, 0 of them in the base
+
+The route ended with 0 markers after three rounds, and the flow's report on
+the finished revised shard read setup +21.5 ps and hold +3.7 ps. The whole
+sign-off run (``signoff run signoff/fpe_shard_clear.toml -j 4 --record
+--out build/signoff/shard_rec``, 21:24 to 21:51, beside the top's
+placement) gave:
+
+::
+
+    PASS  frozen       6 of 6 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  clocks       10 of 10 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS fpe_shard_clear: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+with setup +22.2 ps and hold +3.7 ps over every mode and corner, IR drop
+0.322%, 56.16 mW, 348 cells added and none moved, resized or removed. Its
+figures are the revised shard's rows of runs/signoff.csv. (lock is not
+applicable in a clone outside the workplace, which has no lock to compare.)
+make's own run of the same configuration, which the top's sign-off reads,
+follows in the same folder.
+
 State when last read
 --------------------
 
-Nothing of the top has been routed on the repaired RTL, and neither top
-revision has a sign-off run. make resumes the run from its build folder.
+The top is being built on the fifth revised shard's views in the fourth
+build folder (placement 21:32 to 21:44, tree and global route by 21:52, no
+overflow; at global route the worst setup is -19.5 ps on ``core_rst_n`` to
+``u_core_reset_host.sample_first`` under the reset's 1,250 ps bound, and
+the worst hold -58.6 ps on ``scan_en`` paths, both for the post-route ECO
+passes). Neither top revision has a sign-off run yet. make resumes the run
+from its build folder.

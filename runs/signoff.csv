@@ -19,18 +19,18 @@ fpe_shard_clear,bench_latency_cycles,13
 fpe_shard_clear,bench_lookups_per_cycle,4
 fpe_shard_clear,bench_window_end_ns,2853.4
 fpe_shard_clear,bench_window_start_ns,1603.4
-fpe_shard_clear,cell_area_um2,6123.32
+fpe_shard_clear,cell_area_um2,6443.47
 fpe_shard_clear,core_area_um2,15794.2
 fpe_shard_clear,die_area_um2,16342.7
 fpe_shard_clear,excepted_endpoints,0
 fpe_shard_clear,exceptions,4
-fpe_shard_clear,hold_slack_ns,0.002943
+fpe_shard_clear,hold_slack_ns,0.0037
 fpe_shard_clear,period_ns,1.25
-fpe_shard_clear,power_mw,56.0459
-fpe_shard_clear,setup_slack_ns,0.015852
-fpe_shard_clear,synth_cells,37905
-fpe_shard_clear,timed_endpoints,29232
-fpe_shard_clear,wire_length_um,276780
+fpe_shard_clear,power_mw,56.1641
+fpe_shard_clear,setup_slack_ns,0.022189
+fpe_shard_clear,synth_cells,37562
+fpe_shard_clear,timed_endpoints,29272
+fpe_shard_clear,wire_length_um,274002
 fpe_top,bench_latency_cycles,13
 fpe_top,bench_lookups_per_cycle,4
 fpe_top,bench_window_end_ns,2853.4
