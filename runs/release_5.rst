@@ -229,7 +229,7 @@ A fourth build folder (``/var/cache/fpe-r14``, a clone of ``ca3c1d3`` with
 a copy of the grid trial's build folder, whose base shard the committed
 files rebuild: every base stage was found up to date, and the power grid
 stage, run again, gave the same database) took the revised shard from its
-clear ECO at 21:09 (next session's clock, 2026-12-27). The ECO now moves a
+clear ECO at 21:07 (next session's clock, 2026-12-27). The ECO now moves a
 reset load ahead of the tree's hold buffer where its setup stays short of
 the ECO's 30 ps margin and its hold keeps 10 ps (implementation plan, The
 clear-on-read ECO). Its log:
@@ -272,7 +272,7 @@ State when last read
 --------------------
 
 The top is being built on the fifth revised shard's views in the fourth
-build folder (placement 21:32 to 21:44, tree and global route by 21:52, no
+build folder (placement 21:28 to 21:40, tree 21:46, global route 21:48, no
 overflow; at global route the worst setup is -19.5 ps on ``core_rst_n`` to
 ``u_core_reset_host.sample_first`` under the reset's 1,250 ps bound, and
 the worst hold -58.6 ps on ``scan_en`` paths, both for the post-route ECO
