@@ -917,3 +917,62 @@ database of run top_route_7 or top_route_8.
        below the setup margin in that session goes back, the whole path at
        once, until none is left (``flow/fpe_top.power.tcl``).
      - the power stage's log; the touch-up's listing after it
+
+Findings of the repaired RTL's layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Faults in the shard's flow found while laying out the repaired RTL (issue
+29) in release run 5, each traced on that run's databases
+(runs/release_5.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 32 16
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L26
+     - The tree hung each SRAM's clock pins on the nearest flop leaf, up to
+       48.6 um away (``u_tag_ram`` of way 0 on ``clknet_leaf_61``), so the
+       leaves' flops saw up to 86.3 ps of clock slew at TT against 60, and
+       the leaf buffers swapped to SLVT for it were the hottest points of
+       the drop map.
+     - serious
+     - Each SRAM's clock pins take a BUFx12 tree buffer of their own beside
+       them, fed from the net that feeds the nearest leaf
+       (``flow/clock_tree.tcl``).
+     - sign-off's clocks group on the revised shard
+   * - L27
+     - The drop peaked at the left end of the rows beside the two SRAMs
+       placed back to back at x = 59.2 and 67.6 um, whose pins face x =
+       78 um: 0.671% on VDD against 0.5%, at the filler cells there as much
+       as at the buffer.
+     - serious
+     - The core grid's M5 straps every 2.7 um instead of 5.4 um
+       (``flow/fpe_shard.pdn.tcl``): 0.322%.
+     - sign-off's ir group on the revised shard
+   * - L28
+     - With 10 ps of hold margin at the tree, scan hops
+       (``bank_time[72]`` to ``u_meter.bank_time_s6[12]/SI``) missed hold
+       by 4.3 ps at FF on the routed shard, where the tree's repair had
+       estimated +5.5 ps, and the shard has no hold repair after the route.
+     - serious
+     - The tree repairs hold with 20 ps of margin.
+     - sign-off's slack group on the revised shard
+   * - L29
+     - With that margin the tree put a hold buffer (``hold14088``) on the
+       core reset's buffer tree, for short reset paths into the counters,
+       and the long path through the ten-gate OR chain into
+       ``u_cfg.counters[1][31]`` shared its net. The clear ECO's gate at
+       that bit's D then left the path -23.6 ps short of setup at SS. A
+       minimum input delay on the reset, which kept the tree's repair off
+       the path, is refused by sign-off's port budgets (at most 0).
+     - serious
+     - The clear ECO moves a reset load ahead of a hold buffer of the
+       reset's tree where its setup stays below the ECO's margin and its
+       hold keeps 10 ps (implementation plan, The clear-on-read ECO): one
+       load moved, +26.5 ps estimated, +22.2 ps at sign-off.
+     - the ECO's log; sign-off's slack group on the revised shard
