@@ -1082,8 +1082,15 @@ route (runs/top_place_3).
        of 2 ps as sign-off times them, and one ECO pass edits them without a
        repair command, a delay cell sized to the shortfall for hold (where
        setup at SS keeps 10 ps after it), SLVT twins and a repeater halfway
-       along a long last hop for setup. Up to three rounds; what is left is
-       written out for sign-off to judge.
+       along a long last hop for setup. The functional sessions also list
+       the port registers that come within 8 ps of sign-off's skew limit
+       (5% of the period from the clock's mean arrival): the leaf buffer
+       takes its SLVT twin, and a register on an SLVT leaf that is within
+       2 ps of the limit has its clock pin moved to the clock net of the
+       nearest register of the same clock within half the limit of the
+       mean, the buffers left without a load removed and the two clock nets
+       routed again. Up to three rounds; what is left is written out for
+       sign-off to judge.
    * - power after closure
      - Cells on paths with setup to spare stay in the flavour that repair
        gave them.

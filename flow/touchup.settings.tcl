@@ -37,3 +37,18 @@ set touch_slew_limit_ps 320.0
 set touch_slew_margin_ps 20.0
 # rounds of list and edit before the stage stops
 set touch_rounds 3
+# Port registers: sign-off holds the registers on port paths within 5% of
+# their clock's period of the clock's mean arrival, at every corner. A port
+# register later than that less touch_skew_margin_ps is listed, and its leaf
+# buffer takes its SLVT twin (same footprint and pins). Where the leaf is
+# SLVT already and the register is later than the limit less
+# touch_skew_rehang_ps, the register's clock pin moves to the clock net of
+# the nearest register of the same clock that lies within half the limit of
+# the mean, and the buffers that are then left without a load go. (Release
+# run 5's base top: lane 1's input descriptor registers 63.7 ps after the
+# mean at SS on an LVT leaf, and tlm_data[14]'s register 107.1 ps after it,
+# alone at the end of a branch of six buffers, 100 um from the other
+# telemetry registers.)
+set touch_skew_share 0.05
+set touch_skew_margin_ps 8.0
+set touch_skew_rehang_ps 2.0

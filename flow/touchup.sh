@@ -39,7 +39,7 @@ while :; do
     grep -q '^# touch-up list:' "$list" || { echo "touchup.sh: $list has no header" >&2; exit 1; }
     grep -h '^touch-up list' "${list%.txt}.log"
   done
-  if ! grep -h -E '^(hold|setup|slew) ' "${lists[@]}" > "$out/${to}_r$round.short.txt"; then
+  if ! grep -h -E '^(hold|setup|slew|skew) ' "${lists[@]}" > "$out/${to}_r$round.short.txt"; then
     echo "touch-up: round $round lists nothing short of the margins"
     cp "$out/$from.odb" "$out/$to.odb"
     exit 0
