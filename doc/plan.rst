@@ -1085,12 +1085,9 @@ route (runs/top_place_3).
        along a long last hop for setup. The functional sessions also list
        the port registers that come within 8 ps of sign-off's skew limit
        (5% of the period from the clock's mean arrival): the leaf buffer
-       takes its SLVT twin, and a register on an SLVT leaf that is within
-       2 ps of the limit has its clock pin moved to the clock net of the
-       nearest register of the same clock within half the limit of the
-       mean, the buffers left without a load removed and the two clock nets
-       routed again. Up to three rounds; what is left is written out for
-       sign-off to judge.
+       and the buffers ahead of it that drive nothing else take their SLVT
+       twins, with no new routing. Up to three rounds; what is left is
+       written out for sign-off to judge.
    * - power after closure
      - Cells on paths with setup to spare stay in the flavour that repair
        gave them.

@@ -40,15 +40,33 @@ set touch_rounds 3
 # Port registers: sign-off holds the registers on port paths within 5% of
 # their clock's period of the clock's mean arrival, at every corner. A port
 # register later than that less touch_skew_margin_ps is listed, and its leaf
-# buffer takes its SLVT twin (same footprint and pins). Where the leaf is
-# SLVT already and the register is later than the limit less
-# touch_skew_rehang_ps, the register's clock pin moves to the clock net of
-# the nearest register of the same clock that lies within half the limit of
-# the mean, and the buffers that are then left without a load go. (Release
-# run 5's base top: lane 1's input descriptor registers 63.7 ps after the
-# mean at SS on an LVT leaf, and tlm_data[14]'s register 107.1 ps after it,
-# alone at the end of a branch of six buffers, 100 um from the other
-# telemetry registers.)
+# buffer and the buffers ahead of it that drive nothing else take their
+# SLVT twins (skew_chain, below). (Release run 5's base top: lane 1's input
+# descriptor registers 63.7 ps after the mean at SS on an LVT leaf, and
+# tlm_data[14]'s register 107.1 ps after it, alone at the end of a branch of
+# two LVT tree buffers and three SLVT repair buffers. Moving that register's
+# clock pin to a nearby leaf instead, with the branch removed, left the
+# router with 29 markers after its last iteration.)
 set touch_skew_share 0.05
 set touch_skew_margin_ps 8.0
-set touch_skew_rehang_ps 2.0
+
+# The clock buffers that speed up a late port register's clock: its leaf and
+# the buffers ahead of it that drive nothing but the next of them, those
+# not yet SLVT (their twins keep footprint and pins, so nothing is routed
+# again).
+proc skew_chain {leaf} {
+  set chain {}
+  set inst $leaf
+  while {1} {
+    set master [[$inst getMaster] getName]
+    if {![string match BUF* $master]} break
+    if {[regexp {_(L|R)$} $master]} { lappend chain $inst }
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+    set net [$input getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [llength [$net getITerms]] != 2} break
+    set inst [$driver getInst]
+  }
+  return $chain
+}

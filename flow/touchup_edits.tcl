@@ -12,9 +12,8 @@
 #  - Setup: the cells of the failing path take their SLVT twin, which keeps
 #    their footprint and their wires.
 #  - Port registers late on their clock's mean arrival: the leaf buffer
-#    takes its SLVT twin, or where it is SLVT already, the register's clock
-#    pin moves to the listed clock net and the buffers left without a load
-#    are removed; the two clock nets are routed again.
+#    and the buffers ahead of it that drive nothing else take their SLVT
+#    twins, which keep their footprint and their wires.
 # Every edit is written to $out/$eco_to.edits.txt.
 namespace eval :: { source flow/touchup.settings.tcl }
 
@@ -25,7 +24,6 @@ proc touch_read_lists {} {
   set split {}
   set slew {}
   set skew {}
-  set rehang {}
   foreach file $::env(TOUCH_LISTS) {
     set handle [open $file]
     set corner ""
@@ -57,23 +55,20 @@ proc touch_read_lists {} {
         skew {
           dict set skew $pin $rest
         }
-        rehang {
-          if {![dict exists $rehang $pin]} { dict set rehang $pin $rest }
-        }
         default { error "touch-up: unparsed line in $file: $line" }
       }
     }
     close $handle
     if {$corner eq ""} { error "touch-up: $file has no header" }
   }
-  return [list $hold $budget $setup $split $slew $skew $rehang]
+  return [list $hold $budget $setup $split $slew $skew]
 }
 
 proc touch_edits {} {
   global touch_delay_cells touch_ss_over_ff touch_budget_margin_ps
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
-  lassign [touch_read_lists] hold budget setup split slew skew rehang
+  lassign [touch_read_lists] hold budget setup split slew skew
   set log [open $::out/$::eco_to.edits.txt w]
   set round [expr {[info exists ::env(TOUCH_ROUND)] ? $::env(TOUCH_ROUND) : 1}]
 
@@ -167,51 +162,25 @@ proc touch_edits {} {
     if {[regsub {_(L|R|SL)$} $master {}] ne [regsub {_(L|R|SL)$} [$next getName] {}]} { incr resized }
   }
 
-  # Port registers late on their clock's mean: the leaf's SLVT twin, or
-  # where the leaf is SLVT already, the register's clock pin on the listed
-  # net, with the buffers that are left without a load taken out.
+  # Port registers late on their clock's mean: the leaf buffer and the
+  # buffers ahead of it that drive nothing else take their SLVT twins
   set leaves 0
-  set rehung 0
-  set removed 0
-  set done_leaves {}
+  set done {}
   dict for {pin leaf} $skew {
     set inst [$block findInst $leaf]
     if {$inst eq "NULL"} { error "touch-up: no clock buffer $leaf" }
-    if {$leaf in $done_leaves} continue
-    set master [[$inst getMaster] getName]
-    if {[regexp {^(.*)_(L|R)$} $master -> stem]} {
+    foreach buffer [skew_chain $inst] {
+      set name [$buffer getName]
+      if {$name in $done} continue
+      set master [[$buffer getMaster] getName]
+      regexp {^(.*)_(L|R)$} $master -> stem
       set twin [[ord::get_db] findMaster ${stem}_SL]
       if {$twin eq "NULL"} { error "touch-up: $master has no SLVT twin" }
-      $inst swapMaster $twin
-      lappend done_leaves $leaf
-      puts $log "skew $pin: leaf $leaf $master to ${stem}_SL"
+      $buffer swapMaster $twin
+      lappend done $name
+      puts $log "skew $pin: clock buffer $name $master to ${stem}_SL"
       incr leaves
-      continue
     }
-    if {![dict exists $rehang $pin]} {
-      puts $log "skew $pin: leaf $leaf is $master, within the margin of the limit"
-      continue
-    }
-    set iterm [sta::sta_to_db_pin [get_pins $pin]]
-    set old [$iterm getNet]
-    set new [sta::sta_to_db_net [get_nets [dict get $rehang $pin]]]
-    $iterm disconnect
-    $iterm connect $new
-    lappend ::eco_nets_touched $new
-    puts $log "skew $pin: clock pin moved from [$old getName] to [$new getName]"
-    incr rehung
-    # buffers left driving nothing, back towards the tree
-    while {[llength [$old getITerms]] == 1} {
-      set driver [[$old getFirstOutput] getInst]
-      if {![string match BUF* [[$driver getMaster] getName]]} break
-      set upstream [[$driver findITerm A] getNet]
-      puts $log "skew $pin: [$driver getName] ([[$driver getMaster] getName]) removed, no load left"
-      odb::dbInst_destroy $driver
-      odb::dbNet_destroy $old
-      incr removed
-      set old $upstream
-    }
-    lappend ::eco_nets_touched $old
   }
 
   # a repeater halfway along a long last hop of a failing setup path
@@ -228,13 +197,13 @@ proc touch_edits {} {
     incr splits
   }
   close $log
-  set summary "touch-up round $round: $stronger slew drivers made stronger, $splits last hops split; [dict size $hold] hold endpoints, $inserted delay cells inserted, $held held; [dict size $setup] setup endpoints, $swapped cells to SLVT; [dict size $skew] late port registers, $leaves leaves to SLVT, $rehung clock pins moved, $removed buffers removed"
+  set summary "touch-up round $round: $stronger slew drivers made stronger, $splits last hops split; [dict size $hold] hold endpoints, $inserted delay cells inserted, $held held; [dict size $setup] setup endpoints, $swapped cells to SLVT; [dict size $skew] late port registers, $leaves clock buffers to SLVT"
   puts $summary
   # A round that only swapped threshold flavours changed no footprint and no
   # net: the database is saved as it stands, without the ECO's legalizing
   # and route. (On run top_route_8 the router, started with no net to route
   # again after 50 such swaps, made 522 markers in its first iteration.)
-  if {$inserted == 0 && $splits == 0 && $resized == 0 && $rehung == 0} {
+  if {$inserted == 0 && $splits == 0 && $resized == 0} {
     puts "touch-up round $round: threshold flavours alone, saved without a route"
     save $::eco_to
     exit

@@ -139,18 +139,19 @@ if {$mode eq "func" && $corner eq "ss"} {
   if {$slew_pins_read == 0} { error "touch-up list: no input pin was read for slew" }
 }
 # port registers late on their clock's mean arrival, in the functional mode
-# at every corner, with their leaf, and where the leaf is SLVT already, the
-# clock net of the nearest register within half the limit of the mean
+# at every corner, with their leaf buffer where it or a buffer ahead of it
+# that drives nothing else is not SLVT yet
 set skew_count 0
-set rehang_count 0
+set skew_over 0
+set skew_note ""
 if {$mode eq "func"} {
   # the port registers as the post-route ECO finds them (eco_port_registers)
   source flow/fpe_top.eco.tcl
   set port_pins [eco_port_registers]
   if {![llength $port_pins]} { error "touch-up list: no port register found" }
-  set registers {}
   foreach clock {core_clk host_clk} {
     set mean($clock) [mean_clock_arrival $clock]
+    set worst_skew($clock) 0.0
     set limit($clock) [expr {$touch_skew_share * [get_property [get_clocks $clock] period]}]
     lassign [::clock_arrival::measure $clock] - pins -
     dict for {pin corners} $pins {
@@ -159,7 +160,6 @@ if {$mode eq "func"} {
       set offset_of($inst) [expr {[sta::time_sta_ui [dict get $corners $corner]] - $mean($clock)}]
       set clock_of($inst) $clock
       set pin_of($inst) $pin
-      lappend registers $inst
     }
   }
   foreach iterm $port_pins {
@@ -167,33 +167,18 @@ if {$mode eq "func"} {
     if {![info exists offset_of($inst)]} continue
     set clock $clock_of($inst)
     set offset $offset_of($inst)
+    if {abs($offset) > $worst_skew($clock)} { set worst_skew($clock) [expr {abs($offset)}] }
+    if {abs($offset) > $limit($clock)} { incr skew_over }
     if {$offset <= $limit($clock) - $touch_skew_margin_ps} continue
     set leaf [[$iterm getNet] getFirstOutput]
     if {$leaf eq "NULL"} { error "touch-up list: [$inst getName] has no clock driver" }
     set leaf [$leaf getInst]
-    set pin [get_full_name $pin_of($inst)]
-    # an SLVT leaf is listed only where the register is to move
-    set slvt [string match *_SL [[$leaf getMaster] getName]]
-    if {$slvt && $offset <= $limit($clock) - $touch_skew_rehang_ps} continue
-    puts $handle "skew $pin [ps $offset] [$leaf getName]"
+    if {![llength [skew_chain $leaf]]} continue
+    puts $handle "skew [get_full_name $pin_of($inst)] [ps $offset] [$leaf getName]"
     incr skew_count
-    if {!$slvt} continue
-    lassign [$inst getLocation] x y
-    set best ""
-    foreach other $registers {
-      if {$clock_of($other) ne $clock || abs($offset_of($other)) > $limit($clock) / 2.0} continue
-      lassign [$other getLocation] ox oy
-      set distance [expr {abs($ox - $x) + abs($oy - $y)}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best $other
-        set best_distance $distance
-      }
-    }
-    if {$best eq ""} { error "touch-up list: no register of $clock within half the limit of its mean" }
-    set net [get_nets -of_objects $pin_of($best)]
-    puts $handle "rehang $pin [ps $offset] [get_full_name $net]"
-    incr rehang_count
   }
+  set skew_note [format "; port registers from the mean at most %.1f ps (core_clk, limit %.1f) and %.1f ps (host_clk, limit %.1f), %d beyond the limit" \
+    $worst_skew(core_clk) $limit(core_clk) $worst_skew(host_clk) $limit(host_clk) $skew_over]
 }
 close $handle
-puts "touch-up list ($mode, $corner): $hold_count hold endpoints below $touch_hold_margin_ps ps, $setup_count setup endpoints below $touch_setup_margin_ps ps, $budget_count within $touch_budget_ps ps of setup, $slew_count pins within $touch_slew_margin_ps ps of the slew limit, $skew_count port registers within $touch_skew_margin_ps ps of the skew limit ($rehang_count to move)"
+puts "touch-up list ($mode, $corner): $hold_count hold endpoints below $touch_hold_margin_ps ps, $setup_count setup endpoints below $touch_setup_margin_ps ps, $budget_count within $touch_budget_ps ps of setup, $slew_count pins within $touch_slew_margin_ps ps of the slew limit, $skew_count port registers within $touch_skew_margin_ps ps of the skew limit with a leaf to speed up$skew_note"

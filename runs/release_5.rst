@@ -268,6 +268,109 @@ applicable in a clone outside the workplace, which has no lock to compare.)
 make's own run of the same configuration, which the top's sign-off reads,
 follows in the same folder.
 
+The top on the fifth revised shard
+----------------------------------
+
+make's own run of the revised shard's configuration (``make -j3 signoff``,
+21:56 to 22:44, beside the top's route) gave ``SIGNOFF PASS fpe_shard_clear:
+29 passed``, with the record compared against the figures above.
+
+The top then ran from placement to GDS in the same folder on ``ef1d969``
+(detailed routing at 14 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ended
+     - flow's report
+   * - placement (global, detailed, scan and repairs)
+     - 21:40
+     - setup +26.8 ps before the tree
+   * - tree with its hold sessions at FF and SS
+     - 21:46
+     - setup -67.3 ps, hold +9.1 ps on estimated wires
+   * - global route
+     - 21:48
+     - no overflow; setup -40.9 ps on ``core_rst_n`` to
+       ``u_core_reset_host.sample_first`` (1,250 ps bound), hold -58.6 ps
+       on ``scan_en`` paths (free in the flow's constraints)
+   * - detailed route
+     - 22:14
+     - 0 markers after four iterations; setup +21.8 ps, hold -57.3 ps
+       (``scan_en``, SS) on the extracted wires
+   * - post-route ECO, setup pass and hold pass at FF
+     - 22:30, 22:48
+     - the ECO's port-register edit found 39 registers more than 45 ps
+       after the mean at SS, with no delay buffer ahead of their leaves
+       to remove
+   * - clock leaves, slew swaps
+     - 22:49
+     -
+   * - power pass
+     - 23:16
+     - 8,181 cells changed (7,442 LVT to RVT), 118 put back for slew;
+       setup 35.9 to 27.0 ps, hold -1.5 to 3.6 ps in the pass's session
+   * - touch-up
+     - 23:18
+     - two slew drivers to SLVT, no route; the second round listed nothing
+   * - finish and GDS
+     - 23:20
+     -
+
+First sign-off run of the base top
+----------------------------------
+
+``signoff run signoff/fpe_top.toml -j 4`` on that database (from 23:21,
+through ``scripts/run_once.sh`` as make runs it) passed frozen, equivalence
+(6 of 6), rtl (7 of 7), slack (33 of 33: setup +9.4 ps and hold +21.0 ps
+at SS in the functional mode's timing report), crossings (7 of 7, the
+narrowed static entry included: issue 30 on the base top's final
+database), LVS, IR, power, bench (16 of 16) and routing, and failed two
+groups:
+
+::
+
+    FAIL  clocks       14 of 16 items passed
+            fail port_skew/func/SS/core_clk: 0.063733 ns (at most 0.0625), g_lane[1].u_lane.input_desc[88]$_DFF_P_/CLK at 0.6548, mean 0.591; 17 of 648 port registers over
+            fail port_skew/func/SS/host_clk: 0.10708 ns (at most 0.1), tlm_data[14]$_DFFE_PP_/CLK at 0.6097, mean 0.5027; 1 of 82 port registers over
+    FAIL  gatesim
+            fail synth/test=reset_both,seed=5: fails from seed1, seed2, ones: %Error: fpe_shard.sv:670: Assertion failed in fpe_tb.dut.u_u_shard0: request during the SRAM clear
+
+- **Port skew.** The 17 core registers are lane 1's input descriptor
+  registers on ``clkbuf_leaf_73_core_clk`` (BUFx12, LVT), at the west end
+  of the tree; two more LVT leaves of the same lane were within 8 ps of
+  the limit. ``tlm_data[14]``'s register sits among the other telemetry
+  registers at the east end, but the tree gave it a branch of its own from
+  ``clkbuf_1_0_3_host_clk``: two LVT tree buffers (``clkbuf_3_2_0``,
+  ``clkbuf_3_2_1``, 33 and 36 ps at SS) and three SLVT repair buffers
+  (``wire17528``, ``wire17527``, ``wire17526``) over about 100 um. The
+  first fix (``2d0268a``) swapped the late registers' LVT leaves to SLVT and
+  moved ``tlm_data[14]``'s clock pin to the nearest telemetry register's
+  clock net, removing the five buffers. Its touch-up listed the port
+  registers as intended (38 core registers on four LVT leaves, the one
+  telemetry register), and its second round listed nothing short, but the
+  incremental route of the two clock nets (after a DRT-1231 stop on
+  ``scan_pipe31/SI``) ended with 29 markers (shorts on M2 and M4, among
+  them ``clknet_1_0_3_host_clk`` against ``net15114``), so the stage was
+  stopped before its finish. The fix that stands swaps the late
+  registers' leaf and the buffers ahead of it that drive nothing else to
+  their SLVT twins, in place, with no new routing (flow/touchup.settings.tcl,
+  ``skew_chain``).
+- **gatesim.** Every gate-level run stopped at the first edge in the
+  shards' RTL checks (``request during the SRAM clear``; ``flow resident in
+  a bank and in the stash``), on the power-up state: in the top the shard's
+  reset is the top's synchronized copy, which asserts at the third edge,
+  while the top's request registers and the shard's clear state start
+  random or all ones. The shard's checks now start at the first clearing
+  edge in simulation, as the top's do (``2d0268a``); the flag stands
+  outside synthesis, and the shard's synthesized netlist stays byte for
+  byte the same (both synthesized and compared), so no layout changes. The
+  revised shard's sign-off runs again on the changed RTL.
+
+The run went on to DRC and mutants on that database; its later groups read
+the RTL after the change was pulled, and the run is not counted.
+
 State when last read
 --------------------
 
