@@ -659,23 +659,9 @@ module fpe_shard
   assign vrd_valid = valid_s10;
   assign vrd_verdict = verdict_s10;
 
-  // checks, in simulation from the first clearing edge, before which the
-  // power-up state is undefined: at the top the shard's reset is a
-  // synchronized copy that asserts at an edge
-`ifndef SYNTHESIS
-  bit cleared = 1'b0;
-
+  // checks
   always_ff @(posedge clock) begin
-    if (!reset_n) cleared <= 1'b1;
-  end
-`endif
-
-  always_ff @(posedge clock) begin
-    if (reset_n
-`ifndef SYNTHESIS
-        && cleared
-`endif
-        ) begin
+    if (reset_n) begin
       assert (!(lookup[5] && |bank_hit_s5 && stash_hit_s5))
         else $error("flow resident in a bank and in the stash");
       assert (!lookup[5] || (bank_hit_s5 & (bank_hit_s5 - 1'b1)) == '0)
