@@ -371,6 +371,26 @@ groups:
 The run went on to DRC and mutants on that database; its later groups read
 the RTL after the change was pulled, and the run is not counted.
 
+The shard's checks with the flag stood outside synthesis by an ifdef, and
+the revised shard's next sign-off run refused that (``FAIL design: rtl/
+tool_switches: 2 places where one tool reads other code than another,
+assertions aside``, at the two ifdefs). A flag register outside an ifdef
+changes the shard's synthesized netlist (synthesized and compared: the
+netlists differ throughout, in their generated names), which would take
+the shard and the top through their whole flow again. So the RTL is back
+to its released checks (``473cffb``), both tops' gate-level runs are
+pending rows until the shard's next layout, and the revised shard's
+sign-off runs again on the released RTL.
+
+With the in-place swaps (``1a30cb0``) the touch-up's first round listed the
+39 late port registers (worst 63.7 ps after the core clock's mean at SS,
+against 62.5) and swapped ten clock buffers to SLVT: four lane-1 leaves with
+their repeaters, and ``clkbuf_3_2_0_host_clk`` and ``clkbuf_3_2_1_host_clk``
+ahead of ``tlm_data[14]``; the second round listed nothing short of any
+margin, with the port registers at most 48.6 ps (SS), 49.0 ps (TT) and
+52.1 ps (FF) from the core clock's mean. The base top's final database and
+GDS were written at 00:40 and 00:42, and the I/O ECO started on them.
+
 State when last read
 --------------------
 

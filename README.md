@@ -85,77 +85,45 @@ What was run on the repaired RTL (commits `9171eb6` to `44e1be5`):
   and the core reset's fall swept over 34 offsets, passes; on the former
   RTL (`make check-reset-timing-bad`) it fails. It is not a netlist
   simulation (verification document, Reset timing).
-- `.ci/run` passed on clean clones of `cd510c8`, `c2f6514` and `00bd47b`
-  with an empty HOME, in about 1,430 s, 1,370 s and 1,350 s at nice 10
-  beside the release run's builds, and on `2b75465` (the shard's grid at
-  half the M5 pitch) in about 1,070 s. On `cfe212e` it failed in the shard's
-  early sign-off run, on the reset's minimum input delay, which the next
-  commit takes back; it passed again on `44e1be5` in about 920 s. The
-  commits after it change the README only.
+- `.ci/run` passed on clean clones with an empty HOME at nice 10, beside
+  the release run's builds: on `cd510c8`, `c2f6514`, `00bd47b`, `2b75465`
+  and `44e1be5` (about 920 to 1,430 s) in the previous session, and on
+  `fa4a478` in 1,224 s in this one. (It failed once, on `cfe212e`, in the
+  shard's early sign-off run, on a minimum input delay that the next commit
+  took back.)
 - The interface specification's ten open rules (issue 31) are closed
   against the present RTL.
-- Release run 5 (runs/release_5.rst) builds every level again from
-  synthesis, and has not yet given a revised shard that passes sign-off.
-  The first failed on gate-level simulation (the power-up state before the
-  clearing edge), IR drop (0.645% against 0.5%) and clock slew (86.3 ps
-  against 60 at TT), with setup +12.0 ps and hold +0.08 ps. With the
-  assertions and testbench judging from the clearing edge and a tree buffer
-  of its own for each SRAM, the second passed clocks and gate-level
-  simulation but missed hold by 4.3 ps at FF on scan hops and IR at 0.671%,
-  at the row ends beside the SRAM pins at x = 78 um. With a 20 ps hold
-  margin at the tree, the third reads -18.1 ps of setup in the flow's
-  report, on the reset's input path through a tree hold buffer. A trial
-  with the shard's M5 straps at half their pitch brought the drop to
-  0.322% (the pitch is now the flow's) and passed clocks, with the same
-  setup miss (-23.6 ps at sign-off). With a 50 ps minimum input delay on the
-  shard's reset as well, the fourth revised shard read -1.9 ps on that path
-  in the flow's report, but sign-off's port budgets refuse a minimum input
-  delay above 0, so that constraint was taken back.
-  The top was placed and clocked once, on the first shard, and not routed;
-  neither top revision has a sign-off run on the repaired RTL. The
-  crossing check passed on that placed base top with the narrowed static
-  entry (run crossings_1).
 
-### Release 1.2 on the former RTL (run top_route_8)
+#### Layout of the repaired RTL (release run 5, runs/release_5.rst)
 
-Release 1.2 re-implements the top on the revised shard of 1.1 for area and
-power (implementation plan, Release 1.2). Its flow was first taken on the
-RTL before the repairs above (commit `11fb754` and earlier). Release run 4
-(runs/release_4.rst), `make signoff` of that RTL from a clean checkout,
-had built the base top through its touch-up, finish and GDS, with the
-revised shard `SIGNOFF PASS fpe_shard_clear: 29 passed`, when the session
-ended. Its build folder is not on this machine, so it did not finish, and
-the repaired RTL replaces it. The figures below describe the flow on the former
-RTL and are not the repaired design's. They come
-from run `top_route_8` (runs/top_route_8.rst): the make chain's databases
-up to the slew stage (byte for byte those of release run 4), then the power
-pass, the touch-up and the finish stage run by hand with the committed
-scripts in a development build folder, and a sign-off run of every group
-but DRC and mutants (`SIGNOFF FAIL fpe_top (not signed off): 26 passed; failed: slack; not applicable: lock, antenna, rebuilt, faults, record; not run: mutants, drc`, where slack failed only because the pending row for the old misses no longer had anything to cover; the row is removed). The I/O ECO has not been taken again on
-this base yet.
-
-| figure (the base top's own cells, as sign-off counts them) | release 1.1 (`fpe_top_clear`, release run 3) | release 1.2 (run `top_route_8`) | change |
-|---|---|---|---|
-| standard cells, final | 39,554 | 32,602 | -17.6% (target: at least -10%, met) |
-| standard-cell area, final | 5,466.4 um2 | 4,888.9 um2 | -10.57% (target: at least -10%, met (at most 4,919.7)) |
-| the top's own power at the workload window (sign-off's power less eight revised shards at 56.05 mW) | 23.57 mW | 21.25 mW | -9.8% (target: lower, met) |
-| hold cells | 9,633 (702.2 um2) | 3,159 | -67% |
-| setup / hold, worst over modes and corners at sign-off | +55.5 / +9.1 ps | +33.2 (SS) / +1.4 (FF) ps | |
-| power pass | none | 7,678 cells changed (5,982 in threshold flavour alone, 1,696 resized), 1,036 put back for setup | |
-| touch-up | none | a repeater splitting the last hop into `u_shard7/scan_in[0]` (routed), then 50 slew drivers to their SLVT twins (no route); two hold endpoints were left at +1.4 and +1.8 ps, under the touch-up's 2 ps margin, when its next round was stopped for memory | |
-| IR drop (VDD / VSS) | 1.95% / 1.85% | 1.95% at most | |
-| SLVT share | 5.5% | 4.7% (1,542 of 32,602, `make check-slvt`) | |
-
-What changed since run top_route_7 (design review L22 to L25): the post-route
-repairs keep estimated wires on every net they try (`repair_timing`), which
-hid the -8.2 ps shift path; a touch-up stage (`make top-touchup`, and the
-same after the I/O ECO's route) now times one mode and corner a session as
-sign-off does and edits without a repair command; the power pass holds scan
-enable low and puts back every change that leaves a path below 25 ps of
-setup or a pin over 260 ps of estimated slew. The causes and fixes are in
-the implementation plan (Release 1.2) and runs top_account_1, top_place_3,
-top_route_7 and top_route_8; the plan's review (design review, findings P1
-to P13) was made by a reviewer with only the specification and the plan.
+- **Revised shard (`fpe_shard_clear`): signed off.** `SIGNOFF PASS
+  fpe_shard_clear: 28 passed` (the recording run, whose figures are the
+  shard's rows of runs/signoff.csv), and make's own run, `29 passed`, in
+  the fourth build folder. Setup +22.2 ps and hold +3.7 ps over every mode
+  and corner, IR drop 0.322% against 0.5%, 56.16 mW, frozen 6 of 6,
+  equivalence 6 of 6, gate-level runs 24 of 24, DRC 3 of 3, mutants 2 of 2.
+  The clear ECO added 348 cells (0.71% of the base's 48,901, against 3%;
+  `make check-eco-cells-clear`: 0 moved, 0 resized) and moved one reset
+  load ahead of a tree hold buffer (implementation plan, The clear-on-read
+  ECO). What it took (design review, L26 to L29): a tree buffer of its own
+  for each SRAM's clock pins (clock slew 86.3 ps against 60 before), M5
+  straps every 2.7 um (drop 0.671% before), 20 ps of hold margin at the tree
+  (scan hops -4.3 ps at FF before), and the ECO's move of the reset load,
+  which the tree's hold buffer on the reset's tree had left -23.6 ps short
+  of setup.
+- **Base top (`fpe_top`):** placed, clocked, routed (0 markers) and
+  finished on the revised shard's views. Its first whole sign-off run
+  failed port skew (lane 1's input registers 63.7 ps after the core clock's
+  mean against 62.5; `tlm_data[14]` 107.1 ps after the host clock's against
+  100) and every gate-level run; setup +9.4 ps, hold +21.0 ps at SS,
+  crossings 7 of 7, bench 16 of 16, mutants, IR, power and LVS passed. The
+  touch-up now swaps a late port register's leaf and the single-load
+  buffers ahead of it to SLVT in place (a trial read 48.6 and 96.8 ps). The
+  gate-level runs stop at the first edge in the shards' RTL checks, on the
+  power-up state before the shard's synchronized reset asserts: a pending
+  row (below). The whole run on the database with the touch-up's swaps is
+  in progress.
+- **I/O ECO revision (`fpe_top_eco`):** being built on the new base.
 
 ### Release 1.1 (signed off)
 
