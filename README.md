@@ -16,17 +16,16 @@ shard and 38,074 at the top), against the hand-off sheet's 26,000, 16,000
 and 224,000. Release 1.1's ECO adds 350 cells to the shard, 2,800 over the
 eight copies.
 
-<img src="doc/images/fpe_top_route.png" width="480" alt="routed top level of release 1.2, run top_route_8">
+<img src="doc/images/fpe_top_route.png" width="480" alt="routed base top of release 1.2 on the repaired RTL, release run 5">
 
-The routed top of release 1.2 on the RTL before the repairs below (run
-top_route_8 after its touch-up, `make top-route-image`; release 1.1's
-picture is in its commit): shards in two rows facing the
-spine, lane logic at the west end, the monitor keep-out a fifth of the way
-in, verdict and telemetry logic at the east end. The I/O ECO revision
-`fpe_top_eco` (doc/images/fpe_top_eco_route.png, `make
-top-eco-io-route-image`) has the telemetry pins on the east edge. The revised
-shard of release 1.1 is doc/images/fpe_shard_clear_route.png (`make
-shard-eco-clear-route-image`).
+The routed base top of release 1.2 on the repaired RTL (release run 5,
+`make top-route-image`): shards in two rows facing the spine, lane logic at
+the west end, the monitor keep-out a fifth of the way in, verdict and
+telemetry logic at the east end. The I/O ECO revision `fpe_top_eco`
+(doc/images/fpe_top_eco_route.png, `make top-eco-io-route-image`; that
+picture is still release 1.0's until the revision is built again) has the
+telemetry pins on the east edge. The revised shard of release run 5 is
+doc/images/fpe_shard_clear_route.png (`make shard-eco-clear-route-image`).
 
 ## Releases
 
