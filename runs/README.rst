@@ -416,13 +416,17 @@ and its build folder is not on the present machine.
 
 Release run 5 (`release_5 <release_5.rst>`_) is ``make signoff`` after the
 repairs of the insertion age and the resets' assertion, which change both
-levels' RTL. Its revised shards have not yet passed sign-off: the first on
-gate-level runs, IR and clock slew, the second on hold (-4.3 ps) and IR
-(0.671%), the third reads -18.1 ps of setup in the flow's report, a grid
-trial at half the M5 pitch drops 0.322% with -23.6 ps of setup at
-sign-off, and the fourth reads -1.9 ps in the flow's report.
+levels' RTL. Its first four revised shards failed sign-off or the flow's
+report (gate-level runs, IR and clock slew; hold -4.3 ps and IR 0.671%;
+setup -18.1 ps and, at half the M5 pitch, -23.6 ps at sign-off; -1.9 ps with
+a minimum input delay that sign-off refuses); the fifth, whose clear ECO
+moves a reset load ahead of a tree hold buffer, is signed off (``SIGNOFF
+PASS fpe_shard_clear: 29 passed``). The base top was routed and finished
+on it; its first whole run failed port skew and every gate-level run, and
+the I/O ECO revision's route ended with 72 markers.
 `crossings_1 <crossings_1.rst>`_ judges the top's crossing entries on its
-placed base top.
+placed base top, and `crossings_2 <crossings_2.rst>`_ on both final top
+databases.
 
 ``make signoff`` from a clean checkout
 --------------------------------------
