@@ -391,6 +391,34 @@ margin, with the port registers at most 48.6 ps (SS), 49.0 ps (TT) and
 52.1 ps (FF) from the core clock's mean. The base top's final database and
 GDS were written at 00:40 and 00:42, and the I/O ECO started on them.
 
+I/O ECO revision on the new base
+--------------------------------
+
+The I/O ECO (``flow/fpe_top_eco_io.tcl``) ran on the base top's final
+database of 00:40 from 00:42: 2 cells added and 66 moved (0.21%, ``make
+check-eco-cells``: PASS), 260 nets routed again. Its detailed route stopped
+first on a pin without an access point (DRT-1231 on ``scan_pipe31/SI``),
+routed that net again, and then ended at 01:07 with 72 markers, the count
+unchanged from its fourth iteration to its last (shorts and end-of-line
+spacing on M2 to M4):
+
+::
+
+    Viol/Layer          M2     M3     M4
+    EOL                  3      0      1
+    Metal Spacing        2      0      1
+    Short               15     14      5
+    eolKeepOut          21      3      7
+
+All 72 lie at the east edge, x = 626 to 675 um and y = 230 to 260 um, where
+the telemetry pins and their registers moved. The ECO stage does not stop on
+markers, so its touch-up (nothing listed), finish and GDS followed at 01:09.
+The revision has no sign-off run: its route is not clean. The same
+DRT-1231 stop on ``scan_pipe31/SI`` came ahead of the 29 markers of the
+base top's first touch-up route (above). Its crossing check passed on that
+database (run crossings_2), as did ``make check-pin-order`` and ``make
+check-xcheck-eco``.
+
 State when last read
 --------------------
 

@@ -111,18 +111,38 @@ What was run on the repaired RTL (commits `9171eb6` to `44e1be5`):
   which the tree's hold buffer on the reset's tree had left -23.6 ps short
   of setup.
 - **Base top (`fpe_top`):** placed, clocked, routed (0 markers) and
-  finished on the revised shard's views. Its first whole sign-off run
-  failed port skew (lane 1's input registers 63.7 ps after the core clock's
-  mean against 62.5; `tlm_data[14]` 107.1 ps after the host clock's against
-  100) and every gate-level run; setup +9.4 ps, hold +21.0 ps at SS,
-  crossings 7 of 7, bench 16 of 16, mutants, IR, power and LVS passed. The
-  touch-up now swaps a late port register's leaf and the single-load
-  buffers ahead of it to SLVT in place (a trial read 48.6 and 96.8 ps). The
-  gate-level runs stop at the first edge in the shards' RTL checks, on the
-  power-up state before the shard's synchronized reset asserts: a pending
-  row (below). The whole run on the database with the touch-up's swaps is
-  in progress.
-- **I/O ECO revision (`fpe_top_eco`):** being built on the new base.
+  finished on the revised shard's views in 1 h 52 min (placement 21:28 to
+  GDS 23:20). Its first whole sign-off run failed port skew (lane 1's input
+  registers 63.7 ps after the core clock's mean against 62.5;
+  `tlm_data[14]` 107.1 ps after the host clock's against 100) and every
+  gate-level run, with DRC open on its `tool:` row (12,132 M4.W.3 markers);
+  the other 26 groups passed, crossings (7 of 7), bench (16 of 16),
+  mutants, equivalence, IR (1.95%) and LVS among them. The touch-up now
+  swaps a late port register's leaf and the single-load buffers ahead of it
+  to SLVT in place (`1a30cb0`): ten clock buffers, after which its listing
+  reads the port registers at most 48.6 ps from the core clock's mean and
+  96.8 ps from the host clock's at SS. The gate-level runs stop at the
+  first edge in the shards' RTL checks, on the power-up state before the
+  shard's synchronized reset asserts: a pending row (Closed and open). The
+  whole run on the final database is in progress.
+- **I/O ECO revision (`fpe_top_eco`):** built on the new base (2 cells
+  added and 66 moved, 0.21%: `make check-eco-cells` passes; pin order,
+  four-state run and crossings pass), but its route ended with 72 router
+  markers at the east edge, where the telemetry pins and registers moved,
+  so it has no sign-off run.
+
+The release 1.2 goals against release 1.1's base top (`fpe_top_clear`,
+release run 3), from the base top's first whole run (the final database
+differs from it by the threshold flavours of ten clock buffers):
+
+| figure (the base top's own cells, as sign-off counts them) | release 1.1 | release 1.2 (release run 5) | change |
+|---|---|---|---|
+| standard cells, final | 39,554 | 32,506 | -17.8% |
+| standard-cell area, final | 5,466.4 um2 | 4,893.5 um2 | -10.48% (target: at least -10%, at most 4,919.7: met) |
+| the top's own power at the workload window (sign-off's 470.39 mW less eight revised shards at 56.16 mW) | 23.57 mW | 21.08 mW | -10.6% (target: lower, met) |
+| setup / hold, worst over modes and corners at sign-off | +55.5 / +9.1 ps | +9.4 / +4.4 ps | |
+| IR drop | 1.95% / 1.85% | 1.95% | |
+| SLVT share | 5.5% | 2.9% (933 of 32,506, `make check-slvt`, final database) | |
 
 ### Release 1.1 (signed off)
 
@@ -240,22 +260,27 @@ Open:
 
 - **The repairs of the insertion age and the resets' assertion (issue 29):**
   the RTL, model, testbench, timed reset check, constraints and documents
-  are done; the layout is not. Release run 5 has not yet given a revised
-  shard that passes sign-off (the last miss is setup on the reset's input
-  path into the counters), the top has not been routed on the repaired
-  RTL, and neither top revision has a sign-off run or the project's own
-  checks that read one.
+  are done, and the revised shard is signed off on them (release run 5).
+  Open: the base top's whole sign-off run on its final database (in
+  progress), the I/O ECO revision's route (72 markers at the east edge) and
+  its sign-off, the own checks that read a whole run (flat timing, view
+  and SPEF agreement, spread IR), and the two pending rows below.
+- **Both tops' gate-level runs (signoff/pending, `fpe_top:gatesim` and
+  `fpe_top_eco:gatesim`):** every run stops at the first edge in the
+  shards' RTL checks (`rtl/fpe_shard.sv`), on the power-up state before
+  the shard's synchronized reset asserts. The checks have to start at the
+  first clearing edge, as the top's do; the flag register that takes
+  changes the shard's synthesized netlist, and an ifdef round it fails
+  sign-off's design check, so it waits for the shard's next layout. Until
+  then the top's netlists are not simulated past the power-up state.
 - **The top's static crossing entry (issue 30):** narrowed to the ten
-  constant bits in both top configurations; the crossing check passed with
-  it on release run 5's placed base top (run crossings_1). It has not run on
-  the I/O ECO revision, which is not built yet.
-- **Release 1.2 (the top re-implemented for area and power):** its flow is
-  done on the former RTL (runs top_route_7 and top_route_8) and is taken
-  again on the repaired RTL by release run 5. Not done: the whole sign-off
-  runs of both top revisions, the I/O ECO and its touch-up on the new base,
-  the own checks that read a whole run, the hand-off views and the release
-  record's sha256 table. The layout picture above is run top_route_8's base
-  on the former RTL.
+  constant bits in both top configurations; the crossing check passes 7 of
+  7 with it on both final top databases (run crossings_2), with 144 static
+  crossings, all from those bits, and no unlisted one.
+- **Release 1.2 (the top re-implemented for area and power):** the base
+  top meets the goals in its first whole run (Status); not done: the whole
+  sign-off runs on both final databases, the I/O ECO's clean route, the
+  hand-off views and the release record's sha256 table.
 - **Surviving mutants of the repaired RTL:** the draws first kept top
   survivors 4, 8, 13, 90, 97 and 107 and shard survivors 3, 6, 27 and 102.
   The meter run now also reads flows at age 1 across a step and runs
@@ -267,12 +292,12 @@ Open:
 - **The top's DRC, a `tool:` row for each revision** (signoff/pending), as in
   release 1.0: the top's deck run draws the LEF pins of the top's own black
   boxes but not those of the SRAMs inside the shards, so the shard grid's M4
-  landings on the SRAMs' supply pins stand alone there (11,979 M4.W.3
-  markers in each revision in release run 3, as in release run 2). Naming
-  the SRAMs' LEF at the top does not change it (design review, L12). The
-  stand-in (`make check-drc-sram-pins-clear`, `make
-  check-drc-sram-pins-eco-clear`) passed on both revisions' GDS in release
-  run 3.
+  landings on the SRAMs' supply pins stand alone there. Tried again with
+  sign-off 1.6d on release run 5's base top: 12,132 M4.W.3 markers
+  (11,979 in release runs 2 and 3). Naming the SRAMs' LEF at the top does
+  not change it (design review, L12). The stand-in (`make
+  check-drc-sram-pins`) passed on release run 5's base top GDS: no rule
+  beyond a stock block's over the 80 SRAM windows.
 - **Six hours on a slower host:** not met and not measured; by the
   estimate in runs/release_3.rst, `make signoff` of 1.1 needs about 7 h 10
   min on a host whose detailed routes take 75 and 83 min, and resumes
