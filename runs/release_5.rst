@@ -419,13 +419,49 @@ base top's first touch-up route (above). Its crossing check passed on that
 database (run crossings_2), as did ``make check-pin-order`` and ``make
 check-xcheck-eco``.
 
+Whole sign-off run of the final base top
+----------------------------------------
+
+``signoff run signoff/fpe_top.toml -j 5 --record --out build/signoff/top_rec``
+on the final database of 00:40, from 01:18, with the revised shard's run of
+the released RTL (``SIGNOFF PASS fpe_shard_clear: 29 passed``, 00:48 to
+01:25) beside it for the levels group. Its groups as they ended:
+
+::
+
+    PASS  frozen       4 of 4 items passed
+    PASS  crossings    7 of 7 items passed
+    PASS  slack        33 of 33 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  power        4 of 4 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  ir           2 of 2 items passed
+    OPEN  gatesim      0 of 24 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  mutants      2 of 2 items passed
+
+Worst slack in its timing reports: setup +9.5 ps (func, SS), +178.7 ps
+(TT), +269.1 ps (FF); hold +21.0 ps (SS), +11.4 ps (TT), +4.4 ps (FF); the
+shift mode's hold the same, its setup +582 ps and more. The port skew that
+failed in the first run passes at every corner.
+
+The own checks that read a sign-off run's netlist and SPEF were run by hand
+on this run's folder (``make check-flat-timing FLAT_TOP=build/signoff/
+top_rec``, and the same for the view and SPEF agreement checks), since
+make's own run of the top was not made in this session:
+
+- ``check-flat-timing``: PASS in all four sessions. Register to register:
+  func SS setup +24.7 ps and hold +21.0 ps, func FF hold +3.7 ps, shift SS
+  hold +38.4 ps, shift FF hold +4.4 ps (every path, ports not judged
+  there: func FF hold -7.5 ps, shift FF hold -2.5 ps).
+
 State when last read
 --------------------
 
-The top is being built on the fifth revised shard's views in the fourth
-build folder (placement 21:28 to 21:40, tree 21:46, global route 21:48, no
-overflow; at global route the worst setup is -19.5 ps on ``core_rst_n`` to
-``u_core_reset_host.sample_first`` under the reset's 1,250 ps bound, and
-the worst hold -58.6 ps on ``scan_en`` paths, both for the post-route ECO
-passes). Neither top revision has a sign-off run yet. make resumes the run
-from its build folder.
+At 02:20 the final base top's whole run was in DRC, with levels and goals
+after it. make's own sign-off runs of both tops (the commands that ``make
+signoff`` keeps with their status) were not made; the I/O ECO revision has
+no sign-off run, its route not being clean. make resumes the run from its
+build folder.

@@ -124,7 +124,16 @@ What was run on the repaired RTL (commits `9171eb6` to `44e1be5`):
   96.8 ps from the host clock's at SS. The gate-level runs stop at the
   first edge in the shards' RTL checks, on the power-up state before the
   shard's synchronized reset asserts: a pending row (Closed and open). The
-  whole run on the final database is in progress.
+  whole run on the final database (`--record`, build/signoff/top_rec)
+  passed every group that had ended at 02:20 but gatesim, which is open on
+  that row: frozen, crossings 7 of 7, slack 33 of 33 (setup +9.5 ps at SS,
+  hold +4.4 ps at FF), clocks 16 of 16, rtl 7 of 7, equivalence 6 of 6,
+  power, bench 16 of 16, IR, routing and mutants; DRC, levels and goals
+  were still running. Flat timing of the top with the shards' netlists
+  (`make check-flat-timing` on that run) passes in all four sessions
+  (register to register: func SS setup +24.7 ps, func FF hold +3.7 ps).
+  make's own runs of the tops, which `make signoff` keeps with their
+  status, were not made in this session.
 - **I/O ECO revision (`fpe_top_eco`):** built on the new base (2 cells
   added and 66 moved, 0.21%: `make check-eco-cells` passes; pin order,
   four-state run and crossings pass), but its route ended with 72 router
@@ -140,7 +149,7 @@ differs from it by the threshold flavours of ten clock buffers):
 | standard cells, final | 39,554 | 32,506 | -17.8% |
 | standard-cell area, final | 5,466.4 um2 | 4,893.5 um2 | -10.48% (target: at least -10%, at most 4,919.7: met) |
 | the top's own power at the workload window (sign-off's 470.39 mW less eight revised shards at 56.16 mW) | 23.57 mW | 21.08 mW | -10.6% (target: lower, met) |
-| setup / hold, worst over modes and corners at sign-off | +55.5 / +9.1 ps | +9.4 / +4.4 ps | |
+| setup / hold, worst over modes and corners at sign-off | +55.5 / +9.1 ps | +9.5 / +4.4 ps (final database) | |
 | IR drop | 1.95% / 1.85% | 1.95% | |
 | SLVT share | 5.5% | 2.9% (933 of 32,506, `make check-slvt`, final database) | |
 
