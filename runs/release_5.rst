@@ -456,6 +456,14 @@ make's own run of the top was not made in this session:
   func SS setup +24.7 ps and hold +21.0 ps, func FF hold +3.7 ps, shift SS
   hold +38.4 ps, shift FF hold +4.4 ps (every path, ports not judged
   there: func FF hold -7.5 ps, shift FF hold -2.5 ps).
+- ``check-view-agreement``: PASS. Func SS setup (judged): 80 shard pins
+  within 100 ps, worst 40.5 ps in the view and 45.1 ps flat, the view
+  harsher by up to 7.4 ps and kinder by up to 2.4 ps. Func FF hold
+  (judged): 489 pins, worst 27.8 ps in the view and 28.6 ps flat, the view
+  kinder by up to 2.6 ps (the bar is 5 ps).
+- ``check-spef-agreement``: PASS. 0 of 111,330 pins with slew and 0 of
+  18,358 endpoints with slack more than 10 ps apart at SS between the
+  flow's extraction and sign-off's.
 
 State when last read
 --------------------

@@ -131,7 +131,11 @@ What was run on the repaired RTL (commits `9171eb6` to `44e1be5`):
   power, bench 16 of 16, IR, routing and mutants; DRC, levels and goals
   were still running. Flat timing of the top with the shards' netlists
   (`make check-flat-timing` on that run) passes in all four sessions
-  (register to register: func SS setup +24.7 ps, func FF hold +3.7 ps).
+  (register to register: func SS setup +24.7 ps, func FF hold +3.7 ps), and
+  so do the shard views' agreement with flat timing (the view kinder by at
+  most 2.6 ps on judged pins, against 5) and the flow's extraction's with
+  sign-off's (`make check-view-agreement`, `make check-spef-agreement`, run
+  by hand on that run's folder).
   make's own runs of the tops, which `make signoff` keeps with their
   status, were not made in this session.
 - **I/O ECO revision (`fpe_top_eco`):** built on the new base (2 cells
