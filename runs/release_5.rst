@@ -441,6 +441,14 @@ the released RTL (``SIGNOFF PASS fpe_shard_clear: 29 passed``, 00:48 to
     OPEN  gatesim      0 of 24 items passed
     PASS  routing      6 of 6 items passed
     PASS  mutants      2 of 2 items passed
+    OPEN  drc          3 of 4 items passed
+            fail rule/M4.W.3: 12132 of 'M4 vertical width may not be an even integer multiple of its minimum width' at (648.37, 259.90) in fpe_top ... [open: tool: ...]
+    PASS  levels       1 of 1 items passed
+    PASS  goals        3 of 3 items passed
+    SIGNOFF OPEN fpe_top (not signed off): 27 passed; open: gatesim, drc; not applicable: lock, antenna, rebuilt, faults, record
+
+(01:18 to 02:39; its figures are the top's rows of runs/signoff.csv:
+32,506 cells, 4,893.5 um2, 470.43 mW, of which the top's own 21.11 mW).
 
 Worst slack in its timing reports: setup +9.5 ps (func, SS), +178.7 ps
 (TT), +269.1 ps (FF); hold +21.0 ps (SS), +11.4 ps (TT), +4.4 ps (FF); the
@@ -468,8 +476,7 @@ make's own run of the top was not made in this session:
 State when last read
 --------------------
 
-At 02:20 the final base top's whole run was in DRC, with levels and goals
-after it. make's own sign-off runs of both tops (the commands that ``make
+The final base top's whole run ended at 02:39 as above. make's own sign-off runs of both tops (the commands that ``make
 signoff`` keeps with their status) were not made; the I/O ECO revision has
 no sign-off run, its route not being clean. make resumes the run from its
 build folder.

@@ -35,19 +35,19 @@ fpe_top,bench_latency_cycles,13
 fpe_top,bench_lookups_per_cycle,4
 fpe_top,bench_window_end_ns,2853.4
 fpe_top,bench_window_start_ns,1603.4
-fpe_top,cell_area_um2,4927.6
+fpe_top,cell_area_um2,4893.49
 fpe_top,core_area_um2,260588
 fpe_top,die_area_um2,262933
-fpe_top,excepted_endpoints,330
+fpe_top,excepted_endpoints,324
 fpe_top,exceptions,15
-fpe_top,hold_slack_ns,-0.008302
+fpe_top,hold_slack_ns,0.004364
 fpe_top,max_delays_ns,1.25
 fpe_top,period_ns,1.25
-fpe_top,power_mw,470.026
-fpe_top,setup_slack_ns,-0.000752
-fpe_top,synth_cells,23574
-fpe_top,timed_endpoints,25297
-fpe_top,wire_length_um,685148
+fpe_top,power_mw,470.426
+fpe_top,setup_slack_ns,0.009524
+fpe_top,synth_cells,23490
+fpe_top,timed_endpoints,25316
+fpe_top,wire_length_um,682884
 fpe_top_clear,bench_latency_cycles,13
 fpe_top_clear,bench_lookups_per_cycle,4
 fpe_top_clear,bench_window_end_ns,2853.4

@@ -34,7 +34,7 @@ doc/images/fpe_shard_clear_route.png (`make shard-eco-clear-route-image`).
 | RTL freeze | `53f1d2f` | the RTL of release 1.0 | |
 | 1.0 | `ee06325` (README at `45840cc`) | the shard `fpe_shard`, the base top `fpe_top` and the I/O ECO revision `fpe_top_eco` | release run 2 (runs/release_2.rst): `SIGNOFF PASS fpe_shard`, both tops SIGNOFF OPEN on their DRC `tool:` rows alone; `make signoff-1.0` at `fb5a2b3` repeats its sign-off runs |
 | 1.1 | `fb5a2b3` (README at `99ffde6`) | `READ_CLEAR_COUNTER` as an ECO on the routed shard: the revised shard `fpe_shard_clear` and both top revisions on it, `fpe_top_clear` and `fpe_top_eco_clear` | release run 3 (runs/release_3.rst): `SIGNOFF PASS fpe_shard_clear`, both tops SIGNOFF OPEN on their DRC `tool:` rows alone, all seventeen own checks passed; `make -j3 signoff` at `fb5a2b3` repeats it |
-| 1.2 | not released | the repairs of the insertion age and of the resets' assertion on every level, and the top placed, clocked and routed again on the revised shard for area and power: the revised shard `fpe_shard_clear`, `fpe_top` and its I/O ECO revision `fpe_top_eco` | in progress (see Status); `make -j3 signoff` on main builds it (release run 5) |
+| 1.2 | not released | the repairs of the insertion age and of the resets' assertion on every level, and the top placed, clocked and routed again on the revised shard for area and power: the revised shard `fpe_shard_clear`, `fpe_top` and its I/O ECO revision `fpe_top_eco` | in progress (release run 5, see Status): `SIGNOFF PASS fpe_shard_clear`, `SIGNOFF OPEN fpe_top` on its gate-level and DRC rows, `fpe_top_eco` not routed clean; `make -j3 signoff` on main builds it |
 
 The repository's tags (`v1.0`, `rtl-freeze`) are not published, so the
 table names each release by its commit. Releases 1.0 and 1.1 are built from
@@ -124,19 +124,20 @@ What was run on the repaired RTL (commits `9171eb6` to `44e1be5`):
   96.8 ps from the host clock's at SS. The gate-level runs stop at the
   first edge in the shards' RTL checks, on the power-up state before the
   shard's synchronized reset asserts: a pending row (Closed and open). The
-  whole run on the final database (`--record`, build/signoff/top_rec)
-  passed every group that had ended at 02:20 but gatesim, which is open on
-  that row: frozen, crossings 7 of 7, slack 33 of 33 (setup +9.5 ps at SS,
-  hold +4.4 ps at FF), clocks 16 of 16, rtl 7 of 7, equivalence 6 of 6,
-  power, bench 16 of 16, IR, routing and mutants; DRC, levels and goals
-  were still running. Flat timing of the top with the shards' netlists
-  (`make check-flat-timing` on that run) passes in all four sessions
-  (register to register: func SS setup +24.7 ps, func FF hold +3.7 ps), and
-  so do the shard views' agreement with flat timing (the view kinder by at
-  most 2.6 ps on judged pins, against 5) and the flow's extraction's with
-  sign-off's (`make check-view-agreement`, `make check-spef-agreement`, run
-  by hand on that run's folder).
-  make's own runs of the tops, which `make signoff` keeps with their
+  whole run on the final database (`--record`, build/signoff/top_rec; its
+  figures are the top's rows of runs/signoff.csv) gave `SIGNOFF OPEN
+  fpe_top (not signed off): 27 passed; open: gatesim, drc`: frozen,
+  crossings 7 of 7, slack 33 of 33 (setup +9.5 ps at SS, hold +4.4 ps at
+  FF), clocks 16 of 16 (port skew 96.8 ps on the host clock, against 100),
+  rtl 7 of 7, equivalence 6 of 6, power, bench 16 of 16, IR (1.95%),
+  routing, mutants, levels and goals passed; gatesim is open on its
+  pending row and DRC on its `tool:` row. Flat timing of the top with the
+  shards' netlists (`make check-flat-timing` on that run) passes in all
+  four sessions (register to register: func SS setup +24.7 ps, func FF hold
+  +3.7 ps), and so do the shard views' agreement with flat timing (the view
+  kinder by at most 2.6 ps on judged pins, against 5) and the flow's
+  extraction's with sign-off's (`make check-view-agreement`, `make
+  check-spef-agreement`, run by hand on that run's folder). make's own runs of the tops, which `make signoff` keeps with their
   status, were not made in this session.
 - **I/O ECO revision (`fpe_top_eco`):** built on the new base (2 cells
   added and 66 moved, 0.21%: `make check-eco-cells` passes; pin order,
@@ -145,15 +146,14 @@ What was run on the repaired RTL (commits `9171eb6` to `44e1be5`):
   so it has no sign-off run.
 
 The release 1.2 goals against release 1.1's base top (`fpe_top_clear`,
-release run 3), from the base top's first whole run (the final database
-differs from it by the threshold flavours of ten clock buffers):
+release run 3), from the final base top's whole run (build/signoff/top_rec):
 
 | figure (the base top's own cells, as sign-off counts them) | release 1.1 | release 1.2 (release run 5) | change |
 |---|---|---|---|
 | standard cells, final | 39,554 | 32,506 | -17.8% |
 | standard-cell area, final | 5,466.4 um2 | 4,893.5 um2 | -10.48% (target: at least -10%, at most 4,919.7: met) |
-| the top's own power at the workload window (sign-off's 470.39 mW less eight revised shards at 56.16 mW) | 23.57 mW | 21.08 mW | -10.6% (target: lower, met) |
-| setup / hold, worst over modes and corners at sign-off | +55.5 / +9.1 ps | +9.5 / +4.4 ps (final database) | |
+| the top's own power at the workload window (sign-off's 470.43 mW less eight revised shards at 56.16 mW) | 23.57 mW | 21.11 mW | -10.4% (target: lower, met) |
+| setup / hold, worst over modes and corners at sign-off | +55.5 / +9.1 ps | +9.5 / +4.4 ps | |
 | IR drop | 1.95% / 1.85% | 1.95% | |
 | SLVT share | 5.5% | 2.9% (933 of 32,506, `make check-slvt`, final database) | |
 
@@ -274,10 +274,11 @@ Open:
 - **The repairs of the insertion age and the resets' assertion (issue 29):**
   the RTL, model, testbench, timed reset check, constraints and documents
   are done, and the revised shard is signed off on them (release run 5).
-  Open: the base top's whole sign-off run on its final database (in
-  progress), the I/O ECO revision's route (72 markers at the east edge) and
-  its sign-off, the own checks that read a whole run (flat timing, view
-  and SPEF agreement, spread IR), and the two pending rows below.
+  The base top's final database is SIGNOFF OPEN on its gate-level row and
+  its DRC `tool:` row (27 passed). Open: the I/O ECO revision's route (72
+  markers at the east edge) and its sign-off, make's own sign-off runs of
+  both tops and the own checks that read them (those run by hand on the
+  base top's run passed), and the gate-level rows below.
 - **Both tops' gate-level runs (signoff/pending, `fpe_top:gatesim` and
   `fpe_top_eco:gatesim`):** every run stops at the first edge in the
   shards' RTL checks (`rtl/fpe_shard.sv`), on the power-up state before
@@ -291,9 +292,10 @@ Open:
   7 with it on both final top databases (run crossings_2), with 144 static
   crossings, all from those bits, and no unlisted one.
 - **Release 1.2 (the top re-implemented for area and power):** the base
-  top meets the goals in its first whole run (Status); not done: the whole
-  sign-off runs on both final databases, the I/O ECO's clean route, the
-  hand-off views and the release record's sha256 table.
+  top meets the goals (Status: -17.8% cells, -10.48% area, 21.11 mW of own
+  power against 23.57); not done: the I/O ECO's clean route and sign-off,
+  make's own runs, the hand-off views and the release record's sha256
+  table.
 - **Surviving mutants of the repaired RTL:** the draws first kept top
   survivors 4, 8, 13, 90, 97 and 107 and shard survivors 3, 6, 27 and 102.
   The meter run now also reads flows at age 1 across a step and runs
