@@ -95,6 +95,14 @@ What was run on the repaired RTL (commits `9171eb6` to `44e1be5`):
 
 #### Layout of the repaired RTL (release run 5, runs/release_5.rst)
 
+The figures below come from the fourth build folder of release run 5: the
+revised shard built on `ca3c1d3`, the base top to its touch-up and GDS on
+`1a30cb0`, the I/O ECO on the same, and the last sign-off runs of both
+levels with the clone at `473cffb` (whose RTL and flow files equal
+`1a30cb0`'s but for the shard's checks, as released, whose synthesized
+netlist is byte for byte the same). Later commits change documents, run
+records, runs/signoff.csv and signoff/pending only.
+
 - **Revised shard (`fpe_shard_clear`): signed off.** `SIGNOFF PASS
   fpe_shard_clear: 28 passed` (the recording run, whose figures are the
   shard's rows of runs/signoff.csv), and make's own run, `29 passed`, in
