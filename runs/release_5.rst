@@ -469,6 +469,9 @@ make's own run of the top was not made in this session:
   harsher by up to 7.4 ps and kinder by up to 2.4 ps. Func FF hold
   (judged): 489 pins, worst 27.8 ps in the view and 28.6 ps flat, the view
   kinder by up to 2.6 ps (the bar is 5 ps).
+- ``check-ir-spread`` (``IR_TOP_SIGNOFF=build/signoff/top_rec``): PASS,
+  the top's drop with the shards' current spread along their straps: VDD
+  11.4 mV (1.63%), VSS 10.0 mV (1.43%), against 2.5%.
 - ``check-spef-agreement``: PASS. 0 of 111,330 pins with slew and 0 of
   18,358 endpoints with slack more than 10 ps apart at SS between the
   flow's extraction and sign-off's.

@@ -145,7 +145,9 @@ records, runs/signoff.csv and signoff/pending only.
   +3.7 ps), and so do the shard views' agreement with flat timing (the view
   kinder by at most 2.6 ps on judged pins, against 5) and the flow's
   extraction's with sign-off's (`make check-view-agreement`, `make
-  check-spef-agreement`, run by hand on that run's folder). make's own runs of the tops, which `make signoff` keeps with their
+  check-spef-agreement`), and the spread IR drop (`make check-ir-spread`:
+  1.63% on VDD, 1.43% on VSS, against 2.5%), each run by hand on that run's
+  folder. make's own runs of the tops, which `make signoff` keeps with their
   status, were not made in this session.
 - **I/O ECO revision (`fpe_top_eco`):** built on the new base (2 cells
   added and 66 moved, 0.21%: `make check-eco-cells` passes; pin order,
