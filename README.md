@@ -87,7 +87,8 @@ What was run on the repaired RTL (commits `9171eb6` to `44e1be5`):
 - `.ci/run` passed on clean clones with an empty HOME at nice 10, beside
   the release run's builds: on `cd510c8`, `c2f6514`, `00bd47b`, `2b75465`
   and `44e1be5` (about 920 to 1,430 s) in the previous session, and on
-  `fa4a478` in 1,224 s in this one. (It failed once, on `cfe212e`, in the
+  `fa4a478` in 1,224 s, `d941a18` in 1,010 s and `56f4b4c` in 946 s in
+  this one; the commits after `56f4b4c` change documents only. (It failed once, on `cfe212e`, in the
   shard's early sign-off run, on a minimum input delay that the next commit
   took back.)
 - The interface specification's ten open rules (issue 31) are closed
