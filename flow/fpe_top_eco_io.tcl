@@ -237,9 +237,13 @@ check_placement -verbose
 
 # Nets of every changed cell, nets whose connections changed and the
 # telemetry ports' nets lose their wires. As in the base's ECO (flow/eco.tcl),
-# the nets of untouched cells within eco_neighbour_um of a change are routed
-# again too, because the router once found no access point on such a
-# neighbour's pin (DRT-1231).
+# the signal nets of untouched cells within eco_neighbour_um of a change are
+# routed again too, because the router once found no access point on such a
+# neighbour's pin (DRT-1231). A neighbour's clock net keeps its wires: the
+# tree is frozen, and in release run 5 the FIFO entries' clock leaves beside
+# the one repair buffer, torn up by this rule and laid again without their
+# non-default rule among the FIFO's dense pins, held 72 markers (shorts and
+# end-of-line spacing on M2 to M4) through every round of the route.
 set reach [expr {round($eco_neighbour_um * $units)}]
 set boxes [lmap inst $changed {
   set box [$inst getBBox]
@@ -265,9 +269,11 @@ foreach net [$block getNets] {
   dict set touched $name $net
 }
 foreach inst $reroute {
+  set neighbour [expr {$inst ni $changed}]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial]} continue
+    if {$neighbour && [$net getSigType] eq "CLOCK"} continue
     dict set touched [$net getName] $net
   }
 }
