@@ -277,11 +277,51 @@ foreach inst $reroute {
     dict set touched [$net getName] $net
   }
 }
+
+# signal nets of the cells within reach of a box (a list of x0 y0 x1 y1 in
+# database units), clock nets aside
+proc region_nets {boxes reach} {
+  set nets {}
+  if {![llength $boxes]} { return $nets }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE"} continue
+    set box [$inst getBBox]
+    foreach near $boxes {
+      lassign $near x0 y0 x1 y1
+      if {[$box xMax] >= $x0 - $reach && [$box xMin] <= $x1 + $reach && [$box yMax] >= $y0 - $reach && [$box yMin] <= $y1 + $reach} {
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+          dict set nets [$net getName] $net
+        }
+        break
+      }
+    }
+  }
+  return $nets
+}
+
+# the region round the changed cells' connections (eco_io_region_um)
+set region_reach [expr {round($eco_io_region_um * $units)}]
+set connected {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+    foreach other [$net getITerms] {
+      set box [[$other getInst] getBBox]
+      dict set connected [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] 1
+    }
+  }
+}
+set region [region_nets [dict keys $connected] $region_reach]
+set touched [dict merge $touched $region]
+
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-puts "cells changed: [llength $changed], cells beside them: [expr {[llength $reroute] - [llength $changed]}], nets rerouted: [dict size $touched]"
+puts "cells changed: [llength $changed], cells beside them: [expr {[llength $reroute] - [llength $changed]}], nets in the region round their connections: [dict size $region], nets rerouted: [dict size $touched]"
 global_route -end_incremental
 
 # each telemetry net's global route reaches its new pin
@@ -381,6 +421,42 @@ while {[catch {detailed_route -output_drc $out/5_route_eco_io.drc.rpt -verbose 1
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   }
 }
+
+# markers of the router's report, as boxes in database units
+proc route_markers {report} {
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  if {![file exists $report]} { error "ECO route: no marker report $report" }
+  set handle [open $report]
+  set text [read $handle]
+  close $handle
+  set count [regexp -all {violation type:} $text]
+  set boxes {}
+  foreach {- x0 y0 x1 y1} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+    lappend boxes [list [expr {round($x0 * $units)}] [expr {round($y0 * $units)}] [expr {round($x1 * $units)}] [expr {round($y1 * $units)}]]
+  }
+  if {[llength $boxes] != $count} { error "ECO route: $count markers in $report, but [llength $boxes] boxes read" }
+  return $boxes
+}
+
+# While markers remain, the signal nets round them lose their wires and the
+# router runs again, for at most eco_io_marker_rounds rounds.
+set round 0
+while {[llength [set markers [route_markers $out/5_route_eco_io.drc.rpt]]]} {
+  if {$round >= $eco_io_marker_rounds} {
+    puts "ECO route: [llength $markers] markers after $round rounds round the markers"
+    break
+  }
+  incr round
+  set nets [region_nets $markers $region_reach]
+  puts "ECO route, round $round round the markers: [llength $markers] markers, [dict size $nets] nets routed again"
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  detailed_route -output_drc $out/5_route_eco_io.drc.rpt -verbose 1
+}
+puts "ECO route: [llength $markers] markers"
+
 foreach guard $guards { odb::dbObstruction_destroy $guard }
 foreach {net rule} $ndr_nets {
   $net setNonDefaultRule $rule
