@@ -32,16 +32,15 @@ set eco_io_hold_margin 0
 # each corner alone (implementation plan, Release 1.2).
 set eco_io_hold_port_patterns {tlm_*}
 
-# The telemetry nets leave the FIFO's read multiplexer, 64 drivers packed in
-# about 16 by 9 um, for the east edge. Routed with the cells round them
-# holding their wires, release run 5's ECO route kept 65 to 72 markers there
-# and round the tlm_ready buffer's loads through every round. The signal
-# nets of every cell within this reach of a cell on a net of a changed cell
-# are routed again with them (about 4,000 nets, which covered 59 of those
-# 65 markers).
-set eco_io_region_um 10.0
+# Every signal net but the clock nets is routed again on its guides
+# (flow/fpe_top_eco_io.tcl): the telemetry data nets leave the FIFO's read
+# multiplexer, whose 64 drivers stand in about 16 by 9 um, and with the
+# cells round them holding their wires release run 5's ECO route kept 65 to
+# 198 markers there.
+set eco_io_route_all_signals 1
 
 # Rounds after the route, while markers remain: the signal nets of every
 # cell within eco_io_region_um of a marker lose their wires and the router
 # runs again.
+set eco_io_region_um 10.0
 set eco_io_marker_rounds 2

@@ -301,27 +301,27 @@ proc region_nets {boxes reach} {
   return $nets
 }
 
-# the region round the changed cells' connections (eco_io_region_um)
-set region_reach [expr {round($eco_io_region_um * $units)}]
-set connected {}
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
-    foreach other [$net getITerms] {
-      set box [[$other getInst] getBBox]
-      dict set connected [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] 1
-    }
+# The FIFO's read multiplexer, from which the telemetry data nets leave,
+# packs its drivers in about 16 by 9 um. Routed with the cells round them
+# holding their wires, the ECO's route kept 65 to 72 markers there, and 198
+# with the signal nets within 10 um of the changed cells' connections torn
+# up too (release run 5), so every signal net but the clock nets loses its
+# wires and is routed again on its guides, as the base's own route laid
+# them all at once.
+set region {}
+if {$eco_io_route_all_signals} {
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net getNonDefaultRule] ne "NULL"} continue
+    dict set region [$net getName] $net
   }
 }
-set region [region_nets [dict keys $connected] $region_reach]
 set touched [dict merge $touched $region]
 
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-puts "cells changed: [llength $changed], cells beside them: [expr {[llength $reroute] - [llength $changed]}], nets in the region round their connections: [dict size $region], nets rerouted: [dict size $touched]"
+puts "cells changed: [llength $changed], cells beside them: [expr {[llength $reroute] - [llength $changed]}], signal nets routed again in full: [dict size $region], nets rerouted: [dict size $touched]"
 global_route -end_incremental
 
 # each telemetry net's global route reaches its new pin
@@ -447,7 +447,7 @@ while {[llength [set markers [route_markers $out/5_route_eco_io.drc.rpt]]]} {
     break
   }
   incr round
-  set nets [region_nets $markers $region_reach]
+  set nets [region_nets $markers [expr {round($eco_io_region_um * $units)}]]
   puts "ECO route, round $round round the markers: [llength $markers] markers, [dict size $nets] nets routed again"
   dict for {name net} $nets {
     set wire [$net getWire]
