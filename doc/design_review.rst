@@ -921,8 +921,8 @@ database of run top_route_7 or top_route_8.
 Findings of the repaired RTL's layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Faults in the shard's flow found while laying out the repaired RTL (issue
-29) in release run 5, each traced on that run's databases
+Faults in the flow and the checks found while laying out the repaired RTL
+(issue 29) in release run 5, each traced on that run's databases
 (runs/release_5.rst).
 
 .. list-table::
@@ -976,3 +976,18 @@ Faults in the shard's flow found while laying out the repaired RTL (issue
        hold keeps 10 ps (implementation plan, The clear-on-read ECO): one
        load moved, +26.5 ps estimated, +22.2 ps at sign-off.
      - the ECO's log; sign-off's slack group on the revised shard
+   * - L30
+     - The shard's RTL checks ran whenever its reset was high. At the top
+       a shard's reset is the top's synchronized copy, which asserts at an
+       edge after power-up, so every gate-level run of the top, where the
+       shards are simulated as RTL, stopped at the first edge on the
+       undefined power-up state (request during the SRAM clear, flow
+       resident in a bank and in the stash, then the configuration unit's
+       queue checks).
+     - moderate
+     - Every check block of the revised shard's RTL (shard, meter,
+       insertion engine, configuration unit, sketch) runs once a flag has
+       seen its reset asserted, as the arbiter's and the FIFO's do. The
+       flag feeds only the checks, so it is a patch of the revised sources
+       and the routed shard needs no edit.
+     - sign-off's gatesim group on both tops

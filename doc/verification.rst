@@ -15,6 +15,17 @@ The shard is verified through the same testbench. In the sign-off of the
 shard every instance of ``fpe_shard`` in the top carries the mutant, so a
 change at a shard port counts only where it reaches a port of the top.
 
+The RTL's own checks (the assertions of the shard, its meter, insertion
+engine, configuration unit and sketch, and of the arbiter, the verdict
+return and the telemetry FIFO) run from the first edge at which their reset
+has been seen asserted. Before it the power-up state is undefined, and in
+the top's gate-level runs, where the shards are simulated as RTL behind the
+top's netlist, a shard's reset is the top's synchronized copy, which
+asserts only at an edge. In the shard's units the flag that starts them is
+a patch of the revised sources (``eco/clear``), since the base shard was
+laid out from the RTL without it; synthesis reads the RTL without its
+assertions, so the flag makes no gate.
+
 Runs
 ----
 
