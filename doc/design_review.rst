@@ -991,3 +991,17 @@ Faults in the flow and the checks found while laying out the repaired RTL
        flag feeds only the checks, so it is a patch of the revised sources
        and the routed shard needs no edit.
      - sign-off's gatesim group on both tops
+   * - L31
+     - The I/O ECO's route on release 1.2's base kept 72 markers (65 with
+       the neighbours' clock nets left alone, 198 with the signal nets
+       within 10 um of the changed cells' connections torn up too), round
+       the FIFO's read multiplexer, whose 64 telemetry data drivers stand
+       in about 16 by 9 um and whose nets now leave for the east edge, and
+       round the one repair buffer among the FIFO entries. The neighbour
+       rule had also torn up 16 of the entries' clock leaves.
+     - serious
+     - The ECO routes every signal net again on its guides; clock nets
+       keep their wires, a neighbour's among them. Rounds round any marker
+       left follow, at most two.
+     - the ECO's route log; sign-off's routing group on the I/O ECO
+       revision

@@ -865,8 +865,12 @@ frozen.
 
 The frozen design's RTL and scripts stay as they are, and make rebuilds the
 base database from them. The ECO is a script on the routed base database. It
-moves the pins, removes the routes of the affected nets, buffers and reroutes
-them and repairs timing. Any RTL or test change is a patch in ``eco/`` that
+moves the pins, buffers the affected nets and repairs timing. It then routes
+every signal net again on its global-route guides, while the clock tree keeps
+its wires: the telemetry data nets leave the FIFO's read multiplexer, whose
+64 drivers stand in about 16 by 9 um, and with only the affected nets and
+their neighbours torn up the router left markers there (design review,
+L31). Any RTL or test change is a patch in ``eco/`` that
 make applies to a copy, and the ECO netlist must be proved equivalent to the
 unchanged RTL. The ECO has a sign-off configuration of its own with the same
 limits, the ECO port budgets and a ``[frozen]`` table for the clock tree, SRAM

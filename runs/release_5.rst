@@ -476,6 +476,75 @@ make's own run of the top was not made in this session:
   18,358 endpoints with slack more than 10 ps apart at SS between the
   flow's extraction and sign-off's.
 
+Third session: the gate-level rows and the I/O ECO's route
+-----------------------------------------------------------
+
+The same clone and build folder (``/var/cache/fpe-r14``), advanced from
+``484c546`` by ``git pull``; times on this session's clock (28 December).
+
+Gate-level runs. The revised sources now start every check block of the
+shard's RTL at the reset's first assertion (patches ``fpe_shard.sv``,
+``fpe_insert.sv``, ``fpe_meter.sv``, ``fpe_shard_cfg.sv.checks`` and
+``fpe_sketch.sv`` of ``eco/clear``, design review L30). The base shard's
+synthesis reads ``rtl/`` and is unchanged; only the revised sources and
+their synthesis for equivalence (``make shard-clear-synth``) were made
+again, and no layout stage was redone. Trials with ``signoff run
+signoff/fpe_top.toml --only gatesim`` on the base top's final database:
+
+- run gs_try (03:32 to 03:51), with the first three patches: every run
+  stopped again at the first edge, now in the configuration unit's checks
+  (``fpe_shard_cfg.sv``: reply without a free queue entry; reply completed
+  in a free queue entry), from seed1, seed2 and ones on the synthesized
+  netlist and from ones on the final one;
+- run gs_try2 (03:55 to 04:13), with all five: 24 of 24 runs passed on
+  both netlists from the three random starts and all ones; the group
+  failed only on the pending rows, under which nothing failed any more, so
+  both ``gatesim`` rows were removed (``6852b81``).
+
+The testbench on the patched sources passed (``--only design,bench``: 16
+of 16, runs s1_top_fn2 and s1_shard_fn), and so did CI's function step
+(``--only lock,design,bench,mutants,coverage``, run s1_fn3: mutants 2 of
+2 with the former survivor 4, coverage 3 of 3).
+
+I/O ECO route. Three routes of ``make top-eco-io-gds`` on the base top's
+final database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - nets routed again
+     - markers
+   * - ``0514afc`` (a neighbour's clock net keeps its wires)
+     - 244
+     - 65, unchanged from the fourth round to the last (27 shorts, 31
+       end-of-line keep-out, 4 end-of-line spacing, 3 metal spacing), at
+       x 626 to 672 and y 231 to 266 um
+   * - ``2018b65`` (also the signal nets within 10 um of the changed
+       cells' connections)
+     - 4,026
+     - 198 after the route (69 shorts, 109 end-of-line keep-out), spread
+       over the FIFO at x 600 to 675 and y 220 to 260 um; stopped in its
+       first round round the markers
+   * - ``bd43414`` (every signal net but the clock nets, on its guides)
+     - 33,338
+     - 0 (detailed route 20 min 21 s, 6,687 violations after the first
+       iteration)
+
+Each route first stopped on DRT-1231 at ``scan_pipe31/SI`` (a cell at the
+west edge, untouched) and routed that net again; the last one did not. The
+markers of the first two lie round the FIFO's read multiplexer, whose 64
+telemetry data drivers stand in about 16 by 9 um (x 657 to 673, y 257 to
+266 um) and whose nets now leave for the east edge 50 um away, and round
+the one repair buffer (``wire20783``, BUFx6f at 660.5, 239.2 um) among the
+FIFO entries, whose 16 clock leaves the neighbour rule had torn up in
+release run 5's first ECO route. The touch-up then listed one slew driver
+(a threshold swap, saved without a route) and nothing in its second round;
+finish and GDS followed at 04:44. Flow's report on the finished revision:
+setup +19.4 ps, hold +4.1 ps; the port registers at most 48.7 ps from the
+core clock's mean at SS (limit 62.5) and 98.4 ps from the host clock's
+(limit 100).
+
 State when last read
 --------------------
 
