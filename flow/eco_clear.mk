@@ -121,6 +121,11 @@ signoff-run-fpe_shard_clear: shard-eco-clear shard-clear-synth eco-clear-src
 # a top's drc and lvs take the revised shard's GDS from the shard's run
 signoff-run-fpe_top: top-gds signoff-run-fpe_shard_clear
 signoff-run-fpe_top_eco: top-eco-io-gds signoff-run-fpe_shard_clear
+# A top's run holds up to about 17 GB in sign-off's own process, besides its
+# tools: side by side with the own checks, the two top runs passed this
+# machine's 47 GB and the kernel killed one (release run 5), so the I/O ECO
+# revision's run waits for the base's.
+signoff-run-fpe_top_eco: signoff-run-fpe_top
 $(SIGNOFF_RUNS_12): signoff-run-%:
 	scripts/run_once.sh $* $(RECORD_12) signoff/$*.toml $(SIGNOFF_INCLUDES) -- signoff run signoff/$*.toml -j $(SIGNOFF_JOBS)
 
