@@ -126,8 +126,12 @@ signoff-run-fpe_top_eco: top-eco-io-gds signoff-run-fpe_shard_clear
 # machine's 47 GB and the kernel killed one (release run 5), so the I/O ECO
 # revision's run waits for the base's.
 signoff-run-fpe_top_eco: signoff-run-fpe_top
+# The verdict also reads the pending rows and the recorded figures, which
+# the report does not list among its inputs: a run is made again when
+# either changes (release run 5 kept a run that had failed only on figures
+# recorded from an earlier trial).
 $(SIGNOFF_RUNS_12): signoff-run-%:
-	scripts/run_once.sh $* $(RECORD_12) signoff/$*.toml $(SIGNOFF_INCLUDES) -- signoff run signoff/$*.toml -j $(SIGNOFF_JOBS)
+	scripts/run_once.sh $* $(RECORD_12) signoff/$*.toml $(SIGNOFF_INCLUDES) signoff/pending runs/signoff.csv -- signoff run signoff/$*.toml -j $(SIGNOFF_JOBS)
 
 # An own check is kept while the scripts, the make files and the files that
 # it reads stay the same, and those that read a sign-off run's netlist,
