@@ -545,10 +545,112 @@ setup +19.4 ps, hold +4.1 ps; the port registers at most 48.7 ps from the
 core clock's mean at SS (limit 62.5) and 98.4 ps from the host clock's
 (limit 100).
 
+Sign-off runs of the third session. ``make -j2 signoff`` (04:46, clone
+at ``bd43414``) found every stage up to date and ran, with the runs
+started by hand noted:
+
+- ``fpe_shard_clear`` (make's own run, 04:14 to 04:58 with the clone at
+  ``6852b81``, started as ``make signoff-run-fpe_shard_clear``): ``SIGNOFF
+  PASS fpe_shard_clear: 29 passed``; setup +22.2 ps, hold +3.7 ps, IR
+  0.322%, 56.16 mW, mutants 2 of 2 (survivors 3 and 27), record 18 of 18.
+- ``fpe_top`` (05:03 to 06:41): ``SIGNOFF OPEN fpe_top (not signed off):
+  29 passed; open: drc``; setup +9.5 ps (func SS), hold +4.4 ps (func FF),
+  port skew 96.8 ps, gate-level runs 24 of 24, mutants 2 of 2 (survivor 4),
+  record 19 of 19, DRC 12,132 M4.W.3 markers on its ``tool:`` row.
+- ``fpe_top_eco``, first start (05:03, from a second ``make
+  signoff-run-fpe_top_eco``): killed by the kernel at 05:12 for memory
+  (``Out of memory: Killed process 27768 (python3) ... anon-rss:16774604kB``),
+  with the base top's run, a scan shift simulation and the DRC stand-in
+  beside it. make had recorded the kill (status 137) as the run's status,
+  so its stamp was removed by hand and the run started again alone at 05:48.
+  To stop make from starting own checks on that folder, ``make -j2
+  signoff`` was stopped at 05:46; that also ended the wrapper of the base
+  top's run, which went on and finished as above, but make's record of it
+  (``build/checks/signoff-1.2/fpe_top.status``) was not written.
+- ``fpe_top_eco``, second start (05:48 to 07:21): ``SIGNOFF FAIL
+  fpe_top_eco (not signed off): 28 passed; failed: record; open: drc``;
+  setup +19.0 ps (func SS), hold +4.1 ps (func FF), port skew 98.4 ps,
+  gate-level runs 24 of 24, routing 0 markers, DRC 12,132 M4.W.3. record
+  failed on ``excepted_endpoints`` (324 against 330 in runs/signoff.csv,
+  whose fpe_top_eco rows came from an earlier trial of 1.2 with setup
+  -0.5 ps and hold -8.3 ps).
+
+Own checks: make kept thirteen from ``make -j2 signoff`` (bumps, both
+floorplans, SLVT share 2.9%, both ECO cell counts: the I/O ECO's 2 added,
+66 moved and 1 resized, 0.21%, the clear ECO's 348 added, pin order, scan
+shift and four-state runs of both revisions, the DRC stand-in on both GDS),
+all passed. Those that read the base top's run were run by hand on
+build/signoff/fpe_top (``make check-flat-timing check-view-agreement
+check-spef-agreement check-ir-spread``, 06:41 to 07:10), all passed: flat
+timing in all four sessions (func SS setup +24.7 ps and hold +21.0 ps,
+func FF hold +3.7 ps register to register), view agreement (the view
+kinder by at most 2.6 ps on judged pins, against 5), SPEF agreement (0 of
+111,330 pins and 0 of 18,358 endpoints more than 10 ps apart) and the
+spread IR drop (1.63% on VDD, 1.43% on VSS).
+
+The two own checks that read the I/O ECO revision's run were made by make
+on build/signoff/fpe_top_eco (``make own12-check-flat-timing-eco
+own12-check-ir-spread-eco``, 07:34 to 07:55), both passed: flat timing in
+all four sessions (func SS setup +26.5 ps and hold +11.6 ps, func FF hold
++3.7 ps, shift FF hold +4.3 ps register to register) and the spread IR
+drop (1.66% on VDD, 1.43% on VSS).
+
+Recording run of the I/O ECO revision (``signoff run
+signoff/fpe_top_eco.toml -j 6 --record --out build/signoff/eco_rec``,
+07:23 to 08:31, alone beside the own checks above): ``SIGNOFF OPEN
+fpe_top_eco (not signed off): 28 passed; open: drc; not applicable: lock,
+antenna, rebuilt, faults, record``. It wrote the revision's 17 figures into
+runs/signoff.csv (cell area 4,893.78 um2, excepted endpoints 324, setup
++19.0 ps, hold +4.1 ps, 470.43 mW, wire length 679,855 um), in place of the
+earlier trial's. ``make handoff`` then wrote the three levels' views in
+build/handoff (the revision's from this run: ``make handoff-fpe_top_eco
+HANDOFF_fpe_top_eco=build/signoff/eco_rec``), each checked against the GDS
+that its run judged; the verdict files read PASS, OPEN and OPEN.
+
+CI: ``.ci/run`` passed on clean clones with an empty HOME at nice 10 on
+``e651543`` (about 970 s) and on ``31509a8`` (1,018 s, 08:01 to 08:18).
+
+Databases of the third session (sha256; the GDS files are not compared by
+their bytes, since the stream writes the date into them):
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - sha256
+   * - ``build/fpe_shard/1_synth.v`` (base shard, synthesized)
+     - ``9c011b27ddabdad5a34d22c141d4f32afe038f7541aef6eb02ccc977e4956216``
+   * - ``build/fpe_shard_be/6_final.odb`` (base shard)
+     - ``03c2defb81461becefb30d18808246d2b35401bc1321744129db24211d9a968e``
+   * - ``build/fpe_shard_clear_synth/1_synth.v`` (the revised sources'
+       synthesis, with the checks' flags)
+     - ``a1c8c8a8cd0f513e63a83fb7fbb23959311869ee32077fd2e6e4a80e5aae9433``
+   * - ``build/fpe_shard_clear/5_route_clear.odb`` (the shard ECO's route)
+     - ``12b7b42740d3d83b5090ed6a6698b7befe51c5102e8742698d1006a191e984f9``
+   * - ``build/fpe_shard_clear/6_final.odb`` (revised shard)
+     - ``1ab9ec883399935f66b6ebbcfe50bd82c6edd2d45737f4e837f29aa50a4d0f51``
+   * - ``build/fpe_top/1_synth.v`` (top, synthesized)
+     - ``92f287d21b2ec8e07614c1c7cf3cc23b074d6040c69a344a650a74862a92730d``
+   * - ``build/fpe_top_be/5_route_detail.odb``
+     - ``1d9d9cb6a42a44f4ae16eeec2e70771eb8e3f683ce6411323cd6eeb58c54b12b``
+   * - ``build/fpe_top_be/6_final.odb`` (base top)
+     - ``e64740712aa7349c6b4414bc9fb70354680435bd8517d1bcce40cbada54495d7``
+   * - ``build/fpe_top_eco/5_route_eco_io.odb`` (the I/O ECO's route)
+     - ``003f7f230281cdce6b44dcce8ad5bd636b5b2a5f362060efdb027a4a555138cf``
+   * - ``build/fpe_top_eco/6_final.odb`` (I/O ECO revision)
+     - ``288da641116d21a0ebb14cd4ef297a43df355453eaebf1a6542d34956e52f357``
+
+
 State when last read
 --------------------
 
-The final base top's whole run ended at 02:39 as above. make's own sign-off runs of both tops (the commands that ``make
-signoff`` keeps with their status) were not made; the I/O ECO revision has
-no sign-off run, its route not being clean. make resumes the run from its
-build folder.
+At 08:31 on 28 December, with the clone at ``bd43414``: the revised shard
+SIGNOFF PASS in make's own run; the base top SIGNOFF OPEN on its DRC
+``tool:`` row alone, a run that make started but whose record it did not
+write; the I/O ECO revision SIGNOFF OPEN on its DRC ``tool:`` row alone in
+its recording run, and make's own run of it FAIL on the recorded figures
+that the recording run has since renewed; every own check passed, the four
+of the base top by hand. On main's make files (``31509a8``) the next
+``make signoff`` in this folder makes the three sign-off runs again (the
+recorded figures are now among their inputs) and the own checks that read
+them, and redoes no stage.

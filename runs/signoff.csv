@@ -69,19 +69,19 @@ fpe_top_eco,bench_latency_cycles,13
 fpe_top_eco,bench_lookups_per_cycle,4
 fpe_top_eco,bench_window_end_ns,2853.4
 fpe_top_eco,bench_window_start_ns,1603.4
-fpe_top_eco,cell_area_um2,4939.95
+fpe_top_eco,cell_area_um2,4893.78
 fpe_top_eco,core_area_um2,260588
 fpe_top_eco,die_area_um2,262933
-fpe_top_eco,excepted_endpoints,330
+fpe_top_eco,excepted_endpoints,324
 fpe_top_eco,exceptions,15
-fpe_top_eco,hold_slack_ns,-0.0083
+fpe_top_eco,hold_slack_ns,0.004079
 fpe_top_eco,max_delays_ns,1.25
 fpe_top_eco,period_ns,1.25
-fpe_top_eco,power_mw,470.023
-fpe_top_eco,setup_slack_ns,-0.000515
-fpe_top_eco,synth_cells,23574
-fpe_top_eco,timed_endpoints,25297
-fpe_top_eco,wire_length_um,687967
+fpe_top_eco,power_mw,470.432
+fpe_top_eco,setup_slack_ns,0.01899
+fpe_top_eco,synth_cells,23490
+fpe_top_eco,timed_endpoints,25316
+fpe_top_eco,wire_length_um,679855
 fpe_top_eco_clear,bench_latency_cycles,13
 fpe_top_eco_clear,bench_lookups_per_cycle,4
 fpe_top_eco_clear,bench_window_end_ns,2853.4

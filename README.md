@@ -22,9 +22,8 @@ The routed base top of release 1.2 on the repaired RTL (release run 5,
 `make top-route-image`): shards in two rows facing the spine, lane logic at
 the west end, the monitor keep-out a fifth of the way in, verdict and
 telemetry logic at the east end. The I/O ECO revision `fpe_top_eco`
-(doc/images/fpe_top_eco_route.png, `make top-eco-io-route-image`; that
-picture is still release 1.0's until the revision is built again) has the
-telemetry pins on the east edge. The revised shard of release run 5 is
+(doc/images/fpe_top_eco_route.png, `make top-eco-io-route-image`, release
+run 5) has the telemetry pins on the east edge. The revised shard of release run 5 is
 doc/images/fpe_shard_clear_route.png (`make shard-eco-clear-route-image`).
 
 ## Releases
@@ -34,7 +33,7 @@ doc/images/fpe_shard_clear_route.png (`make shard-eco-clear-route-image`).
 | RTL freeze | `53f1d2f` | the RTL of release 1.0 | |
 | 1.0 | `ee06325` (README at `45840cc`) | the shard `fpe_shard`, the base top `fpe_top` and the I/O ECO revision `fpe_top_eco` | release run 2 (runs/release_2.rst): `SIGNOFF PASS fpe_shard`, both tops SIGNOFF OPEN on their DRC `tool:` rows alone; `make signoff-1.0` at `fb5a2b3` repeats its sign-off runs |
 | 1.1 | `fb5a2b3` (README at `99ffde6`) | `READ_CLEAR_COUNTER` as an ECO on the routed shard: the revised shard `fpe_shard_clear` and both top revisions on it, `fpe_top_clear` and `fpe_top_eco_clear` | release run 3 (runs/release_3.rst): `SIGNOFF PASS fpe_shard_clear`, both tops SIGNOFF OPEN on their DRC `tool:` rows alone, all seventeen own checks passed; `make -j3 signoff` at `fb5a2b3` repeats it |
-| 1.2 | not released | the repairs of the insertion age and of the resets' assertion on every level, and the top placed, clocked and routed again on the revised shard for area and power: the revised shard `fpe_shard_clear`, `fpe_top` and its I/O ECO revision `fpe_top_eco` | in progress (release run 5, see Status): `SIGNOFF PASS fpe_shard_clear`, `SIGNOFF OPEN fpe_top` on its gate-level and DRC rows, `fpe_top_eco` not routed clean; `make -j3 signoff` on main builds it |
+| 1.2 | not released | the repairs of the insertion age and of the resets' assertion on every level, and the top placed, clocked and routed again on the revised shard for area and power: the revised shard `fpe_shard_clear`, `fpe_top` and its I/O ECO revision `fpe_top_eco` | in progress (release run 5, see Status): `SIGNOFF PASS fpe_shard_clear`, `SIGNOFF OPEN fpe_top` on its DRC `tool:` row alone, `SIGNOFF OPEN fpe_top_eco` on its DRC `tool:` row alone (recording run); `make -j3 signoff` on main builds it |
 
 The repository's tags (`v1.0`, `rtl-freeze`) are not published, so the
 table names each release by its commit. Releases 1.0 and 1.1 are built from
@@ -86,78 +85,108 @@ What was run on the repaired RTL (commits `9171eb6` to `44e1be5`):
   simulation (verification document, Reset timing).
 - `.ci/run` passed on clean clones with an empty HOME at nice 10, beside
   the release run's builds: on `cd510c8`, `c2f6514`, `00bd47b`, `2b75465`
-  and `44e1be5` (about 920 to 1,430 s) in the previous session, and on
-  `fa4a478` in 1,224 s, `d941a18` in 1,010 s and `56f4b4c` in 946 s in
-  this one; the commits after `56f4b4c` change documents only. (It failed once, on `cfe212e`, in the
-  shard's early sign-off run, on a minimum input delay that the next commit
-  took back.)
+  and `44e1be5` (about 920 to 1,430 s) in release run 5's first session,
+  on `fa4a478` in 1,224 s, `d941a18` in 1,010 s and `56f4b4c` in 946 s in
+  its second, and on `e651543` (the checks' patches) in about 970 s in its
+  third, and on `31509a8` in 1,018 s. (It failed once, on `cfe212e`, in the shard's early
+  sign-off run, on a minimum input delay that the next commit took back.)
 - The interface specification's ten open rules (issue 31) are closed
   against the present RTL.
 
 #### Layout of the repaired RTL (release run 5, runs/release_5.rst)
 
-The figures below come from the fourth build folder of release run 5: the
-revised shard built on `ca3c1d3`, the base top to its touch-up and GDS on
-`1a30cb0`, the I/O ECO on the same, and the last sign-off runs of both
-levels with the clone at `473cffb` (whose RTL and flow files equal
-`1a30cb0`'s but for the shard's checks, as released, whose synthesized
-netlist is byte for byte the same). Later commits change documents, run
-records, runs/signoff.csv and signoff/pending only.
+The figures below come from the fourth build folder of release run 5, in
+its third session, with the clone at `bd43414`: the revised shard built on
+`ca3c1d3`, the base top to its touch-up and GDS on `1a30cb0` (no layout
+stage of either was redone later), the I/O ECO revision on `bd43414`, and
+the whole sign-off runs of all three levels on `bd43414`. Later commits
+change documents, run records, runs/signoff.csv (the I/O ECO revision's
+recorded figures), the DRC rows' text in signoff/pending, the ECO
+revision's picture, and flow/eco_clear.mk (the I/O ECO revision's run
+after the base's; a run made again when the pending rows or the recorded
+figures change), none of which a stage reads.
 
-- **Revised shard (`fpe_shard_clear`): signed off.** `SIGNOFF PASS
-  fpe_shard_clear: 28 passed` (the recording run, whose figures are the
-  shard's rows of runs/signoff.csv), and make's own run, `29 passed`, in
-  the fourth build folder. Setup +22.2 ps and hold +3.7 ps over every mode
-  and corner, IR drop 0.322% against 0.5%, 56.16 mW, frozen 6 of 6,
-  equivalence 6 of 6, gate-level runs 24 of 24, DRC 3 of 3, mutants 2 of 2.
-  The clear ECO added 348 cells (0.71% of the base's 48,901, against 3%;
-  `make check-eco-cells-clear`: 0 moved, 0 resized) and moved one reset
-  load ahead of a tree hold buffer (implementation plan, The clear-on-read
-  ECO). What it took (design review, L26 to L29): a tree buffer of its own
-  for each SRAM's clock pins (clock slew 86.3 ps against 60 before), M5
-  straps every 2.7 um (drop 0.671% before), 20 ps of hold margin at the tree
-  (scan hops -4.3 ps at FF before), and the ECO's move of the reset load,
-  which the tree's hold buffer on the reset's tree had left -23.6 ps short
-  of setup.
-- **Base top (`fpe_top`):** placed, clocked, routed (0 markers) and
-  finished on the revised shard's views in 1 h 52 min (placement 21:28 to
-  GDS 23:20). Its first whole sign-off run failed port skew (lane 1's input
-  registers 63.7 ps after the core clock's mean against 62.5;
-  `tlm_data[14]` 107.1 ps after the host clock's against 100) and every
-  gate-level run, with DRC open on its `tool:` row (12,132 M4.W.3 markers);
-  the other 26 groups passed, crossings (7 of 7), bench (16 of 16),
-  mutants, equivalence, IR (1.95%) and LVS among them. The touch-up now
-  swaps a late port register's leaf and the single-load buffers ahead of it
-  to SLVT in place (`1a30cb0`): ten clock buffers, after which its listing
-  reads the port registers at most 48.6 ps from the core clock's mean and
-  96.8 ps from the host clock's at SS. The gate-level runs stop at the
-  first edge in the shards' RTL checks, on the power-up state before the
-  shard's synchronized reset asserts: a pending row (Closed and open). The
-  whole run on the final database (`--record`, build/signoff/top_rec; its
-  figures are the top's rows of runs/signoff.csv) gave `SIGNOFF OPEN
-  fpe_top (not signed off): 27 passed; open: gatesim, drc`: frozen,
+- **Revised shard (`fpe_shard_clear`): signed off.** make's own run
+  (build/checks/signoff-1.2) on the revised sources with the checks' flags:
+  `SIGNOFF PASS fpe_shard_clear: 29 passed`. Setup +22.2 ps and hold +3.7
+  ps over every mode and corner, IR drop 0.322% against 0.5%, 56.16 mW,
+  frozen 6 of 6, equivalence 6 of 6 (against the revised sources'
+  synthesis, made again with the flags, which make no gate), gate-level
+  runs 24 of 24, DRC 3 of 3, mutants 2 of 2 (survivors 3 and 27, as
+  before). The clear ECO added 348 cells (0.71% of the base's 48,901,
+  against 3%; `make check-eco-cells-clear`: 0 moved, 0 resized) and moved
+  one reset load ahead of a tree hold buffer (implementation plan, The
+  clear-on-read ECO). What it took (design review, L26 to L29): a tree
+  buffer of its own for each SRAM's clock pins (clock slew 86.3 ps against
+  60 before), M5 straps every 2.7 um (drop 0.671% before), 20 ps of hold
+  margin at the tree (scan hops -4.3 ps at FF before), and the ECO's move of
+  the reset load, which the tree's hold buffer on the reset's tree had left
+  -23.6 ps short of setup.
+- **Base top (`fpe_top`): SIGNOFF OPEN on its DRC `tool:` row alone.**
+  Placed, clocked, routed (0 markers) and finished on the revised shard's
+  views in 1 h 52 min. The touch-up swaps a late port register's leaf and
+  the single-load buffers ahead of it to SLVT in place (`1a30cb0`; the
+  first whole run had failed port skew at 63.7 ps against 62.5 and 107.1 ps
+  against 100). Whole run, started by `make -j2 signoff`:
+  `SIGNOFF OPEN fpe_top (not signed off): 29 passed; open: drc`: frozen,
   crossings 7 of 7, slack 33 of 33 (setup +9.5 ps at SS, hold +4.4 ps at
   FF), clocks 16 of 16 (port skew 96.8 ps on the host clock, against 100),
-  rtl 7 of 7, equivalence 6 of 6, power, bench 16 of 16, IR (1.95%),
-  routing, mutants, levels and goals passed; gatesim is open on its
-  pending row and DRC on its `tool:` row. Flat timing of the top with the
+  rtl 7 of 7, equivalence 6 of 6, gate-level runs 24 of 24 (design review
+  L30), bench 16 of 16, power 470.43 mW, IR 1.95%, routing, LVS, mutants,
+  levels, goals and record passed; DRC is open on its `tool:` row (12,132
+  M4.W.3 markers, tried again). make stopped after the out-of-memory kill
+  below, which ended that run's wrapper but not the run: its report is
+  build/signoff/fpe_top, but make's record of it was not written, so a
+  later `make signoff` runs it again. Flat timing of the top with the
   shards' netlists (`make check-flat-timing` on that run) passes in all
   four sessions (register to register: func SS setup +24.7 ps, func FF hold
-  +3.7 ps), and so do the shard views' agreement with flat timing (the view
-  kinder by at most 2.6 ps on judged pins, against 5) and the flow's
-  extraction's with sign-off's (`make check-view-agreement`, `make
-  check-spef-agreement`), and the spread IR drop (`make check-ir-spread`:
-  1.63% on VDD, 1.43% on VSS, against 2.5%), each run by hand on that run's
-  folder. make's own runs of the tops, which `make signoff` keeps with their
-  status, were not made in this session.
-- **I/O ECO revision (`fpe_top_eco`):** built on the new base (2 cells
-  added and 66 moved, 0.21%: `make check-eco-cells` passes; pin order,
-  four-state run and crossings pass), but its route ended with 72 router
-  markers at the east edge, where the telemetry pins and registers moved,
-  so it has no sign-off run.
+  +3.7 ps), and so do the flow's extraction's agreement with sign-off's
+  (`make check-spef-agreement`: 0 of 111,330 pins and 0 of 18,358
+  endpoints more than 10 ps apart), the shard views'
+  agreement with flat timing (`make check-view-agreement`: the view kinder
+  by at most 2.6 ps on judged pins, against 5) and the spread IR drop
+  (`make check-ir-spread`: 1.63% on VDD, 1.43% on VSS, against 2.5%), each
+  run by hand on that run's folder, since make's record of it is missing.
+- **I/O ECO revision (`fpe_top_eco`):** the ECO on the new base (2 cells
+  added, 66 moved and 1 resized, 0.21%: `make check-eco-cells` passes; pin
+  order, four-state run, scan shift and the DRC stand-in pass, each kept by
+  make) now routes every signal net again on its guides (`bd43414`, design
+  review L31): 0 markers, detailed route 20 min. With only the changed
+  cells' nets and their neighbours' torn up the route had kept 72 markers
+  round the FIFO's read multiplexer, 65 with the neighbours' clock nets
+  left alone, and 198 with the signal nets within 10 um of the changed
+  cells' connections (runs/release_5.rst, Third session). Flow's report:
+  setup +19.4 ps, hold +4.1 ps. make's own whole run (build/checks/signoff-1.2)
+  gave `SIGNOFF FAIL fpe_top_eco (not signed off): 28 passed; failed:
+  record; open: drc`: every group passed but DRC, open on its `tool:` row
+  (12,132 M4.W.3 markers), and record, whose fpe_top_eco rows in
+  runs/signoff.csv came from an earlier trial of 1.2 (excepted endpoints
+  324 against 330 recorded; that trial's setup -0.5 ps and hold -8.3 ps
+  were still recorded too, and passed within their 25 ps). Slack 33 of 33
+  (setup +19.0 ps at SS, hold +4.1 ps at FF), clocks 16 of 16 (port skew
+  98.4 ps on the host clock, against 100), frozen 6 of 6, crossings 7 of 7,
+  equivalence 6 of 6, rtl 7 of 7, gate-level runs 24 of 24, bench 16 of 16,
+  IR 1.95%, power 470.43 mW, routing (0 markers), LVS, mutants, levels and
+  goals passed. The recording run on the same database (`signoff run
+  signoff/fpe_top_eco.toml --record`, build/signoff/eco_rec, 07:23 to
+  08:31) wrote this revision's figures into runs/signoff.csv and gave
+  `SIGNOFF OPEN fpe_top_eco (not signed off): 28 passed; open: drc`, with
+  the same slack, skew, IR and power. make's own run is made again at the
+  next `make signoff`, since a run now also depends on the recorded figures
+  (`31509a8`). make kept both own checks that read the revision's run,
+  both passed: flat timing in all four sessions (func SS setup +26.5 ps,
+  func FF hold +3.7 ps register to register) and the spread IR drop (1.66%
+  on VDD, 1.43% on VSS).
+- **Memory:** the two top sign-off runs side by side, beside the own
+  checks, exceeded the machine's 47 GB: the kernel killed the I/O ECO
+  revision's run at 05:12 (its main process held 17.2 GB), and it was run
+  again alone. make now runs the I/O ECO revision's sign-off after the
+  base's (`flow/eco_clear.mk`).
 
 The release 1.2 goals against release 1.1's base top (`fpe_top_clear`,
-release run 3), from the final base top's whole run (build/signoff/top_rec):
+release run 3), from the final base top's whole run (build/signoff/fpe_top;
+the recording run build/signoff/top_rec of the same database gave the same
+figures, which are the top's rows of runs/signoff.csv):
 
 | figure (the base top's own cells, as sign-off counts them) | release 1.1 | release 1.2 (release run 5) | change |
 |---|---|---|---|
@@ -278,35 +307,31 @@ every own check passed and its hand-off views written; the cause of
 finding L19 (L20, runs/l19_trace) and the cost of the base top's ECO stage
 reading its SPEF without 84 clock nets' parasitics (L21, runs/spef_names),
 with every SPEF read of the new ECO stages stopping on that warning; the
-interface specification's ten open rules (issue 31); CI.
+interface specification's ten open rules (issue 31); the top's static
+crossing entry, narrowed to the ten constant bits in both top
+configurations (issue 30: crossings 7 of 7 on both final top databases,
+144 static crossings, all from those bits, run crossings_2); CI.
 
 Open:
 
 - **The repairs of the insertion age and the resets' assertion (issue 29):**
   the RTL, model, testbench, timed reset check, constraints and documents
-  are done, and the revised shard is signed off on them (release run 5).
-  The base top's final database is SIGNOFF OPEN on its gate-level row and
-  its DRC `tool:` row (27 passed). Open: the I/O ECO revision's route (72
-  markers at the east edge) and its sign-off, make's own sign-off runs of
-  both tops and the own checks that read them (those run by hand on the
-  base top's run passed), and the gate-level rows below.
-- **Both tops' gate-level runs (signoff/pending, `fpe_top:gatesim` and
-  `fpe_top_eco:gatesim`):** every run stops at the first edge in the
-  shards' RTL checks (`rtl/fpe_shard.sv`), on the power-up state before
-  the shard's synchronized reset asserts. The checks have to start at the
-  first clearing edge, as the top's do; the flag register that takes
-  changes the shard's synthesized netlist, and an ifdef round it fails
-  sign-off's design check, so it waits for the shard's next layout. Until
-  then the top's netlists are not simulated past the power-up state.
-- **The top's static crossing entry (issue 30):** narrowed to the ten
-  constant bits in both top configurations; the crossing check passes 7 of
-  7 with it on both final top databases (run crossings_2), with 144 static
-  crossings, all from those bits, and no unlisted one.
+  are done; the revised shard is signed off on them, the base top is
+  SIGNOFF OPEN on its DRC `tool:` row alone, and so is the I/O ECO
+  revision (release run 5).
+  The tops' gate-level runs pass since the revised shard's checks start at
+  the first clearing edge (design review L30), and the I/O ECO routes clean
+  since it routes every signal net again (L31). Open: make's own record of
+  the base top's run (its wrapper was stopped after the out-of-memory kill,
+  and the own checks that read it were run by hand), which a later `make
+  signoff` makes again.
 - **Release 1.2 (the top re-implemented for area and power):** the base
   top meets the goals (Status: -17.8% cells, -10.48% area, 21.11 mW of own
-  power against 23.57); not done: the I/O ECO's clean route and sign-off,
-  make's own runs, the hand-off views and the release record's sha256
-  table.
+  power against 23.57), and all three levels' hand-off views were written
+  (`make handoff`, the I/O ECO revision's from its recording run); not
+  done: the release itself, which waits for a `make signoff` whose own
+  record holds every run (the base top's and the I/O ECO revision's runs
+  are made again there) and for the DRC `tool:` rows.
 - **Surviving mutants of the repaired RTL:** the draws first kept top
   survivors 4, 8, 13, 90, 97 and 107 and shard survivors 3, 6, 27 and 102.
   The meter run now also reads flows at age 1 across a step and runs
@@ -319,11 +344,12 @@ Open:
   release 1.0: the top's deck run draws the LEF pins of the top's own black
   boxes but not those of the SRAMs inside the shards, so the shard grid's M4
   landings on the SRAMs' supply pins stand alone there. Tried again with
-  sign-off 1.6d on release run 5's base top: 12,132 M4.W.3 markers
-  (11,979 in release runs 2 and 3). Naming the SRAMs' LEF at the top does
-  not change it (design review, L12). The stand-in (`make
-  check-drc-sram-pins`) passed on release run 5's base top GDS: no rule
-  beyond a stock block's over the 80 SRAM windows.
+  sign-off 1.6d in release run 5's third session, on both revisions: 12,132
+  M4.W.3 markers in each (11,979 in release runs 2 and 3). Naming the
+  SRAMs' LEF at the top does not change it (design review, L12). The
+  stand-in (`make check-drc-sram-pins`, `make check-drc-sram-pins-eco`)
+  passed on both GDS of release run 5: no rule beyond a stock block's over
+  the 80 SRAM windows.
 - **Six hours on a slower host:** not met and not measured; by the
   estimate in runs/release_3.rst, `make signoff` of 1.1 needs about 7 h 10
   min on a host whose detailed routes take 75 and 83 min, and resumes
