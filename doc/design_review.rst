@@ -922,7 +922,7 @@ Findings of the repaired RTL's layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Faults in the flow and the checks found while laying out the repaired RTL
-(issue 29) in release run 5, each traced on that run's databases
+in release run 5, each traced on that run's databases
 (runs/release_5.rst).
 
 .. list-table::

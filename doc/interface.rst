@@ -628,9 +628,11 @@ effect is decided in its last pipeline cycle by the host-down state as the
 shard registers it, which follows ``host_rst_n`` by a few core cycles, and not
 by the window of the Resets table. Counting core clock edges from a clear's
 grant (two edges after its acceptance if it does not wait) to the last edge
-before ``host_rst_n`` falls, a clear has taken effect when the count is 8 or
-more, and has cleared nothing when it is 5 or less. In between, either can
-happen. A clear that clears nothing this way has its reply discarded.
+before ``host_rst_n`` falls, a clear has taken effect when the count is 5 or
+more, and has cleared nothing when it is 3 or less. At a count of 4 either
+can happen, as ``host_rst_n`` reaches the core domain's registers at the
+third or the fourth ``core_clk`` edge after its fall. A clear that clears
+nothing this way has its reply discarded.
 
 Host software cannot tell which of its unanswered clears took effect, so it
 should treat a host reset as the restart of its totals. For example, it can
@@ -688,10 +690,10 @@ its release reach the registers through a two-flop synchronizer, so the domain
 is cleared at the third or the fourth edge of its clock after the assertion,
 as the assertion falls early or late in the cycle. Registers work normally at
 the edges before. Only ``ingL_ready`` and ``tlm_valid`` fall with the pin,
-within one core cycle. At power-up the registers hold no defined value until the
-clearing edge, so ``vrdL_valid`` must be ignored until the third ``core_clk``
-edge after power-up with ``core_rst_n`` asserted, while ``ingL_ready`` and
-``tlm_valid`` are held low by their gates.
+within one core cycle. At power-up the registers hold no defined value until
+the clearing edge, which is the third, so ``vrdL_valid`` must be ignored at the
+first three ``core_clk`` edges after power-up with ``core_rst_n`` asserted,
+while ``ingL_ready`` and ``tlm_valid`` are held low by their gates.
 
 .. list-table::
    :header-rows: 1

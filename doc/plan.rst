@@ -431,17 +431,17 @@ resets, because no ASAP7 scan flop has an asynchronous reset. Each synchronizer
 samples its pin with two plain flops, and their output is the synchronous
 reset of every register of the domain, so the assertion, like the release,
 reaches the registers just after a clock edge and its paths are ordinary
-register paths. The domain is therefore cleared at the third edge after the
-assertion. Either reset clears both FIFO pointers and their synchronizers,
-and ``tlm_valid`` stays low until both domains are out of reset. Each
-registered ``ingL_ready``, and ``tlm_valid`` for the host reset, is ANDed next
-to its pin with a second copy of its reset, from a two-flop chain with an
+register paths. The clearing edge of each domain is given in the Resets
+table of the interface specification. Either reset clears both FIFO pointers
+and their synchronizers, and ``tlm_valid`` stays low until both domains are
+out of reset. Each registered ``ingL_ready``, and ``tlm_valid`` for the
+host reset, is ANDed next to its pin with a second copy of its reset, from a two-flop chain with an
 asynchronous clear in the core synchronizer of the core reset and the host
 synchronizer of the host reset. That AND is the only gate between a port
 register and its pin, and it stops a transfer at the edge where the reset
-starts. ``vrdL_valid`` has no gate, so verdicts still leave at the two edges
-before the clearing edge. The effect and the minimum length of each reset are given in
-the interface specification, section Resets.
+starts. ``vrdL_valid`` has no gate, so verdicts still leave at the edges before
+the clearing edge. The effect and the minimum length of each reset are
+given in the interface specification, section Resets.
 
 Clock gates use the ICG cell behind ``fpe_clock_gate``, with ``scan_en`` on its
 test enable. Yosys maps all flops to non-scan cells (``DFFHQx4`` is excluded

@@ -90,8 +90,10 @@ writes of an epoch of 64 cycles are sent exactly 64 cycles apart, so that each
 lands on the tick that the one before set up. A flow of 64 misses must then
 still be heavy against a threshold of 40 half an epoch after the last write.
 
-A reset reaches the registers of each domain at the third edge of its clock
-after the assertion, the clearing edge. The testbench asserts the core reset
+The testbench has no cell delays, so a reset reaches the registers of each
+domain at the third edge of its clock after the assertion, the clearing edge
+(the interface specification, Resets, allows the fourth as well, and so
+does the reset timing check below). The testbench asserts the core reset
 between two edges, and the model keeps the core domain running until the
 clearing edge. The verdicts due at the first three edges after the assertion,
 for descriptors granted before it, are checked against the model like any

@@ -3,7 +3,7 @@ Run crossings_2: the crossing check on both final top databases
 
 The sign-off crossing check on the final databases of release run 5's
 fourth build folder (``/var/cache/fpe-r14``), with the static entry
-narrowed to the ten constant bits (issue 30):
+narrowed to the ten constant bits:
 
 - the base top, in its first whole sign-off run (``signoff run
   signoff/fpe_top.toml -j 4``, from 23:21 on 2026-12-27, on the database

@@ -325,7 +325,7 @@ First sign-off run of the base top
 through ``scripts/run_once.sh`` as make runs it) passed frozen, equivalence
 (6 of 6), rtl (7 of 7), slack (33 of 33: setup +9.4 ps and hold +21.0 ps
 at SS in the functional mode's timing report), crossings (7 of 7, the
-narrowed static entry included: issue 30 on the base top's final
+narrowed static entry included, on the base top's final
 database), LVS, IR, power, bench (16 of 16) and routing, and failed two
 groups:
 

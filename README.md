@@ -46,52 +46,30 @@ configurations `fpe_top_clear` and `fpe_top_eco_clear`).
 
 ## Status
 
-### Main: the repaired RTL (in progress)
+### Main: release 1.2 (in progress)
 
-Two defects of the laid-out design were mended in the RTL (interface
-specification, Meter, Sketch and insertion and Resets; implementation plan,
-Insertion and Clocks, resets and test):
+Main holds the RTL of the present interface specification on every level.
+An inserted flow's age counts from its request (Meter, Sketch and
+insertion), and each reset reaches the registers of its domain through two
+plain flops, with an asynchronously cleared chain only at the `ingL_ready`
+and `tlm_valid` gates (Resets; implementation plan, Clocks, resets and
+test).
 
-- **Insertion after a long wait.** An inserted flow's last time is its
-  request's, but its age used to start at the write, so a flow inserted
-  after a wait of 32,768 ticks or more read its elapsed time as negative
-  and got no refill for up to another 25,000 cycles. The queue entries and
-  the insertion engine now count the age steps since the request, and every
-  register that carries an age takes the step of its loading edge, so that
-  no step is lost while a state is read, moved, held in the stash or
-  written.
-- **The resets' assertion.** Each synchronizer cleared its flops
-  asynchronously, and its output was the synchronous reset of every
-  register, so the assertion reached the verdict and telemetry port
-  registers at no fixed point of the cycle. Each reset now reaches the
-  registers through two plain flops, so a domain is cleared at the third or
-  fourth edge after the pin falls; an asynchronously cleared chain is kept
-  only for the `ingL_ready` and `tlm_valid` gates. Verdicts still leave at the
-  edges before the clearing edge, as the Resets table now states.
+What runs on this RTL:
 
-What was run on the repaired RTL (commits `9171eb6` to `44e1be5`):
-
-- The testbench's twelve runs pass on the RTL (`signoff run
-  signoff/fpe_top.toml --only bench`: 16 of 16 items; so_bench2 to
-  so_bench4). The displace run ends with the two waits of the defect: a flow
-  inserted after a 40,005-cycle flood gets 200 of 200 green verdicts (46 on
-  the former RTL), and 32 flows inserted around a 40,000-cycle telemetry
-  hold get no red verdict (70 red on the former RTL). The reset runs check
-  the verdicts at the edges before the clearing edge against the model.
-- `make check-reset-timing`, a delay model of the RTL with each
-  synchronizer's register copy at the longest delay its constraint allows
-  and the core reset's fall swept over 34 offsets, passes; on the former
-  RTL (`make check-reset-timing-bad`) it fails. It is not a netlist
-  simulation (verification document, Reset timing).
-- `.ci/run` passed on clean clones with an empty HOME at nice 10, beside
-  the release run's builds: on `cd510c8`, `c2f6514`, `00bd47b`, `2b75465`
-  and `44e1be5` (about 920 to 1,430 s) in release run 5's first session,
-  on `fa4a478` in 1,224 s, `d941a18` in 1,010 s and `56f4b4c` in 946 s in
-  its second, and on `e651543` (the checks' patches) in about 970 s in its
-  third, and on `31509a8` in 1,018 s. (It failed once, on `cfe212e`, in the shard's early
-  sign-off run, on a minimum input delay that the next commit took back.)
-- The interface specification's ten open rules (issue 31) are closed
-  against the present RTL.
+- The testbench's twelve runs pass (`signoff run signoff/fpe_top.toml
+  --only bench`: 16 of 16 items; runs so_bench2 to so_bench4). The displace
+  run ends with a flow inserted after a 40,005-cycle flood (200 of 200
+  green verdicts) and 32 flows inserted around a 40,000-cycle telemetry
+  hold (no red verdict). The reset runs check the verdicts at the edges
+  before the clearing edge against the model.
+- `make check-reset-timing` passes. It is a delay model of the RTL with each
+  synchronizer's register copy at the longest delay that its constraint
+  allows and the core reset's fall swept over 34 offsets, not a netlist
+  simulation (verification document, Reset timing). Its failing case,
+  `make check-reset-timing-bad`, fails.
+- `.ci/run` passed on a clean clone of `31509a8` with an empty HOME in
+  1,018 s at nice 10.
 
 #### Layout of the repaired RTL (release run 5, runs/release_5.rst)
 
@@ -307,24 +285,13 @@ every own check passed and its hand-off views written; the cause of
 finding L19 (L20, runs/l19_trace) and the cost of the base top's ECO stage
 reading its SPEF without 84 clock nets' parasitics (L21, runs/spef_names),
 with every SPEF read of the new ECO stages stopping on that warning; the
-interface specification's ten open rules (issue 31); the top's static
+interface specification's rules against the present RTL; the top's static
 crossing entry, narrowed to the ten constant bits in both top
-configurations (issue 30: crossings 7 of 7 on both final top databases,
-144 static crossings, all from those bits, run crossings_2); CI.
+configurations (crossings 7 of 7 on both final top databases, 144 static
+crossings, all from those bits, run crossings_2); CI.
 
 Open:
 
-- **The repairs of the insertion age and the resets' assertion (issue 29):**
-  the RTL, model, testbench, timed reset check, constraints and documents
-  are done; the revised shard is signed off on them, the base top is
-  SIGNOFF OPEN on its DRC `tool:` row alone, and so is the I/O ECO
-  revision (release run 5).
-  The tops' gate-level runs pass since the revised shard's checks start at
-  the first clearing edge (design review L30), and the I/O ECO routes clean
-  since it routes every signal net again (L31). Open: make's own record of
-  the base top's run (its wrapper was stopped after the out-of-memory kill,
-  and the own checks that read it were run by hand), which a later `make
-  signoff` makes again.
 - **Release 1.2 (the top re-implemented for area and power):** the base
   top meets the goals (Status: -17.8% cells, -10.48% area, 21.11 mW of own
   power against 23.57), and all three levels' hand-off views were written
