@@ -416,14 +416,18 @@ and its build folder is not on the present machine.
 
 Release run 5 (`release_5 <release_5.rst>`_) is ``make signoff`` after the
 repairs of the insertion age and the resets' assertion, which change both
-levels' RTL. Its first four revised shards failed sign-off or the flow's
-report (gate-level runs, IR and clock slew; hold -4.3 ps and IR 0.671%;
-setup -18.1 ps and, at half the M5 pitch, -23.6 ps at sign-off; -1.9 ps with
-a minimum input delay that sign-off refuses); the fifth, whose clear ECO
-moves a reset load ahead of a tree hold buffer, is signed off (``SIGNOFF
-PASS fpe_shard_clear: 29 passed``). The base top was routed and finished
-on it; its first whole run failed port skew and every gate-level run, and
-the I/O ECO revision's route ended with 72 markers.
+levels' RTL, over four sessions. Its first four revised shards failed
+sign-off or the flow's report (gate-level runs, IR and clock slew; hold
+-4.3 ps and IR 0.671%; setup -18.1 ps and, at half the M5 pitch, -23.6 ps
+at sign-off; -1.9 ps with a minimum input delay that sign-off refuses); the
+fifth, whose clear ECO moves a reset load ahead of a tree hold buffer, is
+signed off. The base top was routed and finished on it, the touch-up
+closed its port skew, the revised shard's checks were made to start at the
+first clearing edge, and the I/O ECO routes every signal net again. Its
+last ``make -j3 signoff`` (fourth session, status 0) gives ``SIGNOFF PASS
+fpe_shard_clear: 29 passed`` and ``SIGNOFF OPEN: 29 passed; open: drc`` for
+``fpe_top`` and ``fpe_top_eco``, with all nineteen own checks passed. It
+builds release 1.2.
 `crossings_1 <crossings_1.rst>`_ judges the top's crossing entries on its
 placed base top, and `crossings_2 <crossings_2.rst>`_ on both final top
 databases.

@@ -1,5 +1,5 @@
-Release run 5: the mended RTL from a clean checkout (in progress)
-=================================================================
+Release run 5: the mended RTL from a clean checkout
+===================================================
 
 ``make -j3 signoff`` of main after the repairs of the insertion age and of
 the resets' synchronous assertion, in a clone with an empty build folder
@@ -7,9 +7,10 @@ the resets' synchronous assertion, in a clone with an empty build folder
 on this machine). The RTL change reaches both levels, so every level is
 built again from synthesis: the base shard, its clear ECO (the same scripted
 edit as release 1.1, on the new base), the base top with release 1.2's
-flow, and the I/O ECO. The run is not finished; make resumes it from its
-build folder, and each stage and sign-off run is redone only when the
-content of its inputs changes.
+flow, and the I/O ECO. make resumed it from its build folder over four
+sessions, and each stage and sign-off run was redone only when the content
+of its inputs changed. It ended in the fourth session with status 0
+(section Fourth session).
 
 How it ran
 ----------
@@ -641,16 +642,79 @@ their bytes, since the stream writes the date into them):
      - ``288da641116d21a0ebb14cd4ef297a43df355453eaebf1a6542d34956e52f357``
 
 
-State when last read
---------------------
+Fourth session
+--------------
 
-At 08:31 on 28 December, with the clone at ``bd43414``: the revised shard
-SIGNOFF PASS in make's own run; the base top SIGNOFF OPEN on its DRC
-``tool:`` row alone, a run that make started but whose record it did not
-write; the I/O ECO revision SIGNOFF OPEN on its DRC ``tool:`` row alone in
-its recording run, and make's own run of it FAIL on the recorded figures
-that the recording run has since renewed; every own check passed, the four
-of the base top by hand. On main's make files (``31509a8``) the next
-``make signoff`` in this folder makes the three sign-off runs again (the
-recorded figures are now among their inputs) and the own checks that read
-them, and redoes no stage.
+The clone was advanced from ``bd43414`` to ``6a376b2`` (the two files that
+the third session's recording run and picture had changed were first
+restored), and ``make -j3 signoff`` started at 14:29 on 28 December. Every
+stage was up to date, and the sha256 of each database in the table above
+was the same after the run. Since flow/eco_clear.mk, signoff/pending and
+runs/signoff.csv had changed, make ran all three sign-off runs and every
+own check again, in one make:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - time
+     - verdict
+   * - ``fpe_shard_clear``
+     - 14:29 to 14:55
+     - ``SIGNOFF PASS fpe_shard_clear: 29 passed``
+   * - ``fpe_top``
+     - 14:55 to 16:27
+     - ``SIGNOFF OPEN fpe_top (not signed off): 29 passed; open: drc``
+   * - ``fpe_top_eco``
+     - 16:27 to 17:59
+     - ``SIGNOFF OPEN fpe_top_eco (not signed off): 29 passed; open: drc``
+
+The clone was advanced to ``ee12d26`` at 16:45, during the I/O ECO
+revision's run. That commit changes documents only, and none of them is an
+input of a stage, a sign-off run or an own check.
+
+Figures, from the runs' reports (``figures:`` lines):
+
+::
+
+  fpe_shard_clear  setup_slack_ns=0.022189 hold_slack_ns=0.0037 power_mw=56.164
+  fpe_top          setup_slack_ns=0.009524 hold_slack_ns=0.004364 power_mw=470.43
+                   cell_area_um2=4893.5 excepted_endpoints=324
+  fpe_top_eco      setup_slack_ns=0.01899 hold_slack_ns=0.004079 power_mw=470.43
+                   cell_area_um2=4893.8 excepted_endpoints=324
+
+Port skew on the host clock is 96.8 ps in the base top and 98.4 ps in the
+I/O ECO revision (limit 100), IR drop 0.322% in the shard (limit 0.5%) and
+1.95% in both tops (limit 2.5%), gate-level runs 24 of 24 and record
+passed at every level. DRC of both tops, tried again with sign-off 1.6d:
+
+::
+
+  OPEN  drc          3 of 4 items passed, 5513 s
+          fail rule/M4.W.3: 12132 of 'M4 vertical width may not be an even
+          integer multiple of its minimum width' at (648.37, 259.90) in fpe_top, ...
+
+make's summary: the three verdicts above, and every one of the nineteen own
+checks passed: bumps, both floorplans, the clear ECO's cells (348 added, 0
+moved, 0.71%), SLVT share (933 of 32,506, 2.9%), scan shift and four-state
+runs of both revisions, flat timing of both revisions (register to
+register, func SS setup +24.7 and +26.5 ps, func FF hold +3.7 ps in both),
+the shard views against flat timing (kinder by at most 2.6 ps on judged
+pins), SPEF agreement (0 of 111,330 pins and 0 of 18,358 endpoints more
+than 10 ps apart), the DRC stand-in on both GDS, the spread IR drop (1.63%
+and 1.66% on VDD, 1.43% on VSS), the I/O ECO's cells (2 added, 66 moved, 1
+resized, 0.21%) and pin order.
+
+``make handoff`` (18:24) wrote the three levels' views in
+build/handoff from these runs, each checked against the GDS that its run
+judged; the verdict files read PASS, OPEN and OPEN.
+
+State at the end
+----------------
+
+Release run 5 ended with status 0 at 18:10 on 28 December, with the clone
+at ``ee12d26``: the revised shard SIGNOFF PASS, both top revisions SIGNOFF
+OPEN on their DRC ``tool:`` rows alone, every own check passed, all in
+make's own record (build/checks/signoff-1.2), and the hand-off views
+written. Release 1.2 is made from this run and is not signed off while the
+DRC rows stand.

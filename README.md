@@ -33,7 +33,7 @@ doc/images/fpe_shard_clear_route.png (`make shard-eco-clear-route-image`).
 | RTL freeze | `53f1d2f` | the RTL of release 1.0 | |
 | 1.0 | `ee06325` (README at `45840cc`) | the shard `fpe_shard`, the base top `fpe_top` and the I/O ECO revision `fpe_top_eco` | release run 2 (runs/release_2.rst): `SIGNOFF PASS fpe_shard`, both tops SIGNOFF OPEN on their DRC `tool:` rows alone; `make signoff-1.0` at `fb5a2b3` repeats its sign-off runs |
 | 1.1 | `fb5a2b3` (README at `99ffde6`) | `READ_CLEAR_COUNTER` as an ECO on the routed shard: the revised shard `fpe_shard_clear` and both top revisions on it, `fpe_top_clear` and `fpe_top_eco_clear` | release run 3 (runs/release_3.rst): `SIGNOFF PASS fpe_shard_clear`, both tops SIGNOFF OPEN on their DRC `tool:` rows alone, all seventeen own checks passed; `make -j3 signoff` at `fb5a2b3` repeats it |
-| 1.2 | not released | the repairs of the insertion age and of the resets' assertion on every level, and the top placed, clocked and routed again on the revised shard for area and power: the revised shard `fpe_shard_clear`, `fpe_top` and its I/O ECO revision `fpe_top_eco` | in progress (release run 5, see Status): `SIGNOFF PASS fpe_shard_clear`, `SIGNOFF OPEN fpe_top` on its DRC `tool:` row alone, `SIGNOFF OPEN fpe_top_eco` on its DRC `tool:` row alone (recording run); `make -j3 signoff` on main builds it |
+| 1.2 | `ee12d26` (README at the commit that records it) | the repaired insertion age and resets on every level, and the top placed, clocked and routed again on the revised shard for area and power: the revised shard `fpe_shard_clear`, `fpe_top` and its I/O ECO revision `fpe_top_eco` | release run 5 (runs/release_5.rst): `SIGNOFF PASS fpe_shard_clear`, both tops SIGNOFF OPEN on their DRC `tool:` rows alone, all nineteen own checks passed; `make -j3 signoff` at `ee12d26` repeats it |
 
 The repository's tags (`v1.0`, `rtl-freeze`) are not published, so the
 table names each release by its commit. Releases 1.0 and 1.1 are built from
@@ -46,7 +46,7 @@ configurations `fpe_top_clear` and `fpe_top_eco_clear`).
 
 ## Status
 
-### Main: release 1.2 (in progress)
+### Release 1.2 (main; not signed off while the DRC `tool:` rows stand)
 
 Main holds the RTL of the present interface specification on every level.
 An inserted flow's age counts from its request (Meter, Sketch and
@@ -62,109 +62,52 @@ What runs on this RTL:
   run ends with a flow inserted after a 40,005-cycle flood (200 of 200
   green verdicts) and 32 flows inserted around a 40,000-cycle telemetry
   hold (no red verdict). The reset runs check the verdicts at the edges
-  before the clearing edge against the model.
+  before the clearing edge against the model. The same 16 items pass in
+  each top's whole sign-off run of release run 5 (below).
 - `make check-reset-timing` passes. It is a delay model of the RTL with each
   synchronizer's register copy at the longest delay that its constraint
   allows and the core reset's fall swept over 34 offsets, not a netlist
   simulation (verification document, Reset timing). Its failing case,
   `make check-reset-timing-bad`, fails.
-- `.ci/run` passed on a clean clone of `31509a8` with an empty HOME in
-  1,018 s at nice 10.
+- `.ci/run` passed on a clean clone of `ee12d26` with an empty HOME in
+  1,207 s at nice 10, beside release run 5's sign-off runs.
 
-#### Layout of the repaired RTL (release run 5, runs/release_5.rst)
+#### Layout of release 1.2 (release run 5, runs/release_5.rst)
 
-The figures below come from the fourth build folder of release run 5, in
-its third session, with the clone at `bd43414`: the revised shard built on
-`ca3c1d3`, the base top to its touch-up and GDS on `1a30cb0` (no layout
-stage of either was redone later), the I/O ECO revision on `bd43414`, and
-the whole sign-off runs of all three levels on `bd43414`. Later commits
-change documents, run records, runs/signoff.csv (the I/O ECO revision's
-recorded figures), the DRC rows' text in signoff/pending, the ECO
-revision's picture, and flow/eco_clear.mk (the I/O ECO revision's run
-after the base's; a run made again when the pending rows or the recorded
-figures change), none of which a stage reads.
+`make -j3 signoff` in release run 5's fourth build folder, in its fourth
+session (clone at `6a376b2`, then `ee12d26`, which changes documents only),
+found every stage up to date and made all three whole sign-off runs and
+every own check, with the record in build/checks/signoff-1.2. The stages
+were built on `ca3c1d3` (revised shard), `1a30cb0` (base top) and `bd43414`
+(I/O ECO revision); no later commit changes a file that a stage reads.
 
-- **Revised shard (`fpe_shard_clear`): signed off.** make's own run
-  (build/checks/signoff-1.2) on the revised sources with the checks' flags:
-  `SIGNOFF PASS fpe_shard_clear: 29 passed`. Setup +22.2 ps and hold +3.7
-  ps over every mode and corner, IR drop 0.322% against 0.5%, 56.16 mW,
-  frozen 6 of 6, equivalence 6 of 6 (against the revised sources'
-  synthesis, made again with the flags, which make no gate), gate-level
-  runs 24 of 24, DRC 3 of 3, mutants 2 of 2 (survivors 3 and 27, as
-  before). The clear ECO added 348 cells (0.71% of the base's 48,901,
-  against 3%; `make check-eco-cells-clear`: 0 moved, 0 resized) and moved
-  one reset load ahead of a tree hold buffer (implementation plan, The
-  clear-on-read ECO). What it took (design review, L26 to L29): a tree
-  buffer of its own for each SRAM's clock pins (clock slew 86.3 ps against
-  60 before), M5 straps every 2.7 um (drop 0.671% before), 20 ps of hold
-  margin at the tree (scan hops -4.3 ps at FF before), and the ECO's move of
-  the reset load, which the tree's hold buffer on the reset's tree had left
-  -23.6 ps short of setup.
-- **Base top (`fpe_top`): SIGNOFF OPEN on its DRC `tool:` row alone.**
-  Placed, clocked, routed (0 markers) and finished on the revised shard's
-  views in 1 h 52 min. The touch-up swaps a late port register's leaf and
-  the single-load buffers ahead of it to SLVT in place (`1a30cb0`; the
-  first whole run had failed port skew at 63.7 ps against 62.5 and 107.1 ps
-  against 100). Whole run, started by `make -j2 signoff`:
-  `SIGNOFF OPEN fpe_top (not signed off): 29 passed; open: drc`: frozen,
-  crossings 7 of 7, slack 33 of 33 (setup +9.5 ps at SS, hold +4.4 ps at
-  FF), clocks 16 of 16 (port skew 96.8 ps on the host clock, against 100),
-  rtl 7 of 7, equivalence 6 of 6, gate-level runs 24 of 24 (design review
-  L30), bench 16 of 16, power 470.43 mW, IR 1.95%, routing, LVS, mutants,
-  levels, goals and record passed; DRC is open on its `tool:` row (12,132
-  M4.W.3 markers, tried again). make stopped after the out-of-memory kill
-  below, which ended that run's wrapper but not the run: its report is
-  build/signoff/fpe_top, but make's record of it was not written, so a
-  later `make signoff` runs it again. Flat timing of the top with the
-  shards' netlists (`make check-flat-timing` on that run) passes in all
-  four sessions (register to register: func SS setup +24.7 ps, func FF hold
-  +3.7 ps), and so do the flow's extraction's agreement with sign-off's
-  (`make check-spef-agreement`: 0 of 111,330 pins and 0 of 18,358
-  endpoints more than 10 ps apart), the shard views'
-  agreement with flat timing (`make check-view-agreement`: the view kinder
-  by at most 2.6 ps on judged pins, against 5) and the spread IR drop
-  (`make check-ir-spread`: 1.63% on VDD, 1.43% on VSS, against 2.5%), each
-  run by hand on that run's folder, since make's record of it is missing.
-- **I/O ECO revision (`fpe_top_eco`):** the ECO on the new base (2 cells
-  added, 66 moved and 1 resized, 0.21%: `make check-eco-cells` passes; pin
-  order, four-state run, scan shift and the DRC stand-in pass, each kept by
-  make) now routes every signal net again on its guides (`bd43414`, design
-  review L31): 0 markers, detailed route 20 min. With only the changed
-  cells' nets and their neighbours' torn up the route had kept 72 markers
-  round the FIFO's read multiplexer, 65 with the neighbours' clock nets
-  left alone, and 198 with the signal nets within 10 um of the changed
-  cells' connections (runs/release_5.rst, Third session). Flow's report:
-  setup +19.4 ps, hold +4.1 ps. make's own whole run (build/checks/signoff-1.2)
-  gave `SIGNOFF FAIL fpe_top_eco (not signed off): 28 passed; failed:
-  record; open: drc`: every group passed but DRC, open on its `tool:` row
-  (12,132 M4.W.3 markers), and record, whose fpe_top_eco rows in
-  runs/signoff.csv came from an earlier trial of 1.2 (excepted endpoints
-  324 against 330 recorded; that trial's setup -0.5 ps and hold -8.3 ps
-  were still recorded too, and passed within their 25 ps). Slack 33 of 33
-  (setup +19.0 ps at SS, hold +4.1 ps at FF), clocks 16 of 16 (port skew
-  98.4 ps on the host clock, against 100), frozen 6 of 6, crossings 7 of 7,
-  equivalence 6 of 6, rtl 7 of 7, gate-level runs 24 of 24, bench 16 of 16,
-  IR 1.95%, power 470.43 mW, routing (0 markers), LVS, mutants, levels and
-  goals passed. The recording run on the same database (`signoff run
-  signoff/fpe_top_eco.toml --record`, build/signoff/eco_rec, 07:23 to
-  08:31) wrote this revision's figures into runs/signoff.csv and gave
-  `SIGNOFF OPEN fpe_top_eco (not signed off): 28 passed; open: drc`, with
-  the same slack, skew, IR and power. make's own run is made again at the
-  next `make signoff`, since a run now also depends on the recorded figures
-  (`31509a8`). make kept both own checks that read the revision's run,
-  both passed: flat timing in all four sessions (func SS setup +26.5 ps,
-  func FF hold +3.7 ps register to register) and the spread IR drop (1.66%
-  on VDD, 1.43% on VSS).
-- **Memory:** the two top sign-off runs side by side, beside the own
-  checks, exceeded the machine's 47 GB: the kernel killed the I/O ECO
-  revision's run at 05:12 (its main process held 17.2 GB), and it was run
-  again alone. make now runs the I/O ECO revision's sign-off after the
-  base's (`flow/eco_clear.mk`).
+| figure | specification | revised shard `fpe_shard_clear` | base top `fpe_top` | I/O ECO revision `fpe_top_eco` |
+|---|---|---|---|---|
+| sign-off | SIGNOFF PASS | `SIGNOFF PASS: 29 passed` | `SIGNOFF OPEN: 29 passed; open: drc` | `SIGNOFF OPEN: 29 passed; open: drc` |
+| setup, worst over modes and corners | 0 or better | +22.2 ps | +9.5 ps (func SS) | +19.0 ps (func SS) |
+| hold, worst over modes and corners | 0 or better | +3.7 ps | +4.4 ps (func FF) | +4.1 ps (func FF) |
+| port skew (host clock) | at most 100 ps | | 96.8 ps | 98.4 ps |
+| IR drop at sign-off | 0.5% shard, 2.5% top | 0.322% | 1.95% | 1.95% |
+| spread IR drop (`make check-ir-spread`, VDD / VSS) | 2.5% | | 1.63% / 1.43% | 1.66% / 1.43% |
+| power, workload window | | 56.16 mW | 470.43 mW | 470.43 mW |
+| gate-level runs | every run | 24 of 24 | 24 of 24 | 24 of 24 |
+| routing markers | 0 | 0 | 0 | 0 |
+| DRC | no rule beyond a stock block's | 3 of 3 | 12,132 M4.W.3, the `tool:` row; stand-in passes | 12,132 M4.W.3, the `tool:` row; stand-in passes |
+| ECO cells added, moved or resized | at most 3% | 348 added, 0 moved (0.71% of 48,901) | | 2 added, 66 moved, 1 resized (0.21%) |
+| flat timing, register to register (func SS setup / func FF hold) | 0 or better | | +24.7 / +3.7 ps | +26.5 / +3.7 ps |
+
+The other own checks passed in the same run: the shard views
+against flat timing (kinder by at most 2.6 ps on judged pins, against
+5 ps), the flow's extraction against sign-off's (0 of 111,330 pins and 0 of
+18,358 endpoints more than 10 ps apart), SLVT share 2.9%, bumps, both
+floorplans, pin order, the scan shift and four-state runs of both
+revisions, and the DRC stand-in on both GDS. Equivalence is 6 of 6 at
+every level, frozen 6 of 6 in the revised shard and the I/O ECO revision
+and 4 of 4 in the base top, crossings 7 of 7 in both tops, and mutants 2 of
+2 at every level (survivors 3 and 27 in the shard, 4 at the top).
 
 The release 1.2 goals against release 1.1's base top (`fpe_top_clear`,
-release run 3), from the final base top's whole run (build/signoff/fpe_top;
-the recording run build/signoff/top_rec of the same database gave the same
-figures, which are the top's rows of runs/signoff.csv):
+release run 3), from the base top's whole run:
 
 | figure (the base top's own cells, as sign-off counts them) | release 1.1 | release 1.2 (release run 5) | change |
 |---|---|---|---|
@@ -288,31 +231,27 @@ with every SPEF read of the new ECO stages stopping on that warning; the
 interface specification's rules against the present RTL; the top's static
 crossing entry, narrowed to the ten constant bits in both top
 configurations (crossings 7 of 7 on both final top databases, 144 static
-crossings, all from those bits, run crossings_2); CI.
+crossings, all from those bits, run crossings_2); release 1.2 (release
+run 5): the repaired RTL on every level, the revised shard signed off, both
+top revisions SIGNOFF OPEN on their DRC `tool:` rows alone, all nineteen
+own checks passed in one `make -j3 signoff`, the base top at the goals of
+Status (-17.8% cells, -10.48% area, 21.11 mW of own power against 23.57)
+and the three levels' hand-off views written (`make handoff`); CI.
 
 Open:
 
-- **Release 1.2 (the top re-implemented for area and power):** the base
-  top meets the goals (Status: -17.8% cells, -10.48% area, 21.11 mW of own
-  power against 23.57), and all three levels' hand-off views were written
-  (`make handoff`, the I/O ECO revision's from its recording run); not
-  done: the release itself, which waits for a `make signoff` whose own
-  record holds every run (the base top's and the I/O ECO revision's runs
-  are made again there) and for the DRC `tool:` rows.
-- **Surviving mutants of the repaired RTL:** the draws first kept top
-  survivors 4, 8, 13, 90, 97 and 107 and shard survivors 3, 6, 27 and 102.
-  The meter run now also reads flows at age 1 across a step and runs
-  displacement chains whose moves are written on and away from a step edge,
-  which catch 6, 8, 13, 90, 97, 102 and 107: top 29 of 30 and 20 of 20,
-  shard 28 of 30 and 20 of 20 (verification document, Mutants). Survivors 3,
-  4 and 27 cannot change a port. The new checks depend on when the engine
-  takes its victims and free cycles, as the verification document says.
+- **Surviving mutants:** shard survivors 3 and 27 and top survivor 4
+  (shard 28 of 30 and 20 of 20, top 29 of 30 and 20 of 20). They cannot
+  change a port, for the reasons in the verification document's mutant
+  table. The checks that catch the others depend on when the insertion
+  engine takes its victims and free cycles, as that document says.
 - **The top's DRC, a `tool:` row for each revision** (signoff/pending), as in
   release 1.0: the top's deck run draws the LEF pins of the top's own black
   boxes but not those of the SRAMs inside the shards, so the shard grid's M4
   landings on the SRAMs' supply pins stand alone there. Tried again with
-  sign-off 1.6d in release run 5's third session, on both revisions: 12,132
-  M4.W.3 markers in each (11,979 in release runs 2 and 3). Naming the
+  sign-off 1.6d in release run 5's third and fourth sessions, on both
+  revisions: 12,132 M4.W.3 markers in each (11,979 in release runs 2 and
+  3). Naming the
   SRAMs' LEF at the top does not change it (design review, L12). The
   stand-in (`make check-drc-sram-pins`, `make check-drc-sram-pins-eco`)
   passed on both GDS of release run 5: no rule beyond a stock block's over
@@ -321,8 +260,8 @@ Open:
   estimate in runs/release_3.rst, `make signoff` of 1.1 needs about 7 h 10
   min on a host whose detailed routes take 75 and 83 min, and resumes
   from its build folder after an interruption. On a machine of this kind
-  with 47 GB, the two top sign-off runs side by side came within 2.6 GB of
-  its memory.
+  with 47 GB, the two top sign-off runs side by side exceeded its memory
+  (release run 5), so make runs them one after the other.
 - Release 1.1's base top's post-route ECO stage kept its former fallback
   and read its SPEF without 84 clock nets' parasitics (finding L21); the
   1.2 flow runs the names stage ahead of it and routes with the rules off
