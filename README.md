@@ -33,7 +33,7 @@ doc/images/fpe_shard_clear_route.png (`make shard-eco-clear-route-image`).
 | RTL freeze | `53f1d2f` | the RTL of release 1.0 | |
 | 1.0 | `ee06325` (README at `45840cc`) | the shard `fpe_shard`, the base top `fpe_top` and the I/O ECO revision `fpe_top_eco` | release run 2 (runs/release_2.rst): `SIGNOFF PASS fpe_shard`, both tops SIGNOFF OPEN on their DRC `tool:` rows alone; `make signoff-1.0` at `fb5a2b3` repeats its sign-off runs |
 | 1.1 | `fb5a2b3` (README at `99ffde6`) | `READ_CLEAR_COUNTER` as an ECO on the routed shard: the revised shard `fpe_shard_clear` and both top revisions on it, `fpe_top_clear` and `fpe_top_eco_clear` | release run 3 (runs/release_3.rst): `SIGNOFF PASS fpe_shard_clear`, both tops SIGNOFF OPEN on their DRC `tool:` rows alone, all seventeen own checks passed; `make -j3 signoff` at `fb5a2b3` repeats it |
-| 1.2 | `ee12d26` (README at the commit that records it) | the repaired insertion age and resets on every level, and the top placed, clocked and routed again on the revised shard for area and power: the revised shard `fpe_shard_clear`, `fpe_top` and its I/O ECO revision `fpe_top_eco` | release run 5 (runs/release_5.rst): `SIGNOFF PASS fpe_shard_clear`, both tops SIGNOFF OPEN on their DRC `tool:` rows alone, all nineteen own checks passed; `make -j3 signoff` at `ee12d26` repeats it |
+| 1.2 | `ee12d26` (README at `ff28eb5`) | the repaired insertion age and resets on every level, and the top placed, clocked and routed again on the revised shard for area and power: the revised shard `fpe_shard_clear`, `fpe_top` and its I/O ECO revision `fpe_top_eco` | release run 5 (runs/release_5.rst): `SIGNOFF PASS fpe_shard_clear`, both tops SIGNOFF OPEN on their DRC `tool:` rows alone, all nineteen own checks passed; `make -j3 signoff` at `ee12d26` repeats it |
 
 The repository's tags (`v1.0`, `rtl-freeze`) are not published, so the
 table names each release by its commit. Releases 1.0 and 1.1 are built from
