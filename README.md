@@ -69,8 +69,9 @@ What runs on this RTL:
   allows and the core reset's fall swept over 34 offsets, not a netlist
   simulation (verification document, Reset timing). Its failing case,
   `make check-reset-timing-bad`, fails.
-- `.ci/run` passed on a clean clone of `ee12d26` with an empty HOME in
-  1,207 s at nice 10, beside release run 5's sign-off runs.
+- `.ci/run` passed on clean clones with an empty HOME at nice 10: on
+  `ee12d26` in 1,207 s, beside release run 5's sign-off runs, and on
+  `baec3db` in 1,056 s.
 
 #### Layout of release 1.2 (release run 5, runs/release_5.rst)
 
